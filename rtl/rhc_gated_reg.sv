@@ -19,7 +19,8 @@ module rhc_gated_reg #(
         localparam int LOW  = g * GROUP;
         localparam int HIGH = (LOW + GROUP > WIDTH) ? WIDTH - 1 : LOW + GROUP - 1;
 
-        logic gated_clk;
+        logic             gated_clk;
+        logic [HIGH:LOW]  bits;
 
         rhc_clock_gate u_gate (
             .clk         (clk),
@@ -31,16 +32,18 @@ module rhc_gated_reg #(
         if (HAS_RESET) begin : gen_reset
             always_ff @(posedge gated_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    q[HIGH:LOW] <= RESET_VALUE[HIGH:LOW];
+                    bits <= RESET_VALUE[HIGH:LOW];
                 end else begin
-                    q[HIGH:LOW] <= d[HIGH:LOW];
+                    bits <= d[HIGH:LOW];
                 end
             end
         end else begin : gen_plain
             always_ff @(posedge gated_clk) begin
-                q[HIGH:LOW] <= d[HIGH:LOW];
+                bits <= d[HIGH:LOW];
             end
         end
+
+        assign q[HIGH:LOW] = bits;
     end
 
 endmodule

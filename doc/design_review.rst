@@ -1,0 +1,132 @@
+=============================================
+Resist-heating dose corrector: design review
+=============================================
+
+Before design work the plan was reviewed against the requirements by working concrete cases through it
+by hand: area and pins against the floorplan, timing budgets across the block's boundaries, the clock,
+power and scan plans, and the design's own hazards. Rows 1 to 8 are the faults that review found in the
+plan. Rows 9 to 12 are cases that a second review of the specification asked us to settle. Every fix is
+part of the specification, and the last column names the test or run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 32 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Scrolling cleared each column that the grid left behind through port B, 16 words per bank in the
+       three free slots of four, about 22 cycles a column. A line of 4 um shots along x needs a new
+       column every shot, so the interval grew to about 22 cycles, and a jump of 64 columns stalled for
+       about 1,400 cycles. Throughput and the 19-cycle latency both failed.
+     - Serious
+     - No macro writes on a scroll. Each ring column has a recycle stamp and a live flag in flip-flops,
+       base moves any distance in one cycle, and a word older than its live column reads as zero. A
+       stripe start recycles every column at once.
+     - ``+test=lines`` (lines of maximum-width and 4 um shots, a covered area, a jump of more than 64
+       columns), ``+test=workload``. FIGURE shot_interval_cycles must stay at 4 and latency_cycles at
+       most 19.
+   * - 2
+     - The 12-bit age wraps. A cell written at time 100 and read at 4,199 had age 3, so long-cold energy
+       counted as fresh and was written back undecayed. Nothing bounded how long a word stayed unwritten.
+     - Serious
+     - Words aged 2,048 or more read as zero, and the 16 buckets cover 0 to 2,047. A scrub in the free
+       port B cycles zeroes old words, and the time step is limited to 1 to 5, so no word holding energy
+       reaches 4,096 units.
+     - ``+test=aging`` (a cell left for more than 4,096 units of traffic elsewhere, then read, against
+       the model's true-age rule)
+   * - 3
+     - hresetn passed through a two-flop synchronizer. The bus releases it on an hclk edge and a master
+       may write in the next cycle, while the slave is still in reset, answers OKAY and drops the write.
+     - Serious
+     - hresetn drives the slave's flip-flops directly and gets the 9 ns bus budget. The core reset keeps
+       its synchronizer.
+     - ``+test=resets +seed=1`` and ``+seed=2`` (a write and a read in the first cycles after the
+       release must take effect or get ERROR, never OKAY without effect), also run on the final netlist
+   * - 4
+     - The input buffer macros faced each other across 80 um with 40 um halos, leaving no row between
+       them. Their read-data registers landed about 750 um from A_DOUT, 129 fF against the pin's 64 fF,
+       and the halos covered part of the lane 0 and lane 2 strips.
+     - Serious
+     - The channel is 120 um (IB1 at y 420 to 640, IB0 at y 760 to 980), halos are 10 um on pin edges and
+       40 um elsewhere, and the lane strips are 130 um deep so that they stop at those halos.
+     - ``flow/check_floorplan`` (rows in the channel, no halo over a lane strip), ``signoff --early``
+       in CI (no capacitance violation on the A_DOUT nets)
+   * - 5
+     - Bilinear shares were U0.12. A 4 um shot centred on a cell gives that cell 64 x 64 / 4096 = 1.0,
+       which does not fit. Truncated, the deposit is lost, and saturated, the shares sum to 4,095.
+     - Moderate
+     - Shares are U1.12 and sum to exactly 4,096.
+     - ``+test=centred`` (a centred shot and one with a zero fraction in one axis, against hand-computed
+       energies)
+   * - 6
+     - sg13g2_slgcp_1 has one drive strength. Driving 64 registers it leads them by up to 1.3 ns, not
+       150 ps, which cut the stall budget at a gate to 2.8 ns. MEN setup at slow is up to 0.97 ns, not
+       0.85 ns.
+     - Moderate
+     - At most 16 registers per gate, the tree buffered below the gate, and a gate lead of 0.3 to 0.6 ns
+       in the budget. The budget is 3.47 ns to a gate and 3.32 ns to a macro enable.
+     - Sign-off timing on the routed design (``make signoff``), with propagated clocks and 5% OCV, from
+       shot_out_ready to every GATE and MEN pin, and the gate latency against its registers after the
+       clock tree
+   * - 7
+     - Nine chains balanced within 10% cannot be built, because the fabric domain has 100 to 350
+       flip-flops against about 600 in a core chain.
+     - Minor
+     - Eight core chains balanced within 10%, and a ninth holding the whole fabric domain.
+     - The scan chain report from scan insertion, held by ``flow/check_floorplan``, and the scan shift
+       simulation through every chain
+   * - 8
+     - The cell limit of 62,000 is twice the planned 31,000, so a design at the limit would fill about
+       70% of an outline sized for 52%.
+     - Moderate
+     - No change. The limit is a ceiling on the synthesized count, which synthesis settings alone move
+       by half. The die is sized from the measured area, and utilization is held at 52% by the floorplan
+       check.
+     - ``flow/check_floorplan`` (utilization of the placed design), cell count in the README's table of
+       targets
+   * - 9
+     - A scrub zero write meets a port A window read of the same address in one cycle. Done at once, the
+       read returns undefined data. Dropped, the word stays unscrubbed for another sweep and may pass
+       4,096 units.
+     - Serious
+     - The scrub write is postponed to the next free port B cycle and still dropped if an update reaches
+       the word first.
+     - ``+test=review``, ``+test=aging``
+   * - 10
+     - A stripe start is written while shot_out_ready is low. Gated by the stall, the write would be
+       lost. Run at once, it would move the time and the recycle stamps in a frozen cycle. Run late, a
+       shot read before it would use the old stripe.
+     - Moderate
+     - The write sets a pending flag whatever the stall. The start runs at the first edge with
+       shot_out_ready high, and no shot is read from the buffer while the flag is set. A pending start
+       makes the block not idle, so setup writes wait for it.
+     - ``+test=review``
+   * - 11
+     - hresetn falls in mid-handshake. If the slave's address and data registers were reset, a request
+       that the core takes during the reset would apply a changed address or data, and a new request
+       after the release could replace them while the core still used them.
+     - Serious
+     - Those registers and the core's read-data register have no reset and load only for a new request.
+       The slave starts no new request while its synchronized acknowledge is high, and hresetn stays low
+       for at least 80 ns, longer than the core needs to finish.
+     - ``+test=review``, ``+test=resets +seed=1`` and ``+seed=2``
+   * - 12
+     - RUN is cleared with shots in the buffer. Flushing them would lose accepted shots. An idle test on
+       the buffer count alone would let a table write land while a shot sat between the buffer and
+       decode, or in the output register.
+     - Moderate
+     - Clearing RUN only lowers shot_in_ready and the accepted shots drain. Idle means RUN clear, the
+       buffer, its read stages and the whole pipeline up to the output register empty, and no stripe
+       start pending.
+     - ``+test=review``, ``+test=ahb``
+
+The review also checked these and found them sound: one cell of each class in each bank for every
+window alignment, the 9-bit bank address across the 64-column wrap, the bypass for back-to-back shots on
+one cell including a stall at the write-back edge, the macros holding their outputs while disabled, the
+16-cycle latency, the read capture after the macros' 6.6 to 6.9 ns clock-to-output, the hold-delay cells
+needed on the macro inputs, the 20 x 14 product in one cycle, the pin counts on every edge and the power
+estimate.

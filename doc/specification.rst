@@ -1,0 +1,902 @@
+=============================================
+Resist-heating dose corrector: specification
+=============================================
+
+The resist-heating dose corrector ``rhc`` sits in the data-path chip of a variable-shaped-beam mask
+writer, between the shot fracture decoder (west) and the deflection sequencer (east). The writer has
+one beam column, so one instance corrects every shot. For each shot the block estimates the heat that
+earlier shots have left in the resist nearby, lowers the shot's dose to compensate, and records the
+shot's own energy for the shots that follow.
+
+The heat history is an energy grid of 32 x 64 coarse cells of 4 um that scrolls with the stripe. It is
+held in four two-port 512 x 32 SRAM macros (RM_IHPSG13_2P_512x32_c2_bm_bist), one per bank, and two
+more macros hold a 512-shot input buffer. Four evaluation lanes, one per bank, read a 4 x 4 window of
+cells around each shot, weight every cell by its age and distance, and sum the result. The sum selects
+a dose factor from a piecewise-linear table. The block runs at 115 MHz in IHP SG13G2, takes one shot
+every four cycles (28.75 Mshots/s) and is configured through a 32-bit AHB-Lite slave on a 50 MHz fabric
+clock.
+
+The reference model follows this document and is bit-exact with the RTL at the shot ports. The
+sections from Shot records to Worked example define what it computes. The sections after them describe
+the hardware that produces the same results at the stated rate.
+
+
+Shot records
+============
+
+Both shot ports carry a 64-bit record. Coordinates and sizes are unsigned and counted in 1/16 um, so a
+coarse cell is 64 units wide and a position inside a cell has a 6-bit fraction.
+
+=========  ======  ====================================================
+Field      Bits    Meaning
+=========  ======  ====================================================
+x          15:0    Left edge of the shot
+y          31:16   Bottom edge of the shot
+w          39:32   Width
+h          47:40   Height
+dose       63:48   Base dose on input, corrected dose on output
+=========  ======  ====================================================
+
+The outgoing record is the incoming one with the dose field replaced by the corrected dose. Shots leave
+in the order in which they arrived.
+
+
+Pipeline
+========
+
+A shot moves through the stages below when nothing stalls. Edge 0 is the clock edge at which the input
+handshake takes place, and S = 4 is the edge at which the grid macros sample the shot's first window read.
+
+=============  ============================================================================
+Edge           Stage
+=============  ============================================================================
+0              Handshake. The record is written to the input buffer through port B.
+1              Input buffer read through port A.
+2              Read data registered beside the input buffer macros.
+3              Decode: shot centre, window, bank addresses, scroll, shot time.
+S .. S+3       Window reads, one cell per bank per edge, class 0, 1, 2, 3 (edges 4 to 7).
+S+k+1          Lane: read data registered, through the bypass multiplexer.
+S+k+2          Lane: age, zero rule, weight selected from the broadcast row.
+S+k+3          Lane: 20 x 14 product, rounded.
+S+k+4          Lane: product accumulated. For class 0 the updated word is written back.
+S+8            Sum of the four lanes.
+S+9 .. S+11    Segment lookup, slope times fraction, factor.
+S+12 = 16      Dose times factor, rounded and saturated, into the output register.
+=============  ============================================================================
+
+The deposit of a shot is computed beside this pipeline from edge 3 and reaches the lanes at S+3. The
+next shot can be read from the input buffer four edges after the previous one, so its class-0 reads
+fall on S+4 of the shot before it (see Update and bypass).
+
+
+Window and grid
+===============
+
+Shot centre
+-----------
+
+The grid's cell centres lie at ORIGIN + 32 + 64n in each axis (ORIGIN_X and ORIGIN_Y are stripe setup
+registers). The shot centre relative to them is computed in 19-bit signed arithmetic, which cannot
+overflow::
+
+    qx  = x + (w >> 1) - ORIGIN_X - 32        qy  = y + (h >> 1) - ORIGIN_Y - 32
+    c0x = qx >>> 6   (floor of qx / 64)       c0y = qy >>> 6
+    fx  = qx & 63                             fy  = qy & 63
+
+The cell (c0x, c0y) is the nearest cell centre at or below and left of the shot centre, and fx and fy
+are the distances beyond it in 1/64 of a cell. Column numbers c and row numbers r are signed (13 bits
+hold every value that can occur).
+
+Window and distance classes
+---------------------------
+
+The window is the 4 x 4 cells with columns c0x-1 .. c0x+2 and rows c0y-1 .. c0y+2. Its cells fall into
+four distance classes.
+
+=======  =====================  =====================  ==================================
+Class    Columns                Rows                   Cells
+=======  =====================  =====================  ==================================
+0        c0x, c0x+1             c0y, c0y+1             The 2 x 2 nearest (they get the deposit)
+1        c0x-1, c0x+2           c0y, c0y+1             Beside class 0 in x
+2        c0x, c0x+1             c0y-1, c0y+2           Beside class 0 in y
+3        c0x-1, c0x+2           c0y-1, c0y+2           The four corners
+=======  =====================  =====================  ==================================
+
+Every class has exactly one cell in each bank, whatever the window's alignment, because each class
+covers two columns of different parity and two rows of different parity. This is what lets lane b read
+the class-k cell of bank b at edge S+k.
+
+Grid mapping
+------------
+
+The grid holds the 32 rows 0 .. 31 and the 64 columns base .. base+63, where base is the scroll
+position (see Scroll). A cell lies in the grid when 0 <= r <= 31 and base <= c <= base+63, with base
+taken after this shot's scroll. A cell in the grid is stored at
+
+==============  ==============================
+Item            Value
+==============  ==============================
+Ring column p   c mod 64 (c[5:0])
+Bank            {r[0], c[0]}, 0 to 3
+Address         {r[4:1], c[5:1]}, 9 bits
+Word            energy [19:0], stamp [31:20]
+==============  ==============================
+
+Bank b is macro Gb and belongs to lane b. A cell outside the grid reads as zero energy, receives no
+deposit and causes no macro access.
+
+For example, cell (5, 3) has ring column 5, bank {1, 1} = 3 and address {1, 2} = 34.
+
+
+Shot time and age
+=================
+
+The shot time T is a 12-bit counter, zero after a core reset. Every shot is evaluated at the current T,
+and after the shot T advances by TIME_STEP (1 to 5, modulo 4096), so every shot has its own time.
+A stripe start also advances T by one step (see Stripe start).
+
+A word (E, s) read by a shot at time T from ring column p has these ages (all modulo 4096)::
+
+    age     = (T - s)    mod 4096
+    col_age = (T - R[p]) mod 4096
+
+where R[p] is the column's recycle stamp and L[p] its live flag (see Scroll). The word reads as zero
+energy when
+
+* age >= 2048, or
+* L[p] is set and age > col_age (the word was written before the column was last recycled).
+
+Otherwise it reads as E, in age bucket age[10:7]. The 16 buckets are 128 time units wide and cover ages
+0 to 2,047.
+
+The reference model keeps true, unbounded write times and applies the same rule in that form: a word
+reads as zero when its true age is 2,048 or more, or when it was written before its column's last
+recycle. The hardware's 12-bit arithmetic gives the same result as long as no word holding energy is
+left unscrubbed for 4,096 units, which the scrub guarantees (see Scrub).
+
+
+Arithmetic
+==========
+
+Every rounding is half up: add half of the last kept bit, then shift right (floor). Sums and doses
+saturate at their widths.
+
+Window sum
+----------
+
+The weight table W holds 64 entries of U0.14, indexed by i = 4 x bucket + class. For each of the 16
+window cells::
+
+    prod = (E * W[4*bucket + class] + 2^13) >> 14        20 x 14 bits, result fits 20 bits
+
+A cell that reads as zero, or lies outside the grid, gives prod = 0. Each lane accumulates its four
+products in 22 bits, and the window sum SUM is the sum of the four lane sums, saturated to 24 bits.
+The saturation cannot trigger (16 products of at most 2^20 - 1), but it is in the RTL.
+
+Correction
+----------
+
+The piecewise-linear table PWL holds 32 segments of {slope [31:16] signed, base [15:0] U1.15}::
+
+    X    = SUM >> SUM_SHIFT                        SUM_SHIFT 0 to 15
+    Xs   = min(X, 2^15 - 1)
+    seg  = Xs[14:10]                               frac = Xs[9:0]
+    f    = PWL[seg].base + ((PWL[seg].slope * frac + 2^9) >>> 10)
+    f    = clamp(f, 0, 65535)                      U1.15
+    dose_out = min(65535, (dose * f + 2^14) >> 15)
+
+The product slope x frac is 26 bits signed and the shift is arithmetic, so a negative correction rounds
+half up as well (-121.68 becomes -122). The sum f needs 18 bits signed before the clamp. At reset every
+segment is base 0x8000 and slope 0, a factor of exactly 1.0, and dose_out equals dose.
+
+Deposit
+-------
+
+The deposit energy of a shot is computed once::
+
+    P = dose * w * h                                      32 bits, cannot overflow
+    D = min(2^20 - 1, (P * DEP_SCALE + 2^23) >> 24)       48-bit product, 20-bit result
+
+It is split over the class-0 cells by bilinear shares in U1.12, which sum to exactly 4096::
+
+    s(c0x,   c0y)   = (64 - fx) * (64 - fy)
+    s(c0x+1, c0y)   = fx * (64 - fy)
+    s(c0x,   c0y+1) = (64 - fx) * fy
+    s(c0x+1, c0y+1) = fx * fy
+    e = (D * s + 2^11) >> 12                              e <= D
+
+A shot centred on a cell centre (fx = fy = 0) gives that cell a share of 4096, which is 1.0 and needs
+the thirteenth bit. The four share energies are rounded separately, so their sum can differ from D by
+up to two.
+
+Update
+------
+
+Each class-0 cell that lies in the grid is written back as::
+
+    E_new = min(2^20 - 1, prod0 + e)        written with stamp T
+
+where prod0 is that cell's class-0 product (its energy decayed by the class-0 weight, zero if it read as
+zero). The class-0 weights therefore define the decay of a cell's own energy. Cells outside the grid
+are not written. Every shot sees the grid as left by all earlier shots.
+
+
+Worked example
+==============
+
+The grid is empty after the clear, ORIGIN_X = ORIGIN_Y = 0, TIME_STEP = 5, DEP_SCALE = 5000, SUM_SHIFT = 0,
+and the tables hold their reset values except W[4] = 0x3C00 (0.9375, bucket 1, class 0) and
+PWL[1] = 0xFD44_7C00 (base 0x7C00 = 0.96875, slope -700).
+
+**First shot, centred on cell (5, 3).** A 4 um square shot (w = h = 64) with its centre on the centre of
+cell (5, 3), at x = 320, y = 192, dose = 1000, time T = 0.
+
+* qx = 320 + 32 - 0 - 32 = 320, so c0x = 5 and fx = 0. Likewise qy = 192, c0y = 3, fy = 0.
+* The window is columns 4 to 7 and rows 2 to 5. The class-0 cells are (5, 3) in bank 3 at address 34,
+  (6, 3) in bank 2 at 35, (5, 4) in bank 1 at 66 and (6, 4) in bank 0 at 67.
+* The largest window column is 7, below base + 48 = 48, so there is no scroll.
+* Every cell reads as zero, so SUM = 0, seg = 0, frac = 0 and f = 0x8000. The corrected dose is
+  (1000 x 32768 + 16384) >> 15 = 1000.
+* P = 1000 x 64 x 64 = 4,096,000 and D = (4,096,000 x 5000 + 2^23) >> 24 = 1221 (exactly 1220.70).
+* The shares are 4096, 0, 0, 0, so cell (5, 3) gets e = (1221 x 4096 + 2048) >> 12 = 1221 and is written
+  as energy 1221, stamp 0. The other three class-0 cells are written as energy 0, stamp 0.
+
+**Second shot, same place, at T = 200**, with 39 other shots in between in rows far from this window.
+
+* Cell (5, 3) has age 200, bucket 200 >> 7 = 1, class 0, so the weight is W[4] = 15360.
+* prod = (1221 x 15360 + 8192) >> 14 = 1145 (exactly 1144.69). The other 15 cells give 0, so SUM = 1145.
+* seg = 1, frac = 121. The slope term is (-700 x 121 + 512) >>> 10 = -83 (exactly -82.71), so
+  f = 31744 - 83 = 31661.
+* dose_out = (1000 x 31661 + 16384) >> 15 = 966 (exactly 966.22).
+* Cell (5, 3) is written as 1145 + 1221 = 2366 with stamp 200.
+
+**An off-centre shot.** w = 100, h = 30, x = 318, y = 249, dose = 1000 gives qx = 336 and qy = 232, so
+c0x = 5, fx = 16, c0y = 3, fy = 40. Then P = 3,000,000 and D = 894. The shares are 1152, 384, 1920 and
+640 (sum 4096) and the share energies are 251, 84, 419 and 140 for cells (5, 3), (6, 3), (5, 4) and
+(6, 4), which happen to sum to D.
+
+
+Update and bypass
+=================
+
+The class-0 product of lane b at S+3 plus its deposit share is the new word of that lane's class-0
+cell. The lane writes it through port B at S+4. At that same edge the next shot, if it follows at the
+full rate, reads its own class-0 cells. If that read names the address being written in the same bank,
+the read is not issued, because the macro does not resolve a read and a write of one address in one
+cycle. The lane keeps the written word in a register and its read-data stage takes that word at S+5 in
+place of the macro output. A read one edge or more after the write finds the new word in the macro.
+
+=====  ==========================================  ==============================================
+Edge   Shot A                                      Shot B (same cell, four cycles behind)
+=====  ==========================================  ==============================================
+4      Class-0 read of cell (5, 3)
+5      Read data registered
+6      Age, weight
+7      Product
+8      Accumulate, write cell (5, 3) with stamp T  Class-0 read of (5, 3) not issued
+9                                                  Read data taken from shot A's written word
+=====  ==========================================  ==============================================
+
+This loop (read, weight, multiply, write back, bypass) is four cycles long at four lanes and is fixed
+by the shot interval, so more pipelining cannot shorten it. It stays inside one lane and its bank.
+A stall freezes both shots and the written-word register together, so the bypass also holds when
+shot_out_ready is low at the write-back edge.
+
+
+Scroll
+======
+
+The grid follows the stripe along x. Instead of clearing the columns it leaves behind, the block keeps
+a 12-bit recycle stamp R[p] and a live flag L[p] in flip-flops for each of the 64 ring columns. base is
+an 11-bit column number. base, R and L are zero after a core reset.
+
+Each shot is scrolled at decode, before its window is read::
+
+    m = c0x + 2                                 the window's largest column
+    if m >= base + 48:
+        new_base = m - 47
+        for every column c in base .. new_base - 1 (at most all 64 ring columns):
+            R[c mod 64] = T,  L[c mod 64] = 1   T is this shot's time
+        base = new_base
+
+The shot's own window is then judged against the new base. A scroll of any distance takes one cycle and
+writes nothing to the macros. A recycled column's old words read as zero from this shot on, because they
+are older than the column. Words that this shot writes carry stamp T and have age = col_age, so they
+stay visible. The window's largest column is never above base + 47 after the scroll, so only the lower
+bound base <= c can put a cell outside the grid in x.
+
+In the hardware a live sweep visits one ring column per advance cycle and clears L[p] once col_age
+reaches 3,072. By then every old word of that column is older than 2,048 and reads as zero by age
+alone, so clearing the flag changes nothing that is read. The sweep uses 3,072 rather than 2,048 because
+the shot whose reads are still being issued trails the shot clock by a step or two. A column is visited
+every 64 advance cycles, in which T moves by at most 80 units, so the flag is cleared long before col_age
+could wrap at 4,096.
+
+
+Stripe start
+============
+
+Writing 1 to STRIPE[0] sets the stripe-start pending flag. The pending start is executed at the next
+advance edge (shot_out_ready high)::
+
+    base = 0
+    for every ring column p:  R[p] = T,  L[p] = 1
+    T = T + TIME_STEP
+
+The write itself ignores the stall, so a stripe start written while shot_out_ready is low stays pending
+until the first advance edge. No shot is read from the input buffer while the flag is set, so every shot
+after the start sees the new stripe. Because the start advances T, no word written before it can share
+a stamp with a shot after it. A stripe start writes nothing to the macros and needs no clear.
+
+STRIPE may be written only while the block is idle, and a pending start makes the block not idle, so a
+second STRIPE write, or a setup or table write, before the start has been executed is answered with
+ERROR. The
+start therefore always uses the TIME_STEP that was set before it.
+
+
+Scrub
+=====
+
+A word that no shot writes again keeps its stamp, and after 4,096 units its 12-bit age would wrap and
+make old energy look fresh. The scrub prevents this. In every bank it reads the words one after another
+through port B, in the advance cycles that updates and the clear leave free, and writes zero to a word
+that still holds energy and whose age against the shot clock is 2,112 or more. The threshold is 64 units
+above the read limit of 2,048 because the shot clock runs ahead of the shot whose reads are still being
+issued. The scrub only zeroes words that read as zero to every shot, so the reference model has no scrub.
+
+Its conflicts on port B are resolved as follows:
+
+* An update write always takes port B. A scrub read or write due in that cycle waits.
+* If an update writes the word after the scrub read it, the scrub's zero write is dropped, so the update
+  stands.
+* A scrub write that meets a port A window read of the same address in the same cycle is postponed to
+  the next free cycle, not dropped. The macro cannot resolve the pair, and the read must see the word
+  intact. A postponed write still obeys the rule above.
+* One zero write can wait. If a second one is due while the first still waits, the scrub repeats the
+  second word's read later.
+
+Updates use at most one port B cycle in four. In the worst case every word needs a read and a write, so a
+sweep of 512 words takes at most about 1,024 / (3/4) = 1,366 advance cycles, plus a few repeated reads.
+Shots and stripe starts together advance T by at most 5 units per 4 advance cycles, so a sweep spans at
+most about 1,710 units. A word is therefore zeroed by the time it is 2,111 + 1,710 = 3,821 units old, well
+before its age could wrap at 4,096. The stall freezes both the scrub and the shot time, so it does not
+change this bound.
+
+
+Clear after reset
+=================
+
+The macros' contents are unknown after power-up and after a core reset. When the core leaves reset, the
+clear engine writes zero to all 512 words of every grid bank through port B, one address per advance
+cycle, so it takes 512 advance cycles. STATUS.CLEARING is set and shot_in_ready stays low until it ends.
+A cleared word is all zero (energy 0, stamp 0) and reads as zero. Registers and tables may be written
+during the clear, since the clear touches only the grid macros. The input buffer macros need no clear.
+
+
+Stall
+=====
+
+The corrected-shot port has no skid buffer. The stall signal ``advance`` is shot_out_ready, buffered and
+nothing else. The whole core pipeline moves only at an edge where shot_out_ready is high, whether or not a
+shot is waiting at the output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Frozen while shot_out_ready is low
+     - Not affected
+   * - Every pipeline register, from the input buffer's read side to the output register
+     - The input buffer's write side and shot_in_ready
+   * - Port A of the input buffer, both ports of every grid bank (reads, updates, clear, scrub)
+     - Configuration registers and tables
+   * - The clear engine, the scrub and the live sweep
+     - The AHB-Lite slave and the clock-domain handshake
+   * - The shot time, base, recycle stamps and live flags
+     - The stripe-start pending flag, which the write sets
+
+shot_out_valid and shot_out_data are registers that load only at advance edges, so they hold while
+shot_out_ready is low. An output handshake takes place at every edge where both are high, and the
+register loads the next result at that same edge, so no shot is lost or repeated under any pattern of
+backpressure. The macros keep their outputs while their enables are low, so a frozen capture register
+reloads the same data when the stall ends. Every macro enable is advance ANDed with a registered request,
+and every pipeline clock gate is enabled by advance and, where needed, a registered qualifier. No other
+logic sits between shot_out_ready and those pins.
+
+
+Input buffer, run and idle
+==========================
+
+The input buffer holds 512 shots, the upper record half in macro IB0 and the lower half in IB1. A shot is
+accepted at an edge where shot_in_valid and shot_in_ready are both high, and is written through port B at
+that edge. The buffer count is the number of shots written and not yet read (0 to 512). Shots are read
+through port A in order, at advance edges at least four advance edges apart. Without a stall a shot can
+be read at the edge after it was accepted. No shot is read during the clear or while a stripe start is
+pending.
+
+shot_in_ready is a flip-flop. Let N be the buffer count before edge n and a = 1 if a shot is accepted at
+edge n. After edge n, shot_in_ready is high exactly when RUN is set, CLEARING is clear (both as they
+stood before the edge) and N + a < 512. A read at edge n is not counted, because it depends on
+shot_out_ready, which arrives too late to reach the west edge in the same cycle. With a full buffer
+shot_in_ready is therefore low for at least one cycle after each read.
+
+CTRL.RUN starts the corrector. Clearing RUN lowers shot_in_ready at most one edge after the core applies
+the write, which is before the write's OKAY response reaches the bus. Shots already accepted are not lost.
+They are read, corrected and delivered as usual, as long as shot_out_ready lets the pipeline advance.
+
+The block is idle (STATUS.IDLE) when all of these hold:
+
+* RUN is clear and shot_in_ready is low,
+* the input buffer is empty and its read stages (edges 1 and 2) hold no shot,
+* no shot is in the pipeline, including the output register (shot_out_valid is low), and
+* no stripe start is pending.
+
+Setup registers, tables and STRIPE may be written only while the block is idle. Because RUN is clear,
+no shot can arrive until RUN is set again by another access, so idle cannot end between the check and
+the write.
+
+
+Latency and throughput
+======================
+
+A shot accepted at edge 0 that finds the input buffer empty and the previous read at least four edges
+back is loaded into the output register at edge 16, so shot_out_valid is high with it after edge 16.
+Latency is counted in edges from the input handshake to the edge that loads the output register. It is
+16 cycles for shots offered at least four cycles apart with shot_out_ready high, and up to 19 for a shot
+that arrives less than four cycles after a shot that did not wait, against the limit of 19.
+
+A new shot is read every four advance cycles, so with shot_out_ready high the block delivers one shot
+every four cycles (28.75 Mshots/s at 115 MHz), also when shots arrive back to back and the buffer is full.
+Shots that wait in a filling buffer take longer than 19 cycles, which is queueing, not latency, so the
+latency figure is measured only on shots offered at least four cycles apart.
+
+
+Registers
+=========
+
+The AHB-Lite slave decodes a 12-bit address and transfers 32-bit words. Every register and table lives
+in the core (``clk``) domain and is reached through the clock-domain handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 44
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW, any time
+     - 0
+     - [0] RUN
+   * - 0x004
+     - STRIPE
+     - W idle, R
+     - 0
+     - Write: 1 in [0] starts a stripe, 0 does nothing. Read: [0] stripe start pending.
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - [0] IDLE, [1] CLEARING, [2] STRIPE_PENDING, [25:16] input buffer count
+   * - 0x00C
+     - TIME_STEP
+     - RW, setup
+     - 1
+     - [2:0] time step, 1 to 5
+   * - 0x010
+     - DEP_SCALE
+     - RW, setup
+     - 0
+     - [15:0] deposit scale
+   * - 0x014
+     - SUM_SHIFT
+     - RW, setup
+     - 0
+     - [3:0] window sum shift
+   * - 0x018
+     - ORIGIN
+     - RW, setup
+     - 0
+     - [15:0] ORIGIN_X, [31:16] ORIGIN_Y
+   * - 0x01C
+     - SHOT_TIME
+     - RO
+     - 0
+     - [11:0] shot time T
+   * - 0x100 + 4i, i = 0 .. 63
+     - WEIGHT[i]
+     - RW, table
+     - 0
+     - [13:0] weight, U0.14
+   * - 0x200 + 4i, i = 0 .. 31
+     - PWL[i]
+     - RW, table
+     - 0x0000_8000
+     - [15:0] base, U1.15, [31:16] slope, signed
+
+Unused bits read as zero, and written unused bits are ignored (so a TIME_STEP write of 0x9 sets 1).
+Setup and table registers (and STRIPE) may be written only while the block is idle. Every mapped
+register can be read at any time, and reading has no side effect. SHOT_TIME returns the T that the next
+shot to be decoded will use.
+
+Error responses
+---------------
+
+An access ends with the two-cycle ERROR response and changes nothing when it is
+
+* of a size other than a word (HSIZE not 2),
+* not word aligned, or to an unmapped address (0x020 to 0x0FC, 0x280 to 0xFFC),
+* a write to STATUS or SHOT_TIME,
+* a write to a setup register, a table or STRIPE while the block is not idle,
+* a write of a TIME_STEP value outside 1 to 5, or
+* any access while the core is in reset, as the slave sees it (see Resets).
+
+Every error except the last is decided in the core, so it comes back through the handshake after wait
+states like any other access. HTRANS IDLE and BUSY, and transfers with HSEL low, are answered OKAY with
+no wait state and no effect. NONSEQ and SEQ transfers are handled alike, one word each.
+
+
+Clock-domain handshake
+======================
+
+The slave (``hclk``) passes each NONSEQ or SEQ transfer to the core as one four-phase request and
+acknowledge, with a two-flop synchronizer (``rhc_sync``) in each direction.
+
+1. In the address phase the slave loads the address, direction and size registers. At the start of the
+   request it loads the write data and raises request. HREADYOUT is low from the address phase on.
+2. The core sees the synchronized request, decides the access (applies a write, or loads the read data),
+   loads the read data and response registers, and raises acknowledge.
+3. The slave sees the synchronized acknowledge, completes the transfer with OKAY (and HRDATA for a read)
+   or with ERROR, and lowers request.
+4. The core sees the request low and lowers acknowledge.
+
+The address, write data, direction and size registers on the hclk side and the read data and response
+registers on the clk side have no reset and load only for a new request, so each stays stable for as
+long as the other side may sample it. The slave starts no new request while its synchronized acknowledge
+is high, so it never replaces those registers while the core may still be using them. An access takes
+roughly two to three clk cycles for the request and two to three hclk cycles for the acknowledge, so a
+transfer sees about four to six wait states. The exact count varies with the phase of the clocks and is
+not part of the interface.
+
+The core's reset state is passed to the slave through a third synchronizer, which a fabric reset sets to
+"core in reset". The slave raises a request only while the synchronized flag shows the core running. If
+the flag shows the core in reset when a transfer starts, or while the slave waits for an acknowledge that
+has not come, the slave answers ERROR and lowers the request.
+
+
+Resets
+======
+
+Both clocks run during either reset. Each domain can be reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 14 46
+
+   * - Reset
+     - Assertion and release
+     - Minimum low time
+     - Effect
+   * - rst_n (core)
+     - Asserted asynchronously. Released through ``rhc_reset_sync``, so the core leaves reset on the
+       second clk edge after rst_n rises (third if the first flop resolves late). scan_mode bypasses
+       the synchronizer.
+     - 120 ns (6 hclk periods)
+     - Empties the input buffer and the pipeline (accepted shots are lost), returns registers, tables,
+       T, base, recycle stamps and live flags to their reset values, clears a pending stripe start and
+       restarts the grid clear. shot_in_ready and shot_out_valid are low from the assertion on.
+   * - hresetn (fabric)
+     - Asserted asynchronously and released on an hclk edge by the AHB system. It drives the slave's
+       flip-flops directly, with no synchronizer.
+     - 80 ns (4 hclk periods)
+     - Returns the slave to idle (HREADYOUT high, HRESP OKAY, HRDATA zero). The core, the shots and
+       every register keep running. A handshake in flight is applied on the core side exactly once, as
+       sent, or not at all.
+
+**Core reset alone.** The slave answers every access with ERROR from the time it sees the core in reset
+(at most three hclk edges after rst_n falls) until its synchronized flag shows the core running again
+(two or three hclk edges after the core leaves reset). A transfer waiting for its acknowledge when the
+core reset arrives ends with ERROR, unless the acknowledge had already entered the slave's synchronizer,
+in which case it ends as the core answered it. In both cases an access that the core applied before the
+reset has been undone by it, and the master finds every register at its reset value.
+
+**Fabric reset alone.** The request flip-flop clears at once. A request that the core has not yet seen
+is never applied. One that the core has seen, or sees through its synchronizer during the reset, is
+applied with the address and data that were sent, because those registers have no reset and nothing
+loads them until the slave starts a new request. After the release the flag synchronizer restarts from
+"core in reset", so a transfer whose address phase is sampled at the first hclk edge after hresetn rises
+is answered ERROR without effect. From the second edge on, transfers are served normally.
+
+**Minimum lengths.** The fabric reset must outlast the core's completion of an interrupted handshake. In
+the worst case a request captured just before the reset takes two or three clk edges through the
+synchronizer, one edge to be applied, and two more for the core to see it low and lower the acknowledge,
+at most five clk edges or 43.5 ns. hresetn low for 80 ns covers this, so after the release the
+acknowledge synchronizer samples a low acknowledge and the slave's first request starts cleanly. The core
+reset must be seen by the slave, which then answers ERROR and lowers any request before the core's
+request synchronizer leaves reset. That takes up to three hclk edges for the flag and one for the
+request, four hclk periods (80 ns). rst_n low for 120 ns leaves two hclk periods of margin, and the core
+then needs two or three more clk edges before it leaves reset.
+
+**Both together.** The slave answers ERROR until the flag shows the core running, which is after the
+core has left reset, so no request reaches a core in reset. After that, the clear runs for 512 advance
+cycles and shot_in_ready rises once RUN is set and the clear has ended.
+
+Every port is quiet while the logic behind it is in reset. shot_in_ready is low during a core reset and
+the following clear, and the slave accepts no transfer to the core while the core is in reset or while
+hresetn is low. Every control output (shot_in_ready, shot_out_valid, ahb_hreadyout, ahb_hresp) and
+ahb_hrdata is driven by a flip-flop with a reset, so none is unknown after either reset. shot_out_data
+is valid only while shot_out_valid is high.
+
+
+Floorplan
+=========
+
+The die is a 1.6:1 rectangle of about 2,240 x 1,400 um, wide east-west. The core is inset by 20 um on
+every side, which holds the power ring, so it is 2,200 x 1,360 um (2.992 mm2). The keep-out for the
+chip's process monitor is the 150 um square at the die's north-east corner, 130 x 130 um of it inside the
+core. The die is sized so that standard cells (without fill) and macros fill 52% of the core less the
+keep-out.
+
+=========================================  =================
+Item                                       Area
+=========================================  =================
+Standard cells, placed (estimate)          0.650 mm2
+Macros, 6 x 685.49 x 219.77 um             0.904 mm2
+Total                                      1.554 mm2
+Core less keep-out, 2.992 - 0.017          2.975 mm2
+Utilization                                52.2%
+=========================================  =================
+
+Solving (1.6H - 40)(H - 40) - 16,900 um2 = 1.554 mm2 / 0.52 for the die height gives H = 1,403 um and a
+width of 2,245 um, which we round to 2,240 x 1,400 um. The outline is recomputed in the same way from the
+synthesized area at RTL freeze and then stays fixed. The cell-area estimate comes from about 31,000
+placed cells, and the cell count limit of 62,000 is a ceiling on the synthesized count, not a size to
+fill.
+
+Macros
+------
+
+Shots flow west to east along a channel at mid-height: west pins, input buffer, decode, lanes,
+correction, east pins. The grid banks sit in two rows above and below the channel with their pins facing
+it. The macros use Metal1 to Metal4 and have every signal pin on one long edge, so nothing crosses a
+bank north-south.
+
+======  ======  ===========================  ===========  ===========================
+Macro   Role    Lower-left corner (um)       Orientation  Pin edge
+======  ======  ===========================  ===========  ===========================
+G0      Bank 0  (620, 1160.23)               R0           South, facing the channel
+G1      Bank 1  (1365, 1160.23)              R0           South
+G2      Bank 2  (620, 20)                    MX           North, facing the channel
+G3      Bank 3  (1365, 20)                   MX           North
+IB0     High    (20, 760)                    R0           South, across the IB channel
+IB1     Low     (20, 420)                    MX           North, across the IB channel
+======  ======  ===========================  ===========  ===========================
+
+The north banks are flush with the core's top edge and the south banks with its bottom edge. The 60 um
+gaps between G0 and G1 and between G2 and G3 carry the clock and little else, and the placer keeps
+logic out of them. IB0 and IB1 face each other across a 120 um channel (y 640 to 760) that holds the
+read-data registers, the tie cells of the unused BIST and mask pins and the hold-delay cells of the
+shot_in pins.
+
+Halos are 10 um on a macro's pin edge and 40 um on its other edges. The 10 um halo keeps the read-data
+registers within about 50 um of their pins, well inside the 64 fF that A_DOUT may drive (about 370 um of
+wire). G1's east halo ends at x = 2,090, where the keep-out begins.
+
+Regions
+-------
+
+================================================  ===================================================
+Logic                                             Place
+================================================  ===================================================
+Lane 0 to 3                                       Strips 130 um deep along each bank's pin edge
+                                                  (y 1,020 to 1,150 north, y 250 to 380 south)
+Decode, weight table and row broadcast            Channel centre, west of the gap between the banks
+Lane sum, PWL table, correction, output register  East end of the channel, below the keep-out
+AHB slave, handshake, synchronizers               South-west corner, below IB1
+================================================  ===================================================
+
+The lane strips are 130 um deep so that they end where the input buffer's 40 um halos begin (y 380 and
+y 1,020).
+
+Keep-out
+--------
+
+The keep-out (x 2,090 to 2,240, y 1,250 to 1,400) has a hard placement blockage and routing blockages on
+Metal1 to Metal3. Metal4 and Metal5 signals and the TopMetal1 straps may cross it. No buffer of any net
+may be placed there.
+
+Pins
+----
+
+===================================================  ===========================================
+Pins                                                 Edge
+===================================================  ===========================================
+shot_in_valid, shot_in_data[63:0], shot_in_ready     West, y 640 to 760, the mouth of the IB channel
+shot_out_valid, shot_out_data[63:0], shot_out_ready  East, y 620 to 780, far below the keep-out
+clk, rst_n                                           South, x 1,315 to 1,355 (gap of G2 and G3)
+ahb_*, hclk, hresetn                                 South, x 40 to 600
+scan_en, scan_mode, scan_in[8:0], scan_out[8:0]      South, x 40 to 600
+===================================================  ===========================================
+
+This puts 66 pins on each of the west and east edges and 110 on the south edge (108 of them in the
+560 um west part, a 5.2 um pitch). Pins on the west and east edges are on Metal3 and those on the south
+edge on Metal2.
+
+Signal routing uses Metal1 to Metal5. TopMetal1 carries only power, and TopMetal2 belongs to the chip.
+
+
+Clocking
+========
+
+==========  ==============  ===========  ====================================
+Clock       Period (func)   Shift mode   Uncertainty (setup, hold)
+==========  ==============  ===========  ====================================
+clk         8.70 ns         40 ns        260 ps, 50 ps
+hclk        20.0 ns         40 ns        600 ps, 50 ps
+==========  ==============  ===========  ====================================
+
+The clocks are asynchronous. Timing is signed off at the slow corner (1.08 V, 125 C) and at the fast
+corner, with propagated clocks and 5% on-chip variation.
+
+Clock trees
+-----------
+
+Each clock has one tree. The clk root is the south pin at x about 1,335 um, in the gap between G2 and
+G3, in the middle of the block. From there the tree runs north through that gap to the channel and
+through the gap between G0 and G1 to the north lanes. The hclk tree serves only the south-west corner.
+
+Clock gates are instances of ``rhc_clock_gate`` (sg13g2_slgcp_1, with scan_en on its test enable). Every
+pipeline stage of every lane, and every other group of registers, has its own gate, and no gate drives
+more than 16 registers. The gate is placed with its registers and the tree is buffered below it, which
+keeps the gate's lead over its registers at 0.3 to 0.6 ns. sg13g2_slgcp_1 has a single drive strength,
+and driving 64 registers directly would stretch its lead to about 1.3 ns. Table and configuration
+registers have gates of their own, enabled by their writes.
+
+The macros' clock pins are balanced to the mean of the registers within 150 ps. We use no useful skew in
+the first pass.
+
+Port budgets
+------------
+
+=========================  ===========  =============================================================
+Path                       External     Left inside the block (period - external - uncertainty)
+=========================  ===========  =============================================================
+shot_in to IB port B       3.5 ns in    8.70 - 3.5 - 0.26 = 4.94 ns, less MEN setup 0.97 = 3.97 ns
+shot_in_ready              3.5 ns out   4.94 ns from the clock edge to the pin
+shot_out_valid, data       4.3 ns out   8.70 - 4.3 - 0.26 = 4.14 ns
+shot_out_ready (advance)   4.0 ns in    See below
+ahb_* and hresetn          9.0 ns       20.0 - 9.0 - 0.6 = 10.4 ns
+scan_in, scan_out (shift)  16 ns        40 - 16 - 0.6 = 23.4 ns or more
+=========================  ===========  =============================================================
+
+Inputs are driven by sg13g2_buf_4 and outputs load 20 fF. Minimum delays are 0 ns, so the shot_in pins
+need hold-delay cells against the macros' hold time (up to 1.4 ns at slow).
+
+Stall budget
+------------
+
+shot_out_ready arrives 4.0 ns after the clock edge at the east pins and must reach every pipeline clock
+gate and macro enable in the same cycle. At a clock gate, whose clock pin leads its registers by up to
+0.6 ns and whose GATE setup is about 0.37 ns at slow::
+
+    8.70 - 4.0 - 0.26 - 0.37 - 0.6 = 3.47 ns       (3.77 ns for a gate with a 0.3 ns lead)
+
+At a macro, with MEN setup up to 0.97 ns at slow and the clock pin up to 150 ps early::
+
+    8.70 - 4.0 - 0.26 - 0.97 - 0.15 = 3.32 ns
+
+In that time the signal crosses up to 1.9 mm, from the east pins to port A of the input buffer macros,
+and fans out (fan-out at most 8, three or four levels) to about 180 gate enables and ten macro enables
+(both ports of the four banks, port A of the two buffer macros). Our estimate is about 2 ns with derates,
+which leaves about 1.3 ns. The net is routed as a planned tree on Metal4 and Metal5 along the channel's
+centre line from the east edge, with none of its buffers in the north-east corner. No timing exception
+applies to it, nor to the shot time or the table outputs.
+
+The shot-interval loop
+----------------------
+
+The loop of Update and bypass has four stages, each a full cycle of 8.44 ns after uncertainty. The
+macros' clock-to-output is 6.6 to 6.9 ns at slow, which leaves about 1.5 ns at S+1 for the wire, the
+bypass multiplexer and setup, or about 0.5 ns after derates. The 20 x 14 product takes about 5.6 ns. The
+write-back at S+4 adds the share and saturates, and the macros' address and data setup is negative, so
+the write itself is not critical. Because the loop is fixed by the shot interval, a miss here can only be
+fixed by logic and placement, not by another stage.
+
+
+Power grid
+==========
+
+The supply nets are VDD and VSS. The grid has four parts.
+
+==================  =======================================================================
+Part                Structure
+==================  =======================================================================
+Rails               Metal1, along every cell row
+Straps              TopMetal1, vertical over the whole die, VDD and VSS alternating. They
+                    are the block's supply pins and reach the rails through via stacks at
+                    every crossing.
+Stripes             Metal5, horizontal, over every macro and across the channel, tied to the
+                    straps above them
+Ring                Metal5 on the north and south sides, TopMetal1 on the east and west sides,
+                    in the 20 um margin around the core
+==================  =======================================================================
+
+The macros' supplies are on Metal4. VDD! covers only the 47 um band along the macro's pin edge, VDDARRAY!
+the rest of its height, and VSS! the full height. Every macro therefore gets at least one Metal5 VDD
+stripe across the pin-edge band and more across the array, and VDD!, VDDARRAY! and the cells' VDD are one
+net. The Metal5 stripes are 2.0 um wide at a pitch of 30.24 um (eight cell rows), which puts at least one
+VDD stripe across every 47 um band. The TopMetal1 straps are 4.0 um wide at a pitch of 75.6 um. The ring is 5 um per net with 2 um spacing and a 4.5 um offset from the core, 16.5 um in all, which
+fits the 20 um margin. Nothing is drawn on TopMetal2, which the chip uses for its own straps. The chip's
+TopMetal2 straps reach the block through TopVia2 where they cross our TopMetal1 straps.
+
+The block is estimated at 80 to 110 mW at typical, about 92 mA at 1.2 V. The static IR-drop limit is 3%
+per rail (36 mV). TopMetal1 (21 mohm per square) and the short Metal1 rail segments between straps drop
+well under a millivolt, so most of the budget is left for the distance between the chip's TopMetal2
+crossings, which the integration notes state.
+
+
+Scan
+====
+
+Every flip-flop is a scan flip-flop. There are nine chains, stitched after global placement in placement
+order.
+
+=========  ========  =======================================================================
+Chains     Clock     Contents
+=========  ========  =======================================================================
+0 to 7     clk       Every core flip-flop, about 600 each (about 4,800 to 5,000 in all)
+8          hclk      Every fabric flip-flop (the AHB-Lite slave and its synchronizers, 100 to
+                     350)
+=========  ========  =======================================================================
+
+The eight core chains are balanced within 10%: the longest may hold at most 10% more flip-flops than the
+shortest. The fabric domain is too small to balance against them, so it is one chain of its own. No chain
+ends on the first stage of a synchronizer. scan_in[k] feeds chain k and scan_out[k] is its last
+flip-flop. In the RTL scan_out is tied low, and the stitching connects it.
+
+Test controls:
+
+* scan_en opens every clock gate through its test enable and selects the scan inputs.
+* scan_mode bypasses the core reset synchronizer, so rst_n resets the core directly.
+* While scan_en is high every macro enable is held low, so the macros, which are not in the chains, keep
+  their contents and draw no current during shift.
+
+The shift mode runs both clocks at 40 ns (25 MHz), with scan_en = 1 and scan_mode = 1. A chain of 625
+flip-flops loads in 25 us.
+
+
+Verification
+============
+
+The reference model takes the same register writes and shots as the block, in the order in which the
+block applies them, and returns the corrected records. It keeps no scrub, clear engine or live sweep,
+and it stores true write times. The self-checking testbench ``rhc_tb`` compares every output bit with
+the model and ends each run with BENCH PASS or BENCH FAIL. It has these runs:
+
+===============================  ======================================================================
+Run                              Content
+===============================  ======================================================================
+``+test=workload``               One shot every four cycles with shot_out_ready high, then back to
+                                 back. Prints FIGURE shot_interval_cycles (mean interval between
+                                 output handshakes, at most 4) and FIGURE latency_cycles (largest
+                                 latency of the paced phase, at most 19). Its activity gives power.
+``+test=backpressure +seed=1``   Random shot_out_ready and random arrivals (seeds 1, 2, 3)
+``+test=same_cell``              Back-to-back shots on one cell (the bypass)
+``+test=lines``                  Lines of maximum-width and of 4 um shots along x, a covered area of
+                                 16 x 16 um shots, a jump of more than 64 columns. The interval stays
+                                 4 and latency at most 19.
+``+test=aging``                  A cell left for more than 4,096 time units, then read
+``+test=centred``                A shot centred on a cell, and one with a zero fraction in one axis
+``+test=ahb``                    Programming and every error response
+``+test=resets +seed=1``         Each reset alone and both together, in mid-traffic, at minimum
+                                 length, from random start states, with an access in the first cycle
+                                 after each reset ends (seeds 1 and 2)
+``+test=review``                 A scrub write meeting a window read, a stripe start while
+                                 shot_out_ready is low, a fabric reset in mid-handshake, RUN cleared
+                                 with buffered shots
+===============================  ======================================================================
+
+The stall test under random backpressure also runs on the final netlist.

@@ -1,0 +1,156 @@
+// Dose correction from the window sum
+//
+// The four lane sums are added, shifted and clamped to a 15-bit index whose top five bits pick a segment
+// of the piecewise-linear table and whose low ten bits interpolate along it. The resulting U1.15 factor
+// scales the shot's dose, which is taken together with the lane sums and carried down the four stages.
+module rhc_correct (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             advance,
+    input  logic             test_enable,
+    input  logic [3:0][21:0] lane_acc,
+    input  logic             acc_valid,
+    input  logic [15:0]      dose,
+    input  logic [3:0]       sum_shift,
+    input  logic             pwl_wr_en,
+    input  logic [4:0]       pwl_wr_index,
+    input  logic [31:0]      pwl_wr_data,
+    input  logic [4:0]       pwl_rd_index,
+    output logic [31:0]      pwl_rd_data,
+    output logic [15:0]      dose_out,
+    output logic             out_valid
+);
+
+    localparam logic [31:0] SEGMENT_RESET = 32'h0000_8000;
+
+    logic [31:0][31:0]  segment;
+
+    logic [23:0]        window_sum;
+    logic               sum_valid;
+    logic [23:0]        shifted_sum;
+    logic [15:0]        sum_dose;
+    logic [14:0]        index;
+
+    logic               lookup_valid;
+    logic [15:0]        lookup_base;
+    logic [15:0]        lookup_slope;
+    logic [9:0]         lookup_fraction;
+    logic [15:0]        lookup_dose;
+    logic signed [15:0] slope;
+    logic signed [10:0] fraction;
+    logic signed [26:0] ramp;
+    logic [18:0]        factor_wide;
+    logic [15:0]        factor_next;
+
+    logic               factor_valid;
+    logic [15:0]        factor;
+    logic [15:0]        factor_dose;
+    logic [17:0]        scaled;
+    logic [15:0]        dose_next;
+
+    // Segment table
+    for (genvar i = 0; i < 32; i++) begin : gen_segment
+        rhc_gated_reg #(
+            .WIDTH       (32),
+            .HAS_RESET   (1'b1),
+            .RESET_VALUE (SEGMENT_RESET)
+        ) u_segment (
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .enable      (pwl_wr_en & (pwl_wr_index == 5'(i))),
+            .test_enable (test_enable),
+            .d           (pwl_wr_data),
+            .q           (segment[i])
+        );
+    end
+
+    assign pwl_rd_data = segment[pwl_rd_index];
+
+    // Lane sum and shift
+    // Four 22-bit sums cannot pass 24 bits, so the 24-bit window sum needs no saturation.
+    assign window_sum = {2'd0, lane_acc[0]} + {2'd0, lane_acc[1]} + {2'd0, lane_acc[2]} + {2'd0, lane_acc[3]};
+
+    rhc_gated_reg #(
+        .WIDTH (40)
+    ) u_sum (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (advance & acc_valid),
+        .test_enable (test_enable),
+        .d           ({window_sum >> sum_shift, dose}),
+        .q           ({shifted_sum, sum_dose})
+    );
+
+    // Segment lookup
+    assign index = (shifted_sum[23:15] != 9'd0) ? 15'h7FFF : shifted_sum[14:0];
+
+    rhc_gated_reg #(
+        .WIDTH (58)
+    ) u_lookup (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (advance & sum_valid),
+        .test_enable (test_enable),
+        .d           ({segment[index[14:10]], index[9:0], sum_dose}),
+        .q           ({lookup_slope, lookup_base, lookup_fraction, lookup_dose})
+    );
+
+    // Factor
+    assign slope = lookup_slope;
+    assign fraction = {1'b0, lookup_fraction};
+    assign ramp = slope * fraction + 27'sd512;
+    assign factor_wide = {3'd0, lookup_base} + 19'(ramp >>> 10);
+
+    always_comb begin
+        if (factor_wide[18]) begin
+            factor_next = 16'd0;
+        end else if (factor_wide[17:16] != 2'd0) begin
+            factor_next = 16'hFFFF;
+        end else begin
+            factor_next = factor_wide[15:0];
+        end
+    end
+
+    rhc_gated_reg #(
+        .WIDTH (32)
+    ) u_factor (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (advance & lookup_valid),
+        .test_enable (test_enable),
+        .d           ({factor_next, lookup_dose}),
+        .q           ({factor, factor_dose})
+    );
+
+    // Corrected dose
+    assign scaled = 18'((factor_dose * factor + 33'd16384) >> 15);
+    assign dose_next = (scaled[17:16] != 2'd0) ? 16'hFFFF : scaled[15:0];
+
+    rhc_gated_reg #(
+        .WIDTH     (16),
+        .HAS_RESET (1'b1)
+    ) u_dose_out (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (advance & factor_valid),
+        .test_enable (test_enable),
+        .d           (dose_next),
+        .q           (dose_out)
+    );
+
+    // Stage valids
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_valid <= 1'b0;
+            lookup_valid <= 1'b0;
+            factor_valid <= 1'b0;
+            out_valid <= 1'b0;
+        end else if (advance) begin
+            sum_valid <= acc_valid;
+            lookup_valid <= sum_valid;
+            factor_valid <= lookup_valid;
+            out_valid <= factor_valid;
+        end
+    end
+
+endmodule

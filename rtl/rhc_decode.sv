@@ -1,0 +1,485 @@
+// Shot decode, grid scroll and the command stream to the lanes.
+// A record is decoded into its window and scrolled against the grid base in one cycle, and the window
+// goes to the lanes as four class commands on the next four advance edges. The deposit and its four
+// bilinear shares follow in a five-stage pipeline that meets the class-0 write-back. The 64 ring columns
+// keep a recycle stamp and a live flag, so that a scroll of any distance takes one cycle and no macro write.
+module rhc_decode (
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              advance,
+    input  logic              test_enable,
+    input  logic [63:0]       record,
+    input  logic              record_valid,
+    input  logic [15:0]       origin_x,
+    input  logic [15:0]       origin_y,
+    input  logic [2:0]        time_step,
+    input  logic [15:0]       dep_scale,
+    input  logic              stripe_write,
+    output logic              stripe_pending,
+    output logic              clear_active,
+    output logic [8:0]        clear_addr,
+    output logic [11:0]       time_now,
+    output logic              cmd_valid,
+    output logic [1:0]        cmd_class,
+    output logic [11:0]       cmd_time,
+    output logic [3:0]        cmd_in_grid,
+    output logic [3:0][8:0]   cmd_addr,
+    output logic [3:0]        cmd_live,
+    output logic [3:0][11:0]  cmd_col_age,
+    output logic [3:0][19:0]  dep_energy
+);
+
+    // Record fields
+    logic [15:0] shot_x;
+    logic [15:0] shot_y;
+    logic [7:0]  shot_width;
+    logic [7:0]  shot_height;
+    logic [15:0] shot_dose;
+
+    assign shot_x      = record[15:0];
+    assign shot_y      = record[31:16];
+    assign shot_width  = record[39:32];
+    assign shot_height = record[47:40];
+    assign shot_dose   = record[63:48];
+
+    // Shot time, base and stripe start
+    logic [11:0] shot_clock;
+    logic [10:0] base;
+    logic [10:0] base_next;
+    logic        time_enable;
+
+    assign time_enable = advance & (record_valid | stripe_pending);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stripe_pending <= 1'b0;
+        end else begin
+            stripe_pending <= stripe_write | (stripe_pending & ~advance);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shot_clock <= '0;
+            base       <= '0;
+        end else if (time_enable) begin
+            shot_clock <= shot_clock + {9'd0, time_step};
+            base       <= stripe_pending ? 11'd0 : base_next;
+        end
+    end
+
+    assign time_now = shot_clock;
+
+    // Shot centre against the cell centres
+    logic [18:0]        centre_x;
+    logic [18:0]        centre_y;
+    logic signed [13:0] column;
+    logic signed [13:0] row;
+    logic signed [13:0] base_signed;
+    logic               scroll;
+    logic [3:0]         column_in_grid;
+    logic [3:0]         column_recycled;
+    logic [3:0]         row_in_grid;
+
+    assign centre_x    = {3'd0, shot_x} + {12'd0, shot_width[7:1]} - {3'd0, origin_x} - 19'd32;
+    assign centre_y    = {3'd0, shot_y} + {12'd0, shot_height[7:1]} - {3'd0, origin_y} - 19'd32;
+    assign column      = {centre_x[18], centre_x[18:6]};
+    assign row         = {centre_y[18], centre_y[18:6]};
+    assign base_signed = {3'd0, base};
+
+    // Window columns and rows, offsets -1 .. 2 at index 0 .. 3
+    assign scroll = column >= base_signed + 14'sd46;
+
+    for (genvar j = 0; j < 4; j++) begin : gen_window_edge
+        localparam logic signed [13:0] LOW  = 14'sd1 - 14'(j);
+        localparam logic signed [13:0] HIGH = 14'sd32 - 14'(j);
+        localparam logic signed [13:0] NEW  = 14'sd65 - 14'(j);
+
+        assign column_in_grid[j]  = scroll | (column >= base_signed + LOW);
+        assign column_recycled[j] = column >= base_signed + NEW;
+        assign row_in_grid[j]     = (row >= LOW) & (row <= HIGH);
+    end
+
+    logic [10:0] scroll_base;
+
+    assign scroll_base = column[10:0] - 11'd45;
+    assign base_next   = scroll ? scroll_base : base;
+
+    // Decode stage registers
+    logic [5:0]  window_column;
+    logic [4:0]  window_row;
+    logic [3:0]  window_column_in_grid;
+    logic [3:0]  window_column_recycled;
+    logic [3:0]  window_row_in_grid;
+    logic        window_scroll;
+    logic [10:0] window_old_base;
+    logic [11:0] window_time;
+    logic [5:0]  fraction_x;
+    logic [5:0]  fraction_y;
+    logic [23:0] dose_width;
+    logic [23:0] height_scale;
+    logic [23:0] dose_width_next;
+    logic [23:0] height_scale_next;
+    logic        decode_enable;
+
+    assign dose_width_next   = shot_dose * shot_width;
+    assign height_scale_next = shot_height * dep_scale;
+
+    assign decode_enable = advance & record_valid;
+
+    rhc_gated_reg #(
+        .WIDTH (107)
+    ) u_decode_stage (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (decode_enable),
+        .test_enable (test_enable),
+        .d           ({column[5:0], row[4:0], column_in_grid, column_recycled, row_in_grid, scroll, base,
+                       shot_clock, centre_x[5:0], centre_y[5:0], dose_width_next, height_scale_next}),
+        .q           ({window_column, window_row, window_column_in_grid, window_column_recycled,
+                       window_row_in_grid, window_scroll, window_old_base, window_time, fraction_x,
+                       fraction_y, dose_width, height_scale})
+    );
+
+    // Stage valid flags and the class sequence
+    logic       decode_valid;
+    logic       product_valid;
+    logic       deposit_valid;
+    logic       column_valid;
+    logic       current_valid;
+    logic [1:0] current_class;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            decode_valid  <= 1'b0;
+            product_valid <= 1'b0;
+            deposit_valid <= 1'b0;
+            column_valid  <= 1'b0;
+            current_valid <= 1'b0;
+            current_class <= 2'd0;
+        end else if (advance) begin
+            decode_valid  <= record_valid;
+            product_valid <= decode_valid;
+            deposit_valid <= product_valid;
+            column_valid  <= deposit_valid;
+            if (record_valid) begin
+                current_valid <= 1'b1;
+                current_class <= 2'd0;
+            end else if (current_valid) begin
+                current_valid <= current_class != 2'd3;
+                current_class <= current_class + 2'd1;
+            end
+        end
+    end
+
+    // Column and row pairs by parity: classes 1 and 3 take the outer columns, 2 and 3 the outer rows
+    logic       outer_columns;
+    logic       outer_rows;
+    logic [4:0] column_half;
+    logic [3:0] row_half;
+    logic [1:0][4:0] column_index;
+    logic [1:0][1:0] column_offset;
+    logic [1:0][3:0] row_index;
+    logic [1:0][1:0] row_offset;
+
+    assign outer_columns = current_class[0];
+    assign outer_rows    = current_class[1];
+    assign column_half   = window_column[5:1];
+    assign row_half      = window_row[4:1];
+
+    always_comb begin
+        if (outer_columns) begin
+            column_index[0]  = column_half + {4'd0, ~window_column[0]};
+            column_index[1]  = window_column[0] ? column_half + 5'd1 : column_half - 5'd1;
+            column_offset[0] = window_column[0] ? 2'd0 : 2'd3;
+            column_offset[1] = window_column[0] ? 2'd3 : 2'd0;
+        end else begin
+            column_index[0]  = column_half + {4'd0, window_column[0]};
+            column_index[1]  = column_half;
+            column_offset[0] = window_column[0] ? 2'd2 : 2'd1;
+            column_offset[1] = window_column[0] ? 2'd1 : 2'd2;
+        end
+    end
+
+    always_comb begin
+        if (outer_rows) begin
+            row_index[0]  = row_half + {3'd0, ~window_row[0]};
+            row_index[1]  = window_row[0] ? row_half + 4'd1 : row_half - 4'd1;
+            row_offset[0] = window_row[0] ? 2'd0 : 2'd3;
+            row_offset[1] = window_row[0] ? 2'd3 : 2'd0;
+        end else begin
+            row_index[0]  = row_half + {3'd0, window_row[0]};
+            row_index[1]  = row_half;
+            row_offset[0] = window_row[0] ? 2'd2 : 2'd1;
+            row_offset[1] = window_row[0] ? 2'd1 : 2'd2;
+        end
+    end
+
+    // Recycle stamps and live flags of the ring columns
+    logic [63:0]       recycle_mask;
+    logic [11:0]       recycle_time;
+    logic [63:0][11:0] stamp;
+    logic [63:0]       live;
+    logic [1:0][11:0]  pair_stamp;
+    logic [1:0]        pair_live;
+
+    assign pair_stamp[0] = stamp[{column_index[0], 1'b0}];
+    assign pair_stamp[1] = stamp[{column_index[1], 1'b1}];
+    assign pair_live[0]  = live[{column_index[0], 1'b0}];
+    assign pair_live[1]  = live[{column_index[1], 1'b1}];
+
+    // Commands per bank, bank = {row parity, column parity}
+    logic [3:0]       bank_in_grid;
+    logic [3:0][8:0]  bank_addr;
+    logic [3:0]       bank_live;
+    logic [3:0][11:0] bank_col_age;
+
+    for (genvar b = 0; b < 4; b++) begin : gen_bank_command
+        localparam int CP = b % 2;
+        localparam int RP = b / 2;
+
+        logic recycled;
+
+        assign recycled        = window_column_recycled[column_offset[CP]];
+        assign bank_in_grid[b] = window_column_in_grid[column_offset[CP]] & window_row_in_grid[row_offset[RP]];
+        assign bank_addr[b]    = {row_index[RP], column_index[CP]};
+        assign bank_live[b]    = recycled | pair_live[CP];
+        assign bank_col_age[b] = recycled ? 12'd0 : window_time - pair_stamp[CP];
+    end
+
+    logic command_enable;
+
+    assign command_enable = advance & current_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cmd_valid <= 1'b0;
+        end else if (advance) begin
+            cmd_valid <= current_valid;
+        end
+    end
+
+    rhc_gated_reg #(
+        .WIDTH (106)
+    ) u_command (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (command_enable),
+        .test_enable (test_enable),
+        .d           ({current_class, window_time, bank_in_grid, bank_addr, bank_live, bank_col_age}),
+        .q           ({cmd_class, cmd_time, cmd_in_grid, cmd_addr, cmd_live, cmd_col_age})
+    );
+
+    // Columns that the scroll hands over, counted from the old base and turned onto the ring
+    logic [10:0]  scroll_distance;
+    logic [63:0]  scroll_run;
+    logic [127:0] scroll_run_twice;
+    logic [6:0]   scroll_turn;
+    logic [63:0]  scroll_mask;
+    logic [63:0]  recycle_mask_next;
+    logic         recycle_time_enable;
+
+    assign scroll_distance = base - window_old_base;
+
+    for (genvar i = 0; i < 64; i++) begin : gen_scroll_run
+        assign scroll_run[i] = scroll_distance > 11'(i);
+    end
+
+    assign scroll_run_twice = {scroll_run, scroll_run};
+    assign scroll_turn      = 7'd64 - {1'b0, window_old_base[5:0]};
+    assign scroll_mask      = window_scroll ? 64'(scroll_run_twice >> scroll_turn) : 64'd0;
+
+    assign recycle_mask_next   = decode_valid ? scroll_mask : {64{stripe_pending}};
+    assign recycle_time_enable = advance & (decode_valid | stripe_pending);
+
+    rhc_gated_reg #(
+        .WIDTH       (64),
+        .HAS_RESET   (1'b1)
+    ) u_recycle_mask (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (advance),
+        .test_enable (test_enable),
+        .d           (recycle_mask_next),
+        .q           (recycle_mask)
+    );
+
+    rhc_gated_reg #(
+        .WIDTH (12)
+    ) u_recycle_time (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (recycle_time_enable),
+        .test_enable (test_enable),
+        .d           (decode_valid ? window_time : shot_clock),
+        .q           (recycle_time)
+    );
+
+    // Live sweep, one column per advance cycle. A column is retired at age 3072 rather than 2048,
+    // because the shot whose commands are still going out trails the shot clock by one step.
+    logic [5:0]  sweep_column;
+    logic [11:0] sweep_age;
+    logic        sweep_retire;
+
+    assign sweep_age    = shot_clock - stamp[sweep_column];
+    assign sweep_retire = sweep_age >= 12'd3072;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_column <= '0;
+        end else if (advance) begin
+            sweep_column <= sweep_column + 6'd1;
+        end
+    end
+
+    for (genvar p = 0; p < 64; p++) begin : gen_column
+        logic stamp_enable;
+
+        assign stamp_enable = advance & recycle_mask[p];
+
+        rhc_gated_reg #(
+            .WIDTH     (12),
+            .HAS_RESET (1'b1)
+        ) u_stamp (
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .enable      (stamp_enable),
+            .test_enable (test_enable),
+            .d           (recycle_time),
+            .q           (stamp[p])
+        );
+
+        logic live_flag;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                live_flag <= 1'b0;
+            end else if (advance) begin
+                live_flag <= recycle_mask[p] | (live_flag & ~(sweep_retire & (sweep_column == 6'(p))));
+            end
+        end
+
+        assign live[p] = live_flag;
+    end
+
+    // Deposit: dose * width * height * scale, rounded at bit 24 and saturated to 20 bits
+    logic [35:0] low_product;
+    logic [35:0] high_product;
+    logic [35:0] low_product_next;
+    logic [35:0] high_product_next;
+    logic [13:0] product_fraction;
+    logic [13:0] deposit_fraction;
+    logic [24:0] deposit_wide;
+    logic [19:0] deposit;
+    logic [19:0] deposit_next;
+    logic        product_enable;
+    logic        deposit_enable;
+
+    assign low_product_next  = dose_width * height_scale[11:0];
+    assign high_product_next = dose_width * height_scale[23:12];
+    assign product_enable    = advance & decode_valid;
+
+    rhc_gated_reg #(
+        .WIDTH (86)
+    ) u_product_stage (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (product_enable),
+        .test_enable (test_enable),
+        .d           ({low_product_next, high_product_next, window_column[0], window_row[0], fraction_x, fraction_y}),
+        .q           ({low_product, high_product, product_fraction})
+    );
+
+    assign deposit_wide = 25'(({13'd0, low_product} + {1'b0, high_product, 12'd0} + 49'h0_0080_0000) >> 24);
+    assign deposit_next = (deposit_wide > 25'hF_FFFF) ? 20'hF_FFFF : deposit_wide[19:0];
+
+    assign deposit_enable = advance & product_valid;
+
+    rhc_gated_reg #(
+        .WIDTH (34)
+    ) u_deposit_stage (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (deposit_enable),
+        .test_enable (test_enable),
+        .d           ({deposit_next, product_fraction}),
+        .q           ({deposit, deposit_fraction})
+    );
+
+    // Bilinear split in x: the near column takes 64 - fx, the far column fx
+    logic [6:0]       weight_far_x;
+    logic [6:0]       weight_near_x;
+    logic [6:0]       weight_far_y;
+    logic [6:0]       weight_near_y;
+    logic [3:0][6:0]  bank_weight_y_next;
+    logic [25:0]      column_far_next;
+    logic [25:0]      column_near_next;
+    logic [25:0]      column_far;
+    logic [25:0]      column_near;
+    logic             column_parity;
+    logic [3:0][6:0]  bank_weight_y;
+    logic             column_enable;
+
+    assign weight_far_x     = {1'b0, deposit_fraction[11:6]};
+    assign weight_near_x    = 7'd64 - weight_far_x;
+    assign weight_far_y     = {1'b0, deposit_fraction[5:0]};
+    assign weight_near_y    = 7'd64 - weight_far_y;
+    assign column_far_next  = deposit * weight_far_x;
+    assign column_near_next = deposit * weight_near_x;
+    assign column_enable    = advance & deposit_valid;
+
+    for (genvar b = 0; b < 4; b++) begin : gen_weight_y
+        localparam logic RP = 1'(b / 2);
+
+        assign bank_weight_y_next[b] = (deposit_fraction[12] ^ RP) ? weight_far_y : weight_near_y;
+    end
+
+    rhc_gated_reg #(
+        .WIDTH (81)
+    ) u_column_stage (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (column_enable),
+        .test_enable (test_enable),
+        .d           ({column_far_next, column_near_next, deposit_fraction[13], bank_weight_y_next}),
+        .q           ({column_far, column_near, column_parity, bank_weight_y})
+    );
+
+    // Split in y and place by bank, rounded at bit 12; the four shares sum to the deposit
+    logic [3:0][19:0] energy_next;
+    logic             energy_enable;
+
+    for (genvar b = 0; b < 4; b++) begin : gen_energy
+        localparam logic CP = 1'(b % 2);
+
+        logic [25:0] column_energy;
+
+        assign column_energy  = (column_parity ^ CP) ? column_far : column_near;
+        assign energy_next[b] = 20'((column_energy * bank_weight_y[b] + 33'd2048) >> 12);
+    end
+
+    assign energy_enable = advance & column_valid;
+
+    rhc_gated_reg #(
+        .WIDTH (80)
+    ) u_energy (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (energy_enable),
+        .test_enable (test_enable),
+        .d           (energy_next),
+        .q           (dep_energy)
+    );
+
+    // Grid clear after reset
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_active <= 1'b1;
+            clear_addr   <= '0;
+        end else if (advance & clear_active) begin
+            clear_active <= clear_addr != 9'd511;
+            clear_addr   <= clear_addr + 9'd1;
+        end
+    end
+
+endmodule
