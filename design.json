@@ -29,8 +29,22 @@
     "files": ["model/rhc_model.sv", "tb/rhc_tb.sv"],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=same_cell",
+      "+test=lines",
+      "+test=aging",
+      "+test=centred",
+      "+test=ahb",
+      "+test=resets +seed=1",
+      "+test=review",
+      "+test=resets +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rhc_model.sv",

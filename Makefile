@@ -1,0 +1,38 @@
+# rhc: resist-heating dose corrector, IHP SG13G2
+
+SHELL := /bin/bash
+NUM_CORES ?= 8
+CONFIG := signoff/rhc.toml
+FLOW := $(MAKE) -C flow NUM_CORES=$(NUM_CORES)
+PLACED := build/flow/results/ihp-sg13g2/rhc/base/3_3_repair.odb
+OUT := build/signoff
+
+.PHONY: ci bench mutants place check-floorplan early signoff clean
+
+# Continuous integration
+ci:
+	tests/run_ci.sh
+
+# RTL checks
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(OUT)/bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(OUT)/mutants
+
+# Physical design through placement repair
+place:
+	$(FLOW) repair
+
+check-floorplan: place
+	$(FLOW) check
+
+early: place
+	signoff run $(CONFIG) --early $(PLACED) --out $(OUT)/early
+
+# Full sign-off from a clean build
+signoff:
+	signoff run $(CONFIG) -j $(NUM_CORES) --out $(OUT)/full
+
+clean:
+	rm -rf build/flow build/signoff

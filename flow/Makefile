@@ -1,0 +1,76 @@
+# rhc physical design: ORFS synthesis, then our own OpenROAD stages
+#   make -C flow place            run up to a stage
+#   make -C flow from-pdn         run again from a stage onwards
+
+ROOT := $(abspath ..)
+BUILD ?= $(ROOT)/build/flow
+NUM_CORES ?= 8
+SETTINGS ?= $(CURDIR)/settings.tcl
+RESULTS := $(BUILD)/results/ihp-sg13g2/rhc/base
+LOGS := $(BUILD)/logs/ihp-sg13g2/rhc/base
+REPORTS := $(BUILD)/reports/ihp-sg13g2/rhc/base
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export TMPDIR := /tmp
+export NUM_CORES RESULTS LOGS REPORTS SETTINGS
+
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
+OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
+
+STAGES := floorplan scan pdn place stitch repair
+floorplan_odb := 2_1_floorplan.odb
+scan_odb := 2_2_scan.odb
+pdn_odb := 2_3_pdn.odb
+place_odb := 3_1_place.odb
+stitch_odb := 3_2_stitch.odb
+repair_odb := 3_3_repair.odb
+
+.PHONY: all synth check check-bad-case $(STAGES) $(addprefix from-,synth $(STAGES))
+all: repair
+
+synth: $(RESULTS)/1_synth.odb
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))')
+export VERILOG_FILES ?= $(addprefix $(ROOT)/,$(RTL_FILES))
+$(RESULTS)/1_synth.odb: config.mk $(VERILOG_FILES)
+	$(ORFS) synth
+
+# Each stage reads the previous database and writes its own
+define stage
+$(1): $(RESULTS)/$($(1)_odb)
+$(RESULTS)/$($(1)_odb): $(2) $(1).tcl common.tcl $(SETTINGS) $(ROOT)/constraints/rhc_func.sdc
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(OPENROAD) $(CURDIR)/$(1).tcl 2>&1 | tee $(LOGS)/$(basename $($(1)_odb)).log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+SHELL := /bin/bash
+$(eval $(call stage,floorplan,$(RESULTS)/1_synth.odb))
+$(eval $(call stage,scan,$(RESULTS)/$(floorplan_odb)))
+$(eval $(call stage,pdn,$(RESULTS)/$(scan_odb)))
+$(eval $(call stage,place,$(RESULTS)/$(pdn_odb)))
+$(eval $(call stage,stitch,$(RESULTS)/$(place_odb)))
+$(eval $(call stage,repair,$(RESULTS)/$(stitch_odb)))
+
+# Floorplan and scan targets of the placed design
+CHECK = ODB=$(RESULTS)/$(repair_odb) $(OPENROAD) $(CURDIR)/check_floorplan.tcl
+check: $(RESULTS)/$(repair_odb)
+	$(CHECK)
+
+# The check must reject settings with a turned macro
+check-bad-case: $(RESULTS)/$(repair_odb)
+	@if SETTINGS=$(ROOT)/tests/cases/check_floorplan/turned_macro.tcl $(CHECK) > $(REPORTS)/check_bad_case.log 2>&1; then \
+	    echo "floorplan check passed a turned macro"; exit 1; \
+	else \
+	    grep "^FAIL settings turn macro G2" $(REPORTS)/check_bad_case.log || exit 1; \
+	    echo "floorplan check rejects a turned macro"; \
+	fi
+
+# Restart from a named stage: drop its database and every later one
+from-synth:
+	rm -f $(RESULTS)/1_*
+	$(MAKE) repair
+$(addprefix from-,$(STAGES)): from-%:
+	@drop=0; for s in $(STAGES); do \
+	    if [ $$s = $* ]; then drop=1; fi; \
+	    if [ $$drop = 1 ]; then rm -vf $(RESULTS)/*_$$s.odb; fi; \
+	done
+	$(MAKE) repair

@@ -1,0 +1,118 @@
+# Floorplan: outline, tracks, macros, halos, keep-out and pins
+source [file dirname [info script]]/common.tcl
+load_stage 1_synth.odb
+set block [ord::get_db_block]
+
+# Netlist clean-up
+# Tie cells are split before the buffers go, since one tie can feed several buffers.
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
+remove_buffers
+
+# Outline and rows
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site
+
+# Tracks on the cells' grid, above it the kit's own
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing
+
+# Macros
+set core [$block getCoreArea]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+set core_left [microns [$core xMin]]
+set macros [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set inst
+}]
+set macro_names [lmap inst $macros { string map {\\ {}} [$inst getName] }]
+foreach entry $macro_plan {
+    lassign $entry name role x row orientation
+    if {[llength [lsearch -all -exact $macro_names $name]] != 1} {
+        error "macro $role: no instance $name"
+    }
+    set inst [lindex $macros [lsearch -exact $macro_names $name]]
+    set height [microns [[$inst getMaster] getHeight]]
+    if {$x eq "west"} {
+        set x $core_left
+    }
+    switch $row {
+        north   { set y [expr {$core_top - $height}] }
+        south   { set y $core_bottom }
+        default { set y $row }
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+    puts "macro $role [$inst getName] at [$inst getLocation] $orientation"
+}
+if {[llength $macros] != [llength $macro_plan]} {
+    error "[llength $macros] macros in the netlist, [llength $macro_plan] planned"
+}
+
+# Halos as hard blockages, narrow on the pin edge (south in R0, north in MX)
+foreach inst $macros {
+    set box [$inst getBBox]
+    set narrow [um $halo_pin_edge]
+    set wide [um $halo_other]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    if {[$inst getOrient] eq "R0"} {
+        set below $narrow
+        set above $wide
+    } else {
+        set below $wide
+        set above $narrow
+    }
+    odb::dbBlockage_create $block [expr {$x1 - $wide}] [expr {$y1 - $below}] $x1 [expr {$y2 + $above}]
+    odb::dbBlockage_create $block $x2 [expr {$y1 - $below}] [expr {$x2 + $wide}] [expr {$y2 + $above}]
+    odb::dbBlockage_create $block $x1 [expr {$y1 - $below}] $x2 $y1
+    odb::dbBlockage_create $block $x1 $y2 $x2 [expr {$y2 + $above}]
+}
+
+# North-east keep-out
+lassign $keepout x1 y1 x2 y2
+odb::dbBlockage_create $block [um $x1] [um $y1] [um $x2] [um $y2]
+foreach name $keepout_layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    odb::dbObstruction_create $block $layer [um $x1] [um $y1] [um $x2] [um $y2]
+}
+
+# Rows stop at the macros and short of the keep-out, so that no rail runs through it
+cut_rows -halo_width_x $halo_other -halo_width_y $halo_pin_edge
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [um $y1] || [$box yMin] >= [um $y2] || [$box xMax] <= [um $x1]} continue
+    set site_width [[$row getSite] getWidth]
+    set sites [expr {([um $x1] - [$box xMin]) / $site_width}]
+    lassign [$row getOrigin] row_x row_y
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites $site_width
+    }
+}
+
+# Pins
+foreach entry $pin_plan {
+    lassign $entry edge low high ports
+    set pins {}
+    foreach object [get_ports *] {
+        set name [get_full_name $object]
+        if {[regsub {\[[0-9]+\]$} $name {}] in $ports} {
+            lappend pins $name
+        }
+    }
+    set_io_pin_constraint -pin_names $pins -region $edge:$low-$high
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1
+
+report_stage 2_1_floorplan
+save_stage 2_1_floorplan.odb

@@ -1,0 +1,54 @@
+# Placement repair: slew, capacitance and fanout, then setup in two passes, then legal placement
+source [file dirname [info script]]/common.tcl
+load_stage 3_2_stitch.odb
+
+# Test controls are freed here, so that repair builds the scan_en and scan_mode trees: under case analysis their
+# nets are skipped, and their unbuffered slew then spoils every macro enable. Sign-off holds them again.
+set test_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_controls
+set_input_delay -clock clk -max 3.5 $test_controls
+set_input_delay -clock clk -min 0.0 $test_controls
+set_input_delay -clock hclk -max 8.0 -add_delay $test_controls
+set_input_delay -clock hclk -min 0.0 -add_delay $test_controls
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+
+# Second pass against the constraints as signed off, where the stall paths to the clock gates lead
+read_sdc $sdc_file
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supplies reach every cell and macro
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Constraints as signed off: no unconstrained endpoint, no name that matches nothing
+estimate_parasitics -placement
+set setup_report $::env(REPORTS)/3_3_check_setup.rpt
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $setup_report
+if {[file size $setup_report] > 0} {
+    puts [read [open $setup_report]]
+    error "check_setup found faults in the constraints, see $setup_report"
+}
+
+report_stage 3_3_repair
+set file $::env(REPORTS)/3_3_repair_paths.rpt
+report_checks -corner $repair_corner -path_delay max -group_path_count 1 -digits 3 > $file
+report_worst_slack -max -digits 3 >> $file
+report_tns -digits 3 >> $file
+
+# Stall paths and macro reads
+set macros [get_cells -hierarchical -filter "ref_name == $sram_master"]
+set gate_enables [get_pins -hierarchical */GATE]
+set macro_enables [get_pins -of_objects $macros -filter "name =~ *_MEN"]
+set macro_reads [get_pins -of_objects $macros -filter "name =~ A_DOUT*"]
+report_checks -corner $repair_corner -from [get_ports shot_out_ready] -to $gate_enables -digits 3 >> $file
+report_checks -corner $repair_corner -from [get_ports shot_out_ready] -to $macro_enables -digits 3 >> $file
+report_checks -corner $repair_corner -through $macro_reads -digits 3 >> $file
+
+save_stage 3_3_repair.odb

@@ -1,0 +1,68 @@
+# rhc flow settings, by stage (microns unless stated)
+
+# Libraries
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set corner_libs [dict create \
+    slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib] \
+    fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]]
+set sdc_file [file normalize [file dirname [info script]]/../constraints/rhc_func.sdc]
+
+# Floorplan
+set die_area {0 0 2240 1400}
+set core_area {20.16 18.90 2219.52 1379.70}
+set site CoreSite
+
+# Macros: instance, role, lower-left x (or west), row (north, south or a y), orientation.
+# The north row sits flush with the core's top edge, the south row with its bottom edge and the input buffer with its west edge.
+set macro_plan {
+    {gen_lane[0].u_lane.u_bank.u_macro  G0   620 north R0}
+    {gen_lane[1].u_lane.u_bank.u_macro  G1  1365 north R0}
+    {gen_lane[2].u_lane.u_bank.u_macro  G2   620 south MX}
+    {gen_lane[3].u_lane.u_bank.u_macro  G3  1365 south MX}
+    {u_inbuf.u_ib0.u_macro             IB0  west  760 R0}
+    {u_inbuf.u_ib1.u_macro             IB1  west  420 MX}
+}
+# Halos: the pin edge gets the narrow one so that the read-data registers sit close to the pins
+set halo_pin_edge 10
+set halo_other 40
+
+# North-east keep-out for the chip's process monitor: no cells, no routing below Metal4
+set keepout {2090 1250 2240 1400}
+set keepout_layers {Metal1 Metal2 Metal3}
+
+# Pins: edge, range along it, ports (bus names match every bit)
+set pin_plan {
+    {left   640  760 {shot_in_valid shot_in_data shot_in_ready}}
+    {right  620  780 {shot_out_valid shot_out_data shot_out_ready}}
+    {bottom  40  600 {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready
+                      ahb_hrdata ahb_hreadyout ahb_hresp hclk hresetn
+                      scan_en scan_mode scan_in scan_out}}
+    {bottom 1315 1355 {clk rst_n}}
+}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Power grid
+set rail_width 0.44
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+set metal5_stripe_width 2.0
+set metal5_stripe_pitch 30.24
+set topmetal1_strap_width 4.0
+set topmetal1_strap_pitch 75.6
+set topmetal1_strap_offset 13.6
+
+# Scan
+set scan_chains 9
+
+# Placement
+set place_density 0.60
+set signal_layers {Metal2 Metal5}
+set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+
+# Repair
+set setup_margin 0.0
+set repair_corner slow

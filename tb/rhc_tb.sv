@@ -1,0 +1,1554 @@
+// Self-checking top-level testbench of the dose corrector
+module rhc_tb;
+  import rhc_model_pkg::*;
+
+  localparam bit [1:0] TransIdle = 2'b00;
+  localparam bit [1:0] TransBusy = 2'b01;
+  localparam bit [1:0] TransNonseq = 2'b10;
+
+  localparam int RespOkay = 0;
+  localparam int RespError = 1;
+  localparam int RespAbort = 2;
+
+  localparam bit [11:0] AddrCtrl = 12'h000;
+  localparam bit [11:0] AddrStripe = 12'h004;
+  localparam bit [11:0] AddrStatus = 12'h008;
+  localparam bit [11:0] AddrTimeStep = 12'h00C;
+  localparam bit [11:0] AddrDepScale = 12'h010;
+  localparam bit [11:0] AddrSumShift = 12'h014;
+  localparam bit [11:0] AddrOrigin = 12'h018;
+  localparam bit [11:0] AddrShotTime = 12'h01C;
+  localparam bit [11:0] AddrWeight = 12'h100;
+  localparam bit [11:0] AddrPwl = 12'h200;
+
+  localparam int BufferDepth = 512;
+
+  // Clocks, resets and pins
+  real clk_period;
+  real hclk_phase;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+
+  logic shot_in_valid = 1'b0;
+  logic [63:0] shot_in_data = '0;
+  logic shot_in_ready;
+  logic shot_out_valid;
+  logic [63:0] shot_out_data;
+  logic shot_out_ready = 1'b0;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = TransIdle;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  rhc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .shot_in_valid(shot_in_valid),
+    .shot_in_data(shot_in_data),
+    .shot_in_ready(shot_in_ready),
+    .shot_out_valid(shot_out_valid),
+    .shot_out_data(shot_out_data),
+    .shot_out_ready(shot_out_ready),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run options
+  string test_name;
+  int seed;
+  rhc_model model;
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 25) $display("CHECK FAILED at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Clock generation
+  // The plusarg period applies to clk; hclk gets a seed-dependent phase that never meets a clk edge.
+  initial begin
+    int phase_ps;
+    clk_period = 8.70;
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 8.70;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    phase_ps = 1000 + (seed * 3713) % 8000;
+    if (phase_ps % 50 == 0) phase_ps += 7;
+    hclk_phase = phase_ps / 1000.0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.001;
+    #(hclk_phase);
+    forever #10.0 hclk = ~hclk;
+  end
+
+  // Reset epochs
+  int core_epoch = 0;
+  int fabric_epoch = 0;
+
+  // Shot source
+  typedef struct {
+    bit [63:0] record;
+    longint in_cycle;
+    bit timed;
+  } expected_t;
+
+  bit [63:0] send_queue[$];
+  expected_t expected[$];
+  int in_gap_min = 0;
+  int in_gap_max = 0;
+  int in_gap_count = 0;
+  bit in_taken = 1'b0;
+  int ready_percent = 100;
+  bit ready_hold = 1'b0;
+  int ready_burst = 0;
+  longint cycle = 0;
+  longint shots_in = 0;
+  longint shots_out = 0;
+  bit timed_shots = 1'b0;
+  bit measure_interval = 1'b0;
+  longint interval_first = -1;
+  longint interval_last = -1;
+  longint interval_count = 0;
+  longint latency_max = 0;
+  bit out_presented = 1'b0;
+  bit out_waiting = 1'b0;
+  bit [63:0] out_held;
+  int typed_check_count = 0;
+  int typed_expect[$];
+
+  // Registered outputs must not move when the inputs change between clock edges
+  logic ready_before_drive;
+  logic valid_before_drive;
+  logic [63:0] data_before_drive;
+
+  always @(negedge clk) begin
+    #1.0;
+    if (rst_n && (shot_in_ready !== ready_before_drive || shot_out_valid !== valid_before_drive ||
+                  shot_out_data !== data_before_drive)) begin
+      fail("a shot port output changed between clock edges");
+    end
+  end
+
+  always @(negedge clk) begin
+    ready_before_drive = shot_in_ready;
+    valid_before_drive = shot_out_valid;
+    data_before_drive = shot_out_data;
+    if (shot_in_valid && !in_taken && send_queue.size() > 0) begin
+      // held until accepted; a flushed queue drops it
+      shot_in_data = send_queue[0];
+    end else begin
+      in_taken = 1'b0;
+      if (in_gap_count > 0) begin
+        in_gap_count--;
+        shot_in_valid = 1'b0;
+        shot_in_data = {$urandom, $urandom};
+      end else if (send_queue.size() > 0) begin
+        shot_in_valid = 1'b1;
+        shot_in_data = send_queue[0];
+      end else begin
+        shot_in_valid = 1'b0;
+        shot_in_data = {$urandom, $urandom};
+      end
+    end
+
+    if (ready_hold) begin
+      shot_out_ready = 1'b0;
+    end else if (ready_burst > 0) begin
+      ready_burst--;
+    end else if (ready_percent >= 100) begin
+      shot_out_ready = 1'b1;
+    end else begin
+      shot_out_ready = ($urandom % 100) < ready_percent;
+      if ($urandom % 16 == 0) ready_burst = $urandom % 24;
+    end
+  end
+
+  // Handshakes and scoreboard
+  always @(posedge clk) begin
+    cycle++;
+
+    if (shot_in_valid && shot_in_ready) begin
+      expected_t entry;
+      if (!rst_n) fail("shot accepted while the core is in reset");
+      if (send_queue.size() == 0 || send_queue[0] != shot_in_data) begin
+        fail("accepted shot is not the one offered");
+      end else begin
+        void'(send_queue.pop_front());
+      end
+      entry.record = model.process(shot_in_data);
+      entry.in_cycle = cycle;
+      entry.timed = timed_shots;
+      expected.push_back(entry);
+      shots_in++;
+      in_taken = 1'b1;
+      in_gap_count = in_gap_min + ((in_gap_max > in_gap_min) ? int'($urandom % (in_gap_max - in_gap_min + 1)) : 0);
+    end
+
+    if (out_waiting && rst_n) begin
+      if (!shot_out_valid) fail("shot_out_valid dropped while shot_out_ready was low");
+      else if (shot_out_data != out_held) fail("shot_out_data changed while shot_out_ready was low");
+    end
+
+    if (shot_out_valid && !out_presented && rst_n) begin
+      out_presented = 1'b1;
+      if (expected.size() > 0 && expected[0].timed) begin
+        longint latency;
+        latency = cycle - 1 - expected[0].in_cycle;
+        if (latency > latency_max) latency_max = latency;
+      end
+    end
+
+    out_waiting = 1'b0;
+    if (shot_out_valid && rst_n) begin
+      if (shot_out_ready) begin
+        out_presented = 1'b0;
+        if (expected.size() == 0) begin
+          fail($sformatf("unexpected output shot %h (lost or repeated)", shot_out_data));
+        end else begin
+          expected_t entry;
+          entry = expected.pop_front();
+          if (shot_out_data !== entry.record) begin
+            fail($sformatf("shot %0d: got %h expected %h (dose %0d, expected %0d)", shots_out,
+                           shot_out_data, entry.record, shot_out_data[63:48], entry.record[63:48]));
+          end
+          if (typed_expect.size() > 0) begin
+            int typed;
+            typed = typed_expect.pop_front();
+            typed_check_count++;
+            if (typed >= 0 && int'(shot_out_data[63:48]) != typed) begin
+              fail($sformatf("hand-computed case %0d: dose %0d, hand value %0d", typed_check_count,
+                             shot_out_data[63:48], typed));
+            end
+          end
+        end
+        shots_out++;
+        if (measure_interval) begin
+          if (interval_first < 0) interval_first = cycle;
+          interval_last = cycle;
+          interval_count++;
+        end
+      end else begin
+        out_waiting = 1'b1;
+        out_held = shot_out_data;
+      end
+    end
+  end
+
+  // Core reset drops every accepted shot and returns the model to reset
+  always @(negedge rst_n) begin
+    core_epoch++;
+    if (model != null) model.reset();
+    expected.delete();
+    typed_expect.delete();
+    send_queue.delete();
+    out_presented = 1'b0;
+    out_waiting = 1'b0;
+    ctrl_run = 1'b0;
+  end
+
+  always @(negedge hresetn) fabric_epoch++;
+
+  // AHB-Lite master
+  logic sampled_hready = 1'b1;
+  logic sampled_hresp = 1'b0;
+  logic [31:0] sampled_hrdata = '0;
+  bit ctrl_run = 1'b0;
+
+  longint hclk_edges = 0;
+
+  always @(posedge hclk) begin
+    hclk_edges++;
+    sampled_hready = ahb_hreadyout;
+    sampled_hresp = ahb_hresp;
+    sampled_hrdata = ahb_hrdata;
+  end
+
+  task automatic bus_idle();
+    ahb_hsel = $urandom % 2;
+    ahb_htrans = TransIdle;
+    ahb_haddr = $urandom;
+    ahb_hwrite = $urandom % 2;
+    ahb_hsize = 3'd2;
+  endtask
+
+  // One transfer. With align clear, the address phase is driven at once (first cycle after a reset).
+  task automatic ahb_transfer(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                              input bit [2:0] size, input bit [1:0] trans, input bit select,
+                              input bit align, output bit [31:0] rdata, output int resp);
+    int start_fabric;
+    int waits;
+    bit error_first;
+    longint driven_edge;
+    start_fabric = fabric_epoch;
+    if (align) @(negedge hclk);
+    resp = RespAbort;
+    rdata = '0;
+    if (!hresetn) return;
+    ahb_hsel = select;
+    ahb_haddr = address;
+    ahb_htrans = trans;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hwdata = $urandom;
+    driven_edge = hclk_edges;
+
+    waits = 0;
+    do begin
+      @(negedge hclk);
+      if (fabric_epoch != start_fabric || !hresetn) begin
+        bus_idle();
+        return;
+      end
+      waits++;
+      if (waits > 2000) begin
+        fail("address phase never accepted");
+        finish_bench();
+      end
+    end while (!sampled_hready || hclk_edges == driven_edge);
+
+    bus_idle();
+    ahb_hwdata = wdata;
+    if (!select || trans == TransIdle || trans == TransBusy) begin
+      @(negedge hclk);
+      if (fabric_epoch != start_fabric || !hresetn) return;
+      if (!sampled_hready || sampled_hresp) fail($sformatf("IDLE, BUSY or unselected transfer to %h was not OKAY at once", address));
+      resp = RespOkay;
+      return;
+    end
+
+    error_first = 1'b0;
+    waits = 0;
+    do begin
+      @(negedge hclk);
+      if (fabric_epoch != start_fabric || !hresetn) begin
+        bus_idle();
+        return;
+      end
+      if (error_first && !sampled_hready) fail("ERROR response longer than two cycles");
+      if (sampled_hresp && !sampled_hready) error_first = 1'b1;
+      waits++;
+      if (waits > 4000) begin
+        fail($sformatf("transfer to %h never completed", address));
+        finish_bench();
+      end
+    end while (!sampled_hready);
+
+    if (sampled_hresp) begin
+      if (!error_first) fail($sformatf("ERROR to %h without its first cycle", address));
+      resp = RespError;
+    end else begin
+      if (error_first) fail("ERROR first cycle followed by OKAY");
+      resp = RespOkay;
+    end
+    rdata = sampled_hrdata;
+  endtask
+
+  task automatic ahb_write(input bit [11:0] address, input bit [31:0] data, output int resp);
+    bit [31:0] unused;
+    ahb_transfer(1'b1, address, data, 3'd2, TransNonseq, 1'b1, 1'b1, unused, resp);
+  endtask
+
+  task automatic ahb_read(input bit [11:0] address, output bit [31:0] data, output int resp);
+    ahb_transfer(1'b0, address, '0, 3'd2, TransNonseq, 1'b1, 1'b1, data, resp);
+  endtask
+
+  // Register map as the model sees it
+  function automatic bit device_idle();
+    return !ctrl_run && expected.size() == 0;
+  endfunction
+
+  function automatic bit is_table(bit [11:0] address);
+    return (address >= AddrWeight && address < AddrWeight + 256) || (address >= AddrPwl && address < AddrPwl + 128);
+  endfunction
+
+  function automatic int predict_write(bit [11:0] address, bit [31:0] data);
+    if (address[1:0] != 2'b00) return RespError;
+    if (address == AddrCtrl) return RespOkay;
+    if (address == AddrStatus || address == AddrShotTime) return RespError;
+    if (address == AddrTimeStep) begin
+      if (data[2:0] < 1 || data[2:0] > 5) return RespError;
+      return device_idle() ? RespOkay : RespError;
+    end
+    if (address == AddrStripe || address == AddrDepScale || address == AddrSumShift || address == AddrOrigin || is_table(address)) begin
+      return device_idle() ? RespOkay : RespError;
+    end
+    return RespError;
+  endfunction
+
+  function automatic void apply_write(bit [11:0] address, bit [31:0] data);
+    if (address == AddrCtrl) ctrl_run = data[0];
+    else if (address == AddrStripe) begin
+      if (data[0]) model.stripe_start();
+    end
+    else if (address == AddrTimeStep) model.time_step = data[2:0];
+    else if (address == AddrDepScale) model.dep_scale = data[15:0];
+    else if (address == AddrSumShift) model.sum_shift = data[3:0];
+    else if (address == AddrOrigin) begin
+      model.origin_x = data[15:0];
+      model.origin_y = data[31:16];
+    end
+    else if (address >= AddrWeight && address < AddrWeight + 256) model.weight[(address - AddrWeight) >> 2] = data[13:0];
+    else if (address >= AddrPwl && address < AddrPwl + 128) model.pwl[(address - AddrPwl) >> 2] = data;
+  endfunction
+
+  // Value a read must return, where the model fixes it
+  function automatic bit expected_read(bit [11:0] address, output bit [31:0] value);
+    value = '0;
+    if (address == AddrCtrl) value = {31'b0, ctrl_run};
+    else if (address == AddrStripe) begin
+      if (!device_idle() || ready_hold) return 1'b0;
+    end
+    else if (address == AddrTimeStep) value = model.time_step;
+    else if (address == AddrDepScale) value = model.dep_scale;
+    else if (address == AddrSumShift) value = model.sum_shift;
+    else if (address == AddrOrigin) value = {model.origin_y[15:0], model.origin_x[15:0]};
+    else if (address == AddrShotTime) begin
+      if (!device_idle()) return 1'b0;
+      value = {20'b0, model.shot_time()};
+    end
+    else if (address >= AddrWeight && address < AddrWeight + 256) value = {18'b0, model.weight[(address - AddrWeight) >> 2]};
+    else if (address >= AddrPwl && address < AddrPwl + 128) value = model.pwl[(address - AddrPwl) >> 2];
+    else return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Checked register access
+  task automatic reg_write(input bit [11:0] address, input bit [31:0] data);
+    int resp;
+    int expect_resp;
+    int epoch;
+    epoch = core_epoch;
+    expect_resp = predict_write(address, data);
+    ahb_write(address, data, resp);
+    if (core_epoch != epoch) return;
+    if (resp != expect_resp) begin
+      fail($sformatf("write %h to %h: response %0d, expected %0d", data, address, resp, expect_resp));
+    end
+    if (resp == RespOkay) apply_write(address, data);
+  endtask
+
+  task automatic reg_read_check(input bit [11:0] address);
+    int resp;
+    bit [31:0] data;
+    bit [31:0] value;
+    ahb_read(address, data, resp);
+    if (resp != RespOkay) begin
+      fail($sformatf("read of %h: response %0d", address, resp));
+    end else if (expected_read(address, value) && data !== value) begin
+      fail($sformatf("read of %h: %h, expected %h", address, data, value));
+    end
+  endtask
+
+  task automatic expect_error_write(input bit [11:0] address, input bit [31:0] data, input bit [2:0] size);
+    int resp;
+    bit [31:0] unused;
+    ahb_transfer(1'b1, address, data, size, TransNonseq, 1'b1, 1'b1, unused, resp);
+    if (resp != RespError) fail($sformatf("write %h to %h (size %0d) was not answered with ERROR", data, address, size));
+  endtask
+
+  task automatic expect_error_read(input bit [11:0] address, input bit [2:0] size);
+    int resp;
+    bit [31:0] unused;
+    ahb_transfer(1'b0, address, '0, size, TransNonseq, 1'b1, 1'b1, unused, resp);
+    if (resp != RespError) fail($sformatf("read of %h (size %0d) was not answered with ERROR", address, size));
+  endtask
+
+  task automatic read_status(output bit [31:0] status, output int resp);
+    ahb_read(AddrStatus, status, resp);
+  endtask
+
+  task automatic check_some_registers(int count);
+    reg_read_check(AddrCtrl);
+    reg_read_check(AddrTimeStep);
+    reg_read_check(AddrOrigin);
+    for (int i = 0; i < count; i++) begin
+      if ($urandom % 2 == 0) reg_read_check(AddrWeight + 12'(4 * ($urandom % 64)));
+      else reg_read_check(AddrPwl + 12'(4 * ($urandom % 32)));
+    end
+  endtask
+
+  task automatic check_all_registers();
+    reg_read_check(AddrCtrl);
+    reg_read_check(AddrTimeStep);
+    reg_read_check(AddrDepScale);
+    reg_read_check(AddrSumShift);
+    reg_read_check(AddrOrigin);
+    reg_read_check(AddrShotTime);
+    for (int i = 0; i < 64; i++) reg_read_check(AddrWeight + 12'(4 * i));
+    for (int i = 0; i < 32; i++) reg_read_check(AddrPwl + 12'(4 * i));
+  endtask
+
+  // Waits
+  task automatic wait_clk(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_hclk(int count);
+    repeat (count) @(negedge hclk);
+  endtask
+
+  task automatic wait_clear(output bit seen_clearing);
+    bit [31:0] status;
+    int resp;
+    int polls;
+    seen_clearing = 1'b0;
+    polls = 0;
+    forever begin
+      read_status(status, resp);
+      if (resp == RespOkay) begin
+        if (status[1]) begin
+          seen_clearing = 1'b1;
+          if (shot_in_ready) fail("shot_in_ready high during the grid clear");
+        end else begin
+          break;
+        end
+      end
+      polls++;
+      if (polls > 400) begin
+        fail("grid clear never finished");
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic wait_drain(int limit_cycles);
+    int waited;
+    waited = 0;
+    while (send_queue.size() > 0 || expected.size() > 0 || (shot_in_valid && !in_taken)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("shots did not drain: %0d to send, %0d in flight", send_queue.size(), expected.size()));
+        finish_bench();
+      end
+    end
+    wait_clk(2);
+  endtask
+
+  task automatic check_idle_status();
+    bit [31:0] status;
+    int resp;
+    read_status(status, resp);
+    if (resp != RespOkay) fail("STATUS read failed");
+    else if (status[0] != device_idle() || status[1] || status[2] || status[25:16] != 0) begin
+      fail($sformatf("STATUS %h when drained (run %0d)", status, ctrl_run));
+    end
+  endtask
+
+  // Bring-up
+  task automatic power_on();
+    bit seen;
+    // Both resets fall after a few clock cycles. The reset synchronizer then holds a one, so
+    // its asynchronous clear reaches every flip-flop as an edge in a two-state simulator.
+    wait_clk(4);
+    wait_hclk(2);
+    #1.3;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_clk(4);
+    @(posedge hclk);
+    #1.0;
+    hresetn = 1'b1;
+    wait_clk(3);
+    rst_n = 1'b1;
+    wait_clear(seen);
+  endtask
+
+  task automatic set_run(bit run);
+    reg_write(AddrCtrl, {31'b0, run});
+  endtask
+
+  task automatic stop_and_drain();
+    set_run(1'b0);
+    wait_drain(400000);
+  endtask
+
+  // Tables
+  task automatic program_tables(int style);
+    for (int bucket = 0; bucket < 16; bucket++) begin
+      for (int cls = 0; cls < 4; cls++) begin
+        int value;
+        if (style == 0) begin
+          real spread [4] = '{0.96, 0.35, 0.35, 0.12};
+          real decay;
+          decay = 1.0 - 0.045 * bucket;
+          value = int'(16383.0 * spread[cls] * decay * (0.9 + 0.1 * ($urandom % 1000) / 1000.0));
+        end else begin
+          value = $urandom % 16384;
+        end
+        reg_write(AddrWeight + 12'(4 * (bucket * 4 + cls)), value);
+      end
+    end
+    for (int segment = 0; segment < 32; segment++) begin
+      bit [31:0] value;
+      if (style == 0) begin
+        int base_value;
+        int slope;
+        base_value = 32768 - segment * 560 - int'($urandom % 64);
+        slope = -(400 + int'($urandom % 400));
+        value = {slope[15:0], base_value[15:0]};
+      end else begin
+        value = $urandom;
+      end
+      reg_write(AddrPwl + 12'(4 * segment), value);
+    end
+  endtask
+
+  task automatic program_setup(int step, int scale, int shift, int origin_x, int origin_y);
+    reg_write(AddrTimeStep, step);
+    reg_write(AddrDepScale, scale);
+    reg_write(AddrSumShift, shift);
+    reg_write(AddrOrigin, {origin_y[15:0], origin_x[15:0]});
+  endtask
+
+  // Shots
+  function automatic bit [63:0] make_shot(int x, int y, int w, int h, int dose);
+    return {dose[15:0], h[7:0], w[7:0], y[15:0], x[15:0]};
+  endfunction
+
+  int walk_x = 0;
+
+  // A shot near the walking position, mostly inside the grid rows
+  function automatic bit [63:0] random_shot(int spread_x, int advance_x);
+    int x;
+    int y;
+    int w;
+    int h;
+    int dose;
+    int kind;
+    kind = $urandom % 16;
+    walk_x += int'($urandom % (advance_x + 1));
+    x = model.origin_x + walk_x + int'($urandom % (spread_x + 1)) - spread_x / 2;
+    y = model.origin_y + int'($urandom % 2200) - 80;
+    w = (kind < 3) ? 255 : int'($urandom % 256);
+    h = (kind < 5) ? 255 : int'($urandom % 256);
+    dose = (kind == 7) ? 65535 : int'($urandom % 65536);
+    if (kind == 9) begin
+      w = 0;
+      h = $urandom % 4;
+    end
+    if (x < 0) x = 0;
+    if (x > 65535) x = 65535;
+    if (y < 0) y = 0;
+    if (y > 65535) y = 65535;
+    return make_shot(x, y, w, h, dose);
+  endfunction
+
+  task automatic send_random(int count, int spread_x, int advance_x);
+    for (int i = 0; i < count; i++) send_queue.push_back(random_shot(spread_x, advance_x));
+  endtask
+
+  task automatic set_traffic(int gap_min, int gap_max, int ready);
+    in_gap_min = gap_min;
+    in_gap_max = gap_max;
+    ready_percent = ready;
+    ready_burst = 0;
+  endtask
+
+  task automatic wait_sent(int limit_cycles);
+    int waited;
+    waited = 0;
+    while (send_queue.size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("source stalled with %0d shots to send", send_queue.size()));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Standard start of a run: random tables and setup
+  task automatic start_random(int style);
+    int scale;
+    int origin_x;
+    int origin_y;
+    scale = 200 + int'($urandom % 3000);
+    origin_x = $urandom % 3000;
+    origin_y = $urandom % 20000;
+    program_tables(style);
+    program_setup(1 + int'($urandom % 5), scale, 3 + int'($urandom % 5), origin_x, origin_y);
+    walk_x = 0;
+  endtask
+
+  // Workload: paced shots with the ready high, then back to back
+  task automatic run_workload();
+    real interval;
+    power_on();
+    start_random(0);
+    set_run(1'b1);
+    set_traffic(3, 3, 100);
+    timed_shots = 1'b1;
+    measure_interval = 1'b1;
+    send_random(500, 256, 48);
+    wait_sent(100000);
+    timed_shots = 1'b0;
+    set_traffic(0, 0, 100);
+    send_random(1500, 256, 48);
+    wait_drain(100000);
+    measure_interval = 1'b0;
+    interval = real'(interval_last - interval_first) / real'(interval_count - 1);
+    $display("FIGURE shot_interval_cycles %0.3f", interval);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (interval > 4.0) fail($sformatf("mean shot interval %0.3f cycles exceeds 4", interval));
+    if (latency_max > 19) fail($sformatf("latency %0d cycles exceeds 19", latency_max));
+    stop_and_drain();
+    check_idle_status();
+    reg_read_check(AddrShotTime);
+  endtask
+
+  // Random arrivals and random backpressure, with table changes between bursts
+  task automatic run_backpressure();
+    power_on();
+    for (int phase = 0; phase < 4; phase++) begin
+      start_random(phase == 2 ? 1 : 0);
+      set_run(1'b1);
+      case (phase)
+        0: set_traffic(0, 6, 60);
+        1: set_traffic(0, 2, 30);
+        2: set_traffic(0, 10, 85);
+        default: set_traffic(0, 0, 50);
+      endcase
+      send_random(150, 64, 8);
+      send_random(150, 512, 64);
+      send_random(40, 40, 0);
+      wait_sent(400000);
+      stop_and_drain();
+      check_idle_status();
+      reg_read_check(AddrShotTime);
+    end
+  endtask
+
+  // Back-to-back shots on one cell, with the deposit feeding the next window at once
+  task automatic run_same_cell();
+    int x;
+    int y;
+    power_on();
+    program_tables(0);
+    program_setup(1, 1500, 6, 500, 700);
+    for (int phase = 0; phase < 4; phase++) begin
+      set_run(1'b1);
+      set_traffic(0, 0, phase < 2 ? 100 : 55);
+      x = model.origin_x + 64 * (5 + phase * 7) + int'($urandom % 64);
+      y = model.origin_y + 64 * (3 + phase * 6) + int'($urandom % 64);
+      for (int i = 0; i < 120; i++) begin
+        int dx;
+        int dose;
+        dx = (phase % 2 == 1) ? 64 * int'(i % 3) : 0;
+        dose = (phase == 3) ? 65535 : 2000 + int'($urandom % 20000);
+        send_queue.push_back(make_shot(x + dx, y, 64, 64, dose));
+      end
+      for (int i = 0; i < 60; i++) begin
+        send_queue.push_back(make_shot(x + int'($urandom % 48), y + int'($urandom % 48), 100 + int'($urandom % 156), 255, 65535));
+      end
+      wait_sent(100000);
+      stop_and_drain();
+    end
+    check_idle_status();
+  endtask
+
+  // Scrolling patterns; interval and latency must hold throughout
+  task automatic line_pattern(int pattern, int count, int first_x);
+    int x;
+    int y;
+    x = first_x;
+    y = model.origin_y + 64 * (4 + int'($urandom % 20));
+    for (int i = 0; i < count; i++) begin
+      case (pattern)
+        0: begin
+          send_queue.push_back(make_shot(x, y, 255, 64 + int'($urandom % 192), 1000 + int'($urandom % 60000)));
+          x += 255;
+        end
+        1: begin
+          send_queue.push_back(make_shot(x, y, 64, 64, 1000 + int'($urandom % 60000)));
+          x += 64;
+        end
+        2: begin
+          send_queue.push_back(make_shot(x + 255 * (i % 8), model.origin_y + 640 + 255 * ((i / 8) % 8), 255, 255, 1000 + int'($urandom % 60000)));
+          if (i % 64 == 63) x += 255 * 8;
+        end
+        default: begin
+          send_queue.push_back(make_shot(x, y + 64 * int'($urandom % 4), 128, 128, 1000 + int'($urandom % 60000)));
+          x += (i % 5 == 4) ? 64 * 70 : 64;
+        end
+      endcase
+      if (x > 60000) x = model.origin_x + int'($urandom % 1000);
+    end
+  endtask
+
+  task automatic run_lines();
+    real interval;
+    int x;
+    power_on();
+    start_random(0);
+    program_setup(3, 900, 6, 0, 300);
+    x = 0;
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      set_run(1'b1);
+      set_traffic(3, 3, 100);
+      timed_shots = 1'b1;
+      line_pattern(pattern, 60, x);
+      wait_sent(100000);
+      wait_drain(100000);
+      timed_shots = 1'b0;
+      measure_interval = 1'b1;
+      interval_first = -1;
+      interval_count = 0;
+      set_traffic(0, 0, 100);
+      line_pattern(pattern, 200, x + 64 * 100);
+      wait_drain(100000);
+      measure_interval = 1'b0;
+      interval = real'(interval_last - interval_first) / real'(interval_count - 1);
+      $display("lines pattern %0d: mean interval %0.3f cycles, latency so far %0d cycles", pattern, interval, latency_max);
+      if (interval > 4.0) fail($sformatf("pattern %0d: mean interval %0.3f exceeds 4", pattern, interval));
+      stop_and_drain();
+      reg_write(AddrStripe, 1);
+      x = 0;
+    end
+    if (latency_max > 19) fail($sformatf("latency %0d cycles exceeds 19", latency_max));
+  endtask
+
+  // A deposit left to age, probed as a corner cell so that the probe never rewrites it
+  task automatic probe(int column, int row);
+    send_queue.push_back(make_shot(model.origin_x + 64 * (column + 1) + 32, model.origin_y + 64 * (row + 1) + 32, 0, 0, 40000));
+  endtask
+
+  task automatic advance_time(int units, int row);
+    longint target;
+    int x;
+    target = model.now + units;
+    x = 0;
+    while (model.now + longint'(send_queue.size()) * model.time_step < target) begin
+      send_queue.push_back(make_shot(model.origin_x + 64 * (2 + x % 50), model.origin_y + 64 * row, 64, 64, 3000 + int'($urandom % 3000)));
+      x++;
+      if (send_queue.size() > 200) wait_sent(100000);
+    end
+    wait_sent(100000);
+    wait_drain(100000);
+  endtask
+
+  task automatic run_aging();
+    longint deposit_time;
+    power_on();
+    for (int bucket = 0; bucket < 16; bucket++) begin
+      for (int cls = 0; cls < 4; cls++) begin
+        reg_write(AddrWeight + 12'(4 * (bucket * 4 + cls)), 16383 - bucket * 700 - cls * 50);
+      end
+    end
+    for (int segment = 0; segment < 32; segment++) reg_write(AddrPwl + 12'(4 * segment), {16'hFC00, 16'(32768 - 900 * segment)});
+    program_setup(5, 2000, 5, 800, 1200);
+
+    for (int round = 0; round < 2; round++) begin
+      set_run(1'b1);
+      set_traffic(0, 0, 100);
+      send_queue.push_back(make_shot(model.origin_x + 64 * 40 + 32, model.origin_y + 64 * 24 + 32, 64, 64, 50000));
+      send_queue.push_back(make_shot(model.origin_x + 64 * 44, model.origin_y + 64 * 28, 64, 64, 50000));
+      wait_drain(10000);
+      deposit_time = model.now - 2 * model.time_step;
+      probe(40, 24);
+      probe(44, 28);
+      wait_drain(10000);
+
+      // near the age limit, in single steps
+      advance_time(2030 - int'(model.now - deposit_time), 4);
+      stop_and_drain();
+      reg_write(AddrTimeStep, 1);
+      set_run(1'b1);
+      while (model.now - deposit_time < 2056) begin
+        probe(40, 24);
+        probe(44, 28);
+        wait_drain(10000);
+      end
+
+      // past 4096 units, where a 12-bit age would wrap
+      stop_and_drain();
+      reg_write(AddrTimeStep, 5);
+      set_run(1'b1);
+      advance_time(4096 + 1 - int'(model.now - deposit_time) - 10, 4);
+      for (int i = 0; i < 20; i++) begin
+        probe(40, 24);
+        probe(44, 28);
+        wait_drain(10000);
+      end
+      $display("aging round %0d: probed up to age %0d", round, model.now - deposit_time);
+      stop_and_drain();
+    end
+
+    recycle_ages();
+    check_idle_status();
+  endtask
+
+  // Shots below the grid rows advance the time and write nothing
+  task automatic advance_outside(longint target);
+    while (model.now + longint'(send_queue.size()) * model.time_step < target) begin
+      send_queue.push_back(make_shot(model.origin_x + 64 * 10, model.origin_y + 64 * 40, 64, 64, 1000));
+      if (send_queue.size() > 200) wait_sent(100000);
+    end
+    wait_drain(100000);
+  endtask
+
+  task automatic set_step(int step);
+    stop_and_drain();
+    reg_write(AddrTimeStep, step);
+    set_run(1'b1);
+  endtask
+
+  // Corner-centred shots give each of the four cells a quarter, so 32 of them cover two rows
+  task automatic deposit_band(int row);
+    for (int column = 0; column < 64; column += 2) begin
+      send_queue.push_back(make_shot(model.origin_x + 64 * column + 32, model.origin_y + 64 * row + 32, 64, 64, 30000));
+    end
+    wait_drain(10000);
+  endtask
+
+  task automatic probe_band(int row);
+    for (int column = 0; column < 64; column += 4) probe(column, row);
+    wait_drain(10000);
+  endtask
+
+  task automatic recycle_ages();
+    longint recycled;
+    stop_and_drain();
+    reg_write(AddrTimeStep, 5);
+    set_run(1'b1);
+    deposit_band(10);
+    stop_and_drain();
+    reg_write(AddrStripe, 1);
+    recycled = model.now - model.time_step;
+    set_run(1'b1);
+
+    // older than the recycle and younger than 2048: still hidden just before the live flag retires
+    advance_outside(recycled + 1980);
+    set_step(1);
+    for (int sweep = 0; sweep < 4; sweep++) probe_band(10);
+
+    // a column whose live flag was kept past 4096 units would hide fresh words
+    set_step(5);
+    advance_outside(recycled + 4096 - 50);
+    set_step(1);
+    deposit_band(20);
+    advance_outside(recycled + 4096);
+    for (int sweep = 0; sweep < 4; sweep++) probe_band(20);
+    $display("recycle ages: probed up to %0d units after the stripe start", model.now - recycled);
+    stop_and_drain();
+  endtask
+
+  // Hand-computed cases (tests/cases/centred_shot.rst)
+  task automatic typed_shot(int x, int y, int w, int h, int dose, int dose_out);
+    send_queue.push_back(make_shot(x, y, w, h, dose));
+    typed_expect.push_back(dose_out);
+  endtask
+
+  task automatic run_centred();
+    power_on();
+    reg_write(AddrTimeStep, 1);
+    for (int segment = 1; segment < 32; segment++) reg_write(AddrPwl + 12'(4 * segment), 32'h0000_8000);
+    reg_write(AddrDepScale, 4096);
+    reg_write(AddrWeight + 0, 8192);
+    reg_write(AddrWeight + 4, 4096);
+    reg_write(AddrWeight + 12, 16383);
+    reg_write(AddrWeight + 4 * 63, 16383);
+    reg_write(AddrPwl, 32'hF000_8000);
+    set_run(1'b1);
+    set_traffic(3, 3, 100);
+    typed_shot(640, 320, 64, 64, 1000, 1000);
+    typed_shot(640, 320, 64, 64, 1000, 939);
+    typed_shot(704, 320, 64, 64, 1000, 954);
+    typed_shot(1280, 352, 64, 64, 1001, 1001);
+    typed_shot(1280, 320, 64, 64, 1000, 939);
+    typed_shot(6400, 320, 64, 64, 1000, 1000);
+    typed_shot(4736, 320, 64, 64, 1000, 1000);
+    typed_shot(4736, 320, 64, 64, 1000, 939);
+    typed_shot(640, 320, 64, 64, 1000, 1000);
+    typed_shot(1280 + 16 + 32, 320 + 48 + 32, 0, 0, 2000, 2000);
+    typed_shot(1280 + 16, 320 + 48, 64, 64, 2000, 2000);
+    wait_drain(10000);
+    if (typed_check_count != 11) fail("hand-computed cases not all seen");
+    stop_and_drain();
+
+    // same cases shifted by a stripe origin and after a stripe start
+    reg_write(AddrStripe, 1);
+    reg_write(AddrOrigin, {16'd36, 16'd100});
+    set_run(1'b1);
+    typed_shot(100 + 640, 36 + 320, 64, 64, 1000, 1000);
+    typed_shot(100 + 640, 36 + 320, 64, 64, 1000, 939);
+    typed_shot(100 + 1280, 36 + 352, 64, 64, 1001, 1001);
+    typed_shot(100 + 1280, 36 + 320, 64, 64, 1000, 939);
+    wait_drain(10000);
+    stop_and_drain();
+
+    // random fractions around the centre, checked by the model alone
+    set_run(1'b1);
+    for (int i = 0; i < 200; i++) begin
+      send_queue.push_back(make_shot(100 + 640 + int'($urandom % 64) - 32, 36 + 320 + int'($urandom % 64) - 32,
+                                     int'($urandom % 2) * 64, 64, 1000 + int'($urandom % 3000)));
+    end
+    wait_drain(20000);
+    stop_and_drain();
+    check_idle_status();
+  endtask
+
+  // Programming and every error response
+  task automatic run_ahb();
+    bit seen;
+    bit [31:0] status;
+    bit [31:0] data;
+    int resp;
+    bit [11:0] unmapped [8] = '{12'h020, 12'h024, 12'h0FC, 12'h280, 12'h2FC, 12'h400, 12'h800, 12'hFFC};
+
+    // reset values, including STATUS.CLEARING during the clear
+    // Both resets fall after a few clock cycles. The reset synchronizer then holds a one, so
+    // its asynchronous clear reaches every flip-flop as an edge in a two-state simulator.
+    wait_clk(4);
+    wait_hclk(2);
+    #1.3;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_clk(4);
+    @(posedge hclk);
+    #1.0;
+    hresetn = 1'b1;
+    wait_clk(3);
+    rst_n = 1'b1;
+    wait_hclk(8);
+    wait_clear(seen);
+    if (!seen) fail("STATUS.CLEARING never seen after reset");
+    check_idle_status();
+    check_all_registers();
+    reg_read_check(AddrStripe);
+
+    // every register written and read back, unused bits set
+    start_random(1);
+    reg_write(AddrDepScale, 32'hABCD_1234);
+    reg_write(AddrSumShift, 32'hFFFF_FFF7);
+    reg_write(AddrWeight + 8, 32'hFFFF_FFFF);
+    reg_write(AddrCtrl, 32'hFFFF_FFFE);
+    check_all_registers();
+
+    // sizes, alignment, unmapped and read-only addresses
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      expect_error_write(AddrWeight + 20, $urandom, 3'(size));
+      expect_error_read(AddrWeight + 20, 3'(size));
+      expect_error_write(AddrCtrl, 1, 3'(size));
+    end
+    expect_error_write(AddrWeight + 1, $urandom, 3'd2);
+    expect_error_write(AddrWeight + 2, $urandom, 3'd2);
+    expect_error_write(AddrPwl + 3, $urandom, 3'd2);
+    expect_error_read(AddrCtrl + 2, 3'd2);
+    expect_error_read(AddrPwl + 1, 3'd2);
+    foreach (unmapped[i]) begin
+      expect_error_write(unmapped[i], $urandom, 3'd2);
+      expect_error_read(unmapped[i], 3'd2);
+    end
+    expect_error_write(AddrStatus, 32'hFFFF_FFFF, 3'd2);
+    expect_error_write(AddrShotTime, 32'h0000_0123, 3'd2);
+    for (int step = 0; step < 8; step++) begin
+      if (step >= 1 && step <= 5) continue;
+      expect_error_write(AddrTimeStep, step, 3'd2);
+    end
+    for (int step = 1; step <= 5; step++) reg_write(AddrTimeStep, step);
+
+    // IDLE, BUSY and unselected transfers change nothing
+    begin
+      bit [31:0] unused;
+      ahb_transfer(1'b1, AddrWeight + 40, 32'h1111, 3'd2, TransIdle, 1'b1, 1'b1, unused, resp);
+      ahb_transfer(1'b1, AddrWeight + 40, 32'h2222, 3'd2, TransBusy, 1'b1, 1'b1, unused, resp);
+      ahb_transfer(1'b1, AddrWeight + 40, 32'h3333, 3'd2, TransNonseq, 1'b0, 1'b1, unused, resp);
+      ahb_transfer(1'b1, AddrCtrl, 32'h1, 3'd2, TransNonseq, 1'b0, 1'b1, unused, resp);
+    end
+    check_all_registers();
+
+    // setup and tables refused while running
+    set_run(1'b1);
+    expect_error_write(AddrTimeStep, 2, 3'd2);
+    expect_error_write(AddrDepScale, 77, 3'd2);
+    expect_error_write(AddrSumShift, 1, 3'd2);
+    expect_error_write(AddrOrigin, 5, 3'd2);
+    expect_error_write(AddrStripe, 1, 3'd2);
+    expect_error_write(AddrWeight + 4 * 17, 99, 3'd2);
+    expect_error_write(AddrPwl + 4 * 9, 99, 3'd2);
+    reg_read_check(AddrWeight + 4 * 17);
+    reg_read_check(AddrCtrl);
+
+    // buffer fill with the output stalled: count and refusal while shots wait
+    ready_hold = 1'b1;
+    wait_clk(4);
+    set_traffic(0, 0, 100);
+    send_random(600, 128, 16);
+    wait_clk(700);
+    read_status(status, resp);
+    if (resp != RespOkay || status[25:16] != BufferDepth || status[0]) fail($sformatf("STATUS %h with a full buffer", status));
+    if (shot_in_ready) fail("shot_in_ready high with a full buffer");
+    if (expected.size() != BufferDepth) fail($sformatf("%0d shots accepted into a buffer of %0d", expected.size(), BufferDepth));
+    set_run(1'b0);
+    expect_error_write(AddrWeight + 4 * 18, 99, 3'd2);
+    expect_error_write(AddrStripe, 1, 3'd2);
+    if (shot_in_ready) fail("shot_in_ready high with run clear");
+    send_queue.delete();
+    ready_hold = 1'b0;
+    wait_drain(400000);
+    check_idle_status();
+    reg_read_check(AddrShotTime);
+
+    // pipelined write then read of the same register
+    begin
+      bit [31:0] value;
+      int waits;
+      value = $urandom & 32'h3FFF;
+      @(negedge hclk);
+      ahb_hsel = 1'b1;
+      ahb_haddr = AddrWeight + 4 * 33;
+      ahb_htrans = TransNonseq;
+      ahb_hwrite = 1'b1;
+      ahb_hsize = 3'd2;
+      do @(negedge hclk); while (!sampled_hready);
+      ahb_hwdata = value;
+      ahb_hwrite = 1'b0;
+      waits = 0;
+      do begin
+        @(negedge hclk);
+        waits++;
+      end while (!sampled_hready && waits < 2000);
+      if (sampled_hresp) fail("pipelined write answered with ERROR");
+      model.weight[33] = value[13:0];
+      bus_idle();
+      waits = 0;
+      do begin
+        @(negedge hclk);
+        waits++;
+      end while (!sampled_hready && waits < 2000);
+      if (sampled_hresp || sampled_hrdata != value) fail($sformatf("pipelined read gave %h, expected %h", sampled_hrdata, value));
+    end
+
+    // stripe start at idle advances the shot time by one step
+    reg_write(AddrStripe, 1);
+    wait_clk(20);
+    reg_read_check(AddrShotTime);
+    reg_read_check(AddrStripe);
+
+    // traffic with the programmed tables
+    set_run(1'b1);
+    set_traffic(0, 4, 70);
+    send_random(200, 128, 24);
+    wait_drain(100000);
+
+    // any access while the core is in reset
+    wait_hclk(2);
+    #3.1;
+    rst_n = 1'b0;
+    wait_hclk(4);
+    expect_error_read(AddrCtrl, 3'd2);
+    expect_error_write(AddrWeight + 4, 5, 3'd2);
+    expect_error_read(AddrStatus, 3'd2);
+    rst_n = 1'b1;
+    wait_clear(seen);
+    check_all_registers();
+  endtask
+
+  // Resets
+  task automatic core_reset_pulse(int extra_ns);
+    real length;
+    length = 120.0 + extra_ns + ($urandom % 1000) / 1000.0;
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+  endtask
+
+  // CTRL is always writable, so a stop written in the first cycle must show at once
+  task automatic first_cycle_stop();
+    int resp;
+    int read_resp;
+    bit [31:0] data;
+    bit [31:0] unused;
+    bit run_before;
+    run_before = ctrl_run;
+    ahb_transfer(1'b1, AddrCtrl, 32'h0, 3'd2, TransNonseq, 1'b1, 1'b0, unused, resp);
+    ahb_read(AddrCtrl, data, read_resp);
+    if (read_resp != RespOkay) begin
+      fail("CTRL read failed after a fabric reset");
+    end else if (resp == RespOkay) begin
+      if (data[0] != 1'b0) fail("stop written in the first cycle after a fabric reset answered OKAY without effect");
+      ctrl_run = 1'b0;
+    end else if (resp == RespError) begin
+      if (data[0] != run_before) fail("stop written in the first cycle after a fabric reset answered ERROR but took effect");
+    end else begin
+      fail("first transfer after a fabric reset aborted");
+    end
+  endtask
+
+  task automatic first_cycle_after_core_reset(int index);
+    int resp;
+    int read_resp;
+    bit [31:0] data;
+    bit [31:0] value;
+    bit [31:0] unused;
+    value = $urandom & 32'h3FFF;
+    ahb_transfer(1'b1, AddrWeight + 12'(4 * index), value, 3'd2, TransNonseq, 1'b1, 1'b0, unused, resp);
+    ahb_read(AddrWeight + 12'(4 * index), data, read_resp);
+    if (resp == RespOkay) begin
+      if (read_resp == RespOkay && data[13:0] != value[13:0]) begin
+        fail($sformatf("write in the first cycle after the core reset answered OKAY without effect (%h)", data));
+      end
+      model.weight[index] = value[13:0];
+    end else if (read_resp == RespOkay && data[13:0] != model.weight[index]) begin
+      fail($sformatf("write in the first cycle after the core reset answered ERROR but changed the weight (%h)", data));
+    end
+    ahb_transfer(1'b0, AddrCtrl, '0, 3'd2, TransNonseq, 1'b1, 1'b1, data, resp);
+    if (resp == RespOkay && data != 0) fail($sformatf("CTRL reads %h after the core reset", data));
+  endtask
+
+  task automatic traffic_burst(int count);
+    set_run(1'b1);
+    set_traffic(0, int'($urandom % 6), 40 + int'($urandom % 61));
+    send_random(count, 128, 16);
+  endtask
+
+  task automatic reprogram_after_core_reset();
+    bit seen;
+    wait_clear(seen);
+    check_some_registers(16);
+    start_random(0);
+  endtask
+
+  // A write to a weight with a reset asserted a chosen number of hclk cycles after its address phase
+  task automatic reset_during_transfer(int kind, int delay_cycles, int sub_ns);
+    int index;
+    bit [31:0] value;
+    bit [31:0] old_value;
+    bit [31:0] data;
+    int resp;
+    int read_resp;
+    bit [11:0] shot_time_before;
+    bit stripe;
+    bit [31:0] unused;
+    bit long_reset;
+    realtime answered_at;
+    realtime released_at;
+    index = $urandom % 64;
+    long_reset = (kind == 0) && (delay_cycles % 2 == 1);
+    stripe = (kind == 1) && ($urandom % 2 == 1);
+    value = ($urandom & 32'h3FFF) | 32'h1;
+    old_value = {18'b0, model.weight[index]};
+    shot_time_before = model.shot_time();
+    fork
+      begin
+        if (stripe) ahb_transfer(1'b1, AddrStripe, 1, 3'd2, TransNonseq, 1'b1, 1'b1, unused, resp);
+        else ahb_transfer(1'b1, AddrWeight + 12'(4 * index), value, 3'd2, TransNonseq, 1'b1, 1'b1, unused, resp);
+        answered_at = $realtime;
+      end
+      begin
+        @(negedge hclk);
+        repeat (delay_cycles) @(posedge hclk);
+        #(1.0 + sub_ns);
+        if (kind == 0 || kind == 2) rst_n = 1'b0;
+        if (kind == 1 || kind == 2) hresetn = 1'b0;
+        #(120.0 + ($urandom % 500) / 100.0);
+        if (long_reset) #1000.0;
+        if (kind == 1 || kind == 2) begin
+          @(posedge hclk);
+          #1.0;
+          hresetn = 1'b1;
+        end
+        if (kind == 0 || kind == 2) begin
+          #(($urandom % 300) / 100.0);
+          rst_n = 1'b1;
+          released_at = $realtime;
+        end
+      end
+    join
+    wait_hclk(2);
+    if (long_reset && answered_at > released_at) begin
+      fail("a transfer in flight waited for the end of a long core reset instead of being answered");
+    end
+
+    if (kind == 1) begin
+      // fabric alone: the write lands once or not at all
+      if (stripe) begin
+        bit [11:0] now_time;
+        wait_clk(30);
+        ahb_read(AddrShotTime, data, read_resp);
+        now_time = data[11:0];
+        if (read_resp != RespOkay) fail("SHOT_TIME read failed after a fabric reset");
+        else if (now_time == shot_time_before + 12'(model.time_step)) model.stripe_start();
+        else if (now_time != shot_time_before) begin
+          fail($sformatf("stripe start in flight during a fabric reset: shot time %0d, before %0d, step %0d", now_time, shot_time_before, model.time_step));
+        end
+      end else begin
+        ahb_read(AddrWeight + 12'(4 * index), data, read_resp);
+        if (read_resp != RespOkay) fail("weight read failed after a fabric reset");
+        else if (data == value) model.weight[index] = value[13:0];
+        else if (data != old_value) fail($sformatf("write in flight during a fabric reset left %h (old %h, new %h)", data, old_value, value));
+      end
+    end else begin
+      reprogram_after_core_reset_check(index, value, resp, kind);
+    end
+  endtask
+
+  task automatic reprogram_after_core_reset_check(int index, bit [31:0] value, int resp, int kind);
+    bit seen;
+    bit [31:0] data;
+    int read_resp;
+    wait_clear(seen);
+    ahb_read(AddrWeight + 12'(4 * index), data, read_resp);
+    if (read_resp != RespOkay) fail("weight read failed after a core reset");
+    else if (data != 0) begin
+      if (kind == 0 && resp == RespOkay && data == value) model.weight[index] = value[13:0];
+      else fail($sformatf("weight %0d reads %h after a core reset (kind %0d, response %0d)", index, data, kind, resp));
+    end
+    check_some_registers(8);
+  endtask
+
+  task automatic run_resets();
+    int kind;
+    power_on();
+    start_random(0);
+
+    // each reset alone and both, in mid-traffic, at minimum length, with an access in the first cycle after
+    for (int round = 0; round < 9; round++) begin
+      int index;
+      kind = round % 3;
+      traffic_burst(100 + int'($urandom % 200));
+      wait_clk(50 + int'($urandom % 400));
+      index = $urandom % 64;
+      #(($urandom % 8700) / 1000.0);
+      if (kind == 0) begin
+        // core alone: fabric keeps running, so a read goes on meanwhile
+        core_reset_pulse(round < 3 ? 0 : int'($urandom % 60));
+        first_cycle_after_core_reset(index);
+        reprogram_after_core_reset();
+      end else if (kind == 1) begin
+        // fabric alone: the shot stream must not notice
+        hresetn = 1'b0;
+        #(80.0 + $urandom % 40);
+        @(posedge hclk);
+        #1.0;
+        hresetn = 1'b1;
+        first_cycle_stop();
+        set_run(1'b1);
+        wait_sent(400000);
+        stop_and_drain();
+      end else begin
+        // both, overlapping, in either order
+        fork
+          core_reset_pulse(int'($urandom % 30));
+          begin
+            #(($urandom % 40000) / 1000.0);
+            hresetn = 1'b0;
+            #(80.0 + ($urandom % 20));
+            @(posedge hclk);
+            #1.0;
+            hresetn = 1'b1;
+          end
+        join
+        first_cycle_after_core_reset(index);
+        reprogram_after_core_reset();
+      end
+      traffic_burst(60);
+      wait_sent(400000);
+      stop_and_drain();
+    end
+
+    // each cycle of a transfer between clocks, for each kind of reset
+    for (kind = 0; kind < 3; kind++) begin
+      for (int delay = 0; delay < 14; delay++) begin
+        reset_during_transfer(kind, delay, int'($urandom % 18));
+        if (kind != 1) start_random(0);
+      end
+      traffic_burst(80);
+      wait_sent(400000);
+      stop_and_drain();
+    end
+    check_all_registers();
+  endtask
+
+  // Every word of the grid is filled, left to pass the age limit, and rewritten in a shuffled
+  // order while the scrub is clearing. A scrub write that lands after an update loses energy.
+  task automatic stale_grid_race(int variant);
+    int order[$];
+    stop_and_drain();
+    reg_write(AddrStripe, 1);
+    set_run(1'b1);
+    set_traffic(0, 0, 100);
+    for (int row = 0; row < 32; row += 2) begin
+      for (int column = 0; column < 64; column += 2) begin
+        send_queue.push_back(make_shot(64 * column + 32, 64 * row + 32, 64, 64, 8000 + 50 * column));
+      end
+    end
+    wait_drain(40000);
+    advance_outside(model.now + 2048 + 60 + 200 * variant);
+    for (int i = 0; i < 512; i++) order.push_back(i);
+    order.shuffle();
+    set_traffic(0, variant, variant == 0 ? 100 : 75);
+    foreach (order[i]) begin
+      send_queue.push_back(make_shot(64 * (2 * (order[i] % 32)) + 32, 64 * (2 * (order[i] / 32)) + 32, 64, 64, 12000));
+    end
+    wait_drain(80000);
+    set_traffic(0, 0, 100);
+    for (int row = 0; row < 32; row += 2) begin
+      for (int column = 0; column < 64; column += 2) begin
+        send_queue.push_back(make_shot(64 * column + 32, 64 * row + 32, 64, 64, 4000));
+      end
+    end
+    wait_drain(40000);
+    stop_and_drain();
+  endtask
+
+  // Cases from the second review
+  task automatic run_review();
+    bit [31:0] data;
+    int resp;
+    power_on();
+
+    // scrub against window reads: a band of cells aged across the limit, read and rewritten meanwhile
+    for (int i = 0; i < 64; i++) reg_write(AddrWeight + 12'(4 * i), 12000 - 100 * (i / 4) + 37 * (i % 4));
+    for (int segment = 0; segment < 32; segment++) reg_write(AddrPwl + 12'(4 * segment), {16'hFE00, 16'(32768 - 700 * segment)});
+    program_setup(1, 3000, 4, 0, 0);
+    set_run(1'b1);
+    set_traffic(0, 0, 100);
+    for (int column = 4; column < 44; column += 2) begin
+      for (int row = 2; row < 30; row += 4) send_queue.push_back(make_shot(64 * column + 32, 64 * row + 32, 64, 64, 20000 + column * 100));
+    end
+    wait_drain(20000);
+    advance_time(2030, 31);
+    for (int pass = 0; pass < 10; pass++) begin
+      for (int column = 4; column < 44; column += 2) begin
+        for (int row = 2; row < 30; row += 4) begin
+          if ((column + row + pass) % 3 == 0) send_queue.push_back(make_shot(64 * column + 32, 64 * row + 32, 64, 64, 5000));
+          else send_queue.push_back(make_shot(64 * (column + 1) + 32, 64 * (row + 1) + 32, 0, 0, 30000));
+        end
+      end
+      set_traffic(0, pass % 3, pass < 5 ? 100 : 60);
+      wait_drain(40000);
+    end
+    stop_and_drain();
+
+    stale_grid_race(0);
+    stale_grid_race(1);
+
+    // stripe start written while shot_out_ready is low
+    ready_hold = 1'b1;
+    wait_clk(4);
+    reg_write(AddrStripe, 1);
+    wait_clk(40);
+    ahb_read(AddrStripe, data, resp);
+    if (resp != RespOkay || data[0] != 1'b1) fail($sformatf("STRIPE reads %h with the start pending", data));
+    ahb_read(AddrStatus, data, resp);
+    if (resp != RespOkay || data[2] != 1'b1) fail($sformatf("STATUS %h with the start pending", data));
+    ahb_read(AddrShotTime, data, resp);
+    if (resp != RespOkay || data[11:0] != model.shot_time() - 12'(model.time_step)) fail($sformatf("SHOT_TIME %h moved before the stripe start ran", data));
+    set_run(1'b1);
+    for (int i = 0; i < 20; i++) send_queue.push_back(make_shot(64 * (4 + i % 10) + 32, 64 * 6 + 32, 64, 64, 9000));
+    wait_clk(300);
+    ready_hold = 1'b0;
+    wait_drain(20000);
+    ahb_read(AddrStripe, data, resp);
+    if (resp != RespOkay || data[0] != 1'b0) fail("stripe start still pending after the stall");
+    stop_and_drain();
+
+    // fabric reset in each cycle of a handshake, for a weight and for a stripe start
+    for (int delay = 0; delay < 14; delay++) begin
+      reset_during_transfer(1, delay, int'($urandom % 18));
+    end
+    set_run(1'b1);
+    set_traffic(0, 2, 80);
+    send_random(100, 64, 8);
+    wait_drain(40000);
+
+    // run cleared with shots still buffered
+    ready_hold = 1'b1;
+    set_traffic(0, 0, 100);
+    send_random(120, 64, 8);
+    wait_sent(20000);
+    set_run(1'b0);
+    wait_clk(4);
+    if (shot_in_ready) fail("shot_in_ready high after run was cleared");
+    ahb_read(AddrStatus, data, resp);
+    if (resp != RespOkay || data[0] || data[25:16] != 120) fail($sformatf("STATUS %h with 120 shots buffered and run clear", data));
+    send_queue.push_back(make_shot(100, 100, 64, 64, 100));
+    wait_clk(40);
+    if (expected.size() != 120) fail("a shot was accepted with run clear");
+    send_queue.delete();
+    wait_clk(4);
+    ready_hold = 1'b0;
+    wait_drain(20000);
+    check_idle_status();
+    reg_read_check(AddrShotTime);
+  endtask
+
+  // Main
+  initial begin
+    real limit_ns;
+    model = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    $display("rhc_tb: test %s, seed %0d, clk period %0.3f ns, hclk phase %0.3f ns", test_name, seed, clk_period, hclk_phase);
+
+    limit_ns = 3.0e6;
+    fork
+      begin
+        #(limit_ns);
+        fail("watchdog: the run did not finish");
+        finish_bench();
+      end
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "same_cell": run_same_cell();
+      "lines": run_lines();
+      "aging": run_aging();
+      "centred": run_centred();
+      "ahb": run_ahb();
+      "resets": run_resets();
+      "review": run_review();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("rhc_tb: %0d shots in, %0d out, %0d cycles", shots_in, shots_out, cycle);
+    finish_bench();
+  end
+
+endmodule
