@@ -2,7 +2,7 @@
 //
 // The four lane sums are added, shifted and clamped to a 15-bit index whose top five bits pick a segment
 // of the piecewise-linear table and whose low ten bits interpolate along it. The resulting U1.15 factor
-// scales the shot's dose, which is taken together with the lane sums and carried down the four stages.
+// scales the shot's dose, which is taken together with the lane sums and carried down the three stages.
 module rhc_correct (
     input  logic             clk,
     input  logic             rst_n,
@@ -126,17 +126,11 @@ module rhc_correct (
     assign scaled = 18'((factor_dose * factor + 33'd16384) >> 15);
     assign dose_next = (scaled[17:16] != 2'd0) ? 16'hFFFF : scaled[15:0];
 
-    rhc_gated_reg #(
-        .WIDTH     (16),
-        .HAS_RESET (1'b1)
-    ) u_dose_out (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .enable      (advance & factor_valid),
-        .test_enable (test_enable),
-        .d           (dose_next),
-        .q           (dose_out)
-    );
+    // The output register in the output stage takes this product directly, which keeps the
+    // latency at 16 cycles.
+    assign dose_out = dose_next;
+
+    assign out_valid = factor_valid;
 
     // Stage valids
     always_ff @(posedge clk or negedge rst_n) begin
@@ -144,12 +138,10 @@ module rhc_correct (
             sum_valid <= 1'b0;
             lookup_valid <= 1'b0;
             factor_valid <= 1'b0;
-            out_valid <= 1'b0;
         end else if (advance) begin
             sum_valid <= acc_valid;
             lookup_valid <= sum_valid;
             factor_valid <= lookup_valid;
-            out_valid <= factor_valid;
         end
     end
 

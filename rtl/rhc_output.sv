@@ -1,7 +1,7 @@
 // Output stage and the ring of shot records in flight.
 // A record enters the ring when it is decoded and is read twice: its dose goes to the correction with
 // the lane sums, and the whole record goes out with the corrected dose. Four entries cover every shot
-// between decode and output, since a shot spends 14 advance edges there and shots come four apart.
+// between decode and output, since a shot spends 13 advance edges there and shots come four apart.
 module rhc_output (
     input  logic        clk,
     input  logic        rst_n,
