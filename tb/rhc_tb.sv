@@ -948,17 +948,21 @@ module rhc_tb;
 
   task automatic recycle_ages();
     longint recycled;
-    stop_and_drain();
-    reg_write(AddrTimeStep, 5);
-    set_run(1'b1);
+    set_step(1);
+
+    // a recycle stamp with bit 6 set, so that an error in the retire age shows
+    while ((model.now + 32) % 128 < 64 || (model.now + 32) % 128 > 100) begin
+      send_queue.push_back(make_shot(model.origin_x + 64 * 10, model.origin_y + 64 * 40, 64, 64, 1000));
+      wait_drain(1000);
+    end
     deposit_band(10);
     stop_and_drain();
     reg_write(AddrStripe, 1);
     recycled = model.now - model.time_step;
-    set_run(1'b1);
+    set_step(5);
 
     // older than the recycle and younger than 2048: still hidden just before the live flag retires
-    advance_outside(recycled + 1980);
+    advance_outside(recycled + 1975);
     set_step(1);
     for (int sweep = 0; sweep < 4; sweep++) probe_band(10);
 
@@ -973,7 +977,7 @@ module rhc_tb;
     stop_and_drain();
   endtask
 
-  // Hand-computed cases (tests/cases/centred_shot.rst)
+  // Hand-computed cases, whose working is kept with the test cases
   task automatic typed_shot(int x, int y, int w, int h, int dose, int dose_out);
     send_queue.push_back(make_shot(x, y, w, h, dose));
     typed_expect.push_back(dose_out);
@@ -1416,9 +1420,11 @@ module rhc_tb;
       end
     end
     wait_drain(40000);
-    advance_outside(model.now + 2048 + 60 + 200 * variant);
+
+    // the first words filled are just past the limit, the last ones reach it during the pass
+    advance_outside(model.now - 512 + 2048 + 8 + 24 * variant);
     for (int i = 0; i < 512; i++) order.push_back(i);
-    order.shuffle();
+    if (variant == 0) order.shuffle();
     set_traffic(0, variant, variant == 0 ? 100 : 75);
     foreach (order[i]) begin
       send_queue.push_back(make_shot(64 * (2 * (order[i] % 32)) + 32, 64 * (2 * (order[i] / 32)) + 32, 64, 64, 12000));
@@ -1434,7 +1440,7 @@ module rhc_tb;
     stop_and_drain();
   endtask
 
-  // Cases from the second review
+  // Scrub race, stripe start under a stall, fabric reset in a handshake, stop with shots buffered
   task automatic run_review();
     bit [31:0] data;
     int resp;
