@@ -45,7 +45,7 @@ Pipeline
 ========
 
 A shot moves through the stages below when nothing stalls. Edge 0 is the clock edge at which the input
-handshake takes place, and S = 4 is the edge at which the grid macros sample the shot's first window read.
+handshake takes place, and S = 5 is the edge at which the grid macros sample the shot's first window read.
 
 =============  ============================================================================
 Edge           Stage
@@ -53,15 +53,17 @@ Edge           Stage
 0              Handshake. The record is written to the input buffer through port B.
 1              Input buffer read through port A.
 2              Read data registered beside the input buffer macros.
-3              Decode: shot centre, window, bank addresses, scroll, shot time.
-S .. S+3       Window reads, one cell per bank per edge, class 0, 1, 2, 3 (edges 4 to 7).
+3              Decode: shot centre, window columns and rows, shot time.
+4              Decode: scroll, bank addresses, column ages and live flags registered.
+S .. S+3       Window reads, one cell per bank per edge, class 0, 1, 2, 3 (edges 5 to 8).
 S+k+1          Lane: read data registered, through the bypass multiplexer.
 S+k+2          Lane: age, zero rule, weight selected from the broadcast row.
 S+k+3          Lane: 20 x 14 product, rounded.
 S+k+4          Lane: product accumulated. For class 0 the updated word is written back.
-S+8            Sum of the four lanes.
-S+9 .. S+11    Segment lookup, slope times fraction, factor.
-S+12 = 16      Dose times factor, rounded and saturated, into the output register.
+S+8            Sum of the four lanes, shifted.
+S+9            Segment lookup.
+S+10           Factor from base, slope and fraction.
+S+11 = 16      Dose times factor, rounded and saturated, into the output register.
 =============  ============================================================================
 
 The deposit of a shot is computed beside this pipeline from edge 3 and reaches the lanes at S+3. The

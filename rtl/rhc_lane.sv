@@ -443,4 +443,12 @@ module rhc_lane (
         end
     end
 
+    // Same-address collision check
+    // The macro does not resolve a read and a write of one address at one edge, and its simulation model
+    // hides that, so the bypass and the scrub postponement are checked here at every edge.
+    always_ff @(posedge clk) begin
+        assert (!(port_a_enable & port_b_enable & port_b_write & (cmd_addr == port_b_addr)))
+            else $error("grid bank read and write of address %0d at one edge", cmd_addr);
+    end
+
 endmodule
