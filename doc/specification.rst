@@ -450,7 +450,8 @@ that arrives less than four cycles after a shot that did not wait, against the l
 A new shot is read every four advance cycles, so with shot_out_ready high the block delivers one shot
 every four cycles (28.75 Mshots/s at 115 MHz), also when shots arrive back to back and the buffer is full.
 Shots that wait in a filling buffer take longer than 19 cycles, which is queueing, not latency, so the
-latency figure is measured only on shots offered at least four cycles apart.
+latency figure is measured only on shots offered at least four cycles apart and on shots that arrive one
+to three cycles behind a shot that found the pipeline idle.
 
 
 Registers
@@ -884,13 +885,15 @@ Run                              Content
 ``+test=workload``               One shot every four cycles with shot_out_ready high, then back to
                                  back. Prints FIGURE shot_interval_cycles (mean interval between
                                  output handshakes, at most 4) and FIGURE latency_cycles (largest
-                                 latency of the paced phase, at most 19). Its activity gives power.
+                                 latency of the paced shots and of shots that arrive one to three
+                                 cycles behind a lone shot, at most 19). Its activity gives power.
 ``+test=backpressure +seed=1``   Random shot_out_ready and random arrivals (seeds 1, 2, 3)
 ``+test=same_cell``              Back-to-back shots on one cell (the bypass)
 ``+test=lines``                  Lines of maximum-width and of 4 um shots along x, a covered area of
                                  16 x 16 um shots, a jump of more than 64 columns. The interval stays
                                  4 and latency at most 19.
-``+test=aging``                  A cell left for more than 4,096 time units, then read
+``+test=aging``                  A cell left for more than 4,096 time units, then read, and words
+                                 written before a recycle while every column's live flag ages out
 ``+test=centred``                A shot centred on a cell, and one with a zero fraction in one axis
 ``+test=ahb``                    Programming and every error response
 ``+test=resets +seed=1``         Each reset alone and both together, in mid-traffic, at minimum
@@ -898,7 +901,8 @@ Run                              Content
                                  after each reset ends (seeds 1 and 2)
 ``+test=review``                 A scrub write meeting a window read, a stripe start while
                                  shot_out_ready is low, a fabric reset in mid-handshake, RUN cleared
-                                 with buffered shots
+                                 with buffered shots, updates that land on a word just read by the
+                                 scrub, queued scrub writes, a core reset between a shot's commands
 ===============================  ======================================================================
 
 The stall test under random backpressure also runs on the final netlist.

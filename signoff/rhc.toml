@@ -77,3 +77,9 @@ reason = "held by the slave from before the request rises until it is acknowledg
 scheme = "qualified"
 from = ["u_cdc.response_rdata*", "u_cdc.response_error*"]
 reason = "loaded with the acknowledge and held until the next request; the slave reads them only after the synchronized acknowledge"
+
+# Coverage
+[[coverage.exclude]]
+module = "rhc_ahb"
+text = ["default: begin"]
+reason = "the state register holds only its six encoded values"

@@ -150,11 +150,26 @@ module rhc_tb;
   longint interval_last = -1;
   longint interval_count = 0;
   longint latency_max = 0;
+  longint latency_log[$];
   bit out_presented = 1'b0;
   bit out_waiting = 1'b0;
   bit [63:0] out_held;
   int typed_check_count = 0;
   int typed_expect[$];
+
+  // Exact arrival gaps, and the edges at which accepted shots write the grid back
+  int gap_plan[$];
+  bit track_updates = 1'b0;
+  longint update_edges[$];
+
+  function automatic bit shot_rows_in_grid(bit [63:0] shot);
+    int column;
+    int row;
+    int frac_x;
+    int frac_y;
+    model.centre(shot, column, row, frac_x, frac_y);
+    return row >= 0 && row + 1 < 32;
+  endfunction
 
   // Registered outputs must not move when the inputs change between clock edges
   logic ready_before_drive;
@@ -221,7 +236,9 @@ module rhc_tb;
       expected.push_back(entry);
       shots_in++;
       in_taken = 1'b1;
-      in_gap_count = in_gap_min + ((in_gap_max > in_gap_min) ? int'($urandom % (in_gap_max - in_gap_min + 1)) : 0);
+      if (gap_plan.size() > 0) in_gap_count = gap_plan.pop_front();
+      else in_gap_count = in_gap_min + ((in_gap_max > in_gap_min) ? int'($urandom % (in_gap_max - in_gap_min + 1)) : 0);
+      if (track_updates && shot_rows_in_grid(shot_in_data)) update_edges.push_back(cycle + 9);
     end
 
     if (out_waiting && rst_n) begin
@@ -235,6 +252,7 @@ module rhc_tb;
         longint latency;
         latency = cycle - 1 - expected[0].in_cycle;
         if (latency > latency_max) latency_max = latency;
+        latency_log.push_back(latency);
       end
     end
 
@@ -711,6 +729,32 @@ module rhc_tb;
     walk_x = 0;
   endtask
 
+  // A shot one, two or three cycles behind a shot that found the pipeline idle waits for the
+  // first one's window reads, and must still leave within the latency limit
+  task automatic queued_latency();
+    set_traffic(8, 8, 100);
+    timed_shots = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      for (int delay = 1; delay <= 3; delay++) begin
+        longint lone;
+        longint queued;
+        latency_log.delete();
+        gap_plan.push_back(delay - 1);
+        send_random(2, 256, 48);
+        wait_drain(1000);
+        if (latency_log.size() != 2) begin
+          fail($sformatf("queued pair with delay %0d: %0d latencies seen", delay, latency_log.size()));
+          continue;
+        end
+        lone = latency_log[0];
+        queued = latency_log[1];
+        if (round == 0) $display("queued latency: lone shot %0d cycles, shot %0d cycle(s) behind it %0d cycles", lone, delay, queued);
+        if (queued > 19) fail($sformatf("shot %0d cycle(s) behind a lone shot took %0d cycles", delay, queued));
+      end
+    end
+    timed_shots = 1'b0;
+  endtask
+
   // Workload: paced shots with the ready high, then back to back
   task automatic run_workload();
     real interval;
@@ -728,6 +772,7 @@ module rhc_tb;
     wait_drain(100000);
     measure_interval = 1'b0;
     interval = real'(interval_last - interval_first) / real'(interval_count - 1);
+    queued_latency();
     $display("FIGURE shot_interval_cycles %0.3f", interval);
     $display("FIGURE latency_cycles %0d", latency_max);
     if (interval > 4.0) fail($sformatf("mean shot interval %0.3f cycles exceeds 4", interval));
@@ -974,7 +1019,32 @@ module rhc_tb;
     advance_outside(recycled + 4096);
     for (int sweep = 0; sweep < 4; sweep++) probe_band(20);
     $display("recycle ages: probed up to %0d units after the stripe start", model.now - recycled);
+
+    // The band above scrolled the grid and so recycled ring columns 0 to 16 again. Here a scroll to
+    // base 40 right after a stripe start gives every ring column a recycle stamp at nearly one time.
     stop_and_drain();
+    reg_write(AddrStripe, 1);
+    recycled = model.now - model.time_step;
+    set_step(5);
+    send_queue.push_back(make_shot(model.origin_x + 64 * 85 + 32, model.origin_y + 64 * 40, 64, 64, 1000));
+    advance_outside(recycled + 4096 - 60);
+    set_step(1);
+    deposit_span(12, 40, 84);
+    advance_outside(recycled + 4096 + 8);
+    for (int sweep = 0; sweep < 2; sweep++) probe_span(12, 40, 84);
+    stop_and_drain();
+  endtask
+
+  task automatic deposit_span(int row, int first, int last);
+    for (int column = first; column <= last; column += 2) begin
+      send_queue.push_back(make_shot(model.origin_x + 64 * column + 32, model.origin_y + 64 * row + 32, 64, 64, 30000));
+    end
+    wait_drain(10000);
+  endtask
+
+  task automatic probe_span(int row, int first, int last);
+    for (int column = first; column + 3 <= last + 1; column += 2) probe(column, row);
+    wait_drain(10000);
   endtask
 
   // Hand-computed cases, whose working is kept with the test cases
@@ -1337,8 +1407,7 @@ module rhc_tb;
     ahb_read(AddrWeight + 12'(4 * index), data, read_resp);
     if (read_resp != RespOkay) fail("weight read failed after a core reset");
     else if (data != 0) begin
-      if (kind == 0 && resp == RespOkay && data == value) model.weight[index] = value[13:0];
-      else fail($sformatf("weight %0d reads %h after a core reset (kind %0d, response %0d)", index, data, kind, resp));
+      fail($sformatf("weight %0d reads %h after a core reset (kind %0d, response %0d)", index, data, kind, resp));
     end
     check_some_registers(8);
   endtask
@@ -1520,6 +1589,197 @@ module rhc_tb;
     wait_drain(20000);
     check_idle_status();
     reg_read_check(AddrShotTime);
+
+    scrub_strike();
+    scrub_wrap();
+    reset_after_first_read();
+  endtask
+
+  // Core reset under a stall, then the stall released: the grid clear and the scrub behind it start
+  // at a known edge. Returns the edge at which shot_in_ready rises, which is the scrub's first read.
+  task automatic reset_under_stall(output longint ready_edge);
+    stop_and_drain();
+    ready_hold = 1'b1;
+    wait_clk(2);
+    rst_n = 1'b0;
+    #(130.0);
+    rst_n = 1'b1;
+    wait_clk(4);
+    set_traffic(0, 0, 100);
+    program_tables(0);
+    program_setup(5, 2500, 3, 0, 0);
+    set_run(1'b1);
+    ready_hold = 1'b0;
+    do begin
+      @(posedge clk);
+      #0.5;
+    end while (!shot_in_ready);
+    ready_edge = cycle;
+  endtask
+
+  // The scrub's reads in the free edges, as the specification orders them, and the edge at which
+  // each accepted shot writes its class-0 cells back (nine edges after its handshake)
+  longint scrub_from_edge;
+  int scrub_next;
+  bit scrub_follow = 1'b0;
+
+  always @(posedge clk) begin
+    #0.2;
+    if (scrub_follow && cycle >= scrub_from_edge) begin
+      if (update_edges.size() > 0 && update_edges[0] == cycle) void'(update_edges.pop_front());
+      else scrub_next = (scrub_next + 1) % 512;
+    end
+  end
+
+  function automatic int scrub_read_at(longint clock_edge);
+    int reads;
+    reads = 0;
+    for (longint e = cycle + 1; e < clock_edge; e++) if (!(e inside {update_edges})) reads++;
+    if (clock_edge inside {update_edges}) return -1;
+    return (scrub_next + reads) % 512;
+  endfunction
+
+  // An update that lands on the word the scrub read at the edge before must cancel the scrub's zero
+  // write. Old words are placed where the scrub is known to read them one edge ahead of an update.
+  task automatic scrub_strike();
+    longint ready_edge;
+    longint last_push;
+    int targets[$];
+    int columns[2] = '{32, 40};
+    int done;
+    longint fill_time;
+    int hits;
+
+    reset_under_stall(ready_edge);
+    scrub_from_edge = ready_edge + 1;
+    scrub_next = 1;
+    update_edges.delete();
+    track_updates = 1'b1;
+    scrub_follow = 1'b1;
+
+    // old words: one corner cell in every bank, at bank addresses with bit 4 set
+    for (int row = 2; row < 30; row += 4) begin
+      foreach (columns[i]) targets.push_back(row * 64 + columns[i]);
+    end
+    set_traffic(3, 3, 100);
+    fill_time = model.now;
+    foreach (targets[i]) begin
+      send_queue.push_back(make_shot(64 * (targets[i] % 64) + 32, 64 * (targets[i] / 64) + 32, 64, 64, 60000));
+    end
+    wait_drain(2000);
+
+    // young at every scrub pass until the last lap before the strike
+    advance_outside(fill_time + 1990);
+    while (scrub_next < 440 || scrub_next > 470) @(posedge clk);
+
+    // then an aging shot every fourth edge, and each target exactly when the scrub reads it
+    set_traffic(0, 0, 100);
+    done = 0;
+    hits = 0;
+    last_push = cycle;
+    while (done < targets.size()) begin
+      int column;
+      int row;
+      int address;
+      bit strike_soon;
+      @(posedge clk);
+      #0.5;
+      column = targets[done] % 64;
+      row = targets[done] / 64;
+      address = (row / 2) * 32 + column / 2;
+      strike_soon = 1'b0;
+      for (int k = 1; k <= 3; k++) if (scrub_read_at(cycle + 9 + k) == address) strike_soon = 1'b1;
+      if (cycle + 1 - last_push < 4) continue;
+      if (scrub_read_at(cycle + 9) == address && model.now + 5 - (fill_time + 5 * done) >= 2112) begin
+        send_queue.push_back(make_shot(64 * column + 32, 64 * row + 32, 64, 64, 50000));
+        last_push = cycle + 1;
+        done++;
+        hits++;
+      end else if (!strike_soon) begin
+        send_queue.push_back(make_shot(64 * 10, 64 * 40, 64, 64, 1000));
+        last_push = cycle + 1;
+      end
+      if (cycle > ready_edge + 20000) begin
+        fail("scrub strike did not finish");
+        break;
+      end
+    end
+    wait_drain(2000);
+    scrub_follow = 1'b0;
+    track_updates = 1'b0;
+
+    // the targets must hold the strike's deposit
+    foreach (targets[i]) begin
+      send_queue.push_back(make_shot(64 * (targets[i] % 64) + 32, 64 * (targets[i] / 64) + 32, 64, 64, 30000));
+    end
+    wait_drain(2000);
+    $display("scrub strike: %0d old words updated one edge after their scrub read", hits);
+    stop_and_drain();
+  endtask
+
+  // Two of every three words are filled, and one hot cell takes an update every fourth edge while the
+  // others pass the age limit. That mix keeps the scrub's zero writes waiting behind each other, and a
+  // word that the scrub skipped would pass 4096 units and read as fresh.
+  task automatic scrub_wrap();
+    longint fill_time;
+    stop_and_drain();
+    reg_write(AddrStripe, 1);
+    reg_write(AddrTimeStep, 1);
+    set_run(1'b1);
+    set_traffic(0, 0, 100);
+    fill_time = model.now;
+    for (int row = 0; row < 32; row += 2) begin
+      for (int column = 0; column <= 44; column += 2) begin
+        if ((16 * row + column / 2) % 3 != 2) send_queue.push_back(make_shot(64 * column + 32, 64 * row + 32, 64, 64, 40000));
+      end
+      wait_sent(4000);
+    end
+    set_step(5);
+    while (model.now + longint'(send_queue.size()) * model.time_step < fill_time + 246 + 4096 + 60) begin
+      send_queue.push_back(make_shot(64 * 20 + 32, 64 * 14 + 32, 64, 64, 20000));
+      if (send_queue.size() > 100) wait_sent(4000);
+    end
+    wait_drain(10000);
+    for (int row = 1; row < 32; row += 4) begin
+      for (int column = 1; column <= 45; column += 4) begin
+        send_queue.push_back(make_shot(64 * column + 32, 64 * row + 32, 0, 0, 40000));
+      end
+    end
+    wait_drain(10000);
+    $display("scrub wrap: probed %0d units after the fill began", model.now - fill_time);
+    stop_and_drain();
+  endtask
+
+  // A core reset that lands between a shot's class-0 command and its first window read leaves
+  // stale command registers behind. No grid word may change until the next shot.
+  task automatic reset_after_first_read();
+    longint ready_edge;
+    bit seen;
+    longint accepted;
+    reset_under_stall(ready_edge);
+    send_queue.push_back(make_shot(64 * 10 + 32, 64 * 8 + 32, 64, 64, 60000));
+    wait_drain(2000);
+
+    accepted = shots_in;
+    send_queue.push_back(make_shot(64 * 20 + 32, 64 * 16 + 32, 64, 64, 60000));
+    wait (shots_in == accepted + 1);
+    repeat (4) @(posedge clk);
+    #1.0;
+    ready_hold = 1'b1;
+    wait_clk(3);
+    rst_n = 1'b0;
+    #(130.0);
+    rst_n = 1'b1;
+    wait_clk(4);
+    ready_hold = 1'b0;
+    wait_clear(seen);
+    program_tables(0);
+    program_setup(5, 2500, 3, 0, 0);
+    set_run(1'b1);
+    wait_clk(200);
+    for (int i = 0; i < 4; i++) send_queue.push_back(make_shot(64 * 10 + 32, 64 * 8 + 32, 64, 64, 60000));
+    wait_drain(2000);
+    stop_and_drain();
   endtask
 
   // Main
