@@ -1,6 +1,6 @@
 # rhc physical design: ORFS synthesis, then our own OpenROAD stages
 #   make -C flow place            run up to a stage
-#   make -C flow from-pdn         run again from a stage onwards
+#   make -C flow from-pdn         run again from a stage onwards (UNTIL=stage stops earlier)
 
 ROOT := $(abspath ..)
 BUILD ?= $(ROOT)/build/flow
@@ -18,16 +18,20 @@ export NUM_CORES RESULTS LOGS REPORTS SETTINGS
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-STAGES := floorplan scan pdn place stitch repair
+STAGES := floorplan scan pdn place stitch repair cts grt route final
 floorplan_odb := 2_1_floorplan.odb
 scan_odb := 2_2_scan.odb
 pdn_odb := 2_3_pdn.odb
 place_odb := 3_1_place.odb
 stitch_odb := 3_2_stitch.odb
 repair_odb := 3_3_repair.odb
+cts_odb := 4_1_cts.odb
+grt_odb := 5_1_grt.odb
+route_odb := 5_2_route.odb
+final_odb := 6_final.odb
 
-.PHONY: all synth check check-bad-case $(STAGES) $(addprefix from-,synth $(STAGES))
-all: repair
+.PHONY: all synth gds pictures check check-bad-case $(STAGES) $(addprefix from-,synth $(STAGES))
+all: gds
 
 synth: $(RESULTS)/1_synth.odb
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))')
@@ -49,6 +53,23 @@ $(eval $(call stage,pdn,$(RESULTS)/$(scan_odb)))
 $(eval $(call stage,place,$(RESULTS)/$(pdn_odb)))
 $(eval $(call stage,stitch,$(RESULTS)/$(place_odb)))
 $(eval $(call stage,repair,$(RESULTS)/$(stitch_odb)))
+$(eval $(call stage,cts,$(RESULTS)/$(repair_odb)))
+$(eval $(call stage,grt,$(RESULTS)/$(cts_odb)))
+$(eval $(call stage,route,$(RESULTS)/$(grt_odb)))
+$(eval $(call stage,final,$(RESULTS)/$(route_odb)))
+
+# The stream merges the routed DEF with the cells' and macros' GDS
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/$(final_odb)
+	@mkdir -p $(LOGS)
+	rm -f $(RESULTS)/6_1_merged.gds
+	$(ORFS) do-gds
+
+# Layout pictures of the placed and the routed design
+pictures: $(REPORTS)/3_3_repair.png $(REPORTS)/6_final.png
+$(REPORTS)/%.png: $(RESULTS)/%.odb picture.py write_def.tcl
+	ODB=$< DEF=$(BUILD)/objects/$*.def $(OPENROAD) $(CURDIR)/write_def.tcl
+	klayout -zz -r $(CURDIR)/picture.py -rd source=$(BUILD)/objects/$*.def -rd png=$@
 
 # Floorplan and scan targets of the placed design
 CHECK = ODB=$(RESULTS)/$(repair_odb) $(OPENROAD) $(CURDIR)/check_floorplan.tcl
@@ -65,12 +86,13 @@ check-bad-case: $(RESULTS)/$(repair_odb)
 	fi
 
 # Restart from a named stage: drop its database and every later one
+UNTIL ?= gds
 from-synth:
 	rm -f $(RESULTS)/1_*
-	$(MAKE) repair
+	$(MAKE) $(UNTIL)
 $(addprefix from-,$(STAGES)): from-%:
 	@drop=0; for s in $(STAGES); do \
 	    if [ $$s = $* ]; then drop=1; fi; \
 	    if [ $$drop = 1 ]; then rm -vf $(RESULTS)/*_$$s.odb; fi; \
-	done
-	$(MAKE) repair
+	done; rm -vf $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds
+	$(MAKE) $(UNTIL)

@@ -6,12 +6,12 @@ set utilization_target 52.0
 set utilization_limit 55.0
 set keepout_size 150.0
 set planned_macros {
-    G0  {R0 x 620 top}
-    G1  {R0 x 1365 top}
-    G2  {MX x 620 bottom}
-    G3  {MX x 1365 bottom}
-    IB0 {R0 left y 760}
-    IB1 {MX left y 420}
+    G0  {R0 x 680 top}
+    G1  {R0 x 1425 top}
+    G2  {MX x 680 bottom}
+    G3  {MX x 1425 bottom}
+    IB0 {R0 left y 797.5}
+    IB1 {MX left y 457.5}
 }
 set pin_sides {
     {^shot_in_         west}

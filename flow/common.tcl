@@ -50,3 +50,170 @@ proc report_stage {name} {
     tee -append -file $file {report_worst_slack -max -digits 3}
     tee -append -file $file {report_tns -digits 3}
 }
+
+# Test controls are freed for repair, so that repair builds the scan_en and scan_mode trees and sees the chains'
+# shift paths: under case analysis those nets are skipped and the scan data pins go untimed. Sign-off holds them.
+proc free_test_controls {} {
+    set test_controls [get_ports {scan_en scan_mode}]
+    unset_case_analysis $test_controls
+    set_input_delay -clock clk -max 3.5 $test_controls
+    set_input_delay -clock clk -min 0.0 $test_controls
+    set_input_delay -clock hclk -max 8.0 -add_delay $test_controls
+    set_input_delay -clock hclk -min 0.0 -add_delay $test_controls
+}
+
+# Stall paths from shot_out_ready to every clock gate and macro enable, and the macro reads, at each corner
+proc report_stall {name} {
+    global sram_master corner_libs
+    set macros [get_cells -hierarchical -filter "ref_name == $sram_master"]
+    set gate_enables [get_pins -hierarchical */GATE]
+    set macro_enables [get_pins -of_objects $macros -filter "name =~ *_MEN"]
+    set macro_reads [get_pins -of_objects $macros -filter "name =~ A_DOUT*"]
+    set ready [get_ports shot_out_ready]
+    set file $::env(REPORTS)/${name}_stall.rpt
+    set out [open $file w]
+    foreach corner [dict keys $corner_libs] {
+        foreach {label pins} [list GATE $gate_enables MEN $macro_enables] {
+            set worst Inf
+            set failing 0
+            foreach pin $pins {
+                set path [find_timing_paths -from $ready -to $pin -corner $corner -path_delay max]
+                if {![llength $path]} continue
+                set slack [get_property [lindex $path 0] slack]
+                set worst [expr {min($worst, $slack)}]
+                if {$slack < 0} {
+                    incr failing
+                }
+                puts $out [format "%-5s %-5s %8.3f  %s" $corner $label $slack [get_full_name $pin]]
+            }
+            puts [format "STALL %s %s: worst %.3f ns, %d of %d failing" $corner $label $worst $failing [llength $pins]]
+        }
+    }
+    close $out
+    set file $::env(REPORTS)/${name}_stall_paths.rpt
+    foreach corner [dict keys $corner_libs] {
+        report_checks -corner $corner -from $ready -to $gate_enables -format full_clock_expanded -digits 3 >> $file
+        report_checks -corner $corner -from $ready -to $macro_enables -format full_clock_expanded -digits 3 >> $file
+        report_checks -corner $corner -through $macro_reads -format full_clock_expanded -digits 3 >> $file
+    }
+}
+
+# Latest rising clock arrival at a pin, in ns
+proc clock_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set latest -Inf
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set latest [expr {max($latest, [[$paths next] arrival])}]
+    }
+    $paths finish
+    return [expr {$latest * 1e9}]
+}
+
+# Registers (and macros) behind a clock net, through clock buffers
+proc clock_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_buffer]} {
+                lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } else {
+                lappend sinks $pin
+            }
+        }
+    }
+    return $sinks
+}
+
+# Each clock gate's lead over the mean of its registers, at the slow corner
+proc report_clock_gates {name} {
+    global gate_lead
+    report_worst_slack -max > /dev/null
+    set file $::env(REPORTS)/${name}_clock_gates.rpt
+    set out [open $file w]
+    puts $out [format "%8s %8s %8s %5s  %s" gate_clk reg_mean lead regs gate]
+    set leads {}
+    set outside 0
+    foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+        set clock_pin [get_pins -of_objects $gate -filter "name == CLK"]
+        set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]
+        set arrivals [lmap pin [clock_sinks $gated] { clock_arrival $pin }]
+        if {![llength $arrivals]} continue
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set lead [expr {$mean - [clock_arrival $clock_pin]}]
+        lappend leads $lead
+        if {$lead < [lindex $gate_lead 0] || $lead > [lindex $gate_lead 1]} {
+            incr outside
+        }
+        puts $out [format "%8.3f %8.3f %8.3f %5d  %s" [clock_arrival $clock_pin] $mean $lead [llength $arrivals] [get_full_name $gate]]
+    }
+    close $out
+    puts [format "GATE LEAD %d gates: %.3f to %.3f ns, %d outside %s ns" [llength $leads] \
+        [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $outside $gate_lead]
+
+    # Macro clock pins against the mean of every register on clk
+    set registers {}
+    set macro_pins {}
+    foreach pin [all_registers -clock_pins -clock clk] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::sram_master} {
+            lappend macro_pins $pin
+        } else {
+            lappend registers [clock_arrival $pin]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set out [open $file a]
+    puts $out [format "\nclk registers: %d, mean latency %.3f ns, %.3f to %.3f" [llength $registers] $mean \
+        [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers]]
+    foreach pin $macro_pins {
+        set latency [clock_arrival $pin]
+        puts $out [format "%8.3f %+8.3f  %s" $latency [expr {$latency - $mean}] [get_full_name $pin]]
+        puts [format "MACRO CLOCK %s %.3f ns (%+.3f against the registers' mean)" [get_full_name $pin] $latency [expr {$latency - $mean}]]
+    }
+    close $out
+}
+
+# Repair can string long chains of small rebuffer cells along a path and then give up on it. Each chained one goes
+# again. An empty list would strip every buffer, the clock tree included, so the call is guarded.
+proc remove_buffer_chains {} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+        if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+            lappend chained [$inst getName]
+        }
+    }
+    puts "chained repair buffers: [llength $chained]"
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+    }
+}
+
+# Worst setup and hold slack, and their totals, at each corner
+proc report_corners {name} {
+    global corner_libs
+    set out [open $::env(REPORTS)/${name}_corners.rpt w]
+    foreach corner [dict keys $corner_libs] {
+        foreach {delay check} {max setup min hold} {
+            set worst Inf
+            set total 0.0
+            set failing [find_timing_paths -corner $corner -path_delay $delay -slack_max 0.0 \
+                -group_path_count 100000 -endpoint_path_count 1]
+            foreach path $failing {
+                set total [expr {$total + [get_property $path slack]}]
+            }
+            foreach path [find_timing_paths -corner $corner -path_delay $delay] {
+                set worst [expr {min($worst, [get_property $path slack])}]
+            }
+            set line [format "TIMING %s %s: WNS %.3f ns, TNS %.3f ns, %d failing endpoints" $corner $check $worst $total [llength $failing]]
+            puts $line
+            puts $out $line
+        }
+    }
+    close $out
+}

@@ -1,4 +1,4 @@
-# rhc on IHP SG13G2: ORFS settings, used for synthesis only
+# rhc on IHP SG13G2: ORFS settings, used for synthesis and the GDS stream
 
 export DESIGN_NAME = rhc
 export PLATFORM = ihp-sg13g2
@@ -16,6 +16,7 @@ export SYNTH_HDL_FRONTEND = slang
 
 # Macros, as black boxes with their own views
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export SYNTH_BLACKBOXES = $(SRAM)
 

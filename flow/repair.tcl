@@ -2,14 +2,8 @@
 source [file dirname [info script]]/common.tcl
 load_stage 3_2_stitch.odb
 
-# Test controls are freed here, so that repair builds the scan_en and scan_mode trees: under case analysis their
-# nets are skipped, and their unbuffered slew then spoils every macro enable. Sign-off holds them again.
-set test_controls [get_ports {scan_en scan_mode}]
-unset_case_analysis $test_controls
-set_input_delay -clock clk -max 3.5 $test_controls
-set_input_delay -clock clk -min 0.0 $test_controls
-set_input_delay -clock hclk -max 8.0 -add_delay $test_controls
-set_input_delay -clock hclk -min 0.0 -add_delay $test_controls
+# Free test controls, so that their unbuffered slew does not spoil every macro enable
+free_test_controls
 
 estimate_parasitics -placement
 repair_design
@@ -19,6 +13,9 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 read_sdc $sdc_file
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+remove_buffer_chains
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose

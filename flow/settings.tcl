@@ -10,36 +10,42 @@ set corner_libs [dict create \
 set sdc_file [file normalize [file dirname [info script]]/../constraints/rhc_func.sdc]
 
 # Floorplan
-set die_area {0 0 2240 1400}
-set core_area {20.16 18.90 2219.52 1379.70}
+# The die comes from the measured area. Placement repair left 0.796 mm2 of cells, and the tree and its repair add
+# about 4 %, so 0.83 mm2 of cells and 0.904 mm2 of macros fill 52 % of 3.33 mm2, the core less the keep-out.
+# At 1.6:1, with 20 um around the core for the ring, that is 2,360 x 1,475 um. The core holds 4,832 sites of
+# 0.48 um and 379 rows of 3.78 um.
+set die_area {0 0 2360 1475}
+set core_area {20.16 18.90 2339.52 1451.52}
 set site CoreSite
 
 # Macros: instance, role, lower-left x (or west), row (north, south or a y), orientation.
-# The north row sits flush with the core's top edge, the south row with its bottom edge and the input buffer with its west edge.
+# The north row sits flush with the core's top edge, the south row with its bottom edge and the input buffer with
+# its west edge. The banks leave 60 um between them, and the input buffer pair faces across 120 um at mid-height.
 set macro_plan {
-    {gen_lane[0].u_lane.u_bank.u_macro  G0   620 north R0}
-    {gen_lane[1].u_lane.u_bank.u_macro  G1  1365 north R0}
-    {gen_lane[2].u_lane.u_bank.u_macro  G2   620 south MX}
-    {gen_lane[3].u_lane.u_bank.u_macro  G3  1365 south MX}
-    {u_inbuf.u_ib0.u_macro             IB0  west  760 R0}
-    {u_inbuf.u_ib1.u_macro             IB1  west  420 MX}
+    {gen_lane[0].u_lane.u_bank.u_macro  G0   680 north R0}
+    {gen_lane[1].u_lane.u_bank.u_macro  G1  1425 north R0}
+    {gen_lane[2].u_lane.u_bank.u_macro  G2   680 south MX}
+    {gen_lane[3].u_lane.u_bank.u_macro  G3  1425 south MX}
+    {u_inbuf.u_ib0.u_macro             IB0  west 797.5 R0}
+    {u_inbuf.u_ib1.u_macro             IB1  west 457.5 MX}
 }
 # Halos: the pin edge gets the narrow one so that the read-data registers sit close to the pins
 set halo_pin_edge 10
 set halo_other 40
 
 # North-east keep-out for the chip's process monitor: no cells, no routing below Metal4
-set keepout {2090 1250 2240 1400}
+set keepout {2210 1325 2360 1475}
 set keepout_layers {Metal1 Metal2 Metal3}
 
 # Pins: edge, range along it, ports (bus names match every bit)
+# Shots enter and leave at mid-height, and the clock enters in the gap between the south banks.
 set pin_plan {
-    {left   640  760 {shot_in_valid shot_in_data shot_in_ready}}
-    {right  620  780 {shot_out_valid shot_out_data shot_out_ready}}
-    {bottom  40  600 {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready
-                      ahb_hrdata ahb_hreadyout ahb_hresp hclk hresetn
-                      scan_en scan_mode scan_in scan_out}}
-    {bottom 1315 1355 {clk rst_n}}
+    {left   677.5 797.5 {shot_in_valid shot_in_data shot_in_ready}}
+    {right  657.5 817.5 {shot_out_valid shot_out_data shot_out_ready}}
+    {bottom  40   600   {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready
+                         ahb_hrdata ahb_hreadyout ahb_hresp hclk hresetn
+                         scan_en scan_mode scan_in scan_out}}
+    {bottom 1375 1415   {clk rst_n}}
 }
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
@@ -66,3 +72,24 @@ set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 # Repair
 set setup_margin 0.0
 set repair_corner slow
+
+# Clock tree
+# Liberty's fanout limit of 8 binds leaf clusters; a clock gate leads its registers by 0.3 to 0.6 ns in the stall budget.
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set cts_setup_margin 0.05
+set hold_margin 0.05
+set gate_lead {0.3 0.6}
+
+# Global route
+# Metal2 0.65, Metal3 0.5 and 0.15 above held back routed twice as fast as a flat 0.2 on blocks of this size.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin 30
+
+# Detailed route and fill
+set route_iterations 64
+set antenna_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

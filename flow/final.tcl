@@ -1,0 +1,27 @@
+# Fill, parasitics, final timing and the views that sign-off and the GDS stream read
+source [file dirname [info script]]/common.tcl
+set ::clock_tree_built 1
+load_stage 5_2_route.odb
+
+# Fill cells only: decap cells break Metal1 spacing (M1.b) in the kit's deck
+filler_placement $fill_cells
+check_placement
+global_connect
+
+# Views for the stream and for the record, written before extraction drops the router's patches
+set base $::env(RESULTS)/6_final
+write_db $base.odb
+write_def $base.def
+write_verilog $base.v
+write_sdc $base.sdc
+
+# Timing on extracted parasitics
+# One set of nominal parasitics serves both corners here; sign-off extracts each corner on its own.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $base.spef
+read_spef $base.spef
+report_stage 6_final
+report_corners 6_final
+report_stall 6_final
+report_clock_gates 6_final
