@@ -30,8 +30,11 @@ check-floorplan: place
 early: place
 	signoff run $(CONFIG) --early $(PLACED) --out $(OUT)/early
 
-# Full sign-off from a clean build
+# Full sign-off: the flow to GDS, the project's own checks, then signoff
 signoff:
+	$(FLOW) gds
+	$(FLOW) check
+	tb/xcheck.sh selftest
 	signoff run $(CONFIG) -j $(NUM_CORES) --out $(OUT)/full
 
 clean:

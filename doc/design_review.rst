@@ -45,7 +45,8 @@ part of the specification, and the last column names the test or run that covers
      - hresetn drives the slave's flip-flops directly and gets the 9 ns bus budget. The core reset keeps
        its synchronizer.
      - ``+test=resets +seed=1`` and ``+seed=2`` (a write and a read in the first cycles after the
-       release must take effect or get ERROR, never OKAY without effect), also run on the final netlist
+       release must take effect or get ERROR, never OKAY without effect), and the same runs on the final
+       netlist in sign-off's gatesim check
    * - 4
      - The input buffer macros faced each other across 80 um with 40 um halos, leaving no row between
        them. Their read-data registers landed about 750 um from A_DOUT, 129 fF against the pin's 64 fF,
@@ -53,8 +54,8 @@ part of the specification, and the last column names the test or run that covers
      - Serious
      - The channel is 120 um (IB1 at y 420 to 640, IB0 at y 760 to 980), halos are 10 um on pin edges and
        40 um elsewhere, and the lane strips are 130 um deep so that they stop at those halos.
-     - ``flow/check_floorplan`` (rows in the channel, no halo over a lane strip), ``signoff --early``
-       in CI (no capacitance violation on the A_DOUT nets)
+     - ``flow/check_floorplan`` (rows in the channel, no halo over a lane strip), and sign-off's
+       electrical check on the routed design (no capacitance violation on the A_DOUT nets)
    * - 5
      - Bilinear shares were U0.12. A 4 um shot centred on a cell gives that cell 64 x 64 / 4096 = 1.0,
        which does not fit. Truncated, the deposit is lost, and saturated, the shares sum to 4,095.
@@ -95,7 +96,7 @@ part of the specification, and the last column names the test or run that covers
      - Serious
      - The scrub write is postponed to the next free port B cycle and still dropped if an update reaches
        the word first.
-     - ``+test=review``, ``+test=aging``
+     - The lane's same-address assertion in every bench run, ``+test=review``, ``+test=aging``
    * - 10
      - A stripe start is written while shot_out_ready is low. Gated by the stall, the write would be
        lost. Run at once, it would move the time and the recycle stamps in a frozen cycle. Run late, a

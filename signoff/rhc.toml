@@ -83,3 +83,9 @@ reason = "loaded with the acknowledge and held until the next request; the slave
 module = "rhc_ahb"
 text = ["default: begin"]
 reason = "the state register holds only its six encoded values"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[1] alone tells an active transfer (NONSEQ, SEQ) from IDLE and BUSY, and the slave treats SEQ as NONSEQ"
