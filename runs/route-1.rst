@@ -16,7 +16,8 @@ Placement repair in place-1 left 0.796 mm2 of cells. With about 4% more for the 
 20 um around the core for the ring that is a die of 2,360 x 1,475 um. The banks stay flush with the core's
 top and bottom edges at x 680 and 1,425 (a 60 um gap), the input buffer pair faces across the 120 um channel
 at mid-height, and the keep-out is the square from (2,210, 1,325) to the north-east corner. The floorplan
-check passed at 51.4%.
+check passed at 51.4%. CI on a clean clone of 8787c97 gave the same placement figures (clk WNS
+-0.269 ns, TNS -2.622 ns, hclk +7.917 ns, 51.4%), so the flow repeats exactly at eight threads.
 
 Placement repair first strung chains of 20 to 25 ``rebuffer`` cells on the lookup-to-factor paths in
 ``u_correct``. The flow now removes those chains by name and repairs once more with sizing only, which took
