@@ -35,6 +35,8 @@ signoff:
 	$(FLOW) gds
 	$(FLOW) check
 	tb/xcheck.sh selftest
+	scan/shift_check.sh selftest
+	$${PYTHON_EXE:-python3} tests/topmetal2_check.py selftest
 	signoff run $(CONFIG) -j $(NUM_CORES) --out $(OUT)/full
 
 clean:
