@@ -2,10 +2,13 @@ include = "signoff/rhc.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "build/flow/results/ihp-sg13g2/rhc/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/rhc/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/rhc/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/rhc/base/6_final.gds"
+synth = "$layout/1_2_yosys.v"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
