@@ -51,12 +51,6 @@ modes = ["func"]
 reason = "core reset, asserted asynchronously and released through rhc_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "scan_mode hands the core reset straight to the flip-flops; the tester holds it inactive while the chains shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.request$*"]
 reason = "four-phase request from the AHB slave into the core (u_cdc.u_request_sync)"
