@@ -37,6 +37,7 @@ module rhc_tb;
   logic shot_out_valid;
   logic [63:0] shot_out_data;
   logic shot_out_ready = 1'b0;
+  bit reset_seen = 1'b0;
   logic ahb_hsel = 1'b0;
   logic [11:0] ahb_haddr = '0;
   logic [1:0] ahb_htrans = TransIdle;
@@ -241,12 +242,12 @@ module rhc_tb;
       if (track_updates && shot_rows_in_grid(shot_in_data)) update_edges.push_back(cycle + 9);
     end
 
-    if (out_waiting && rst_n) begin
+    if (out_waiting && rst_n && reset_seen) begin
       if (!shot_out_valid) fail("shot_out_valid dropped while shot_out_ready was low");
       else if (shot_out_data != out_held) fail("shot_out_data changed while shot_out_ready was low");
     end
 
-    if (shot_out_valid && !out_presented && rst_n) begin
+    if (shot_out_valid && !out_presented && rst_n && reset_seen) begin
       out_presented = 1'b1;
       if (expected.size() > 0 && expected[0].timed) begin
         longint latency;
@@ -257,7 +258,7 @@ module rhc_tb;
     end
 
     out_waiting = 1'b0;
-    if (shot_out_valid && rst_n) begin
+    if (shot_out_valid && rst_n && reset_seen) begin
       if (shot_out_ready) begin
         out_presented = 1'b0;
         if (expected.size() == 0) begin
@@ -292,8 +293,10 @@ module rhc_tb;
     end
   end
 
-  // Core reset drops every accepted shot and returns the model to reset
+  // Core reset drops every accepted shot and returns the model to reset. Outputs are judged only once
+  // the first reset has acted, since a netlist starts from random flip-flop states.
   always @(negedge rst_n) begin
+    reset_seen = 1'b1;
     core_epoch++;
     if (model != null) model.reset();
     expected.delete();
