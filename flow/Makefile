@@ -1,6 +1,7 @@
 # rhc physical design: ORFS synthesis, then our own OpenROAD stages
 #   make -C flow place            run up to a stage
 #   make -C flow from-pdn         run again from a stage onwards (UNTIL=stage stops earlier)
+#   make -C flow eco              timing ECO on the routed design; ECO=1 makes final and gds take it
 
 ROOT := $(abspath ..)
 BUILD ?= $(ROOT)/build/flow
@@ -18,7 +19,7 @@ export NUM_CORES RESULTS LOGS REPORTS SETTINGS
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-STAGES := floorplan scan pdn place stitch repair cts grt route final
+STAGES := floorplan scan pdn place stitch repair cts grt route eco final
 floorplan_odb := 2_1_floorplan.odb
 scan_odb := 2_2_scan.odb
 pdn_odb := 2_3_pdn.odb
@@ -28,7 +29,10 @@ repair_odb := 3_3_repair.odb
 cts_odb := 4_1_cts.odb
 grt_odb := 5_1_grt.odb
 route_odb := 5_2_route.odb
+eco_odb := 6_1_eco.odb
 final_odb := 6_final.odb
+ECO ?= 0
+export FINAL_INPUT := $(if $(filter 1,$(ECO)),$(eco_odb),$(route_odb))
 
 .PHONY: all synth gds pictures check check-bad-case $(STAGES) $(addprefix from-,synth $(STAGES))
 all: gds
@@ -56,7 +60,13 @@ $(eval $(call stage,repair,$(RESULTS)/$(stitch_odb)))
 $(eval $(call stage,cts,$(RESULTS)/$(repair_odb)))
 $(eval $(call stage,grt,$(RESULTS)/$(cts_odb)))
 $(eval $(call stage,route,$(RESULTS)/$(grt_odb)))
-$(eval $(call stage,final,$(RESULTS)/$(route_odb)))
+$(eval $(call stage,eco,$(RESULTS)/$(route_odb) $(RESULTS)/5_2_route_slow.spef))
+$(eval $(call stage,final,$(RESULTS)/$(FINAL_INPUT)))
+
+# Parasitics of the routed design at each corner, for the ECO
+$(RESULTS)/5_2_route_slow.spef $(RESULTS)/5_2_route_fast.spef &: $(RESULTS)/$(route_odb) extract.tcl $(SETTINGS)
+	@mkdir -p $(LOGS)
+	ODB=$< $(OPENROAD) $(CURDIR)/extract.tcl 2>&1 | tee $(LOGS)/5_2_route_extract.log; test $${PIPESTATUS[0]} -eq 0
 
 # The stream merges the routed DEF with the cells' and macros' GDS
 gds: $(RESULTS)/6_final.gds

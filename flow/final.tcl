@@ -1,7 +1,7 @@
 # Fill, parasitics, final timing and the views that sign-off and the GDS stream read
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route.odb
+load_stage $::env(FINAL_INPUT)
 
 # Fill cells only: decap cells break Metal1 spacing (M1.b) in the kit's deck
 filler_placement $fill_cells

@@ -1,0 +1,126 @@
+# Post-route ECO: timing repair on extracted parasitics, then legalization and routing of what changed
+source [file dirname [info script]]/common.tcl
+set ::clock_tree_built 1
+load_stage 5_2_route.odb
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Parasitics at each corner
+# Global routes are estimated first, so that the nets that repair changes are timed on estimates of their own, not
+# on bare pin loads (EST-0027). The extracted values then replace the estimates on every routed net.
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $::env(RESULTS)/5_2_route_$corner.spef
+}
+report_corners 6_1_eco_before
+
+# Cells as routed
+proc cell_state {inst} {
+    set nets [lmap iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        expr {$net eq "NULL" ? "-" : [$net getName]}
+    }]
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+set block [ord::get_db_block]
+set routed [dict create]
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [cell_state $inst]
+}
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin 0.0
+# A small hold margin: the misses are under 50 ps, and each hold buffer costs a rerouted net.
+set eco_hold_margin 0.03
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
+
+# Hold misses that repair leaves (RSZ-0064) get a delay cell in front of the endpoint, if setup has 1 ns to spare
+set hold_cell sg13g2_dlygate4sd1_1
+set setup_needed 1.0
+set count 0
+foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property $pin slack_max] < $setup_needed} {
+        puts "hold left at [get_full_name $pin]: [get_property $path slack] ns, setup too short for a delay cell"
+        continue
+    }
+    incr count
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+}
+puts "delay cells inserted for hold: $count"
+
+# Legalize
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved, on either side of the change
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [cell_state $inst]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq $state} continue
+    set names [lindex $state 3]
+    if {[dict exists $routed $name]} {
+        lappend names {*}[lindex [dict get $routed $name] 3]
+    }
+    foreach net_name $names {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched $net_name $net
+    }
+}
+puts "nets to reroute: [dict size $touched]"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_1_eco_congestion.rpt
+
+# Detailed route and antennas
+set route_args [list -output_drc $::env(REPORTS)/6_1_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS)/6_1_eco_antennas.rpt
+if {![design_is_routed]} {
+    error "nets left unrouted"
+}
+
+# Fill
+filler_placement $fill_cells
+check_placement
+global_connect
+report_design_area
+save_stage 6_1_eco.odb
+
+# Timing on the new parasitics, scaled per corner as in extract.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    write_spef $::env(RESULTS)/6_1_eco_$corner.spef
+    read_spef -corner $corner $::env(RESULTS)/6_1_eco_$corner.spef
+}
+report_stage 6_1_eco
+report_corners 6_1_eco
