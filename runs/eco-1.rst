@@ -33,3 +33,7 @@ left EST-0027 out and estimated -0.807 ns (18 endpoints) at the slow corner and 
 fast corner. That estimate has not been routed or extracted. The wire from ``u_inbuf.u_record`` into the
 decode stays unbuffered, because the buffer moves failed (about 700 RSZ-0075 warnings), so even the
 estimate misses setup. The eco-1 database is worse than its input and is not used for the GDS.
+
+The round above ran an earlier version of ``flow/eco.tcl`` than the one committed with this record, which
+differs by the estimate of the new nets' wires. Its figures are therefore not rebuilt by the committed
+files.
