@@ -12,7 +12,7 @@ route-1    0bd068a  8787c97  placement repair     -0.269  -2.6    n/a     n/a   
 route-1    0bd068a  8787c97  clock tree           -0.369  -6.0    +0.028  n/a   n/a
 route-1    0bd068a  8787c97  global route         -0.428  -6.0    +0.052  0     n/a
 route-1    0bd068a  8787c97  GDS, extracted       -1.029  -5.3    -0.042  0     0 (router)  54.6%
-signoff-1  0bd068a  8787c97  sign-off of route-1  -1.563  -51.6   -0.042  0     running     54.6%
+signoff-1  0bd068a  8787c97  sign-off of route-1  -1.563  -51.6   -0.042  0     0 (kit)     54.6%
 eco-1      0bd068a  (note)   ECO, extracted       -3.067  -203.7  +0.031  0     0 (router)
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 

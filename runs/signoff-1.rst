@@ -30,13 +30,14 @@ gatesim        fail       0 of 24: the bench judged shot_out_valid before the fi
                           passed 24 of 24 on the same netlists.
 electrical     fail       57 slew pins, 31 capacitance pins, one fanout pin (see below)
 slack          fail       33 of 36: setup at slow, hold at typical and fast (see below)
-power          pass
+power          pass       68.4 mW on the workload
 ir             pass       0.05% on VDD and VSS
 clocks, sdc,   pass
 constrained,
 exceptions
 lvs            pass       macros as black boxes
-drc            running    not finished when this record was written
+drc            pass       3 of 3, macros as black boxes, density not checked (4,036 s)
+record         fail       runs/signoff.csv not yet written (--record)
 =============  =========  ===========================================================================
 
 Tool lines::
