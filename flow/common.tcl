@@ -19,13 +19,63 @@ dict for {corner files} $corner_libs {
 }
 
 proc load_stage {odb} {
-    global sdc_file platform_dir signal_layers layer_adjustments
+    global sdc_file platform_dir signal_layers layer_adjustments flow_max_slew
     read_db $::env(RESULTS)/$odb
     read_sdc $sdc_file
-    source $platform_dir/setRC.tcl
+    set_corner_rc $platform_dir/setRC.tcl
+    set_max_transition $flow_max_slew [current_design]
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing
     }
+}
+
+# The platform's wire estimates, once for each corner, with the capacitance scaled as sign-off scales it
+proc set_corner_rc {file} {
+    global corner_rc_scale
+    set ::rc_calls {}
+    rename set_layer_rc real_set_layer_rc
+    rename set_wire_rc real_set_wire_rc
+    proc set_layer_rc {args} { lappend ::rc_calls [list real_set_layer_rc {*}$args] }
+    proc set_wire_rc {args} { lappend ::rc_calls [list real_set_wire_rc {*}$args] }
+    source $file
+    rename set_layer_rc ""
+    rename set_wire_rc ""
+    rename real_set_layer_rc set_layer_rc
+    rename real_set_wire_rc set_wire_rc
+    dict for {corner scale} $corner_rc_scale {
+        foreach call $::rc_calls {
+            set command [string map {real_ ""} [lindex $call 0]]
+            set args [lrange $call 1 end]
+            set index [lsearch -exact $args -capacitance]
+            if {$index >= 0} {
+                lset args [expr {$index + 1}] [expr {[lindex $args [expr {$index + 1}]] * $scale}]
+            }
+            $command -corner $corner {*}$args
+        }
+    }
+}
+
+# Slew, capacitance, fanout and wire length, against the flow's tighter targets
+proc repair_drv {} {
+    global max_wire_length drv_margin
+    repair_design -max_wire_length $max_wire_length -slew_margin $drv_margin -cap_margin $drv_margin
+}
+
+# Clock nets with more loads than the fanout limit get a second driver of the same kind for half of them
+proc split_clock_fanout {} {
+    global clock_max_fanout
+    set count 0
+    foreach clock_net [get_nets -of_objects [get_pins -of_objects [get_cells -hierarchical clkbuf_*] -filter "direction == output"]] {
+        set driver [get_pins -of_objects $clock_net -filter "direction == output"]
+        set loads [get_pins -of_objects $clock_net -filter "direction == input"]
+        if {[llength $loads] <= $clock_max_fanout} continue
+        set master [get_property [get_cells -of_objects $driver] ref_name]
+        set half [lrange $loads [expr {[llength $loads] / 2}] end]
+        incr count
+        insert_buffer -buffer_cell $master -load_pins $half -buffer_name clksplit_$count -net_name clksplit_net_$count
+        puts "clock net [get_full_name $clock_net]: [llength $loads] loads, [llength $half] moved to clksplit_$count"
+    }
+    puts "clock nets split: $count"
 }
 
 proc set_routing {} {

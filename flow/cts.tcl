@@ -11,6 +11,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
     -apply_ndr none -repair_clock_nets
+split_clock_fanout
 estimate_parasitics -placement
 detailed_placement
 
@@ -25,7 +26,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Repair at both corners
-repair_design
+repair_drv
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 remove_buffer_chains
 estimate_parasitics -placement

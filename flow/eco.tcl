@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-repair_design
+repair_drv
 repair_timing -setup -setup_margin 0.0
 # A small hold margin: the misses are under 50 ps, and each hold buffer costs a rerouted net.
 set eco_hold_margin 0.03
@@ -117,7 +117,7 @@ save_stage 6_1_eco.odb
 # Timing on the new parasitics, scaled per corner as in extract.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach {corner scale} {slow 1.12 fast 0.88} {
+dict for {corner scale} $corner_rc_scale {
     adjust_rc -cc_factor $scale -gndc_factor $scale
     write_spef $::env(RESULTS)/6_1_eco_$corner.spef
     read_spef -corner $corner $::env(RESULTS)/6_1_eco_$corner.spef

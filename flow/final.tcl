@@ -15,12 +15,15 @@ write_def $base.def
 write_verilog $base.v
 write_sdc $base.sdc
 
-# Timing on extracted parasitics
-# One set of nominal parasitics serves both corners here; sign-off extracts each corner on its own.
+# Timing on extracted parasitics, scaled for each corner as sign-off scales them
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $base.spef
-read_spef $base.spef
+dict for {corner scale} $corner_rc_scale {
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    write_spef ${base}_$corner.spef
+    read_spef -corner $corner ${base}_$corner.spef
+}
 report_stage 6_final
 report_corners 6_final
 report_stall 6_final

@@ -20,7 +20,7 @@ report_stage 5_1_grt_before_repair
 
 # Repair against the routed parasitics
 free_test_controls
-repair_design
+repair_drv
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

@@ -72,6 +72,14 @@ set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 # Repair
 set setup_margin 0.0
 set repair_corner slow
+# Design-rule targets of the flow only, tighter than Liberty's: route-1 left single gates driving 1 mm of wire at
+# 1.4 ns of slew at global route, which extraction then made 2.7 ns and 215 fF, with the register's setup time half
+# as long again. Sign-off keeps Liberty's limits.
+set flow_max_slew 1.0
+set max_wire_length 500
+set drv_margin 20
+# Estimated wire capacitance follows sign-off's corners, which scale the extracted values by about 11 %.
+set corner_rc_scale {slow 1.12 fast 0.88}
 
 # Clock tree
 # Liberty's fanout limit of 8 binds leaf clusters; a clock gate leads its registers by 0.3 to 0.6 ns in the stall budget.
@@ -82,6 +90,8 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set cts_setup_margin 0.05
 set hold_margin 0.05
+# Clock nets drive at most this many pins; the tree builder left 16 at the hclk root in route-1.
+set clock_max_fanout 8
 set gate_lead {0.3 0.6}
 
 # Global route
