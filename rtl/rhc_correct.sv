@@ -38,7 +38,7 @@ module rhc_correct (
     logic [15:0]        lookup_dose;
     logic signed [15:0] slope;
     logic signed [10:0] fraction;
-    logic signed [26:0] ramp;
+    logic signed [27:0] ramp;
     logic [18:0]        factor_wide;
     logic [15:0]        factor_next;
 
@@ -96,10 +96,13 @@ module rhc_correct (
     );
 
     // Factor
+    // The base enters the product's sum shifted up by ten bits, so that one carry-propagate adder serves the
+    // multiply, the rounding and the base. Its low ten bits are zero, so the shift after the sum still gives the
+    // base plus the rounded product exactly. With two adders in series the stage missed the slow corner by 0.7 ns.
     assign slope = lookup_slope;
     assign fraction = {1'b0, lookup_fraction};
-    assign ramp = slope * fraction + 27'sd512;
-    assign factor_wide = {3'd0, lookup_base} + 19'(ramp >>> 10);
+    assign ramp = slope * fraction + $signed({1'b0, lookup_base, 10'd0}) + 28'sd512;
+    assign factor_wide = 19'(ramp >>> 10);
 
     always_comb begin
         if (factor_wide[18]) begin
