@@ -30,10 +30,11 @@ check-floorplan: place
 early: place
 	signoff run $(CONFIG) --early $(PLACED) --out $(OUT)/early
 
-# Full sign-off: the flow to GDS, the project's own checks, then signoff
+# Full sign-off: the flow to GDS and the hand-off views, the project's own checks, then signoff
 signoff:
-	$(FLOW) gds
+	$(FLOW) gds views
 	$(FLOW) check
+	$(FLOW) check-final
 	tb/xcheck.sh selftest
 	scan/shift_check.sh selftest
 	$${PYTHON_EXE:-python3} tests/topmetal2_check.py selftest

@@ -34,7 +34,7 @@ final_odb := 6_final.odb
 ECO ?= 0
 export FINAL_INPUT := $(if $(filter 1,$(ECO)),$(eco_odb),$(route_odb))
 
-.PHONY: all synth gds pictures check check-bad-case $(STAGES) $(addprefix from-,synth $(STAGES))
+.PHONY: all synth gds views pictures check check-final check-bad-case $(STAGES) $(addprefix from-,synth $(STAGES))
 all: gds
 
 synth: $(RESULTS)/1_synth.odb
@@ -75,6 +75,29 @@ $(RESULTS)/6_final.gds: $(RESULTS)/$(final_odb)
 	rm -f $(RESULTS)/6_1_merged.gds
 	$(ORFS) do-gds
 
+# Hand-off views: GDS, abstract LEF, Liberty at the slow and fast corners (each in a session of its own), the
+# scan-inserted netlist, SPEF for each corner, the constraints of both modes and the pin placement
+VIEWS := $(BUILD)/views
+VIEW_FILES := rhc.gds rhc.lef rhc_slow.lib rhc_fast.lib rhc.v rhc_slow.spef rhc_fast.spef rhc_func.sdc rhc_shift.sdc rhc_pins.csv
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+$(VIEWS)/rhc.gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/rhc_%.spef: $(RESULTS)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final_$*.spef $@
+$(VIEWS)/rhc_%.sdc: $(ROOT)/constraints/rhc_%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/rhc_model.sdc: $(ROOT)/constraints/rhc_func.sdc
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+$(VIEWS)/rhc_slow.lib $(VIEWS)/rhc_fast.lib: $(VIEWS)/rhc_%.lib: $(RESULTS)/6_final.odb $(VIEWS)/rhc_model.sdc views.tcl
+	VIEWS=$(VIEWS) VIEW_CORNER=$* $(OPENROAD) $(CURDIR)/views.tcl 2>&1 | tee $(LOGS)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
+$(VIEWS)/rhc.lef $(VIEWS)/rhc.v $(VIEWS)/rhc_pins.csv &: $(RESULTS)/6_final.odb views.tcl
+	@mkdir -p $(VIEWS)
+	VIEWS=$(VIEWS) $(OPENROAD) $(CURDIR)/views.tcl 2>&1 | tee $(LOGS)/views.log; test $${PIPESTATUS[0]} -eq 0
+
 # Layout pictures of the placed and the routed design
 pictures: $(REPORTS)/3_3_repair.png $(REPORTS)/6_final.png
 $(REPORTS)/%.png: $(RESULTS)/%.odb picture.py write_def.tcl
@@ -85,6 +108,10 @@ $(REPORTS)/%.png: $(RESULTS)/%.odb picture.py write_def.tcl
 CHECK = ODB=$(RESULTS)/$(repair_odb) $(OPENROAD) $(CURDIR)/check_floorplan.tcl
 check: $(RESULTS)/$(repair_odb)
 	$(CHECK)
+
+# The same targets on the routed, filled layout
+check-final: $(RESULTS)/$(final_odb)
+	ODB=$< $(OPENROAD) $(CURDIR)/check_floorplan.tcl
 
 # The check must reject settings with a turned macro
 check-bad-case: $(RESULTS)/$(repair_odb)
