@@ -126,6 +126,17 @@ puts [format "cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2" $cel
 result [expr {$utilization <= $utilization_limit}] \
     [format "utilization %.1f %% (target %.0f %%, limit %.0f %%)" $utilization $utilization_target $utilization_limit]
 
+# Outline at the target: a 1.6:1 die with the present margins around the core and the keep-out at its corner
+set margin_x [expr {[um [$die dx]] - [um [$core dx]]}]
+set margin_y [expr {[um [$die dy]] - [um [$core dy]]}]
+set needed [expr {($cell_area + $macro_area) / ($utilization_target / 100.0) + [um $cut_x] * [um $cut_y]}]
+set a 1.6
+set b [expr {-($margin_x + 1.6 * $margin_y)}]
+set c [expr {$margin_x * $margin_y - $needed}]
+set height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+puts [format "OUTLINE at %.0f %%: die %.0f x %.0f um (1.6:1), core %.0f um2 less the keep-out" $utilization_target \
+    [expr {1.6 * $height}] $height [expr {$needed - [um $cut_x] * [um $cut_y]}]]
+
 # Macros: orientation and place
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 set names [lmap inst $macros { string map {\\ {}} [$inst getName] }]

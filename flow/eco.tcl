@@ -6,11 +6,25 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Wires and guides
+# Repair on the routed wires crashed in the global router's net callback, and incremental routing from the stored
+# guides stopped on nets whose guides miss a pin after the antenna rounds (GRT-0703). Timing comes from the
+# extracted parasitics, so every signal wire and guide is removed first, and the block is routed again after the
+# repair.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    $net clearGuides
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
 # Parasitics at each corner
-# Global routes are estimated first, so that the nets that repair changes are timed on estimates of their own, not
-# on bare pin loads (EST-0027). The extracted values then replace the estimates on every routed net.
-global_route -start_incremental
-estimate_parasitics -global_routing
+# Placement estimates come first, so that the nets that repair changes are timed on estimates of their own, not on
+# bare pin loads (EST-0027). The extracted values then replace the estimates on every routed net.
+estimate_parasitics -placement
 foreach corner [dict keys $corner_libs] {
     read_spef -corner $corner $::env(RESULTS)/5_2_route_$corner.spef
 }
@@ -24,14 +38,13 @@ proc cell_state {inst} {
     }]
     return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
 }
-set block [ord::get_db_block]
 set routed [dict create]
 foreach inst [$block getInsts] {
     dict set routed [$inst getName] [cell_state $inst]
 }
 
 # Repair
-repair_drv
+# Slew and capacitance were repaired against the flow's tighter targets before routing, so only timing is repaired here.
 repair_timing -setup -setup_margin 0.0
 # A small hold margin: the misses are under 50 ps, and each hold buffer costs a rerouted net.
 set eco_hold_margin 0.03
@@ -86,14 +99,10 @@ foreach inst [$block getInsts] {
         dict set touched $net_name $net
     }
 }
-puts "nets to reroute: [dict size $touched]"
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_1_eco_congestion.rpt
+puts "nets whose pins changed or moved: [dict size $touched]"
+
+# Routing again
+global_route -congestion_report_file $::env(REPORTS)/6_1_eco_congestion.rpt
 
 # Detailed route and antennas
 set route_args [list -output_drc $::env(REPORTS)/6_1_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
