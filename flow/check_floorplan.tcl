@@ -323,7 +323,9 @@ if {$stitched == 0} {
         }
         lappend lengths $length
         incr on_chain $length
-        result [expr {$ends eq [list scan_out\[$chain\]]}] "chain $chain: $length flops from scan_in\[$chain\] to $ends"
+        # A chain's last flop may also drive a functional output port
+        set scan_ends [lsearch -all -inline -glob $ends scan_out*]
+        result [expr {$scan_ends eq [list scan_out\[$chain\]]}] "chain $chain: $length flops from scan_in\[$chain\] to $ends"
     }
     result [expr {$on_chain == [llength $scan_flops]}] "$on_chain of [llength $scan_flops] scan flops on the chains"
     set core_lengths [lrange $lengths 0 end-1]
