@@ -43,6 +43,119 @@ foreach inst [$block getInsts] {
     dict set routed [$inst getName] [cell_state $inst]
 }
 
+# Scan chain tails
+# No chain may end on a synchronizer's first stage. Placement stitching looked only at a flop's direct source, and
+# route-3's fabric chain ended on the core-ready synchronizer, which the reset's scan multiplexer feeds. Such a tail
+# changes places with the flop ahead of it in the chain.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_buffer {inst} {
+    regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
+}
+
+# The clock port behind a flop, through clock gates and buffers
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set source [driver_of $net]
+        if {$source eq ""} break
+        set cell [$source getInst]
+        set input [$cell findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$cell findITerm A]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Flops of another clock in a flop's data fan-in, through buffers and up to six levels of logic
+proc first_stage {inst} {
+    set own [clock_root $inst]
+    set nets [list [[$inst findITerm D] getNet] 0]
+    while {[llength $nets]} {
+        set nets [lassign $nets net level]
+        if {$net eq "NULL"} continue
+        set source [driver_of $net]
+        if {$source eq ""} continue
+        set cell [$source getInst]
+        set master [$cell getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+            if {[clock_root $cell] ne $own} {
+                return 1
+            }
+            continue
+        }
+        if {$level < 6} {
+            set next [expr {[is_buffer $cell] ? $level : $level + 1}]
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend nets [$iterm getNet] $next
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# The flop behind a scan net, through buffers
+proc flop_behind {net} {
+    while {$net ne "NULL"} {
+        set source [driver_of $net]
+        if {$source eq ""} {
+            return ""
+        }
+        set cell [$source getInst]
+        if {![is_buffer $cell]} {
+            return $cell
+        }
+        set net [[lindex [lmap iterm [$cell getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+    }
+    return ""
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
+    # The input pin on the tail's own Q net that leads to the port
+    set net $port_net
+    set port_pin ""
+    while {1} {
+        set source [driver_of $net]
+        set cell [$source getInst]
+        if {![is_buffer $cell]} break
+        set port_pin [lindex [lmap iterm [$cell getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+        set net [$port_pin getNet]
+    }
+    set tail $cell
+    if {![first_stage $tail]} continue
+    set previous [flop_behind [[$tail findITerm SCD] getNet]]
+    if {$previous eq "" || [first_stage $previous] || $port_pin eq ""} {
+        error "chain $chain ends on [$tail getName], and the flop ahead of it cannot take its place"
+    }
+    set into_previous [[$previous findITerm SCD] getNet]
+    set into_tail [[$tail findITerm SCD] getNet]
+    set tail_out [[$tail findITerm Q] getNet]
+    [$tail findITerm SCD] disconnect
+    [$tail findITerm SCD] connect $into_previous
+    [$previous findITerm SCD] disconnect
+    [$previous findITerm SCD] connect $tail_out
+    $port_pin disconnect
+    $port_pin connect $into_tail
+    puts "chain $chain: [$tail getName] moved ahead of [$previous getName], which now ends the chain"
+}
+
 # Repair
 # Slew and capacitance were repaired against the flow's tighter targets before routing, so only timing is repaired here.
 repair_timing -setup -setup_margin 0.0

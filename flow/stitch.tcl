@@ -73,13 +73,31 @@ dict for {clock flops} $domains {
 }
 
 # A synchronizer's first stage takes data from the other domain and must not end a chain
+# Its source can sit behind logic, such as the reset's scan multiplexer ahead of the core-ready synchronizer, so the
+# data fan-in is searched through buffers and up to six levels of logic.
 proc first_stage {inst domain_of} {
-    set source [driver [[$inst findITerm D] getNet]]
-    if {$source eq ""} {
-        return 0
+    set nets [list [[$inst findITerm D] getNet] 0]
+    while {[llength $nets]} {
+        set nets [lassign $nets net level]
+        if {$net eq "NULL"} continue
+        set source [driver $net]
+        if {$source eq ""} continue
+        set cell [$source getInst]
+        if {[dict exists $domain_of $cell]} {
+            if {[dict get $domain_of $cell] ne [dict get $domain_of $inst]} {
+                return 1
+            }
+            continue
+        }
+        if {[[$cell getMaster] isBlock] || [[$cell getMaster] isSequential] || $level >= 6} continue
+        set next [expr {[regexp {^sg13g2_(buf|inv)} [[$cell getMaster] getName]] ? $level : $level + 1}]
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet] $next
+            }
+        }
     }
-    set other [$source getInst]
-    return [expr {[dict exists $domain_of $other] && [dict get $domain_of $other] ne [dict get $domain_of $inst]}]
+    return 0
 }
 set domain_of [dict create]
 dict for {clock flops} $domains {
