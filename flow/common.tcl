@@ -61,7 +61,8 @@ proc repair_drv {} {
     repair_design -max_wire_length $max_wire_length -slew_margin $drv_margin -cap_margin $drv_margin
 }
 
-# Clock nets with more loads than the fanout limit get a second driver of the same kind for half of them
+# Clock nets with more loads than the fanout limit drive new buffers of the same kind instead, each with at most the
+# limit's share of the loads, so that every load stays at the same depth
 proc split_clock_fanout {} {
     global clock_max_fanout
     set count 0
@@ -70,12 +71,16 @@ proc split_clock_fanout {} {
         set loads [get_pins -of_objects $clock_net -filter "direction == input"]
         if {[llength $loads] <= $clock_max_fanout} continue
         set master [get_property [get_cells -of_objects $driver] ref_name]
-        set half [lrange $loads [expr {[llength $loads] / 2}] end]
-        incr count
-        insert_buffer -buffer_cell $master -load_pins $half -buffer_name clksplit_$count -net_name clksplit_net_$count
-        puts "clock net [get_full_name $clock_net]: [llength $loads] loads, [llength $half] moved to clksplit_$count"
+        set groups [expr {([llength $loads] + $clock_max_fanout - 1) / $clock_max_fanout}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            incr count
+            insert_buffer -buffer_cell $master -load_pins [lrange $loads $first [expr {$first + $size - 1}]] \
+                -buffer_name clksplit_$count -net_name clksplit_net_$count
+        }
+        puts "clock net [get_full_name $clock_net]: [llength $loads] loads moved below $groups new drivers"
     }
-    puts "clock nets split: $count"
+    puts "clock buffers added for fanout: $count"
 }
 
 proc set_routing {} {

@@ -21,15 +21,6 @@ foreach net [$block getNets] {
     }
 }
 
-# Parasitics at each corner
-# Placement estimates come first, so that the nets that repair changes are timed on estimates of their own, not on
-# bare pin loads (EST-0027). The extracted values then replace the estimates on every routed net.
-estimate_parasitics -placement
-foreach corner [dict keys $corner_libs] {
-    read_spef -corner $corner $::env(RESULTS)/5_2_route_$corner.spef
-}
-report_corners 6_1_eco_before
-
 # Cells as routed
 proc cell_state {inst} {
     set nets [lmap iterm [$inst getITerms] {
@@ -156,8 +147,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts "chain $chain: [$tail getName] moved ahead of [$previous getName], which now ends the chain"
 }
 
+# Input ports and clock fanout
+# Sign-off wants a buffer at every port that switches, and route-3 buffered only the outputs. Its hclk root drove
+# nine pins against the fanout limit of eight.
+buffer_ports -inputs -buffer_cell sg13g2_buf_4
+split_clock_fanout
+
+# Parasitics at each corner
+# Placement estimates come first, so that the nets that repair changes are timed on estimates of their own, not on
+# bare pin loads (EST-0027). The extracted values then replace the estimates on every routed net.
+estimate_parasitics -placement
+foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $::env(RESULTS)/5_2_route_$corner.spef
+}
+report_corners 6_1_eco_before
+
 # Repair
-# Slew and capacitance were repaired against the flow's tighter targets before routing, so only timing is repaired here.
+# Slew and capacitance were repaired against the flow's tighter targets before routing. Here only what the extracted
+# parasitics break is repaired, such as the macros' own pin limits, without margins.
+repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 0.0
 # A small hold margin: the misses are under 50 ps, and each hold buffer costs a rerouted net.
 set eco_hold_margin 0.03

@@ -5,10 +5,10 @@ load_stage 3_2_stitch.odb
 # Free test controls, so that their unbuffered slew does not spoil every macro enable
 free_test_controls
 
-# Output ports
-# Each output gets a buffer at its pin, so that a register placed among its own fan-in does not drive the port wire.
-# In route-1 the shot output registers drove up to 455 fF of it.
-buffer_ports -outputs -buffer_cell sg13g2_buf_4
+# Ports
+# Each port that switches gets a buffer at its pin, so that a register placed among its own fan-in does not drive
+# the port wire. In route-1 the shot output registers drove up to 455 fF of it.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 estimate_parasitics -placement
 repair_drv
