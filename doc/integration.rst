@@ -2,7 +2,8 @@
 Resist-heating dose corrector: integration notes
 ================================================
 
-``rhc`` is a flat hard block of about 2,240 x 1,400 um in IHP SG13G2 with six SRAM macros inside. It
+``rhc`` is a flat hard block in IHP SG13G2 with six SRAM macros inside. Its outline is frozen at
+2,448 x 1,530 um, and the layout of run eco-2 is still drawn on 2,360 x 1,475 um. It
 takes shots from the fracture decoder on its west edge and hands corrected shots to the deflection
 sequencer on its east edge, at one shot every four clk cycles. The fabric programs it through the
 AHB-Lite slave on its south edge. The ports are listed in the interface description, section Ports.
@@ -90,7 +91,11 @@ The SRAM macros are not in the chains and their BIST ports are tied off inside t
 Hand-off views
 ==============
 
-The Makefile builds these from the routed database. None of them is kept in the repository.
+``make -C flow views`` builds these from the routed database into ``build/flow/views/``. None of them
+is kept in the repository. Each Liberty model is written in an OpenROAD session that loads only its own
+corner, because with both corners loaded the fast model takes the slow clock-to-output delays and would
+hide hold misses at the top. The models are written from the functional constraints without the driving
+cell, so that the top's own drivers are not counted twice.
 
 ========================  ==================================================================
 View                      Content
@@ -98,9 +103,10 @@ View                      Content
 GDS                       The full layout
 LEF                       Abstract with pins, obstructions on Metal1 to Metal5 and TopMetal1,
                           and the TopMetal1 supply pins
-Liberty                   Timing models at the slow (1.08 V, 125 C) and fast corners
+Liberty                   Timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+                          corners, rhc_slow.lib and rhc_fast.lib
 Netlist                   The scan-inserted, routed netlist
-SPEF                      Extracted parasitics
+SPEF                      Extracted parasitics at each corner
 SDC                       Constraints of the func and shift modes
-Pin placement             Side, layer and position of every pin
+Pin placement             Layer and centre of every pin, rhc_pins.csv
 ========================  ==================================================================

@@ -659,6 +659,11 @@ synthesized area at RTL freeze and then stays fixed. The cell-area estimate come
 placed cells, and the cell count limit of 62,000 is a ceiling on the synthesized count, not a size to
 fill.
 
+At RTL freeze (commit 4f8f1c4) the routed block of run eco-2 holds 0.949 mm2 of standard cells without
+fill, so cells and macros come to 1.853 mm2. The same equation with the routed area gives a die of
+2,448 x 1,530 um, which is the frozen outline. The layouts up to eco-2 were drawn on a die of
+2,360 x 1,475 um, sized from the placed area of route-1, where the routed cells fill 56.1%.
+
 Macros
 ------
 

@@ -1,7 +1,7 @@
 # rhc physical design: ORFS synthesis, then our own OpenROAD stages
 #   make -C flow place            run up to a stage
 #   make -C flow from-pdn         run again from a stage onwards (UNTIL=stage stops earlier)
-#   make -C flow eco              timing ECO on the routed design; ECO=1 makes final and gds take it
+#   make -C flow eco              timing ECO on the routed design; final and gds take it unless ECO=0
 
 ROOT := $(abspath ..)
 BUILD ?= $(ROOT)/build/flow
@@ -31,7 +31,7 @@ grt_odb := 5_1_grt.odb
 route_odb := 5_2_route.odb
 eco_odb := 6_1_eco.odb
 final_odb := 6_final.odb
-ECO ?= 0
+ECO ?= 1
 export FINAL_INPUT := $(if $(filter 1,$(ECO)),$(eco_odb),$(route_odb))
 
 .PHONY: all synth gds views pictures check check-final check-bad-case $(STAGES) $(addprefix from-,synth $(STAGES))

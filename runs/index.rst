@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow or of sign-off that decided something. Slack is at the slow corner in ns,
 hold is the worse of the slow and fast corners. Area is standard-cell area without fill.
 
-=======  =======  =======  =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
+=========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 Run        RTL      Flow     Stage reached        WNS     TNS     Hold    Ovfl  DRC         Cell area, utilization
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 place-1    d804f86  f20cf31  placement repair     -0.257  -3.2    n/a     n/a   n/a         0.796 mm2, 57.1%
@@ -14,6 +14,15 @@ route-1    0bd068a  8787c97  global route         -0.428  -6.0    +0.052  0     
 route-1    0bd068a  8787c97  GDS, extracted       -1.029  -5.3    -0.042  0     0 (router)  54.6%
 signoff-1  0bd068a  8787c97  sign-off of route-1  -1.563  -51.6   -0.042  0     0 (kit)     54.6%
 eco-1      0bd068a  (note)   ECO, extracted       -3.067  -203.7  +0.031  0     0 (router)
+route-2    0bd068a  ffbba9c  placement repair     -0.140  -2.2    n/a     n/a   n/a         52%
+route-2    0bd068a  ffbba9c  clock tree           -0.248  -5.7    +0.041  n/a   n/a
+route-2    0bd068a  ffbba9c  global route         -0.742  -13.5   +0.031  0     n/a         56%
+route-2    0bd068a  ffbba9c  routed, extracted    -0.425  -2.6    -0.006  0     0 (router)
+route-3    4f8f1c4  ffbba9c  placement repair     -0.172  -2.3    n/a     n/a   n/a         52.6%
+route-3    4f8f1c4  ffbba9c  clock tree           -0.008  -0.02   +0.045  n/a   n/a
+route-3    4f8f1c4  ffbba9c  global route         -0.484  -9.3    +0.051  0     n/a         56%
+route-3    4f8f1c4  ffbba9c  GDS, extracted       -0.288  -1.3    -0.016  0     0 (router)  0.948 mm2, 56.0%
+signoff-2  4f8f1c4  ffbba9c  sign-off of route-3  -0.288  -2.9    -0.016  0     not run     56.0%
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -23,4 +32,7 @@ Records:
 - eco-1: first post-route ECO round; hold closed, setup worse.
 - signoff-1: first full sign-off on the routed block.
 - own-checks-1: scan shift, TopMetal2 and four-state checks.
+- route-2: flow-only slew and wire targets, corner-scaled estimates and port buffers on route-1's RTL.
+- route-3: the factor's multiply-add in one adder, routed and streamed with the hand-off views.
+- signoff-2: sign-off of route-3 without DRC.
 - bank-collision-check: the assertion that guards the grid banks, seen failing on two altered lanes.
