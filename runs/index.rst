@@ -23,6 +23,8 @@ route-3    4f8f1c4  ffbba9c  clock tree           -0.008  -0.02   +0.045  n/a   
 route-3    4f8f1c4  ffbba9c  global route         -0.484  -9.3    +0.051  0     n/a         56%
 route-3    4f8f1c4  ffbba9c  GDS, extracted       -0.288  -1.3    -0.016  0     0 (router)  0.948 mm2, 56.0%
 signoff-2  4f8f1c4  ffbba9c  sign-off of route-3  -0.288  -2.9    -0.016  0     not run     56.0%
+eco-2      4f8f1c4  b545bea  ECO, extracted       -0.398  -0.76   +0.018  0     0 (router)  0.949 mm2, 56.1%
+signoff-3  4f8f1c4  b545bea  sign-off of eco-2    -0.398  -0.77   +0.018  0     0 (kit)     56.1%
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -35,4 +37,6 @@ Records:
 - route-2: flow-only slew and wire targets, corner-scaled estimates and port buffers on route-1's RTL.
 - route-3: the factor's multiply-add in one adder, routed and streamed with the hand-off views.
 - signoff-2: sign-off of route-3 without DRC.
+- eco-2: sign-off fixes and timing repair on route-3, routed again.
+- signoff-3: sign-off of eco-2, with the run record.
 - bank-collision-check: the assertion that guards the grid banks, seen failing on two altered lanes.

@@ -25,7 +25,9 @@ die of 2,360 x 1,475 um puts them at 56.1%.
 ## Targets and results
 
 The block is **not signed off**. The last full sign-off, signoff-3, ran on the layout of eco-2 (RTL of
-4f8f1c4, flow of ffbba9c, ECO stage of b545bea). Figures name their run (records in `runs/`).
+4f8f1c4, flow of ffbba9c, ECO stage of b545bea) and ended SIGNOFF OPEN: 27 checks pass, and slack and
+electrical are open on the rows of `signoff/pending`. Its figures are in `runs/signoff.csv` (power
+69.3 mW on the workload). Figures name their run (records in `runs/`).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -34,23 +36,23 @@ The block is **not signed off**. The last full sign-off, signoff-3, ran on the l
 | Output bit-exact against the model | every shot | 16 of 16 bench items | signoff-3 | met |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff mutants, 4f8f1c4 | met |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage, 4f8f1c4 | met |
-| Cells | about 31,000 placed (ceiling 62,000) | 86,574 synthesized; 57,924 routed without fill | route-3, eco-2 | over the plan, see below |
+| Cells | about 31,000 placed (ceiling 62,000) | 86,568 synthesized; 57,924 routed without fill | signoff-3, eco-2 | over the plan, see below |
 | Setup at 8.70 ns, slow corner | slack 0 | -0.398 ns, 5 of 11,813 endpoints | signoff-3 | open |
-| Hold, every corner | slack 0 | met | signoff-3 | met |
+| Hold, every corner | slack 0 | +0.018 ns worst, at fast | signoff-3 | met |
 | shot_out_ready to every gate and macro enable | slack 0, no exception | +0.112 ns to GATE, +0.292 ns to MEN | eco-2 (flow's timing on sign-off's extraction) | met |
 | Slew, capacitance, fanout | Liberty's and the SDC's | two pins of macro u_inbuf.u_ib1 over its own limits | signoff-3 | open |
 | Port budgets, drivers, loads, derates, exceptions | the specification's | sdc, constrained, exceptions, clocks pass | signoff-3 | met |
 | Crossings | listed schemes | 8 of 8 | signoff-3 | met |
-| Utilization | 52% of the core less the keep-out | 52.7% placed, 56.1% routed | CI on b545bea, eco-2 | open (outline above) |
+| Utilization | 52% of the core less the keep-out | 52.7% placed, 56.1% routed | CI on ae1d489, eco-2 | open (outline above) |
 | Keep-out, pin edges, macro places and orientations, layers | as planned | floorplan check passes | eco-2, CI | met |
 | Scan | nine chains, eight core chains within 10% | 683 to 684 flops in chains 0 to 7, 93 in chain 8; every chain flushes | eco-2 | met |
 | Routing, antennas, placement, grid, macros | clean | pass | signoff-3 | met |
-| LVS with the kit's deck | clean | see signoff-3 | signoff-3 | see below |
-| DRC with the kit's deck | clean | see signoff-3 | signoff-3 | see below |
-| Static IR drop | 3% per rail | see signoff-3 | signoff-3 | see below |
+| LVS with the kit's deck | clean | 10 of 10 (macros as black boxes) | signoff-3 | met |
+| DRC with the kit's deck | clean | pass (macros as black boxes, density not checked) | signoff-3 | met |
+| Static IR drop | 3% per rail | 0.05% on VDD and VSS, fed at every TopMetal1 pin | signoff-3 | met, optimistic |
 | TopMetal2 | nothing drawn | 0 shapes | eco-2 | met |
 | Equivalence, netlist against RTL | proved | equiv 6 of 6, rtl 7 of 7 | signoff-3 | met |
-| Stall test on the final netlist | passes | see signoff-3 | signoff-3 | see below |
+| Stall test on the final netlist | passes | gatesim 24 of 24, random backpressure included | signoff-3 | met |
 
 The SDC sets no slew limit on clock paths, so there is no own clock-slew check.
 
@@ -72,13 +74,15 @@ Open, each listed in `signoff/pending` with its figure:
 - Two pins of the input buffer macro u_inbuf.u_ib1 are over the macro's own limits at slow: B_DIN[18]
   slew 0.628 ns against 0.595 ns and A_DOUT[11] 70.9 fF against 64 fF (signoff-3).
 - Utilization is 56.1% after routing against 52%. The outline that meets 52% is given above.
+- The IR drop of 0.05% is optimistic: sign-off feeds the grid at every TopMetal1 pin shape, where the chip
+  will feed it only from its own TopMetal2 straps, and no power sources are given to it.
 - The block holds 57,924 routed cells against the plan's 31,000 to 33,000 placed. LANES stays at 4,
   because two lanes would double the shot interval beyond the specification's goal of four cycles.
 - Two mutants survive with no test: the core-side acknowledge without its reset, and bit 6 of a recycle
   stamp in the live sweep. Neither changes what the ports show under the specification (the first only
   turns an ERROR into an OKAY for an access that the interface allows either way, and the second moves the
   retire age within the range that reads the same).
-- The rebuilt layout is not yet streamed from this commit: stitching (06a2043 and later) and placement
+- The rebuilt layout is not yet streamed from this commit: stitching (2c3b48e) and placement
   repair (b545bea) changed after route-3, so `make signoff` now builds a layout whose chain 8 ends on
   u_ahb.request and whose inputs are buffered before the tree, and which has not been routed or signed off.
 
