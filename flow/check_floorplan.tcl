@@ -5,13 +5,14 @@
 set utilization_target 52.0
 set utilization_limit 55.0
 set keepout_size 150.0
+set frozen_outline {2448 1530}
 set planned_macros {
-    G0  {R0 x 680 top}
-    G1  {R0 x 1425 top}
-    G2  {MX x 680 bottom}
-    G3  {MX x 1425 bottom}
-    IB0 {R0 left y 797.5}
-    IB1 {MX left y 457.5}
+    G0  {R0 x 724 top}
+    G1  {R0 x 1469 top}
+    G2  {MX x 724 bottom}
+    G3  {MX x 1469 bottom}
+    IB0 {R0 left y 825.5}
+    IB1 {MX left y 485.5}
 }
 set pin_sides {
     {^shot_in_         west}
@@ -60,6 +61,11 @@ proc covers {box x1 y1 x2 y2} {
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
+
+# Outline as frozen at RTL freeze
+lassign $frozen_outline frozen_width frozen_height
+result [expr {abs([um [$die dx]] - $frozen_width) < 0.01 && abs([um [$die dy]] - $frozen_height) < 0.01}] \
+    [format "die %.2f x %.2f um is the frozen outline (%s x %s um)" [um [$die dx]] [um [$die dy]] $frozen_width $frozen_height]
 
 # Keep-out: the plan's square at the die's north-east corner, in the settings and in the database
 lassign $keepout kx1 ky1 kx2 ky2

@@ -163,10 +163,13 @@ foreach corner [dict keys $corner_libs] {
 report_corners 6_1_eco_before
 
 # Repair
-# Slew and capacitance were repaired against the flow's tighter targets before routing. Here only what the extracted
-# parasitics break is repaired, such as the macros' own pin limits, without margins.
-repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -setup_margin 0.0
+# The block is routed again after the repair, and each net gets a route of its own then. In eco-2 two input buffer
+# macro pins, repaired to their limits without margins, ended 6 and 11 % over them, and the worst setup path,
+# repaired to -0.077 ns, ended at -0.398 ns. So design rules keep the flow's margins here too, and setup has a
+# margin of its own.
+set eco_setup_margin 0.15
+repair_design -slew_margin $drv_margin -cap_margin $drv_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 # A small hold margin: the misses are under 50 ps, and each hold buffer costs a rerouted net.
 set eco_hold_margin 0.03
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0

@@ -40,9 +40,9 @@ module rhc_correct (
     logic signed [10:0] fraction;
     logic signed [27:0] ramp;
     logic [18:0]        factor_wide;
-    logic [15:0]        factor_next;
 
     logic               factor_valid;
+    logic [18:0]        factor_sum;
     logic [15:0]        factor;
     logic [15:0]        factor_dose;
     logic [17:0]        scaled;
@@ -104,26 +104,30 @@ module rhc_correct (
     assign ramp = slope * fraction + $signed({1'b0, lookup_base, 10'd0}) + 28'sd512;
     assign factor_wide = 19'(ramp >>> 10);
 
-    always_comb begin
-        if (factor_wide[18]) begin
-            factor_next = 16'd0;
-        end else if (factor_wide[17:16] != 2'd0) begin
-            factor_next = 16'hFFFF;
-        end else begin
-            factor_next = factor_wide[15:0];
-        end
-    end
-
     rhc_gated_reg #(
-        .WIDTH (32)
+        .WIDTH (35)
     ) u_factor (
         .clk         (clk),
         .rst_n       (rst_n),
         .enable      (advance & lookup_valid),
         .test_enable (test_enable),
-        .d           ({factor_next, lookup_dose}),
-        .q           ({factor, factor_dose})
+        .d           ({factor_wide, lookup_dose}),
+        .q           ({factor_sum, factor_dose})
     );
+
+    // Clamp
+    // The factor is registered before its clamp, which runs ahead of the dose product. With the clamp in front of
+    // the register, the multiply-add's last carry drove all sixteen factor bits, and the stage missed the slow
+    // corner by 0.4 ns after routing.
+    always_comb begin
+        if (factor_sum[18]) begin
+            factor = 16'd0;
+        end else if (factor_sum[17:16] != 2'd0) begin
+            factor = 16'hFFFF;
+        end else begin
+            factor = factor_sum[15:0];
+        end
+    end
 
     // Corrected dose
     assign scaled = 18'((factor_dose * factor + 33'd16384) >> 15);
