@@ -43,9 +43,11 @@ module rhc_correct (
 
     logic               factor_valid;
     logic [18:0]        factor_sum;
-    logic [15:0]        factor;
     logic [15:0]        factor_dose;
     logic [17:0]        scaled;
+    logic [17:0]        scaled_full;
+    logic [15:0]        dose_product;
+    logic [15:0]        dose_full;
     logic [15:0]        dose_next;
 
     // Segment table
@@ -115,23 +117,25 @@ module rhc_correct (
         .q           ({factor_sum, factor_dose})
     );
 
-    // Clamp
-    // The factor is registered before its clamp, which runs ahead of the dose product. With the clamp in front of
-    // the register, the multiply-add's last carry drove all sixteen factor bits, and the stage missed the slow
-    // corner by 0.4 ns after routing.
+    // Corrected dose
+    // The factor is registered before its clamp, and the clamp picks one of three doses at the end of the stage: zero,
+    // the dose at the full-scale factor, or the dose at the registered factor. With the clamp in front of the factor
+    // register, the multiply-add's last carry drove all sixteen factor bits, and the stage missed the slow corner by
+    // 0.4 ns after routing. In front of the product, each clamp flag would drive all of its partial products.
+    assign scaled = 18'((factor_dose * factor_sum[15:0] + 33'd16384) >> 15);
+    assign scaled_full = 18'((factor_dose * 16'hFFFF + 33'd16384) >> 15);
+    assign dose_product = (scaled[17:16] != 2'd0) ? 16'hFFFF : scaled[15:0];
+    assign dose_full = (scaled_full[17:16] != 2'd0) ? 16'hFFFF : scaled_full[15:0];
+
     always_comb begin
         if (factor_sum[18]) begin
-            factor = 16'd0;
+            dose_next = 16'd0;
         end else if (factor_sum[17:16] != 2'd0) begin
-            factor = 16'hFFFF;
+            dose_next = dose_full;
         end else begin
-            factor = factor_sum[15:0];
+            dose_next = dose_product;
         end
     end
-
-    // Corrected dose
-    assign scaled = 18'((factor_dose * factor + 33'd16384) >> 15);
-    assign dose_next = (scaled[17:16] != 2'd0) ? 16'hFFFF : scaled[15:0];
 
     // The output register in the output stage takes this product directly, which keeps the
     // latency at 16 cycles.
