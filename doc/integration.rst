@@ -2,11 +2,10 @@
 Resist-heating dose corrector: integration notes
 ================================================
 
-``rhc`` is a flat hard block in IHP SG13G2 with six SRAM macros inside. Its outline is frozen at
-2,448 x 1,530 um, and the layout of run eco-2 is still drawn on 2,360 x 1,475 um. It
-takes shots from the fracture decoder on its west edge and hands corrected shots to the deflection
-sequencer on its east edge, at one shot every four clk cycles. The fabric programs it through the
-AHB-Lite slave on its south edge. The ports are listed in the interface description, section Ports.
+``rhc`` is a flat hard block in IHP SG13G2 with six SRAM macros inside. Its outline is frozen at 2,448 x
+1,530 um. It takes shots from the fracture decoder on its west edge and hands corrected shots to the
+deflection sequencer on its east edge, at one shot every four clk cycles. The fabric programs it through
+the AHB-Lite slave on its south edge. The ports are listed in the interface description, section Ports.
 
 
 Clocks

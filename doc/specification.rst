@@ -62,8 +62,8 @@ S+k+3          Lane: 20 x 14 product, rounded.
 S+k+4          Lane: product accumulated. For class 0 the updated word is written back.
 S+8            Sum of the four lanes, shifted.
 S+9            Segment lookup.
-S+10           Factor from base, slope and fraction.
-S+11 = 16      Dose times factor, rounded and saturated, into the output register.
+S+10           Factor from base, slope and fraction, registered before its clamp.
+S+11 = 16      Dose times the clamped factor, rounded and saturated, into the output register.
 =============  ============================================================================
 
 The deposit of a shot is computed beside this pipeline from edge 3 and reaches the lanes at S+3. The
@@ -637,32 +637,29 @@ is valid only while shot_out_valid is high.
 Floorplan
 =========
 
-The die is a 1.6:1 rectangle of about 2,240 x 1,400 um, wide east-west. The core is inset by 20 um on
-every side, which holds the power ring, so it is 2,200 x 1,360 um (2.992 mm2). The keep-out for the
-chip's process monitor is the 150 um square at the die's north-east corner, 130 x 130 um of it inside the
-core. The die is sized so that standard cells (without fill) and macros fill 52% of the core less the
-keep-out.
+The die is a 1.6:1 rectangle of 2,448 x 1,530 um, wide east-west, fixed at RTL freeze. The core is inset
+by about 20 um on every side, which holds the power ring, so it is 2,407.68 x 1,489.32 um (3.586 mm2,
+5,016 sites and 394 rows). The keep-out for the chip's process monitor is the 150 um square at the die's
+north-east corner, 129.84 x 128.22 um of it inside the core. The die is sized so that standard cells
+(without fill) and macros fill 52% of the core less the keep-out.
 
 =========================================  =================
 Item                                       Area
 =========================================  =================
-Standard cells, placed (estimate)          0.650 mm2
+Standard cells, routed (run eco-2)         0.949 mm2
 Macros, 6 x 685.49 x 219.77 um             0.904 mm2
-Total                                      1.554 mm2
-Core less keep-out, 2.992 - 0.017          2.975 mm2
-Utilization                                52.2%
+Total                                      1.853 mm2
+Core less keep-out, 3.586 - 0.017          3.569 mm2
+Utilization                                51.9%
 =========================================  =================
 
-Solving (1.6H - 40)(H - 40) - 16,900 um2 = 1.554 mm2 / 0.52 for the die height gives H = 1,403 um and a
-width of 2,245 um, which we round to 2,240 x 1,400 um. The outline is recomputed in the same way from the
-synthesized area at RTL freeze and then stays fixed. The cell-area estimate comes from about 31,000
-placed cells, and the cell count limit of 62,000 is a ceiling on the synthesized count, not a size to
-fill.
-
-At RTL freeze (commit 4f8f1c4) the routed block of run eco-2 holds 0.949 mm2 of standard cells without
-fill, so cells and macros come to 1.853 mm2. The same equation with the routed area gives a die of
-2,448 x 1,530 um, which is the frozen outline. The layouts up to eco-2 were drawn on a die of
-2,360 x 1,475 um, sized from the placed area of route-1, where the routed cells fill 56.1%.
+With margins of mx and my around the core and k for the keep-out's part of the core, the height H solves
+(1.6H - mx)(H - my) - k = area / 0.52. The plan used it with an estimate of 0.650 mm2 for about 31,000
+placed cells, which gave 2,240 x 1,400 um. At RTL freeze (commit 4f8f1c4) the routed block of run eco-2
+held 0.949 mm2 of standard cells without fill, which gives 2,448 x 1,530 um, the frozen outline. The
+layouts up to eco-2 were drawn on a die of 2,360 x 1,475 um, sized from the placed area of route-1, where
+the routed cells filled 56.1%. The cell count limit of 62,000 is a ceiling on the synthesized count, not a
+size to fill.
 
 Macros
 ------
@@ -675,23 +672,23 @@ bank north-south.
 ======  ======  ===========================  ===========  ===========================
 Macro   Role    Lower-left corner (um)       Orientation  Pin edge
 ======  ======  ===========================  ===========  ===========================
-G0      Bank 0  (620, 1160.23)               R0           South, facing the channel
-G1      Bank 1  (1365, 1160.23)              R0           South
-G2      Bank 2  (620, 20)                    MX           North, facing the channel
-G3      Bank 3  (1365, 20)                   MX           North
-IB0     High    (20, 760)                    R0           South, across the IB channel
-IB1     Low     (20, 420)                    MX           North, across the IB channel
+G0      Bank 0  (724, 1288.45)               R0           South, facing the channel
+G1      Bank 1  (1469, 1288.45)              R0           South
+G2      Bank 2  (724, 18.90)                 MX           North, facing the channel
+G3      Bank 3  (1469, 18.90)                MX           North
+IB0     High    (20.16, 825.5)               R0           South, across the IB channel
+IB1     Low     (20.16, 485.5)               MX           North, across the IB channel
 ======  ======  ===========================  ===========  ===========================
 
 The north banks are flush with the core's top edge and the south banks with its bottom edge. The 60 um
 gaps between G0 and G1 and between G2 and G3 carry the clock and little else, and the placer keeps
-logic out of them. IB0 and IB1 face each other across a 120 um channel (y 640 to 760) that holds the
+logic out of them. IB0 and IB1 face each other across a 120 um channel (y 705 to 825) that holds the
 read-data registers, the tie cells of the unused BIST and mask pins and the hold-delay cells of the
 shot_in pins.
 
 Halos are 10 um on a macro's pin edge and 40 um on its other edges. The 10 um halo keeps the read-data
 registers within about 50 um of their pins, well inside the 64 fF that A_DOUT may drive (about 370 um of
-wire). G1's east halo ends at x = 2,090, where the keep-out begins.
+wire). G1's east halo ends at x = 2,194, about 100 um west of the keep-out.
 
 Regions
 -------
@@ -699,20 +696,18 @@ Regions
 ================================================  ===================================================
 Logic                                             Place
 ================================================  ===================================================
-Lane 0 to 3                                       Strips 130 um deep along each bank's pin edge
-                                                  (y 1,020 to 1,150 north, y 250 to 380 south)
+Lane 0 to 3                                       Strips about 130 um deep along each bank's pin edge
 Decode, weight table and row broadcast            Channel centre, west of the gap between the banks
 Lane sum, PWL table, correction, output register  East end of the channel, below the keep-out
 AHB slave, handshake, synchronizers               South-west corner, below IB1
 ================================================  ===================================================
 
-The lane strips are 130 um deep so that they end where the input buffer's 40 um halos begin (y 380 and
-y 1,020).
+The regions are not fenced. They follow from the pins and macros, and the placer is free within the core.
 
 Keep-out
 --------
 
-The keep-out (x 2,090 to 2,240, y 1,250 to 1,400) has a hard placement blockage and routing blockages on
+The keep-out (x 2,298 to 2,448, y 1,380 to 1,530) has a hard placement blockage and routing blockages on
 Metal1 to Metal3. Metal4 and Metal5 signals and the TopMetal1 straps may cross it. No buffer of any net
 may be placed there.
 
@@ -722,9 +717,9 @@ Pins
 ===================================================  ===========================================
 Pins                                                 Edge
 ===================================================  ===========================================
-shot_in_valid, shot_in_data[63:0], shot_in_ready     West, y 640 to 760, the mouth of the IB channel
-shot_out_valid, shot_out_data[63:0], shot_out_ready  East, y 620 to 780, far below the keep-out
-clk, rst_n                                           South, x 1,315 to 1,355 (gap of G2 and G3)
+shot_in_valid, shot_in_data[63:0], shot_in_ready     West, y 705 to 825, the mouth of the IB channel
+shot_out_valid, shot_out_data[63:0], shot_out_ready  East, y 685 to 845, far below the keep-out
+clk, rst_n                                           South, x 1,419 to 1,459 (gap of G2 and G3)
 ahb_*, hclk, hresetn                                 South, x 40 to 600
 scan_en, scan_mode, scan_in[8:0], scan_out[8:0]      South, x 40 to 600
 ===================================================  ===========================================
@@ -752,7 +747,7 @@ corner, with propagated clocks and 5% on-chip variation.
 Clock trees
 -----------
 
-Each clock has one tree. The clk root is the south pin at x about 1,335 um, in the gap between G2 and
+Each clock has one tree. The clk root is the south pin at x about 1,439 um, in the gap between G2 and
 G3, in the middle of the block. From there the tree runs north through that gap to the channel and
 through the gap between G0 and G1 to the north lanes. The hclk tree serves only the south-west corner.
 
