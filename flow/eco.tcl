@@ -169,7 +169,10 @@ report_corners 6_1_eco_before
 # margin of its own.
 set eco_setup_margin 0.15
 repair_design -slew_margin $drv_margin -cap_margin $drv_margin
+remove_buffer_chains
 repair_timing -setup -setup_margin $eco_setup_margin
+remove_buffer_chains
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
 # A small hold margin: the misses are under 50 ps, and each hold buffer costs a rerouted net.
 set eco_hold_margin 0.03
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0

@@ -26,6 +26,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp
+
+# Setup repair strung 32 single rebuffer cells in series on one decode path, which then failed by 0.56 ns, so each
+# such chain is removed and setup is repaired again by sizing only.
+global_route -start_incremental
+remove_buffer_chains
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 global_route -start_incremental
 detailed_placement
