@@ -58,9 +58,9 @@ $(eval $(call stage,place,$(RESULTS)/$(pdn_odb)))
 $(eval $(call stage,stitch,$(RESULTS)/$(place_odb)))
 $(eval $(call stage,repair,$(RESULTS)/$(stitch_odb)))
 $(eval $(call stage,cts,$(RESULTS)/$(repair_odb)))
-$(eval $(call stage,grt,$(RESULTS)/$(cts_odb)))
+$(eval $(call stage,grt,$(RESULTS)/$(cts_odb) chains.tcl))
 $(eval $(call stage,route,$(RESULTS)/$(grt_odb)))
-$(eval $(call stage,eco,$(RESULTS)/$(route_odb) $(RESULTS)/5_2_route_slow.spef))
+$(eval $(call stage,eco,$(RESULTS)/$(route_odb) $(RESULTS)/5_2_route_slow.spef chains.tcl))
 $(eval $(call stage,final,$(RESULTS)/$(FINAL_INPUT)))
 
 # Parasitics of the routed design at each corner, for the ECO

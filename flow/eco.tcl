@@ -1,5 +1,6 @@
 # Post-route ECO: timing repair on extracted parasitics, then legalization and routing of what changed
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/chains.tcl
 set ::clock_tree_built 1
 load_stage 5_2_route.odb
 foreach {layer adjustment} $route_layer_adjustments {
@@ -168,10 +169,11 @@ report_corners 6_1_eco_before
 # repaired to -0.077 ns, ended at -0.398 ns. So design rules keep the flow's margins here too, and setup has a
 # margin of its own.
 set eco_setup_margin 0.15
+remove_long_buffer_chains
 repair_design -slew_margin $drv_margin -cap_margin $drv_margin
-remove_buffer_chains
 repair_timing -setup -setup_margin $eco_setup_margin
-remove_buffer_chains
+remove_long_buffer_chains
+repair_design -slew_margin $drv_margin -cap_margin $drv_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
 # A small hold margin: the misses are under 50 ps, and each hold buffer costs a rerouted net.
 set eco_hold_margin 0.03

@@ -1,5 +1,6 @@
 # Global route, repair against its parasitics, antenna repair
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/chains.tcl
 set ::clock_tree_built 1
 load_stage 4_1_cts.odb
 
@@ -27,10 +28,12 @@ global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp
 
-# Setup repair strung 32 single rebuffer cells in series on one decode path, which then failed by 0.56 ns, so each
-# such chain is removed and setup is repaired again by sizing only.
+# Setup repair strung 32 single rebuffer cells in series on one decode path, which then failed by 0.56 ns. Such long
+# runs are removed, their wires get repeaters from design-rule repair, and setup is repaired again by sizing only.
+# Removing every chained pair as well took the staging out of large fanouts and left decode at -1.19 ns.
 global_route -start_incremental
-remove_buffer_chains
+remove_long_buffer_chains
+repair_drv
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
