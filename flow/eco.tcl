@@ -169,12 +169,12 @@ report_corners 6_1_eco_before
 # repaired to -0.077 ns, ended at -0.398 ns. So design rules keep the flow's margins here too, and setup has a
 # margin of its own.
 set eco_setup_margin 0.15
+
+# Long runs of repair buffers go first. Setup repair may buffer again, since at global route a repair by sizing
+# alone left decode at -1.18 ns once the runs were gone.
 remove_long_buffer_chains
 repair_design -slew_margin $drv_margin -cap_margin $drv_margin
 repair_timing -setup -setup_margin $eco_setup_margin
-remove_long_buffer_chains
-repair_design -slew_margin $drv_margin -cap_margin $drv_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
 # A small hold margin: the misses are under 50 ps, and each hold buffer costs a rerouted net.
 set eco_hold_margin 0.03
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
