@@ -25,6 +25,14 @@ route-3    4f8f1c4  ffbba9c  GDS, extracted       -0.288  -1.3    -0.016  0     
 signoff-2  4f8f1c4  ffbba9c  sign-off of route-3  -0.288  -2.9    -0.016  0     not run     56.0%
 eco-2      4f8f1c4  b545bea  ECO, extracted       -0.398  -0.76   +0.018  0     0 (router)  0.949 mm2, 56.1%
 signoff-3  4f8f1c4  b545bea  sign-off of eco-2    -0.398  -0.77   +0.018  0     0 (kit)     56.1%
+route-4    f752ab8  f752ab8  placement repair     -0.116  -2.3    n/a     n/a   n/a         49%
+route-4    f752ab8  f752ab8  clock tree           +0.049  0       +0.043  n/a   n/a
+route-4    f752ab8  f752ab8  global route         -0.559  -5.0    +0.050  0     n/a         52%
+route-5    dd581c2  ca45d4b  placement repair     -0.165  -2.2    n/a     n/a   n/a         49.1%
+route-5    dd581c2  ca45d4b  clock tree           -0.055  -0.09   +0.035  n/a   n/a
+route-5    dd581c2  5036ffd  global route         -1.184  -12.6   +0.050  0     n/a         52%
+route-5    dd581c2  5036ffd  routed, extracted    +0.028  0       -0.060  0     0 (router)
+eco-3      dd581c2  9cf50b5  ECO, extracted       -0.147  -0.46   +0.020  0     0 (router)  0.968 mm2, 52.4%
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -39,4 +47,6 @@ Records:
 - signoff-2: sign-off of route-3 without DRC.
 - eco-2: sign-off fixes and timing repair on route-3, routed again.
 - signoff-3: sign-off of eco-2, with the run record.
+- route-4: the frozen outline and the factor registered before its clamp, stopped in detailed route.
+- route-5: the clamp at the end of the dose stage, routed, with its ECO round eco-3.
 - bank-collision-check: the assertion that guards the grid banks, seen failing on two altered lanes.
