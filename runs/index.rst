@@ -33,6 +33,7 @@ route-5    dd581c2  ca45d4b  clock tree           -0.055  -0.09   +0.035  n/a   
 route-5    dd581c2  5036ffd  global route         -1.184  -12.6   +0.050  0     n/a         52%
 route-5    dd581c2  5036ffd  routed, extracted    +0.028  0       -0.060  0     0 (router)
 eco-3      dd581c2  9cf50b5  ECO, extracted       -0.147  -0.46   +0.020  0     0 (router)  0.968 mm2, 52.4%
+signoff-4  dd581c2  9cf50b5  sign-off of eco-3    -0.147  -0.46   +0.020  0     0 (kit)     52.4%
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -49,4 +50,5 @@ Records:
 - signoff-3: sign-off of eco-2, with the run record.
 - route-4: the frozen outline and the factor registered before its clamp, stopped in detailed route.
 - route-5: the clamp at the end of the dose stage, routed, with its ECO round eco-3.
+- signoff-4: sign-off of eco-3, with the run record.
 - bank-collision-check: the assertion that guards the grid banks, seen failing on two altered lanes.

@@ -3,7 +3,7 @@ signoff-4: sign-off of eco-3
 
 ``signoff run signoff/rhc.toml -j 8 --record -D layout=...`` on the final database and GDS of route-5 with
 its ECO round eco-3 (RTL of dd581c2, flow of 9cf50b5), from commit 676dc78, whose pending list holds
-only the setup miss. The run wrote ``runs/signoff.csv``. Verdict: VERDICT.
+only the setup miss. The run wrote ``runs/signoff.csv``. Verdict: ``SIGNOFF OPEN rhc (not signed off): 28 passed; open: slack`` (not applicable: frozen, rebuilt, levels, faults, record).
 
 The same layout had been signed off inside ``make signoff`` (route-5), with the pending list and record
 of signoff-3 still in place. That run ended ``SIGNOFF FAIL rhc (not signed off): 27 passed; failed:
@@ -32,7 +32,7 @@ coverage,      pass       one point excluded; mutants 28 of 30 and 20 of 20
 mutants
 power, ir      pass       69.6 mW on the workload; IR 0.08% (0.92 mV on VDD), fed at every TopMetal1 pin
 lvs            pass       10 of 10, macros as black boxes
-drc            pass       3 of 3, macros as black boxes, density not checked
+drc            pass       3 of 3 in 3,135 s, macros as black boxes, density not checked
 clocks, sdc,   pass
 constrained,
 exceptions

@@ -32,7 +32,7 @@ Changes since freeze:
 ## Targets and results
 
 The block is **not signed off**. The last full sign-off, signoff-4, ran on the layout of route-5 and its
-ECO round eco-3 (RTL of dd581c2, flow of 9cf50b5) and ended VERDICT. Its figures are in
+ECO round eco-3 (RTL of dd581c2, flow of 9cf50b5) and ended `SIGNOFF OPEN rhc (not signed off): 28 passed; open: slack`. Its figures are in
 `runs/signoff.csv` (power 69.6 mW on the workload). The same layout came out of `make signoff` in a
 clean clone (runs/route-5.rst, runs/signoff-4.rst). Figures name their run (records in `runs/`).
 
