@@ -35,9 +35,23 @@ module rhc_regs (
     input  logic [31:0] pwl_rd_data
 );
 
+    // Idle, registered
+    // The access check takes idle from a register, which keeps the pointer compares of the input buffer and the
+    // output stage out of the table write enables. Idle falls only on the edge after an access that sets run or
+    // starts a stripe, and accesses are never on adjacent edges, so no access finds the register idle while a shot
+    // is in flight. It rises a cycle after the pipeline drains.
+    logic idle_now;
     logic idle;
 
-    assign idle = ~run & inbuf_empty & output_empty & ~stripe_pending;
+    assign idle_now = ~run & inbuf_empty & output_empty & ~stripe_pending;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle <= 1'b1;
+        end else begin
+            idle <= idle_now;
+        end
+    end
 
     // Address map
     logic register_space;
