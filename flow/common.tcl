@@ -117,6 +117,16 @@ proc free_test_controls {} {
     set_input_delay -clock hclk -min 0.0 -add_delay $test_controls
 }
 
+# Hold repair, with the SRAMs' extra hold uncertainty for its duration
+proc repair_hold {} {
+    global hold_margin macro_hold_uncertainty sram_master
+    set macro_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] \
+        -filter "name == A_CLK || name == B_CLK"]
+    set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clocks
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+    unset_clock_uncertainty -hold $macro_clocks
+}
+
 # Stall paths from shot_out_ready to every clock gate and macro enable, and the macro reads, at each corner
 proc report_stall {name} {
     global sram_master corner_libs

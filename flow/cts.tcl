@@ -31,7 +31,7 @@ repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 remove_buffer_chains
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin -skip_buffering -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+repair_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,26 +1,11 @@
-# Post-route ECO: timing repair on extracted parasitics, then legalization and routing of what changed
+# Post-route ECO: timing repair on extracted parasitics, then routing of only the nets that changed
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/chains.tcl
 set ::clock_tree_built 1
 load_stage 5_2_route.odb
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# Wires and guides
-# Repair on the routed wires crashed in the global router's net callback, and incremental routing from the stored
-# guides stopped on nets whose guides miss a pin after the antenna rounds (GRT-0703). Timing comes from the
-# extracted parasitics, so every signal wire and guide is removed first, and the block is routed again after the
-# repair.
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-    $net clearGuides
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
 
 # Cells as routed
 proc cell_state {inst} {
@@ -34,6 +19,10 @@ set routed [dict create]
 foreach inst [$block getInsts] {
     dict set routed [$inst getName] [cell_state $inst]
 }
+
+# Every change from here on is made inside an incremental global route, so that the routed nets keep their wires.
+# eco-3 removed every wire and routed the block again: its repair reached +0.170 ns and ended at -0.147 ns.
+global_route -start_incremental
 
 # Scan chain tails
 # No chain may end on a synchronizer's first stage. Placement stitching looked only at a flop's direct source, and
@@ -164,17 +153,15 @@ foreach corner [dict keys $corner_libs] {
 report_corners 6_1_eco_before
 
 # Repair
-# The block is routed again after the repair, and each net gets a route of its own then. In eco-2 two input buffer
-# macro pins, repaired to their limits without margins, ended 6 and 11 % over them, and the worst setup path,
-# repaired to -0.077 ns, ended at -0.398 ns. So design rules keep the flow's margins here too, and setup has a
-# margin of its own.
+# New and changed nets are timed on placement estimates until they are routed, so design rules keep the flow's
+# margins here too, and setup has a margin of its own.
 set eco_setup_margin 0.15
 
-# Long runs of repair buffers go first. Setup repair may buffer again, since at global route a repair by sizing
-# alone left decode at -1.18 ns once the runs were gone.
-remove_long_buffer_chains
+# Nothing here removes a buffer. Inside the incremental route a removal merges two routed nets, and the router then
+# stops on a pin that no stored segment reaches (GRT-0703, route-6 after 44 buffers of long runs were removed).
+# Global route removes the long runs of repair buffers before its last repair.
 repair_design -slew_margin $drv_margin -cap_margin $drv_margin
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 # A small hold margin: the misses are under 50 ps, and each hold buffer costs a rerouted net.
 set eco_hold_margin 0.03
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
@@ -211,8 +198,9 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+report_corners 6_1_eco_repaired
 
-# Nets whose pins changed or moved, on either side of the change
+# Nets whose pins changed or moved, on either side of the change, lose their wires and are routed again
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -228,10 +216,21 @@ foreach inst [$block getInsts] {
         dict set touched $net_name $net
     }
 }
-puts "nets whose pins changed or moved: [dict size $touched]"
-
-# Routing again
-global_route -congestion_report_file $::env(REPORTS)/6_1_eco_congestion.rpt
+set clock_nets {}
+dict for {name net} $touched {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_nets $name
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "nets rerouted: [dict size $touched] of [llength [$block getNets]], clock nets among them: [llength $clock_nets]"
+foreach name $clock_nets {
+    puts "  clock net rerouted: $name"
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_1_eco_congestion.rpt
 
 # Detailed route and antennas
 set route_args [list -output_drc $::env(REPORTS)/6_1_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]

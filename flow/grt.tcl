@@ -29,16 +29,17 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp
 
 # Setup repair strung 32 single rebuffer cells in series on one decode path, which then failed by 0.56 ns. Such long
-# runs are removed, their wires get repeaters from design-rule repair, and setup is repaired again by sizing only.
-# Removing every chained pair as well took the staging out of large fanouts and left decode at -1.19 ns.
+# runs are removed, their wires get repeaters from design-rule repair, and setup is repaired again. Removing every
+# chained pair as well took the staging out of large fanouts and left decode at -1.19 ns, and so did a second repair
+# by sizing only in route-5; with buffering allowed, the same database reached -0.11 ns.
 global_route -start_incremental
 remove_long_buffer_chains
 repair_drv
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+repair_timing -setup -setup_margin 0.0 -skip_last_gasp
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

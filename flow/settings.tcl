@@ -90,6 +90,10 @@ set cts_buffer_distance 200
 # Setup margin after the tree: route-3 lost 0.48 ns from the tree to global route and got 0.2 ns back once extracted.
 set cts_setup_margin 0.25
 set hold_margin 0.05
+# Hold uncertainty at the SRAMs' clock pins while the tree and global-route stages repair hold. From the tree stage
+# to the extracted route-5, macro pins lost up to 0.14 ns of hold slack (lane 0's write data, whose macro clock runs
+# through seven delay buffers) and register pins kept theirs, so the macros are repaired 0.15 ns further.
+set macro_hold_uncertainty 0.20
 # Clock nets drive at most this many pins; the tree builder left 16 at the hclk root in route-1.
 set clock_max_fanout 8
 set gate_lead {0.3 0.6}
