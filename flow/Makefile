@@ -60,7 +60,7 @@ $(eval $(call stage,repair,$(RESULTS)/$(stitch_odb)))
 $(eval $(call stage,cts,$(RESULTS)/$(repair_odb)))
 $(eval $(call stage,grt,$(RESULTS)/$(cts_odb) chains.tcl))
 $(eval $(call stage,route,$(RESULTS)/$(grt_odb)))
-$(eval $(call stage,eco,$(RESULTS)/$(route_odb) $(RESULTS)/5_2_route_slow.spef chains.tcl))
+$(eval $(call stage,eco,$(RESULTS)/$(route_odb) $(RESULTS)/5_2_route_slow.spef))
 $(eval $(call stage,final,$(RESULTS)/$(FINAL_INPUT)))
 
 # Parasitics of the routed design at each corner, for the ECO
@@ -75,28 +75,160 @@ $(RESULTS)/6_final.gds: $(RESULTS)/$(final_odb)
 	rm -f $(RESULTS)/6_1_merged.gds
 	$(ORFS) do-gds
 
-# Hand-off views: GDS, abstract LEF, Liberty at the slow and fast corners (each in a session of its own), the
-# scan-inserted netlist, SPEF for each corner, the constraints of both modes and the pin placement
+# Hand-off views: GDS, abstract LEF, Liberty at the slow and fast corners, the scan-inserted netlist, SPEF for each
+# corner, stand-alone constraints of both modes and the pin placement. Each timing view is written in a session of
+# its own.
 VIEWS := $(BUILD)/views
-VIEW_FILES := rhc.gds rhc.lef rhc_slow.lib rhc_fast.lib rhc.v rhc_slow.spef rhc_fast.spef rhc_func.sdc rhc_shift.sdc rhc_pins.csv
+VIEW_WORK := $(BUILD)/objects/views
+VIEW_REPORTS := $(REPORTS)/views
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEW_FILES := rhc.gds rhc.lef rhc.v rhc_pins.csv $(foreach mode,$(VIEW_MODES),rhc_$(mode).sdc) \
+    $(foreach corner,$(VIEW_CORNERS),rhc_$(corner).lib rhc_$(corner).spef)
+export VIEWS VIEW_WORK
+STA = sta -threads $(NUM_CORES) -exit
+SDC_CHECK = $(STA) $(ROOT)/tests/view_sdc_check.tcl
+LIBERTY_CHECK = $(STA) $(ROOT)/tests/view_liberty_check.tcl
+
+.PHONY: check-views check-views-bad check-lef reject-broken-sdc reject-project-sdc reject-stock-lef reject-both-corners
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+
 $(VIEWS)/rhc.gds: $(RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
 $(VIEWS)/rhc_%.spef: $(RESULTS)/6_final.odb
 	@mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final_$*.spef $@
-$(VIEWS)/rhc_%.sdc: $(ROOT)/constraints/rhc_%.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
-$(VIEWS)/rhc_model.sdc: $(ROOT)/constraints/rhc_func.sdc
-	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $< > $@
-$(VIEWS)/rhc_slow.lib $(VIEWS)/rhc_fast.lib: $(VIEWS)/rhc_%.lib: $(RESULTS)/6_final.odb $(VIEWS)/rhc_model.sdc views.tcl
-	VIEWS=$(VIEWS) VIEW_CORNER=$* $(OPENROAD) $(CURDIR)/views.tcl 2>&1 | tee $(LOGS)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
-$(VIEWS)/rhc.lef $(VIEWS)/rhc.v $(VIEWS)/rhc_pins.csv &: $(RESULTS)/6_final.odb views.tcl
-	@mkdir -p $(VIEWS)
-	VIEWS=$(VIEWS) $(OPENROAD) $(CURDIR)/views.tcl 2>&1 | tee $(LOGS)/views.log; test $${PIPESTATUS[0]} -eq 0
+
+$(VIEWS)/rhc.lef $(VIEWS)/rhc.v $(VIEWS)/rhc_pins.csv &: $(RESULTS)/6_final.odb views.tcl $(SETTINGS)
+	@mkdir -p $(VIEWS) $(VIEW_WORK) $(LOGS)
+	$(OPENROAD) $(CURDIR)/views.tcl 2>&1 | tee $(LOGS)/views.log; test $${PIPESTATUS[0]} -eq 0
+
+$(addprefix $(VIEWS)/rhc_,$(addsuffix .sdc,$(VIEW_MODES))): $(VIEWS)/rhc_%.sdc: $(ROOT)/constraints/rhc_%.sdc \
+        $(RESULTS)/6_final.odb views_sdc.tcl
+	@mkdir -p $(VIEWS) $(VIEW_WORK) $(LOGS)
+	VIEW_MODE=$* SOURCE_SDC=$< $(OPENROAD) $(CURDIR)/views_sdc.tcl 2>&1 | tee $(LOGS)/views_sdc_$*.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+# The model's constraints are the functional ones without the driving cell and the port delays, which
+# write_timing_model would count into its arcs (the reference-pin delays moved every clock-to-output by 26 ps), and
+# without the maximum delays, which a model cannot carry
+$(VIEW_WORK)/rhc_model.sdc: $(VIEWS)/rhc_func.sdc
+	grep -v -e '^set_driving_cell' -e '^set_input_delay' -e '^set_output_delay' -e '^set_max_delay' $< > $@
+
+$(addprefix $(VIEWS)/rhc_,$(addsuffix .lib,$(VIEW_CORNERS))): $(VIEWS)/rhc_%.lib: $(RESULTS)/6_final.odb \
+        $(VIEW_WORK)/rhc_model.sdc views_liberty.tcl
+	VIEW_CORNER=$* MODEL_SDC=$(VIEW_WORK)/rhc_model.sdc $(OPENROAD) $(CURDIR)/views_liberty.tcl 2>&1 | \
+	    tee $(LOGS)/views_liberty_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+# Checks of the views
+# Each SDC is read alone in OpenSTA with the netlist and SPEF, the abstract's keep-out is read, and each Liberty
+# model is timed against the block at its corner.
+LIBERTY_TOLERANCE := 0.010
+check-views: $(addprefix check-sdc-,$(VIEW_MODES)) check-lef $(addprefix check-liberty-,$(VIEW_CORNERS))
+
+check-sdc-%: $(VIEWS)/rhc_%.sdc $(VIEWS)/rhc.v $(VIEWS)/rhc_slow.spef
+	@mkdir -p $(VIEW_REPORTS)
+	CORNER=slow SDC=$< SAME_AS=$(VIEW_WORK)/rhc_$*_read.sdc $(SDC_CHECK) 2>&1 | \
+	    tee $(VIEW_REPORTS)/sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+check-lef: $(VIEWS)/rhc.lef
+	@mkdir -p $(VIEW_REPORTS)
+	tclsh $(ROOT)/tests/view_lef_check.tcl $< 2>&1 | tee $(VIEW_REPORTS)/lef.log; test $${PIPESTATUS[0]} -eq 0
+
+.PRECIOUS: $(VIEW_REPORTS)/block_%.txt
+$(VIEW_REPORTS)/block_%.txt: $(VIEWS)/rhc.v $(VIEWS)/rhc_%.spef $(VIEWS)/rhc_func.sdc $(VIEWS)/rhc_%.lib \
+        $(ROOT)/tests/view_liberty_check.tcl
+	@mkdir -p $(VIEW_REPORTS)
+	ROLE=block CORNER=$* SDC=$(VIEWS)/rhc_func.sdc MODEL=$(VIEWS)/rhc_$*.lib FIGURES=$@.part \
+	    $(LIBERTY_CHECK) 2>&1 | tee $(VIEW_REPORTS)/liberty_block_$*.log; \
+	    test $${PIPESTATUS[0]} -eq 0 && mv $@.part $@
+
+check-liberty-%: $(VIEW_REPORTS)/block_%.txt
+	ROLE=model CORNER=$* SDC=$(VIEWS)/rhc_func.sdc MODEL=$(VIEWS)/rhc_$*.lib FIGURES=$< \
+	    TOLERANCE=$(LIBERTY_TOLERANCE) $(LIBERTY_CHECK) 2>&1 | \
+	    tee $(VIEW_REPORTS)/liberty_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+# Each check must reject a bad input, for the reason that the input was made bad
+CASES := $(ROOT)/tests/cases/views
+check-views-bad: $(addprefix reject-,broken-sdc project-sdc stock-lef both-corners)
+
+reject-broken-sdc: $(VIEWS)/rhc.v $(VIEWS)/rhc_slow.spef
+	@mkdir -p $(VIEW_REPORTS)
+	! CORNER=slow SDC=$(CASES)/broken_func.sdc $(SDC_CHECK) > $(VIEW_REPORTS)/$@.log 2>&1
+	grep -m 1 "port 'shot_in_vaild' not found" $(VIEW_REPORTS)/$@.log
+	grep "inputs: shot_in_valid has no input delay" $(VIEW_REPORTS)/$@.log
+	grep -E "There are [0-9]+ unconstrained endpoints" $(VIEW_REPORTS)/$@.log
+
+# The project's own SDC, which sources a file of the installed signoff command
+reject-project-sdc: $(VIEWS)/rhc.v $(VIEWS)/rhc_slow.spef
+	@mkdir -p $(VIEW_REPORTS)
+	! CORNER=slow SDC=$(ROOT)/constraints/rhc_func.sdc $(SDC_CHECK) > $(VIEW_REPORTS)/$@.log 2>&1
+	grep "the SDC sources" $(VIEW_REPORTS)/$@.log
+
+# The abstract as write_abstract_lef gives it
+reject-stock-lef: $(VIEWS)/rhc.lef
+	@mkdir -p $(VIEW_REPORTS)
+	! tclsh $(ROOT)/tests/view_lef_check.tcl $(VIEW_WORK)/rhc_stock.lef > $(VIEW_REPORTS)/$@.log 2>&1
+	grep "obstruction: Metal1 shape .* in the keep-out" $(VIEW_REPORTS)/$@.log
+	grep "no outline" $(VIEW_REPORTS)/$@.log
+
+reject-both-corners: $(VIEW_WORK)/rhc_model.sdc $(VIEW_REPORTS)/block_fast.txt
+	MODEL=$(VIEW_WORK)/rhc_fast_both_corners.lib MODEL_SDC=$(VIEW_WORK)/rhc_model.sdc \
+	    $(OPENROAD) $(CASES)/both_corners.tcl > $(VIEW_REPORTS)/both_corners.log 2>&1
+	! ROLE=model CORNER=fast SDC=$(VIEWS)/rhc_func.sdc MODEL=$(VIEW_WORK)/rhc_fast_both_corners.lib \
+	    FIGURES=$(VIEW_REPORTS)/block_fast.txt TOLERANCE=$(LIBERTY_TOLERANCE) $(LIBERTY_CHECK) \
+	    > $(VIEW_REPORTS)/$@.log 2>&1
+	grep -m 3 "^FAIL shot_out_data.* late " $(VIEW_REPORTS)/$@.log
+	grep "LIBERTY CHECK FAIL" $(VIEW_REPORTS)/$@.log
+
+# Clock latency and skew at each corner, and metal density, of the routed layout for the integration notes
+INTEGRATION := $(REPORTS)/integration
+SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+.PHONY: integration check-integration-bad reject-idle-clock reject-missing-spef reject-missing-layer power-sources
+integration: $(INTEGRATION)/clocks.csv $(INTEGRATION)/density.csv
+
+$(INTEGRATION)/clocks_%.csv: $(RESULTS)/6_final.odb clock_report.tcl
+	@mkdir -p $(INTEGRATION) $(LOGS)
+	ODB=$< CORNER=$* OUT=$@ $(OPENROAD) $(CURDIR)/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_$*.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+$(INTEGRATION)/clocks.csv: $(INTEGRATION)/clocks_slow.csv $(INTEGRATION)/clocks_fast.csv
+	head -1 $< > $@
+	tail -q -n +2 $^ >> $@
+
+$(INTEGRATION)/density.csv: $(RESULTS)/6_final.gds density.py
+	@mkdir -p $(INTEGRATION)
+	$${PYTHON_EXE:-python3} density.py $< $@
+
+# Each script must reject a bad input
+check-integration-bad: reject-idle-clock reject-missing-spef reject-missing-layer
+
+reject-idle-clock: $(RESULTS)/6_final.odb
+	@mkdir -p $(INTEGRATION)
+	! ODB=$< CORNER=slow SDC=$(ROOT)/tests/cases/clock_report/idle_clock.sdc OUT=$(INTEGRATION)/$@.csv \
+	    $(OPENROAD) $(CURDIR)/clock_report.tcl > $(INTEGRATION)/$@.log 2>&1
+	grep "^FAIL clock idle reaches no register" $(INTEGRATION)/$@.log
+	test ! -e $(INTEGRATION)/$@.csv
+
+reject-missing-spef: $(RESULTS)/6_final.odb
+	@mkdir -p $(INTEGRATION)
+	! ODB=$< CORNER=slow SPEF=$(INTEGRATION)/none.spef OUT=$(INTEGRATION)/$@.csv \
+	    $(OPENROAD) $(CURDIR)/clock_report.tcl > $(INTEGRATION)/$@.log 2>&1
+	grep "^FAIL cannot read .*none.spef" $(INTEGRATION)/$@.log
+	test ! -e $(INTEGRATION)/$@.csv
+
+reject-missing-layer:
+	@mkdir -p $(INTEGRATION)
+	! $${PYTHON_EXE:-python3} density.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM).gds \
+	    $(INTEGRATION)/$@.csv > $(INTEGRATION)/$@.log 2>&1
+	grep "^FAIL .*: no Metal5 shapes" $(INTEGRATION)/$@.log
+	test ! -e $(INTEGRATION)/$@.csv
+
+# Feed points for the [power] table of signoff/rhc.toml
+power-sources: $(RESULTS)/6_final.odb power_sources.tcl
+	ODB=$< SOURCES=$(REPORTS)/power_sources.toml $(OPENROAD) $(CURDIR)/power_sources.tcl
 
 # Layout pictures of the placed and the routed design
 pictures: $(REPORTS)/3_3_repair.png $(REPORTS)/6_final.png
