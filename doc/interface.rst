@@ -323,7 +323,11 @@ always equal the reference model's.
      - Order free. Transfers complete whatever shot_out_ready does.
    * - Core reset against a bus transfer
      - ERROR from when the slave sees the core in reset until it sees the core running again. A transfer
-       that the core had already answered may still end with that answer, but the reset leaves every
-       register at its reset value (the specification, section Resets).
+       in flight when rst_n falls ends as the core answered it only if an hclk rising edge came between
+       the core's access and the fall of rst_n, so that the slave had sampled the acknowledge. Every
+       other transfer in flight ends with ERROR. Once the previous handshake has returned to idle, the
+       slave raises the request at the hclk edge after the address phase, and the core makes the access
+       at the third clk rising edge after that. Either way the reset leaves every register at its reset
+       value (the specification, section Resets).
    * - Fabric reset against a transfer in flight
      - The core applies it exactly once as sent, or not at all. It never applies a changed address or data.

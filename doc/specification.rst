@@ -437,6 +437,13 @@ Setup registers, tables and STRIPE may be written only while the block is idle. 
 no shot can arrive until RUN is set again by another access, so idle cannot end between the check and
 the write.
 
+STATUS.IDLE and the access check read a register that takes these conditions at every clk edge, so
+they see idle one cycle after the last shot has left. The register keeps the pointer compares of the
+input buffer and the output stage out of the table write enables, which the clock gates of the tables
+need early in the cycle. Idle ends only on the edge after an access that sets RUN or starts a stripe,
+and two accesses are never on adjacent edges, so no write finds the register idle while a shot is in
+the input buffer, its read stages or the pipeline.
+
 
 Latency and throughput
 ======================
@@ -633,6 +640,50 @@ hresetn is low. Every control output (shot_in_ready, shot_out_valid, ahb_hreadyo
 ahb_hrdata is driven by a flip-flop with a reset, so none is unknown after either reset. shot_out_data
 is valid only while shot_out_valid is high.
 
+
+Size
+====
+
+The plan sized the block at about 26,000 cells at synthesis. The table gives the measured count of each
+unit from one hierarchical synthesis with the flow's settings, in which every module is kept and ABC maps
+each unit alone. ``flow/unit_size.sh`` runs it on the RTL at LANES = 4 and prints the table. Clock gates
+and synchronizers are counted in a row of their own, as the plan did, and not in the unit that holds them.
+
+==========================  ======  =======  ==========  ======================  ======================
+Unit                        Cells   Buffers  Flip-flops  Plan cells              Plan flip-flops
+==========================  ======  =======  ==========  ======================  ======================
+rhc_lane x 4                14,997  743      1,300       10,400                  760
+rhc_decode                  17,972  1,023    1,450       6,000                   1,300
+rhc_correct                 10,345  715      1,160       4,200                   1,150
+rhc_weights                 4,767   372      1,123       2,100                   1,120
+rhc_inbuf                   283     2        90          1,300 with rhc_output   420 with rhc_output
+rhc_output                  996     46       329         see rhc_inbuf           see rhc_inbuf
+rhc_regs                    346     72       57          1,800 with ahb and cdc  350 with ahb and cdc
+rhc_ahb                     217     10       89          see rhc_regs            see rhc_regs
+rhc_cdc                     148     11       34          see rhc_regs            see rhc_regs
+Clock gates, synchronizers  381     0        8           300                     20
+Top level                   10      9        0
+Total                       50,462  3,003    5,640       about 26,000            about 5,100
+==========================  ======  =======  ==========  ======================  ======================
+
+Four units exceed the plan, and the clock gates slightly:
+
+* rhc_lane: each lane holds a 20 x 14 multiplier, the read and bypass ages with their compares against
+  the column age, the 16-to-1 weight select from the broadcast row and the scrub's address compares,
+  with 325 flip-flops where the plan counted 190.
+* rhc_decode: the deposit and its bilinear shares take ten multipliers, and the ring adds the 64-to-1
+  selects of the stamps and live flags, 64 scroll compares and a 128-bit rotate, none of which the
+  plan's 6,000 covered.
+* rhc_correct: the 32 x 32-bit segment table is read through two 32-to-1 selects (lookup and bus read),
+  beside the slope x fraction and dose x factor multipliers and the shift and clamp of the window sum.
+* rhc_weights: the 64-to-1 bus read and the 4-to-1 class select of the 224-bit row add about 3,600 gates
+  to the flip-flops, which match the plan.
+* Clock gates: one gate for each group of at most 16 flip-flops gives 368 gates.
+
+The flow's own synthesis maps the block flat, and for the same RTL it gives 89,420 cells. Of these,
+45,395 are buffers that ABC leaves when it maps the whole netlist at once, against 3,003 when it maps
+each unit alone, and the floorplan stage removes them. The flat count is what the size check compares
+with 1.5 x 62,000 = 93,000 cells, so it leaves 3,580 cells (3.8%) of margin.
 
 Floorplan
 =========
@@ -898,7 +949,8 @@ Run                              Content
 ``+test=ahb``                    Programming and every error response
 ``+test=resets +seed=1``         Each reset alone and both together, in mid-traffic, at minimum
                                  length, from random start states, with an access in the first cycle
-                                 after each reset ends (seeds 1 and 2)
+                                 after each reset ends, and core resets placed just before and just
+                                 after the slave samples an access's acknowledge (seeds 1 and 2)
 ``+test=review``                 A scrub write meeting a window read, a stripe start while
                                  shot_out_ready is low, a fabric reset in mid-handshake, RUN cleared
                                  with buffered shots, updates that land on a word just read by the
@@ -906,3 +958,7 @@ Run                              Content
 ===============================  ======================================================================
 
 The stall test under random backpressure also runs on the final netlist.
+
+Every run also watches the bus at the ports. A write to STRIPE, a setup register or a table that is
+answered OKAY although a shot was held (accepted and not yet delivered) across every clk edge of its
+transfer fails the run.

@@ -143,6 +143,7 @@ module rhc_tb;
   bit ready_hold = 1'b0;
   int ready_burst = 0;
   longint cycle = 0;
+  longint edges_without_shot = 0;
   longint shots_in = 0;
   longint shots_out = 0;
   bit timed_shots = 1'b0;
@@ -221,6 +222,10 @@ module rhc_tb;
 
   // Handshakes and scoreboard
   always @(posedge clk) begin
+    int held;
+    bit delivered;
+    held = expected.size();
+    delivered = 1'b0;
     cycle++;
 
     if (shot_in_valid && shot_in_ready) begin
@@ -266,6 +271,7 @@ module rhc_tb;
         end else begin
           expected_t entry;
           entry = expected.pop_front();
+          delivered = 1'b1;
           if (shot_out_data !== entry.record) begin
             fail($sformatf("shot %0d: got %h expected %h (dose %0d, expected %0d)", shots_out,
                            shot_out_data, entry.record, shot_out_data[63:48], entry.record[63:48]));
@@ -289,6 +295,44 @@ module rhc_tb;
       end else begin
         out_waiting = 1'b1;
         out_held = shot_out_data;
+      end
+    end
+
+    if (held - int'(delivered) == 0) edges_without_shot++;
+  end
+
+  // Setup and table writes against shots in flight
+  // A shot is in flight at a clk edge when it was accepted at an earlier edge and is not delivered at this
+  // one. A write that the slave answers OKAY must have had an edge without one inside its transfer, so an
+  // honest race with the last shot leaving never fails here.
+  bit watch_pending = 1'b0;
+  bit [11:0] watch_addr;
+  longint watch_edges;
+  longint watch_cycle;
+
+  function automatic bit idle_only(bit [11:0] address);
+    bit [11:0] word;
+    word = {address[11:2], 2'b00};
+    return word == AddrStripe || word == AddrTimeStep || word == AddrDepScale || word == AddrSumShift ||
+           word == AddrOrigin || is_table(word);
+  endfunction
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      watch_pending = 1'b0;
+    end else begin
+      if (watch_pending && ahb_hreadyout) begin
+        watch_pending = 1'b0;
+        if (!ahb_hresp && edges_without_shot == watch_edges && cycle > watch_cycle) begin
+          fail($sformatf("write %h to %h answered OKAY with a shot in flight at each of the %0d clk edges of its transfer",
+                         ahb_hwdata, watch_addr, cycle - watch_cycle));
+        end
+      end
+      if (ahb_hsel && ahb_hready && ahb_htrans[1] && ahb_hwrite && idle_only(ahb_haddr)) begin
+        watch_pending = 1'b1;
+        watch_addr = ahb_haddr;
+        watch_edges = edges_without_shot;
+        watch_cycle = cycle;
       end
     end
   end
@@ -1328,6 +1372,29 @@ module rhc_tb;
     start_random(0);
   endtask
 
+  // Handshake edges of a transfer whose address phase is driven now, with the previous handshake back at
+  // idle: the request rises at the hclk edge after the address phase, the core applies the access at the
+  // third clk edge after that, and the slave samples the answer at the next hclk edge. Returns at the access.
+  realtime handshake_applied;
+  realtime handshake_sampled;
+
+  task automatic follow_handshake();
+    realtime raised;
+    @(negedge hclk);
+    @(posedge hclk);
+    @(posedge hclk);
+    raised = $realtime;
+    repeat (3) @(posedge clk);
+    handshake_applied = $realtime;
+    handshake_sampled = raised + 20.0 * ($floor((handshake_applied - raised) / 20.0) + 1.0);
+  endtask
+
+  // Response to a transfer in flight when rst_n falls: the core's own answer once the slave has sampled
+  // it, else ERROR
+  function automatic int predict_core_reset(realtime fell_at, int answer);
+    return (fell_at > handshake_sampled) ? answer : RespError;
+  endfunction
+
   // A write to a weight with a reset asserted a chosen number of hclk cycles after its address phase
   task automatic reset_during_transfer(int kind, int delay_cycles, int sub_ns);
     int index;
@@ -1342,22 +1409,28 @@ module rhc_tb;
     bit long_reset;
     realtime answered_at;
     realtime released_at;
+    realtime fell_at;
+    int answer;
     index = $urandom % 64;
     long_reset = (kind == 0) && (delay_cycles % 2 == 1);
     stripe = (kind == 1) && ($urandom % 2 == 1);
     value = ($urandom & 32'h3FFF) | 32'h1;
     old_value = {18'b0, model.weight[index]};
     shot_time_before = model.shot_time();
+    answer = predict_write(AddrWeight + 12'(4 * index), value);
+    wait_hclk(6);
     fork
       begin
         if (stripe) ahb_transfer(1'b1, AddrStripe, 1, 3'd2, TransNonseq, 1'b1, 1'b1, unused, resp);
         else ahb_transfer(1'b1, AddrWeight + 12'(4 * index), value, 3'd2, TransNonseq, 1'b1, 1'b1, unused, resp);
         answered_at = $realtime;
       end
+      follow_handshake();
       begin
         @(negedge hclk);
         repeat (delay_cycles) @(posedge hclk);
         #(1.0 + sub_ns);
+        fell_at = $realtime;
         if (kind == 0 || kind == 2) rst_n = 1'b0;
         if (kind == 1 || kind == 2) hresetn = 1'b0;
         #(120.0 + ($urandom % 500) / 100.0);
@@ -1377,6 +1450,11 @@ module rhc_tb;
     wait_hclk(2);
     if (long_reset && answered_at > released_at) begin
       fail("a transfer in flight waited for the end of a long core reset instead of being answered");
+    end
+    if (kind == 0 && resp != predict_core_reset(fell_at, answer)) begin
+      fail($sformatf("core reset %0.3f ns after the access (sampled at %0.3f ns): response %0d, expected %0d",
+                     fell_at - handshake_applied, handshake_sampled - handshake_applied, resp,
+                     predict_core_reset(fell_at, answer)));
     end
 
     if (kind == 1) begin
@@ -1413,6 +1491,61 @@ module rhc_tb;
       fail($sformatf("weight %0d reads %h after a core reset (kind %0d, response %0d)", index, data, kind, resp));
     end
     check_some_registers(8);
+  endtask
+
+  // Core reset between an access and the hclk edge at which the slave samples its answer. Where that gap
+  // is shorter than a clk cycle, an acknowledge that outlived the reset's assertion would still be sampled
+  // and turn the ERROR into OKAY.
+  task automatic reset_after_answer();
+    int tight;
+    int late;
+    tight = 0;
+    late = 0;
+    for (int attempt = 0; attempt < 24 && (tight < 2 || late < 2); attempt++) begin
+      int index;
+      bit [31:0] value;
+      bit [31:0] data;
+      bit [31:0] unused;
+      int resp;
+      int read_resp;
+      int answer;
+      bit seen;
+      realtime gap;
+      realtime fell_at;
+      index = $urandom % 64;
+      value = ($urandom & 32'h3FFF) | 32'h1;
+      answer = predict_write(AddrWeight + 12'(4 * index), value);
+      wait_hclk(6 + attempt % 4);
+      fork
+        ahb_transfer(1'b1, AddrWeight + 12'(4 * index), value, 3'd2, TransNonseq, 1'b1, 1'b1, unused, resp);
+        begin
+          follow_handshake();
+          gap = handshake_sampled - handshake_applied;
+          if (gap < clk_period - 1.0 && tight < 2) begin
+            #(gap / 2.0);
+            tight++;
+          end else if (attempt % 2 == 0) begin
+            #(gap * (0.2 + ($urandom % 60) / 100.0));
+          end else begin
+            #(gap + 1.0 + ($urandom % 300) / 100.0);
+            late++;
+          end
+          fell_at = $realtime;
+          rst_n = 1'b0;
+          #(120.0 + ($urandom % 100) / 100.0);
+          rst_n = 1'b1;
+        end
+      join
+      if (resp != predict_core_reset(fell_at, answer)) begin
+        fail($sformatf("core reset %0.3f ns after the access, %0.3f ns before the slave sampled it: response %0d, expected %0d",
+                       fell_at - handshake_applied, handshake_sampled - fell_at, resp, predict_core_reset(fell_at, answer)));
+      end
+      wait_clear(seen);
+      ahb_read(AddrWeight + 12'(4 * index), data, read_resp);
+      if (read_resp != RespOkay || data != 0) fail($sformatf("weight %0d reads %h after a core reset", index, data));
+    end
+    $display("core reset against an answered access: %0d resets inside a gap shorter than a clk cycle, %0d after the slave sampled", tight, late);
+    if (tight < 2 || late < 2) fail($sformatf("core reset against an answered access: %0d tight and %0d late cases", tight, late));
   endtask
 
   task automatic run_resets();
@@ -1475,6 +1608,7 @@ module rhc_tb;
       wait_sent(400000);
       stop_and_drain();
     end
+    reset_after_answer();
     check_all_registers();
   endtask
 
@@ -1581,6 +1715,8 @@ module rhc_tb;
     set_run(1'b0);
     wait_clk(4);
     if (shot_in_ready) fail("shot_in_ready high after run was cleared");
+    expect_error_write(AddrSumShift, 2, 3'd2);
+    expect_error_write(AddrPwl + 4 * 7, 32'h1234_5678, 3'd2);
     ahb_read(AddrStatus, data, resp);
     if (resp != RespOkay || data[0] || data[25:16] != 120) fail($sformatf("STATUS %h with 120 shots buffered and run clear", data));
     send_queue.push_back(make_shot(100, 100, 64, 64, 100));
