@@ -15,10 +15,14 @@ proc cell_state {inst} {
     }]
     return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
 }
-set routed [dict create]
-foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [cell_state $inst]
+proc routed_cells {} {
+    set routed [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set routed [$inst getName] [cell_state $inst]
+    }
+    return $routed
 }
+set routed [routed_cells]
 
 # Every change from here on is made inside an incremental global route, so that the routed nets keep their wires.
 # eco-3 removed every wire and routed the block again: its repair reached +0.170 ns and ended at -0.147 ns.
@@ -61,10 +65,19 @@ proc clock_root {inst} {
     return ""
 }
 
-# Flops of another clock in a flop's data fan-in, through buffers and up to six levels of logic
+# Flops of another clock in a flop's data fan-in, through buffers and up to six levels of logic. A flop that loads
+# a tie cell's constant is the first stage of the reset synchronizer: route-6's chain 4 ended on it, and sign-off's
+# crossing check failed on its Q reaching scan_out[4].
 proc first_stage {inst} {
     set own [clock_root $inst]
-    set nets [list [[$inst findITerm D] getNet] 0]
+    set data [[$inst findITerm D] getNet]
+    if {$data ne "NULL"} {
+        set source [driver_of $data]
+        if {$source ne "" && [string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    set nets [list $data 0]
     while {[llength $nets]} {
         set nets [lassign $nets net level]
         if {$net eq "NULL"} continue
@@ -146,102 +159,130 @@ split_clock_fanout
 # Parasitics at each corner
 # Placement estimates come first, so that the nets that repair changes are timed on estimates of their own, not on
 # bare pin loads (EST-0027). The extracted values then replace the estimates on every routed net.
-estimate_parasitics -placement
-foreach corner [dict keys $corner_libs] {
-    read_spef -corner $corner $::env(RESULTS)/5_2_route_$corner.spef
+proc read_parasitics {stage} {
+    global corner_libs
+    estimate_parasitics -placement
+    foreach corner [dict keys $corner_libs] {
+        read_spef -corner $corner $::env(RESULTS)/${stage}_$corner.spef
+    }
 }
+read_parasitics 5_2_route
 report_corners 6_1_eco_before
 
-# Repair
-# New and changed nets are timed on placement estimates until they are routed, so design rules keep the flow's
-# margins here too, and setup has a margin of its own.
-set eco_setup_margin 0.15
+# A round of repair: design rules, setup and hold on the present parasitics, then legalization and routing of the
+# nets that changed, and extraction. Nothing here removes a buffer. Inside the incremental route a removal merges two
+# routed nets, and the router then stops on a pin that no stored segment reaches (GRT-0703, route-6 after 44 buffers
+# of long runs were removed). Global route removes the long runs of repair buffers before its last repair.
+proc eco_round {round routed setup_margin} {
+    global drv_margin route_iterations antenna_rounds antenna_margin platform_dir corner_rc_scale
+    set block [ord::get_db_block]
+    repair_design -slew_margin $drv_margin -cap_margin $drv_margin
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+    # A small hold margin: each hold buffer costs a rerouted net.
+    repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 
-# Nothing here removes a buffer. Inside the incremental route a removal merges two routed nets, and the router then
-# stops on a pin that no stored segment reaches (GRT-0703, route-6 after 44 buffers of long runs were removed).
-# Global route removes the long runs of repair buffers before its last repair.
-repair_design -slew_margin $drv_margin -cap_margin $drv_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
-# A small hold margin: the misses are under 50 ps, and each hold buffer costs a rerouted net.
-set eco_hold_margin 0.03
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
+    # Hold misses that repair leaves (RSZ-0064) get a delay cell in front of the endpoint, if setup has 1 ns to
+    # spare
+    set count 0
+    foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin direction] ne "input"} continue
+        if {[get_property $pin slack_max] < 1.0} {
+            puts "hold left at [get_full_name $pin]: [get_property $path slack] ns, setup too short for a delay cell"
+            continue
+        }
+        incr count
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name eco${round}_hold_$count \
+            -net_name eco${round}_hold_net_$count
+    }
+    puts "round $round: delay cells inserted for hold: $count"
 
-# Hold misses that repair leaves (RSZ-0064) get a delay cell in front of the endpoint, if setup has 1 ns to spare
-set hold_cell sg13g2_dlygate4sd1_1
-set setup_needed 1.0
-set count 0
-foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin direction] ne "input"} continue
-    if {[get_property $pin slack_max] < $setup_needed} {
-        puts "hold left at [get_full_name $pin]: [get_property $path slack] ns, setup too short for a delay cell"
-        continue
+    # Unchanged cells are locked, so that only new and resized cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $routed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-    incr count
-    insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-}
-puts "delay cells inserted for hold: $count"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    report_corners 6_1_eco_round${round}_repaired
 
-# Legalize
-# Unchanged cells are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $routed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    # Nets whose pins changed or moved, on either side of the change, lose their wires and are routed again
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set state [cell_state $inst]
+        if {[dict exists $routed $name] && [dict get $routed $name] eq $state} continue
+        set names [lindex $state 3]
+        if {[dict exists $routed $name]} {
+            lappend names {*}[lindex [dict get $routed $name] 3]
+        }
+        foreach net_name $names {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched $net_name $net
+        }
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-report_corners 6_1_eco_repaired
+    set clock_nets {}
+    dict for {name net} $touched {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend clock_nets $name
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "round $round: nets rerouted: [dict size $touched] of [llength [$block getNets]], clock nets among them: [llength $clock_nets]"
+    foreach name $clock_nets {
+        puts "  clock net rerouted: $name"
+    }
+    global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_1_eco_congestion.rpt
 
-# Nets whose pins changed or moved, on either side of the change, lose their wires and are routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [cell_state $inst]
-    if {[dict exists $routed $name] && [dict get $routed $name] eq $state} continue
-    set names [lindex $state 3]
-    if {[dict exists $routed $name]} {
-        lappend names {*}[lindex [dict get $routed $name] 3]
-    }
-    foreach net_name $names {
-        set net [$block findNet $net_name]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched $net_name $net
-    }
-}
-set clock_nets {}
-dict for {name net} $touched {
-    if {[$net getSigType] eq "CLOCK"} {
-        lappend clock_nets $name
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "nets rerouted: [dict size $touched] of [llength [$block getNets]], clock nets among them: [llength $clock_nets]"
-foreach name $clock_nets {
-    puts "  clock net rerouted: $name"
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_1_eco_congestion.rpt
-
-# Detailed route and antennas
-set route_args [list -output_drc $::env(REPORTS)/6_1_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+    # Detailed route and antennas
+    set route_args [list -output_drc $::env(REPORTS)/6_1_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
     detailed_route {*}$route_args
+    for {set count 0} {$count < $antenna_rounds && [check_antennas]} {incr count} {
+        repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+        detailed_route {*}$route_args
+    }
+    check_antennas -report_file $::env(REPORTS)/6_1_eco_antennas.rpt
+    if {![design_is_routed]} {
+        error "nets left unrouted"
+    }
+
+    # Parasitics of the patched block, scaled per corner as in extract.tcl
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    dict for {corner scale} $corner_rc_scale {
+        adjust_rc -cc_factor $scale -gndc_factor $scale
+        write_spef $::env(RESULTS)/6_1_eco_$corner.spef
+    }
+    read_parasitics 6_1_eco
+    report_corners 6_1_eco_round$round
 }
-check_antennas -report_file $::env(REPORTS)/6_1_eco_antennas.rpt
-if {![design_is_routed]} {
-    error "nets left unrouted"
+
+# First round, on the routed block's parasitics
+# Setup has a margin, since the nets that repair touches are timed on placement estimates until they are routed again.
+eco_round 1 $routed 0.15
+
+# A second round on the patched block's own parasitics, if setup has less than 0.05 ns or a pin is over its limit.
+# route-6 ended its single round at +0.025 ns in the flow and -0.001 ns in sign-off, with one macro output pin at
+# 66 fF against its 64.
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set drv_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "after round 1: setup [format %.3f $worst_setup] ns, pins over their slew or capacitance limits: $drv_left"
+if {$worst_setup < 0.05 || $drv_left > 0} {
+    set routed [routed_cells]
+    global_route -start_incremental
+    eco_round 2 $routed 0.10
 }
 
 # Fill
@@ -251,13 +292,5 @@ global_connect
 report_design_area
 save_stage 6_1_eco.odb
 
-# Timing on the new parasitics, scaled per corner as in extract.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-dict for {corner scale} $corner_rc_scale {
-    adjust_rc -cc_factor $scale -gndc_factor $scale
-    write_spef $::env(RESULTS)/6_1_eco_$corner.spef
-    read_spef -corner $corner $::env(RESULTS)/6_1_eco_$corner.spef
-}
 report_stage 6_1_eco
 report_corners 6_1_eco
