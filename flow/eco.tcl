@@ -159,12 +159,15 @@ split_clock_fanout
 # Parasitics at each corner
 # Placement estimates come first, so that the nets that repair changes are timed on estimates of their own, not on
 # bare pin loads (EST-0027). The extracted values then replace the estimates on every routed net.
+# The constraints are read again on these parasitics, since the port budgets count from the registers' mean
+# arrival, and its reference pin chosen without them read route-6's worst path 26 ps better than sign-off did.
 proc read_parasitics {stage} {
-    global corner_libs
+    global corner_libs sdc_file
     estimate_parasitics -placement
     foreach corner [dict keys $corner_libs] {
         read_spef -corner $corner $::env(RESULTS)/${stage}_$corner.spef
     }
+    read_sdc $sdc_file
 }
 read_parasitics 5_2_route
 report_corners 6_1_eco_before
@@ -197,6 +200,25 @@ proc eco_round {round routed setup_margin} {
     }
     puts "round $round: delay cells inserted for hold: $count"
 
+    # Clock nets keep their wires, so every cell on one keeps its master. In the second round of eco-6 two resized
+    # cells on a clock net had that net routed again, and 58 register paths ended at -0.238 ns.
+    set kept 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $routed $name]} continue
+        set master [lindex [dict get $routed $name] 0]
+        if {$master eq [[$inst getMaster] getName]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                incr kept
+                break
+            }
+        }
+    }
+    puts "round $round: cells on clock nets given back their masters: $kept"
+
     # Unchanged cells are locked, so that only new and resized cells move
     set locked {}
     foreach inst [$block getInsts] {
@@ -214,7 +236,8 @@ proc eco_round {round routed setup_margin} {
     check_placement -verbose
     report_corners 6_1_eco_round${round}_repaired
 
-    # Nets whose pins changed or moved, on either side of the change, lose their wires and are routed again
+    # Nets whose pins changed or moved, on either side of the change, lose their wires and are routed again. A cell
+    # that kept its master and place touches only the nets of the pins it was reconnected at.
     set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -222,7 +245,17 @@ proc eco_round {round routed setup_margin} {
         if {[dict exists $routed $name] && [dict get $routed $name] eq $state} continue
         set names [lindex $state 3]
         if {[dict exists $routed $name]} {
-            lappend names {*}[lindex [dict get $routed $name] 3]
+            set before [dict get $routed $name]
+            if {[lrange $before 0 2] eq [lrange $state 0 2]} {
+                set names {}
+                foreach old_net [lindex $before 3] new_net [lindex $state 3] {
+                    if {$old_net ne $new_net} {
+                        lappend names $old_net $new_net
+                    }
+                }
+            } else {
+                lappend names {*}[lindex $before 3]
+            }
         }
         foreach net_name $names {
             set net [$block findNet $net_name]
