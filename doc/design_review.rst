@@ -52,7 +52,7 @@ part of the specification, and the last column names the test or run that covers
        them. Their read-data registers landed about 750 um from A_DOUT, 129 fF against the pin's 64 fF,
        and the halos covered part of the lane 0 and lane 2 strips.
      - Serious
-     - The channel is 120 um (IB1 at y 420 to 640, IB0 at y 760 to 980), halos are 10 um on pin edges and
+     - The channel is 120 um (on the frozen outline IB1 at y 485.5 to 705.5, IB0 at y 825.5 to 1,045.5), halos are 10 um on pin edges and
        40 um elsewhere, and the lane strips are 130 um deep so that they stop at those halos.
      - ``flow/check_floorplan`` (rows in the channel, no halo over a lane strip), and sign-off's
        electrical check on the routed design (no capacitance violation on the A_DOUT nets)
@@ -123,7 +123,10 @@ part of the specification, and the last column names the test or run that covers
      - Clearing RUN only lowers shot_in_ready and the accepted shots drain. Idle means RUN clear, the
        buffer, its read stages and the whole pipeline up to the output register empty, and no stripe
        start pending.
-     - ``+test=review``, ``+test=ahb``
+     - ``+test=review``, ``+test=ahb``, and the bench's check in every run that no setup or table write
+       is answered OKAY while a shot is in flight at every clk edge of its transfer, which fails
+       ``+test=ahb`` and ``+test=review`` once the idle term is removed from the access check
+       (runs/route-6.rst)
 
 The review also checked these and found them sound: one cell of each class in each bank for every
 window alignment, the 9-bit bank address across the 64-column wrap, the bypass for back-to-back shots on

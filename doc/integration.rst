@@ -2,10 +2,15 @@
 Resist-heating dose corrector: integration notes
 ================================================
 
-``rhc`` is a flat hard block in IHP SG13G2 with six SRAM macros inside. Its outline is frozen at 2,448 x
-1,530 um. It takes shots from the fracture decoder on its west edge and hands corrected shots to the
-deflection sequencer on its east edge, at one shot every four clk cycles. The fabric programs it through
-the AHB-Lite slave on its south edge. The ports are listed in the interface description, section Ports.
+``rhc`` is a flat hard block in IHP SG13G2 with six SRAM macros inside. Its outline is 2,448 x 1,530 um,
+less the 150 um square at its north-east corner that is kept for the chip's process monitor. It takes
+shots from the fracture decoder on its west edge and hands corrected shots to the deflection sequencer on
+its east edge, at one shot every four clk cycles. The fabric programs it through the AHB-Lite slave on its
+south edge. The ports are listed in the interface description, section Ports.
+
+Figures below come from route-6 with its ECO stage eco-7 (commit 00b0561), measured by the project's
+scripts that ``make signoff`` runs on the final layout (``make -C flow integration``), unless they name
+another run.
 
 
 Clocks
@@ -14,6 +19,27 @@ Clocks
 clk (115 MHz) enters on the south edge between the two south banks and hclk (50 MHz) in the south-west
 part with the bus pins. The two clocks are asynchronous to each other, and the block synchronizes
 everything that crosses between them. In the shift mode both run at 25 MHz.
+
+Insertion delay runs from the clock port to the clock pins, on the extracted parasitics of each corner,
+without the SDC's driving cell and derates (``flow/clock_report.tcl``). Skew is the spread between the
+earliest and the latest pin of a group.
+
+=======  =====  ==========  =====  ========  ========  =========  ========
+Corner   Clock  Sinks       Pins   Min (ns)  Max (ns)  Mean (ns)  Skew (ns)
+=======  =====  ==========  =====  ========  ========  =========  ========
+slow     clk    registers   5,473  1.614     2.070     1.859      0.457
+slow     clk    SRAMs       12     1.690     2.002     1.854      0.313
+slow     hclk   registers   93     0.375     0.387     0.380      0.012
+fast     clk    registers   5,473  0.737     0.931     0.846      0.194
+fast     clk    SRAMs       12     0.777     0.898     0.842      0.122
+fast     hclk   registers   93     0.167     0.177     0.172      0.010
+=======  =====  ==========  =====  ========  ========  =========  ========
+
+The chip's tree must allow for these delays at the block's clock ports. The SRAM clock pins are meant to
+be balanced to the registers' mean within 150 ps. At fast they are (the earliest 69 ps before it), but at
+slow the earliest arrives 169 ps before it, which the block's own timing includes and the chip need not
+correct. The port budgets count from the registers' mean arrival, and the hand-off SDC names a register
+clock pin at that mean as its reference.
 
 
 Resets
@@ -55,18 +81,54 @@ The supply nets are VDD and VSS. The block's supply pins are its vertical TopMet
 is left free for the chip's straps. The chip connects by crossing the TopMetal1 straps with horizontal
 TopMetal2 straps and a TopVia2 array at each crossing.
 
-The block's static IR drop is analysed from its own supply pins against a limit of 3% per rail. The
-chip's drop down to those pins adds to it, so the chip must keep its own share within the supply
-budget. We assume TopMetal2 straps crossing the block at a pitch of 200 um or less. The block is
-estimated at 80 to 110 mW at typical.
+Sign-off measured 69.1 mW at typical on the bench's workload (signoff-5). The static IR drop, fed at the
+TopMetal1 crossings of TopMetal2 straps every 200 um (a strap offset of 100 um from the die's south edge,
+which on route-5 put the densest cells midway between two straps), is 0.75 mV (0.06%) on VDD and 0.70 mV
+(0.06%) on VSS against a limit of 3% per rail (signoff-5). On route-5 almost all of the drop lay in the
+Metal1 rails and via stacks under the densest cells, and the largest TopMetal1 segment current was
+0.52 mA in a 4 um strap. The chip's own drop down to the TopMetal2 straps must stay within the rest of
+its supply budget.
+
+
+Metal density
+=============
+
+The block's DRC ran with the kit's deck without its density rules, and the block holds no metal fill.
+Every layer is below the deck's minimum density over the die (35% on Metal1 to Metal5, 25% on
+TopMetal1), so the chip's fill must bring each layer up, inside the block's outline too. Density counts
+drawn and filler shapes over the whole die (``flow/density.py`` on the final GDS).
+
+=========  ==========  =======
+Layer      Area (um2)  Density
+=========  ==========  =======
+Metal1     922,293     24.6%
+Metal2     543,836     14.5%
+Metal3     694,798     18.6%
+Metal4     552,516     14.8%
+Metal5     670,957     17.9%
+TopMetal1  420,020     11.2%
+=========  ==========  =======
 
 
 Keep-out
 ========
 
-The 150 um square at the block's north-east corner is kept for the chip's process monitor. It holds no
-cells and no block routing below Metal4. Block signals on Metal4 and Metal5 and the TopMetal1 straps may
-cross it, so the monitor must connect on Metal1 to Metal3 or through a route agreed with the block.
+The 150 um square at the north-east corner, from (2,298, 1,380) to (2,448, 1,530) um, is kept for the
+chip's process monitor. It holds no cells and nothing of the block on Metal1 to Metal4. The block's
+Metal5 stripes and ring and its TopMetal1 straps and ring cross it, so the monitor connects on Metal1 to
+Metal4. The abstract LEF gives the block an L-shaped outline on the OVERLAP layer that leaves the square
+out, obstructs every layer over the rest of the die, and inside the square obstructs only the Metal5 and
+TopMetal1 shapes that the layout has there.
+
+
+SRAM macros
+===========
+
+The six RM_IHPSG13_2P_512x32_c2_bm_bist macros have their read-delay trim pins A_DLY and B_DLY tied to 1,
+as the macro's datasheet asks, and their BIST ports tied off. Their supply pins VDD!, VDDARRAY! and VSS!
+run upright on Metal4 and are joined by the block's Metal5 stripes. The kit ships typical, slow and fast
+Liberty views of the macro, and timing used the slow and fast ones. LVS and DRC treat the macros as black
+boxes.
 
 
 Scan
@@ -83,29 +145,50 @@ scan_in[8:0]            Chain inputs. Chains 0 to 7 are clocked by clk, chain 8 
 scan_out[8:0]           Chain outputs, from the last flip-flop of each chain.
 ======================  =====================================================================
 
-The eight clk chains hold about 600 flip-flops each, and the hclk chain holds the whole fabric domain.
-The SRAM macros are not in the chains and their BIST ports are tied off inside the block.
+The eight clk chains hold 684 flip-flops each and the hclk chain 93, the whole fabric domain (route-5;
+the chains are stitched by placement). ``scan/shift_check.sh`` shifts a pattern through every chain of the
+final netlist. The chains shift on the rising edge of their clock, and a pattern is
+applied with scan_mode at 1, scan_en at 1 for the shift and 0 for one capture edge. Shift constraints
+are in the shift mode's SDC (25 MHz on both clocks). The SRAM macros are not in the chains, and their BIST
+ports are tied off inside the block.
 
 
 Hand-off views
 ==============
 
-``make -C flow views`` builds these from the routed database into ``build/flow/views/``. None of them
-is kept in the repository. Each Liberty model is written in an OpenROAD session that loads only its own
-corner, because with both corners loaded the fast model takes the slow clock-to-output delays and would
-hide hold misses at the top. The models are written from the functional constraints without the driving
-cell, so that the top's own drivers are not counted twice.
+``make views`` builds these from the final database into ``build/flow/views/``, and ``make signoff``
+builds and checks them. None of them is kept in the repository.
 
 ========================  ==================================================================
 View                      Content
 ========================  ==================================================================
-GDS                       The full layout
-LEF                       Abstract with pins, obstructions on Metal1 to Metal5 and TopMetal1,
-                          and the TopMetal1 supply pins
+GDS                       The full layout, rhc.gds
+LEF                       Abstract rhc.lef with the L-shaped outline, pins, obstructions and
+                          the TopMetal1 supply pins
 Liberty                   Timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
                           corners, rhc_slow.lib and rhc_fast.lib
-Netlist                   The scan-inserted, routed netlist
-SPEF                      Extracted parasitics at each corner
-SDC                       Constraints of the func and shift modes
+Netlist                   The scan-inserted, routed netlist, rhc.v
+SPEF                      Extracted parasitics at each corner, rhc_slow.spef and rhc_fast.spef
+SDC                       Constraints of the func and shift modes, rhc_func.sdc and
+                          rhc_shift.sdc
 Pin placement             Layer and centre of every pin, rhc_pins.csv
 ========================  ==================================================================
+
+The SDC of each mode is plain SDC. The port budgets of the project's constraints count from the mean
+arrival of the registers' clock, which only exists on the built tree, so each view names a register
+clock pin whose arrival equals that mean at both corners as its ``-reference_pin``. Each view is read
+alone in OpenSTA with the netlist, the cells' and the macro's Liberty and the SPEF, and must load without
+an error, a warning or an unconstrained endpoint.
+
+Each Liberty model is written in a session that loads only its own corner, because with both corners
+loaded the fast model takes the slow clock-to-output delays and would hide hold misses at the top. The
+models are written without the driving cell and the port delays, so that the top's own drivers and
+budgets are not counted twice. ``write_timing_model`` leaves the SDC's derates out, so the setup and hold
+values are moved by the difference that the block's 5% derates make to each port's worst slack (up to
+0.27 ns for setup and 0.22 ns for hold at slow on route-6 with eco-7). Each model is checked against the routed block at its corner, port by port and edge by edge:
+setup and hold at the inputs and the early and late clock-to-output at the outputs must agree within
+10 ps, at 20 fF of output load and with ideal input and clock edges. A model written with both corners
+loaded fails that check.
+
+The abstract's check reads the LEF and fails on any Metal1 to Metal3 pin or obstruction inside the
+keep-out, and on an outline that covers it. The stock abstract of ``write_abstract_lef`` fails it.

@@ -34,6 +34,15 @@ route-5    dd581c2  5036ffd  global route         -1.184  -12.6   +0.050  0     
 route-5    dd581c2  5036ffd  routed, extracted    +0.028  0       -0.060  0     0 (router)
 eco-3      dd581c2  9cf50b5  ECO, extracted       -0.147  -0.46   +0.020  0     0 (router)  0.968 mm2, 52.4%
 signoff-4  dd581c2  9cf50b5  sign-off of eco-3    -0.147  -0.46   +0.020  0     0 (kit)     52.4%
+eco-5      dd581c2  652ae98  ECO, extracted       +0.171  0       +0.028  0     0 (kit)     0.967 mm2
+route-6    cda2f84  652ae98  placement repair     -0.323  n/a     n/a     n/a   n/a         49%
+route-6    cda2f84  652ae98  clock tree           -0.342  -13.0   +0.046  n/a   n/a
+route-6    cda2f84  652ae98  global route         -0.113  -0.30   +0.050  0     n/a         52%
+route-6    cda2f84  652ae98  routed, extracted    -0.049  -0.05   +0.018  0     0 (router)
+route-6    cda2f84  652ae98  ECO, extracted       +0.025  0       +0.032  0     0 (router)  52%
+signoff-5  cda2f84  652ae98  sign-off of route-6  -0.001  -0.001  +0.032  0     not run     52%
+eco-6      cda2f84  ad239ed  ECO, two rounds      +0.044  0       +0.032  0     0 (router)
+eco-7      cda2f84  00b0561  ECO, two rounds      +0.047  0       +0.032  0     0 (router)  52%
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -52,3 +61,7 @@ Records:
 - route-5: the clamp at the end of the dose stage, routed, with its ECO round eco-3.
 - signoff-4: sign-off of eco-3, with the run record.
 - bank-collision-check: the assertion that guards the grid banks, seen failing on two altered lanes.
+- eco-5: the incremental ECO stage on route-5's routed database, with a sign-off of the layout checks.
+- route-6: registered idle, hold margin at the SRAMs before routing, incremental ECO; the bench's write check.
+- signoff-5: sign-off of route-6: setup by 1 ps, one SRAM pin, and a chain on the reset synchronizer.
+- eco-6: the ECO stage's second round, and eco-7 with clock nets kept and the budgets' reference re-read.

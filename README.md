@@ -8,11 +8,22 @@ piecewise-linear table turns the sum into a dose factor. Two more SRAMs hold a 5
 The block is hardened flat in IHP SG13G2 at 115 MHz and takes one shot every four cycles. It is
 configured through an AHB-Lite slave on a 50 MHz fabric clock.
 
-![Routed layout, run route-5 with its ECO round eco-3](runs/route-5-layout.png)
+![Routed layout, run route-6 with its ECO stage eco-7](runs/route-6-layout.png)
 
 The design is described in `doc/`: the specification (function, arithmetic, pipeline, registers,
-floorplan, clocking, power grid and scan), the interface (ports, registers and every case where two
-requests meet), the integration notes with the hand-off views, and the design review.
+size, floorplan, clocking, power grid and scan), the interface (ports, registers and every case where
+two requests meet), the integration notes with the hand-off views, and the design review.
+
+## Status
+
+The block is **not signed off**. The last sign-off, signoff-5 on route-6 (commit ba5162a for the RTL,
+constraints and flow), failed on three items, all mended in the ECO stage since: setup by 0.001 ns on
+one stall path, one SRAM output pin at 66.4 fF against 64, and a scan chain ending on the reset
+synchronizer's first stage (runs/signoff-5.rst). Its DRC was stopped before a verdict. The ECO stage of
+commit 00b0561 on route-6's routed database (eco-7) reads setup +0.047 ns, hold +0.032 ns and no pin
+over its limits on a fresh extraction (runs/eco-6.rst). `make signoff` of 00b0561 in a clean clone with
+eight threads repeats route-6 and eco-7 exactly; it is the release run, route-7, and had not finished
+when this README was written.
 
 ## RTL freeze
 
@@ -20,7 +31,7 @@ RTL freeze is declared at commit 4f8f1c4. From there every RTL change needs a re
 review or a failing test. At freeze the routed block (eco-2) held 0.949 mm2 of standard cells (57,924
 cells without fill) and 0.904 mm2 of macros, which fill 52% of the core less the keep-out on a 1.6:1 die
 of 2,448 x 1,530 um with 20 um margins. That is the frozen outline, and the layout is drawn on it from
-commit f752ab8 on.
+commit f752ab8 on. The locked limits hold it as a goal (die_area_um2 = 3,745,440).
 
 Changes since freeze:
 
@@ -28,71 +39,62 @@ Changes since freeze:
 |---|---|---|
 | f752ab8 | The factor register takes the multiply-add's 19-bit sum, and the clamp moves behind it | signoff-3: lookup-to-factor -0.398 ns, the last carry driving the clamp of all sixteen factor bits |
 | dd581c2 | The clamp selects among zero, the dose at full scale and the dose product at the end of the last stage | route-4: with the clamp ahead of the dose product, factor-to-output -0.116 ns at placement |
+| cda2f84 | `idle` in rhc_regs is a register, read by the access check and STATUS.IDLE | signoff-4: -0.147 ns from the output stage's pointer through idle and the access check to the weight table's clock-gate enables (+0.040 ns at placement in route-5, +3.868 ns from the register in route-6) |
 
 ## Targets and results
 
-The block is **not signed off**. The last full sign-off, signoff-4, ran on the layout of route-5 and its
-ECO round eco-3 (RTL of dd581c2, flow of 9cf50b5) and ended `SIGNOFF OPEN rhc (not signed off): 28 passed; open: slack`. Its figures are in
-`runs/signoff.csv` (power 69.6 mW on the workload). The same layout came out of `make signoff` in a
-clean clone (runs/route-5.rst, runs/signoff-4.rst). Figures name their run (records in `runs/`).
+Figures name their run (records in `runs/`, table in `runs/index.rst`). Runs signoff-5 and eco-7 are of
+the RTL of cda2f84.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Shot interval | at most 4 cycles | 4.000 | bench `test=workload`, dd581c2 | met |
-| Latency | at most 19 cycles | 16 for a lone shot, 19 for a shot 1 cycle behind it | bench `test=workload`, dd581c2 | met |
-| Output bit-exact against the model | every shot | 16 of 16 bench items | signoff-4 | met |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff-4 | met |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | signoff-4 | met |
-| Cells | about 31,000 placed (ceiling 62,000) | 89,219 synthesized; 59,358 routed without fill | signoff-4, eco-3 | over the plan, see below |
-| Setup at 8.70 ns, slow corner | slack 0 | -0.147 ns, 7 of 11,818 endpoints | signoff-4 | open |
-| Hold, every corner | slack 0 | +0.020 ns worst, at fast | signoff-4 | met |
-| shot_out_ready to every gate and macro enable | slack 0, no exception | +0.421 ns to GATE, +0.731 ns to MEN | eco-3 (flow's timing on sign-off's extraction) | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's | electrical passes | signoff-4 | met |
-| Port budgets, drivers, loads, derates, exceptions | the specification's | sdc, constrained, exceptions, clocks pass | signoff-4 | met |
-| Crossings | listed schemes | 8 of 8 | signoff-4 | met |
-| Outline | 1.6:1, frozen at RTL freeze | 2,448 x 1,530 um | floorplan check, route-5 | met |
-| Utilization | 52% of the core less the keep-out | 49.1% placed, 52.4% routed | floorplan check, route-5 and eco-3 | met (limit 55%) |
-| Keep-out, pin edges, macro places and orientations, layers | as planned | floorplan check passes | route-5, eco-3, CI | met |
-| Scan | nine chains, eight core chains within 10% | 684 flops in each of chains 0 to 7, 93 in chain 8; every chain flushes | eco-3 | met |
-| Routing, antennas, placement, grid, macros | clean | pass | signoff-4 | met |
-| LVS with the kit's deck | clean | 10 of 10 (macros as black boxes) | signoff-4 | met |
-| DRC with the kit's deck | clean | pass (macros as black boxes, density not checked) | signoff-4 | met |
-| Static IR drop | 3% per rail | 0.08% on VDD, fed at every TopMetal1 pin | signoff-4 | met, optimistic |
-| TopMetal2 | nothing drawn | 0 shapes | eco-3 | met |
-| Equivalence, netlist against RTL | proved | equiv 6 of 6, rtl 7 of 7 | signoff-4 | met |
-| Stall test on the final netlist | passes | gatesim 24 of 24, random backpressure included | signoff-4 | met |
+| Shot interval | at most 4 cycles | 4.000 | bench `test=workload`, signoff-5 | met |
+| Latency | at most 19 cycles | 16 for a lone shot, 19 for a shot 1 cycle behind it | bench `test=workload`, signoff-5 | met |
+| Output bit-exact against the model | every shot | 16 of 16 bench items | signoff-5 | met |
+| No setup or table write during a shot | never answered OKAY | the bench's write check passes; fails with the idle term removed | signoff-5, route-6 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff-5 | met |
+| Coverage | 90% lines and branches | every line; every branch but the reset bypass's scan-mode arm (one point excluded with its reason) | signoff-5 | met |
+| Cells | about 31,000 placed (ceiling 62,000 synthesized, 1.5 x allowed) | 89,420 synthesized flat; 50,462 by unit (specification, section Size) | size check, signoff-5 | over the plan |
+| Setup at 8.70 ns, slow corner | slack 0 | -0.001 ns in signoff-5; +0.047 ns after eco-7 (flow, fresh extraction) | signoff-5, eco-7 | open until route-7 |
+| Hold, every corner | slack 0 | +0.032 ns worst, at fast | signoff-5, eco-7 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's | one SRAM pin over in signoff-5; none after eco-7 | signoff-5, eco-7 | open until route-7 |
+| Port budgets, drivers, loads, derates, exceptions | the specification's | sdc, constrained, exceptions, clocks pass | signoff-5 | met |
+| Crossings | listed schemes | 7 of 8 in signoff-5 (chain 4 on the reset synchronizer); moved by the ECO stage since | signoff-5, eco-7 | open until route-7 |
+| Outline | 1.6:1, frozen | 2,448 x 1,530 um | floorplan check, route-6 | met |
+| Utilization | 52% of the core less the keep-out | 49% placed, 52% routed | route-6 | met |
+| Scan | nine chains, eight core chains within 10% | 684 flops in each of chains 0 to 7, 93 in chain 8 | route-5 | met |
+| LVS with the kit's deck | clean | 10 of 10 (macros as black boxes) | signoff-5 | met |
+| DRC with the kit's deck | clean | not run on route-6; 3 of 3 on eco-5 (route-5 with the incremental ECO) | eco-5 | open until route-7 |
+| Static IR drop | 3% per rail | 0.06% (0.75 mV) on VDD, fed at the TopMetal1 crossings of TopMetal2 straps every 200 um | signoff-5 | met |
+| Power | 80 to 110 mW estimated at typical | 69.1 mW on the workload | signoff-5 | recorded |
+| Equivalence, netlist against RTL | proved | equiv 6 of 6, rtl 7 of 7 | signoff-5 | met |
+| Stall test on the final netlist | passes | gatesim 24 of 24 | signoff-5 | met |
 
 The SDC sets no slew limit on clock paths, so there is no own clock-slew check.
 
 ## What is closed and what is open
 
-Closed: the specification and model, the RTL at full size with LANES = 4 (frozen, with two changes since
-for setup), the testbench with mutants, coverage and gate-level runs, the four-state power-up check,
-constraints for both modes, and the flow from synthesis through a post-route ECO stage to a routed,
-streamed block on the frozen outline and its hand-off views. `make signoff` has run from a clean clone
-to its verdict (route-5). Hold is met at every corner, every pin is within its limits, the scan chains
-flush, no chain ends on a synchronizer and the block draws nothing on TopMetal2.
+Closed: the specification and model, the RTL at full size with LANES = 4 (frozen, with three changes
+since), the testbench with its write check, mutants, coverage and gate-level runs, the four-state
+power-up check, constraints for both modes, and the flow from synthesis through a two-round incremental
+ECO stage to a routed, streamed block on the frozen outline. The hand-off views stand alone and are
+checked against the layout: plain SDC read back alone, an abstract that leaves the keep-out free, and
+Liberty models within 10 ps of the routed block at their corner. The IR drop is fed as the chip feeds it.
 
-Open, each listed in `signoff/pending` with its figure:
+Open:
 
-- Setup misses by 0.147 ns at the slow corner on 7 endpoints (signoff-4), the weight table's clock-gate
-  enables from u_output.shot_pointer. The routed block met setup by 0.028 ns before the ECO stage, which
-  mended 11 fast-corner hold misses and then routed every net again, clock nets included; a second round
-  with a larger margin ended at -0.570 ns (runs/route-5.rst). Earlier attempts: route-1 -1.563 ns,
-  route-3 -0.288 ns, eco-2 -0.398 ns. What limits it is the ECO's full reroute. The next step is an ECO
-  that reroutes only the nets it touches.
-- The IR drop of 0.08% is optimistic: sign-off feeds the grid at every TopMetal1 pin shape, where the chip
-  will feed it only from its own TopMetal2 straps, and no power sources are given to it.
-- The block holds 59,358 routed cells against the plan's 31,000 to 33,000 placed. LANES stays at 4,
-  because two lanes would double the shot interval beyond the specification's goal of four cycles.
-- Two mutants survive with no test: the core-side acknowledge without its reset, and bit 6 of a recycle
-  stamp in the live sweep. Neither changes what the ports show under the specification (the first only
-  turns an ERROR into an OKAY for an access that the interface allows either way, and the second moves the
-  retire age within the range that reads the same).
-- `make signoff` in route-5 ran through the tree stage at commit ca45d4b and from global route on at
-  9cf50b5 (only the global route and ECO scripts changed between them). Its own verdict failed on two
-  bookkeeping items, a stale pending row and the record of the previous layout, which signoff-4 on the
-  same layout no longer shows.
+- Sign-off of the release run route-7 (`make signoff` at 00b0561): setup, the SRAM pin's capacitance,
+  the chain tail and DRC are mended or measured only in the flow (eco-7) and on eco-5.
+- Mutant 27 (bit 6 of a recycle stamp in the live sweep, rtl/rhc_decode.sv) survives. It moves the
+  retire age of a column from 3,072 to 3,008, where every word of the column is already older than
+  2,048 and reads as zero. An equivalence proof (tests/mutant27) proved 11 of its 12 assertions and did
+  not decide the one on the live flags within 50 minutes, so it is not proved. The script is not in CI.
+- The block holds about 60,000 routed cells against the plan's 31,000 to 33,000; the specification's
+  Size section gives each unit and its reason. The flat synthesis leaves 3.8% under the size check.
+- The SRAM clock pins are meant to be balanced to the registers' mean within 150 ps; on route-5 the
+  earliest arrived 245 ps before it at slow (integration notes).
+- The stall paths into the decode counters keep little margin (+0.047 ns after eco-7), because the
+  counters take their enable into their carry chains.
 
 ## Building and testing
 
@@ -106,10 +108,12 @@ in `$PDK_ROOT`. `build/` holds every result and is never committed.
 | `make bench` | the bench on the RTL through signoff |
 | `tb/xcheck.sh selftest` | the four-state power-up check in Icarus, and the same run without resets, which must fail |
 | `make place` | synthesis through placement repair into `build/flow/` |
-| `make -C flow gds` | the whole flow through routing, fill and GDS; `make -C flow from-STAGE` restarts from a stage |
-| `make -C flow eco` | the post-route ECO stage; `make -C flow gds ECO=1` streams its result |
-| `make -C flow views` | the hand-off views in `build/flow/views/` |
+| `make -C flow gds` | the whole flow through routing, the ECO stage, fill and GDS; `make -C flow from-STAGE` restarts from a stage |
+| `make views` | the hand-off views in `build/flow/views/` |
+| `make -C flow check-views check-views-bad` | the views' checks, and each check on a bad input, which must fail |
+| `make -C flow integration` | clock latency and skew at each corner and metal density of the final layout |
 | `make check-floorplan` | utilization, keep-out, pins, macros, channel rows, layers and chains of the placed design |
-| `make signoff` | the flow to GDS and the views, the floorplan check on the placed and the final layout, the four-state, scan shift and TopMetal2 checks, then `signoff run signoff/rhc.toml` in full |
+| `make signoff` | the flow to GDS and the views, the views' and the integration scripts with their bad cases, the floorplan check on the placed and the final layout, the four-state, scan shift and TopMetal2 checks, then `signoff run signoff/rhc.toml --record` in full |
+| `flow/unit_size.sh` | cells of each unit from a hierarchical synthesis (specification, section Size) |
 
 `.ci/run` installs what is missing and calls `make ci`.
