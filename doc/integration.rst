@@ -145,8 +145,8 @@ scan_in[8:0]            Chain inputs. Chains 0 to 7 are clocked by clk, chain 8 
 scan_out[8:0]           Chain outputs, from the last flip-flop of each chain.
 ======================  =====================================================================
 
-The eight clk chains hold 684 flip-flops each and the hclk chain 93, the whole fabric domain (route-5;
-the chains are stitched by placement). ``scan/shift_check.sh`` shifts a pattern through every chain of the
+The eight clk chains hold 684 or 685 flip-flops each and the hclk chain 93, the whole fabric domain
+(route-6; the chains are stitched by placement). ``scan/shift_check.sh`` shifts a pattern through every chain of the
 final netlist. The chains shift on the rising edge of their clock, and a pattern is
 applied with scan_mode at 1, scan_en at 1 for the shift and 0 for one capture edge. Shift constraints
 are in the shift mode's SDC (25 MHz on both clocks). The SRAM macros are not in the chains, and their BIST
@@ -175,20 +175,20 @@ Pin placement             Layer and centre of every pin, rhc_pins.csv
 ========================  ==================================================================
 
 The SDC of each mode is plain SDC. The port budgets of the project's constraints count from the mean
-arrival of the registers' clock, which only exists on the built tree, so each view names a register
-clock pin whose arrival equals that mean at both corners as its ``-reference_pin``. Each view is read
-alone in OpenSTA with the netlist, the cells' and the macro's Liberty and the SPEF, and must load without
-an error, a warning or an unconstrained endpoint.
+arrival of the registers' clock, which only exists on the built tree, so each view names a register clock
+pin whose arrival equals that mean at both corners as its ``-reference_pin``. Each view is read alone in
+OpenSTA with the netlist, the cells' and the macro's Liberty and the SPEF, and must load without an
+error, a warning or an unconstrained endpoint.
 
 Each Liberty model is written in a session that loads only its own corner, because with both corners
 loaded the fast model takes the slow clock-to-output delays and would hide hold misses at the top. The
 models are written without the driving cell and the port delays, so that the top's own drivers and
 budgets are not counted twice. ``write_timing_model`` leaves the SDC's derates out, so the setup and hold
 values are moved by the difference that the block's 5% derates make to each port's worst slack (up to
-0.27 ns for setup and 0.22 ns for hold at slow on route-6 with eco-7). Each model is checked against the routed block at its corner, port by port and edge by edge:
-setup and hold at the inputs and the early and late clock-to-output at the outputs must agree within
-10 ps, at 20 fF of output load and with ideal input and clock edges. A model written with both corners
-loaded fails that check.
+0.27 ns for setup and 0.22 ns for hold at slow on route-6 with eco-7). Each model is checked against the
+routed block at its corner, port by port and edge by edge: setup and hold at the inputs and the early and
+late clock-to-output at the outputs must agree within 10 ps, at 20 fF of output load and with ideal input
+and clock edges. A model written with both corners loaded fails that check.
 
 The abstract's check reads the LEF and fails on any Metal1 to Metal3 pin or obstruction inside the
 keep-out, and on an outline that covers it. The stock abstract of ``write_abstract_lef`` fails it.

@@ -882,14 +882,15 @@ The macros' supplies are on Metal4. VDD! covers only the 47 um band along the ma
 the rest of its height, and VSS! the full height. Every macro therefore gets at least one Metal5 VDD
 stripe across the pin-edge band and more across the array, and VDD!, VDDARRAY! and the cells' VDD are one
 net. The Metal5 stripes are 2.0 um wide at a pitch of 30.24 um (eight cell rows), which puts at least one
-VDD stripe across every 47 um band. The TopMetal1 straps are 4.0 um wide at a pitch of 75.6 um. The ring is 5 um per net with 2 um spacing and a 4.5 um offset from the core, 16.5 um in all, which
-fits the 20 um margin. Nothing is drawn on TopMetal2, which the chip uses for its own straps. The chip's
+VDD stripe across every 47 um band. The TopMetal1 straps are 4.0 um wide at a pitch of 75.6 um. The
+ring is 5 um per net with 2 um spacing and a 4.5 um offset from the core, 16.5 um in all, which fits the
+20 um margin. Nothing is drawn on TopMetal2, which the chip uses for its own straps. The chip's
 TopMetal2 straps reach the block through TopVia2 where they cross our TopMetal1 straps.
 
-The block is estimated at 80 to 110 mW at typical, about 92 mA at 1.2 V. The static IR-drop limit is 3%
-per rail (36 mV). TopMetal1 (21 mohm per square) and the short Metal1 rail segments between straps drop
-well under a millivolt, so most of the budget is left for the distance between the chip's TopMetal2
-crossings, which the integration notes state.
+The block was estimated at 80 to 110 mW at typical, about 92 mA at 1.2 V, and sign-off measured 69.1 mW on
+the bench's workload (signoff-5). The static IR-drop limit is 3% per rail (36 mV). Fed at the crossings of
+chip TopMetal2 straps every 200 um, the block drops 0.75 mV (0.06%) on VDD (signoff-5), so most of the
+budget is left for the chip's own grid, as the integration notes state.
 
 
 Scan
@@ -901,9 +902,8 @@ order.
 =========  ========  =======================================================================
 Chains     Clock     Contents
 =========  ========  =======================================================================
-0 to 7     clk       Every core flip-flop, about 600 each (about 4,800 to 5,000 in all)
-8          hclk      Every fabric flip-flop (the AHB-Lite slave and its synchronizers, 100 to
-                     350)
+0 to 7     clk       Every core flip-flop, 684 or 685 each (5,473 in all, route-6)
+8          hclk      Every fabric flip-flop (the AHB-Lite slave and its synchronizers, 93)
 =========  ========  =======================================================================
 
 The eight core chains are balanced within 10%: the longest may hold at most 10% more flip-flops than the

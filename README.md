@@ -62,7 +62,7 @@ the RTL of cda2f84.
 | Crossings | listed schemes | 7 of 8 in signoff-5 (chain 4 on the reset synchronizer); moved by the ECO stage since | signoff-5, eco-7 | open until route-7 |
 | Outline | 1.6:1, frozen | 2,448 x 1,530 um | floorplan check, route-6 | met |
 | Utilization | 52% of the core less the keep-out | 49% placed, 52% routed | route-6 | met |
-| Scan | nine chains, eight core chains within 10% | 684 flops in each of chains 0 to 7, 93 in chain 8 | route-5 | met |
+| Scan | nine chains, eight core chains within 10% | 684 or 685 flops in chains 0 to 7, 93 in chain 8 | route-6 | met |
 | LVS with the kit's deck | clean | 10 of 10 (macros as black boxes) | signoff-5 | met |
 | DRC with the kit's deck | clean | not run on route-6; 3 of 3 on eco-5 (route-5 with the incremental ECO) | eco-5 | open until route-7 |
 | Static IR drop | 3% per rail | 0.06% (0.75 mV) on VDD, fed at the TopMetal1 crossings of TopMetal2 straps every 200 um | signoff-5 | met |
