@@ -1,5 +1,6 @@
 # Post-route ECO: timing repair on extracted parasitics, then routing of only the nets that changed
 source [file dirname [info script]]/common.tcl
+set flow_dir [file dirname [file normalize [info script]]]
 set ::clock_tree_built 1
 load_stage 5_2_route.odb
 foreach {layer adjustment} $route_layer_adjustments {
@@ -177,7 +178,7 @@ report_corners 6_1_eco_before
 # routed nets, and the router then stops on a pin that no stored segment reaches (GRT-0703, route-6 after 44 buffers
 # of long runs were removed). Global route removes the long runs of repair buffers before its last repair.
 proc eco_round {round routed setup_margin} {
-    global drv_margin route_iterations antenna_rounds antenna_margin platform_dir corner_rc_scale
+    global drv_margin route_iterations antenna_rounds antenna_margin flow_dir
     set block [ord::get_db_block]
     repair_design -slew_margin $drv_margin -cap_margin $drv_margin
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
@@ -291,14 +292,14 @@ proc eco_round {round routed setup_margin} {
         error "nets left unrouted"
     }
 
-    # Parasitics of the patched block, scaled per corner as in extract.tcl
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    dict for {corner scale} $corner_rc_scale {
-        adjust_rc -cc_factor $scale -gndc_factor $scale
-        write_spef $::env(RESULTS)/6_1_eco_$corner.spef
-    }
-    read_parasitics 6_1_eco
+    # Parasitics of the patched block, extracted in a session of its own. extract_parasitics drops the router's
+    # patches from the database it runs on, and eco-7's layout then failed sign-off's routing check with 9,813
+    # minimum-area markers; a second extraction in one session also read eco-7 0.29 ns worse than a fresh one.
+    set patched $::env(RESULTS)/6_1_eco_round$round.odb
+    write_db $patched
+    exec -ignorestderr env ODB=$patched openroad -no_init -exit -threads $::env(NUM_CORES) \
+        $flow_dir/extract.tcl >@ stdout
+    read_parasitics 6_1_eco_round$round
     report_corners 6_1_eco_round$round
 }
 
