@@ -57,7 +57,9 @@ session, not from the patch. The final stage extracts in a session of its own, a
 itself, so neither reads that figure; the stage's own report after a second round is wrong and is not
 used. The flow repeats exactly at a fixed thread count (the tree-stage databases of route-6 and of two
 clean clones at eight threads have the same checksum), so ``make signoff`` at 00b0561 with eight threads
-gives route-6 with eco-7 as its ECO stage: that is the release run, route-7.
+gives route-6 up to detailed routing and an ECO stage like eco-7 (its detailed routing runs with eight
+threads instead of six). Sign-off of eco-7's layout then failed the routing check on minimum-area
+patches that the stage's in-session extraction had dropped (runs/signoff-6.rst).
 
 A change that put the shot clock, the grid clear and the live flags behind clock gates, so that the
 stall no longer crosses their carry chains, passed the bench and the four-state check but was not run

@@ -1,0 +1,56 @@
+signoff-6: sign-off of eco-7's layout
+=====================================
+
+eco-7's database (route-6 with the two-round ECO stage of 00b0561, six threads) went through the final
+stage and the GDS stream of the flow outside make, and then through ``signoff run signoff/rhc.toml -j 4
+--only lock,placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,crossings,sdc,constrained,exceptions,equiv,drc,lvs,power,ir``
+at commit 5b6191b (the same RTL, constraints and sign-off configuration as 00b0561). DRC was stopped after
+40 minutes once the routing check had failed, and IR had not reported by then.
+
+Results::
+
+    PASS  lock, antenna, placement, equiv 6/6, grid, parasitics, corners, power, constrained, clocks,
+          exceptions, sdc, macros
+    PASS  crossings    8 of 8 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        36 of 36 items passed
+    FAIL  routing      5 of 10 items passed
+            fail rules/Metal_Spacing/Metal2: 9 ... _046776_ at 1615.680 712.513 um ...
+            fail rules/Min_Area/Metal2: 7833 ... _000003_ at 494.400 52.080 um ...
+            fail rules/Min_Area/Metal3: 1504 ...
+            fail rules/Min_Area/Metal4: 476 ...
+            fail rules/NS_Metal/Metal2: 1 ... net12977 at 1063.250 252.050 um
+
+Worst slack of each mode and corner (sign-off's timing, ns):
+
+=====  =======  =================  =================
+Mode   Corner   Setup              Hold
+=====  =======  =================  =================
+func   slow     +0.047 time_now    +0.167
+func   typical  +1.653             +0.091
+func   fast     +2.545             +0.032
+shift  slow     +21.756            +0.167
+shift  typical  +22.534            +0.091
+shift  fast     +22.954            +0.032
+=====  =======  =================  =================
+
+Cause of the routing failure: the two-round ECO stage extracts the patched block inside its own session,
+and ``extract_parasitics`` drops the router's patches from the database it runs on. The stage then
+saved that database, so its 9,823 minimum-area patches and a few spacing fixes were gone. The
+single-round stage of eco-5 saved before extracting and passed the same check. Fix: each round writes
+its database and extracts it in a session of its own (``flow/extract.tcl``), which also removes the
+wrong figures that a second extraction in one session printed (runs/eco-6.rst).
+
+The ``make signoff`` of 00b0561 at eight threads in a clean clone had reached its ECO stage when this was
+found and was stopped, since its ECO stage is the same.
+
+eco-8
+-----
+
+The ECO stage with the extraction moved to a session of its own ran on route-6's routed database with
+eight threads. Round 1 wrote ``6_1_eco_round1.odb``, extracted it in its own session and read -0.005 ns
+of setup and +0.032 ns of hold, the same as eco-7's first round. Round 2 stopped during its detailed
+routing, after track assignment, with no message in the log and no database written, so the stage has
+not yet run through. The round-1 database went through the final stage and a sign-off of the routing,
+antenna, slack, electrical and crossing checks (results below).

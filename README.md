@@ -16,14 +16,19 @@ two requests meet), the integration notes with the hand-off views, and the desig
 
 ## Status
 
-The block is **not signed off**. The last sign-off, signoff-5 on route-6 (commit ba5162a for the RTL,
-constraints and flow), failed on three items, all mended in the ECO stage since: setup by 0.001 ns on
-one stall path, one SRAM output pin at 66.4 fF against 64, and a scan chain ending on the reset
-synchronizer's first stage (runs/signoff-5.rst). Its DRC was stopped before a verdict. The ECO stage of
-commit 00b0561 on route-6's routed database (eco-7) reads setup +0.047 ns, hold +0.032 ns and no pin
-over its limits on a fresh extraction (runs/eco-6.rst). `make signoff` of 00b0561 in a clean clone with
-eight threads repeats route-6 and eco-7 exactly; it is the release run, route-7, and had not finished
-when this README was written.
+The block is **not signed off**, and no `make signoff` has yet run through at the present commit.
+
+- signoff-5 (sign-off of route-6, RTL cda2f84) failed on setup by 0.001 ns on one stall path, one SRAM
+  output pin at 66.4 fF against 64, and a scan chain ending on the reset synchronizer's first stage
+  (runs/signoff-5.rst). The ECO stage mends all three.
+- signoff-6 (sign-off of route-6 with the two-round ECO stage of 00b0561, eco-7) passes timing in every
+  mode and corner (setup +0.047 ns at slow, hold +0.032 ns at fast), electrical, crossings, LVS and the
+  constraint checks, and fails the routing check on 9,823 minimum-area markers: the stage's in-session
+  extraction had dropped the router's patches before it saved the database (runs/signoff-6.rst).
+- The ECO stage now extracts each round in a session of its own. Its first round ran on route-6 (eco-8);
+  its second round stopped in detailed routing without a message, and has not been run again.
+
+The next step is that ECO stage run through, then one `make signoff` from a clean checkout.
 
 ## RTL freeze
 
@@ -43,8 +48,8 @@ Changes since freeze:
 
 ## Targets and results
 
-Figures name their run (records in `runs/`, table in `runs/index.rst`). Runs signoff-5 and eco-7 are of
-the RTL of cda2f84.
+Figures name their run (records in `runs/`, table in `runs/index.rst`). Runs signoff-5, eco-7 and
+signoff-6 are of the RTL of cda2f84, which is the RTL of the present commit.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -55,16 +60,17 @@ the RTL of cda2f84.
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff-5 | met |
 | Coverage | 90% lines and branches | every line; every branch but the reset bypass's scan-mode arm (one point excluded with its reason) | signoff-5 | met |
 | Cells | about 31,000 placed (ceiling 62,000 synthesized, 1.5 x allowed) | 89,420 synthesized flat; 50,462 by unit (specification, section Size) | size check, signoff-5 | over the plan |
-| Setup at 8.70 ns, slow corner | slack 0 | -0.001 ns in signoff-5; +0.047 ns after eco-7 (flow, fresh extraction) | signoff-5, eco-7 | open until route-7 |
-| Hold, every corner | slack 0 | +0.032 ns worst, at fast | signoff-5, eco-7 | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's | one SRAM pin over in signoff-5; none after eco-7 | signoff-5, eco-7 | open until route-7 |
+| Setup at 8.70 ns, slow corner | slack 0 | -0.001 ns in signoff-5; +0.047 ns in signoff-6 | signoff-5, signoff-6 | met on eco-7's layout, whose routing is open |
+| Hold, every corner | slack 0 | +0.032 ns worst, at fast | signoff-5, signoff-6 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's | one SRAM pin over in signoff-5; electrical 19 of 19 in signoff-6 | signoff-5, signoff-6 | met on eco-7's layout |
 | Port budgets, drivers, loads, derates, exceptions | the specification's | sdc, constrained, exceptions, clocks pass | signoff-5 | met |
-| Crossings | listed schemes | 7 of 8 in signoff-5 (chain 4 on the reset synchronizer); moved by the ECO stage since | signoff-5, eco-7 | open until route-7 |
+| Crossings | listed schemes | 7 of 8 in signoff-5 (chain 4 on the reset synchronizer); 8 of 8 in signoff-6 | signoff-5, signoff-6 | met on eco-7's layout |
 | Outline | 1.6:1, frozen | 2,448 x 1,530 um | floorplan check, route-6 | met |
 | Utilization | 52% of the core less the keep-out | 49% placed, 52% routed | route-6 | met |
 | Scan | nine chains, eight core chains within 10% | 684 or 685 flops in chains 0 to 7, 93 in chain 8 | route-6 | met |
-| LVS with the kit's deck | clean | 10 of 10 (macros as black boxes) | signoff-5 | met |
-| DRC with the kit's deck | clean | not run on route-6; 3 of 3 on eco-5 (route-5 with the incremental ECO) | eco-5 | open until route-7 |
+| LVS with the kit's deck | clean | 10 of 10 (macros as black boxes) | signoff-5, signoff-6 | met |
+| Routing check | no marker, no open or short | 9,823 markers in signoff-6 (patches dropped by the ECO stage's extraction) | signoff-6 | open |
+| DRC with the kit's deck | clean | not run to a verdict on route-6; 3 of 3 on eco-5 (route-5 with the single-round incremental ECO) | eco-5 | open |
 | Static IR drop | 3% per rail | 0.06% (0.75 mV) on VDD, fed at the TopMetal1 crossings of TopMetal2 straps every 200 um | signoff-5 | met |
 | Power | 80 to 110 mW estimated at typical | 69.1 mW on the workload | signoff-5 | recorded |
 | Equivalence, netlist against RTL | proved | equiv 6 of 6, rtl 7 of 7 | signoff-5 | met |
@@ -83,16 +89,16 @@ Liberty models within 10 ps of the routed block at their corner. The IR drop is 
 
 Open:
 
-- Sign-off of the release run route-7 (`make signoff` at 00b0561): setup, the SRAM pin's capacitance,
-  the chain tail and DRC are mended or measured only in the flow (eco-7) and on eco-5.
+- Sign-off: the routing check and DRC on a layout of the present ECO stage, and one `make signoff` from a
+  clean checkout (see Status).
 - Mutant 27 (bit 6 of a recycle stamp in the live sweep, rtl/rhc_decode.sv) survives. It moves the
   retire age of a column from 3,072 to 3,008, where every word of the column is already older than
   2,048 and reads as zero. An equivalence proof (tests/mutant27) proved 11 of its 12 assertions and did
   not decide the one on the live flags within 50 minutes, so it is not proved. The script is not in CI.
 - The block holds about 60,000 routed cells against the plan's 31,000 to 33,000; the specification's
   Size section gives each unit and its reason. The flat synthesis leaves 3.8% under the size check.
-- The SRAM clock pins are meant to be balanced to the registers' mean within 150 ps; on route-5 the
-  earliest arrived 245 ps before it at slow (integration notes).
+- The SRAM clock pins are meant to be balanced to the registers' mean within 150 ps; on route-6 with
+  eco-7 the earliest arrives 169 ps before it at slow, and within it at fast (integration notes).
 - The stall paths into the decode counters keep little margin (+0.047 ns after eco-7), because the
   counters take their enable into their carry chains.
 
