@@ -29,6 +29,7 @@ The block is **not signed off**, and no `make signoff` has yet run through at th
   its second round stopped in detailed routing without a message, and has not been run again.
 
 The next step is that ECO stage run through, then one `make signoff` from a clean checkout.
+`signoff/pending` lists the routing check's misses of signoff-6 with their figures and cause.
 
 ## RTL freeze
 
