@@ -53,4 +53,18 @@ eight threads. Round 1 wrote ``6_1_eco_round1.odb``, extracted it in its own ses
 of setup and +0.032 ns of hold, the same as eco-7's first round. Round 2 stopped during its detailed
 routing, after track assignment, with no message in the log and no database written, so the stage has
 not yet run through. The round-1 database went through the final stage and a sign-off of the routing,
-antenna, slack, electrical and crossing checks (results below).
+antenna, slack, electrical and crossing checks (eight jobs)::
+
+    PASS  crossings    8 of 8 items passed
+    PASS  antenna      1 of 1 items passed
+    FAIL  electrical   17 of 19 items passed
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+            gen_lane[2].u_lane.u_bank.u_macro/A_DOUT[3] 66.45 fF (at most 64)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.004829 ns (at least 0), shot_out_ready to
+            u_decode.time_now[10]$_DFFE_PN0P_/D; 1 of 11820 endpoints miss
+    PASS  routing      6 of 6 items passed
+
+The routing check passes with the patches kept. Setup and the SRAM pin are what a first round leaves,
+and the stage's own figure for setup (-0.005 ns) now agrees with sign-off's. In eco-7 the second round
+mended both (signoff-6), so the stage is expected to sign off once its second round runs through.

@@ -25,8 +25,9 @@ The block is **not signed off**, and no `make signoff` has yet run through at th
   mode and corner (setup +0.047 ns at slow, hold +0.032 ns at fast), electrical, crossings, LVS and the
   constraint checks, and fails the routing check on 9,823 minimum-area markers: the stage's in-session
   extraction had dropped the router's patches before it saved the database (runs/signoff-6.rst).
-- The ECO stage now extracts each round in a session of its own. Its first round ran on route-6 (eco-8);
-  its second round stopped in detailed routing without a message, and has not been run again.
+- The ECO stage now extracts each round in a session of its own. Its first round ran on route-6 (eco-8),
+  and that database passes the routing check; its second round stopped in detailed routing without a
+  message.
 
 The next step is that ECO stage run through, then one `make signoff` from a clean checkout.
 `signoff/pending` lists the routing check's misses of signoff-6 with their figures and cause.
