@@ -71,7 +71,7 @@ signoff-6 are of the RTL of cda2f84, which is the RTL of the present commit.
 | Utilization | 52% of the core less the keep-out | 49% placed, 52% routed | route-6 | met |
 | Scan | nine chains, eight core chains within 10% | 684 or 685 flops in chains 0 to 7, 93 in chain 8 | route-6 | met |
 | LVS with the kit's deck | clean | 10 of 10 (macros as black boxes) | signoff-5, signoff-6 | met |
-| Routing check | no marker, no open or short | 9,823 markers in signoff-6 (patches dropped by the ECO stage's extraction) | signoff-6 | open |
+| Routing check | no marker, no open or short | 9,823 markers in signoff-6 (patches dropped by the ECO stage's extraction); 6 of 6 on the first round of the present stage | signoff-6, eco-8 | open until the stage runs through |
 | DRC with the kit's deck | clean | not run to a verdict on route-6; 3 of 3 on eco-5 (route-5 with the single-round incremental ECO) | eco-5 | open |
 | Static IR drop | 3% per rail | 0.06% (0.75 mV) on VDD, fed at the TopMetal1 crossings of TopMetal2 straps every 200 um | signoff-5 | met |
 | Power | 80 to 110 mW estimated at typical | 69.1 mW on the workload | signoff-5 | recorded |
