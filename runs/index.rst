@@ -45,6 +45,7 @@ eco-6      cda2f84  ad239ed  ECO, two rounds      +0.044  0       +0.032  0     
 eco-7      cda2f84  00b0561  ECO, two rounds      +0.047  0       +0.032  0     0 (router)  52%
 signoff-6  cda2f84  00b0561  sign-off of eco-7    +0.047  0       +0.032  0     9,823 (chk) 52%
 eco-8      cda2f84  5076fb1  ECO, round 1 only    -0.005  -0.005  +0.032  0     0 (chk)     52%
+eco-9      cda2f84  5076fb1  ECO, two rounds      +0.047  0       +0.032  0     0 (chk)     52%
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -68,4 +69,5 @@ Records:
 - signoff-5: sign-off of route-6: setup by 1 ps, one SRAM pin, and a chain on the reset synchronizer.
 - eco-6: the ECO stage's second round, and eco-7 with clock nets kept and the budgets' reference re-read.
 - signoff-6: sign-off of eco-7's layout: timing, pins, crossings and LVS pass; the router's patches were lost.
-  eco-8, in the same record: extraction in its own session keeps them, and the routing check passes.
+  eco-8 and eco-9, in the same record: extraction in its own session keeps them; eco-9's layout passes the
+  routing, slack, electrical, crossing and antenna checks.

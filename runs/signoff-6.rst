@@ -68,3 +68,24 @@ antenna, slack, electrical and crossing checks (eight jobs)::
 The routing check passes with the patches kept. Setup and the SRAM pin are what a first round leaves,
 and the stage's own figure for setup (-0.005 ns) now agrees with sign-off's. In eco-7 the second round
 mended both (signoff-6), so the stage is expected to sign off once its second round runs through.
+
+eco-9
+-----
+
+The same stage (5076fb1) ran again on route-6's routed database with fourteen threads, and both rounds
+ran through: round 1 ended at -0.005 ns, round 2 rerouted 24 nets, none of them a clock net, and the
+stage read +0.047 ns of setup and +0.032 ns of hold on the extraction of its own session. The final stage
+and a sign-off of the routing, antenna, slack, electrical and crossing checks (twelve jobs) followed::
+
+    PASS  crossings    8 of 8 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        36 of 36 items passed
+    FAIL  routing      6 of 11 items passed
+            fail pending/rules/Min_Area/Metal2: nothing fails under the pending row ...: remove the row
+            (and the same for the other four rows)
+    figures: wire_length_um=3.2716e+06 period_ns=8.7 setup_slack_ns=0.046963 hold_slack_ns=0.032253
+
+Every routing rule passes, and the only failures are the pending rows of signoff-6, which were removed.
+DRC, LVS, power and IR were not run on this layout, and eco-8's stop in its second round was not
+explained (the run with fourteen threads did not repeat it).

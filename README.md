@@ -25,12 +25,12 @@ The block is **not signed off**, and no `make signoff` has yet run through at th
   mode and corner (setup +0.047 ns at slow, hold +0.032 ns at fast), electrical, crossings, LVS and the
   constraint checks, and fails the routing check on 9,823 minimum-area markers: the stage's in-session
   extraction had dropped the router's patches before it saved the database (runs/signoff-6.rst).
-- The ECO stage now extracts each round in a session of its own. Its first round ran on route-6 (eco-8),
-  and that database passes the routing check; its second round stopped in detailed routing without a
-  message.
+- The ECO stage now extracts each round in a session of its own (5076fb1). On route-6's routed database
+  it ran through both rounds (eco-9), and that layout passes sign-off's routing, slack (setup +0.047 ns,
+  hold +0.032 ns), electrical, crossing and antenna checks. DRC, LVS, power and IR were not run on it.
 
-The next step is that ECO stage run through, then one `make signoff` from a clean checkout.
-`signoff/pending` lists the routing check's misses of signoff-6 with their figures and cause.
+The next step is one `make signoff` from a clean checkout of the present commit, then the release run.
+`signoff/pending` is empty.
 
 ## RTL freeze
 
@@ -62,7 +62,7 @@ signoff-6 are of the RTL of cda2f84, which is the RTL of the present commit.
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff-5 | met |
 | Coverage | 90% lines and branches | every line; every branch but the reset bypass's scan-mode arm (one point excluded with its reason) | signoff-5 | met |
 | Cells | about 31,000 placed (ceiling 62,000 synthesized, 1.5 x allowed) | 89,420 synthesized flat; 50,462 by unit (specification, section Size) | size check, signoff-5 | over the plan |
-| Setup at 8.70 ns, slow corner | slack 0 | -0.001 ns in signoff-5; +0.047 ns in signoff-6 | signoff-5, signoff-6 | met on eco-7's layout, whose routing is open |
+| Setup at 8.70 ns, slow corner | slack 0 | -0.001 ns in signoff-5; +0.047 ns in signoff-6 and on eco-9's layout | signoff-5, signoff-6, eco-9 | met on eco-9's layout |
 | Hold, every corner | slack 0 | +0.032 ns worst, at fast | signoff-5, signoff-6 | met |
 | Slew, capacitance, fanout | Liberty's and the SDC's | one SRAM pin over in signoff-5; electrical 19 of 19 in signoff-6 | signoff-5, signoff-6 | met on eco-7's layout |
 | Port budgets, drivers, loads, derates, exceptions | the specification's | sdc, constrained, exceptions, clocks pass | signoff-5 | met |
@@ -71,7 +71,7 @@ signoff-6 are of the RTL of cda2f84, which is the RTL of the present commit.
 | Utilization | 52% of the core less the keep-out | 49% placed, 52% routed | route-6 | met |
 | Scan | nine chains, eight core chains within 10% | 684 or 685 flops in chains 0 to 7, 93 in chain 8 | route-6 | met |
 | LVS with the kit's deck | clean | 10 of 10 (macros as black boxes) | signoff-5, signoff-6 | met |
-| Routing check | no marker, no open or short | 9,823 markers in signoff-6 (patches dropped by the ECO stage's extraction); 6 of 6 on the first round of the present stage | signoff-6, eco-8 | open until the stage runs through |
+| Routing check | no marker, no open or short | 9,823 markers in signoff-6 (patches dropped by the ECO stage's extraction); every rule passes on eco-9's layout | signoff-6, eco-9 | met on eco-9's layout |
 | DRC with the kit's deck | clean | not run to a verdict on route-6; 3 of 3 on eco-5 (route-5 with the single-round incremental ECO) | eco-5 | open |
 | Static IR drop | 3% per rail | 0.06% (0.75 mV) on VDD, fed at the TopMetal1 crossings of TopMetal2 straps every 200 um | signoff-5 | met |
 | Power | 80 to 110 mW estimated at typical | 69.1 mW on the workload | signoff-5 | recorded |
@@ -91,8 +91,8 @@ Liberty models within 10 ps of the routed block at their corner. The IR drop is 
 
 Open:
 
-- Sign-off: the routing check and DRC on a layout of the present ECO stage, and one `make signoff` from a
-  clean checkout (see Status).
+- Sign-off: DRC on a layout of the present ECO stage, and one `make signoff` from a clean checkout (see
+  Status).
 - Mutant 27 (bit 6 of a recycle stamp in the live sweep, rtl/rhc_decode.sv) survives. It moves the
   retire age of a column from 3,072 to 3,008, where every word of the column is already older than
   2,048 and reads as zero. An equivalence proof (tests/mutant27) proved 11 of its 12 assertions and did
