@@ -44,7 +44,7 @@ signoff-5  cda2f84  652ae98  sign-off of route-6  -0.001  -0.001  +0.032  0     
 eco-6      cda2f84  ad239ed  ECO, two rounds      +0.044  0       +0.032  0     0 (router)
 eco-7      cda2f84  00b0561  ECO, two rounds      +0.047  0       +0.032  0     0 (router)  52%
 signoff-6  cda2f84  00b0561  sign-off of eco-7    +0.047  0       +0.032  0     9,823 (chk) 52%
-eco-8      cda2f84  5076fb1  ECO, round 1 only    -0.005  -0.005  +0.032  0     0 (chk)     52%
+eco-8      cda2f84  5076fb1  ECO, round 1 db      -0.005  -0.005  +0.032  0     0 (chk)     52%
 eco-9      cda2f84  5076fb1  ECO, two rounds      +0.047  0       +0.032  0     0 (chk)     52%
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 

@@ -50,10 +50,12 @@ eco-8
 
 The ECO stage with the extraction moved to a session of its own ran on route-6's routed database with
 eight threads. Round 1 wrote ``6_1_eco_round1.odb``, extracted it in its own session and read -0.005 ns
-of setup and +0.032 ns of hold, the same as eco-7's first round. Round 2 stopped during its detailed
-routing, after track assignment, with no message in the log and no database written, so the stage has
-not yet run through. The round-1 database went through the final stage and a sign-off of the routing,
-antenna, slack, electrical and crossing checks (eight jobs)::
+of setup and +0.032 ns of hold, the same as eco-7's first round. The round-1 database was copied to a
+final stage while round 2 was still in detailed routing; round 2 then ran through (its log ends with
++0.047 ns of setup at slow and +0.032 ns of hold at fast, the figures of eco-9), and the stage wrote
+``6_1_eco.odb`` three minutes after the copy. An earlier reading of this run as stopped in round 2 was
+wrong: the log had been read while the round was running. The round-1 database went through the final
+stage and a sign-off of the routing, antenna, slack, electrical and crossing checks (eight jobs)::
 
     PASS  crossings    8 of 8 items passed
     PASS  antenna      1 of 1 items passed
@@ -87,5 +89,4 @@ and a sign-off of the routing, antenna, slack, electrical and crossing checks (t
     figures: wire_length_um=3.2716e+06 period_ns=8.7 setup_slack_ns=0.046963 hold_slack_ns=0.032253
 
 Every routing rule passes, and the only failures are the pending rows of signoff-6, which were removed.
-DRC, LVS, power and IR were not run on this layout, and eco-8's stop in its second round was not
-explained (the run with fourteen threads did not repeat it).
+DRC, LVS, power and IR were not run on this layout.
