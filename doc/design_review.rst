@@ -2,10 +2,10 @@
 Resist-heating dose corrector: design review
 =============================================
 
-Before design work the plan was reviewed against the requirements by working concrete cases through it
-by hand: area and pins against the floorplan, timing budgets across the block's boundaries, the clock,
+Before design work the plan was checked against the requirements by working concrete cases through
+it: area and pins against the floorplan, timing budgets across the block's boundaries, the clock,
 power and scan plans, and the design's own hazards. Rows 1 to 8 are the faults that review found in the
-plan. Rows 9 to 12 are cases that a second review of the specification asked us to settle. Every fix is
+plan. Rows 9 to 12 are cases that a second pass over the specification left to settle. Every fix is
 part of the specification, and the last column names the test or run that covers the case.
 
 .. list-table::
@@ -128,7 +128,7 @@ part of the specification, and the last column names the test or run that covers
        ``+test=ahb`` and ``+test=review`` once the idle term is removed from the access check
        (runs/route-6.rst)
 
-The review also checked these and found them sound: one cell of each class in each bank for every
+The same cases showed these sound: one cell of each class in each bank for every
 window alignment, the 9-bit bank address across the 64-column wrap, the bypass for back-to-back shots on
 one cell including a stall at the write-back edge, the macros holding their outputs while disabled, the
 16-cycle latency, the read capture after the macros' 6.6 to 6.9 ns clock-to-output, the hold-delay cells

@@ -809,7 +809,7 @@ keeps the gate's lead over its registers at 0.3 to 0.6 ns. sg13g2_slgcp_1 has a 
 and driving 64 registers directly would stretch its lead to about 1.3 ns. Table and configuration
 registers have gates of their own, enabled by their writes.
 
-The macros' clock pins are balanced to the mean of the registers within 150 ps. We use no useful skew in
+The macros' clock pins are balanced to the mean of the registers within 150 ps. No useful skew is used in
 the first pass.
 
 Port budgets
