@@ -90,3 +90,29 @@ and a sign-off of the routing, antenna, slack, electrical and crossing checks (t
 
 Every routing rule passes, and the only failures are the pending rows of signoff-6, which were removed.
 DRC, LVS, power and IR were not run on this layout.
+
+eco-8, both rounds
+------------------
+
+eco-8's two-round database (``6_1_eco.odb``, eight threads) went through the final stage and the GDS
+stream outside make at commit af17804 (the flow of 5076fb1), then through ``signoff run signoff/rhc.toml
+-j 6 --only drc,lvs,routing,antenna,power,ir,slack,electrical,crossings`` (results of 2026-12-25, 19:58
+UTC)::
+
+    PASS  antenna      1 of 1 items passed, 100 s
+    PASS  crossings    8 of 8 items passed, 111 s
+    PASS  electrical   19 of 19 items passed, 201 s
+    PASS  slack        36 of 36 items passed, 202 s
+    PASS  power        4 of 4 items passed, 437 s
+    PASS  routing      6 of 6 items passed, 518 s
+    PASS  ir           2 of 2 items passed, 837 s
+    PASS  lvs          10 of 10 items passed, 916 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+    PASS  drc          3 of 3 items passed, 3467 s
+    figures: wire_length_um=3.2716e+06 power_mw=69.142 period_ns=8.7 setup_slack_ns=0.046963
+             hold_slack_ns=0.032253
+
+This is the first layout of the present ECO stage with DRC, LVS, power and IR run on it; all pass, and its
+slack equals eco-9's. The flow repeats itself at a fixed thread count (the clean clone of the release
+run gave route-6's ``4_1_cts.odb`` and ``5_2_route.odb`` to the byte at eight threads), so a ``make
+signoff`` at eight threads is expected to give this layout.
