@@ -2,6 +2,9 @@
 
 SHELL := /bin/bash
 NUM_CORES ?= 8
+# the machine image's kit and flow, for the scripts that make runs outside flow/
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 CONFIG := signoff/rhc.toml
 FLOW := $(MAKE) -C flow NUM_CORES=$(NUM_CORES)
 PLACED := build/flow/results/ihp-sg13g2/rhc/base/3_3_repair.odb
