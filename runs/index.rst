@@ -46,6 +46,9 @@ eco-7      cda2f84  00b0561  ECO, two rounds      +0.047  0       +0.032  0     
 signoff-6  cda2f84  00b0561  sign-off of eco-7    +0.047  0       +0.032  0     9,823 (chk) 52%
 eco-8      cda2f84  5076fb1  ECO, round 1 db      -0.005  -0.005  +0.032  0     0 (chk)     52%
 eco-9      cda2f84  5076fb1  ECO, two rounds      +0.047  0       +0.032  0     0 (chk)     52%
+route-7    cda2f84  5076fb1  routed, extracted    -0.075  -0.10   +0.018  0     0 (router)
+route-7    cda2f84  5076fb1  ECO, two rounds      +0.047  0       +0.032  0     0 (router)  52%
+signoff-7  cda2f84  5076fb1  sign-off of route-7  +0.047  0       +0.032  0     0 (kit)     52%
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -70,4 +73,6 @@ Records:
 - eco-6: the ECO stage's second round, and eco-7 with clock nets kept and the budgets' reference re-read.
 - signoff-6: sign-off of eco-7's layout: timing, pins, crossings and LVS pass; the router's patches were lost.
   eco-8 and eco-9, in the same record: extraction in its own session keeps them; eco-9's layout passes the
-  routing, slack, electrical, crossing and antenna checks.
+  routing, slack, electrical, crossing and antenna checks, and eco-8's two-round layout DRC, LVS and IR too.
+- signoff-7: route-7, a clean ``make signoff`` of eafda13, stopped at the four-state script on an unset kit
+  path, and its sign-off after the fix: SIGNOFF PASS.
