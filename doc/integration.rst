@@ -8,9 +8,9 @@ shots from the fracture decoder on its west edge and hands corrected shots to th
 its east edge, at one shot every four clk cycles. The fabric programs it through the AHB-Lite slave on its
 south edge. The ports are listed in the interface description, section Ports.
 
-Figures below come from route-6 with its ECO stage eco-7 (commit 00b0561), measured by the project's
-scripts that ``make signoff`` runs on the final layout (``make -C flow integration``), unless they name
-another run.
+Figures below come from release-1, the ``make signoff`` of release 1.0 (commit 1db2e41): from the
+project's scripts that it runs on the final layout (``make -C flow integration``) or from its sign-off,
+unless they name another run.
 
 
 Clocks
@@ -81,13 +81,14 @@ The supply nets are VDD and VSS. The block's supply pins are its vertical TopMet
 is left free for the chip's straps. The chip connects by crossing the TopMetal1 straps with horizontal
 TopMetal2 straps and a TopVia2 array at each crossing.
 
-Sign-off measured 69.1 mW at typical on the bench's workload (signoff-5). The static IR drop, fed at the
-TopMetal1 crossings of TopMetal2 straps every 200 um (a strap offset of 100 um from the die's south edge,
-which on route-5 put the densest cells midway between two straps), is 0.75 mV (0.06%) on VDD and 0.70 mV
-(0.06%) on VSS against a limit of 3% per rail (signoff-5). On route-5 almost all of the drop lay in the
-Metal1 rails and via stacks under the densest cells, and the largest TopMetal1 segment current was
-0.52 mA in a 4 um strap. The chip's own drop down to the TopMetal2 straps must stay within the rest of
-its supply budget.
+Sign-off measured 69.1 mW at typical on the bench's workload (release-1; 30.1 mW of it in the macros
+and 19.2 mW in the clock network). The static IR drop, fed at the TopMetal1 crossings of TopMetal2 straps
+every 200 um (a strap offset of 100 um from the die's south edge, which on route-5 put the densest cells
+midway between two straps), is 0.75 mV (0.06%) on VDD and 0.70 mV (0.06%) on VSS against a limit of 3%
+per rail (release-1). On route-5 almost all of the drop lay in the Metal1 rails and via stacks under the
+densest cells, and the largest TopMetal1 segment current was 0.52 mA in a 4 um strap. The chip's share of
+the 3% is what the block leaves: its own drop from the pads down to the TopMetal2 straps over the block
+may take up to 2.9% on each rail, provided the straps cross the block at a pitch of 200 um or less.
 
 
 Metal density
@@ -102,9 +103,9 @@ drawn and filler shapes over the whole die (``flow/density.py`` on the final GDS
 Layer      Area (um2)  Density
 =========  ==========  =======
 Metal1     922,293     24.6%
-Metal2     543,836     14.5%
-Metal3     694,798     18.6%
-Metal4     552,516     14.8%
+Metal2     548,316     14.6%
+Metal3     695,483     18.6%
+Metal4     552,730     14.8%
 Metal5     670,957     17.9%
 TopMetal1  420,020     11.2%
 =========  ==========  =======
@@ -146,7 +147,7 @@ scan_out[8:0]           Chain outputs, from the last flip-flop of each chain.
 ======================  =====================================================================
 
 The eight clk chains hold 684 or 685 flip-flops each and the hclk chain 93, the whole fabric domain
-(route-6; the chains are stitched by placement). ``scan/shift_check.sh`` shifts a pattern through every chain of the
+(release-1; the chains are stitched by placement). ``scan/shift_check.sh`` shifts a pattern through every chain of the
 final netlist. The chains shift on the rising edge of their clock, and a pattern is
 applied with scan_mode at 1, scan_en at 1 for the shift and 0 for one capture edge. Shift constraints
 are in the shift mode's SDC (25 MHz on both clocks). The SRAM macros are not in the chains, and their BIST
@@ -185,7 +186,7 @@ loaded the fast model takes the slow clock-to-output delays and would hide hold 
 models are written without the driving cell and the port delays, so that the top's own drivers and
 budgets are not counted twice. ``write_timing_model`` leaves the SDC's derates out, so the setup and hold
 values are moved by the difference that the block's 5% derates make to each port's worst slack (up to
-0.27 ns for setup and 0.22 ns for hold at slow on route-6 with eco-7). Each model is checked against the
+0.27 ns for setup and 0.22 ns for hold at slow, 0.11 and 0.10 ns at fast, in release-1). Each model is checked against the
 routed block at its corner, port by port and edge by edge: setup and hold at the inputs and the early and
 late clock-to-output at the outputs must agree within 10 ps, at 20 fF of output load and with ideal input
 and clock edges. A model written with both corners loaded fails that check.

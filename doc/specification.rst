@@ -680,10 +680,10 @@ Four units exceed the plan, and the clock gates slightly:
   to the flip-flops, which match the plan.
 * Clock gates: one gate for each group of at most 16 flip-flops gives 368 gates.
 
-The flow's own synthesis maps the block flat, and for the same RTL it gives 89,420 cells. Of these,
-45,395 are buffers that ABC leaves when it maps the whole netlist at once, against 3,003 when it maps
-each unit alone, and the floorplan stage removes them. The flat count is what the size check compares
-with 1.5 x 62,000 = 93,000 cells, so it leaves 3,580 cells (3.8%) of margin.
+The flow's own synthesis maps the block flat, and for the same RTL it gives 89,414 cells in release-1
+(89,420 in signoff-5). About 45,400 of them are buffers that ABC leaves when it maps the whole netlist at
+once, against 3,003 when it maps each unit alone, and the floorplan stage removes them. Sign-off's size
+check sets buffers and ties aside and counts 44,003 cells against 1.5 x 62,000 = 93,000 (release-1).
 
 Floorplan
 =========
@@ -709,7 +709,9 @@ With margins of mx and my around the core and k for the keep-out's part of the c
 placed cells, which gave 2,240 x 1,400 um. At RTL freeze (commit 4f8f1c4) the routed block of run eco-2
 held 0.949 mm2 of standard cells without fill, which gives 2,448 x 1,530 um, the frozen outline. The
 layouts up to eco-2 were drawn on a die of 2,360 x 1,475 um, sized from the placed area of route-1, where
-the routed cells filled 56.1%. The cell count limit of 62,000 is a ceiling on the synthesized count, not a
+the routed cells filled 56.1%. In release-1 the routed standard cells hold 0.970 mm2 (59,837 placed
+cells without fill), which with the macros fills 52.5% of the core less the keep-out (floorplan check on
+the final layout). The cell count limit of 62,000 is a ceiling on the synthesized count, not a
 size to fill.
 
 Macros
@@ -723,12 +725,12 @@ bank north-south.
 ======  ======  ===========================  ===========  ===========================
 Macro   Role    Lower-left corner (um)       Orientation  Pin edge
 ======  ======  ===========================  ===========  ===========================
-G0      Bank 0  (724, 1288.45)               R0           South, facing the channel
-G1      Bank 1  (1469, 1288.45)              R0           South
-G2      Bank 2  (724, 18.90)                 MX           North, facing the channel
-G3      Bank 3  (1469, 18.90)                MX           North
-IB0     High    (20.16, 825.5)               R0           South, across the IB channel
-IB1     Low     (20.16, 485.5)               MX           North, across the IB channel
+G0      Bank 0  (724.40, 1,288.45)           R0           South, facing the channel
+G1      Bank 1  (1,469.36, 1,288.45)         R0           South
+G2      Bank 2  (724.40, 18.90)              MX           North, facing the channel
+G3      Bank 3  (1,469.36, 18.90)            MX           North
+IB0     High    (20.24, 825.50)              R0           South, across the IB channel
+IB1     Low     (20.24, 485.50)              MX           North, across the IB channel
 ======  ======  ===========================  ===========  ===========================
 
 The north banks are flush with the core's top edge and the south banks with its bottom edge. The 60 um
@@ -885,11 +887,12 @@ net. The Metal5 stripes are 2.0 um wide at a pitch of 30.24 um (eight cell rows)
 VDD stripe across every 47 um band. The TopMetal1 straps are 4.0 um wide at a pitch of 75.6 um. The
 ring is 5 um per net with 2 um spacing and a 4.5 um offset from the core, 16.5 um in all, which fits the
 20 um margin. Nothing is drawn on TopMetal2, which the chip uses for its own straps. The chip's
-TopMetal2 straps reach the block through TopVia2 where they cross our TopMetal1 straps.
+TopMetal2 straps reach the block through TopVia2 where they cross the block's TopMetal1 straps.
 
 The block was estimated at 80 to 110 mW at typical, about 92 mA at 1.2 V, and sign-off measured 69.1 mW on
-the bench's workload (signoff-5). The static IR-drop limit is 3% per rail (36 mV). Fed at the crossings of
-chip TopMetal2 straps every 200 um, the block drops 0.75 mV (0.06%) on VDD (signoff-5), so most of the
+the bench's workload (release-1). The static IR-drop limit is 3% per rail (36 mV). Fed at the crossings
+of chip TopMetal2 straps every 200 um, the block drops 0.75 mV (0.06%) on VDD and 0.70 mV on VSS
+(release-1), so most of the
 budget is left for the chip's own grid, as the integration notes state.
 
 
@@ -902,7 +905,7 @@ order.
 =========  ========  =======================================================================
 Chains     Clock     Contents
 =========  ========  =======================================================================
-0 to 7     clk       Every core flip-flop, 684 or 685 each (5,473 in all, route-6)
+0 to 7     clk       Every core flip-flop, 684 or 685 each (5,473 in all, release-1)
 8          hclk      Every fabric flip-flop (the AHB-Lite slave and its synchronizers, 93)
 =========  ========  =======================================================================
 

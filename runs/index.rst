@@ -49,6 +49,8 @@ eco-9      cda2f84  5076fb1  ECO, two rounds      +0.047  0       +0.032  0     
 route-7    cda2f84  5076fb1  routed, extracted    -0.075  -0.10   +0.018  0     0 (router)
 route-7    cda2f84  5076fb1  ECO, two rounds      +0.047  0       +0.032  0     0 (router)  52%
 signoff-7  cda2f84  5076fb1  sign-off of route-7  +0.047  0       +0.032  0     0 (kit)     52%
+release-1  cda2f84  5076fb1  make signoff, PASS   +0.047  0       +0.032  0     0 (kit)     52%
+release-1  cda2f84  5076fb1  --release, PASS      +0.047  0       +0.032  0     0 (kit)     52%
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -76,3 +78,5 @@ Records:
   routing, slack, electrical, crossing and antenna checks, and eco-8's two-round layout DRC, LVS and IR too.
 - signoff-7: route-7, a clean ``make signoff`` of eafda13, stopped at the four-state script on an unset kit
   path, and its sign-off after the fix: SIGNOFF PASS.
+- release-1: ``make signoff`` of 1db2e41 from a clean clone, uninterrupted, and the ``--release`` run on its
+  results; both SIGNOFF PASS. Release 1.0.

@@ -8,34 +8,29 @@ piecewise-linear table turns the sum into a dose factor. Two more SRAMs hold a 5
 The block is hardened flat in IHP SG13G2 at 115 MHz and takes one shot every four cycles. It is
 configured through an AHB-Lite slave on a 50 MHz fabric clock.
 
-![Routed layout, run route-6 with its ECO stage eco-7](runs/route-6-layout.png)
+![Routed layout of release 1.0 (run release-1)](runs/release-1-layout.png)
 
 The design is described in `doc/`: the specification (function, arithmetic, pipeline, registers,
 size, floorplan, clocking, power grid and scan), the interface (ports, registers and every case where
 two requests meet), the integration notes with the hand-off views, and the design review.
 
-## Status
+## Release 1.0
 
-The block is **not signed off**, and no `make signoff` has yet run through at the present commit.
+Release 1.0 is the design and flow of commit 1db2e41. The block is **signed off**: `make signoff` ran
+once, uninterrupted, from a clean checkout of 1db2e41 in an empty environment (run release-1) and ended
+in SIGNOFF PASS with every project script passing, and `signoff run signoff/rhc.toml --release` on its
+results ended in SIGNOFF PASS with the release bars, the record check included (runs/release-1.rst).
+Later commits change only `runs/` (the records, and `runs/signoff.csv` as release-1 wrote it), this
+README and the figures in `doc/`.
 
-- signoff-5 (sign-off of route-6, RTL cda2f84) failed on setup by 0.001 ns on one stall path, one SRAM
-  output pin at 66.4 fF against 64, and a scan chain ending on the reset synchronizer's first stage
-  (runs/signoff-5.rst). The ECO stage mends all three.
-- signoff-6 (sign-off of route-6 with the two-round ECO stage of 00b0561, eco-7) passes timing in every
-  mode and corner (setup +0.047 ns at slow, hold +0.032 ns at fast), electrical, crossings, LVS and the
-  constraint checks, and fails the routing check on 9,823 minimum-area markers: the stage's in-session
-  extraction had dropped the router's patches before it saved the database (runs/signoff-6.rst).
-- The ECO stage now extracts each round in a session of its own (5076fb1). On route-6's routed database
-  it ran through both rounds (eco-9), and that layout passes sign-off's routing, slack (setup +0.047 ns,
-  hold +0.032 ns), electrical, crossing and antenna checks. DRC, LVS, power and IR were not run on it.
-
-The next step is one `make signoff` from a clean checkout of the present commit, then the release run.
-`signoff/pending` is empty.
+`signoff/pending` is empty. The flow repeats itself at a fixed thread count: release-1's databases equal
+those of route-7 (runs/signoff-7.rst), the same design run from eafda13 before the Makefile fix of
+1db2e41.
 
 ## RTL freeze
 
 RTL freeze is declared at commit 4f8f1c4. From there every RTL change needs a reason from a report, a
-review or a failing test. At freeze the routed block (eco-2) held 0.949 mm2 of standard cells (57,924
+sign-off report or a failing test. At freeze the routed block (eco-2) held 0.949 mm2 of standard cells (57,924
 cells without fill) and 0.904 mm2 of macros, which fill 52% of the core less the keep-out on a 1.6:1 die
 of 2,448 x 1,530 um with 20 um margins. That is the frozen outline, and the layout is drawn on it from
 commit f752ab8 on. The locked limits hold it as a goal (die_area_um2 = 3,745,440).
@@ -50,33 +45,36 @@ Changes since freeze:
 
 ## Targets and results
 
-Figures name their run (records in `runs/`, table in `runs/index.rst`). Runs signoff-5, eco-7 and
-signoff-6 are of the RTL of cda2f84, which is the RTL of the present commit.
+Figures are from release-1 (records in `runs/`, table in `runs/index.rst`) unless a row names another run.
 
-| Target | Specification | Measured | Run, commit | State |
+| Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Shot interval | at most 4 cycles | 4.000 | bench `test=workload`, signoff-5 | met |
-| Latency | at most 19 cycles | 16 for a lone shot, 19 for a shot 1 cycle behind it | bench `test=workload`, signoff-5 | met |
-| Output bit-exact against the model | every shot | 16 of 16 bench items | signoff-5 | met |
-| No setup or table write during a shot | never answered OKAY | the bench's write check passes; fails with the idle term removed | signoff-5, route-6 | met |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff-5 | met |
-| Coverage | 90% lines and branches | every line; every branch but the reset bypass's scan-mode arm (one point excluded with its reason) | signoff-5 | met |
-| Cells | about 31,000 placed (ceiling 62,000 synthesized, 1.5 x allowed) | 89,420 synthesized flat; 50,462 by unit (specification, section Size) | size check, signoff-5 | over the plan |
-| Setup at 8.70 ns, slow corner | slack 0 | -0.001 ns in signoff-5; +0.047 ns in signoff-6 and on eco-9's layout | signoff-5, signoff-6, eco-9 | met on eco-9's layout |
-| Hold, every corner | slack 0 | +0.032 ns worst, at fast | signoff-5, signoff-6 | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's | one SRAM pin over in signoff-5; electrical 19 of 19 in signoff-6 | signoff-5, signoff-6 | met on eco-7's layout |
-| Port budgets, drivers, loads, derates, exceptions | the specification's | sdc, constrained, exceptions, clocks pass | signoff-5 | met |
-| Crossings | listed schemes | 7 of 8 in signoff-5 (chain 4 on the reset synchronizer); 8 of 8 in signoff-6 | signoff-5, signoff-6 | met on eco-7's layout |
-| Outline | 1.6:1, frozen | 2,448 x 1,530 um | floorplan check, route-6 | met |
-| Utilization | 52% of the core less the keep-out | 49% placed, 52% routed | route-6 | met |
-| Scan | nine chains, eight core chains within 10% | 684 or 685 flops in chains 0 to 7, 93 in chain 8 | route-6 | met |
-| LVS with the kit's deck | clean | 10 of 10 (macros as black boxes) | signoff-5, signoff-6 | met |
-| Routing check | no marker, no open or short | 9,823 markers in signoff-6 (patches dropped by the ECO stage's extraction); every rule passes on eco-9's layout | signoff-6, eco-9 | met on eco-9's layout |
-| DRC with the kit's deck | clean | not run to a verdict on route-6; 3 of 3 on eco-5 (route-5 with the single-round incremental ECO) | eco-5 | open |
-| Static IR drop | 3% per rail | 0.06% (0.75 mV) on VDD, fed at the TopMetal1 crossings of TopMetal2 straps every 200 um | signoff-5 | met |
-| Power | 80 to 110 mW estimated at typical | 69.1 mW on the workload | signoff-5 | recorded |
-| Equivalence, netlist against RTL | proved | equiv 6 of 6, rtl 7 of 7 | signoff-5 | met |
-| Stall test on the final netlist | passes | gatesim 24 of 24 | signoff-5 | met |
+| Shot interval | at most 4 cycles | 4 | bench `test=workload`, release-1 | met |
+| Latency | at most 19 cycles | 16 for a lone shot, 19 for a shot 1 cycle behind it | bench `test=workload`, release-1 | met |
+| Output bit-exact against the model | every shot | 16 of 16 bench items | release-1 | met |
+| No setup or table write during a shot | never answered OKAY | the bench's write check passes; fails with the idle term removed | release-1; route-6 for the failing case | met |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | release-1 | met |
+| Coverage | 90% lines and branches | 355 of 355 lines, 201 of 202 branches (the reset bypass's scan-mode arm) | release-1 | met |
+| Cells | about 31,000 placed (62,000 synthesized planned, 1.5 x allowed) | 44,003 synthesized without buffers and ties (89,414 with them); 59,837 placed | release-1 | within the size check, over the plan |
+| Setup at 8.70 ns, every mode and corner | slack 0 | +0.047 ns worst (func, slow) | release-1 | met |
+| Hold, every mode and corner | slack 0 | +0.032 ns worst (fast) | release-1 | met |
+| Recovery, removal, pulse width | slack 0 | +0.195 ns worst (removal, fast) | release-1 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 0 pins over in every mode and corner (worst SRAM output 59.1 fF of 64) | release-1 | met |
+| Clocks | propagated, port registers within budget of the mean | port skew 0.217 ns of 0.5 at slow; clock slew 116 ps of 150 | release-1 | met |
+| Port budgets, drivers, loads, derates, exceptions | the specification's | sdc 21/21, constrained 19/19, exceptions 3/3 | release-1 | met |
+| Crossings | listed schemes | 8 of 8 | release-1 | met |
+| Outline | 1.6:1, frozen at 2,448 x 1,530 um | 2,448 x 1,530 um (goal met) | release-1 | met |
+| Utilization | 52% of the core less the keep-out | 52.5% by the floorplan check on the final layout | release-1 | met |
+| Scan | nine chains, eight core chains within 10% | 684 flops in chains 0 to 6, 685 in chain 7, 93 in chain 8; every chain shifts | release-1 | met |
+| DRC with the kit's deck | clean | 0 markers (862 rules) | release-1 | met |
+| LVS with the kit's deck | clean | 10 of 10 (macros as black boxes) | release-1 | met |
+| Routing and antennas | no marker, open or short | 0 of 60,192 nets open, 0 violations, antenna clean | release-1 | met |
+| Static IR drop | 3% per rail | 0.06% on VDD (0.75 mV) and VSS (0.70 mV), fed at TopMetal1 crossings of TopMetal2 straps every 200 um | release-1 | met |
+| Power | 80 to 110 mW estimated at typical | 69.1 mW on the workload | release-1 | recorded |
+| Equivalence, netlist against RTL | proved | equiv 6 of 6; rtl 7 of 7, one compare point of 18,837 on 20,000 random cycles | release-1 | met |
+| Gate-level runs | pass | gatesim 24 of 24 | release-1 | met |
+| Four-state power-up | no control output unknown after reset | 964 control and 672 idle checks, all known; fails without resets | release-1 | met |
+| Hand-off views | stand alone, checked against the layout | SDC, LEF and Liberty checks pass, each fails on its bad input | release-1 | met |
 
 The SDC sets no slew limit on clock paths, so there is no own clock-slew check.
 
@@ -84,25 +82,24 @@ The SDC sets no slew limit on clock paths, so there is no own clock-slew check.
 
 Closed: the specification and model, the RTL at full size with LANES = 4 (frozen, with three changes
 since), the testbench with its write check, mutants, coverage and gate-level runs, the four-state
-power-up check, constraints for both modes, and the flow from synthesis through a two-round incremental
-ECO stage to a routed, streamed block on the frozen outline. The hand-off views stand alone and are
-checked against the layout: plain SDC read back alone, an abstract that leaves the keep-out free, and
-Liberty models within 10 ps of the routed block at their corner. The IR drop is fed as the chip feeds it.
+power-up check, constraints for both modes, the flow from synthesis through a two-round incremental ECO
+stage to a routed, streamed block on the frozen outline, sign-off (release-1), and the hand-off views:
+plain SDC read back alone, an abstract that leaves the keep-out free, and Liberty models within 10 ps of
+the routed block at their corner. The IR drop is fed as the chip feeds it.
 
-Open:
+Open (none of them is a sign-off miss):
 
-- Sign-off: DRC on a layout of the present ECO stage, and one `make signoff` from a clean checkout (see
-  Status).
 - Mutant 27 (bit 6 of a recycle stamp in the live sweep, rtl/rhc_decode.sv) survives. It moves the
   retire age of a column from 3,072 to 3,008, where every word of the column is already older than
   2,048 and reads as zero. An equivalence proof (tests/mutant27) proved 11 of its 12 assertions and did
   not decide the one on the live flags within 50 minutes, so it is not proved. The script is not in CI.
-- The block holds about 60,000 routed cells against the plan's 31,000 to 33,000; the specification's
-  Size section gives each unit and its reason. The flat synthesis leaves 3.8% under the size check.
-- The SRAM clock pins are meant to be balanced to the registers' mean within 150 ps; on route-6 with
-  eco-7 the earliest arrives 169 ps before it at slow, and within it at fast (integration notes).
-- The stall paths into the decode counters keep little margin (+0.047 ns after eco-7), because the
-  counters take their enable into their carry chains.
+- The block holds about 60,000 placed cells against the plan's 31,000 to 33,000; the specification's
+  Size section gives each unit and its reason. The size check passes (44,003 of 93,000 without buffers).
+- The SRAM clock pins are meant to be balanced to the registers' mean within 150 ps; in release-1 the
+  earliest arrives 169 ps before it at slow, and 69 ps before it at fast (integration notes).
+- The stall paths into the decode counters keep little setup margin (+0.047 ns in release-1), because
+  the counters take their enable into their carry chains.
+- rtl: one compare point of 18,837 (a decode stage bit) rests on 20,000 random cycles, not on a proof.
 
 ## Building and testing
 
