@@ -5,7 +5,7 @@ make signoff
 ------------
 
 ``make signoff NUM_CORES=8`` in a clean clone of 1db2e41 (RTL of cda2f84, flow of 5076fb1, the top
-Makefile's kit paths of 1db2e41), with ``../shared`` copied beside it, run once without a restart in an
+Makefile's kit paths of 1db2e41), with the lock's reference copy beside it, run once without a restart in an
 empty environment (``env -i`` with PATH, PYTHON_EXE and a fresh HOME), started 2026-12-25 20:35 UTC.
 The flow took 1 hour 47 minutes to GDS and the views.
 
@@ -45,7 +45,7 @@ Release run
 -----------
 
 ``signoff run signoff/rhc.toml --release -j 7 -D layout=<release-1's results>`` from a clean clone of
-7eee6af (the design of 1db2e41 and the ``runs/signoff.csv`` of signoff-7) with ``../shared`` beside it,
+7eee6af (the design of 1db2e41 and the ``runs/signoff.csv`` of signoff-7) with the lock's reference copy beside it,
 in an empty environment, started 2026-12-25 22:10 UTC once release-1's flow had written its final
 database, GDS and netlist, and run beside release-1's own sign-off (21 minutes)::
 

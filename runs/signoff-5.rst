@@ -3,7 +3,7 @@ signoff-5: sign-off of route-6
 
 ``signoff run signoff/rhc.toml -j 6 -D layout=<route-6 results>`` from a copy of the tree at commit
 ba5162a (registered idle, the new bench, the IR feed points, an empty pending list), without
-``../shared`` beside it, so the lock was not compared. DRC was stopped after 40 minutes to free the
+the lock's reference copy beside it, so the lock was not compared. DRC was stopped after 40 minutes to free the
 machine for the next run, so it has no verdict. Everything else ran.
 
 Results::

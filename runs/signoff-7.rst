@@ -4,7 +4,7 @@ signoff-7: route-7 and its sign-off, SIGNOFF PASS
 The layout picture of route-7 equals release-1's (runs/release-1-layout.png, the same file).
 
 route-7 is ``make signoff NUM_CORES=8`` in a clean clone of eafda13 (RTL of cda2f84, flow of 5076fb1), run
-with an empty environment (``env -i`` with PATH, PYTHON_EXE and a fresh HOME), ``../shared`` copied beside
+with an empty environment (``env -i`` with PATH, PYTHON_EXE and a fresh HOME), the lock's reference copy beside
 the clone, started 2026-12-25 18:47 UTC.
 
 The flow ran from synthesis to GDS, the hand-off views, their checks and bad cases, the integration

@@ -29,8 +29,8 @@ those of route-7 (runs/signoff-7.rst), the same design run from eafda13 before t
 
 ## RTL freeze
 
-RTL freeze is declared at commit 4f8f1c4. From there every RTL change needs a reason from a report, a
-sign-off report or a failing test. At freeze the routed block (eco-2) held 0.949 mm2 of standard cells (57,924
+RTL freeze is declared at commit 4f8f1c4. From there every RTL change needs a reason from a run's report
+or a failing test. At freeze the routed block (eco-2) held 0.949 mm2 of standard cells (57,924
 cells without fill) and 0.904 mm2 of macros, which fill 52% of the core less the keep-out on a 1.6:1 die
 of 2,448 x 1,530 um with 20 um margins. That is the frozen outline, and the layout is drawn on it from
 commit f752ab8 on. The locked limits hold it as a goal (die_area_um2 = 3,745,440).
