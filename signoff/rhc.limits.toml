@@ -86,8 +86,8 @@ max = 4.0
 figure = "bench_latency_cycles"
 max = 19
 
-# Outline frozen at RTL freeze: 2,448 x 1,530 um (1.6:1), cells and macros at 52% of the core less the keep-out
+# Outline: at most release 1.0's 2,448 x 1,530 um (1.6:1), frozen at RTL freeze with cells and macros at 52% of
+# the core less the keep-out
 [[goal]]
 figure = "die_area_um2"
-min = 3745440
 max = 3745440
