@@ -44,8 +44,6 @@ module rhc_lane (
     logic        update_write;
     logic [8:0]  update_addr;
     logic [11:0] update_time;
-    logic [19:0] deposit;
-    logic [20:0] update_sum;
     logic [19:0] update_energy;
     logic [31:0] update_word;
 
@@ -59,7 +57,6 @@ module rhc_lane (
     logic        fetch_live;
     logic        fetch_bypass;
     logic        fetch_read;
-    logic [11:0] fetch_time;
     logic [11:0] fetch_col_age;
     logic [31:0] bypass_word;
 
@@ -71,32 +68,29 @@ module rhc_lane (
     logic [11:0] cell_time;
     logic [11:0] cell_col_age;
     logic [31:0] cell_read_word;
-    logic [11:0] read_age;
-    logic [11:0] bypass_age;
-    logic [4:0]  cell_age_high;
-    logic        read_recycled;
-    logic        bypass_recycled;
-    logic        cell_recycled;
+    logic [31:0] cell_word;
+    logic [11:0] cell_age;
     logic        cell_zero;
-    logic [19:0] cell_energy;
-    logic [3:0]  cell_bucket;
+    logic [13:0] cell_row_weight;
     logic [13:0] cell_weight;
 
     logic        term_valid;
     logic [1:0]  term_class;
     logic        term_in_grid;
-    logic        term_zero;
     logic [19:0] term_energy;
     logic [13:0] term_weight;
-    logic [19:0] term_product;
+    logic [14:0] digit_bits;
+    logic [6:0]  partial_negative;
+    logic [6:0][21:0] partial;
+    logic [33:0] product_sum;
 
     logic        product_valid;
     logic [1:0]  product_class;
     logic        product_in_grid;
-    logic        product_zero;
+    logic        product_first;
     logic [19:0] product;
-    logic [19:0] product_kept;
-    logic [21:0] acc_base;
+    logic [21:0] sum_base;
+    logic [21:0] sum;
     logic [21:0] acc_next;
 
     logic        scrub_write;
@@ -136,10 +130,9 @@ module rhc_lane (
     );
 
     // Class-0 write-back
-    assign update_due = product_valid & (product_class == 2'd0) & product_in_grid;
+    assign update_due = product_valid & product_first & product_in_grid;
     assign update_write = update_due & ~clear_active;
-    assign update_sum = {1'b0, product_kept} + {1'b0, deposit};
-    assign update_energy = update_sum[20] ? ENERGY_MAX : update_sum[19:0];
+    assign update_energy = sum[20] ? ENERGY_MAX : sum[19:0];
     assign update_word = {update_time, update_energy};
 
     rhc_gated_reg #(
@@ -151,17 +144,6 @@ module rhc_lane (
         .test_enable (test_enable),
         .d           ({cmd_addr, cmd_time}),
         .q           ({update_addr, update_time})
-    );
-
-    rhc_gated_reg #(
-        .WIDTH (20)
-    ) u_deposit (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .enable      (advance & term_valid & (term_class == 2'd0)),
-        .test_enable (test_enable),
-        .d           (dep_energy),
-        .q           (deposit)
     );
 
     // Window read with bypass
@@ -191,14 +173,14 @@ module rhc_lane (
     end
 
     rhc_gated_reg #(
-        .WIDTH (24)
-    ) u_fetch_time (
+        .WIDTH (12)
+    ) u_fetch_col_age (
         .clk         (clk),
         .rst_n       (rst_n),
         .enable      (advance & cmd_valid),
         .test_enable (test_enable),
-        .d           ({cmd_time, cmd_col_age}),
-        .q           ({fetch_time, fetch_col_age})
+        .d           (cmd_col_age),
+        .q           (fetch_col_age)
     );
 
     rhc_gated_reg #(
@@ -226,6 +208,8 @@ module rhc_lane (
         .q           (cell_read_word)
     );
 
+    // The update target's time serves as the fetch stage's shot time. It is loaded at the class-0 read
+    // and reloaded at the next shot's, which comes four advance edges later at the earliest.
     rhc_gated_reg #(
         .WIDTH (24)
     ) u_cell_time (
@@ -233,7 +217,7 @@ module rhc_lane (
         .rst_n       (rst_n),
         .enable      (advance & fetch_valid),
         .test_enable (test_enable),
-        .d           ({fetch_time, fetch_col_age}),
+        .d           ({update_time, fetch_col_age}),
         .q           ({cell_time, cell_col_age})
     );
 
@@ -254,18 +238,12 @@ module rhc_lane (
     end
 
     // Age, zero rule and weight
-    // Both ages are formed before the bypass choice, and the zero rule is applied only after the
-    // multiply, to keep this stage short.
-    assign read_age = cell_time - cell_read_word[31:20];
-    assign bypass_age = cell_time - bypass_word[31:20];
-    assign read_recycled = read_age > cell_col_age;
-    assign bypass_recycled = bypass_age > cell_col_age;
-    assign cell_age_high = cell_bypass ? bypass_age[11:7] : read_age[11:7];
-    assign cell_recycled = cell_bypass ? bypass_recycled : read_recycled;
-    assign cell_zero = ~cell_in_grid | cell_age_high[4] | (cell_live & cell_recycled);
-    assign cell_energy = cell_bypass ? bypass_word[19:0] : cell_read_word[19:0];
-    assign cell_bucket = cell_age_high[3:0];
-    assign cell_weight = weight_row[14 * cell_bucket +: 14];
+    // A cell that reads as zero gets weight zero, which makes its rounded product zero.
+    assign cell_word = cell_bypass ? bypass_word : cell_read_word;
+    assign cell_age = cell_time - cell_word[31:20];
+    assign cell_zero = ~cell_in_grid | cell_age[11] | (cell_live & (cell_age > cell_col_age));
+    assign cell_row_weight = weight_row[14 * cell_age[10:7] +: 14];
+    assign cell_weight = cell_zero ? 14'd0 : cell_row_weight;
 
     rhc_gated_reg #(
         .WIDTH (34)
@@ -274,7 +252,7 @@ module rhc_lane (
         .rst_n       (rst_n),
         .enable      (advance & cell_valid),
         .test_enable (test_enable),
-        .d           ({cell_energy, cell_weight}),
+        .d           ({cell_word[19:0], cell_weight}),
         .q           ({term_energy, term_weight})
     );
 
@@ -283,17 +261,43 @@ module rhc_lane (
             term_valid <= 1'b0;
             term_class <= 2'd0;
             term_in_grid <= 1'b0;
-            term_zero <= 1'b0;
         end else if (advance) begin
             term_valid <= cell_valid;
             term_class <= cell_class;
             term_in_grid <= cell_in_grid;
-            term_zero <= cell_zero;
         end
     end
 
     // Rounded product
-    assign term_product = 20'((term_energy * term_weight + 34'd8192) >> 14);
+    // The weight is recoded into radix-4 digits from -2 to 2, so seven signed partial products and the
+    // top weight bit are summed instead of fourteen rows. Each row's sign extension is replaced by its
+    // inverted sign bit, and the constant takes back the 2^21 per row that this adds and holds the
+    // rounding half.
+    localparam logic [33:0] PRODUCT_CONSTANT = 34'h2000 - (34'h1555 << 21);
+
+    assign digit_bits = {term_weight, 1'b0};
+
+    for (genvar i = 0; i < 7; i++) begin : gen_partial
+        logic [2:0]  digit;
+        logic        single;
+        logic        double;
+        logic [21:0] magnitude;
+
+        assign digit = digit_bits[2 * i +: 3];
+        assign single = digit[1] ^ digit[0];
+        assign double = (digit == 3'b100) | (digit == 3'b011);
+        assign magnitude = ({22{single}} & {2'd0, term_energy}) | ({22{double}} & {1'b0, term_energy, 1'b0});
+        assign partial_negative[i] = digit[2];
+        assign partial[i] = partial_negative[i] ? ~magnitude : magnitude;
+    end
+
+    always_comb begin
+        product_sum = PRODUCT_CONSTANT + (term_weight[13] ? {term_energy, 14'd0} : 34'd0);
+        for (int i = 0; i < 7; i++) begin
+            product_sum = product_sum + ({12'd0, ~partial[i][21], partial[i][20:0]} << (2 * i))
+                + (34'(partial_negative[i]) << (2 * i));
+        end
+    end
 
     rhc_gated_reg #(
         .WIDTH (20)
@@ -302,7 +306,7 @@ module rhc_lane (
         .rst_n       (rst_n),
         .enable      (advance & term_valid),
         .test_enable (test_enable),
-        .d           (term_product),
+        .d           (product_sum[33:14]),
         .q           (product)
     );
 
@@ -311,20 +315,21 @@ module rhc_lane (
             product_valid <= 1'b0;
             product_class <= 2'd0;
             product_in_grid <= 1'b0;
-            product_zero <= 1'b0;
         end else if (advance) begin
             product_valid <= term_valid;
             product_class <= term_class;
             product_in_grid <= term_in_grid;
-            product_zero <= term_zero;
         end
     end
 
-    assign product_kept = product_zero ? 20'd0 : product;
-
-    // Window accumulator
-    assign acc_base = (product_class == 2'd0) ? 22'd0 : acc;
-    assign acc_next = acc_base + {2'd0, product_kept};
+    // Window accumulator and update sum
+    // One adder serves both. For class 0 it adds the deposit share to the product for the write-back,
+    // and the accumulator starts from the product alone. The share is taken straight from decode's
+    // register, which holds it from S+2 until the next shot's S+2, four advance edges later at the earliest.
+    assign product_first = product_class == 2'd0;
+    assign sum_base = product_first ? {2'd0, dep_energy} : acc;
+    assign sum = sum_base + {2'd0, product};
+    assign acc_next = product_first ? {2'd0, product} : sum;
 
     rhc_gated_reg #(
         .WIDTH     (22),
