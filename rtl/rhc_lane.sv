@@ -242,8 +242,36 @@ module rhc_lane (
     assign cell_word = cell_bypass ? bypass_word : cell_read_word;
     assign cell_age = cell_time - cell_word[31:20];
     assign cell_zero = ~cell_in_grid | cell_age[11] | (cell_live & (cell_age > cell_col_age));
-    assign cell_row_weight = weight_row[14 * cell_age[10:7] +: 14];
     assign cell_weight = cell_zero ? 14'd0 : cell_row_weight;
+
+    // Weight select
+    // Every weight bit is selected through two levels of the kit's 4-to-1 multiplexers, because synthesis
+    // builds the same 16-to-1 select from NAND gates with about six times the cells.
+    for (genvar j = 0; j < 14; j++) begin : gen_weight_bit
+        logic [3:0] quarter;
+
+        for (genvar q = 0; q < 4; q++) begin : gen_quarter
+            sg13g2_mux4_1 u_quarter (
+                .A0 (weight_row[14 * (4 * q) + j]),
+                .A1 (weight_row[14 * (4 * q + 1) + j]),
+                .A2 (weight_row[14 * (4 * q + 2) + j]),
+                .A3 (weight_row[14 * (4 * q + 3) + j]),
+                .S0 (cell_age[7]),
+                .S1 (cell_age[8]),
+                .X  (quarter[q])
+            );
+        end
+
+        sg13g2_mux4_1 u_bucket (
+            .A0 (quarter[0]),
+            .A1 (quarter[1]),
+            .A2 (quarter[2]),
+            .A3 (quarter[3]),
+            .S0 (cell_age[9]),
+            .S1 (cell_age[10]),
+            .X  (cell_row_weight[j])
+        );
+    end
 
     rhc_gated_reg #(
         .WIDTH (34)
