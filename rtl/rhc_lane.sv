@@ -73,14 +73,19 @@ module rhc_lane (
     logic        cell_zero;
     logic [13:0] cell_row_weight;
     logic [13:0] cell_weight;
+    logic [14:0] cell_digit_bits;
+    logic [6:0]  cell_single;
+    logic [6:0]  cell_double;
+    logic [6:0]  cell_negative;
 
     logic        term_valid;
     logic [1:0]  term_class;
     logic        term_in_grid;
     logic [19:0] term_energy;
-    logic [13:0] term_weight;
-    logic [14:0] digit_bits;
-    logic [6:0]  partial_negative;
+    logic        term_top;
+    logic [6:0]  term_single;
+    logic [6:0]  term_double;
+    logic [6:0]  term_negative;
     logic [6:0][21:0] partial;
     logic [33:0] product_sum;
 
@@ -244,6 +249,21 @@ module rhc_lane (
     assign cell_zero = ~cell_in_grid | cell_age[11] | (cell_live & (cell_age > cell_col_age));
     assign cell_weight = cell_zero ? 14'd0 : cell_row_weight;
 
+    // Radix-4 recoding of the weight
+    // Bits 2i+1, 2i and 2i-1 give digit i from -2 to 2, so seven signed partial products and the top
+    // weight bit replace fourteen rows in the product. The digits are registered ahead of the multiply
+    // to keep their decode and fan-out out of that stage.
+    assign cell_digit_bits = {cell_weight, 1'b0};
+
+    for (genvar i = 0; i < 7; i++) begin : gen_digit
+        logic [2:0] digit;
+
+        assign digit = cell_digit_bits[2 * i +: 3];
+        assign cell_single[i] = digit[1] ^ digit[0];
+        assign cell_double[i] = (digit == 3'b100) | (digit == 3'b011);
+        assign cell_negative[i] = digit[2];
+    end
+
     // Weight select
     // Every weight bit is selected through two levels of the kit's 4-to-1 multiplexers, because synthesis
     // builds the same 16-to-1 select from NAND gates with about six times the cells.
@@ -274,14 +294,14 @@ module rhc_lane (
     end
 
     rhc_gated_reg #(
-        .WIDTH (34)
+        .WIDTH (42)
     ) u_term (
         .clk         (clk),
         .rst_n       (rst_n),
         .enable      (advance & cell_valid),
         .test_enable (test_enable),
-        .d           ({cell_word[19:0], cell_weight}),
-        .q           ({term_energy, term_weight})
+        .d           ({cell_word[19:0], cell_weight[13], cell_single, cell_double, cell_negative}),
+        .q           ({term_energy, term_top, term_single, term_double, term_negative})
     );
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -297,33 +317,23 @@ module rhc_lane (
     end
 
     // Rounded product
-    // The weight is recoded into radix-4 digits from -2 to 2, so seven signed partial products and the
-    // top weight bit are summed instead of fourteen rows. Each row's sign extension is replaced by its
-    // inverted sign bit, and the constant takes back the 2^21 per row that this adds and holds the
-    // rounding half.
+    // Each row's sign extension is replaced by its inverted sign bit, and the constant takes back the
+    // 2^21 per row that this adds and holds the rounding half.
     localparam logic [33:0] PRODUCT_CONSTANT = 34'h2000 - (34'h1555 << 21);
 
-    assign digit_bits = {term_weight, 1'b0};
-
     for (genvar i = 0; i < 7; i++) begin : gen_partial
-        logic [2:0]  digit;
-        logic        single;
-        logic        double;
         logic [21:0] magnitude;
 
-        assign digit = digit_bits[2 * i +: 3];
-        assign single = digit[1] ^ digit[0];
-        assign double = (digit == 3'b100) | (digit == 3'b011);
-        assign magnitude = ({22{single}} & {2'd0, term_energy}) | ({22{double}} & {1'b0, term_energy, 1'b0});
-        assign partial_negative[i] = digit[2];
-        assign partial[i] = partial_negative[i] ? ~magnitude : magnitude;
+        assign magnitude = ({22{term_single[i]}} & {2'd0, term_energy})
+            | ({22{term_double[i]}} & {1'b0, term_energy, 1'b0});
+        assign partial[i] = term_negative[i] ? ~magnitude : magnitude;
     end
 
     always_comb begin
-        product_sum = PRODUCT_CONSTANT + (term_weight[13] ? {term_energy, 14'd0} : 34'd0);
+        product_sum = PRODUCT_CONSTANT + (term_top ? {term_energy, 14'd0} : 34'd0);
         for (int i = 0; i < 7; i++) begin
             product_sum = product_sum + ({12'd0, ~partial[i][21], partial[i][20:0]} << (2 * i))
-                + (34'(partial_negative[i]) << (2 * i));
+                + (34'(term_negative[i]) << (2 * i));
         end
     end
 
