@@ -57,7 +57,7 @@ module rhc_lane (
     logic        fetch_live;
     logic        fetch_bypass;
     logic        fetch_read;
-    logic [11:0] fetch_col_age;
+    logic [10:0] fetch_col_age;
     logic [31:0] bypass_word;
 
     logic        cell_valid;
@@ -66,7 +66,7 @@ module rhc_lane (
     logic        cell_live;
     logic        cell_bypass;
     logic [11:0] cell_time;
-    logic [11:0] cell_col_age;
+    logic [10:0] cell_col_age;
     logic [31:0] cell_read_word;
     logic [31:0] cell_word;
     logic [11:0] cell_age;
@@ -171,20 +171,22 @@ module rhc_lane (
             fetch_valid <= cmd_valid;
             fetch_class <= cmd_class;
             fetch_in_grid <= cmd_in_grid;
-            fetch_live <= cmd_live;
+            fetch_live <= cmd_live & ~cmd_col_age[11];
             fetch_bypass <= read_bypass;
             fetch_read <= read_request;
         end
     end
 
+    // A column 2048 or more units old cannot hold a word that is younger than the column and still
+    // counts, so its live flag is dropped and its age keeps 11 bits.
     rhc_gated_reg #(
-        .WIDTH (12)
+        .WIDTH (11)
     ) u_fetch_col_age (
         .clk         (clk),
         .rst_n       (rst_n),
         .enable      (advance & cmd_valid),
         .test_enable (test_enable),
-        .d           (cmd_col_age),
+        .d           (cmd_col_age[10:0]),
         .q           (fetch_col_age)
     );
 
@@ -216,7 +218,7 @@ module rhc_lane (
     // The update target's time serves as the fetch stage's shot time. It is loaded at the class-0 read
     // and reloaded at the next shot's, which comes four advance edges later at the earliest.
     rhc_gated_reg #(
-        .WIDTH (24)
+        .WIDTH (23)
     ) u_cell_time (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -246,7 +248,7 @@ module rhc_lane (
     // A cell that reads as zero gets weight zero, which makes its rounded product zero.
     assign cell_word = cell_bypass ? bypass_word : cell_read_word;
     assign cell_age = cell_time - cell_word[31:20];
-    assign cell_zero = ~cell_in_grid | cell_age[11] | (cell_live & (cell_age > cell_col_age));
+    assign cell_zero = ~cell_in_grid | cell_age[11] | (cell_live & (cell_age[10:0] > cell_col_age));
     assign cell_weight = cell_zero ? 14'd0 : cell_row_weight;
 
     // Radix-4 recoding of the weight
