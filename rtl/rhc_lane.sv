@@ -244,27 +244,10 @@ module rhc_lane (
         end
     end
 
-    // Age, zero rule and weight
-    // A cell that reads as zero gets weight zero, which makes its rounded product zero.
+    // Age and zero rule
     assign cell_word = cell_bypass ? bypass_word : cell_read_word;
     assign cell_age = cell_time - cell_word[31:20];
     assign cell_zero = ~cell_in_grid | cell_age[11] | (cell_live & (cell_age[10:0] > cell_col_age));
-    assign cell_weight = cell_zero ? 14'd0 : cell_row_weight;
-
-    // Radix-4 recoding of the weight
-    // Bits 2i+1, 2i and 2i-1 give digit i from -2 to 2, so seven signed partial products and the top
-    // weight bit replace fourteen rows in the product. The digits are registered ahead of the multiply
-    // to keep their decode and fan-out out of that stage.
-    assign cell_digit_bits = {cell_weight, 1'b0};
-
-    for (genvar i = 0; i < 7; i++) begin : gen_digit
-        logic [2:0] digit;
-
-        assign digit = cell_digit_bits[2 * i +: 3];
-        assign cell_single[i] = digit[1] ^ digit[0];
-        assign cell_double[i] = (digit == 3'b100) | (digit == 3'b011);
-        assign cell_negative[i] = digit[2];
-    end
 
     // Weight select
     // Every weight bit is selected through two levels of the kit's 4-to-1 multiplexers, because synthesis
@@ -293,6 +276,24 @@ module rhc_lane (
             .S1 (cell_age[10]),
             .X  (cell_row_weight[j])
         );
+    end
+
+    // A cell that reads as zero gets weight zero, which makes its rounded product zero.
+    assign cell_weight = cell_zero ? 14'd0 : cell_row_weight;
+
+    // Radix-4 recoding of the weight
+    // Bits 2i+1, 2i and 2i-1 give digit i from -2 to 2, so seven signed partial products and the top
+    // weight bit replace fourteen rows in the product. The digits are registered ahead of the multiply
+    // to keep their decode and fan-out out of that stage.
+    assign cell_digit_bits = {cell_weight, 1'b0};
+
+    for (genvar i = 0; i < 7; i++) begin : gen_digit
+        logic [2:0] digit;
+
+        assign digit = cell_digit_bits[2 * i +: 3];
+        assign cell_single[i] = digit[1] ^ digit[0];
+        assign cell_double[i] = (digit == 3'b100) | (digit == 3'b011);
+        assign cell_negative[i] = digit[2];
     end
 
     rhc_gated_reg #(
