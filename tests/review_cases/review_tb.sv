@@ -15,6 +15,19 @@ module sg13g2_slgcp_1 (
   assign GCLK = CLK & enable;
 endmodule
 
+// Behavioural 4-to-1 multiplexer, the kit cell that the lanes instantiate
+module sg13g2_mux4_1 (
+    output logic X,
+    input  logic A0,
+    input  logic A1,
+    input  logic A2,
+    input  logic A3,
+    input  logic S0,
+    input  logic S1
+);
+  assign X = S1 ? (S0 ? A3 : A2) : (S0 ? A1 : A0);
+endmodule
+
 module rhc_review_tb;
   import rhc_model_pkg::*;
 
