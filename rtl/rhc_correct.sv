@@ -24,12 +24,16 @@ module rhc_correct (
     localparam logic [31:0] SEGMENT_RESET = 32'h0000_8000;
 
     logic [31:0][31:0]  segment;
+    logic [31:0]        read_select;
+    logic [31:0]        lookup_select;
 
     logic [23:0]        window_sum;
-    logic               sum_valid;
     logic [23:0]        shifted_sum;
+    logic [14:0]        index_next;
+    logic               sum_valid;
     logic [15:0]        sum_dose;
     logic [14:0]        index;
+    logic [31:0]        segment_word;
 
     logic               lookup_valid;
     logic [15:0]        lookup_base;
@@ -45,7 +49,6 @@ module rhc_correct (
     logic [18:0]        factor_sum;
     logic [15:0]        factor_dose;
     logic [17:0]        scaled;
-    logic [17:0]        scaled_full;
     logic [15:0]        dose_product;
     logic [15:0]        dose_full;
     logic [15:0]        dose_next;
@@ -66,26 +69,43 @@ module rhc_correct (
         );
     end
 
-    assign pwl_rd_data = segment[pwl_rd_index];
+    // Bus read and lookup selects
+    // Both selects are written as a decoded AND-OR over the 32 segments. Synthesis maps an indexed select to a
+    // mux tree of about twice the cells.
+    for (genvar i = 0; i < 32; i++) begin : gen_select
+        assign read_select[i]   = pwl_rd_index == 5'(i);
+        assign lookup_select[i] = index[14:10] == 5'(i);
+    end
 
-    // Lane sum and shift
+    for (genvar b = 0; b < 32; b++) begin : gen_read_bit
+        logic [31:0] column;
+
+        for (genvar i = 0; i < 32; i++) begin : gen_column
+            assign column[i] = segment[i][b];
+        end
+
+        assign pwl_rd_data[b]  = |(column & read_select);
+        assign segment_word[b] = |(column & lookup_select);
+    end
+
+    // Lane sum, shift and clamp
     // Four 22-bit sums cannot pass 24 bits, so the 24-bit window sum needs no saturation.
     assign window_sum = {2'd0, lane_acc[0]} + {2'd0, lane_acc[1]} + {2'd0, lane_acc[2]} + {2'd0, lane_acc[3]};
+    assign shifted_sum = window_sum >> sum_shift;
+    assign index_next = (shifted_sum[23:15] != 9'd0) ? 15'h7FFF : shifted_sum[14:0];
 
     rhc_gated_reg #(
-        .WIDTH (40)
+        .WIDTH (31)
     ) u_sum (
         .clk         (clk),
         .rst_n       (rst_n),
         .enable      (advance & acc_valid),
         .test_enable (test_enable),
-        .d           ({window_sum >> sum_shift, dose}),
-        .q           ({shifted_sum, sum_dose})
+        .d           ({index_next, dose}),
+        .q           ({index, sum_dose})
     );
 
     // Segment lookup
-    assign index = (shifted_sum[23:15] != 9'd0) ? 15'h7FFF : shifted_sum[14:0];
-
     rhc_gated_reg #(
         .WIDTH (58)
     ) u_lookup (
@@ -93,7 +113,7 @@ module rhc_correct (
         .rst_n       (rst_n),
         .enable      (advance & sum_valid),
         .test_enable (test_enable),
-        .d           ({segment[index[14:10]], index[9:0], sum_dose}),
+        .d           ({segment_word, index[9:0], sum_dose}),
         .q           ({lookup_slope, lookup_base, lookup_fraction, lookup_dose})
     );
 
@@ -123,9 +143,20 @@ module rhc_correct (
     // register, the multiply-add's last carry drove all sixteen factor bits, and the stage missed the slow corner by
     // 0.4 ns after routing. In front of the product, each clamp flag would drive all of its partial products.
     assign scaled = 18'((factor_dose * factor_sum[15:0] + 33'd16384) >> 15);
-    assign scaled_full = 18'((factor_dose * 16'hFFFF + 33'd16384) >> 15);
     assign dose_product = (scaled[17:16] != 2'd0) ? 16'hFFFF : scaled[15:0];
-    assign dose_full = (scaled_full[17:16] != 2'd0) ? 16'hFFFF : scaled_full[15:0];
+
+    // Dose at the full-scale factor
+    // (dose * 0xFFFF + 2^14) >> 15 is twice the dose, less one above 2^14, and saturates from 2^15 on, so it
+    // needs no multiplier.
+    always_comb begin
+        if (factor_dose[15]) begin
+            dose_full = 16'hFFFF;
+        end else if (factor_dose > 16'd16384) begin
+            dose_full = {factor_dose[14:0], 1'b0} - 16'd1;
+        end else begin
+            dose_full = {factor_dose[14:0], 1'b0};
+        end
+    end
 
     always_comb begin
         if (factor_sum[18]) begin
