@@ -71,7 +71,7 @@ module rhc_correct (
 
     // Bus read and lookup selects
     // Both selects are written as a decoded AND-OR over the 32 segments. Synthesis maps an indexed select to a
-    // mux tree of about twice the cells.
+    // mux tree of more than twice the cells.
     for (genvar i = 0; i < 32; i++) begin : gen_select
         assign read_select[i]   = pwl_rd_index == 5'(i);
         assign lookup_select[i] = index[14:10] == 5'(i);

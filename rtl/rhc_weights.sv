@@ -21,6 +21,7 @@ module rhc_weights (
     logic [63:0][13:0] weight;
     logic              row_load;
     logic [1:0]        row_class;
+    logic [3:0]        class_select;
     logic [223:0]      row_next;
 
     // Table
@@ -52,8 +53,17 @@ module rhc_weights (
     end
 
     // Row broadcast
+    // The class select is written as a decoded AND-OR. Synthesis maps the indexed form to a mux tree of about
+    // twice the cells.
+    for (genvar c = 0; c < 4; c++) begin : gen_class
+        assign class_select[c] = row_class == 2'(c);
+    end
+
     for (genvar j = 0; j < 16; j++) begin : gen_row
-        assign row_next[14 * j +: 14] = weight[{4'(j), row_class}];
+        for (genvar b = 0; b < 14; b++) begin : gen_row_bit
+            assign row_next[14 * j + b] = |({weight[4 * j + 3][b], weight[4 * j + 2][b], weight[4 * j + 1][b],
+                                              weight[4 * j][b]} & class_select);
+        end
     end
 
     rhc_gated_reg #(
