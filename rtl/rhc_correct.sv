@@ -28,9 +28,8 @@ module rhc_correct (
     logic [31:0]        lookup_select;
 
     logic [23:0]        window_sum;
-    logic [23:0]        shifted_sum;
-    logic [14:0]        index_next;
     logic               sum_valid;
+    logic [23:0]        shifted_sum;
     logic [15:0]        sum_dose;
     logic [14:0]        index;
     logic [31:0]        segment_word;
@@ -88,24 +87,24 @@ module rhc_correct (
         assign segment_word[b] = |(column & lookup_select);
     end
 
-    // Lane sum, shift and clamp
+    // Lane sum and shift
     // Four 22-bit sums cannot pass 24 bits, so the 24-bit window sum needs no saturation.
     assign window_sum = {2'd0, lane_acc[0]} + {2'd0, lane_acc[1]} + {2'd0, lane_acc[2]} + {2'd0, lane_acc[3]};
-    assign shifted_sum = window_sum >> sum_shift;
-    assign index_next = (shifted_sum[23:15] != 9'd0) ? 15'h7FFF : shifted_sum[14:0];
 
     rhc_gated_reg #(
-        .WIDTH (31)
+        .WIDTH (40)
     ) u_sum (
         .clk         (clk),
         .rst_n       (rst_n),
         .enable      (advance & acc_valid),
         .test_enable (test_enable),
-        .d           ({index_next, dose}),
-        .q           ({index, sum_dose})
+        .d           ({window_sum >> sum_shift, dose}),
+        .q           ({shifted_sum, sum_dose})
     );
 
     // Segment lookup
+    assign index = (shifted_sum[23:15] != 9'd0) ? 15'h7FFF : shifted_sum[14:0];
+
     rhc_gated_reg #(
         .WIDTH (58)
     ) u_lookup (
