@@ -34,7 +34,7 @@ final_odb := 6_final.odb
 ECO ?= 1
 export FINAL_INPUT := $(if $(filter 1,$(ECO)),$(eco_odb),$(route_odb))
 
-.PHONY: all synth gds views pictures check check-final check-bad-case $(STAGES) $(addprefix from-,synth $(STAGES))
+.PHONY: all synth gds views pictures check check-final check-bad-case check-tail-bad-case $(STAGES) $(addprefix from-,synth $(STAGES))
 all: gds
 
 synth: $(RESULTS)/1_synth.odb
@@ -55,12 +55,12 @@ $(eval $(call stage,floorplan,$(RESULTS)/1_synth.odb))
 $(eval $(call stage,scan,$(RESULTS)/$(floorplan_odb)))
 $(eval $(call stage,pdn,$(RESULTS)/$(scan_odb)))
 $(eval $(call stage,place,$(RESULTS)/$(pdn_odb)))
-$(eval $(call stage,stitch,$(RESULTS)/$(place_odb)))
+$(eval $(call stage,stitch,$(RESULTS)/$(place_odb) scan_tails.tcl))
 $(eval $(call stage,repair,$(RESULTS)/$(stitch_odb)))
 $(eval $(call stage,cts,$(RESULTS)/$(repair_odb)))
 $(eval $(call stage,grt,$(RESULTS)/$(cts_odb) chains.tcl))
 $(eval $(call stage,route,$(RESULTS)/$(grt_odb)))
-$(eval $(call stage,eco,$(RESULTS)/$(route_odb) $(RESULTS)/5_2_route_slow.spef))
+$(eval $(call stage,eco,$(RESULTS)/$(route_odb) $(RESULTS)/5_2_route_slow.spef scan_tails.tcl))
 $(eval $(call stage,final,$(RESULTS)/$(FINAL_INPUT)))
 
 # Parasitics of the routed design at each corner, for the ECO
@@ -252,6 +252,19 @@ check-bad-case: $(RESULTS)/$(repair_odb)
 	else \
 	    grep "^FAIL settings turn macro G2" $(REPORTS)/check_bad_case.log || exit 1; \
 	    echo "floorplan check rejects a turned macro"; \
+	fi
+
+# The check must reject a chain that ends on a synchronizer's first stage
+BAD_TAIL := $(BUILD)/objects/first_stage_tail.odb
+check-tail-bad-case: $(RESULTS)/$(repair_odb)
+	@mkdir -p $(dir $(BAD_TAIL)) $(REPORTS)
+	ODB=$< OUT=$(BAD_TAIL) $(OPENROAD) $(ROOT)/tests/cases/check_floorplan/first_stage_tail.tcl \
+	    > $(REPORTS)/check_tail_bad_case.log 2>&1
+	@if ODB=$(BAD_TAIL) $(OPENROAD) $(CURDIR)/check_floorplan.tcl >> $(REPORTS)/check_tail_bad_case.log 2>&1; then \
+	    echo "floorplan check passed a chain that ends on a first stage"; exit 1; \
+	else \
+	    grep "^FAIL no chain ends on a synchronizer's first stage" $(REPORTS)/check_tail_bad_case.log || exit 1; \
+	    echo "floorplan check rejects a chain that ends on a first stage"; \
 	fi
 
 # Restart from a named stage: drop its database and every later one

@@ -30,6 +30,7 @@ set chains 9
 set chain_balance 0.10
 
 source $::env(SETTINGS)
+source [file dirname [info script]]/scan_tails.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -338,6 +339,8 @@ if {$stitched == 0} {
     set mean [expr {double([tcl::mathop::+ {*}$core_lengths]) / [llength $core_lengths]}]
     set spread [expr {([tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]) / $mean}]
     result [expr {$spread <= $chain_balance}] [format "core chains balanced within %.0f %% (%.1f %%)" [expr {100 * $chain_balance}] [expr {100 * $spread}]]
+    set bad_tails [first_stage_tails $block $chains]
+    result [expr {![llength $bad_tails]}] "no chain ends on a synchronizer's first stage ($bad_tails)"
 }
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED ($failures)" : "FLOORPLAN CHECK PASSED"}]

@@ -1,5 +1,6 @@
 # Post-route ECO: timing repair on extracted parasitics, then routing of only the nets that changed
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scan_tails.tcl
 set flow_dir [file dirname [file normalize [info script]]]
 set ::clock_tree_built 1
 load_stage 5_2_route.odb
@@ -7,6 +8,14 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
+
+# Scan chain tails
+# Stitching ends every chain off a synchronizer's first stage, and this stage only repairs timing and design rules.
+# A tail found there now stops the run: sign-off's crossing check fails on such a flop's Q reaching a scan output.
+set bad_tails [first_stage_tails $block $scan_chains]
+if {[llength $bad_tails]} {
+    error "chains end on synchronizer first stages: $bad_tails"
+}
 
 # Cells as routed
 proc cell_state {inst} {
@@ -28,128 +37,6 @@ set routed [routed_cells]
 # Every change from here on is made inside an incremental global route, so that the routed nets keep their wires.
 # eco-3 removed every wire and routed the block again: its repair reached +0.170 ns and ended at -0.147 ns.
 global_route -start_incremental
-
-# Scan chain tails
-# No chain may end on a synchronizer's first stage. Placement stitching looked only at a flop's direct source, and
-# route-3's fabric chain ended on the core-ready synchronizer, which the reset's scan multiplexer feeds. Such a tail
-# changes places with the flop ahead of it in the chain.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc is_buffer {inst} {
-    regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
-}
-
-# The clock port behind a flop, through clock gates and buffers
-proc clock_root {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set source [driver_of $net]
-        if {$source eq ""} break
-        set cell [$source getInst]
-        set input [$cell findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [$cell findITerm A]
-        }
-        if {$input eq "NULL"} break
-        set net [$input getNet]
-    }
-    return ""
-}
-
-# Flops of another clock in a flop's data fan-in, through buffers and up to six levels of logic. A flop that loads
-# a tie cell's constant is the first stage of the reset synchronizer: route-6's chain 4 ended on it, and sign-off's
-# crossing check failed on its Q reaching scan_out[4].
-proc first_stage {inst} {
-    set own [clock_root $inst]
-    set data [[$inst findITerm D] getNet]
-    if {$data ne "NULL"} {
-        set source [driver_of $data]
-        if {$source ne "" && [string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
-            return 1
-        }
-    }
-    set nets [list $data 0]
-    while {[llength $nets]} {
-        set nets [lassign $nets net level]
-        if {$net eq "NULL"} continue
-        set source [driver_of $net]
-        if {$source eq ""} continue
-        set cell [$source getInst]
-        set master [$cell getMaster]
-        if {[$master isBlock]} continue
-        if {[$master isSequential]} {
-            if {[clock_root $cell] ne $own} {
-                return 1
-            }
-            continue
-        }
-        if {$level < 6} {
-            set next [expr {[is_buffer $cell] ? $level : $level + 1}]
-            foreach iterm [$cell getITerms] {
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                    lappend nets [$iterm getNet] $next
-                }
-            }
-        }
-    }
-    return 0
-}
-
-# The flop behind a scan net, through buffers
-proc flop_behind {net} {
-    while {$net ne "NULL"} {
-        set source [driver_of $net]
-        if {$source eq ""} {
-            return ""
-        }
-        set cell [$source getInst]
-        if {![is_buffer $cell]} {
-            return $cell
-        }
-        set net [[lindex [lmap iterm [$cell getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
-    }
-    return ""
-}
-
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
-    # The input pin on the tail's own Q net that leads to the port
-    set net $port_net
-    set port_pin ""
-    while {1} {
-        set source [driver_of $net]
-        set cell [$source getInst]
-        if {![is_buffer $cell]} break
-        set port_pin [lindex [lmap iterm [$cell getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
-        set net [$port_pin getNet]
-    }
-    set tail $cell
-    if {![first_stage $tail]} continue
-    set previous [flop_behind [[$tail findITerm SCD] getNet]]
-    if {$previous eq "" || [first_stage $previous] || $port_pin eq ""} {
-        error "chain $chain ends on [$tail getName], and the flop ahead of it cannot take its place"
-    }
-    set into_previous [[$previous findITerm SCD] getNet]
-    set into_tail [[$tail findITerm SCD] getNet]
-    set tail_out [[$tail findITerm Q] getNet]
-    [$tail findITerm SCD] disconnect
-    [$tail findITerm SCD] connect $into_previous
-    [$previous findITerm SCD] disconnect
-    [$previous findITerm SCD] connect $tail_out
-    $port_pin disconnect
-    $port_pin connect $into_tail
-    puts "chain $chain: [$tail getName] moved ahead of [$previous getName], which now ends the chain"
-}
 
 # Input ports and clock fanout
 # Sign-off wants a buffer at every port that switches, and route-3 buffered only the outputs. Its hclk root drove

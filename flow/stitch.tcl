@@ -1,36 +1,8 @@
 # Scan stitching by placement: chains 0 to 7 hold the core domain, balanced, and chain 8 the fabric domain
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scan_tails.tcl
 load_stage 3_1_place.odb
 set block [ord::get_db_block]
-
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-# The clock port behind a flop, through clock gates and buffers
-proc clock_port {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set source [driver $net]
-        if {$source eq ""} break
-        set cell [$source getInst]
-        set input [$cell findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [$cell findITerm A]
-        }
-        if {$input eq "NULL"} break
-        set net [$input getNet]
-    }
-    error "no clock port behind [$inst getName]"
-}
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -65,45 +37,11 @@ proc order {flops start} {
 set domains [dict create clk {} hclk {}]
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        dict lappend domains [clock_port $inst] $inst
+        dict lappend domains [clock_root $inst] $inst
     }
 }
 dict for {clock flops} $domains {
     puts "$clock: [llength $flops] scan flops"
-}
-
-# A synchronizer's first stage takes data from the other domain and must not end a chain
-# Its source can sit behind logic, such as the reset's scan multiplexer ahead of the core-ready synchronizer, so the
-# data fan-in is searched through buffers and up to six levels of logic.
-proc first_stage {inst domain_of} {
-    set nets [list [[$inst findITerm D] getNet] 0]
-    while {[llength $nets]} {
-        set nets [lassign $nets net level]
-        if {$net eq "NULL"} continue
-        set source [driver $net]
-        if {$source eq ""} continue
-        set cell [$source getInst]
-        if {[dict exists $domain_of $cell]} {
-            if {[dict get $domain_of $cell] ne [dict get $domain_of $inst]} {
-                return 1
-            }
-            continue
-        }
-        if {[[$cell getMaster] isBlock] || [[$cell getMaster] isSequential] || $level >= 6} continue
-        set next [expr {[regexp {^sg13g2_(buf|inv)} [[$cell getMaster] getName]] ? $level : $level + 1}]
-        foreach iterm [$cell getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend nets [$iterm getNet] $next
-            }
-        }
-    }
-    return 0
-}
-set domain_of [dict create]
-dict for {clock flops} $domains {
-    foreach inst $flops {
-        dict set domain_of $inst $clock
-    }
 }
 
 # Core flops in eight strips from west to east, fabric flops in one
@@ -143,9 +81,12 @@ foreach flops $groups {
     set start [list [[$scan_in getBBox] xMin] [[$scan_in getBBox] yMin]]
     set ordered [order $flops $start]
 
-    # Move the last flop that is no first stage to the end
+    # The chain ends on the last flop that is no synchronizer's first stage
     for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
-        if {![first_stage [lindex $ordered $index] $domain_of]} break
+        if {![first_stage [lindex $ordered $index]]} break
+    }
+    if {$index < 0} {
+        error "chain $chain holds only synchronizer first stages"
     }
     set tail [lindex $ordered $index]
     set ordered [concat [lreplace $ordered $index $index] [list $tail]]
@@ -171,7 +112,7 @@ foreach flops $groups {
             odb::dbNet_destroy $old
         }
     }
-    puts "chain $chain: [llength $ordered] flops, [dict get $domain_of $tail], ends on [$tail getName]"
+    puts "chain $chain: [llength $ordered] flops, [clock_root $tail], ends on [$tail getName]"
     incr chain
 }
 
