@@ -186,7 +186,7 @@ reject-both-corners: $(VIEW_WORK)/rhc_model.sdc $(VIEW_REPORTS)/block_fast.txt
 # Clock latency and skew at each corner, and metal density, of the routed layout for the integration notes
 INTEGRATION := $(REPORTS)/integration
 SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
-.PHONY: integration check-integration-bad reject-idle-clock reject-missing-spef reject-missing-layer power-sources
+.PHONY: integration cts-clocks check-integration-bad reject-idle-clock reject-missing-spef reject-missing-layer power-sources
 integration: $(INTEGRATION)/clocks.csv $(INTEGRATION)/density.csv
 
 $(INTEGRATION)/clocks_%.csv: $(RESULTS)/6_final.odb clock_report.tcl
@@ -201,6 +201,17 @@ $(INTEGRATION)/clocks.csv: $(INTEGRATION)/clocks_slow.csv $(INTEGRATION)/clocks_
 $(INTEGRATION)/density.csv: $(RESULTS)/6_final.gds density.py
 	@mkdir -p $(INTEGRATION)
 	$${PYTHON_EXE:-python3} density.py $< $@
+
+# The same figures after the clock tree stage, on placement estimates
+cts-clocks: $(REPORTS)/4_1_cts_clocks.csv
+$(REPORTS)/4_1_cts_clocks_%.csv: $(RESULTS)/$(cts_odb) clock_report.tcl
+	@mkdir -p $(REPORTS) $(LOGS)
+	ODB=$< CORNER=$* SPEF=placement OUT=$@ $(OPENROAD) $(CURDIR)/clock_report.tcl 2>&1 | \
+	    tee $(LOGS)/4_1_cts_clocks_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(REPORTS)/4_1_cts_clocks.csv: $(REPORTS)/4_1_cts_clocks_slow.csv $(REPORTS)/4_1_cts_clocks_fast.csv
+	head -1 $< > $@
+	tail -q -n +2 $^ >> $@
 
 # Each script must reject a bad input
 check-integration-bad: reject-idle-clock reject-missing-spef reject-missing-layer

@@ -1,5 +1,6 @@
 # Clock insertion delay and skew of a routed block at one corner, for the integration notes
 #   ODB=6_final.odb CORNER=slow SPEF=6_final_slow.spef OUT=clocks_slow.csv openroad -no_init -exit flow/clock_report.tcl
+# SPEF=placement takes the placement estimates instead, for a block that is not routed yet.
 # Each corner runs in a session of its own, with only that corner's Liberty and parasitics loaded. The SDC is read
 # without its driving cells and the derates are dropped, so latency starts at the clock port and adds to the chip's
 # own tree as in the Liberty views. Skew is the spread (max - min) of the latencies in a group of sinks.
@@ -14,7 +15,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach file [list $odb $spef $sdc] {
+foreach file [concat $odb $sdc [expr {$spef eq "placement" ? {} : $spef}]] {
     if {![file readable $file]} {
         fail "cannot read $file"
     }
@@ -28,7 +29,9 @@ foreach file [dict get $corner_libs $corner] {
     read_liberty $file
 }
 read_db $odb
-read_spef $spef
+if {$spef ne "placement"} {
+    read_spef $spef
+}
 set ::clock_tree_built 1
 
 # Constraints without driving cells or derates
@@ -38,26 +41,32 @@ read_sdc $sdc
 rename set_driving_cell ""
 rename real_set_driving_cell set_driving_cell
 unset_timing_derate
+if {$spef eq "placement"} {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # Every driver with loads must have parasitics: unconnected outputs are the only ones allowed without
-sta::with_output_to_variable report {report_parasitic_annotation -report_unannotated}
-set missing 0
-foreach line [split $report \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} continue
-    if {[llength [get_pins -quiet $name]]} {
-        set net [get_nets -quiet -of_objects [get_pins $name]]
-    } elseif {[llength [get_ports -quiet $name]]} {
-        set net [get_nets -quiet $name]
-    } else {
-        fail "unparsed line of the annotation report: $line"
+if {$spef ne "placement"} {
+    sta::with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+    set missing 0
+    foreach line [split $report \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        if {[llength [get_pins -quiet $name]]} {
+            set net [get_nets -quiet -of_objects [get_pins $name]]
+        } elseif {[llength [get_ports -quiet $name]]} {
+            set net [get_nets -quiet $name]
+        } else {
+            fail "unparsed line of the annotation report: $line"
+        }
+        if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            incr missing
+        }
     }
-    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-        incr missing
+    if {$missing} {
+        fail "$missing driven nets have no parasitics in $spef"
     }
-}
-if {$missing} {
-    fail "$missing driven nets have no parasitics in $spef"
 }
 
 proc latency {pin} {

@@ -1,14 +1,34 @@
 # Clock trees for clk and hclk, then setup and hold repair against the built trees
 source [file dirname [info script]]/common.tcl
 load_stage 3_3_repair.odb
+set block [ord::get_db_block]
+
+# SRAM clock pins
+# The tree builder puts clock gates and macros on a tree of their own and matches it to the registers' tree only
+# coarsely: release-1's SRAM pins arrived up to 169 ps before the registers' mean at slow. They leave their net here
+# and are hung on the registers' tree once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set nets [lsort -unique [lmap name {A_CLK B_CLK} { [[$inst findITerm $name] getNet] getName }]]
+    if {[llength $nets] != 1} {
+        error "[$inst getName]: clock pins on more than one net ($nets)"
+    }
+    lappend sram_clocks [list $inst $nets]
+    foreach name {A_CLK B_CLK} {
+        [$inst findITerm $name] disconnect
+    }
+}
 
 # Trees
 # Liberty's fanout limit of 8 binds the tree as well, so leaf clusters hold at most 8 sinks. Each clock gate drives
-# at most 16 registers, and its own small tree is built below it.
+# at most 16 registers, and its own small tree is built below it. The gates themselves sit on the builder's macro
+# tree, which by default clusters them four at a time over up to half the die; they are clustered like registers.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
+    -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
     -apply_ndr none -repair_clock_nets
 split_clock_fanout
@@ -18,6 +38,151 @@ detailed_placement
 # Constraints again, now against the built tree
 # Port budgets count from the registers' mean arrival, which exists only now.
 set ::clock_tree_built 1
+read_sdc $sdc_file
+free_test_controls
+estimate_parasitics -placement
+
+# Clock created on a net's port or pin
+proc clock_of_net {net} {
+    set names {}
+    foreach bterm [$net getBTerms] {
+        lappend names [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] in $names} {
+                return $clock
+            }
+        }
+    }
+    error "no clock is created on net [$net getName]"
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Clock pins of a clock's registers and SRAMs, by net and kind
+proc clock_pin_groups {clock} {
+    global sram_master
+    set groups [dict create]
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set net [get_nets -of_objects $pin]
+        if {$net eq ""} continue
+        set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master ? "SRAM" : "register"}]
+        dict lappend groups [list [get_name $net] $kind] $pin
+    }
+    return $groups
+}
+
+proc register_mean {clock} {
+    global sram_master
+    report_worst_slack -max > /dev/null
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne $sram_master && [clock_arrival $pin] > -Inf} {
+            lappend arrivals [clock_arrival $pin]
+        }
+    }
+    return [mean $arrivals]
+}
+
+# Nets of a clock tree that reach registers through buffers alone, with those registers' clock pins
+proc free_leaves {net} {
+    set leaves {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set registers {}
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_buffer]} {
+                lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } elseif {[get_property $pin is_register_clock]} {
+                lappend registers $pin
+            }
+        }
+        if {[llength $registers]} {
+            lappend leaves [list $net $registers]
+        }
+    }
+    return $leaves
+}
+
+proc pin_location {pin} {
+    lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2
+}
+
+# SRAM clock pins on the registers' tree
+# Each SRAM takes the free-running leaf net near its clock pins whose registers arrive closest to the clock's mean,
+# among the nets with room for its two pins under the fanout limit.
+foreach entry $sram_clocks {
+    lassign $entry inst root
+    set clock [clock_of_net [$block findNet $root]]
+    set target [register_mean $clock]
+    set pins [lmap name {A_CLK B_CLK} { $inst findITerm $name }]
+    lassign [lrange [[lindex $pins 0] getAvgXY] 1 2] x y
+    set best ""
+    foreach leaf [free_leaves [sta::find_net $root]] {
+        lassign $leaf net registers
+        if {[llength [get_pins -of_objects $net -filter "direction == input"]] + [llength $pins] > $clock_max_fanout} continue
+        set distance Inf
+        foreach pin $registers {
+            lassign [pin_location $pin] px py
+            set distance [expr {min($distance, [microns [expr {abs($px - $x) + abs($py - $y)}]])}]
+        }
+        if {$distance > $sram_clock_reach} continue
+        set offset [expr {[mean [lmap pin $registers { clock_arrival $pin }]] - $target}]
+        if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+            set best [list $net $offset $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "[$inst getName]: no free-running leaf of [get_name $clock] within $sram_clock_reach um of its clock pins"
+    }
+    lassign $best net offset distance
+    foreach pin $pins {
+        $pin connect [sta::sta_to_db_net $net]
+    }
+    puts [format "%s: clock pins on %s, %.0f um away, whose registers arrive %+.3f ns from the mean" \
+        [$inst getName] [get_name $net] $distance $offset]
+}
+estimate_parasitics -placement
+
+# Early leaves
+# Registers on a leaf net that arrives more than clock_trim_threshold before its clock's mean get a buffer between
+# the net and their clock pins, and SRAM clock pins more than sram_clock_tolerance before it one of their own, for as
+# many rounds as it takes. The builder's levels differ by a buffer or two: release-1 clocked 17 registers straight
+# from the fourth level of the registers' tree, 0.24 ns before the mean.
+set trimmed 0
+for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
+    set inserted 0
+    foreach clock [all_clocks] {
+        set target [register_mean $clock]
+        dict for {key pins} [clock_pin_groups $clock] {
+            lassign $key name kind
+            set threshold [expr {$kind eq "SRAM" ? $sram_clock_tolerance : $clock_trim_threshold}]
+            set arrival [mean [lmap pin $pins { clock_arrival $pin }]]
+            if {$arrival >= $target - $threshold} continue
+            incr inserted
+            incr trimmed
+            insert_buffer -buffer_cell $clock_trim_buffer -load_pins $pins -buffer_name clktrim_$trimmed \
+                -net_name clktrim_net_$trimmed
+            [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+            puts [format "round %d: %d %s clock pins of %s at %+.3f ns from the mean of %s" $round [llength $pins] \
+                $kind $name [expr {$arrival - $target}] [get_name $clock]]
+        }
+    }
+    estimate_parasitics -placement
+    if {!$inserted} break
+}
+puts "clock buffers added ahead of early registers and SRAMs: $trimmed"
+detailed_placement
+
+# Port budgets follow the registers' mean again
 read_sdc $sdc_file
 free_test_controls
 estimate_parasitics -placement

@@ -97,6 +97,14 @@ set macro_hold_uncertainty 0.20
 # Clock nets drive at most this many pins; the tree builder left 16 at the hclk root in route-1.
 set clock_max_fanout 8
 set gate_lead {0.3 0.6}
+# SRAM clock pins join a free-running leaf net of the registers' tree within this reach (um), and get a buffer of
+# their own if they arrive more than the tolerance (ns) before the registers' mean.
+set sram_clock_reach 150
+set sram_clock_tolerance 0.05
+# Leaf nets that arrive more than the threshold (ns) before the registers' mean get a buffer, in up to three rounds.
+set clock_trim_threshold 0.10
+set clock_trim_buffer sg13g2_buf_4
+set clock_trim_rounds 3
 
 # Global route
 # Metal2 0.65, Metal3 0.5 and 0.15 above held back routed twice as fast as a flat 0.2 on blocks of this size.
