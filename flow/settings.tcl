@@ -91,9 +91,11 @@ set cts_buffer_distance 200
 set cts_setup_margin 0.25
 set hold_margin 0.05
 # Hold uncertainty at the SRAMs' clock pins while the tree and global-route stages repair hold. From the tree stage
-# to the extracted route-5, macro pins lost up to 0.14 ns of hold slack (lane 0's write data, whose macro clock runs
-# through seven delay buffers) and register pins kept theirs, so the macros are repaired 0.15 ns further.
-set macro_hold_uncertainty 0.20
+# to the extracted route-5, macro pins lost up to 0.14 ns of hold slack (lane 0's write data, whose macro clock ran
+# through seven delay buffers of the builder's macro tree) and register pins kept theirs. The SRAM pins now hang on
+# leaves of the registers' tree and share its path, so they get 0.05 ns more than the registers: at 0.20, hold repair
+# put a 0.7 ns delay cell on lane 0's enable and its stall path lost setup (-0.220 ns).
+set macro_hold_uncertainty 0.10
 # Clock nets drive at most this many pins; the tree builder left 16 at the hclk root in route-1.
 set clock_max_fanout 8
 set gate_lead {0.3 0.6}
