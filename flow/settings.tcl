@@ -91,12 +91,22 @@ set cts_buffer_distance 200
 set cts_setup_margin 0.25
 set hold_margin 0.05
 # Hold uncertainty at the SRAMs' clock pins while the tree and global-route stages repair hold. From the tree stage
-# to the extracted route-5, macro pins lost up to 0.14 ns of hold slack (lane 0's write data, whose macro clock runs
-# through seven delay buffers) and register pins kept theirs, so the macros are repaired 0.15 ns further.
-set macro_hold_uncertainty 0.20
+# to the extracted route-5, macro pins lost up to 0.14 ns of hold slack (lane 0's write data, whose macro clock ran
+# through seven delay buffers of the builder's macro tree) and register pins kept theirs. The SRAM pins now hang on
+# leaves of the registers' tree and share its path, so they get 0.05 ns more than the registers: at 0.20, hold repair
+# put a 0.7 ns delay cell on lane 0's enable and its stall path lost setup (-0.220 ns).
+set macro_hold_uncertainty 0.10
 # Clock nets drive at most this many pins; the tree builder left 16 at the hclk root in route-1.
 set clock_max_fanout 8
 set gate_lead {0.3 0.6}
+# SRAM clock pins join a free-running leaf net of the registers' tree within this reach (um), and get a buffer of
+# their own if they arrive more than the tolerance (ns) before the registers' mean.
+set sram_clock_reach 150
+set sram_clock_tolerance 0.05
+# Leaf nets that arrive more than the threshold (ns) before the registers' mean get a buffer, in up to three rounds.
+set clock_trim_threshold 0.10
+set clock_trim_buffer sg13g2_buf_4
+set clock_trim_rounds 3
 
 # Global route
 # Metal2 0.65, Metal3 0.5 and 0.15 above held back routed twice as fast as a flat 0.2 on blocks of this size.
