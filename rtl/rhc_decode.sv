@@ -1,8 +1,10 @@
 // Shot decode, grid scroll and the command stream to the lanes.
 // A record is decoded into its window and scrolled against the grid base in one cycle, and the window
-// goes to the lanes as four class commands on the next four advance edges. The deposit and its four
-// bilinear shares follow in a five-stage pipeline that meets the class-0 write-back. The 64 ring columns
-// keep a recycle stamp and a live flag, so that a scroll of any distance takes one cycle and no macro write.
+// goes to the lanes as four class commands on the next four advance edges. The deposit is formed on one
+// shared multiplier over the decode edge and the two after it, and two share multipliers give two of the
+// four bilinear shares on each of the next two edges, in time for the class-0 write-back. The 64 ring
+// columns keep a recycle stamp and a live flag, so that a scroll of any distance takes one cycle and no
+// macro write.
 module rhc_decode (
     input  logic              clk,
     input  logic              rst_n,
@@ -106,6 +108,9 @@ module rhc_decode (
     assign base_next   = scroll ? scroll_base : base;
 
     // Decode stage registers
+    // The window fields hold until the next record's decode edge, four advance edges on at the earliest,
+    // so the weights and shares read the fractions and parities from here. scaled_dose is dose * scale
+    // from the shared multiplier below.
     logic [5:0]  window_column;
     logic [4:0]  window_row;
     logic [3:0]  window_column_in_grid;
@@ -116,14 +121,13 @@ module rhc_decode (
     logic [11:0] window_time;
     logic [5:0]  fraction_x;
     logic [5:0]  fraction_y;
-    logic [23:0] dose_width;
-    logic [23:0] height_scale;
-    logic [23:0] dose_width_next;
-    logic [23:0] height_scale_next;
+    logic [31:0] scaled_dose;
+    logic [15:0] area;
+    logic [15:0] area_next;
+    logic [31:0] multiplier_out;
     logic        decode_enable;
 
-    assign dose_width_next   = shot_dose * shot_width;
-    assign height_scale_next = shot_height * dep_scale;
+    assign area_next = shot_width * shot_height;
 
     assign decode_enable = advance & record_valid;
 
@@ -135,10 +139,10 @@ module rhc_decode (
         .enable      (decode_enable),
         .test_enable (test_enable),
         .d           ({column[5:0], row[4:0], column_in_grid, column_recycled, row_in_grid, scroll, base,
-                       shot_clock, centre_x[5:0], centre_y[5:0], dose_width_next, height_scale_next}),
+                       shot_clock, centre_x[5:0], centre_y[5:0], multiplier_out, area_next}),
         .q           ({window_column, window_row, window_column_in_grid, window_column_recycled,
                        window_row_in_grid, window_scroll, window_old_base, window_time, fraction_x,
-                       fraction_y, dose_width, height_scale})
+                       fraction_y, scaled_dose, area})
     );
 
     // Stage valid flags and the class sequence
@@ -270,24 +274,31 @@ module rhc_decode (
         .q           ({cmd_class, cmd_time, cmd_in_grid, cmd_addr, cmd_live, cmd_col_age})
     );
 
-    // Columns that the scroll hands over, counted from the old base and turned onto the ring
-    logic [10:0]  scroll_distance;
-    logic [63:0]  scroll_run;
-    logic [127:0] scroll_run_twice;
-    logic [6:0]   scroll_turn;
-    logic [63:0]  scroll_mask;
-    logic [63:0]  recycle_mask_next;
-    logic         recycle_time_enable;
+    // Columns that the scroll hands over, from the old base up to the new one on the ring
+    // The run covers ring columns old .. new - 1, which wraps past column 63 when the new base's ring
+    // column lies below the old one, and a distance of 64 or more covers the whole ring.
+    logic [10:0] scroll_distance;
+    logic [5:0]  run_start;
+    logic [5:0]  run_end;
+    logic        run_all;
+    logic        run_wraps;
+    logic [63:0] start_edge;
+    logic [63:0] end_edge;
+    logic [63:0] scroll_mask;
+    logic [63:0] recycle_mask_next;
+    logic        recycle_time_enable;
 
     assign scroll_distance = base - window_old_base;
+    assign run_start       = window_old_base[5:0];
+    assign run_end         = base[5:0];
+    assign run_all         = window_scroll & (scroll_distance[10:6] != 5'd0);
+    assign run_wraps       = window_scroll & (run_end < run_start);
 
-    for (genvar i = 0; i < 64; i++) begin : gen_scroll_run
-        assign scroll_run[i] = scroll_distance > 11'(i);
+    for (genvar i = 0; i < 64; i++) begin : gen_scroll_mask
+        assign start_edge[i]  = window_scroll & (6'(i) >= run_start);
+        assign end_edge[i]    = 6'(i) >= run_end;
+        assign scroll_mask[i] = run_all | (run_wraps ? start_edge[i] | ~end_edge[i] : start_edge[i] & ~end_edge[i]);
     end
-
-    assign scroll_run_twice = {scroll_run, scroll_run};
-    assign scroll_turn      = 7'd64 - {1'b0, window_old_base[5:0]};
-    assign scroll_mask      = window_scroll ? 64'(scroll_run_twice >> scroll_turn) : 64'd0;
 
     assign recycle_mask_next   = decode_valid ? scroll_mask : {64{stripe_pending}};
     assign recycle_time_enable = advance & (decode_valid | stripe_pending);
@@ -362,101 +373,123 @@ module rhc_decode (
         assign live[p] = live_flag;
     end
 
-    // Deposit: dose * width * height * scale, rounded at bit 24 and saturated to 20 bits
-    logic [35:0] low_product;
-    logic [35:0] high_product;
-    logic [35:0] low_product_next;
-    logic [35:0] high_product_next;
-    logic [13:0] product_fraction;
-    logic [13:0] deposit_fraction;
-    logic [24:0] deposit_wide;
+    // Deposit: dose * scale * width * height, rounded at bit 24 and saturated to 20 bits
+    // One 16 x 16 multiplier takes dose * scale at decode, then the low and the high half of the scaled
+    // dose times the area on the next two edges. Bits 15:0 of the low product sit below every later
+    // term and cannot carry into the rounded result, so only its upper half is added back, with the
+    // rounding bit, in the multiplier's own adder tree. The sum stays below 2^32. The stage flags
+    // choose the operands, and the record's operands are the default, to keep record_valid out of it.
+    logic [15:0] multiplier_a;
+    logic [15:0] multiplier_b;
+    logic [15:0] multiplier_addend;
+    logic [7:0]  multiplier_round;
+    logic [31:0] partial;
     logic [19:0] deposit;
-    logic [19:0] deposit_next;
+    logic        deposit_over;
     logic        product_enable;
     logic        deposit_enable;
 
-    assign low_product_next  = dose_width * height_scale[11:0];
-    assign high_product_next = dose_width * height_scale[23:12];
-    assign product_enable    = advance & decode_valid;
+    always_comb begin
+        if (decode_valid) begin
+            multiplier_a = scaled_dose[15:0];
+        end else if (product_valid) begin
+            multiplier_a = scaled_dose[31:16];
+        end else begin
+            multiplier_a = shot_dose;
+        end
+    end
+
+    assign multiplier_b      = (decode_valid | product_valid) ? area : dep_scale;
+    assign multiplier_addend = product_valid ? partial[31:16] : 16'd0;
+    assign multiplier_round  = {product_valid, 7'd0};
+    assign multiplier_out    = multiplier_a * multiplier_b + {16'd0, multiplier_addend} + {24'd0, multiplier_round};
+
+    assign product_enable = advance & decode_valid;
 
     rhc_gated_reg #(
-        .WIDTH (86)
-    ) u_product_stage (
+        .WIDTH (32)
+    ) u_partial (
         .clk         (clk),
         .rst_n       (rst_n),
         .enable      (product_enable),
         .test_enable (test_enable),
-        .d           ({low_product_next, high_product_next, window_column[0], window_row[0], fraction_x, fraction_y}),
-        .q           ({low_product, high_product, product_fraction})
+        .d           (multiplier_out),
+        .q           (partial)
     );
 
-    assign deposit_wide = 25'(({13'd0, low_product} + {1'b0, high_product, 12'd0} + 49'h0_0080_0000) >> 24);
-    assign deposit_next = (deposit_wide > 25'hF_FFFF) ? 20'hF_FFFF : deposit_wide[19:0];
-
+    // The saturation is kept as a flag and applied where the deposit enters the share products.
     assign deposit_enable = advance & product_valid;
 
     rhc_gated_reg #(
-        .WIDTH (34)
-    ) u_deposit_stage (
+        .WIDTH (21)
+    ) u_deposit (
         .clk         (clk),
         .rst_n       (rst_n),
         .enable      (deposit_enable),
         .test_enable (test_enable),
-        .d           ({deposit_next, product_fraction}),
-        .q           ({deposit, deposit_fraction})
+        .d           ({multiplier_out[31:28] != 4'd0, multiplier_out[27:8]}),
+        .q           ({deposit_over, deposit})
     );
 
-    // Bilinear split in x: the near column takes 64 - fx, the far column fx
-    logic [6:0]       weight_far_x;
-    logic [6:0]       weight_near_x;
-    logic [6:0]       weight_far_y;
-    logic [6:0]       weight_near_y;
-    logic [3:0][6:0]  bank_weight_y_next;
-    logic [25:0]      column_far_next;
-    logic [25:0]      column_near_next;
-    logic [25:0]      column_far;
-    logic [25:0]      column_near;
-    logic             column_parity;
-    logic [3:0][6:0]  bank_weight_y;
-    logic             column_enable;
+    // Bilinear weights, U1.12, one row of banks per edge: row parity 0 at the deposit edge, 1 after it
+    // In each row the far column takes fx * wy and the near column 64 * wy - fx * wy.
+    logic             weight_row;
+    logic [6:0]       weight_y;
+    logic [12:0]      weight_far;
+    logic [12:0]      weight_near;
+    logic [1:0][12:0] weight_next;
+    logic [1:0][12:0] weight;
+    logic             weight_enable;
 
-    assign weight_far_x     = {1'b0, deposit_fraction[11:6]};
-    assign weight_near_x    = 7'd64 - weight_far_x;
-    assign weight_far_y     = {1'b0, deposit_fraction[5:0]};
-    assign weight_near_y    = 7'd64 - weight_far_y;
-    assign column_far_next  = deposit * weight_far_x;
-    assign column_near_next = deposit * weight_near_x;
-    assign column_enable    = advance & deposit_valid;
+    assign weight_row  = deposit_valid;
+    assign weight_y    = (window_row[0] ^ weight_row) ? {1'b0, fraction_y} : 7'd64 - {1'b0, fraction_y};
+    assign weight_far  = fraction_x * weight_y;
+    assign weight_near = {weight_y, 6'd0} - weight_far;
 
-    for (genvar b = 0; b < 4; b++) begin : gen_weight_y
-        localparam logic RP = 1'(b / 2);
+    for (genvar m = 0; m < 2; m++) begin : gen_weight
+        localparam logic CP = 1'(m);
 
-        assign bank_weight_y_next[b] = (deposit_fraction[12] ^ RP) ? weight_far_y : weight_near_y;
+        assign weight_next[m] = (window_column[0] ^ CP) ? weight_far : weight_near;
     end
+
+    assign weight_enable = advance & (product_valid | deposit_valid);
 
     rhc_gated_reg #(
-        .WIDTH (81)
-    ) u_column_stage (
+        .WIDTH (26)
+    ) u_weight (
         .clk         (clk),
         .rst_n       (rst_n),
-        .enable      (column_enable),
+        .enable      (weight_enable),
         .test_enable (test_enable),
-        .d           ({column_far_next, column_near_next, deposit_fraction[13], bank_weight_y_next}),
-        .q           ({column_far, column_near, column_parity, bank_weight_y})
+        .d           (weight_next),
+        .q           (weight)
     );
 
-    // Split in y and place by bank, rounded at bit 12; the four shares sum to the deposit
-    logic [3:0][19:0] energy_next;
+    // Shares, rounded at bit 12: banks 0 and 1 one edge early and held, banks 2 and 3 at the energy edge
+    logic [19:0]      deposit_level;
+    logic [1:0][19:0] share;
+    logic [1:0][19:0] share_low;
+    logic             share_enable;
     logic             energy_enable;
 
-    for (genvar b = 0; b < 4; b++) begin : gen_energy
-        localparam logic CP = 1'(b % 2);
+    assign deposit_level = deposit | {20{deposit_over}};
 
-        logic [25:0] column_energy;
-
-        assign column_energy  = (column_parity ^ CP) ? column_far : column_near;
-        assign energy_next[b] = 20'((column_energy * bank_weight_y[b] + 33'd2048) >> 12);
+    for (genvar m = 0; m < 2; m++) begin : gen_share
+        assign share[m] = 20'((deposit_level * weight[m] + 33'd2048) >> 12);
     end
+
+    assign share_enable = advance & deposit_valid;
+
+    rhc_gated_reg #(
+        .WIDTH (40)
+    ) u_share_low (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (share_enable),
+        .test_enable (test_enable),
+        .d           (share),
+        .q           (share_low)
+    );
 
     assign energy_enable = advance & column_valid;
 
@@ -467,7 +500,7 @@ module rhc_decode (
         .rst_n       (rst_n),
         .enable      (energy_enable),
         .test_enable (test_enable),
-        .d           (energy_next),
+        .d           ({share, share_low}),
         .q           (dep_energy)
     );
 
