@@ -116,7 +116,6 @@ module rhc_decode (
     logic [3:0]  window_column_in_grid;
     logic [3:0]  window_column_recycled;
     logic [3:0]  window_row_in_grid;
-    logic        window_scroll;
     logic [10:0] window_old_base;
     logic [11:0] window_time;
     logic [5:0]  fraction_x;
@@ -132,16 +131,16 @@ module rhc_decode (
     assign decode_enable = advance & record_valid;
 
     rhc_gated_reg #(
-        .WIDTH (107)
+        .WIDTH (106)
     ) u_decode_stage (
         .clk         (clk),
         .rst_n       (rst_n),
         .enable      (decode_enable),
         .test_enable (test_enable),
-        .d           ({column[5:0], row[4:0], column_in_grid, column_recycled, row_in_grid, scroll, base,
-                       shot_clock, centre_x[5:0], centre_y[5:0], multiplier_out, area_next}),
+        .d           ({column[5:0], row[4:0], column_in_grid, column_recycled, row_in_grid, base, shot_clock,
+                       centre_x[5:0], centre_y[5:0], multiplier_out, area_next}),
         .q           ({window_column, window_row, window_column_in_grid, window_column_recycled,
-                       window_row_in_grid, window_scroll, window_old_base, window_time, fraction_x,
+                       window_row_in_grid, window_old_base, window_time, fraction_x,
                        fraction_y, scaled_dose, area})
     );
 
@@ -276,7 +275,8 @@ module rhc_decode (
 
     // Columns that the scroll hands over, from the old base up to the new one on the ring
     // The run covers ring columns old .. new - 1, which wraps past column 63 when the new base's ring
-    // column lies below the old one, and a distance of 64 or more covers the whole ring.
+    // column lies below the old one, and a distance of 64 or more covers the whole ring. Without a
+    // scroll the distance is zero and so is the mask.
     logic [10:0] scroll_distance;
     logic [5:0]  run_start;
     logic [5:0]  run_end;
@@ -291,11 +291,11 @@ module rhc_decode (
     assign scroll_distance = base - window_old_base;
     assign run_start       = window_old_base[5:0];
     assign run_end         = base[5:0];
-    assign run_all         = window_scroll & (scroll_distance[10:6] != 5'd0);
-    assign run_wraps       = window_scroll & (run_end < run_start);
+    assign run_all         = scroll_distance[10:6] != 5'd0;
+    assign run_wraps       = run_end < run_start;
 
     for (genvar i = 0; i < 64; i++) begin : gen_scroll_mask
-        assign start_edge[i]  = window_scroll & (6'(i) >= run_start);
+        assign start_edge[i]  = 6'(i) >= run_start;
         assign end_edge[i]    = 6'(i) >= run_end;
         assign scroll_mask[i] = run_all | (run_wraps ? start_edge[i] | ~end_edge[i] : start_edge[i] & ~end_edge[i]);
     end
