@@ -175,6 +175,15 @@ module rhc_decode (
         end
     end
 
+    // The deposit shares one multiplier over three edges and reads the window fields until the energy
+    // edge, which holds only while records arrive four advance edges apart, so that spacing is checked.
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(record_valid & (decode_valid | product_valid | deposit_valid)))
+                else $error("record at decode less than four advance edges after the one before");
+        end
+    end
+
     // Column and row pairs by parity: classes 1 and 3 take the outer columns, 2 and 3 the outer rows
     logic       outer_columns;
     logic       outer_rows;
