@@ -40,7 +40,7 @@ all: gds
 synth: $(RESULTS)/1_synth.odb
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))')
 export VERILOG_FILES ?= $(addprefix $(ROOT)/,$(RTL_FILES))
-$(RESULTS)/1_synth.odb: config.mk $(VERILOG_FILES)
+$(RESULTS)/1_synth.odb: config.mk synth.tcl abc.script $(VERILOG_FILES)
 	$(ORFS) synth
 
 # Each stage reads the previous database and writes its own

@@ -27,9 +27,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
-# The area script maps for delay and met timing here where the speed script did not.
+# The area script maps for delay and met timing here where the speed script did not. Our copy of it leaves out
+# the wire-load model and the buffering (see synth.tcl).
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8700
 export SYNTH_HIERARCHICAL = 0
-# ABC leaves about one buffer per gate; they are stripped at the floorplan and repair buffers anew.
-export REMOVE_ABC_BUFFERS = 1
+export SYNTH_SCRIPT = $(ROOT)/flow/synth.tcl

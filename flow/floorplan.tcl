@@ -4,9 +4,11 @@ load_stage 1_synth.odb
 set block [ord::get_db_block]
 
 # Netlist clean-up
-# Tie cells are split before the buffers go, since one tie can feed several buffers.
-repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
-repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
+# Tie cells are split before the buffers go, since one tie can feed several buffers. A tie serves up to eight pins,
+# Liberty's fanout limit: with one tie a pin, release 1.0 placed 3,733 of them, most on the reset pins of flops
+# without a reset.
+repair_tie_fanout -separation 5 -max_fanout 8 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5 -max_fanout 8 [get_lib_pins */sg13g2_tiehi/L_HI]
 remove_buffers
 
 # Outline and rows
