@@ -5,14 +5,14 @@
 set utilization_target 52.0
 set utilization_limit 55.0
 set keepout_size 150.0
-set frozen_outline {2448 1530}
+set frozen_outline {2360 1475}
 set planned_macros {
-    G0  {R0 x 724 top}
-    G1  {R0 x 1469 top}
-    G2  {MX x 724 bottom}
-    G3  {MX x 1469 bottom}
-    IB0 {R0 left y 825.5}
-    IB1 {MX left y 485.5}
+    G0  {R0 x 700 top}
+    G1  {R0 x 1445 top}
+    G2  {MX x 700 bottom}
+    G3  {MX x 1445 bottom}
+    IB0 {R0 left y 795.5}
+    IB1 {MX left y 455.5}
 }
 set pin_sides {
     {^shot_in_         west}

@@ -10,41 +10,43 @@ set corner_libs [dict create \
 set sdc_file [file normalize [file dirname [info script]]/../constraints/rhc_func.sdc]
 
 # Floorplan
-# The outline was frozen at RTL freeze from the routed area of eco-2: 0.949 mm2 of cells and 0.904 mm2 of macros fill
-# 52 % of 3.569 mm2, the core less the keep-out, on a 1.6:1 die of 2,448 x 1,530 um with about 20 um around the core
-# for the ring. The core holds 5,016 sites of 0.48 um and 394 rows of 3.78 um.
-set die_area {0 0 2448 1530}
-set core_area {20.16 18.90 2427.84 1508.22}
+# The outline is fixed at release 1.1's RTL freeze from the placed area of the recovered RTL, grown by the clock tree
+# and later repair as in release 1.0 (see the specification's Floorplan section): cells and macros fill about 52 % of
+# the core less the keep-out on a 1.6:1 die of 2,360 x 1,475 um, with about 20 um around the core for the ring. The
+# core holds 4,832 sites of 0.48 um and 379 rows of 3.78 um.
+set die_area {0 0 2360 1475}
+set core_area {20.16 18.90 2339.52 1451.52}
 set site CoreSite
 
 # Macros: instance, role, lower-left x (or west), row (north, south or a y), orientation.
 # The north row sits flush with the core's top edge, the south row with its bottom edge and the input buffer with
-# its west edge. The banks leave 60 um between them, and the input buffer pair faces across 120 um at mid-height.
+# its west edge. The banks leave 60 um between them and 40 um of halo before the keep-out, and the input buffer pair
+# faces across 120 um at mid-height.
 set macro_plan {
-    {gen_lane[0].u_lane.u_bank.u_macro  G0   724 north R0}
-    {gen_lane[1].u_lane.u_bank.u_macro  G1  1469 north R0}
-    {gen_lane[2].u_lane.u_bank.u_macro  G2   724 south MX}
-    {gen_lane[3].u_lane.u_bank.u_macro  G3  1469 south MX}
-    {u_inbuf.u_ib0.u_macro             IB0  west 825.5 R0}
-    {u_inbuf.u_ib1.u_macro             IB1  west 485.5 MX}
+    {gen_lane[0].u_lane.u_bank.u_macro  G0   700 north R0}
+    {gen_lane[1].u_lane.u_bank.u_macro  G1  1445 north R0}
+    {gen_lane[2].u_lane.u_bank.u_macro  G2   700 south MX}
+    {gen_lane[3].u_lane.u_bank.u_macro  G3  1445 south MX}
+    {u_inbuf.u_ib0.u_macro             IB0  west 795.5 R0}
+    {u_inbuf.u_ib1.u_macro             IB1  west 455.5 MX}
 }
 # Halos: the pin edge gets the narrow one so that the read-data registers sit close to the pins
 set halo_pin_edge 10
 set halo_other 40
 
 # North-east keep-out for the chip's process monitor: no cells, no routing below Metal4
-set keepout {2298 1380 2448 1530}
+set keepout {2210 1325 2360 1475}
 set keepout_layers {Metal1 Metal2 Metal3}
 
 # Pins: edge, range along it, ports (bus names match every bit)
 # Shots enter and leave at mid-height, and the clock enters in the gap between the south banks.
 set pin_plan {
-    {left   705.5 825.5 {shot_in_valid shot_in_data shot_in_ready}}
-    {right  685.5 845.5 {shot_out_valid shot_out_data shot_out_ready}}
+    {left   675.5 795.5 {shot_in_valid shot_in_data shot_in_ready}}
+    {right  655.5 815.5 {shot_out_valid shot_out_data shot_out_ready}}
     {bottom  40   600   {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready
                          ahb_hrdata ahb_hreadyout ahb_hresp hclk hresetn
                          scan_en scan_mode scan_in scan_out}}
-    {bottom 1419 1459   {clk rst_n}}
+    {bottom 1395 1435   {clk rst_n}}
 }
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
