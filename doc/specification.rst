@@ -56,8 +56,8 @@ Edge           Stage
 3              Decode: shot centre, window columns and rows, shot time.
 4              Decode: scroll, bank addresses, column ages and live flags registered.
 S .. S+3       Window reads, one cell per bank per edge, class 0, 1, 2, 3 (edges 5 to 8).
-S+k+1          Lane: read data registered, through the bypass multiplexer.
-S+k+2          Lane: age, zero rule, weight selected from the broadcast row.
+S+k+1          Lane: read data registered.
+S+k+2          Lane: read or bypassed word, age, zero rule, weight selected from the broadcast row.
 S+k+3          Lane: 20 x 14 product, rounded.
 S+k+4          Lane: product accumulated. For class 0 the updated word is written back.
 S+8            Sum of the four lanes, shifted.
@@ -265,19 +265,27 @@ The class-0 product of lane b at S+3 plus its deposit share is the new word of t
 cell. The lane writes it through port B at S+4. At that same edge the next shot, if it follows at the
 full rate, reads its own class-0 cells. If that read names the address being written in the same bank,
 the read is not issued, because the macro does not resolve a read and a write of one address in one
-cycle. The lane keeps the written word in a register and its read-data stage takes that word at S+5 in
-place of the macro output. A read one edge or more after the write finds the new word in the macro.
+cycle. Instead the lane loads the written word into its bypass register at S+4, and the next shot's
+cell stage takes the word from there in place of its read data. A read one edge or more after the write
+finds the new word in the macro.
 
 =====  ==========================================  ==============================================
 Edge   Shot A                                      Shot B (same cell, four cycles behind)
 =====  ==========================================  ==============================================
-4      Class-0 read of cell (5, 3)
-5      Read data registered
-6      Age, weight
-7      Product
-8      Accumulate, write cell (5, 3) with stamp T  Class-0 read of (5, 3) not issued
-9                                                  Read data taken from shot A's written word
+5      Class-0 read of cell (5, 3)
+6      Read data registered
+7      Age, weight
+8      Product
+9      Accumulate, write cell (5, 3) with stamp T  Class-0 read of (5, 3) not issued, the written
+                                                   word loads the bypass register
+10                                                 Read-data register not loaded
+11                                                 Age and weight of the bypassed word
 =====  ==========================================  ==============================================
+
+The bypass register loads only at an advance edge at which a class-0 read in the grid meets the update
+write of its own address. A read that is skipped because its cell lies outside the grid does not load
+it. The word must hold until edge 11, and the next load can come no earlier than the next shot's
+class-0 read at edge 13, so it does.
 
 This loop (read, weight, multiply, write back, bypass) is four cycles long at four lanes and is fixed
 by the shot interval, so more pipelining cannot shorten it. It stays inside one lane and its bank.
@@ -855,11 +863,12 @@ The shot-interval loop
 ----------------------
 
 The loop of Update and bypass has four stages, each a full cycle of 8.44 ns after uncertainty. The
-macros' clock-to-output is 6.6 to 6.9 ns at slow, which leaves about 1.5 ns at S+1 for the wire, the
-bypass multiplexer and setup, or about 0.5 ns after derates. The 20 x 14 product takes about 5.6 ns. The
-write-back at S+4 adds the share and saturates, and the macros' address and data setup is negative, so
-the write itself is not critical. Because the loop is fixed by the shot interval, a miss here can only be
-fixed by logic and placement, not by another stage.
+macros' clock-to-output is 6.6 to 6.9 ns at slow, which leaves about 1.5 ns at S+1 for the wire and
+setup, or about 0.5 ns after derates, so nothing sits in front of the read-data register and the bypass
+choice waits for the cell stage. The 20 x 14 product has the stage after the registered weight digits to
+itself. The write-back at S+4 adds the share and saturates, and the macros' address and data setup is
+negative, so the write itself is not critical. Because the loop is fixed by the shot interval, a miss
+here can only be fixed by logic and placement, not by another stage.
 
 
 Power grid
