@@ -66,9 +66,11 @@ S+10           Factor from base, slope and fraction, registered before its clamp
 S+11 = 16      Dose times the clamped factor, rounded and saturated, into the output register.
 =============  ============================================================================
 
-The deposit of a shot is computed beside this pipeline from edge 3 and reaches the lanes at S+3. The
-next shot can be read from the input buffer four edges after the previous one, so its class-0 reads
-fall on S+4 of the shot before it (see Update and bypass).
+The deposit of a shot is computed beside this pipeline, on multipliers that it uses one after another
+from edge 3 to edge 7 (see Deposit schedule). Its four share energies are registered at edge 7 (S+2),
+and each lane adds its own share to its class-0 product in the cycle before S+4. The next shot can be
+read from the input buffer four edges after the previous one, so its class-0 reads fall on S+4 of the
+shot before it (see Update and bypass), and its decode edge falls on the earlier shot's edge 7.
 
 
 Window and grid
@@ -210,6 +212,18 @@ It is split over the class-0 cells by bilinear shares in U1.12, which sum to exa
 A shot centred on a cell centre (fx = fy = 0) gives that cell a share of 4096, which is 1.0 and needs
 the thirteenth bit. The four share energies are rounded separately, so their sum can differ from D by
 up to two.
+
+The hardware forms the same values in another order, which is exact because integer products do not
+depend on it. P x DEP_SCALE equals Q x A with Q = dose x DEP_SCALE (32 bits) and A = w x h (16 bits).
+With Q split into its halves Q_hi and Q_lo, and R = Q_lo x A (32 bits)::
+
+    X = Q_hi * A + R[31:16] + 2^7                         below 2^32
+    D = X[31:28] != 0 ? 2^20 - 1 : X[27:8]
+
+Here Q x A + 2^23 = 2^16 X + R[15:0], and R[15:0] is below 2^16, so it cannot reach bit 24 and is
+left out. X stays below 2^32 because Q_hi and A are both below 2^16. The weight s of each share is
+formed first as the product of its two 7-bit factors (at most 4096), so that each share energy is one
+20 x 13 product of D and s, rounded as above.
 
 Update
 ------
@@ -467,6 +481,99 @@ every four cycles (28.75 Mshots/s at 115 MHz), also when shots arrive back to ba
 Shots that wait in a filling buffer take longer than 19 cycles, which is queueing, not latency, so the
 latency figure is measured only on shots offered at least four cycles apart and on shots that arrive one
 to three cycles behind a shot that found the pipeline idle.
+
+
+Deposit schedule
+================
+
+The deposit needs its multipliers only once a shot, so decode spreads it over the shot's four-cycle
+slot and uses each multiplier in one or two cycles. The edges are those of the Pipeline table. The
+stage flags record_valid, decode_valid, product_valid, deposit_valid and column_valid are high in the
+cycles before edges 3, 4, 5, 6 and 7, and every register below loads at an advance edge with its flag.
+
+=====  ==============  ========================================================  ================
+Edge   Flag            Registered                                                Multipliers used
+=====  ==============  ========================================================  ================
+3      record_valid    Q = dose x DEP_SCALE (32 bits) and A = w x h (16 bits),   M, 8 x 8
+                       with the window fields, which hold fx, fy and the
+                       parities of c0x and c0y until the next decode edge
+4      decode_valid    R = Q_lo x A (32 bits)                                    M
+5      product_valid   X[27:8] and the saturation flag (X[31:28] != 0), and the  M, 6 x 7
+                       weights of banks 0 and 1
+6      deposit_valid   The share energies of banks 0 and 1, and the weights of   S0, S1, 6 x 7
+                       banks 2 and 3
+7      column_valid    dep_energy, all four share energies                       S0, S1
+=====  ==============  ========================================================  ================
+
+Q, R and X are those of the Deposit section. The multipliers are:
+
+* M, 16 x 16 with a 32-bit result. Its operands are Q_lo and A under decode_valid, Q_hi and A under
+  product_valid, and the record's dose and DEP_SCALE otherwise. Under product_valid its adder tree also
+  takes R[31:16] and the rounding bit 2^7, so X comes out of M.
+* 8 x 8 for w x h.
+* 6 x 7 for the weights, one row of banks at a time (row parity 0 before edge 5, 1 before edge 6). For
+  row parity RP, wy is fy if RP differs from the parity of c0y and 64 - fy otherwise. The multiplier
+  forms far = fx x wy and near = 64 x wy - far, and bank {RP, CP} takes far if CP differs from the
+  parity of c0x and near otherwise.
+* S0 and S1, 20 x 13, one for each column parity. Each multiplies the deposit by its bank's weight and
+  rounds at bit 12.
+
+The deposit register holds X[27:8] and the saturation flag apart, and S0 and S1 take the deposit ORed
+with the flag in every bit, which is 2^20 - 1 exactly when D saturates.
+
+No multiplier is claimed twice in one cycle. The input buffer reads shots at least four advance edges
+apart, so records reach decode at least four advance edges apart, and an assertion in decode checks
+this in every simulation. The next shot's record_valid can therefore meet only this shot's column_valid,
+in a cycle in which this shot uses S0 and S1 and the next one M and the 8 x 8. For the same reason the
+window fields are still this shot's when the weights of banks 2 and 3 are formed before edge 6. The
+operand selects of M are the stage flags, which are flip-flops, so neither advance nor record_valid
+reaches M's operands. In a cycle that no shot uses, M multiplies the record register's dose by DEP_SCALE
+and nothing loads the result.
+
+dep_energy is held from edge 7 until the next shot's edge 7, at least four advance edges later. The lanes
+read it through edge 9 (S+4), at which the class-0 update is written and may also load the bypass
+register, so they keep no copy of it.
+
+**Shot one cycle behind another.** Shot A is accepted at edge 0 and read at edge 1. Shot B is accepted
+at edge 1 and waits at the input buffer until edge 5, four edges after A's read, so B's decode edge is
+A's edge 7. The cycles before each edge use the multipliers as follows.
+
+=================  ===============  ===============
+Cycle before edge  Shot A           Shot B
+=================  ===============  ===============
+3                  M, 8 x 8
+4                  M
+5                  M, 6 x 7
+6                  S0, S1, 6 x 7
+7                  S0, S1           M, 8 x 8
+8                                   M
+9                                   M, 6 x 7
+10                                  S0, S1, 6 x 7
+11                                  S0, S1
+=================  ===============  ===============
+
+B reaches the output register at edge 20, a latency of 19 cycles, all three extra cycles spent at the
+input buffer's pacing. The deposit adds none, and a lone shot still leaves at edge 16.
+
+**Stall.** The stage flags move only at advance edges, and every register of the schedule loads only at
+one. A stall in any cycle of the slot therefore holds the operands, the selects and every partial
+result, the multipliers form the same values again in every stalled cycle, and the advance edge that
+ends the stall registers them:
+
+* before edge 3, the record and DEP_SCALE hold, and M and the 8 x 8 form Q and A again,
+* before edge 4, Q and A hold, and M forms R again,
+* before edge 5, Q, A, R and the window fields hold, and M forms X and the 6 x 7 the first weights,
+* before edge 6, the deposit, its flag, the first weights and the window fields hold, and S0, S1 and
+  the 6 x 7 form the same shares and weights,
+* before edge 7, the deposit, its flag, the second weights and the shares of banks 0 and 1 hold, and
+  S0 and S1 form the shares of banks 2 and 3.
+
+A stall between edge 7 and edge 9 freezes dep_energy together with the lanes' class-0 product and
+accumulator, so the write-back takes the same share at the advance edge that ends the stall.
+
+**Table writes.** DEP_SCALE is read only in the cycle before edge 3. A write to it is refused unless the
+block is idle, and idle means that no shot is between the input buffer and the output register, so the
+write never meets a shot in the schedule. The schedule adds no state that the bus can read.
 
 
 Registers
