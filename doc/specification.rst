@@ -329,7 +329,22 @@ are older than the column. Words that this shot writes carry stamp T and have ag
 stay visible. The window's largest column is never above base + 47 after the scroll, so only the lower
 bound base <= c can put a cell outside the grid in x.
 
-In the hardware a live sweep visits one ring column per advance cycle and clears L[p] once col_age
+In the hardware the scroll moves base at the decode edge (edge 3). The ring columns that it recycles are
+marked in a 64-bit mask at edge 4, and their stamps and live flags load at edge 5. The shot's own
+commands do not wait for them, since a window column that the scroll recycles is sent to the lanes as
+live with column age 0. The mask is the run of ring columns from o = old base[5:0] up to
+n = new base[5:0], n excluded. With d = new base - old base (11 bits) and the thermometer code
+T(v)[p] = (p >= v)::
+
+    mask = all ones                 d >= 64
+         = T(o) | ~T(n)             n < o (the run wraps past ring column 63)
+         = T(o) & ~T(n)             otherwise
+
+This marks exactly the columns of the rule above for every old base and distance (checked for all
+2,048 x 2,048 pairs), because n = (o + d) mod 64 and n < o exactly when the run wraps. A shot that does
+not scroll gives d = 0 and so an empty mask. A stripe start marks every column.
+
+A live sweep visits one ring column per advance cycle and clears L[p] once col_age
 reaches 3,072. By then every old word of that column is older than 2,048 and reads as zero by age
 alone, so clearing the flag changes nothing that is read. The sweep uses 3,072 rather than 2,048 because
 the shot whose reads are still being issued trails the shot clock by a step or two. A column is visited
