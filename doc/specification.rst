@@ -591,6 +591,95 @@ block is idle, and idle means that no shot is between the input buffer and the o
 write never meets a shot in the schedule. The schedule adds no state that the bus can read.
 
 
+Evaluation lane
+===============
+
+Each stage of a lane holds one class of one shot. A shot's four classes follow one another through the
+lane one edge apart, and the next shot's class 0 follows this shot's class 3 at the full rate, so every
+stage, and the product and adder in it, serves one class a cycle without a gap. Class k of a shot moves
+as follows, S+k being the edge at which the macro samples its read.
+
+==========  ================================================================================
+Edge        Registered in the lane
+==========  ================================================================================
+S+k         The class, in-grid and live flags and the column age (11 bits). For class 0, the
+            update target (address and shot time), at every class-0 command, whether its cell
+            lies in the grid or not. On a bypass, the written word in the bypass register.
+S+k+1       The macro's read word (32 bits), only if the read was issued. The cell time, which
+            is the update target's shot time, and the column age.
+S+k+2       The cell's energy (20 bits), the weight as seven radix-4 digits (single, double and
+            negative each) and its top bit
+S+k+3       The rounded product (20 bits)
+S+k+4       The accumulator (22 bits). For class 0 in the grid, port B writes the update word
+            with the shot's stamp. After class 3, acc_valid (S+7).
+==========  ================================================================================
+
+In the cell stage, before S+k+2, the word is the bypass register's if the read was bypassed, and the
+read word otherwise. One 12-bit subtractor forms age = cell time - stamp, and the cell reads as zero when
+it lies outside the grid, when age[11] is set, or when its column is live and age[10:0] is above the
+column age. The weight is entry age[10:7] of the broadcast row. It is selected through two levels of the
+kit's 4-to-1 multiplexer cells (sg13g2_mux4_1, 70 a lane), because synthesis builds the same 16-to-1
+select from NAND gates with six to eight times the cells. A cell that reads as zero gets weight zero,
+which gives a zero product because (E x 0 + 2^13) >> 14 = 0. The weight's radix-4 digits are formed here
+and registered, so that their decode and fan-out stay out of the product stage.
+
+Note that ABC does not buffer nets that drive instantiated cells, so after synthesis age[7] and age[8]
+each drive 56 multiplexer select pins and age[9] and age[10] 14 each. Placement repair buffers them.
+
+The lane treats a column 2,048 or more units old as not live, since the live rule could then only zero a
+word whose own age already makes it read as zero, so the column age keeps 11 bits. The product stage
+forms (E x W + 2^13) >> 14 as one carry-save sum of seven signed partial products (0, E or 2E, negated
+by the digit's sign), the row of the top weight bit and one constant, which holds the rounding half and
+the correction for the rows' signs. One 22-bit adder serves the last stage. For class 0 it adds the
+lane's share from dep_energy to the product, and the sum, saturated to 20 bits, is the update word,
+while the accumulator starts from the product alone. For classes 1 to 3 it adds the product to the
+accumulator.
+
+The lane keeps no shot time and no deposit share of its own. The cell time of every class is the update
+target's shot time, which loads at the shot's class-0 read edge S and next at the following shot's,
+four advance edges later at the earliest. Class 3 takes it at S+4, the edge that reloads it, and so
+still gets this shot's time. The share comes straight from decode's dep_energy (see Deposit schedule). A
+lane has 297 flip-flops.
+
+A stall freezes every lane register, both macro enables, the scrub and the update target together, so
+the class in each stage stays there. dep_energy and the update target are frozen by the same advance, so
+a stall in the cycle before S+4 holds the product, the accumulator, the share and the target, and port B
+writes the same word at the advance edge that ends the stall. For a shot one cycle behind another, and
+for back-to-back shots on one cell, the lane adds no cycle (see Update and bypass). The later shot's cell
+stage takes the stamp and energy from the bypass register and forms the age from its own cell time.
+
+
+Correction unit and weight table
+================================
+
+The correction unit follows the stages of the Pipeline table: the lane sums are added and shifted at
+S+8, the segment is looked up at S+9, the factor is registered before its clamp at S+10, and the dose
+enters the output register at S+11 = 16. The clamp picks one of three doses at the end of the last
+stage: zero for a negative factor, the dose at the full-scale factor for a factor above 65535, and the
+rounded dose x factor otherwise. The dose at the full-scale factor needs no multiplier, because
+min(65535, (dose x 65535 + 2^14) >> 15) is 65535 for dose >= 32768, 2 x dose - 1 for
+16384 < dose < 32768, and 2 x dose otherwise (checked for all 65,536 doses).
+
+The segment table (32 x 32 bits) and the weight table (64 x 14 bits) are flip-flops. The segment lookup
+and the PWL bus read each select a segment as a decoded AND-OR: the 5-bit index is decoded to 32 lines,
+and every bit is the OR of the 32 segments' bits ANDed with their lines. Synthesis maps the indexed form
+to a multiplexer tree of more than twice the cells. The weight table registers the class of each command
+at its read edge S+k and, one edge later, the 16 weights of that class as the row that every lane
+indexes by its own age bucket. The class select is a decoded AND-OR of four terms a bit. The WEIGHT bus
+read stays an indexed 64-to-1 select, which mapped smaller than the AND-OR forms.
+
+Each bus read keeps its own select. Whether the pipeline needs the lookup select, or the row's class
+select, in a cycle depends on advance in that same cycle, since the register behind it loads only if
+shot_out_ready is high. Giving the select to the pipeline whenever a shot waits at that stage would hold
+a bus read for as long as a stall lasts, but a transfer must complete whatever shot_out_ready does
+(interface, section Requests that meet). Giving it to the bus only while advance is low would put
+shot_out_ready, which arrives 4.0 ns into the cycle, in front of the segment select or the row's class
+select, on top of the stall paths that already set the block's worst slack. Loading the registers early
+whatever advance is would break the stall rule. The bus reads are therefore sampled at the
+handshake's access edge through their own selects. A bus read against a shot in flight is order free,
+and a table write against one is refused, because the block is not idle.
+
+
 Registers
 =========
 
