@@ -868,41 +868,114 @@ unit from one hierarchical synthesis with the flow's settings, in which every mo
 each unit alone. ``flow/unit_size.sh`` runs it on the RTL at LANES = 4 and prints the table. Clock gates
 and synchronizers are counted in a row of their own, as the plan did, and not in the unit that holds them.
 
-==========================  ======  =======  ==========  ======================  ======================
-Unit                        Cells   Buffers  Flip-flops  Plan cells              Plan flip-flops
-==========================  ======  =======  ==========  ======================  ======================
-rhc_lane x 4                14,997  743      1,300       10,400                  760
-rhc_decode                  17,972  1,023    1,450       6,000                   1,300
-rhc_correct                 10,345  715      1,160       4,200                   1,150
-rhc_weights                 4,767   372      1,123       2,100                   1,120
-rhc_inbuf                   283     2        90          1,300 with rhc_output   420 with rhc_output
-rhc_output                  996     46       329         see rhc_inbuf           see rhc_inbuf
-rhc_regs                    346     72       57          1,800 with ahb and cdc  350 with ahb and cdc
-rhc_ahb                     217     10       89          see rhc_regs            see rhc_regs
-rhc_cdc                     148     11       34          see rhc_regs            see rhc_regs
-Clock gates, synchronizers  381     0        8           300                     20
-Top level                   10      9        0
-Total                       50,462  3,003    5,640       about 26,000            about 5,100
-==========================  ======  =======  ==========  ======================  ======================
+Release 1.0's counts were taken with that release's synthesis settings, under which ABC left buffers in
+every unit (see below). The present settings leave them out and change nothing else, so on release 1.0's
+RTL they give each unit's count less its buffers, 47,459 cells without buffers in all. The two releases
+therefore compare by their cells less buffers.
 
-Four units exceed the plan, and the clock gates slightly:
+==========================  ======  ======  ======  ======  ======  ======  ==============  ==============
+\                           Cells           Buffers         Flip-flops      Plan
+--------------------------  --------------  --------------  --------------  ------------------------------
+Unit                        1.0     1.1     1.0     1.1     1.0     1.1     Cells           Flip-flops
+==========================  ======  ======  ======  ======  ======  ======  ==============  ==============
+rhc_lane x 4                14,997  10,911  743     0       1,300   1,188   10,400          760
+rhc_decode                  17,972  10,979  1,023   0       1,450   1,367   6,000           1,300
+rhc_correct                 10,345  6,381   715     0       1,160   1,160   4,200           1,150
+rhc_weights                 4,767   3,847   372     0       1,123   1,123   2,100           1,120
+rhc_inbuf                   283     281     2       0       90      90      1,300 (1)       420 (1)
+rhc_output                  996     950     46      0       329     329     (1)             (1)
+rhc_regs                    346     331     72      57      57      57      1,800 (2)       350 (2)
+rhc_ahb                     217     207     10      0       89      89      (2)             (2)
+rhc_cdc                     148     138     11      1       34      34      (2)             (2)
+Clock gates, synchronizers  381     363     0       0       8       8       300             20
+Top level                   10      10      9       9       0       0
+Total                       50,462  34,398  3,003   67      5,640   5,445   about 26,000    about 5,100
+==========================  ======  ======  ======  ======  ======  ======  ==============  ==============
 
-* rhc_lane: each lane holds a 20 x 14 multiplier, the read and bypass ages with their compares against
-  the column age, the 16-to-1 weight select from the broadcast row and the scrub's address compares,
-  with 325 flip-flops where the plan counted 190.
-* rhc_decode: the deposit and its bilinear shares take ten multipliers, and the ring adds the 64-to-1
-  selects of the stamps and live flags, 64 scroll compares and a 128-bit rotate, none of which the
-  plan's 6,000 covered.
-* rhc_correct: the 32 x 32-bit segment table is read through two 32-to-1 selects (lookup and bus read),
-  beside the slope x fraction and dose x factor multipliers and the shift and clamp of the window sum.
-* rhc_weights: the 64-to-1 bus read and the 4-to-1 class select of the 224-bit row add about 3,600 gates
-  to the flip-flops, which match the plan.
-* Clock gates: one gate for each group of at most 16 flip-flops gives 368 gates.
+The plan counted (1) rhc_inbuf with rhc_output and (2) rhc_regs with rhc_ahb and rhc_cdc. Without buffers,
+release 1.1 has 34,331 cells against release 1.0's 47,459, 28% fewer, with the same function, rate and
+latency. The deposit on shared multipliers saved about 5,000 cells in decode, and the scroll mask from
+thermometer codes about 1,000. In the lanes the radix-4 product, the single age subtractor, the zero
+rule on the weight, the shared adder and the dropped registers saved about 2,500 cells over four lanes,
+and the weight select from multiplexer cells about 1,300. In the correction unit the full-scale dose
+without a multiplier saved about 1,300 and the AND-OR table selects about 2,300, and in the weight table
+the AND-OR class select about 600. ABC's mapping of a unit moves by about 2% when other logic in the same
+module changes, and identical lanes differ by up to 200 cells in one run, so smaller differences are not
+measurable.
 
-The flow's own synthesis maps the block flat, and for the same RTL it gives 89,414 cells in release-1
-(89,420 in signoff-5). About 45,400 of them are buffers that ABC leaves when it maps the whole netlist at
-once, against 3,003 when it maps each unit alone, and the floorplan stage removes them. Sign-off's size
-check sets buffers and ties aside and counts 44,003 cells against 1.5 x 62,000 = 93,000 (release-1).
+Four units still exceed the plan, and the clock gates slightly:
+
+* rhc_lane (2,728 cells and 297 flip-flops a lane, against 2,600 and 190): the radix-4 product takes
+  about 1,300 cells, the scrub about 485 with 72 flip-flops, and the 32-bit read, bypass and scrub words
+  and the 42-bit term register most of the rest. The scrub is as in release 1.0, because every cut
+  found in it would either zero words that are already empty, which adds macro writes, or compare a
+  coarser age, which shortens the margin to the 4,096-unit wrap.
+* rhc_decode (10,979 against 6,000): the deposit takes about 4,000 cells, and most of the rest is the
+  ring, with 768 stamp flip-flops and 64 live flags, the two 32-to-1 pair selects of stamps and live
+  flags, the 64-to-1 select of the live sweep and the live-flag update. The pair selects serve every
+  command, for two columns of different parity. The sweep reads one column's exact stamp at every
+  advance edge, and the forms found without its select (64 age comparators, or a stamp store that
+  rotates 768 flip-flops every cycle) cost more than they save. A different retire time would leave the
+  results unchanged but change the live flags sent to the lanes, which would need a proof of its own.
+* rhc_correct (6,381 against 4,200): the table's 1,024 flip-flops with their reset, the slope x fraction
+  multiply-add, the dose x factor multiplier, the adder and shifter of the window sum and the two 32-way
+  selects. The factor and the dose product fall in different cycles of the slot and could share one
+  multiply-add for about 650 to 840 cells, but in every mapping tried the shared output stage came out
+  deeper than release 1.0's worst stage in the unit (5.48 ns against 5.37 ns in the wire-less estimate
+  at slow), so they keep their own multipliers. The bus read keeps its own select (see Correction unit
+  and weight table).
+* rhc_weights (3,847 against 2,100): the table's 896 flip-flops with their reset, the 224-bit row
+  register and the 64-to-1 bus read. Its flip-flops match the plan.
+* Clock gates: one gate for each group of at most 16 flip-flops gives 350 gates (368 in release 1.0).
+
+Release 1.0 (run release-1) ends with 59,837 placed cells and 0.970 mm2 of standard cells. The table
+counts its cells by class at each stage of the flow. Synthesis writes 44,003 flip-flops, clock gates
+and logic cells, and these stay to the end, since scan insertion only swaps each flip-flop for its scan
+version.
+
+===============================  =========  =========  ==========  =======  =======  =======
+Cells                            Synthesis  Floorplan  Placement   Clock    Global   ECO,
+                                                       repair      tree     route    final
+===============================  =========  =========  ==========  =======  =======  =======
+Flip-flops                       5,566      5,566      5,566       5,566    5,566    5,566
+Clock gates                      368        368        368         368      368      368
+Logic and inverters              38,069     38,069     38,069      38,069   38,069   38,069
+Buffers from synthesis (ABC)     45,409     0          0           0        0        0
+Ties                             2          3,742      3,733       3,733    3,733    3,733
+Port buffers                     0          0          239         239      239      239
+Design-rule buffers              0          0          7,904       7,993    8,031    8,043
+Setup buffers                    0          0          119         330      829      840
+Clock tree buffers and loads     0          0          0           2,013    2,013    2,013
+Hold buffers                     0          0          0           859      916      919
+Antenna diodes                   0          0          0           0        33       47
+Standard cells                   89,414     47,745     55,998      59,170   59,797   59,837
+Standard-cell area (mm2)         1.108      0.680      0.851       0.960    0.970    0.970
+===============================  =========  =========  ==========  =======  =======  =======
+
+The flow adds 15,834 cells after synthesis. The 3,733 ties are one for each tie pin, 2,192 of them on
+the reset pins of flip-flops without a reset (the kit has no flip-flop without one) and 1,540 on pins of
+the macros. About 5,600 of the design-rule buffers follow from the fanout limit of 8 that the Liberty
+sets, and the rest from the flow's tighter slew, capacitance and wire-length targets. The clock trees
+take 1,898 buffers, every one an sg13g2_buf_16, and 115 dummy loads, together 9.0% of the standard-cell
+area.
+
+The flat synthesis of release 1.0 wrote 89,414 cells, of which the floorplan stage removed 45,409
+buffers, where the hierarchical synthesis of the same RTL left 3,003. ABC sized and buffered the mapped
+netlist against a wire-load model, which it takes from the Liberty's table by the area of the netlist it
+maps. Mapped whole, the block falls in the 100k model, which puts 44 fF of wire on a net with one load
+against 1 to 3 fF of pin load, so ABC buffered almost every net and enlarged 3,355 gates. The buffer
+removal kept the enlarged gates, 13,632 um2 more than needed. Mapped alone, each unit gets the model for
+its own size, 30k or smaller, with 5.3 fF on a net with one load. The flow now maps with its own copy of
+ORFS's area script without the wire-load model and without buffering (``flow/abc.script``, which
+``flow/synth.tcl`` puts in place of ORFS's), and placement repair buffers as before. On release 1.0's
+RTL this gives 44,015 cells at synthesis (the same 44,003 gates, 10 buffers and 2 ties) and the same
+47,745 cells at the floorplan with 13,632 um2 less area. Placement repair then inserts about the same
+buffers (7,884 design-rule buffers against 7,965) and ends at 0.837 mm2 against 0.851 mm2. The floorplan
+now also lets one tie cell serve up to eight pins.
+
+Release 1.1 (run XXX) ends with XXX placed cells without fill and XXX mm2 of standard cells. Sign-off's
+size check sets buffers and ties aside and counts 44,003 cells against 1.5 x 62,000 = 93,000 in
+release-1.
 
 Floorplan
 =========
