@@ -134,3 +134,82 @@ one cell including a stall at the write-back edge, the macros holding their outp
 16-cycle latency, the read capture after the macros' 6.6 to 6.9 ns clock-to-output, the hold-delay cells
 needed on the macro inputs, the 20 x 14 product in one cycle, the pin counts on every edge and the power
 estimate.
+
+Release 1.1 shares the deposit's arithmetic over the shot's four-cycle slot and rebuilds the lane's
+registers and arithmetic, at the same function and targets. Before its RTL, the changed specification
+was checked against the requirements alone by working concrete cases through it: the latency of a shot
+one cycle behind another, a stall in each cycle of a shared multiply, and a table write against a shot
+in flight. Rows 13 to 16 are what that review found. None of them changes the schedule, the latency or
+what is seen at the ports. The cases named in the last column are those of ``tests/review_cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 32 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 13
+     - The lane takes every class's cell time from the update target's shot time. If the target loaded
+       only for class-0 cells in the grid, the only ones it writes, a shot whose class-0 cell in a bank
+       lies outside the grid and whose later class in that bank lies inside would age that cell against
+       the previous shot's time. With the worked example's settings, W[6] = 0x3000 and
+       PWL[0] = 0xFD44_8000, shot P (x 320, y 64, 64 x 64, dose 1000) writes cell (5, 1) at T = 0, 26
+       shots outside the grid take T to 135, and shot X (x 320, y 0, w 64, h 32) has c0y = -1. In lane 3
+       its class-0 cell (5, -1) is outside the grid and its class-2 cell (5, 1) inside. Age 135 gives
+       dose_out 981, a stale time 0 gives 1000.
+     - Moderate
+     - None needed in the RTL. The target loads at every class-0 command with advance, in the grid or
+       not, and the write, bypass and scrub compares use the update's in-grid flag, not the address
+       alone. The specification states it (section Evaluation lane).
+     - Cases ``cell time``, ``cell time under stalls``, ``cell time at c0y = 31`` and ``cell time at
+       c0x = base - 1``, which fail on a lane whose target time loads only for cells in the grid
+   * - 14
+     - The bypassed word is chosen in the cell stage, so the bypass register must hold it from the write
+       at S+4 until the next shot's cell stage, two edges later. If it loaded whenever a read is not
+       issued, a read skipped because its cell lies outside the grid would overwrite it first. With the
+       worked example's settings and W[0] = 0x3C00, shots A and B at x 32, y 192, 64 x 64, dose 1000
+       (c0x = 0, c0y = 3) follow at the full rate. A writes (1, 3) in bank 3 as 611 and B's class-0 read
+       of it is bypassed, while B's class-1 cell in bank 3, (-1, 3), is outside the grid. B must give
+       dose_out 966 and write (1, 3) as 1184.
+     - Moderate
+     - None needed in the RTL. The register loads only when a class-0 read in the grid meets the update
+       write of its address, and the next such edge is the next shot's class-0 read, four advance edges
+       later at the earliest. The specification gives the load and the lifetime (section Update and
+       bypass).
+     - Cases ``bypass``, ``bypass under stalls``, ``bypass at c0y = 0`` and ``bypass at c0y = 31``, which
+       fail on a lane whose bypass word reloads when a read is not issued. ``+test=same_cell``, and the
+       lane's assertion against a read and a write of one address at one edge in every bench run
+   * - 15
+     - A shared multiply-add for the factor and the dose left open whether its multiplier and addend are
+       unsigned, and whether the zero clamp takes priority over full scale. Read as signed, the reset
+       table's addend 0x10001 gives dose_out 0 for every shot, and a factor of 0x8000 gives -1000 for
+       dose 1000. With full scale first, slope -32768, fraction 1023, base 0 and dose 1000 give 2000
+       instead of 0.
+     - Minor
+     - None. The shared multiply-add was not adopted, because its output stage came out deeper than
+       release 1.0's worst stage in the unit. The factor and the dose keep their own multipliers. The
+       factor's multiply-add takes the fraction and the base zero-extended, the dose product is
+       unsigned, and the clamp tests for zero first.
+     - Cases ``reset table`` (doses 1000, 65535, 32768, 1 and 0 on the reset table) and ``clamp
+       priority``, which fails on a correction whose clamp picks full scale before zero
+   * - 16
+     - The decode text had the lanes take the share energies into a register of their own at edge 8,
+       while the lane text dropped that register and reads dep_energy directly up to the write at edge 9
+       (S+4). No result changes, because dep_energy next loads at the following shot's edge 7, edge 11 at
+       the earliest, but neither text stated the window that the lanes depend on.
+     - Minor
+     - Wording. dep_energy is held from edge 7 to the next shot's edge 7, and the lanes read it through
+       edge 9 (specification, section Deposit schedule).
+     - The assertion in decode that records arrive at least four advance edges apart, in every bench run.
+       ``+test=same_cell`` and ``+test=backpressure`` with seeds 1 to 3 (stalls at the write-back)
+
+The same cases showed these sound: the deposit's factoring and its saturation flag, including the
+exact saturation boundary, each share as one 20 x 13 product of the deposit and wx x wy, the scroll mask
+for every old base and distance, the full-scale dose for all 65,536 doses, the lane's zero rule applied
+to the weight, every shared multiplier, lane stage and port B update claimed at most once a cycle with
+shot_out_ready high and under random stalls, a stall in each cycle of the slot, the latency of a lone
+shot (16) and of a shot one cycle behind another (19), table writes and bus reads against shots in
+flight, and the absence of any multicycle path or new path from shot_out_ready to an operand select.
