@@ -1255,6 +1255,11 @@ Run                              Content
 
 The stall test under random backpressure also runs on the final netlist.
 
+The directed cases of the design review's rows 13 to 15 run outside the bench, with
+``tests/review_cases/run.sh``. It builds the RTL with the reference model and its own testbench, which
+programs the tables through the bus, sends each case's shots, compares every output with the model and
+the listed shots with hand-computed doses, and ends with review_cases: PASS or FAIL.
+
 Every run also watches the bus at the ports. A write to STRIPE, a setup register or a table that is
 answered OKAY although a shot was held (accepted and not yet delivered) across every clk edge of its
 transfer fails the run.
