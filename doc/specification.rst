@@ -869,9 +869,9 @@ each unit alone. ``flow/unit_size.sh`` runs it on the RTL at LANES = 4 and print
 and synchronizers are counted in a row of their own, as the plan did, and not in the unit that holds them.
 
 Release 1.0's counts were taken with that release's synthesis settings, under which ABC left buffers in
-every unit (see below). The present settings leave them out and change nothing else, so on release 1.0's
-RTL they give each unit's count less its buffers, 47,459 cells without buffers in all. The two releases
-therefore compare by their cells less buffers.
+every unit (see below). The present settings leave out nearly all of them and change nothing else. On
+release 1.0's RTL every unit keeps its count less buffers, and the buffers fall from 3,003 to 68, so the
+two releases compare by their cells less buffers, 47,459 in release 1.0.
 
 ==========================  ======  ======  ======  ======  ======  ======  ==============  ==============
 \                           Cells           Buffers         Flip-flops      Plan
@@ -883,10 +883,10 @@ rhc_decode                  17,972  10,979  1,023   0       1,450   1,367   6,00
 rhc_correct                 10,345  6,381   715     0       1,160   1,160   4,200           1,150
 rhc_weights                 4,767   3,847   372     0       1,123   1,123   2,100           1,120
 rhc_inbuf                   283     281     2       0       90      90      1,300 (1)       420 (1)
-rhc_output                  996     950     46      0       329     329     (1)             (1)
+rhc_output                  996     950     46      0       329     329     \(1)            \(1)
 rhc_regs                    346     331     72      57      57      57      1,800 (2)       350 (2)
-rhc_ahb                     217     207     10      0       89      89      (2)             (2)
-rhc_cdc                     148     138     11      1       34      34      (2)             (2)
+rhc_ahb                     217     207     10      0       89      89      \(2)            \(2)
+rhc_cdc                     148     138     11      1       34      34      \(2)            \(2)
 Clock gates, synchronizers  381     363     0       0       8       8       300             20
 Top level                   10      10      9       9       0       0
 Total                       50,462  34,398  3,003   67      5,640   5,445   about 26,000    about 5,100
