@@ -137,10 +137,11 @@ estimate.
 
 Release 1.1 shares the deposit's arithmetic over the shot's four-cycle slot and rebuilds the lane's
 registers and arithmetic, at the same function and targets. Before its RTL, the changed specification
-was checked against the requirements alone by working concrete cases through it: the latency of a shot
-one cycle behind another, a stall in each cycle of a shared multiply, and a table write against a shot
-in flight. Rows 13 to 16 are what that review found. None of them changes the schedule, the latency or
-what is seen at the ports. The cases named in the last column are those of ``tests/review_cases``.
+was checked with only the requirements and the specification at hand, by working concrete cases through
+it: the latency of a shot one cycle behind another, a stall in each cycle of a shared multiply, and a
+table write against a shot in flight. Rows 13 to 16 are what that review found. None of them changes the
+schedule, the latency or what is seen at the ports. The cases named in the last column are those of
+``tests/review_cases``.
 
 .. list-table::
    :header-rows: 1
