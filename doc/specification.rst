@@ -56,8 +56,8 @@ Edge           Stage
 3              Decode: shot centre, window columns and rows, shot time.
 4              Decode: scroll, bank addresses, column ages and live flags registered.
 S .. S+3       Window reads, one cell per bank per edge, class 0, 1, 2, 3 (edges 5 to 8).
-S+k+1          Lane: read data registered, through the bypass multiplexer.
-S+k+2          Lane: age, zero rule, weight selected from the broadcast row.
+S+k+1          Lane: read data registered.
+S+k+2          Lane: read or bypassed word, age, zero rule, weight selected from the broadcast row.
 S+k+3          Lane: 20 x 14 product, rounded.
 S+k+4          Lane: product accumulated. For class 0 the updated word is written back.
 S+8            Sum of the four lanes, shifted.
@@ -66,9 +66,11 @@ S+10           Factor from base, slope and fraction, registered before its clamp
 S+11 = 16      Dose times the clamped factor, rounded and saturated, into the output register.
 =============  ============================================================================
 
-The deposit of a shot is computed beside this pipeline from edge 3 and reaches the lanes at S+3. The
-next shot can be read from the input buffer four edges after the previous one, so its class-0 reads
-fall on S+4 of the shot before it (see Update and bypass).
+The deposit of a shot is computed beside this pipeline, on multipliers that it uses one after another
+from edge 3 to edge 7 (see Deposit schedule). Its four share energies are registered at edge 7 (S+2),
+and each lane adds its own share to its class-0 product in the cycle before S+4. The next shot can be
+read from the input buffer four edges after the previous one, so its class-0 reads fall on S+4 of the
+shot before it (see Update and bypass), and its decode edge falls on the earlier shot's edge 7.
 
 
 Window and grid
@@ -211,6 +213,18 @@ A shot centred on a cell centre (fx = fy = 0) gives that cell a share of 4096, w
 the thirteenth bit. The four share energies are rounded separately, so their sum can differ from D by
 up to two.
 
+The hardware forms the same values in another order, which is exact because integer products do not
+depend on it. P x DEP_SCALE equals Q x A with Q = dose x DEP_SCALE (32 bits) and A = w x h (16 bits).
+With Q split into its halves Q_hi and Q_lo, and R = Q_lo x A (32 bits)::
+
+    X = Q_hi * A + R[31:16] + 2^7                         below 2^32
+    D = X[31:28] != 0 ? 2^20 - 1 : X[27:8]
+
+Here Q x A + 2^23 = 2^16 X + R[15:0], and R[15:0] is below 2^16, so it cannot reach bit 24 and is
+left out. X stays below 2^32 because Q_hi and A are both below 2^16. The weight s of each share is
+formed first as the product of its two 7-bit factors (at most 4096), so that each share energy is one
+20 x 13 product of D and s, rounded as above.
+
 Update
 ------
 
@@ -265,19 +279,27 @@ The class-0 product of lane b at S+3 plus its deposit share is the new word of t
 cell. The lane writes it through port B at S+4. At that same edge the next shot, if it follows at the
 full rate, reads its own class-0 cells. If that read names the address being written in the same bank,
 the read is not issued, because the macro does not resolve a read and a write of one address in one
-cycle. The lane keeps the written word in a register and its read-data stage takes that word at S+5 in
-place of the macro output. A read one edge or more after the write finds the new word in the macro.
+cycle. Instead the lane loads the written word into its bypass register at S+4, and the next shot's
+cell stage takes the word from there in place of its read data. A read one edge or more after the write
+finds the new word in the macro.
 
 =====  ==========================================  ==============================================
 Edge   Shot A                                      Shot B (same cell, four cycles behind)
 =====  ==========================================  ==============================================
-4      Class-0 read of cell (5, 3)
-5      Read data registered
-6      Age, weight
-7      Product
-8      Accumulate, write cell (5, 3) with stamp T  Class-0 read of (5, 3) not issued
-9                                                  Read data taken from shot A's written word
+5      Class-0 read of cell (5, 3)
+6      Read data registered
+7      Age, weight
+8      Product
+9      Accumulate, write cell (5, 3) with stamp T  Class-0 read of (5, 3) not issued, the written
+                                                   word loads the bypass register
+10                                                 Read-data register not loaded
+11                                                 Age and weight of the bypassed word
 =====  ==========================================  ==============================================
+
+The bypass register loads only at an advance edge at which a class-0 read in the grid meets the update
+write of its own address. A read that is skipped because its cell lies outside the grid does not load
+it. The word must hold until edge 11, and the next load can come no earlier than the next shot's
+class-0 read at edge 13, so it does.
 
 This loop (read, weight, multiply, write back, bypass) is four cycles long at four lanes and is fixed
 by the shot interval, so more pipelining cannot shorten it. It stays inside one lane and its bank.
@@ -307,7 +329,22 @@ are older than the column. Words that this shot writes carry stamp T and have ag
 stay visible. The window's largest column is never above base + 47 after the scroll, so only the lower
 bound base <= c can put a cell outside the grid in x.
 
-In the hardware a live sweep visits one ring column per advance cycle and clears L[p] once col_age
+In the hardware the scroll moves base at the decode edge (edge 3). The ring columns that it recycles are
+marked in a 64-bit mask at edge 4, and their stamps and live flags load at edge 5. The shot's own
+commands do not wait for them, since a window column that the scroll recycles is sent to the lanes as
+live with column age 0. The mask is the run of ring columns from o = old base[5:0] up to
+n = new base[5:0], n excluded. With d = new base - old base (11 bits) and the thermometer code
+T(v)[p] = (p >= v)::
+
+    mask = all ones                 d >= 64
+         = T(o) | ~T(n)             n < o (the run wraps past ring column 63)
+         = T(o) & ~T(n)             otherwise
+
+This marks exactly the columns of the rule above for every old base and distance (checked for all
+2,048 x 2,048 pairs), because n = (o + d) mod 64 and n < o exactly when the run wraps. A shot that does
+not scroll gives d = 0 and so an empty mask. A stripe start marks every column.
+
+A live sweep visits one ring column per advance cycle and clears L[p] once col_age
 reaches 3,072. By then every old word of that column is older than 2,048 and reads as zero by age
 alone, so clearing the flag changes nothing that is read. The sweep uses 3,072 rather than 2,048 because
 the shot whose reads are still being issued trails the shot clock by a step or two. A column is visited
@@ -459,6 +496,188 @@ every four cycles (28.75 Mshots/s at 115 MHz), also when shots arrive back to ba
 Shots that wait in a filling buffer take longer than 19 cycles, which is queueing, not latency, so the
 latency figure is measured only on shots offered at least four cycles apart and on shots that arrive one
 to three cycles behind a shot that found the pipeline idle.
+
+
+Deposit schedule
+================
+
+The deposit needs its multipliers only once a shot, so decode spreads it over the shot's four-cycle
+slot and uses each multiplier in one or two cycles. The edges are those of the Pipeline table. The
+stage flags record_valid, decode_valid, product_valid, deposit_valid and column_valid are high in the
+cycles before edges 3, 4, 5, 6 and 7, and every register below loads at an advance edge with its flag.
+
+=====  ==============  ========================================================  ================
+Edge   Flag            Registered                                                Multipliers used
+=====  ==============  ========================================================  ================
+3      record_valid    Q = dose x DEP_SCALE (32 bits) and A = w x h (16 bits),   M, 8 x 8
+                       with the window fields, which hold fx, fy and the
+                       parities of c0x and c0y until the next decode edge
+4      decode_valid    R = Q_lo x A (32 bits)                                    M
+5      product_valid   X[27:8] and the saturation flag (X[31:28] != 0), and the  M, 6 x 7
+                       weights of banks 0 and 1
+6      deposit_valid   The share energies of banks 0 and 1, and the weights of   S0, S1, 6 x 7
+                       banks 2 and 3
+7      column_valid    dep_energy, all four share energies                       S0, S1
+=====  ==============  ========================================================  ================
+
+Q, R and X are those of the Deposit section. The multipliers are:
+
+* M, 16 x 16 with a 32-bit result. Its operands are Q_lo and A under decode_valid, Q_hi and A under
+  product_valid, and the record's dose and DEP_SCALE otherwise. Under product_valid its adder tree also
+  takes R[31:16] and the rounding bit 2^7, so X comes out of M.
+* 8 x 8 for w x h.
+* 6 x 7 for the weights, one row of banks at a time (row parity 0 before edge 5, 1 before edge 6). For
+  row parity RP, wy is fy if RP differs from the parity of c0y and 64 - fy otherwise. The multiplier
+  forms far = fx x wy and near = 64 x wy - far, and bank {RP, CP} takes far if CP differs from the
+  parity of c0x and near otherwise.
+* S0 and S1, 20 x 13, one for each column parity. Each multiplies the deposit by its bank's weight and
+  rounds at bit 12.
+
+The deposit register holds X[27:8] and the saturation flag apart, and S0 and S1 take the deposit ORed
+with the flag in every bit, which is 2^20 - 1 exactly when D saturates.
+
+No multiplier is claimed twice in one cycle. The input buffer reads shots at least four advance edges
+apart, so records reach decode at least four advance edges apart, and an assertion in decode checks
+this in every simulation. The next shot's record_valid can therefore meet only this shot's column_valid,
+in a cycle in which this shot uses S0 and S1 and the next one M and the 8 x 8. For the same reason the
+window fields are still this shot's when the weights of banks 2 and 3 are formed before edge 6. The
+operand selects of M are the stage flags, which are flip-flops, so neither advance nor record_valid
+reaches M's operands. In a cycle that no shot uses, M multiplies the record register's dose by DEP_SCALE
+and nothing loads the result.
+
+dep_energy is held from edge 7 until the next shot's edge 7, at least four advance edges later. The lanes
+read it through edge 9 (S+4), at which the class-0 update is written and may also load the bypass
+register, so they keep no copy of it.
+
+**Shot one cycle behind another.** Shot A is accepted at edge 0 and read at edge 1. Shot B is accepted
+at edge 1 and waits at the input buffer until edge 5, four edges after A's read, so B's decode edge is
+A's edge 7. The cycles before each edge use the multipliers as follows.
+
+=================  ===============  ===============
+Cycle before edge  Shot A           Shot B
+=================  ===============  ===============
+3                  M, 8 x 8
+4                  M
+5                  M, 6 x 7
+6                  S0, S1, 6 x 7
+7                  S0, S1           M, 8 x 8
+8                                   M
+9                                   M, 6 x 7
+10                                  S0, S1, 6 x 7
+11                                  S0, S1
+=================  ===============  ===============
+
+B reaches the output register at edge 20, a latency of 19 cycles, all three extra cycles spent at the
+input buffer's pacing. The deposit adds none, and a lone shot still leaves at edge 16.
+
+**Stall.** The stage flags move only at advance edges, and every register of the schedule loads only at
+one. A stall in any cycle of the slot therefore holds the operands, the selects and every partial
+result, the multipliers form the same values again in every stalled cycle, and the advance edge that
+ends the stall registers them:
+
+* before edge 3, the record and DEP_SCALE hold, and M and the 8 x 8 form Q and A again,
+* before edge 4, Q and A hold, and M forms R again,
+* before edge 5, Q, A, R and the window fields hold, and M forms X and the 6 x 7 the first weights,
+* before edge 6, the deposit, its flag, the first weights and the window fields hold, and S0, S1 and
+  the 6 x 7 form the same shares and weights,
+* before edge 7, the deposit, its flag, the second weights and the shares of banks 0 and 1 hold, and
+  S0 and S1 form the shares of banks 2 and 3.
+
+A stall between edge 7 and edge 9 freezes dep_energy together with the lanes' class-0 product and
+accumulator, so the write-back takes the same share at the advance edge that ends the stall.
+
+**Table writes.** DEP_SCALE is read only in the cycle before edge 3. A write to it is refused unless the
+block is idle, and idle means that no shot is between the input buffer and the output register, so the
+write never meets a shot in the schedule. The schedule adds no state that the bus can read.
+
+
+Evaluation lane
+===============
+
+Each stage of a lane holds one class of one shot. A shot's four classes follow one another through the
+lane one edge apart, and the next shot's class 0 follows this shot's class 3 at the full rate, so every
+stage, and the product and adder in it, serves one class a cycle without a gap. Class k of a shot moves
+as follows, S+k being the edge at which the macro samples its read.
+
+==========  ================================================================================
+Edge        Registered in the lane
+==========  ================================================================================
+S+k         The class, in-grid and live flags and the column age (11 bits). For class 0, the
+            update target (address and shot time), at every class-0 command, whether its cell
+            lies in the grid or not. On a bypass, the written word in the bypass register.
+S+k+1       The macro's read word (32 bits), only if the read was issued. The cell time, which
+            is the update target's shot time, and the column age.
+S+k+2       The cell's energy (20 bits), the weight as seven radix-4 digits (single, double and
+            negative each) and its top bit
+S+k+3       The rounded product (20 bits)
+S+k+4       The accumulator (22 bits). For class 0 in the grid, port B writes the update word
+            with the shot's stamp. After class 3, acc_valid (S+7).
+==========  ================================================================================
+
+In the cell stage, before S+k+2, the word is the bypass register's if the read was bypassed, and the
+read word otherwise. One 12-bit subtractor forms age = cell time - stamp, and the cell reads as zero when
+it lies outside the grid, when age[11] is set, or when its column is live and age[10:0] is above the
+column age. The weight is entry age[10:7] of the broadcast row. It is selected through two levels of the
+kit's 4-to-1 multiplexer cells (sg13g2_mux4_1, 70 a lane), because synthesis builds the same 16-to-1
+select from NAND gates with six to eight times the cells. A cell that reads as zero gets weight zero,
+which gives a zero product because (E x 0 + 2^13) >> 14 = 0. The weight's radix-4 digits are formed here
+and registered, so that their decode and fan-out stay out of the product stage.
+
+Note that ABC does not buffer nets that drive instantiated cells, so after synthesis age[7] and age[8]
+each drive 56 multiplexer select pins and age[9] and age[10] 14 each. Placement repair buffers them.
+
+The lane treats a column 2,048 or more units old as not live, since the live rule could then only zero a
+word whose own age already makes it read as zero, so the column age keeps 11 bits. The product stage
+forms (E x W + 2^13) >> 14 as one carry-save sum of seven signed partial products (0, E or 2E, negated
+by the digit's sign), the row of the top weight bit and one constant, which holds the rounding half and
+the correction for the rows' signs. One 22-bit adder serves the last stage. For class 0 it adds the
+lane's share from dep_energy to the product, and the sum, saturated to 20 bits, is the update word,
+while the accumulator starts from the product alone. For classes 1 to 3 it adds the product to the
+accumulator.
+
+The lane keeps no shot time and no deposit share of its own. The cell time of every class is the update
+target's shot time, which loads at the shot's class-0 read edge S and next at the following shot's,
+four advance edges later at the earliest. Class 3 takes it at S+4, the edge that reloads it, and so
+still gets this shot's time. The share comes straight from decode's dep_energy (see Deposit schedule). A
+lane has 297 flip-flops.
+
+A stall freezes every lane register, both macro enables, the scrub and the update target together, so
+the class in each stage stays there. dep_energy and the update target are frozen by the same advance, so
+a stall in the cycle before S+4 holds the product, the accumulator, the share and the target, and port B
+writes the same word at the advance edge that ends the stall. For a shot one cycle behind another, and
+for back-to-back shots on one cell, the lane adds no cycle (see Update and bypass). The later shot's cell
+stage takes the stamp and energy from the bypass register and forms the age from its own cell time.
+
+
+Correction unit and weight table
+================================
+
+The correction unit follows the stages of the Pipeline table: the lane sums are added and shifted at
+S+8, the segment is looked up at S+9, the factor is registered before its clamp at S+10, and the dose
+enters the output register at S+11 = 16. The clamp picks one of three doses at the end of the last
+stage: zero for a negative factor, the dose at the full-scale factor for a factor above 65535, and the
+rounded dose x factor otherwise. The dose at the full-scale factor needs no multiplier, because
+min(65535, (dose x 65535 + 2^14) >> 15) is 65535 for dose >= 32768, 2 x dose - 1 for
+16384 < dose < 32768, and 2 x dose otherwise (checked for all 65,536 doses).
+
+The segment table (32 x 32 bits) and the weight table (64 x 14 bits) are flip-flops. The segment lookup
+and the PWL bus read each select a segment as a decoded AND-OR: the 5-bit index is decoded to 32 lines,
+and every bit is the OR of the 32 segments' bits ANDed with their lines. Synthesis maps the indexed form
+to a multiplexer tree of more than twice the cells. The weight table registers the class of each command
+at its read edge S+k and, one edge later, the 16 weights of that class as the row that every lane
+indexes by its own age bucket. The class select is a decoded AND-OR of four terms a bit. The WEIGHT bus
+read stays an indexed 64-to-1 select, which mapped smaller than the AND-OR forms.
+
+Each bus read keeps its own select. Whether the pipeline needs the lookup select, or the row's class
+select, in a cycle depends on advance in that same cycle, since the register behind it loads only if
+shot_out_ready is high. Giving the select to the pipeline whenever a shot waits at that stage would hold
+a bus read for as long as a stall lasts, but a transfer must complete whatever shot_out_ready does
+(interface, section Requests that meet). Giving it to the bus only while advance is low would put
+shot_out_ready, which arrives 4.0 ns into the cycle, in front of the segment select or the row's class
+select, on top of the stall paths that already set the block's worst slack. Loading the registers early
+whatever advance is would break the stall rule. The bus reads are therefore sampled at the
+handshake's access edge through their own selects. A bus read against a shot in flight is order free,
+and a table write against one is refused, because the block is not idle.
 
 
 Registers
@@ -649,41 +868,114 @@ unit from one hierarchical synthesis with the flow's settings, in which every mo
 each unit alone. ``flow/unit_size.sh`` runs it on the RTL at LANES = 4 and prints the table. Clock gates
 and synchronizers are counted in a row of their own, as the plan did, and not in the unit that holds them.
 
-==========================  ======  =======  ==========  ======================  ======================
-Unit                        Cells   Buffers  Flip-flops  Plan cells              Plan flip-flops
-==========================  ======  =======  ==========  ======================  ======================
-rhc_lane x 4                14,997  743      1,300       10,400                  760
-rhc_decode                  17,972  1,023    1,450       6,000                   1,300
-rhc_correct                 10,345  715      1,160       4,200                   1,150
-rhc_weights                 4,767   372      1,123       2,100                   1,120
-rhc_inbuf                   283     2        90          1,300 with rhc_output   420 with rhc_output
-rhc_output                  996     46       329         see rhc_inbuf           see rhc_inbuf
-rhc_regs                    346     72       57          1,800 with ahb and cdc  350 with ahb and cdc
-rhc_ahb                     217     10       89          see rhc_regs            see rhc_regs
-rhc_cdc                     148     11       34          see rhc_regs            see rhc_regs
-Clock gates, synchronizers  381     0        8           300                     20
-Top level                   10      9        0
-Total                       50,462  3,003    5,640       about 26,000            about 5,100
-==========================  ======  =======  ==========  ======================  ======================
+Release 1.0's counts were taken with that release's synthesis settings, under which ABC left buffers in
+every unit (see below). The present settings leave out nearly all of them and change nothing else. On
+release 1.0's RTL every unit keeps its count less buffers, and the buffers fall from 3,003 to 68, so the
+two releases compare by their cells less buffers, 47,459 in release 1.0.
 
-Four units exceed the plan, and the clock gates slightly:
+==========================  ======  ======  ======  ======  ======  ======  ==============  ==============
+\                           Cells           Buffers         Flip-flops      Plan
+--------------------------  --------------  --------------  --------------  ------------------------------
+Unit                        1.0     1.1     1.0     1.1     1.0     1.1     Cells           Flip-flops
+==========================  ======  ======  ======  ======  ======  ======  ==============  ==============
+rhc_lane x 4                14,997  10,911  743     0       1,300   1,188   10,400          760
+rhc_decode                  17,972  10,979  1,023   0       1,450   1,367   6,000           1,300
+rhc_correct                 10,345  6,381   715     0       1,160   1,160   4,200           1,150
+rhc_weights                 4,767   3,847   372     0       1,123   1,123   2,100           1,120
+rhc_inbuf                   283     281     2       0       90      90      1,300 (1)       420 (1)
+rhc_output                  996     950     46      0       329     329     \(1)            \(1)
+rhc_regs                    346     331     72      57      57      57      1,800 (2)       350 (2)
+rhc_ahb                     217     207     10      0       89      89      \(2)            \(2)
+rhc_cdc                     148     138     11      1       34      34      \(2)            \(2)
+Clock gates, synchronizers  381     363     0       0       8       8       300             20
+Top level                   10      10      9       9       0       0
+Total                       50,462  34,398  3,003   67      5,640   5,445   about 26,000    about 5,100
+==========================  ======  ======  ======  ======  ======  ======  ==============  ==============
 
-* rhc_lane: each lane holds a 20 x 14 multiplier, the read and bypass ages with their compares against
-  the column age, the 16-to-1 weight select from the broadcast row and the scrub's address compares,
-  with 325 flip-flops where the plan counted 190.
-* rhc_decode: the deposit and its bilinear shares take ten multipliers, and the ring adds the 64-to-1
-  selects of the stamps and live flags, 64 scroll compares and a 128-bit rotate, none of which the
-  plan's 6,000 covered.
-* rhc_correct: the 32 x 32-bit segment table is read through two 32-to-1 selects (lookup and bus read),
-  beside the slope x fraction and dose x factor multipliers and the shift and clamp of the window sum.
-* rhc_weights: the 64-to-1 bus read and the 4-to-1 class select of the 224-bit row add about 3,600 gates
-  to the flip-flops, which match the plan.
-* Clock gates: one gate for each group of at most 16 flip-flops gives 368 gates.
+The plan counted (1) rhc_inbuf with rhc_output and (2) rhc_regs with rhc_ahb and rhc_cdc. Without buffers,
+release 1.1 has 34,331 cells against release 1.0's 47,459, 28% fewer, with the same function, rate and
+latency. The deposit on shared multipliers saved about 5,000 cells in decode, and the scroll mask from
+thermometer codes about 1,000. In the lanes the radix-4 product, the single age subtractor, the zero
+rule on the weight, the shared adder and the dropped registers saved about 2,500 cells over four lanes,
+and the weight select from multiplexer cells about 1,300. In the correction unit the full-scale dose
+without a multiplier saved about 1,300 and the AND-OR table selects about 2,300, and in the weight table
+the AND-OR class select about 600. ABC's mapping of a unit moves by about 2% when other logic in the same
+module changes, and identical lanes differ by up to 200 cells in one run, so smaller differences are not
+measurable.
 
-The flow's own synthesis maps the block flat, and for the same RTL it gives 89,414 cells in release-1
-(89,420 in signoff-5). About 45,400 of them are buffers that ABC leaves when it maps the whole netlist at
-once, against 3,003 when it maps each unit alone, and the floorplan stage removes them. Sign-off's size
-check sets buffers and ties aside and counts 44,003 cells against 1.5 x 62,000 = 93,000 (release-1).
+Four units still exceed the plan, and the clock gates slightly:
+
+* rhc_lane (2,728 cells and 297 flip-flops a lane, against 2,600 and 190): the radix-4 product takes
+  about 1,300 cells, the scrub about 485 with 72 flip-flops, and the 32-bit read, bypass and scrub words
+  and the 42-bit term register most of the rest. The scrub is as in release 1.0, because every cut
+  found in it would either zero words that are already empty, which adds macro writes, or compare a
+  coarser age, which shortens the margin to the 4,096-unit wrap.
+* rhc_decode (10,979 against 6,000): the deposit takes about 4,000 cells, and most of the rest is the
+  ring, with 768 stamp flip-flops and 64 live flags, the two 32-to-1 pair selects of stamps and live
+  flags, the 64-to-1 select of the live sweep and the live-flag update. The pair selects serve every
+  command, for two columns of different parity. The sweep reads one column's exact stamp at every
+  advance edge, and the forms found without its select (64 age comparators, or a stamp store that
+  rotates 768 flip-flops every cycle) cost more than they save. A different retire time would leave the
+  results unchanged but change the live flags sent to the lanes, which would need a proof of its own.
+* rhc_correct (6,381 against 4,200): the table's 1,024 flip-flops with their reset, the slope x fraction
+  multiply-add, the dose x factor multiplier, the adder and shifter of the window sum and the two 32-way
+  selects. The factor and the dose product fall in different cycles of the slot and could share one
+  multiply-add for about 650 to 840 cells, but in every mapping tried the shared output stage came out
+  deeper than release 1.0's worst stage in the unit (5.48 ns against 5.37 ns in the wire-less estimate
+  at slow), so they keep their own multipliers. The bus read keeps its own select (see Correction unit
+  and weight table).
+* rhc_weights (3,847 against 2,100): the table's 896 flip-flops with their reset, the 224-bit row
+  register and the 64-to-1 bus read. Its flip-flops match the plan.
+* Clock gates: one gate for each group of at most 16 flip-flops gives 350 gates (368 in release 1.0).
+
+Release 1.0 (run release-1) ends with 59,837 placed cells and 0.970 mm2 of standard cells. The table
+counts its cells by class at each stage of the flow. Synthesis writes 44,003 flip-flops, clock gates
+and logic cells, and these stay to the end, since scan insertion only swaps each flip-flop for its scan
+version.
+
+===============================  =========  =========  ==========  =======  =======  =======
+Cells                            Synthesis  Floorplan  Placement   Clock    Global   ECO,
+                                                       repair      tree     route    final
+===============================  =========  =========  ==========  =======  =======  =======
+Flip-flops                       5,566      5,566      5,566       5,566    5,566    5,566
+Clock gates                      368        368        368         368      368      368
+Logic and inverters              38,069     38,069     38,069      38,069   38,069   38,069
+Buffers from synthesis (ABC)     45,409     0          0           0        0        0
+Ties                             2          3,742      3,733       3,733    3,733    3,733
+Port buffers                     0          0          239         239      239      239
+Design-rule buffers              0          0          7,904       7,993    8,031    8,043
+Setup buffers                    0          0          119         330      829      840
+Clock tree buffers and loads     0          0          0           2,013    2,013    2,013
+Hold buffers                     0          0          0           859      916      919
+Antenna diodes                   0          0          0           0        33       47
+Standard cells                   89,414     47,745     55,998      59,170   59,797   59,837
+Standard-cell area (mm2)         1.108      0.680      0.851       0.960    0.970    0.970
+===============================  =========  =========  ==========  =======  =======  =======
+
+The flow adds 15,834 cells after synthesis. The 3,733 ties are one for each tie pin, 2,192 of them on
+the reset pins of flip-flops without a reset (the kit has no flip-flop without one) and 1,540 on pins of
+the macros. About 5,600 of the design-rule buffers follow from the fanout limit of 8 that the Liberty
+sets, and the rest from the flow's tighter slew, capacitance and wire-length targets. The clock trees
+take 1,898 buffers, every one an sg13g2_buf_16, and 115 dummy loads, together 9.0% of the standard-cell
+area.
+
+The flat synthesis of release 1.0 wrote 89,414 cells, of which the floorplan stage removed 45,409
+buffers, where the hierarchical synthesis of the same RTL left 3,003. ABC sized and buffered the mapped
+netlist against a wire-load model, which it takes from the Liberty's table by the area of the netlist it
+maps. Mapped whole, the block falls in the 100k model, which puts 44 fF of wire on a net with one load
+against 1 to 3 fF of pin load, so ABC buffered almost every net and enlarged 3,355 gates. The buffer
+removal kept the enlarged gates, 13,632 um2 more than needed. Mapped alone, each unit gets the model for
+its own size, 30k or smaller, with 5.3 fF on a net with one load. The flow now maps with its own copy of
+ORFS's area script without the wire-load model and without buffering (``flow/abc.script``, which
+``flow/synth.tcl`` puts in place of ORFS's), and placement repair buffers as before. On release 1.0's
+RTL this gives 44,015 cells at synthesis (the same 44,003 gates, 10 buffers and 2 ties) and the same
+47,745 cells at the floorplan with 13,632 um2 less area. Placement repair then inserts about the same
+buffers (7,884 design-rule buffers against 7,965) and ends at 0.837 mm2 against 0.851 mm2. The floorplan
+now also lets one tie cell serve up to eight pins.
+
+Release 1.1 (run XXX) ends with XXX placed cells without fill and XXX mm2 of standard cells. Sign-off's
+size check sets buffers and ties aside and counts 44,003 cells against 1.5 x 62,000 = 93,000 in
+release-1.
 
 Floorplan
 =========
@@ -855,11 +1147,12 @@ The shot-interval loop
 ----------------------
 
 The loop of Update and bypass has four stages, each a full cycle of 8.44 ns after uncertainty. The
-macros' clock-to-output is 6.6 to 6.9 ns at slow, which leaves about 1.5 ns at S+1 for the wire, the
-bypass multiplexer and setup, or about 0.5 ns after derates. The 20 x 14 product takes about 5.6 ns. The
-write-back at S+4 adds the share and saturates, and the macros' address and data setup is negative, so
-the write itself is not critical. Because the loop is fixed by the shot interval, a miss here can only be
-fixed by logic and placement, not by another stage.
+macros' clock-to-output is 6.6 to 6.9 ns at slow, which leaves about 1.5 ns at S+1 for the wire and
+setup, or about 0.5 ns after derates, so nothing sits in front of the read-data register and the bypass
+choice waits for the cell stage. The 20 x 14 product has the stage after the registered weight digits to
+itself. The write-back at S+4 adds the share and saturates, and the macros' address and data setup is
+negative, so the write itself is not critical. Because the loop is fixed by the shot interval, a miss
+here can only be fixed by logic and placement, not by another stage.
 
 
 Power grid
@@ -961,6 +1254,11 @@ Run                              Content
 ===============================  ======================================================================
 
 The stall test under random backpressure also runs on the final netlist.
+
+The directed cases of the design review's rows 13 to 15 run outside the bench, with
+``tests/review_cases/run.sh``. It builds the RTL with the reference model and its own testbench, which
+programs the tables through the bus, sends each case's shots, compares every output with the model and
+the listed shots with hand-computed doses, and ends with review_cases: PASS or FAIL.
 
 Every run also watches the bus at the ports. A write to STRIPE, a setup register or a table that is
 answered OKAY although a shot was held (accepted and not yet delivered) across every clk edge of its
