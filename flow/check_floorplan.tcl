@@ -7,10 +7,10 @@ set utilization_limit 55.0
 set keepout_size 150.0
 set frozen_outline {2360 1475}
 set planned_macros {
-    G0  {R0 x 700 top}
-    G1  {R0 x 1445 top}
-    G2  {MX x 700 bottom}
-    G3  {MX x 1445 bottom}
+    G0  {R0 x 655 top}
+    G1  {R0 x 1400 top}
+    G2  {MX x 655 bottom}
+    G3  {MX x 1400 bottom}
     IB0 {R0 left y 795.5}
     IB1 {MX left y 455.5}
 }

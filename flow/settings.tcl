@@ -20,13 +20,14 @@ set site CoreSite
 
 # Macros: instance, role, lower-left x (or west), row (north, south or a y), orientation.
 # The north row sits flush with the core's top edge, the south row with its bottom edge and the input buffer with
-# its west edge. The banks leave 60 um between them and 40 um of halo before the keep-out, and the input buffer pair
+# its west edge. The banks leave 60 um between them, and the strip of rows between the north-east bank's halo and the
+# keep-out is wide enough (85 um) for a TopMetal1 strap to feed its rails. The input buffer pair
 # faces across 120 um at mid-height.
 set macro_plan {
-    {gen_lane[0].u_lane.u_bank.u_macro  G0   700 north R0}
-    {gen_lane[1].u_lane.u_bank.u_macro  G1  1445 north R0}
-    {gen_lane[2].u_lane.u_bank.u_macro  G2   700 south MX}
-    {gen_lane[3].u_lane.u_bank.u_macro  G3  1445 south MX}
+    {gen_lane[0].u_lane.u_bank.u_macro  G0   655 north R0}
+    {gen_lane[1].u_lane.u_bank.u_macro  G1  1400 north R0}
+    {gen_lane[2].u_lane.u_bank.u_macro  G2   655 south MX}
+    {gen_lane[3].u_lane.u_bank.u_macro  G3  1400 south MX}
     {u_inbuf.u_ib0.u_macro             IB0  west 795.5 R0}
     {u_inbuf.u_ib1.u_macro             IB1  west 455.5 MX}
 }
@@ -46,7 +47,7 @@ set pin_plan {
     {bottom  40   600   {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready
                          ahb_hrdata ahb_hreadyout ahb_hresp hclk hresetn
                          scan_en scan_mode scan_in scan_out}}
-    {bottom 1395 1435   {clk rst_n}}
+    {bottom 1350 1390   {clk rst_n}}
 }
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
