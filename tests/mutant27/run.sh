@@ -1,10 +1,22 @@
 #!/bin/bash
 # Equivalence of rhc_decode with mutant 27 (bit 6 of the recycle stamp stuck at 0 in the live sweep's age),
 # seen through the lanes' zero rule, and the same proof on a mutant of the same bit that changes the corrected dose
-#   tests/mutant27/run.sh [mutant27] [stuck_at_one]    (WORK=DIR for the proof folders, default build/mutant27)
+#   tests/mutant27/run.sh [pdr] [z3] [mutant27] [stuck_at_one]    (WORK=DIR for the proof folders, default build/mutant27)
+# pdr is abc pdr with its traces replayed on z3, z3 is smtbmc z3. Engines run one after another, each within
+# the sby file's timeout.
 set -euo pipefail
 
-cases=${*:-mutant27 stuck_at_one}
+engines=""
+cases=""
+for word in "$@"; do
+    case $word in
+        pdr|z3) engines="$engines $word" ;;
+        mutant27|stuck_at_one) cases="$cases $word" ;;
+        *) echo "usage: $0 [pdr] [z3] [mutant27] [stuck_at_one]" >&2; exit 2 ;;
+    esac
+done
+engines=${engines:-pdr z3}
+cases=${cases:-mutant27 stuck_at_one}
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -46,17 +58,21 @@ PY
 
 status=0
 
+for engine in $engines; do
+log=mutant27_$engine/logfile.txt
+
 # Mutant 27: must be proved equivalent
 if [[ " $cases " == *" mutant27 "* ]]; then
-prepare "$work/mutant27"
-mutate "$root/rtl/rhc_decode.sv" "$work/mutant27/rhc_decode_mutant.sv" \
+dir=$work/$engine/mutant27
+prepare "$dir"
+mutate "$root/rtl/rhc_decode.sv" "$dir/rhc_decode_mutant.sv" \
     "assign sweep_age    = shot_clock - stamp[sweep_column];" \
     "assign sweep_age    = shot_clock - (stamp[sweep_column] & 12'hFBF);"
-sed -i 's/^module rhc_decode (/module rhc_decode_mutant (/' "$work/mutant27/rhc_decode_mutant.sv"
-if (cd "$work/mutant27" && sby -f mutant27.sby > sby.log 2>&1); then
-    echo "PASS mutant 27 is equivalent: $(grep -m1 'DONE' "$work/mutant27/sby.log")"
+sed -i 's/^module rhc_decode (/module rhc_decode_mutant (/' "$dir/rhc_decode_mutant.sv"
+if (cd "$dir" && sby -f mutant27.sby "$engine" > sby.log 2>&1); then
+    echo "PASS $engine: mutant 27 is equivalent: $(grep -m1 'DONE' "$dir/$log")"
 else
-    echo "FAIL mutant 27 was not proved: $(grep -m1 'DONE' "$work/mutant27/sby.log" || tail -1 "$work/mutant27/sby.log")"
+    echo "FAIL $engine: mutant 27 was not proved: $(grep -m1 'DONE' "$dir/$log" || tail -1 "$dir/sby.log")"
     status=1
 fi
 fi
@@ -64,20 +80,22 @@ fi
 # Bad case: the same bit stuck at 1 retires a column that was recycled less than 64 units ago, so a word
 # written before the recycle reads as fresh. The proof must end in a counterexample on the zero rule.
 if [[ " $cases " == *" stuck_at_one "* ]]; then
-prepare "$work/stuck_at_one"
-mutate "$root/rtl/rhc_decode.sv" "$work/stuck_at_one/rhc_decode_mutant.sv" \
+dir=$work/$engine/stuck_at_one
+prepare "$dir"
+mutate "$root/rtl/rhc_decode.sv" "$dir/rhc_decode_mutant.sv" \
     "assign sweep_age    = shot_clock - stamp[sweep_column];" \
     "assign sweep_age    = shot_clock - (stamp[sweep_column] | 12'h040);"
-sed -i 's/^module rhc_decode (/module rhc_decode_mutant (/' "$work/stuck_at_one/rhc_decode_mutant.sv"
-if (cd "$work/stuck_at_one" && sby -f mutant27.sby > sby.log 2>&1); then
-    echo "FAIL the stuck-at-1 mutant was proved equivalent, so the proof sees nothing"
+sed -i 's/^module rhc_decode (/module rhc_decode_mutant (/' "$dir/rhc_decode_mutant.sv"
+if (cd "$dir" && sby -f mutant27.sby "$engine" > sby.log 2>&1); then
+    echo "FAIL $engine: the stuck-at-1 mutant was proved equivalent, so the proof sees nothing"
     status=1
-elif grep -q "failed assertion.*miter.sv:$(grep -n 'assert (zero\[0\] == zero\[1\]);' "$here/miter.sv" | cut -d: -f1)\." "$work/stuck_at_one/sby.log"; then
-    echo "PASS the stuck-at-1 mutant fails the zero rule: $(grep -m1 'failed assertion' "$work/stuck_at_one/sby.log" | sed 's/.*summary: *//')"
+elif grep -q "failed assertion.*miter.sv:$(grep -n 'assert (zero\[0\] == zero\[1\]);' "$here/miter.sv" | cut -d: -f1)\." "$dir/$log"; then
+    echo "PASS $engine: the stuck-at-1 mutant fails the zero rule: $(grep -m1 'failed assertion' "$dir/$log" | sed 's/.*summary: *//')"
 else
-    echo "FAIL the stuck-at-1 proof did not end in a counterexample on the zero rule: $(grep -m1 'DONE' "$work/stuck_at_one/sby.log" || tail -1 "$work/stuck_at_one/sby.log")"
+    echo "FAIL $engine: the stuck-at-1 proof did not end in a counterexample on the zero rule: $(grep -m1 'DONE' "$dir/$log" || tail -1 "$dir/sby.log")"
     status=1
 fi
 fi
+done
 
 exit $status
