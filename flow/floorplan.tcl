@@ -4,11 +4,46 @@ load_stage 1_synth.odb
 set block [ord::get_db_block]
 
 # Netlist clean-up
-# Tie cells are split before the buffers go, since one tie can feed several buffers. A tie serves up to eight pins,
-# Liberty's fanout limit: with one tie a pin, release 1.0 placed 3,733 of them, most on the reset pins of flops
-# without a reset.
-repair_tie_fanout -separation 5 -max_fanout 8 [get_lib_pins */sg13g2_tielo/L_LO]
-repair_tie_fanout -separation 5 -max_fanout 8 [get_lib_pins */sg13g2_tiehi/L_HI]
+# Tie cells are split before the buffers go, since one tie can feed several buffers. The splitter gives every pin a
+# tie of its own (3,733 cells in release 1.0, most on the reset pins of flops without a reset and on the SRAMs' idle
+# pins), so the ties of pins in one register group or on one macro are then shared, up to eight pins a tie.
+proc share_ties {master_name pin_name group_size} {
+    set block [ord::get_db_block]
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        set net [[$inst findITerm $pin_name] getNet]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} continue
+        set load [lindex $loads 0]
+        set owner [[$load getInst] getName]
+        set key [expr {[[[$load getInst] getMaster] isBlock] ? $owner : [regsub {\.[^.]*$} $owner {}]}]
+        dict lappend groups $key [list $owner/[[$load getMTerm] getName] $inst $load]
+    }
+    set removed 0
+    dict for {key members} $groups {
+        set members [lsort -dictionary -index 0 $members]
+        for {set first 0} {$first < [llength $members]} {incr first $group_size} {
+            set chunk [lrange $members $first [expr {$first + $group_size - 1}]]
+            set shared [[[lindex $chunk 0 1] findITerm $pin_name] getNet]
+            foreach member [lrange $chunk 1 end] {
+                lassign $member name tie load
+                set old [[$tie findITerm $pin_name] getNet]
+                $load disconnect
+                $load connect $shared
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $old
+                incr removed
+            }
+        }
+    }
+    puts "ties: $master_name, [dict size $groups] groups, $removed removed"
+}
+
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
+share_ties sg13g2_tielo L_LO 8
+share_ties sg13g2_tiehi L_HI 8
 remove_buffers
 
 # Outline and rows
