@@ -2,15 +2,16 @@
 Resist-heating dose corrector: integration notes
 ================================================
 
-``rhc`` is a flat hard block in IHP SG13G2 with six SRAM macros inside. Its outline is 2,448 x 1,530 um,
+``rhc`` is a flat hard block in IHP SG13G2 with six SRAM macros inside. Its outline is 2,360 x 1,475 um,
 less the 150 um square at its north-east corner that is kept for the chip's process monitor. It takes
 shots from the fracture decoder on its west edge and hands corrected shots to the deflection sequencer on
 its east edge, at one shot every four clk cycles. The fabric programs it through the AHB-Lite slave on its
 south edge. The ports are listed in the interface description, section Ports.
 
-Figures below come from release-1, the ``make signoff`` of release 1.0 (commit 1db2e41): from the
-project's scripts that it runs on the final layout (``make -C flow integration``) or from its sign-off,
-unless they name another run.
+The outline, keep-out and pin edges below are release 1.1's. The measured figures come from release-1,
+the ``make signoff`` of release 1.0 (commit 1db2e41) on release 1.0's outline of 2,448 x 1,530 um. They
+come from the project's scripts that it runs on the final layout (``make -C flow integration``) or from
+its sign-off, unless they name another run.
 
 
 Clocks
@@ -114,7 +115,7 @@ TopMetal1  420,020     11.2%
 Keep-out
 ========
 
-The 150 um square at the north-east corner, from (2,298, 1,380) to (2,448, 1,530) um, is kept for the
+The 150 um square at the north-east corner, from (2,210, 1,325) to (2,360, 1,475) um, is kept for the
 chip's process monitor. It holds no cells and nothing of the block on Metal1 to Metal4. The block's
 Metal5 stripes and ring and its TopMetal1 straps and ring cross it, so the monitor connects on Metal1 to
 Metal4. The abstract LEF gives the block an L-shaped outline on the OVERLAP layer that leaves the square

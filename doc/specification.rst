@@ -980,31 +980,39 @@ release-1.
 Floorplan
 =========
 
-The die is a 1.6:1 rectangle of 2,448 x 1,530 um, wide east-west, fixed at RTL freeze. The core is inset
-by about 20 um on every side, which holds the power ring, so it is 2,407.68 x 1,489.32 um (3.586 mm2,
-5,016 sites and 394 rows). The keep-out for the chip's process monitor is the 150 um square at the die's
-north-east corner, 129.84 x 128.22 um of it inside the core. The die is sized so that standard cells
-(without fill) and macros fill 52% of the core less the keep-out.
+The die is a 1.6:1 rectangle of 2,360 x 1,475 um, wide east-west, fixed at release 1.1's RTL freeze. The
+core is inset by about 20 um on every side, which holds the power ring, so it is 2,319.36 x 1,432.62 um
+(3.323 mm2, 4,832 sites and 379 rows). The keep-out for the chip's process monitor is the 150 um square
+at the die's north-east corner, 129.52 x 126.52 um of it inside the core. The die is sized so that
+standard cells (without fill) and macros fill 52% of the core less the keep-out in the final layout.
 
-=========================================  =================
-Item                                       Area
-=========================================  =================
-Standard cells, routed (run eco-2)         0.949 mm2
-Macros, 6 x 685.49 x 219.77 um             0.904 mm2
-Total                                      1.853 mm2
-Core less keep-out, 3.586 - 0.017          3.569 mm2
-Utilization                                51.9%
-=========================================  =================
+We size it from the trial placement of the recovered RTL (run place-3), grown by what release 1.0 added
+after placement. In release-1 the standard cells grew by 14% from placement repair to the final layout
+(0.851 to 0.970 mm2), mostly by the clock trees and hold buffers (see Size). The same growth on place-3
+gives the final estimate.
+
+======================================  ===================  ===================
+Item                                    Placement (place-3)  Final (estimate)
+======================================  ===================  ===================
+Standard cells                          0.697 mm2            0.795 mm2
+Macros, 6 x 685.49 x 219.77 um          0.904 mm2            0.904 mm2
+Total                                   1.601 mm2            1.699 mm2
+Core less keep-out, 3.323 - 0.016       3.306 mm2            3.306 mm2
+Utilization                             48.4%                51.4%
+======================================  ===================  ===================
 
 With margins of mx and my around the core and k for the keep-out's part of the core, the height H solves
-(1.6H - mx)(H - my) - k = area / 0.52. The plan used it with an estimate of 0.650 mm2 for about 31,000
-placed cells, which gave 2,240 x 1,400 um. At RTL freeze (commit 4f8f1c4) the routed block of run eco-2
-held 0.949 mm2 of standard cells without fill, which gives 2,448 x 1,530 um, the frozen outline. The
-layouts up to eco-2 were drawn on a die of 2,360 x 1,475 um, sized from the placed area of route-1, where
-the routed cells filled 56.1%. In release-1 the routed standard cells hold 0.970 mm2 (59,837 placed
-cells without fill), which with the macros fills 52.5% of the core less the keep-out (floorplan check on
-the final layout). The cell count limit of 62,000 is a ceiling on the synthesized count, not a
-size to fill.
+(1.6H - mx)(H - my) - k = area / 0.52. With mx = 40.64 um, my = 42.38 um, k = 0.016 mm2 and the final
+estimate of 1.699 mm2, H is 1,466 um and the width 2,346 um, which we round up to 2,360 x 1,475 um. The
+plan used the same equation with an estimate of 0.650 mm2 for about 31,000 placed cells, which gave
+2,240 x 1,400 um. Place-3 holds 39,783 cells after placement repair against the plan's 31,000, which is
+why the die is larger than the plan's. The cell count limit of 62,000 is a ceiling on the synthesized
+count, not a size to fill.
+
+Release 1.0 was laid out on 2,448 x 1,530 um, sized by the same equation from the routed area of run
+eco-2 (0.949 mm2). In release-1 its 0.970 mm2 of routed standard cells and the macros filled 52.5% of
+that core less the keep-out (floorplan check on the final layout). Release 1.1's die is 3.481 mm2, 7%
+smaller than release 1.0's 3.745 mm2.
 
 Macros
 ------
@@ -1012,28 +1020,38 @@ Macros
 Shots flow west to east along a channel at mid-height: west pins, input buffer, decode, lanes,
 correction, east pins. The grid banks sit in two rows above and below the channel with their pins facing
 it. The macros use Metal1 to Metal4 and have every signal pin on one long edge, so nothing crosses a
-bank north-south.
+bank north-south. The lower-left corners below are those of the placed database of place-3.
 
 ======  ======  ===========================  ===========  ===========================
 Macro   Role    Lower-left corner (um)       Orientation  Pin edge
 ======  ======  ===========================  ===========  ===========================
-G0      Bank 0  (724.40, 1,288.45)           R0           South, facing the channel
-G1      Bank 1  (1,469.36, 1,288.45)         R0           South
-G2      Bank 2  (724.40, 18.90)              MX           North, facing the channel
-G3      Bank 3  (1,469.36, 18.90)            MX           North
-IB0     High    (20.24, 825.50)              R0           South, across the IB channel
-IB1     Low     (20.24, 485.50)              MX           North, across the IB channel
+G0      Bank 0  (655.28, 1,231.75)           R0           South, facing the channel
+G1      Bank 1  (1,400.24, 1,231.75)         R0           South
+G2      Bank 2  (655.28, 18.90)              MX           North, facing the channel
+G3      Bank 3  (1,400.24, 18.90)            MX           North
+IB0     High    (20.24, 795.50)              R0           South, across the IB channel
+IB1     Low     (20.24, 455.50)              MX           North, across the IB channel
 ======  ======  ===========================  ===========  ===========================
 
 The north banks are flush with the core's top edge and the south banks with its bottom edge. The 60 um
 gaps between G0 and G1 and between G2 and G3 carry the clock and little else, and the placer keeps
-logic out of them. IB0 and IB1 face each other across a 120 um channel (y 705 to 825) that holds the
+logic out of them. IB0 and IB1 face each other across a 120 um channel (y 675 to 795.5) that holds the
 read-data registers, the tie cells of the unused BIST and mask pins and the hold-delay cells of the
-shot_in pins.
+shot_in pins. The west banks reach 50 um further west than the input buffer's east edge, which leaves
+about 166 um of rows between each buffer macro's halo and the bank's halo above or below it.
 
 Halos are 10 um on a macro's pin edge and 40 um on its other edges. The 10 um halo keeps the read-data
 registers within about 50 um of their pins, well inside the 64 fF that A_DOUT may drive (about 370 um of
-wire). G1's east halo ends at x = 2,194, about 100 um west of the keep-out.
+wire).
+
+The banks' x positions follow from the strip of rows between G1's east halo and the keep-out (y 1,323 to
+the core's top edge). The Metal1 rails reach the grid only through the TopMetal1 straps that cross them,
+so every row segment needs a VDD and a VSS strap across it. The straps of each net are 75.6 um apart and
+4.0 um wide, so a strip of rows 79.6 um wide or more always holds one of each. With the banks at x = 655
+and 1,400 um, G1's halo ends at x = 2,125.7 and the strip is 84 um wide. In run place-3 the banks first
+stood at x = 700 and 1,445 um, which left a 39 um strip with a VDD strap and no VSS strap, and the power
+grid stopped with PDN-0179. Moving all four banks 45 um west keeps their gaps and the channel as they
+were.
 
 Regions
 -------
@@ -1052,22 +1070,22 @@ The regions are not fenced. They follow from the pins and macros, and the placer
 Keep-out
 --------
 
-The keep-out (x 2,298 to 2,448, y 1,380 to 1,530) has a hard placement blockage and routing blockages on
+The keep-out (x 2,210 to 2,360, y 1,325 to 1,475) has a hard placement blockage and routing blockages on
 Metal1 to Metal3. Metal4 and Metal5 signals and the TopMetal1 straps may cross it. No buffer of any net
 may be placed there.
 
 Pins
 ----
 
-===================================================  ===========================================
+===================================================  ===================================================
 Pins                                                 Edge
-===================================================  ===========================================
-shot_in_valid, shot_in_data[63:0], shot_in_ready     West, y 705 to 825, the mouth of the IB channel
-shot_out_valid, shot_out_data[63:0], shot_out_ready  East, y 685 to 845, far below the keep-out
-clk, rst_n                                           South, x 1,419 to 1,459 (gap of G2 and G3)
+===================================================  ===================================================
+shot_in_valid, shot_in_data[63:0], shot_in_ready     West, y 675.5 to 795.5, the mouth of the IB channel
+shot_out_valid, shot_out_data[63:0], shot_out_ready  East, y 655.5 to 815.5, far below the keep-out
+clk, rst_n                                           South, x 1,350 to 1,390 (gap of G2 and G3)
 ahb_*, hclk, hresetn                                 South, x 40 to 600
 scan_en, scan_mode, scan_in[8:0], scan_out[8:0]      South, x 40 to 600
-===================================================  ===========================================
+===================================================  ===================================================
 
 This puts 66 pins on each of the west and east edges and 110 on the south edge (108 of them in the
 560 um west part, a 5.2 um pitch). Pins on the west and east edges are on Metal3 and those on the south
@@ -1092,9 +1110,9 @@ corner, with propagated clocks and 5% on-chip variation.
 Clock trees
 -----------
 
-Each clock has one tree. The clk root is the south pin at x about 1,439 um, in the gap between G2 and
-G3, in the middle of the block. From there the tree runs north through that gap to the channel and
-through the gap between G0 and G1 to the north lanes. The hclk tree serves only the south-west corner.
+Each clock has one tree. The clk root is the south pin in the gap between G2 and G3 (x 1,352.6 um in
+place-3), near the middle of the block. From there the tree runs north through that gap to the channel
+and through the gap between G0 and G1 to the north lanes. The hclk tree serves only the south-west corner.
 
 Clock gates are instances of ``rhc_clock_gate`` (sg13g2_slgcp_1, with scan_en on its test enable). Every
 pipeline stage of every lane, and every other group of registers, has its own gate, and no gate drives
