@@ -401,12 +401,241 @@ module rhc_review_tb;
     finish_case();
   endtask
 
+  task automatic read_reg(bit [11:0] address, output bit [31:0] data);
+    bit error;
+    bus(1'b0, address, '0, data, error);
+    if (error) fail($sformatf("read of %h answered ERROR", address));
+  endtask
+
+  // Table read-back
+  // Every entry differs from every other in at least one bit that is set, so a read that takes in a
+  // second entry's word shows up in the pattern of one of the passes.
+  task automatic table_readback();
+    bit [31:0] word;
+    restart("table read-back");
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int i = 0; i < 32; i++) begin
+        case (pass)
+          0: word = 32'd1 << i;
+          1: word = ~(32'd1 << i);
+          default: word = {8'(i), 8'(~i), 8'(i * 37), 8'(i * 11 + 5)};
+        endcase
+        write_reg(Pwl + 12'(4 * i), word);
+      end
+      for (int i = 0; i < 32; i++) begin
+        read_reg(Pwl + 12'(4 * i), word);
+        if (word !== model.pwl[i]) fail($sformatf("PWL[%0d] pass %0d read %h, written %h", i, pass, word, model.pwl[i]));
+      end
+    end
+    finish_case();
+  endtask
+
+  // Product rounding in lane 2
+  // Each probe reads one cell of lane 2 (odd row, even column) through a class-0 weight chosen so that
+  // E x W lies within 8 of the rounding carry and the weight's second radix-4 digit is positive and
+  // takes bit 1 or bit 0 of E. A product one low changes the probe's dose by about 58.
+  int rounding_probes;
+
+  function automatic int carry_weight(longint energy, longint others);
+    for (int w = 1; w < 16384; w++) begin
+      bit [13:0] bits;
+      bits = 14'(w);
+      if (bits[3]) continue;
+      if (!(((bits[2] ^ bits[1]) & energy[1]) | (bits[2] & bits[1] & energy[0]))) continue;
+      if (((energy * w + 8192) & 16383) >= 8) continue;
+      if (((energy * w + 8192) >> 14) + ((others * w + 8192) >> 14) + 4 > 32767) continue;
+      return w;
+    end
+    return -1;
+  endfunction
+
+  task automatic rounding_carry(string name, int seed);
+    int unsigned state;
+    int planned_probes;
+    restart(name);
+    state = seed;
+    write_reg(DepScale, 4096);
+    run();
+    for (int i = 0; i < 120; i++) begin
+      state = state * 1103515245 + 12345;
+      send(64 * (2 + state[19:15] % 28) + state[14:9], 64 * (state[28:24] % 28) + state[8:3], 32 + state[25:20],
+           32 + state[31:26], 4000 + state[24:12]);
+    end
+    stop();
+    for (int i = 0; i < 32; i++) write_reg(Pwl + 12'(4 * i), 32'h8000_8000);
+
+    planned_probes = rounding_probes;
+    for (int attempt = 0; attempt < 400 && rounding_probes - planned_probes < 24; attempt++) begin
+      int column;
+      int row;
+      int bucket;
+      int w;
+      longint energy;
+      longint age;
+      longint others;
+      longint other_age;
+      state = state * 1103515245 + 12345;
+      column = 2 * (2 + state[20:16] % 14);
+      row = 2 * (state[27:24] % 14) + 1;
+      energy = model.cell_energy(column, row, age);
+      if (energy == 0) continue;
+      bucket = int'(age[10:7]);
+
+      // Class-0 neighbours in the same bucket take the same weight
+      others = 0;
+      for (int dy = 0; dy <= 1; dy++) begin
+        for (int dx = 0; dx <= 1; dx++) begin
+          longint e;
+          if (dx == 0 && dy == 0) continue;
+          e = model.cell_energy(column + dx, row + dy, other_age);
+          if (e != 0 && int'(other_age[10:7]) == bucket) others += e;
+        end
+      end
+      w = carry_weight(energy, others);
+      if (w < 0) continue;
+
+      for (int i = 0; i < 64; i++) if (model.weight[i] != 0) write_reg(Weight + 12'(4 * i), 0);
+      write_reg(Weight + 12'(4 * (4 * bucket)), w);
+      run();
+      send(64 * column + 32, 64 * row + 32, 0, 0, 60000, -1,
+           $sformatf("probe of (%0d, %0d), E %0d, W[%0d] = %0d", column, row, energy, 4 * bucket, w));
+      stop();
+      rounding_probes++;
+    end
+    if (rounding_probes - planned_probes < 24) fail($sformatf("only %0d carry probes found", rounding_probes - planned_probes));
+    finish_case();
+  endtask
+
+  // Random weights and shots in every lane
+  task automatic random_weights(string name, int seed, int shots);
+    int unsigned state;
+    restart(name);
+    state = seed;
+    write_reg(DepScale, 2000 + seed % 3000);
+    write_reg(SumShift, 3);
+    write_reg(TimeStep, 1 + seed % 3);
+    for (int i = 0; i < 64; i++) begin
+      state = state * 1103515245 + 12345;
+      write_reg(Weight + 12'(4 * i), state[29:16]);
+    end
+    for (int i = 0; i < 32; i++) begin
+      state = state * 1103515245 + 12345;
+      write_reg(Pwl + 12'(4 * i), {state[31:20], state[7:4], 16'h6000 + state[19:8]});
+    end
+    run();
+    for (int i = 0; i < shots; i++) begin
+      state = state * 1103515245 + 12345;
+      send(64 * (state[19:15] % 24) + state[14:9], 64 * (state[28:24] % 30) + state[8:3], state[25:20] * 2,
+           state[31:26] * 2, state[24:9], -1, $sformatf("shot %0d", i));
+    end
+    finish_case();
+  endtask
+
+  // Wrapping scrolls
+  // The recycle run goes from the old base's ring column to the new one's, so an old base on ring
+  // column 50 to 63 and a new base on 49 or 50 make a run that wraps past 63 and ends next to or on
+  // column 49. Between the scrolls the shots fill and read the columns on both sides of the base.
+  task automatic wrapping_scrolls(string name, int seed);
+    int unsigned state;
+    int base;
+    int target;
+    restart(name);
+    state = seed;
+    write_reg(DepScale, 3000);
+    write_reg(SumShift, 4);
+    for (int i = 0; i < 64; i++) write_reg(Weight + 12'(4 * i), 14'h2000 + 14'(i * 97));
+    for (int i = 0; i < 32; i++) write_reg(Pwl + 12'(4 * i), {16'hF000 + 16'(i * 301), 16'h7000 + 16'(i * 512)});
+    run();
+
+    base = 0;
+    for (int scroll = 0; scroll < 14; scroll++) begin
+      int old_ring;
+      int new_ring;
+      int next;
+      state = state * 1103515245 + 12345;
+
+      // Old base on ring column 50 .. 63, new base on 49 or 50 of the next turn
+      old_ring = 50 + state[19:16] % 14;
+      next = base + ((old_ring - base % 64 + 64) % 64);
+      if (next == base && scroll > 0) next += 64;
+      send(64 * (next + 45) + 32, 64 * (state[24:20] % 30) + 32, 64, 64, 20000, -1,
+           $sformatf("scroll from base %0d to %0d", base, next));
+      base = next;
+      for (int i = 0; i < 12; i++) begin
+        state = state * 1103515245 + 12345;
+        send(64 * (base + state[21:16] % 44) + state[14:9], 64 * (state[28:24] % 30) + state[8:3], 32 + state[25:20],
+             32 + state[31:26], 20000 + state[15:4]);
+      end
+
+      new_ring = 49 + state[1];
+      target = base + ((new_ring - old_ring + 64) % 64);
+      send(64 * (target + 45) + 32, 64 * (state[29:25] % 30) + 32, 64, 64, 20000, -1,
+           $sformatf("scroll from base %0d to %0d", base, target));
+      base = target;
+
+      // Reads of the columns on ring 49 and their neighbours that lie in reach
+      for (int column = base; column <= base + 45; column++) begin
+        if (column % 64 < 47 || column % 64 > 51) continue;
+        for (int row = 0; row < 30; row += 3) begin
+          send(64 * column + 24, 64 * row + 24, 16, 16, 30000, -1, $sformatf("read of (%0d, %0d), base %0d", column, row, base));
+        end
+      end
+      for (int i = 0; i < 12; i++) begin
+        state = state * 1103515245 + 12345;
+        send(64 * (base + state[21:16] % 44) + state[14:9], 64 * (state[28:24] % 30) + state[8:3], 32 + state[25:20],
+             32 + state[31:26], 20000 + state[15:4]);
+      end
+      if (base > 800) begin
+        stop();
+        write_reg(Stripe, 1);
+        run();
+        base = 0;
+      end
+    end
+    finish_case();
+  endtask
+
+  // Long scrolling run
+  // Steps of any size up to past the ring, with TIME_STEP 5, so that stamps and word times wrap
+  // modulo 4096 and columns retire while the grid scrolls.
+  task automatic long_scrolling(string name, int seed, int shots);
+    int unsigned state;
+    int base;
+    restart(name);
+    state = seed;
+    write_reg(DepScale, 3000);
+    write_reg(SumShift, 4);
+    write_reg(TimeStep, 5);
+    for (int i = 0; i < 64; i++) write_reg(Weight + 12'(4 * i), 14'h3000 + 14'(i * 53));
+    for (int i = 0; i < 32; i++) write_reg(Pwl + 12'(4 * i), {16'hF000 + 16'(i * 301), 16'h7000 + 16'(i * 512)});
+    run();
+
+    base = 0;
+    for (int i = 0; i < shots; i++) begin
+      int column;
+      state = state * 1103515245 + 12345;
+      if (state[31:28] == 0) column = base + 46 + state[22:16] % 80;
+      else if (state[31:28] < 4) column = base + 46 + state[18:16];
+      else column = base + state[21:16] % 46;
+      send(64 * column + state[14:9] / 2, 64 * (state[27:23] % 31) + state[8:3], 64, state[25:20], 15000 + state[15:4], -1,
+           $sformatf("shot %0d on column %0d, base %0d", i, column, base));
+      if (column >= base + 46) base = column - 45;
+      if (base > 800) begin
+        stop();
+        write_reg(Stripe, 1);
+        run();
+        base = 0;
+      end
+    end
+    finish_case();
+  endtask
+
   initial begin
     int planned;
     fork
       begin
-        #2_000_000;
-        abandon("watchdog: the run did not finish in 2 ms");
+        #10_000_000;
+        abandon("watchdog: the run did not finish in 10 ms");
       end
     join_none
 
@@ -422,7 +651,15 @@ module rhc_review_tb;
     bypass("bypass at c0y = 0", 0, 0);
     bypass("bypass at c0y = 31", 31, 0);
     clamp();
-    planned = 11;
+    table_readback();
+    rounding_carry("rounding carry in lane 2", 7);
+    rounding_carry("rounding carry in lane 2, second seed", 1234567);
+    random_weights("random weights", 99, 600);
+    random_weights("random weights, second seed", 4242, 600);
+    wrapping_scrolls("wrapping scrolls", 31);
+    wrapping_scrolls("wrapping scrolls, second seed", 2718);
+    long_scrolling("long scrolling run", 5, 4000);
+    planned = 19;
 
     case_name = "end";
     if (cases_done != planned) fail($sformatf("%0d of %0d cases ran", cases_done, planned));

@@ -39,7 +39,7 @@ if [ $status -eq 124 ]; then
     echo "review_cases: FAIL, the simulation timed out"
     exit 1
 fi
-summary='^review_tb: 11 cases, .* 0 errors$'
+summary='^review_tb: 19 cases, .* 0 errors$'
 if [ $status -ne 0 ] || grep -q '^CHECK FAILED' "$out/run.log" || ! grep -q "$summary" "$out/run.log"; then
     echo "review_cases: FAIL (simulator status $status, log $out/run.log)"
     exit 1
