@@ -1276,7 +1276,12 @@ The stall test under random backpressure also runs on the final netlist.
 The directed cases of the design review's rows 13 to 15 run outside the bench, with
 ``tests/review_cases/run.sh``. It builds the RTL with the reference model and its own testbench, which
 programs the tables through the bus, sends each case's shots, compares every output with the model and
-the listed shots with hand-computed doses, and ends with review_cases: PASS or FAIL.
+the listed shots with hand-computed doses, and ends with review_cases: PASS or FAIL. The same
+testbench holds the cases written for the mutants that the bench leaves alive: bus reads of the whole
+segment table with walking ones, walking zeros and distinct words, products in lane 2 within 8 of the
+rounding carry, and scrolls whose recycle run wraps past ring column 63 and ends at column 49, with a
+scrolling run long enough for the shot time to wrap. In all it runs 19 cases and about 7,100 shots
+against the model in about 80 s.
 
 Every run also watches the bus at the ports. A write to STRIPE, a setup register or a table that is
 answered OKAY although a shot was held (accepted and not yet delivered) across every clk edge of its
