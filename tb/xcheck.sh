@@ -14,7 +14,10 @@ mkdir -p $out
 prepare() {
     local files
     files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-    printf '(* blackbox *)\nmodule sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);\nendmodule\n' > $out/cell_ports.v
+    {
+        printf '(* blackbox *)\nmodule sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);\nendmodule\n'
+        printf '(* blackbox *)\nmodule sg13g2_mux4_1 (output X, input A0, input A1, input A2, input A3, input S0, input S1);\nendmodule\n'
+    } > $out/cell_ports.v
     yosys -q -l $out/yosys.log -p "read_verilog -lib -DFUNCTIONAL $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v; read_verilog -lib $out/cell_ports.v; read_slang $files --top rhc; hierarchy -top rhc; proc; opt_clean; write_verilog -noattr $out/rhc_rtl.v" || return 1
 }
 
