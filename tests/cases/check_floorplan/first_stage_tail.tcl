@@ -30,20 +30,38 @@ if {$moved eq ""} {
 }
 
 # Its chain, followed to the scan output
-set net [[[$next getInst] findITerm Q] getNet]
+# A Q net may feed data loads through buffers as well, so each step searches the net's buffer tree for the
+# next scan input or the scan output port.
 proc scan_out_port {net} {
     lsearch -inline -glob [lmap bterm [$net getBTerms] { $bterm getName }] scan_out*
 }
-for {set count 0} {[scan_out_port $net] eq "" && $count < 100000} {incr count} {
-    set loads [scan_loads $net]
-    if {[llength $loads]} {
-        set net [[[[lindex $loads 0] getInst] findITerm Q] getNet]
-    } else {
-        set buffer [lsearch -inline -regexp [lmap iterm [$net getITerms] {
-            expr {[$iterm isInputSignal] && [is_buffer [$iterm getInst]] ? [$iterm getInst] : [continue]}
-        }] .]
-        set net [[lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+proc next_in_chain {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[scan_out_port $net] ne ""} {
+            return [list port $net]
+        }
+        set loads [scan_loads $net]
+        if {[llength $loads]} {
+            return [list flop [[[[lindex $loads 0] getInst] findITerm Q] getNet]]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
     }
+    error "chain lost after [$net getName]"
+}
+set net [[[$next getInst] findITerm Q] getNet]
+for {set count 0} {$count < 100000} {incr count} {
+    lassign [next_in_chain $net] kind net
+    if {$kind eq "port"} break
 }
 set port [$block findBTerm [scan_out_port $net]]
 
