@@ -973,9 +973,11 @@ RTL this gives 44,015 cells at synthesis (the same 44,003 gates, 10 buffers and 
 buffers (7,884 design-rule buffers against 7,965) and ends at 0.837 mm2 against 0.851 mm2. The floorplan
 now also lets one tie cell serve up to eight pins.
 
-Release 1.1 (run XXX) ends with XXX placed cells without fill and XXX mm2 of standard cells. Sign-off's
-size check sets buffers and ties aside and counts 44,003 cells against 1.5 x 62,000 = 93,000 in
-release-1.
+Release 1.1's first layout (run route-8) ends with 43,292 placed cells without fill and 0.810 mm2 of
+standard cells, 27.6% and 16.5% below release-1. The flow adds 11,085 cells to synthesis's 32,207: 6,941
+design-rule buffers, 1,984 clock tree buffers and loads, 49 clock trim buffers, 793 setup and 573 hold
+buffers, 466 ties, 239 port buffers and 40 antenna diodes. Sign-off's size check sets buffers and ties
+aside and counts 32,207 cells against 1.5 x 62,000 = 93,000 (signoff-8), against 44,003 in release-1.
 
 Floorplan
 =========

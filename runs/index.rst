@@ -43,7 +43,7 @@ route-6    cda2f84  652ae98  ECO, extracted       +0.025  0       +0.032  0     
 signoff-5  cda2f84  652ae98  sign-off of route-6  -0.001  -0.001  +0.032  0     not run     52%
 eco-6      cda2f84  ad239ed  ECO, two rounds      +0.044  0       +0.032  0     0 (router)
 eco-7      cda2f84  00b0561  ECO, two rounds      +0.047  0       +0.032  0     0 (router)  52%
-signoff-6  cda2f84  00b0561  sign-off of eco-7    +0.047  0       +0.032  0     9,823 (chk) 52%
+signoff-6  cda2f84  00b0561  sign-off of eco-7    +0.047  0       +0.032  0     9,823 chk   52%
 eco-8      cda2f84  5076fb1  ECO, round 1 db      -0.005  -0.005  +0.032  0     0 (chk)     52%
 eco-9      cda2f84  5076fb1  ECO, two rounds      +0.047  0       +0.032  0     0 (chk)     52%
 route-7    cda2f84  5076fb1  routed, extracted    -0.075  -0.10   +0.018  0     0 (router)
@@ -51,6 +51,13 @@ route-7    cda2f84  5076fb1  ECO, two rounds      +0.047  0       +0.032  0     
 signoff-7  cda2f84  5076fb1  sign-off of route-7  +0.047  0       +0.032  0     0 (kit)     52%
 release-1  cda2f84  5076fb1  make signoff, PASS   +0.047  0       +0.032  0     0 (kit)     52%
 release-1  cda2f84  5076fb1  --release, PASS      +0.047  0       +0.032  0     0 (kit)     52%
+place-2    9c58696  231ff06  placement repair     -0.152  -3.1    n/a     n/a   n/a         0.784 mm2
+place-3    66944cd  a18d522  placement repair     -0.135  -3.3    n/a     n/a   n/a         0.697 mm2, 48.4%
+route-8    66944cd  a18d522  clock tree           -0.132  -0.57   +0.040  n/a   n/a         0.800 mm2
+route-8    66944cd  a18d522  global route         -0.060  -0.30   +0.053  0     n/a         0.810 mm2
+route-8    66944cd  a18d522  routed, extracted    -0.026  -0.14   +0.022  0     0 (router)
+route-8    66944cd  a18d522  ECO, extracted       +0.121  0       +0.048  0     0 (router)  0.810 mm2, 51.8%
+signoff-8  66944cd  a18d522  sign-off of route-8  +0.121  0       +0.048  0     0 (kit)     51.6%
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -80,3 +87,6 @@ Records:
   path, and its sign-off after the fix: SIGNOFF PASS.
 - release-1: ``make signoff`` of 1db2e41 from a clean clone, uninterrupted, and the ``--release`` run on its
   results; both SIGNOFF PASS. Release 1.0.
+- place-2: trial placement of the recovered lanes and tables on release 1.0's outline; place-3: the full
+  recovered RTL on release 1.1's outline of 2,360 x 1,475 um, with the synthesis script judged against ORFS's.
+- route-8: release 1.1's first layout, from place-3; signoff-8: its sign-off, open on clock slew at typical.

@@ -20,16 +20,73 @@ Release 1.0 is the design and flow of commit 1db2e41. The block is **signed off*
 once, uninterrupted, from a clean checkout of 1db2e41 in an empty environment (run release-1) and ended
 in SIGNOFF PASS with every project script passing, and `signoff run signoff/rhc.toml --release` on its
 results ended in SIGNOFF PASS with the release bars, the record check included (runs/release-1.rst).
-Later commits change only `runs/` (the records, and `runs/signoff.csv` as release-1 wrote it), this
-README and the figures in `doc/`.
+`runs/signoff.csv` is the one release-1 wrote. The commits after dfacee4 work toward release 1.1 (below).
 
-`signoff/pending` is empty. The flow repeats itself at a fixed thread count: release-1's databases equal
+Release 1.0's `signoff/pending` was empty; the rows it holds now are release 1.1's. The flow repeats itself at a fixed thread count: release-1's databases equal
 those of route-7 (runs/signoff-7.rst), the same design run from eafda13 before the Makefile fix of
 1db2e41.
 
-## RTL freeze
+### Rebuilding release 1.0
 
-RTL freeze is declared at commit 4f8f1c4. From there every RTL change needs a reason from a run's report
+Release 1.0 still builds from its commit. Its design meets the present limits; only its copy of the
+limits file is older, so take the present one into the checkout before the run:
+
+```
+git checkout 1db2e41
+git checkout main -- signoff/rhc.limits.toml
+make signoff NUM_CORES=8
+```
+
+## Release 1.1, in progress
+
+Release 1.1 recovers area at the same function, ports, schedule and targets, and fixes its own
+outline. Until it is signed off, release 1.0 above is the released design and the targets table below
+gives release-1's figures.
+
+The deposit, its bilinear shares and the scroll mask in the decode, the lanes' product, age and weight
+select, and the correction unit's table selects and full-scale dose were rebuilt (the specification's
+Size, Deposit schedule, Evaluation lane and Correction unit sections; the design review's rows 13 to 16).
+Synthesis now maps with our own copy of ORFS's area script without the wire-load model, which had left
+45,409 buffers in release 1.0's flat netlist, and tie cells are shared by up to eight pins of one register
+group or macro.
+
+RTL freeze for release 1.1 is declared at commit 66944cd, after the trial placements place-2 and place-3
+(runs/place-2.rst). From there every RTL change needs a reason from a run's report or a failing test. The
+outline is fixed at 2,360 x 1,475 um (1.6:1): place-3 held 0.697 mm2 of standard cells, which with the
+macros fill 48.4% of the core less the keep-out at placement, and release 1.0's growth of 14% from
+placement to the final layout puts the final at about 51.4% (the specification's Floorplan section).
+
+Release 1.0 against release 1.1 so far:
+
+| Figure | Release 1.0 | Release 1.1 | Runs |
+|---|---|---|---|
+| rhc_decode cells | 17,972 | 10,979 | unit_size (1.0 with its synthesis settings) |
+| rhc_lane cells, four lanes | 14,997 | 10,911 | unit_size |
+| rhc_correct cells | 10,345 | 6,381 | unit_size |
+| rhc_weights cells | 4,767 | 3,847 | unit_size |
+| All units, less buffers | 47,459 | 34,331 | unit_size |
+| Synthesized flat, less buffers and ties | 44,003 | 32,207 | release-1, route-8 |
+| Placed cells | 59,837 | 43,292 | release-1, route-8 |
+| Standard-cell area | 0.970 mm2 | 0.810 mm2 | release-1, route-8 |
+| Outline | 2,448 x 1,530 um | 2,360 x 1,475 um | |
+| Utilization, final layout | 52.5% | 51.8% | release-1, route-8 |
+| Power on the workload, typical | 69.14 mW | 65.54 mW | release-1, signoff-8 |
+| Setup, worst (func, slow) | +0.047 ns | +0.121 ns | release-1, signoff-8 |
+| Hold, worst (fast) | +0.032 ns | +0.048 ns | release-1, signoff-8 |
+| Register clock skew, slow / fast | 0.457 / 0.194 ns | 0.302 / 0.149 ns | integration notes of release-1, route-8 |
+| Earliest SRAM clock pin against the registers' mean, slow | -0.169 ns | -0.054 ns | release-1, route-8 |
+
+route-8 (runs/route-8.rst) is release 1.1's first layout. Its sign-off (signoff-8, without `--record`)
+passed 27 checks, DRC (0 markers), LVS, slack, electrical and crossings among them, and failed three: the
+clock slew at typical, where six register clock pins of the segment table reach 212.65 ps against 150
+(signoff/pending); IR drop, whose feed points were still release 1.0's (regenerated for the new die, it
+passes at 0.058%); and the record, since `runs/signoff.csv` is release-1's. Slack in signoff-8: setup
++0.121, +1.738 and +2.609 ns in func at slow, typ and fast, and +21.391 ns or more in shift; hold +0.199,
++0.111 and +0.048 ns at slow, typ and fast in both modes (+0.052 ns in shift at fast).
+
+## RTL freeze of release 1.0
+
+Release 1.0's RTL freeze was declared at commit 4f8f1c4. From there every RTL change needs a reason from a run's report
 or a failing test. At freeze the routed block (eco-2) held 0.949 mm2 of standard cells (57,924
 cells without fill) and 0.904 mm2 of macros, which fill 52% of the core less the keep-out on a 1.6:1 die
 of 2,448 x 1,530 um with 20 um margins. That is the frozen outline, and the layout is drawn on it from
@@ -43,7 +100,7 @@ Changes since freeze:
 | dd581c2 | The clamp selects among zero, the dose at full scale and the dose product at the end of the last stage | route-4: with the clamp ahead of the dose product, factor-to-output -0.116 ns at placement |
 | cda2f84 | `idle` in rhc_regs is a register, read by the access check and STATUS.IDLE | signoff-4: -0.147 ns from the output stage's pointer through idle and the access check to the weight table's clock-gate enables (+0.040 ns at placement in route-5, +3.868 ns from the register in route-6) |
 
-## Targets and results
+## Targets and results of release 1.0
 
 Figures are from release-1 (records in `runs/`, table in `runs/index.rst`) unless a row names another run.
 
@@ -87,12 +144,17 @@ stage to a routed, streamed block on the frozen outline, sign-off (release-1), a
 plain SDC read back alone, an abstract that leaves the keep-out free, and Liberty models within 10 ps of
 the routed block at their corner. The IR drop is fed as the chip feeds it.
 
-Open (none of them is a sign-off miss):
+Open in release 1.0 (none of them is a sign-off miss):
 
 - Mutant 27 (bit 6 of a recycle stamp in the live sweep, rtl/rhc_decode.sv) survives. It moves the
   retire age of a column from 3,072 to 3,008, where every word of the column is already older than
-  2,048 and reads as zero. An equivalence proof (tests/mutant27) proved 11 of its 12 assertions and did
-  not decide the one on the live flags within 50 minutes, so it is not proved. The script is not in CI.
+  2,048 and reads as zero. Its equivalence proof (tests/mutant27, on release 1.0's RTL) was run on both
+  engines that the requirements allow for a 64-bit sum, each with a 75-minute limit. abc pdr, with
+  traces on z3, proved 11 of the 12 assertions and left the one that carries the live flags open in
+  frame 11. smtbmc z3 proved nothing: its 20-step induction fails from states that cannot be reached
+  from reset, and its bounded check found no failure in the first seven cycles. So the mutant is not
+  proved equivalent. On both engines the proof finds the counterexample when the same bit is stuck at 1.
+  The script is not in CI.
 - The block holds about 60,000 placed cells against the plan's 31,000 to 33,000; the specification's
   Size section gives each unit and its reason. The size check passes (44,003 of 93,000 without buffers).
 - The SRAM clock pins are meant to be balanced to the registers' mean within 150 ps; in release-1 the
@@ -100,6 +162,25 @@ Open (none of them is a sign-off miss):
 - The stall paths into the decode counters keep little setup margin (+0.047 ns in release-1), because
   the counters take their enable into their carry chains.
 - rtl: one compare point of 18,837 (a decode stage bit) rests on 20,000 random cycles, not on a proof.
+
+Open in release 1.1:
+
+- Release 1.1 is not signed off. Its first layout (route-8) misses the clock slew limit at typical on
+  six register clock pins (212.65 ps against 150, signoff/pending), and the clean `make signoff` of its
+  final commit and the `--release` run have not run. The integration notes' clock, density, IR and power
+  figures and the hand-off views in them are still release-1's.
+- The block holds 43,292 placed cells against the plan's about 31,000. Synthesis gives 32,207 flip-flops,
+  clock gates and logic cells; the decode's ring, the lanes' product and scrub and the tables' flip-flops
+  keep four units over their plan (the specification's Size section). The flow adds 11,085 cells, of
+  which 6,941 are design-rule buffers, most of them for the Liberty's fanout limit of 8 on wide nets such
+  as the scan enable and the reset.
+- Mutants on release 1.1's RTL: the bench catches 26 of 30 (the floor is 85%). The directed review
+  cases kill survivors 6, 19 and 25 on copies of the RTL with each mutation. Survivor 25 is an inverter
+  used twice; with only its use in the wrapping case mutated, it survives the directed cases too, and is
+  argued unobservable (the column it changes holds no word newer than its last recycle), not proved.
+  Survivor 31 (a lane's read-data load enable stuck at 1) reloads the word the register already holds;
+  its equivalence check (tests/mutant31) passed its base case, and its induction step did not end within
+  30 minutes, so it is not proved. Neither proof script is in CI.
 
 ## Building and testing
 
@@ -109,7 +190,7 @@ in `$PDK_ROOT`. `build/` holds every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the four-state check, the flow through placement repair, the floorplan check and its bad case, and the early sign-off |
+| `make ci` | the test command: bench, coverage and mutants, the four-state check, the directed review cases, the flow through placement repair, the floorplan check and its two bad cases, and the early sign-off |
 | `make bench` | the bench on the RTL through signoff |
 | `tb/xcheck.sh selftest` | the four-state power-up check in Icarus, and the same run without resets, which must fail |
 | `make place` | synthesis through placement repair into `build/flow/` |
@@ -120,5 +201,9 @@ in `$PDK_ROOT`. `build/` holds every result and is never committed.
 | `make check-floorplan` | utilization, keep-out, pins, macros, channel rows, layers and chains of the placed design |
 | `make signoff` | the flow to GDS and the views, the views' and the integration scripts with their bad cases, the floorplan check on the placed and the final layout, the four-state, scan shift and TopMetal2 checks, then `signoff run signoff/rhc.toml --record` in full |
 | `flow/unit_size.sh` | cells of each unit from a hierarchical synthesis (specification, section Size) |
+| `tests/review_cases/run.sh` | the directed cases of the design review and of the bench's surviving mutants, against the model |
+| `tests/mutant27/run.sh`, `tests/mutant31/run.sh` | equivalence checks of two surviving mutants, each with its bad case |
+| `make -C flow cts-clocks` | clock insertion and skew after the tree stage, on placement estimates |
+| `make -C flow power-sources` | the IR-drop feed points of the final layout, for the `[power]` table of `signoff/rhc.toml` |
 
 `.ci/run` installs what is missing and calls `make ci`.
