@@ -56,6 +56,8 @@ outline is fixed at 2,360 x 1,475 um (1.6:1): place-3 held 0.697 mm2 of standard
 macros fill 48.4% of the core less the keep-out at placement, and release 1.0's growth of 14% from
 placement to the final layout puts the final at about 51.4% (the specification's Floorplan section).
 
+![Routed layout of release 1.1's first layout (run route-8)](runs/route-8-layout.png)
+
 Release 1.0 against release 1.1 so far:
 
 | Figure | Release 1.0 | Release 1.1 | Runs |
