@@ -58,6 +58,7 @@ route-8    66944cd  a18d522  global route         -0.060  -0.30   +0.053  0     
 route-8    66944cd  a18d522  routed, extracted    -0.026  -0.14   +0.022  0     0 (router)
 route-8    66944cd  a18d522  ECO, extracted       +0.121  0       +0.048  0     0 (router)  0.810 mm2, 51.8%
 signoff-8  66944cd  a18d522  sign-off of route-8  +0.121  0       +0.048  0     0 (kit)     51.6%
+eco-10     66944cd  (note)   ECO round 1, stop    -0.293  -1.6    -0.548  0     n/a
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -90,3 +91,4 @@ Records:
 - place-2: trial placement of the recovered lanes and tables on release 1.0's outline; place-3: the full
   recovered RTL on release 1.1's outline of 2,360 x 1,475 um, with the synthesis script judged against ORFS's.
 - route-8: release 1.1's first layout, from place-3; signoff-8: its sign-off, open on clock slew at typical.
+  eco-10, in the same record: long clock leaves split after routing, which broke setup and hold; stopped.

@@ -107,3 +107,21 @@ Electrical                     19 of 19                  19 of 19, worst SRAM ou
 The worst setup path at slow runs in the decode from the decode-stage register to the command register
 (+0.121 ns); the deposit stage on the shared multiplier, the worst at placement, closed in the flow. The
 record check fails as expected: runs/signoff.csv is release-1's, and this run did not record.
+
+eco-10: splitting long clock leaves after routing
+--------------------------------------------------
+
+One fix was tried on route-8's routed database, not committed: at the start of the ECO stage, every clock
+sink more than 200 um from its leaf driver went behind a new sg13g2_buf_8 at the sinks' centre, and the
+nets were routed again (200 splits, 967 nets rerouted, 400 of them clock nets). Extracted after the first
+round, the block was far worse than route-8::
+
+    TIMING slow setup: WNS -0.293 ns, TNS -1.585 ns, 15 failing endpoints
+    TIMING slow hold: WNS -0.548 ns, TNS -5.631 ns, 23 failing endpoints
+    TIMING fast hold: WNS -0.412 ns, TNS -8.176 ns, 48 failing endpoints
+    after round 1: setup -0.293 ns, pins over their slew or capacitance limits: 6
+
+The second round's repair did not recover setup, and the run was stopped. Moving 200 leaves by a buffer's
+delay after the tree was balanced and repaired undoes the balance, so the fix belongs in the tree stage,
+before hold and setup repair: leaves of gated groups limited in reach when the tree is built, or split
+and balanced there.
