@@ -183,6 +183,10 @@ Open in release 1.1:
   Survivor 31 (a lane's read-data load enable stuck at 1) reloads the word the register already holds;
   its equivalence check (tests/mutant31) passed its base case, and its induction step did not end within
   30 minutes, so it is not proved. Neither proof script is in CI.
+- rtl in signoff-8: 81 of 18,237 compare points rest on 20,000 random cycles, not on a proof (release-1:
+  1 of 18,837). They are the lanes' product registers, whose radix-4 Booth recoding the netlist
+  comparison did not prove against the RTL; 5,342 of 5,423 registers' next states are proved and 64
+  random runs found no difference.
 
 ## Building and testing
 
