@@ -106,7 +106,9 @@ Electrical                     19 of 19                  19 of 19, worst SRAM ou
 
 The worst setup path at slow runs in the decode from the decode-stage register to the command register
 (+0.121 ns); the deposit stage on the shared multiplier, the worst at placement, closed in the flow. The
-record check fails as expected: runs/signoff.csv is release-1's, and this run did not record.
+record check fails as expected: runs/signoff.csv is release-1's, and this run did not record. The rtl check
+passed, with 81 of 18,237 compare points resting on 20,000 random cycles rather than a proof (the lanes'
+product registers behind the radix-4 recoding), against one in release-1.
 
 eco-10: splitting long clock leaves after routing
 --------------------------------------------------
