@@ -71,7 +71,7 @@ Release 1.0 against release 1.1 so far:
 | Placed cells | 59,837 | 43,292 | release-1, route-8 |
 | Standard-cell area | 0.970 mm2 | 0.810 mm2 | release-1, route-8 |
 | Outline | 2,448 x 1,530 um | 2,360 x 1,475 um | |
-| Utilization, final layout | 52.5% | 51.8% | release-1, route-8 |
+| Utilization, final layout (floorplan check) | 52.5% | 51.8% | release-1, route-8 |
 | Power on the workload, typical | 69.14 mW | 65.54 mW | release-1, signoff-8 |
 | Setup, worst (func, slow) | +0.047 ns | +0.121 ns | release-1, signoff-8 |
 | Hold, worst (fast) | +0.032 ns | +0.048 ns | release-1, signoff-8 |
@@ -84,7 +84,7 @@ clock slew at typical, where six register clock pins of the segment table reach 
 (signoff/pending); IR drop, whose feed points were still release 1.0's (regenerated for the new die, it
 passes at 0.058%); and the record, since `runs/signoff.csv` is release-1's. Slack in signoff-8: setup
 +0.121, +1.738 and +2.609 ns in func at slow, typ and fast, and +21.391 ns or more in shift; hold +0.199,
-+0.111 and +0.048 ns at slow, typ and fast in both modes (+0.052 ns in shift at fast).
++0.111 and +0.048 ns at slow, typ and fast in func, and +0.199, +0.111 and +0.052 ns in shift.
 
 ## RTL freeze of release 1.0
 
@@ -92,7 +92,7 @@ Release 1.0's RTL freeze was declared at commit 4f8f1c4. From there every RTL ch
 or a failing test. At freeze the routed block (eco-2) held 0.949 mm2 of standard cells (57,924
 cells without fill) and 0.904 mm2 of macros, which fill 52% of the core less the keep-out on a 1.6:1 die
 of 2,448 x 1,530 um with 20 um margins. That is the frozen outline, and the layout is drawn on it from
-commit f752ab8 on. The locked limits hold it as a goal (die_area_um2 = 3,745,440).
+commit f752ab8 on. The locked limits now hold that die as a ceiling (die_area_um2 at most 3,745,440).
 
 Changes since freeze:
 
