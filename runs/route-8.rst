@@ -127,3 +127,10 @@ The second round's repair did not recover setup, and the run was stopped. Moving
 delay after the tree was balanced and repaired undoes the balance, so the fix belongs in the tree stage,
 before hold and setup repair: leaves of gated groups limited in reach when the tree is built, or split
 and balanced there.
+
+The same split in the tree stage (cts-11, not committed), ahead of the early-leaf trimming and repair on
+route-8's placement, split 197 leaves. The trimming can only delay early leaves, so the split ones set
+the pace: register skew after the tree rose from 0.219 to 0.413 ns at slow, the SRAM pins came up to
+0.308 ns after the registers' mean, and setup after the tree stage fell from -0.132 to -0.307 ns. A leaf
+has to be split without moving its arrival, for example by driving each part from the leaf's parent at
+the leaf's own level, or its registers kept together at placement.
