@@ -32,6 +32,119 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -distance_between_buffers $cts_buffer_distance \
     -apply_ndr none -repair_clock_nets
 split_clock_fanout
+
+# Long leaves
+# Below a clock gate the builder makes a small tree of its own, whose last buffers can reach registers that the
+# placer spread along their data over 500 um and more. In route-8, 100 leaf nets spanned more than 300 um (half
+# perimeter of their sinks), and the six register clock pins over the 150 ps slew limit at typical sat on two of
+# them: 212.65 ps on a leaf of 562 um whose wire the router took round an SRAM's pin strip, and 167.59 ps behind an
+# early-leaf buffer on one of 675 um. Such a leaf's sinks are cut at the widest gap along the longer side until each
+# group spans at most clock_leaf_span. The driver moves to the centre of the group nearest to it, and a copy of it,
+# fed from the same parent net, drives each other group from that group's centre. The leaf keeps its level, so its
+# arrival moves only by the wire that it no longer drives; an extra level below the leaf (cts-11) doubled the
+# register skew.
+proc leaf_groups {sinks limit} {
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] < 2 || $dx + $dy <= [um $limit]} {
+        return [list $sinks]
+    }
+    set index [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -integer -index $index $sinks]
+    set cut 0
+    set widest -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    concat [leaf_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] [leaf_groups [lrange $sorted $cut end] $limit]
+}
+
+proc group_centre {group} {
+    set n [llength $group]
+    list [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / $n}] \
+        [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / $n}]
+}
+
+proc place_centred {inst centre} {
+    set master [$inst getMaster]
+    lassign $centre x y
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+proc split_long_leaves {limit} {
+    global clock_max_fanout
+    set block [ord::get_db_block]
+    set split 0
+    set copies 0
+    set kept 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                    set leaf 0
+                }
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        if {!$leaf || $driver eq "" || [llength $sinks] < 2} continue
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set parent [[$inst findITerm A] getNet]
+        if {$parent eq "NULL"} continue
+        set groups [leaf_groups $sinks $limit]
+        if {[llength $groups] < 2} continue
+        set parent_loads [llength [lmap iterm [$parent getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+        if {$parent_loads + [llength $groups] - 1 > $clock_max_fanout} {
+            incr kept
+            puts "long leaf [$net getName] kept: its parent [$parent getName] has $parent_loads loads"
+            continue
+        }
+        incr split
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set nearest ""
+        foreach group $groups {
+            lassign [group_centre $group] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $group]
+            }
+        }
+        set own [lindex $nearest 1]
+        place_centred $inst [group_centre $own]
+        foreach group $groups {
+            if {$group eq $own} continue
+            incr copies
+            set copy [odb::dbInst_create $block [$inst getMaster] clkleaf_$copies]
+            place_centred $copy [group_centre $group]
+            set copy_net [odb::dbNet_create $block clkleaf_net_$copies]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect $parent
+            [$copy findITerm X] connect $copy_net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+        }
+    }
+    global_connect
+    puts "long clock leaves split: $split, with $copies copies of their drivers; kept for the parent's fanout: $kept"
+}
+split_long_leaves $clock_leaf_span
 estimate_parasitics -placement
 detailed_placement
 

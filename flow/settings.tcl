@@ -106,6 +106,8 @@ set gate_lead {0.3 0.6}
 # their own if they arrive more than the tolerance (ns) before the registers' mean.
 set sram_clock_reach 150
 set sram_clock_tolerance 0.05
+# Leaf nets whose sinks span more than this (um, half perimeter) are split at the leaf's own level.
+set clock_leaf_span 250
 # Leaf nets that arrive more than the threshold (ns) before the registers' mean get a buffer, in up to three rounds.
 set clock_trim_threshold 0.10
 set clock_trim_buffer sg13g2_buf_4
