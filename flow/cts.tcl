@@ -281,10 +281,18 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
             set arrival [mean [lmap pin $pins { clock_arrival $pin }]]
             if {$arrival >= $target - $threshold} continue
             incr inserted
-            incr trimmed
-            insert_buffer -buffer_cell $clock_trim_buffer -load_pins $pins -buffer_name clktrim_$trimmed \
-                -net_name clktrim_net_$trimmed
-            [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+            # The builder hangs a few registers on upper-level nets as well, which span the die: in the tree stage's
+            # first trial of the leaf split, one trim buffer drove three such registers over 600 um (199 ps of
+            # slew at typical). The pins are grouped as long leaves are, with a buffer at each group's centre.
+            set sinks [lmap pin $pins { list $pin {*}[pin_location $pin] }]
+            foreach group [leaf_groups $sinks $clock_leaf_span] {
+                incr trimmed
+                lassign [group_centre $group] x y
+                set group_pins [lmap sink $group { lindex $sink 0 }]
+                insert_buffer -buffer_cell $clock_trim_buffer -load_pins $group_pins -buffer_name clktrim_$trimmed \
+                    -net_name clktrim_net_$trimmed -location [list [microns $x] [microns $y]]
+                [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet] setSigType CLOCK
+            }
             puts [format "round %d: %d %s clock pins of %s at %+.3f ns from the mean of %s" $round [llength $pins] \
                 $kind $name [expr {$arrival - $target}] [get_name $clock]]
         }
