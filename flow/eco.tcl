@@ -65,8 +65,34 @@ report_corners 6_1_eco_before
 # routed nets, and the router then stops on a pin that no stored segment reaches (GRT-0703, route-6 after 44 buffers
 # of long runs were removed). Global route removes the long runs of repair buffers before its last repair.
 proc eco_round {round routed setup_margin} {
-    global drv_margin route_iterations antenna_rounds antenna_margin flow_dir
+    global drv_margin route_iterations antenna_rounds antenna_margin flow_dir sram_master sram_output_max_cap
     set block [ord::get_db_block]
+
+    # SRAM outputs
+    # Design-rule repair weighs a net's new buffering on placement estimates, so an SRAM output whose routed wire
+    # detoured through the macros' pin channels keeps its load: in the first trial of the clock leaf split
+    # (route-9), an input buffer's read-data net ended both rounds at 66.7 fF of the 64 fF limit, 216 um from the
+    # macro to its only load. An SRAM output over the limit less the design-rule margin on its extracted load
+    # gets a buffer at the pin that drives the old loads.
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] \
+        -filter "direction == output"] {
+        set net [get_nets -of_objects $pin]
+        if {$net eq ""} continue
+        set load 0.0
+        foreach scene [sta::scenes] {
+            set load [expr {max($load, [sta::Net_capacitance $net $scene max])}]
+        }
+        if {$load <= $sram_output_max_cap * 1e-12 * (1.0 - $drv_margin / 100.0)} continue
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        lassign [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] x y
+        incr count
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [microns $x] [microns $y]] \
+            -buffer_name eco${round}_sram_$count -net_name eco${round}_sram_net_$count
+        puts [format "round %d: %s drives %.1f fF, buffered at the pin" $round [get_full_name $pin] [expr {$load * 1e15}]]
+    }
+    puts "round $round: SRAM outputs buffered: $count"
+
     repair_design -slew_margin $drv_margin -cap_margin $drv_margin
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     # A small hold margin: each hold buffer costs a rerouted net.

@@ -80,6 +80,8 @@ set repair_corner slow
 set flow_max_slew 1.0
 set max_wire_length 500
 set drv_margin 20
+# The SRAM Liberty's max_capacitance on every output pin (pF)
+set sram_output_max_cap 0.064
 # Estimated wire capacitance follows sign-off's corners, which scale the extracted values by about 11 %.
 set corner_rc_scale {slow 1.12 fast 0.88}
 
