@@ -59,6 +59,16 @@ route-8    66944cd  a18d522  routed, extracted    -0.026  -0.14   +0.022  0     
 route-8    66944cd  a18d522  ECO, extracted       +0.121  0       +0.048  0     0 (router)  0.810 mm2, 51.8%
 signoff-8  66944cd  a18d522  sign-off of route-8  +0.121  0       +0.048  0     0 (kit)     51.6%
 eco-10     66944cd  (note)   ECO round 1, stop    -0.293  -1.6    -0.548  0     n/a
+route-9    66944cd  225c19e  clock tree           -0.019  -0.03   +0.040  n/a   n/a
+route-9    66944cd  225c19e  global route         -0.059  -0.29   +0.052  0     n/a
+route-9    66944cd  225c19e  routed, extracted    +0.042  0       -0.002  0     0 (router)
+route-9    66944cd  225c19e  ECO, extracted       +0.173  0       +0.047  0     0 (router)
+cts-12     66944cd  5e37ee0  clock tree           -0.129  -0.71   +0.048  n/a   n/a
+eco-11     66944cd  44c25fd  sign-off of ECO      +0.130  0       +0.047  0     0 (kit)     0.818 mm2, 51.8%
+release-2  66944cd  44c25fd  clock tree           -0.129  -0.71   +0.048  n/a   n/a         0.808 mm2
+release-2  66944cd  44c25fd  global route         -0.064  -0.26   +0.052  0     n/a         0.818 mm2
+release-2  66944cd  44c25fd  routed, extracted    +0.073  0       +0.027  0     0 (router)
+release-2  66944cd  44c25fd  sign-off             +0.128  0       +0.047  0     0 (kit)     0.818 mm2, 51.8%
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -92,3 +102,7 @@ Records:
   recovered RTL on release 1.1's outline of 2,360 x 1,475 um, with the synthesis script judged against ORFS's.
 - route-8: release 1.1's first layout, from place-3; signoff-8: its sign-off, open on clock slew at typical.
   eco-10, in the same record: long clock leaves split after routing, which broke setup and hold; stopped.
+- route-9: route-8's placement with long clock leaves split at their own level, routed; cts-12: early-leaf
+  buffers in groups; eco-11: SRAM outputs buffered at the pin in the ECO stage, with its sign-off.
+- release-2: ``make signoff`` of 44c25fd from a clean clone, uninterrupted, and the ``--release`` run on its
+  results. Release 1.1.
