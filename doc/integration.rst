@@ -8,10 +8,9 @@ shots from the fracture decoder on its west edge and hands corrected shots to th
 its east edge, at one shot every four clk cycles. The fabric programs it through the AHB-Lite slave on its
 south edge. The ports are listed in the interface description, section Ports.
 
-The outline, keep-out and pin edges below are release 1.1's. The measured figures come from release-1,
-the ``make signoff`` of release 1.0 (commit 1db2e41) on release 1.0's outline of 2,448 x 1,530 um. They
-come from the project's scripts that it runs on the final layout (``make -C flow integration``) or from
-its sign-off, unless they name another run.
+Everything below is release 1.1's. The measured figures come from release-2, the ``make signoff`` of
+release 1.1: from the project's scripts that it runs on the final layout (``make -C flow integration``)
+or from its sign-off, unless they name another run.
 
 
 Clocks
@@ -28,18 +27,18 @@ earliest and the latest pin of a group.
 =======  =====  ==========  =====  ========  ========  =========  ========
 Corner   Clock  Sinks       Pins   Min (ns)  Max (ns)  Mean (ns)  Skew (ns)
 =======  =====  ==========  =====  ========  ========  =========  ========
-slow     clk    registers   5,473  1.614     2.070     1.859      0.457
-slow     clk    SRAMs       12     1.690     2.002     1.854      0.313
-slow     hclk   registers   93     0.375     0.387     0.380      0.012
-fast     clk    registers   5,473  0.737     0.931     0.846      0.194
-fast     clk    SRAMs       12     0.777     0.898     0.842      0.122
-fast     hclk   registers   93     0.167     0.177     0.172      0.010
+slow     clk    registers   5,290  1.661     2.002     1.781      0.341
+slow     clk    SRAMs       12     1.725     1.877     1.791      0.152
+slow     hclk   registers   93     0.394     0.583     0.430      0.190
+fast     clk    registers   5,290  0.750     0.950     0.804      0.200
+fast     clk    SRAMs       12     0.775     0.841     0.812      0.066
+fast     hclk   registers   93     0.188     0.301     0.206      0.113
 =======  =====  ==========  =====  ========  ========  =========  ========
 
-The chip's tree must allow for these delays at the block's clock ports. The SRAM clock pins are meant to
-be balanced to the registers' mean within 150 ps. At fast they are (the earliest 69 ps before it), but at
-slow the earliest arrives 169 ps before it, which the block's own timing includes and the chip need not
-correct. The port budgets count from the registers' mean arrival, and the hand-off SDC names a register
+The chip's tree must allow for these delays at the block's clock ports. The SRAM clock pins are balanced
+to the registers' mean within 150 ps: at slow they arrive from 56 ps before it to 96 ps after it, at fast
+from 29 ps before to 37 ps after. (Release 1.0's earliest SRAM pin arrived 169 ps before the mean at
+slow.) The port budgets count from the registers' mean arrival, and the hand-off SDC names a register
 clock pin at that mean as its reference.
 
 
@@ -82,11 +81,11 @@ The supply nets are VDD and VSS. The block's supply pins are its vertical TopMet
 is left free for the chip's straps. The chip connects by crossing the TopMetal1 straps with horizontal
 TopMetal2 straps and a TopVia2 array at each crossing.
 
-Sign-off measured 69.1 mW at typical on the bench's workload (release-1; 30.1 mW of it in the macros
-and 19.2 mW in the clock network). The static IR drop, fed at the TopMetal1 crossings of TopMetal2 straps
+Sign-off measured 65.7 mW at typical on the bench's workload (release-2; 30.1 mW of it in the macros
+and 17.9 mW in the clock network). The static IR drop, fed at the TopMetal1 crossings of TopMetal2 straps
 every 200 um (a strap offset of 100 um from the die's south edge, which on route-5 put the densest cells
-midway between two straps), is 0.75 mV (0.06%) on VDD and 0.70 mV (0.06%) on VSS against a limit of 3%
-per rail (release-1). On route-5 almost all of the drop lay in the Metal1 rails and via stacks under the
+midway between two straps), is 0.55 mV (0.046%) on VDD and 0.70 mV (0.058%) on VSS against a limit of 3%
+per rail (release-2). On route-5 almost all of the drop lay in the Metal1 rails and via stacks under the
 densest cells, and the largest TopMetal1 segment current was 0.52 mA in a 4 um strap. The chip's share of
 the 3% is what the block leaves: its own drop from the pads down to the TopMetal2 straps over the block
 may take up to 2.9% on each rail, provided the straps cross the block at a pitch of 200 um or less.
@@ -103,12 +102,12 @@ drawn and filler shapes over the whole die (``flow/density.py`` on the final GDS
 =========  ==========  =======
 Layer      Area (um2)  Density
 =========  ==========  =======
-Metal1     922,293     24.6%
-Metal2     548,316     14.6%
-Metal3     695,483     18.6%
-Metal4     552,730     14.8%
-Metal5     670,957     17.9%
-TopMetal1  420,020     11.2%
+Metal1     851,935     24.5%
+Metal2     516,790     14.8%
+Metal3     656,763     18.9%
+Metal4     547,715     15.7%
+Metal5     640,095     18.4%
+TopMetal1  386,784     11.1%
 =========  ==========  =======
 
 
@@ -147,8 +146,8 @@ scan_in[8:0]            Chain inputs. Chains 0 to 7 are clocked by clk, chain 8 
 scan_out[8:0]           Chain outputs, from the last flip-flop of each chain.
 ======================  =====================================================================
 
-The eight clk chains hold 684 or 685 flip-flops each and the hclk chain 93, the whole fabric domain
-(release-1; the chains are stitched by placement). ``scan/shift_check.sh`` shifts a pattern through every chain of the
+The eight clk chains hold 661 or 662 flip-flops each and the hclk chain 93, the whole fabric domain
+(release-2; the chains are stitched by placement). ``scan/shift_check.sh`` shifts a pattern through every chain of the
 final netlist. The chains shift on the rising edge of their clock, and a pattern is
 applied with scan_mode at 1, scan_en at 1 for the shift and 0 for one capture edge. Shift constraints
 are in the shift mode's SDC (25 MHz on both clocks). The SRAM macros are not in the chains, and their BIST
@@ -187,7 +186,7 @@ loaded the fast model takes the slow clock-to-output delays and would hide hold 
 models are written without the driving cell and the port delays, so that the top's own drivers and
 budgets are not counted twice. ``write_timing_model`` leaves the SDC's derates out, so the setup and hold
 values are moved by the difference that the block's 5% derates make to each port's worst slack (up to
-0.27 ns for setup and 0.22 ns for hold at slow, 0.11 and 0.10 ns at fast, in release-1). Each model is checked against the
+0.26 ns for setup and 0.20 ns for hold at slow, 0.12 and 0.09 ns at fast, in release-2). Each model is checked against the
 routed block at its corner, port by port and edge by edge: setup and hold at the inputs and the early and
 late clock-to-output at the outputs must agree within 10 ps, at 20 fF of output load and with ideal input
 and clock edges. A model written with both corners loaded fails that check.

@@ -973,11 +973,32 @@ RTL this gives 44,015 cells at synthesis (the same 44,003 gates, 10 buffers and 
 buffers (7,884 design-rule buffers against 7,965) and ends at 0.837 mm2 against 0.851 mm2. The floorplan
 now also lets one tie cell serve up to eight pins.
 
-Release 1.1's first layout (run route-8) ends with 43,292 placed cells without fill and 0.810 mm2 of
-standard cells, 27.6% and 16.5% below release-1. The flow adds 11,085 cells to synthesis's 32,207: 6,941
-design-rule buffers, 1,984 clock tree buffers and loads, 49 clock trim buffers, 793 setup and 573 hold
-buffers, 466 ties, 239 port buffers and 40 antenna diodes. Sign-off's size check sets buffers and ties
-aside and counts 32,207 cells against 1.5 x 62,000 = 93,000 (signoff-8), against 44,003 in release-1.
+Release 1.1's final layout (run release-2) holds 43,470 placed cells without fill and 0.818 mm2 of
+standard cells, 27.4% and 15.7% below release-1. The flow adds 11,263 cells to synthesis's 32,207:
+
+===============================  ==========  ==========
+Cells, final layout              release-1   release-2
+===============================  ==========  ==========
+Flip-flops, gates and logic      44,003      32,207
+Ties                             3,733       466
+Port buffers                     239         239
+Design-rule buffers              8,043       6,943
+Setup buffers                    840         761
+Clock tree buffers and loads     2,013       2,162
+Clock trim buffers               0           62
+SRAM output buffers              0           9
+Hold buffers                     919         578
+Antenna diodes                   47          43
+Placed cells                     59,837      43,470
+Standard-cell area (mm2)         0.970       0.818
+===============================  ==========  ==========
+
+Of the clock tree's cells, 178 are copies of the buffers of long leaves (see Clock trees). The SRAM
+output buffers are the ECO stage's, one at each SRAM output pin whose routed load came within 20% of the
+macro's 64 fF limit, since design-rule repair weighs a new buffering on placement estimates and keeps a
+wire that the router took round the macros' pin channels. Sign-off's size
+check sets buffers and ties aside and counts 32,207 cells against 1.5 x 62,000 = 93,000 (release-2),
+against 44,003 in release-1. Release 1.1's first layout, route-8, ended with 43,292 placed cells.
 
 Floorplan
 =========
@@ -1014,7 +1035,9 @@ count, not a size to fill.
 Release 1.0 was laid out on 2,448 x 1,530 um, sized by the same equation from the routed area of run
 eco-2 (0.949 mm2). In release-1 its 0.970 mm2 of routed standard cells and the macros filled 52.5% of
 that core less the keep-out (floorplan check on the final layout). Release 1.1's die is 3.481 mm2, 7%
-smaller than release 1.0's 3.745 mm2.
+smaller than release 1.0's 3.745 mm2. In release-2 the final layout's 0.818 mm2 of standard cells and the
+macros fill 52.1% of its core less the keep-out (floorplan check on the final layout), against the
+estimate of 51.4%.
 
 Macros
 ------
@@ -1123,8 +1146,22 @@ keeps the gate's lead over its registers at 0.3 to 0.6 ns. sg13g2_slgcp_1 has a 
 and driving 64 registers directly would stretch its lead to about 1.3 ns. Table and configuration
 registers have gates of their own, enabled by their writes.
 
-The macros' clock pins are balanced to the mean of the registers within 150 ps. No useful skew is used in
-the first pass.
+The macros' clock pins are balanced to the mean of the registers within 150 ps. The tree builder puts
+macros on a tree of its own and matches it to the registers' tree only coarsely, so the flow takes the
+SRAM clock pins off their net before the tree is built and hangs each SRAM on the free-running register
+leaf near its pins whose registers arrive closest to the mean. No useful skew is used.
+
+The tree is built with leaf clusters of at most 8 sinks (the Liberty's fanout limit) and 60 um across.
+Below a clock gate the builder makes a small tree whose last buffers can still reach registers that the
+placer spread along their data, such as the segment table's groups, whose bits sit beside the table's
+read selects across 500 um and more. In route-8, 100 leaf nets spanned more than 300 um (half perimeter
+of their sinks), and six register clock pins on two of them reached 212.65 ps of slew at typical against
+150 ps. The flow therefore cuts the sinks of a leaf that spans more than 250 um at the widest gap along
+its longer side until each group spans at most 250 um, moves the leaf's buffer to the centre of the group
+nearest to it, and drives each other group from a copy of the buffer that hangs on the same parent net.
+The leaf keeps its level, so its arrival moves only by the wire that it no longer drives. A leaf whose
+parent net would pass the fanout limit is left as it is. Leaf nets that still arrive more than 0.10 ns
+before the registers' mean, and SRAM pins more than 0.05 ns before it, get a buffer of their own.
 
 Port budgets
 ------------
@@ -1202,10 +1239,10 @@ ring is 5 um per net with 2 um spacing and a 4.5 um offset from the core, 16.5 u
 20 um margin. Nothing is drawn on TopMetal2, which the chip uses for its own straps. The chip's
 TopMetal2 straps reach the block through TopVia2 where they cross the block's TopMetal1 straps.
 
-The block was estimated at 80 to 110 mW at typical, about 92 mA at 1.2 V, and sign-off measured 69.1 mW on
-the bench's workload (release-1). The static IR-drop limit is 3% per rail (36 mV). Fed at the crossings
-of chip TopMetal2 straps every 200 um, the block drops 0.75 mV (0.06%) on VDD and 0.70 mV on VSS
-(release-1), so most of the
+The block was estimated at 80 to 110 mW at typical, about 92 mA at 1.2 V, and sign-off measured 65.74 mW
+on the bench's workload (release-2; release-1: 69.1 mW). The static IR-drop limit is 3% per rail (36 mV).
+Fed at the crossings of chip TopMetal2 straps every 200 um, the block drops 0.55 mV (0.046%) on VDD and
+0.70 mV (0.058%) on VSS (release-2), so most of the
 budget is left for the chip's own grid, as the integration notes state.
 
 
@@ -1218,7 +1255,7 @@ order.
 =========  ========  =======================================================================
 Chains     Clock     Contents
 =========  ========  =======================================================================
-0 to 7     clk       Every core flip-flop, 684 or 685 each (5,473 in all, release-1)
+0 to 7     clk       Every core flip-flop, 661 or 662 each (5,290 in all, release-2)
 8          hclk      Every fabric flip-flop (the AHB-Lite slave and its synchronizers, 93)
 =========  ========  =======================================================================
 
