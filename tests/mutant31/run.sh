@@ -1,14 +1,19 @@
 #!/bin/bash
 # Equivalence of rhc_lane with mutant 31 (fetch_read stuck at 1), and the same proof on fetch_read stuck at 0,
 # which must fail
-#   tests/mutant31/run.sh [mutant31] [stuck_at_zero]    (WORK=DIR for the proof folders, default build/mutant31)
+#   tests/mutant31/run.sh [pdr] [mutant31] [stuck_at_zero]    (WORK=DIR for the proof folders, default build/mutant31)
+# By default the proof is smtbmc z3 by induction (30 minutes) and the bad case a bounded check that must end in a
+# counterexample at the ports; with pdr both run on abc pdr with the strengthening (90 minutes for the proof),
+# and the bad case must end in a counterexample at any of the miter's assertions.
 set -euo pipefail
 
 cases=""
+engine=z3
 for word in "$@"; do
     case $word in
         mutant31|stuck_at_zero) cases="$cases $word" ;;
-        *) echo "usage: $0 [mutant31] [stuck_at_zero]" >&2; exit 2 ;;
+        pdr) engine=pdr ;;
+        *) echo "usage: $0 [pdr] [mutant31] [stuck_at_zero]" >&2; exit 2 ;;
     esac
 done
 cases=${cases:-mutant31 stuck_at_zero}
@@ -68,8 +73,9 @@ if [[ " $cases " == *" mutant31 "* ]]; then
     dir=$work/mutant31
     prepare "$dir"
     lane_mutant "$dir" 1
-    log=mutant31_prove/logfile.txt
-    if (cd "$dir" && sby -f mutant31.sby prove > sby.log 2>&1) && grep -q 'DONE (PASS' "$dir/$log"; then
+    task=$([ $engine = pdr ] && echo pdr || echo prove)
+    log=mutant31_$task/logfile.txt
+    if (cd "$dir" && sby -f mutant31.sby $task > sby.log 2>&1) && grep -q 'DONE (PASS' "$dir/$log"; then
         echo "PASS: mutant 31 is equivalent: $(grep -m1 'DONE' "$dir/$log")"
     else
         echo "FAIL: mutant 31 was not proved: $(grep -m1 'DONE' "$dir/$log" || tail -1 "$dir/sby.log")"
@@ -83,18 +89,24 @@ if [[ " $cases " == *" stuck_at_zero "* ]]; then
     dir=$work/stuck_at_zero
     prepare "$dir"
     lane_mutant "$dir" 0
-    log=mutant31_bmc/logfile.txt
+    task=$([ $engine = pdr ] && echo pdr || echo bmc)
+    log=mutant31_$task/logfile.txt
     first=$(grep -n 'assert (acc\[0\] == acc\[1\]);' "$here/miter.sv" | cut -d: -f1)
     last=$(grep -n 'assert (u_original.port_b_wdata == u_mutant.port_b_wdata);' "$here/miter.sv" | cut -d: -f1)
-    if (cd "$dir" && sby -f mutant31.sby bmc > sby.log 2>&1); then
+    if (cd "$dir" && sby -f mutant31.sby $task > sby.log 2>&1); then
         echo "FAIL: the stuck-at-0 mutant passed the bounded check, so the miter sees nothing"
         status=1
     else
         failed=$(grep -m1 -o 'failed assertion .* at miter.sv:[0-9]*' "$dir/$log" | sed 's/.*miter.sv://' || true)
+        # On pdr the proof's own strengthening assertions are read too, and the first to fail may be one of them
+        if [ $engine = pdr ]; then
+            first=1
+            last=$(wc -l < "$here/miter.sv")
+        fi
         if grep -q 'DONE (FAIL' "$dir/$log" && [ -n "$failed" ] && [ "$failed" -ge "$first" ] && [ "$failed" -le "$last" ]; then
-            echo "PASS: the stuck-at-0 mutant fails at the ports: $(grep -m1 'failed assertion' "$dir/$log" | sed 's/.*summary: *//')"
+            echo "PASS: the stuck-at-0 mutant fails ($task): $(grep -m1 'failed assertion' "$dir/$log" | sed 's/.*summary: *//')"
         else
-            echo "FAIL: the stuck-at-0 check did not end in a counterexample at the ports: $(grep -m1 'DONE' "$dir/$log" || tail -1 "$dir/sby.log")"
+            echo "FAIL: the stuck-at-0 check did not end in a counterexample ($task): $(grep -m1 'DONE' "$dir/$log" || tail -1 "$dir/sby.log")"
             status=1
         fi
     fi
