@@ -19,8 +19,8 @@ two requests meet), the integration notes with the hand-off views, and the desig
 Release 1.1 is the design and flow of commit 44c25fd. The block is **signed off**: `make signoff` ran
 once, uninterrupted, from a clean checkout of 44c25fd in an empty environment (run release-2) and ended
 in SIGNOFF PASS with every project script passing, and `signoff run signoff/rhc.toml --release` on its
-results ended in SIGNOFF PASS with the release bars, the record check included (runs/release-2.rst). `runs/signoff.csv` is the one release-2 wrote, and
-`signoff/pending` is empty.
+results ended in SIGNOFF PASS with the release bars, the record check included (runs/release-2.rst).
+`runs/signoff.csv` is the one release-2 wrote, and `signoff/pending` is empty.
 
 Release 1.1 recovers area at release 1.0's function, ports, schedule and targets, on an outline of its
 own. The deposit, its bilinear shares and the scroll mask in the decode, the lanes' product, age and
@@ -179,8 +179,8 @@ Open (none of them is a sign-off miss; `signoff/pending` is empty):
   recoding) rest on 64 random runs of 20,000 cycles, not on a proof (release-1: one).
 - The flow is not bit-for-bit repeatable from the tree stage on: two runs from the same placement
   mirrored one cell more or less (runs/route-9.rst), so a rebuild of 44c25fd differs in detail from
-  release-2, and its figures differ within the record check's tolerance at best. Release 1.0's flow
-  repeated itself.
+  release-2; whether a rebuild's figures stay within the record check's tolerance has not been run.
+  Release 1.0's flow repeated itself.
 - Nine scan-enable pins of the segment table, behind one fanout buffer, end over the flow's own slew
   target of 1.0 ns (1.040 ns at slow on the flow's extraction of release-2's final layout; 1.19 ns in
   eco-11), and the ECO stage's second round did not mend them. The Liberty's and the SDC's limits, which
