@@ -59,7 +59,7 @@ gives a layout that differs in detail from release-2's. Release 1.0's flow repea
 | Synthesized flat, less buffers and ties | 44,003 | 32,207 | release-1, release-2 |
 | Placed cells | 59,837 | 43,470 | release-1, release-2 |
 | Standard-cell area | 0.970 mm2 | 0.818 mm2 | release-1, release-2 |
-| Outline | 2,448 x 1,530 um (3.745 mm2) | 2,360 x 1,475 um (3.481 mm2) | |
+| Outline | 2,448 x 1,530 um (3.745 mm2) | 2,360 x 1,475 um (3.481 mm2) | release-1, release-2 |
 | Utilization, final layout (floorplan check) | 52.5% | 52.1% | release-1, release-2 |
 | Power on the workload, typical | 69.14 mW | 65.74 mW | release-1, release-2 |
 | Setup, worst (func, slow) | +0.047 ns | +0.128 ns | release-1, release-2 |
