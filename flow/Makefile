@@ -46,9 +46,10 @@ $(RESULTS)/1_synth.odb: config.mk synth.tcl abc.script $(VERILOG_FILES)
 # Each stage reads the previous database and writes its own
 define stage
 $(1): $(RESULTS)/$($(1)_odb)
-$(RESULTS)/$($(1)_odb): $(2) $(1).tcl common.tcl $(SETTINGS) $(ROOT)/constraints/rhc_func.sdc
+$(RESULTS)/$($(1)_odb): $(2) $(1).tcl common.tcl spef.tcl $(SETTINGS) $(ROOT)/constraints/rhc_func.sdc
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(OPENROAD) $(CURDIR)/$(1).tcl 2>&1 | tee $(LOGS)/$(basename $($(1)_odb)).log; test $$$${PIPESTATUS[0]} -eq 0
+	STEP_STAGE=$(1) $(OPENROAD) $(CURDIR)/$(1).tcl 2>&1 | tee $(LOGS)/$(basename $($(1)_odb)).log; \
+	    test $$$${PIPESTATUS[0]} -eq 0
 endef
 SHELL := /bin/bash
 $(eval $(call stage,floorplan,$(RESULTS)/1_synth.odb))
@@ -64,16 +65,17 @@ $(eval $(call stage,eco,$(RESULTS)/$(route_odb) $(RESULTS)/5_2_route_slow.spef s
 $(eval $(call stage,final,$(RESULTS)/$(FINAL_INPUT)))
 
 # Parasitics of the routed design at each corner, for the ECO
-$(RESULTS)/5_2_route_slow.spef $(RESULTS)/5_2_route_fast.spef &: $(RESULTS)/$(route_odb) extract.tcl $(SETTINGS)
+$(RESULTS)/5_2_route_slow.spef $(RESULTS)/5_2_route_fast.spef &: $(RESULTS)/$(route_odb) extract.tcl spef.tcl $(SETTINGS)
 	@mkdir -p $(LOGS)
 	ODB=$< $(OPENROAD) $(CURDIR)/extract.tcl 2>&1 | tee $(LOGS)/5_2_route_extract.log; test $${PIPESTATUS[0]} -eq 0
 
 # The stream merges the routed DEF with the cells' and macros' GDS
 gds: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/$(final_odb)
+$(RESULTS)/6_final.gds: $(RESULTS)/$(final_odb) gds_stamp.py
 	@mkdir -p $(LOGS)
 	rm -f $(RESULTS)/6_1_merged.gds
 	$(ORFS) do-gds
+	klayout -zz -r $(CURDIR)/gds_stamp.py -rd source=$(RESULTS)/6_1_merged.gds -rd target=$@
 
 # Hand-off views: GDS, abstract LEF, Liberty at the slow and fast corners, the scan-inserted netlist, SPEF for each
 # corner, stand-alone constraints of both modes and the pin placement. Each timing view is written in a session of

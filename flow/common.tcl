@@ -1,6 +1,7 @@
 # Shared set-up of every stage: settings, libraries, corners, constraints
 
 source $::env(SETTINGS)
+source [file dirname [info script]]/spef.tcl
 
 proc um {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -93,6 +94,18 @@ proc set_routing {} {
 
 proc save_stage {odb} {
     write_db $::env(RESULTS)/$odb
+    dump_step saved
+}
+
+# With STEP_DUMP set to a folder, each stage writes a DEF after each of its steps, numbered in order, so that two runs
+# can be compared step by step (tests/compare_runs.sh)
+set ::step_count 0
+proc dump_step {name} {
+    if {![info exists ::env(STEP_DUMP)] || $::env(STEP_DUMP) eq ""} return
+    file mkdir $::env(STEP_DUMP)
+    incr ::step_count
+    set stage [expr {[info exists ::env(STEP_STAGE)] ? $::env(STEP_STAGE) : "stage"}]
+    write_def [format "%s/%s_%02d_%s.def" $::env(STEP_DUMP) $stage $::step_count $name]
 }
 
 proc report_stage {name} {
@@ -100,10 +113,28 @@ proc report_stage {name} {
     report_design_area
     report_worst_slack -max -digits 3
     report_tns -digits 3
+    report_flow_targets $name
     tee -file $file {report_design_area}
     tee -append -file $file {report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3}
     tee -append -file $file {report_worst_slack -max -digits 3}
     tee -append -file $file {report_tns -digits 3}
+}
+
+# Pins over the flow's own targets (slew flow_max_slew, Liberty's capacitance limits and the SDC's fanout limit),
+# on the stage's parasitics at every corner: each is printed in the log and in the stage's report
+proc report_flow_targets {name} {
+    set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+        [sta::max_fanout_violation_count]]
+    set line [format "FLOW TARGETS %s: %d pins over slew, %d over capacitance, %d over fanout" $name {*}$counts]
+    puts $line
+    set file $::env(REPORTS)/${name}_targets.rpt
+    set out [open $file w]
+    puts $out $line
+    close $out
+    if {[tcl::mathop::+ {*}$counts]} {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+        report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >> $file
+    }
 }
 
 # Test controls are freed for repair, so that repair builds the scan_en and scan_mode trees and sees the chains'

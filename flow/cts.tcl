@@ -31,7 +31,9 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
     -apply_ndr none -repair_clock_nets
+dump_step builder
 split_clock_fanout
+dump_step fanout_split
 
 # Long leaves
 # Below a clock gate the builder makes a small tree of its own, whose last buffers can reach registers that the
@@ -147,6 +149,7 @@ proc split_long_leaves {limit} {
 split_long_leaves $clock_leaf_span
 estimate_parasitics -placement
 detailed_placement
+dump_step long_leaves
 
 # Constraints again, now against the built tree
 # Port budgets count from the registers' mean arrival, which exists only now.
@@ -264,6 +267,7 @@ foreach entry $sram_clocks {
         [$inst getName] [get_name $net] $distance $offset]
 }
 estimate_parasitics -placement
+dump_step sram_pins
 
 # Early leaves
 # Registers on a leaf net that arrives more than clock_trim_threshold before its clock's mean get a buffer between
@@ -302,6 +306,7 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
 }
 puts "clock buffers added ahead of early registers and SRAMs: $trimmed"
 detailed_placement
+dump_step early_leaves
 
 # Port budgets follow the registers' mean again
 read_sdc $sdc_file
@@ -314,12 +319,16 @@ report_worst_slack -min -digits 3
 # Repair at both corners
 repair_drv
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+dump_step repair_setup
 remove_buffer_chains
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin -skip_buffering -skip_last_gasp
+dump_step repair_setup2
 repair_hold
 detailed_placement
+dump_step repair_hold
 optimize_mirroring
+dump_step mirroring
 check_placement -verbose
 
 # Sign-off constraints for the reports

@@ -147,6 +147,7 @@ proc eco_round {round routed setup_margin} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    dump_step round${round}_placed
     check_placement -verbose
     report_corners 6_1_eco_round${round}_repaired
 
@@ -204,6 +205,7 @@ proc eco_round {round routed setup_margin} {
     if {![design_is_routed]} {
         error "nets left unrouted"
     }
+    dump_step round${round}_routed
 
     # Parasitics of the patched block, extracted in a session of its own. extract_parasitics drops the router's
     # patches from the database it runs on, and eco-7's layout then failed sign-off's routing check with 9,813

@@ -18,10 +18,10 @@ write_sdc $base.sdc
 # Timing on extracted parasitics, scaled for each corner as sign-off scales them
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $base.spef
+write_spef_stable $base.spef
 dict for {corner scale} $corner_rc_scale {
     adjust_rc -cc_factor $scale -gndc_factor $scale
-    write_spef ${base}_$corner.spef
+    write_spef_stable ${base}_$corner.spef
     read_spef -corner $corner ${base}_$corner.spef
 }
 report_stage 6_final

@@ -18,6 +18,7 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $cong
 }
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
+dump_step global_route
 
 # Repair against the routed parasitics
 free_test_controls
@@ -27,6 +28,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp
+dump_step repair_1
 
 # Setup repair strung 32 single rebuffer cells in series on one decode path, which then failed by 0.56 ns. Such long
 # runs are removed, their wires get repeaters from design-rule repair, and setup is repaired again. Removing every
@@ -43,9 +45,11 @@ repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
+dump_step repair_2
 
 # Antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
+dump_step antennas
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS)/5_1_antennas.rpt
 

@@ -8,6 +8,7 @@ if {![grt::have_routes]} {
 }
 set route_args [list -output_drc $::env(REPORTS)/5_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 detailed_route {*}$route_args
+dump_step detailed_route
 
 # Each antenna round reroutes only the nets it touched
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
@@ -20,4 +21,6 @@ if {![design_is_routed]} {
 }
 
 report_design_area
+estimate_parasitics -placement
+report_flow_targets 5_2_route
 save_stage 5_2_route.odb
