@@ -113,28 +113,44 @@ proc report_stage {name} {
     report_design_area
     report_worst_slack -max -digits 3
     report_tns -digits 3
-    report_flow_targets $name
     tee -file $file {report_design_area}
     tee -append -file $file {report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3}
     tee -append -file $file {report_worst_slack -max -digits 3}
     tee -append -file $file {report_tns -digits 3}
 }
 
-# Pins over the flow's own targets (slew flow_max_slew, Liberty's capacitance limits and the SDC's fanout limit),
-# on the stage's parasitics at every corner: each is printed in the log and in the stage's report
+# Pins over the flow's own targets (slew flow_max_slew, Liberty's capacitance limits and the SDC's fanout limit of
+# clock_max_fanout), on the stage's parasitics at every corner: each is printed in the log and the stage's report.
+# OpenSTA's fanout count crashed before placement, so fanout is counted here: loads of a net are its input pins and
+# output ports.
 proc report_flow_targets {name} {
-    set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-        [sta::max_fanout_violation_count]]
-    set line [format "FLOW TARGETS %s: %d pins over slew, %d over capacitance, %d over fanout" $name {*}$counts]
-    puts $line
+    global clock_max_fanout
+    set fanout {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+        incr loads [llength [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "OUTPUT" ? 1 : [continue]} }]]
+        if {$loads > $clock_max_fanout} {
+            lappend fanout "[$net getName]: $loads loads"
+        }
+    }
+    set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength $fanout]]
+    set line [format "FLOW TARGETS %s: %d pins over slew, %d over capacitance, %d nets over fanout" $name {*}$counts]
     set file $::env(REPORTS)/${name}_targets.rpt
     set out [open $file w]
     puts $out $line
     close $out
-    if {[tcl::mathop::+ {*}$counts]} {
-        report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
-        report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >> $file
+    if {[lindex $counts 0] + [lindex $counts 1]} {
+        report_check_types -max_slew -max_capacitance -violators -digits 3
+        report_check_types -max_slew -max_capacitance -violators -digits 3 >> $file
     }
+    set out [open $file a]
+    foreach entry $fanout {
+        puts "fanout over $clock_max_fanout: $entry"
+        puts $out "fanout over $clock_max_fanout: $entry"
+    }
+    close $out
+    puts $line
 }
 
 # Test controls are freed for repair, so that repair builds the scan_en and scan_mode trees and sees the chains'

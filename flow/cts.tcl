@@ -335,6 +335,7 @@ check_placement -verbose
 read_sdc $sdc_file
 estimate_parasitics -placement
 report_stage 4_1_cts
+report_flow_targets 4_1_cts
 report_corners 4_1_cts
 report_stall 4_1_cts
 report_clock_gates 4_1_cts

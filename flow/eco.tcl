@@ -242,4 +242,5 @@ report_design_area
 save_stage 6_1_eco.odb
 
 report_stage 6_1_eco
+report_flow_targets 6_1_eco
 report_corners 6_1_eco

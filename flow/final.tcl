@@ -25,6 +25,7 @@ dict for {corner scale} $corner_rc_scale {
     read_spef -corner $corner ${base}_$corner.spef
 }
 report_stage 6_final
+report_flow_targets 6_final
 report_corners 6_final
 report_stall 6_final
 report_clock_gates 6_final

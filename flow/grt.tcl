@@ -56,6 +56,7 @@ check_antennas -report_file $::env(REPORTS)/5_1_antennas.rpt
 read_sdc $sdc_file
 estimate_parasitics -global_routing
 report_stage 5_1_grt
+report_flow_targets 5_1_grt
 report_corners 5_1_grt
 report_stall 5_1_grt
 save_stage 5_1_grt.odb

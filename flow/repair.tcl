@@ -39,6 +39,7 @@ if {[file size $setup_report] > 0} {
 }
 
 report_stage 3_3_repair
+report_flow_targets 3_3_repair
 set file $::env(REPORTS)/3_3_repair_paths.rpt
 report_checks -corner $repair_corner -path_delay max -group_path_count 1 -digits 3 > $file
 report_worst_slack -max -digits 3 >> $file
