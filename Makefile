@@ -10,7 +10,7 @@ FLOW := $(MAKE) -C flow NUM_CORES=$(NUM_CORES)
 PLACED := build/flow/results/ihp-sg13g2/rhc/base/3_3_repair.odb
 OUT := build/signoff
 
-.PHONY: ci bench mutants place check-floorplan early views signoff clean
+.PHONY: ci bench mutants place check-floorplan early views checksums check-release signoff clean
 
 # Continuous integration
 ci:
@@ -37,10 +37,31 @@ early: place
 views:
 	$(FLOW) views
 
+# SHA-256 of every stage's database and of the hand-off views, so that two builds can be compared file by file, and
+# a rebuild of release 1.2 checked against the release's own sums
+FLOW_RESULTS := build/flow/results/ihp-sg13g2/rhc/base
+STAGE_FILES := 1_2_yosys.v 1_synth.odb 2_1_floorplan.odb 2_2_scan.odb 2_3_pdn.odb 3_1_place.odb 3_2_stitch.odb \
+    3_3_repair.odb 4_1_cts.odb 5_1_grt.odb 5_2_route.odb 5_2_route_slow.spef 5_2_route_fast.spef \
+    $(foreach r,1 2,6_1_eco_round$(r).odb 6_1_eco_round$(r)_slow.spef 6_1_eco_round$(r)_fast.spef) 6_1_eco.odb \
+    6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final_slow.spef 6_final_fast.spef 6_final.gds
+VIEW_FILES := rhc.gds rhc.lef rhc_slow.lib rhc_fast.lib rhc.v rhc_slow.spef rhc_fast.spef rhc_func.sdc rhc_shift.sdc \
+    rhc_pins.csv
+checksums: views
+	cd $(FLOW_RESULTS) && for f in $(STAGE_FILES); do if [ -e $$f ]; then sha256sum $$f; fi; done \
+	    > $(CURDIR)/build/flow/stages.sha256
+	cd build/flow/views && sha256sum $(VIEW_FILES) > $(CURDIR)/build/flow/views.sha256
+	cat build/flow/stages.sha256 build/flow/views.sha256
+
+SUMS ?= runs/release-1.2.sha256
+check-release: views
+	cd build/flow/views && sha256sum -c $(abspath $(SUMS))
+
 # Full sign-off: the flow to GDS and the hand-off views, the project's own checks, then signoff, which writes its
 # figures to runs/signoff.csv for the run's record
 signoff:
 	$(FLOW) gds views
+	$(MAKE) checksums
+	flow/compare_builds.sh selftest build/flow
 	$(FLOW) check-views check-views-bad
 	$(FLOW) integration check-integration-bad
 	$(FLOW) check

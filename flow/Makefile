@@ -16,8 +16,16 @@ export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp
 export NUM_CORES RESULTS LOGS REPORTS SETTINGS
 
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
-OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
+# Every step that writes a result runs on flow_threads threads (settings.tcl), whatever NUM_CORES says: optimize_mirroring
+# gave another result in a session on seven threads than on one. NUM_CORES sets only how many independent jobs and
+# checks run side by side.
+FLOW_THREADS := $(shell sed -n 's/^set flow_threads \([0-9][0-9]*\)$$/\1/p' $(SETTINGS))
+ifeq ($(FLOW_THREADS),)
+$(error settings.tcl sets no flow_threads)
+endif
+export FLOW_THREADS
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(FLOW_THREADS)
+OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 
 STAGES := floorplan scan pdn place stitch repair cts grt route eco final
 floorplan_odb := 2_1_floorplan.odb
@@ -46,7 +54,7 @@ $(RESULTS)/1_synth.odb: config.mk synth.tcl abc.script $(VERILOG_FILES)
 # Each stage reads the previous database and writes its own
 define stage
 $(1): $(RESULTS)/$($(1)_odb)
-$(RESULTS)/$($(1)_odb): $(2) $(1).tcl common.tcl spef.tcl $(SETTINGS) $(ROOT)/constraints/rhc_func.sdc
+$(RESULTS)/$($(1)_odb): $(2) $(1).tcl common.tcl spef.tcl mirror.tcl $(SETTINGS) $(ROOT)/constraints/rhc_func.sdc
 	@mkdir -p $(LOGS) $(REPORTS)
 	STEP_STAGE=$(1) $(OPENROAD) $(CURDIR)/$(1).tcl 2>&1 | tee $(LOGS)/$(basename $($(1)_odb)).log; \
 	    test $$$${PIPESTATUS[0]} -eq 0

@@ -1,7 +1,8 @@
 # Shared set-up of every stage: settings, libraries, corners, constraints
 
 source $::env(SETTINGS)
-source [file dirname [info script]]/spef.tcl
+set ::flow_dir [file dirname [file normalize [info script]]]
+source $::flow_dir/spef.tcl
 
 proc um {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -98,7 +99,7 @@ proc save_stage {odb} {
 }
 
 # With STEP_DUMP set to a folder, each stage writes a DEF after each of its steps, numbered in order, so that two runs
-# can be compared step by step (tests/compare_runs.sh)
+# can be compared step by step (flow/compare_builds.sh)
 set ::step_count 0
 proc dump_step {name} {
     if {![info exists ::env(STEP_DUMP)] || $::env(STEP_DUMP) eq ""} return
@@ -119,15 +120,55 @@ proc report_stage {name} {
     tee -append -file $file {report_tns -digits 3}
 }
 
+# Cell mirroring, repeatable
+# optimize_mirroring gave results that differed by a cell between two runs of the tree stage from one placement
+# database at one thread count (16,660 against 16,661 cells mirrored), and it follows the session's earlier
+# multithreaded work: from one DEF, six single-threaded sessions gave one result and four on seven threads another.
+# It therefore runs on one thread in a session of its own that reads only the database, and this session takes over
+# the orientations and places that it changed.
+proc mirror_cells {} {
+    set dir [file join $::env(RESULTS) mirror]
+    file mkdir $dir
+    set odb [file join $dir in.odb]
+    set changes [file join $dir changes.txt]
+    write_db $odb
+    exec -ignorestderr env ODB=$odb OUT=$changes openroad -no_init -exit -threads 1 \
+        [file join $::flow_dir mirror.tcl] > [file join $dir mirror.log] 2>@1
+    set block [ord::get_db_block]
+    set in [open $changes r]
+    set count 0
+    while {[gets $in line] >= 0} {
+        lassign $line name orient x y
+        set inst [$block findInst $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr count
+    }
+    close $in
+    file delete $odb
+    puts "cells mirrored on one thread: $count"
+}
+
 # Pins over the flow's own targets (slew flow_max_slew, Liberty's capacitance limits and the SDC's fanout limit of
 # clock_max_fanout), on the stage's parasitics at every corner: each is printed in the log and the stage's report.
 # OpenSTA's fanout count crashed before placement, so fanout is counted here: loads of a net are its input pins and
 # output ports.
-proc report_flow_targets {name} {
-    global clock_max_fanout
+# Before the tree is built (tree 0), clock nets are left out of the fanout count.
+proc report_flow_targets {name {tree 1}} {
+    global clock_max_fanout clock_gate_master
+    set clock_nets [dict create]
+    if {!$tree} {
+        set gates [get_cells -hierarchical -filter "ref_name == $clock_gate_master"]
+        foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects $gates -filter "name == CLK"]] {
+            set net [get_nets -of_objects $pin]
+            if {$net ne ""} {
+                dict set clock_nets [[sta::sta_to_db_net $net] getName] 1
+            }
+        }
+    }
     set fanout {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $clock_nets [$net getName]]} continue
         set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
         incr loads [llength [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "OUTPUT" ? 1 : [continue]} }]]
         if {$loads > $clock_max_fanout} {

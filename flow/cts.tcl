@@ -327,7 +327,7 @@ dump_step repair_setup2
 repair_hold
 detailed_placement
 dump_step repair_hold
-optimize_mirroring
+mirror_cells
 dump_step mirroring
 check_placement -verbose
 

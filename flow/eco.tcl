@@ -212,7 +212,7 @@ proc eco_round {round routed setup_margin} {
     # minimum-area markers; a second extraction in one session also read eco-7 0.29 ns worse than a fresh one.
     set patched $::env(RESULTS)/6_1_eco_round$round.odb
     write_db $patched
-    exec -ignorestderr env ODB=$patched openroad -no_init -exit -threads $::env(NUM_CORES) \
+    exec -ignorestderr env ODB=$patched openroad -no_init -exit -threads $::flow_threads \
         $flow_dir/extract.tcl >@ stdout
     read_parasitics 6_1_eco_round$round
     report_corners 6_1_eco_round$round

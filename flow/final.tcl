@@ -13,7 +13,7 @@ set base $::env(RESULTS)/6_final
 write_db $base.odb
 write_def $base.def
 write_verilog $base.v
-write_sdc $base.sdc
+write_sdc -no_timestamp $base.sdc
 
 # Timing on extracted parasitics, scaled for each corner as sign-off scales them
 define_process_corner -ext_model_index 0 X

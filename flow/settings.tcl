@@ -1,5 +1,8 @@
 # rhc flow settings, by stage (microns unless stated)
 
+# Threads of every step that writes a result, fixed so that a rebuild repeats the layout (read by flow/Makefile)
+set flow_threads 8
+
 # Libraries
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -86,6 +89,8 @@ set sram_output_max_cap 0.064
 set corner_rc_scale {slow 1.12 fast 0.88}
 
 # Clock tree
+# The design's clock gate cell (the specification's Clocking section), placed in the middle of its registers
+set clock_gate_master sg13g2_slgcp_1
 # Liberty's fanout limit of 8 binds leaf clusters; a clock gate leads its registers by 0.3 to 0.6 ns in the stall budget.
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
