@@ -976,28 +976,29 @@ now also lets one tie cell serve up to eight pins.
 Release 1.1's final layout (run release-2) holds 43,470 placed cells without fill and 0.818 mm2 of
 standard cells, 27.4% and 15.7% below release-1. The flow adds 11,263 cells to synthesis's 32,207:
 
-===============================  ==========  ==========
-Cells, final layout              release-1   release-2
-===============================  ==========  ==========
-Flip-flops, gates and logic      44,003      32,207
-Ties                             3,733       466
-Port buffers                     239         239
-Design-rule buffers              8,043       6,943
-Setup buffers                    840         761
-Clock tree buffers and loads     2,013       2,162
-Clock trim buffers               0           62
-SRAM output buffers              0           9
-Hold buffers                     919         578
-Antenna diodes                   47          43
-Placed cells                     59,837      43,470
-Standard-cell area (mm2)         0.970       0.818
-===============================  ==========  ==========
+===============================  ==========  ==========  ==========
+Cells, final layout              release-1   release-2   release-3
+===============================  ==========  ==========  ==========
+Flip-flops, gates and logic      44,003      32,207      32,207
+Ties                             3,733       466         466
+Port buffers                     239         239         239
+Design-rule buffers              8,043       6,943       6,935
+Setup buffers                    840         761         759
+Clock tree buffers and loads     2,013       2,162       2,172
+Clock trim buffers               0           62          106
+SRAM output buffers              0           9           6
+Hold buffers                     919         578         572
+Antenna diodes                   47          43          53
+Placed cells                     59,837      43,470      43,515
+Standard-cell area (mm2)         0.970       0.818       0.819
+===============================  ==========  ==========  ==========
 
-Of the clock tree's cells, 178 are copies of the buffers of long leaves (see Clock trees). The SRAM
+Of the clock tree's cells, 178 in release-2 and 182 in release-3 (release 1.2) are copies of the
+buffers of long leaves (see Clock trees). The SRAM
 output buffers are the ECO stage's, one at each SRAM output pin whose routed load came within 20% of the
 macro's 64 fF limit, since design-rule repair weighs a new buffering on placement estimates and keeps a
 wire that the router took round the macros' pin channels. Sign-off's size
-check sets buffers and ties aside and counts 32,207 cells against 1.5 x 62,000 = 93,000 (release-2),
+check sets buffers and ties aside and counts 32,207 cells against 1.5 x 62,000 = 93,000 (release-2 and release-3),
 against 44,003 in release-1. Release 1.1's first layout, route-8, ended with 43,292 placed cells.
 
 Floorplan
@@ -1037,7 +1038,7 @@ eco-2 (0.949 mm2). In release-1 its 0.970 mm2 of routed standard cells and the m
 that core less the keep-out (floorplan check on the final layout). Release 1.1's die is 3.481 mm2, 7%
 smaller than release 1.0's 3.745 mm2. In release-2 the final layout's 0.818 mm2 of standard cells and the
 macros fill 52.1% of its core less the keep-out (floorplan check on the final layout), against the
-estimate of 51.4%.
+estimate of 51.4%; release 1.2 (release-3), on the same outline, also fills 52.1% with 0.819 mm2.
 
 Macros
 ------
@@ -1159,9 +1160,25 @@ of their sinks), and six register clock pins on two of them reached 212.65 ps of
 150 ps. The flow therefore cuts the sinks of a leaf that spans more than 250 um at the widest gap along
 its longer side until each group spans at most 250 um, moves the leaf's buffer to the centre of the group
 nearest to it, and drives each other group from a copy of the buffer that hangs on the same parent net.
-The leaf keeps its level, so its arrival moves only by the wire that it no longer drives. A leaf whose
+The leaf keeps its level, and its arrival moves by the wire that it no longer drives. The parent's net
+gains the wire to each copy, though, which delays the parent's other leaves as well. A leaf whose
 parent net would pass the fanout limit is left as it is. Leaf nets that still arrive more than 0.10 ns
 before the registers' mean, and SRAM pins more than 0.05 ns before it, get a buffer of their own.
+
+Clock gates are placed with their registers. The builder moves each gate to the middle of its registers,
+and since release 1.2 placement repair moves them there first (Physical design flow), so that the nets
+into the gates are buffered for where they stay.
+
+hclk's register skew is the long-leaf split's. The placer puts four of hclk's 93 registers,
+u_ahb.request_addr[2], [3], [4] and [6], about 330 um north-east of the rest of the domain, beside the
+logic they feed. The leaves that reach them also reach registers near the rest, so they span more than
+250 um, and the split drives the four from copies placed among them. The copies' parent nets then run about 430 um north: in release-3 (OpenSTA on
+the slow extraction with the func SDC) the copies' registers arrive 0.78 and 0.81 ns from the port, the
+parents' other leaves 0.72 to 0.75 ns, and the leaves of the other two branches 0.67 to 0.68 ns. That
+is hclk's register skew of 0.131 ns at slow (release-2: 0.190 ns with one copy; release-1, before the
+split, 0.012 ns). The early-leaf buffers delay only leaves that arrive early, so nothing balances the
+late ones. The tree is kept as it is: it is the split working as built, hclk has no skew target, its
+port registers stay well within their budget (Port budgets) and its hold is met at every corner.
 
 Port budgets
 ------------
@@ -1239,10 +1256,10 @@ ring is 5 um per net with 2 um spacing and a 4.5 um offset from the core, 16.5 u
 20 um margin. Nothing is drawn on TopMetal2, which the chip uses for its own straps. The chip's
 TopMetal2 straps reach the block through TopVia2 where they cross the block's TopMetal1 straps.
 
-The block was estimated at 80 to 110 mW at typical, about 92 mA at 1.2 V, and sign-off measured 65.74 mW
-on the bench's workload (release-2; release-1: 69.1 mW). The static IR-drop limit is 3% per rail (36 mV).
-Fed at the crossings of chip TopMetal2 straps every 200 um, the block drops 0.55 mV (0.046%) on VDD and
-0.70 mV (0.058%) on VSS (release-2), so most of the
+The block was estimated at 80 to 110 mW at typical, about 92 mA at 1.2 V, and sign-off measured 65.85 mW
+on the bench's workload (release-3; release-2: 65.74 mW; release-1: 69.1 mW). The static IR-drop limit is 3% per rail (36 mV).
+Fed at the crossings of chip TopMetal2 straps every 200 um, the block drops 0.61 mV (0.050%) on VDD and
+0.58 mV (0.048%) on VSS (release-3), so most of the
 budget is left for the chip's own grid, as the integration notes state.
 
 
@@ -1255,7 +1272,7 @@ order.
 =========  ========  =======================================================================
 Chains     Clock     Contents
 =========  ========  =======================================================================
-0 to 7     clk       Every core flip-flop, 661 or 662 each (5,290 in all, release-2)
+0 to 7     clk       Every core flip-flop, 661 or 662 each (5,290 in all, release-3)
 8          hclk      Every fabric flip-flop (the AHB-Lite slave and its synchronizers, 93)
 =========  ========  =======================================================================
 
@@ -1274,6 +1291,61 @@ Test controls:
 The shift mode runs both clocks at 40 ns (25 MHz), with scan_en = 1 and scan_mode = 1. A chain of 625
 flip-flops loads in 25 us.
 
+
+Physical design flow
+====================
+
+``flow/`` runs ORFS's synthesis and then stages of its own in OpenROAD, each reading the previous
+stage's database and writing its own (``flow/Makefile``; settings in ``flow/settings.tcl``).
+
+=============  ==================  ============================================================
+Stage          Database            Steps
+=============  ==================  ============================================================
+synth          1_synth.odb         ORFS synthesis with the flow's ABC script
+floorplan      2_1_floorplan.odb   outline, macros, pins, ties shared by up to eight pins
+scan           2_2_scan.odb        scan flip-flops, scan enable
+pdn            2_3_pdn.odb         power grid
+place          3_1_place.odb       global placement
+stitch         3_2_stitch.odb      nine chains in placement order
+repair         3_3_repair.odb      clock gates to the middle of their registers, port buffers,
+                                   design-rule and setup repair, detailed placement, mirroring
+cts            4_1_cts.odb         trees, fanout split, long-leaf split, SRAM clock pins,
+                                   early-leaf buffers, design-rule, setup and hold repair,
+                                   detailed placement, mirroring
+grt            5_1_grt.odb         global route, repair on its parasitics, antenna diodes
+route          5_2_route.odb       detailed route, antenna rounds
+eco            6_1_eco.odb         up to two rounds on extracted parasitics: SRAM outputs,
+                                   design rules, setup, hold, then incremental routing; fill
+final          6_final.odb         fill, netlist, extraction at both corners, reports
+gds            6_final.gds         the stream, written without time stamps
+=============  ==================  ============================================================
+
+**Flow targets.** Repair works to targets tighter than the Liberty's: 1.0 ns of slew, wires of at most
+500 um and 20% margins on slew and capacitance. Every repairing stage prints the pins still over the
+flow's slew, the Liberty's capacitance and the SDC's fanout limit on its own parasitics, in its log and
+in ``<stage>_targets.rpt``: placement estimates up to the tree stage, global routes in the grt stage,
+extraction in the ECO and final stages.
+
+**Clock gates.** The tree builder moves each clock gate to the middle of the registers it clocks. In
+release-2 that moved gates by up to 330 um from where the placer had left them beside their enable
+logic, after placement repair had buffered the nets into them for the old places. One scan-enable buffer
+(sg13g2_buf_1) was then left driving eight pins of the segment table over 460 um: 0.776 ns of slew on the
+tree stage's placement estimates, under the 0.8 ns at which repair acts, and 1.040 ns once extracted,
+over the flow's 1.0 ns. Neither ECO round mended it: after the first round the stage counted the nine
+pins over on the extraction, and the second round's design-rule repair found four other slew violations
+and left that buffer as it was. Placement repair therefore first moves every clock gate to the middle
+of its registers (up to 521 um in release-3) and legalizes, so that the enable and scan-enable buffers
+are built for where the tree keeps the gates. This is also where the plan places them (Clock trees).
+
+**Repeatability.** A rebuild from the same commit gives the same files: every stage's database, the
+GDS and the hand-off views. Every OpenROAD step that writes a result runs on the eight threads that
+``flow_threads`` sets in ``flow/settings.tcl``, whatever ``NUM_CORES`` says; ``NUM_CORES`` only sets
+how many checks and sign-off jobs run side by side. ``optimize_mirroring`` was the one step that
+differed between runs: it follows the session's earlier multithreaded work, so two runs of the tree
+stage from one placement at one thread count mirrored 16,660 and 16,661 cells. It now runs on one thread
+in a session of its own that reads only the database (about 3 s), and the stage takes over the
+orientations it chose. The GDS is written again without time stamps, the SPEF with an empty date and
+the SDC without one. runs/repeat-1.rst gives the comparisons, stage by stage and step by step.
 
 Verification
 ============

@@ -69,6 +69,12 @@ release-2  66944cd  44c25fd  clock tree           -0.129  -0.71   +0.048  n/a   
 release-2  66944cd  44c25fd  global route         -0.064  -0.26   +0.052  0     n/a         0.818 mm2
 release-2  66944cd  44c25fd  routed, extracted    +0.073  0       +0.027  0     0 (router)
 release-2  66944cd  44c25fd  sign-off             +0.128  0       +0.047  0     0 (kit)     0.818 mm2, 51.8%
+release-3  66944cd  90b3da1  placement repair     -0.079  -0.32   n/a     n/a   n/a         0.699 mm2, 48.5%
+release-3  66944cd  90b3da1  clock tree           -0.162  -1.38   +0.047  n/a   n/a         0.810 mm2
+release-3  66944cd  90b3da1  global route         -0.112  -0.69   +0.055  0     n/a         0.819 mm2
+release-3  66944cd  90b3da1  routed, extracted    +0.124  0       +0.022  0     0 (router)
+release-3  66944cd  90b3da1  sign-off             +0.109  0       +0.032  0     0 (kit)     0.819 mm2, 51.9%
+repeat-1   66944cd  90b3da1  hand-off views       +0.109  0       +0.032  0     n/a         equal to release-3
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -106,3 +112,7 @@ Records:
   buffers in groups; eco-11: SRAM outputs buffered at the pin in the ECO stage, with its sign-off.
 - release-2: ``make signoff`` of 44c25fd from a clean clone, uninterrupted, and the ``--release`` run on its
   results. Release 1.1.
+- repeat-1: where two runs of the flow parted (cell mirroring), the fixes of release 1.2, and a second flow
+  of 90b3da1 whose every stage, step and view equals release-3's.
+- release-3: ``make signoff`` of 90b3da1 from a clean clone, uninterrupted, and the ``--release`` run on its
+  results. Release 1.2.

@@ -8,19 +8,101 @@ piecewise-linear table turns the sum into a dose factor. Two more SRAMs hold a 5
 The block is hardened flat in IHP SG13G2 at 115 MHz and takes one shot every four cycles. It is
 configured through an AHB-Lite slave on a 50 MHz fabric clock.
 
-![Routed layout of release 1.1 (run release-2)](runs/release-2-layout.png)
+![Routed layout of release 1.2 (run release-3)](runs/release-3-layout.png)
 
 The design is described in `doc/`: the specification (function, arithmetic, pipeline, registers,
-size, floorplan, clocking, power grid and scan), the interface (ports, registers and every case where
-two requests meet), the integration notes with the hand-off views, and the design review.
+size, floorplan, clocking, power grid, scan and the physical design flow), the interface (ports,
+registers and every case where two requests meet), the integration notes with the hand-off views, and
+the design review.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the design and flow of commit 44c25fd. The block is **signed off**: `make signoff` ran
-once, uninterrupted, from a clean checkout of 44c25fd in an empty environment (run release-2) and ended
-in SIGNOFF PASS with every project script passing, and `signoff run signoff/rhc.toml --release` on its
-results ended in SIGNOFF PASS with the release bars, the record check included (runs/release-2.rst).
-`runs/signoff.csv` is the one release-2 wrote, and `signoff/pending` is empty.
+Release 1.2 is the design and flow of commit 90b3da1: release 1.1's RTL, testbench, model, constraints,
+outline and targets, with a flow that rebuilds the block exactly. The block is **signed off**: `make
+signoff` ran once, uninterrupted, from a clean checkout of 90b3da1 in an empty environment (run
+release-3) and ended in SIGNOFF PASS with every project script passing, and `signoff run
+signoff/rhc.toml --release` on its results ended in SIGNOFF PASS with the release bars, the record check
+included (runs/release-3.rst). `runs/signoff.csv` is the one release-3 wrote, and `signoff/pending` is
+empty.
+
+A second flow from another clean checkout of 90b3da1 at the same settings, run at the same time (run
+repeat-1), gave equal files at every stage: the netlist, every stage's database, the extracted SPEF of
+each ECO round and of the final layout, the GDS, the DEF after each of the flow's 28 steps, and the ten
+hand-off views (runs/repeat-1.rst). The checksums were compared on this one machine only.
+
+The flow changes of release 1.2 (90b3da1), each from a finding (runs/repeat-1.rst):
+
+| Change | Reason |
+|---|---|
+| `optimize_mirroring` runs on one thread in a session of its own that reads only the database; the stage takes over the orientations it chose | two runs of the tree stage from one placement at one thread count mirrored 16,660 and 16,661 cells; the step follows the session's earlier multithreaded work |
+| Every OpenROAD step that writes a result runs on `flow_threads` = 8 (`flow/settings.tcl`), whatever `NUM_CORES` is | the mirroring gave another result in a session on seven threads than on one |
+| The GDS is written without time stamps, the SPEF with an empty date and `6_final.sdc` without a date | release-2's files held the time of writing |
+| Placement repair moves each clock gate to the middle of its registers before it buffers the nets into them | release-2: the tree builder moved gates up to 330 um after repair, and one scan-enable buffer was left driving eight pins over 460 um, nine pins at 1.040 ns of slew against the flow's 1.0 ns |
+| Each repairing stage prints every pin over the flow's slew, the Liberty's capacitance and the SDC's fanout limit (`<stage>_targets.rpt`) | no stage reported the flow's own targets |
+
+`NUM_CORES` now sets only how many checks and sign-off jobs run side by side.
+
+### Checking a rebuild
+
+`runs/release-1.2.sha256` holds the SHA-256 of the ten hand-off views that release-3 and repeat-1 both
+wrote. In a clean checkout of 90b3da1 with the installed tools, build the views and compare:
+
+```
+git checkout 90b3da1
+git show main:runs/release-1.2.sha256 > /tmp/release-1.2.sha256
+make check-release SUMS=/tmp/release-1.2.sha256
+```
+
+`make check-release` builds the views if they are missing and runs `sha256sum -c` on them; every line
+must read OK. `make checksums` writes the sums of every stage's files to `build/flow/stages.sha256` and
+of the views to `build/flow/views.sha256`, and `flow/compare_builds.sh BUILD_A BUILD_B` compares two
+`build/flow` folders file by file. The sums were compared between two builds on this machine only, with
+OpenROAD 26Q2, ORFS, Yosys 0.69, KLayout 0.30.8 and IHP SG13G2 0.3.0; a rebuild on another machine has
+not been compared.
+
+### Release 1.1 against release 1.2
+
+Figures of release-2 (release 1.1, runs/release-2.rst) and release-3 (release 1.2, runs/release-3.rst)
+that moved. The RTL, constraints, outline and targets are the same; the layouts differ because placement
+repair now moves the clock gates before it buffers.
+
+| Figure | Release 1.1 (release-2) | Release 1.2 (release-3) |
+|---|---|---|
+| Placed cells | 43,470 | 43,515 |
+| Standard-cell area | 0.818 mm2 (818,015 um2) | 0.819 mm2 (818,957 um2) |
+| Utilization, placed / final (floorplan check) | 48.4% / 52.1% | 48.5% / 52.1% |
+| Power on the workload, typical | 65.74 mW | 65.85 mW |
+| Setup, func, slow / typ / fast | +0.128 / +1.734 / +2.604 ns | +0.109 / +1.758 / +2.612 ns |
+| Setup, shift, slow / typ / fast | +21.362 / +22.287 / +22.746 ns | +21.463 / +22.348 / +22.825 ns |
+| Hold, func, slow / typ / fast | +0.206 / +0.113 / +0.047 ns | +0.162 / +0.091 / +0.032 ns |
+| Hold, shift, slow / typ / fast | +0.206 / +0.113 / +0.050 ns | +0.162 / +0.091 / +0.032 ns |
+| Removal, func, slow / typ / fast | +0.601 / +0.335 / +0.194 ns | +0.532 / +0.287 / +0.164 ns |
+| clk register skew, slow / fast | 0.341 / 0.200 ns | 0.332 / 0.149 ns |
+| hclk register skew, slow / fast | 0.190 / 0.113 ns | 0.131 / 0.070 ns |
+| SRAM clock pins against the registers' mean, slow | -0.056 to +0.096 ns | -0.055 to +0.113 ns |
+| SRAM clock pins against the registers' mean, fast | -0.029 to +0.037 ns | -0.017 to +0.052 ns |
+| Clock slew at typical | 58.4 ps | 71.6 ps |
+| Port skew at slow, clk / hclk | 0.110 / 0.153 ns | 0.120 / 0.090 ns |
+| Stall fan-out, shot_out_ready to a register, slow | +0.204 ns | +0.223 ns |
+| Segment-table scan enable, worst slew at slow (flow's extraction) | 1.040 ns on nine pins | under 1.0 ns on every pin |
+| Pins over the flow's 1.0 ns slew target at the end | 9, up to 1.040 ns | 7, up to 1.148 ns (another net) |
+| IR drop, VDD / VSS | 0.046% / 0.058% | 0.050% / 0.048% |
+| Worst SRAM output load | 51.25 fF | 51.01 fF |
+| Wire | 2.978 m | 2.958 m |
+| Rebuild from the commit | differs in detail | equal files, views' SHA-256 in runs/release-1.2.sha256 |
+
+## Earlier releases
+
+### Release 1.1
+
+Release 1.1 is the design and flow of commit 44c25fd, signed off by run release-2 (`make signoff` from
+a clean checkout and `--release` on its results, both SIGNOFF PASS; runs/release-2.rst; its
+`runs/signoff.csv` is the one at 3e302fb). It still builds from its commit: check out 44c25fd and run
+`make signoff NUM_CORES=8` with the lock's reference copy beside the checkout. Its flow is not
+repeatable: its placement-repair and tree stages call `optimize_mirroring` in the multithreaded session,
+and two runs of its tree stage from release-2's placement gave databases that differ in one cell's
+orientation (runs/repeat-1.rst), so a rebuild of 44c25fd differs in detail from release-2's layout. No
+full rebuild of 44c25fd was run.
 
 Release 1.1 recovers area at release 1.0's function, ports, schedule and targets, on an outline of its
 own. The deposit, its bilinear shares and the scroll mask in the decode, the lanes' product, age and
@@ -42,12 +124,7 @@ runs/route-9.rst):
 | 5e37ee0 | Early-leaf buffers serve their pins in groups of at most 250 um | route-9: one early-leaf buffer drove three registers 600 um apart, 180.24 ps at typical |
 | 44c25fd | The ECO stage buffers, at the pin, an SRAM output whose extracted load is over 64 fF less the 20% design-rule margin | route-9: two read-data nets ended the ECO stage at 66.7 and 64.0 fF against the SRAM's 64 fF |
 
-Release 1.1 is rebuilt by `make signoff NUM_CORES=8` in a clean checkout of 44c25fd or of main, with the
-lock's reference copy beside it. The flow is not bit-for-bit repeatable in release 1.1: two runs of the tree stage from the same placement
-at the same thread count mirrored one cell more or less (runs/route-9.rst), so a rebuild of 44c25fd
-gives a layout that differs in detail from release-2's. Release 1.0's flow repeated itself.
-
-### Release 1.0 against release 1.1
+#### Release 1.0 against release 1.1
 
 | Figure | Release 1.0 | Release 1.1 | Runs |
 |---|---|---|---|
@@ -68,14 +145,12 @@ gives a layout that differs in detail from release-2's. Release 1.0's flow repea
 | SRAM clock pins against the registers' mean, slow | -0.169 to +0.143 ns | -0.056 to +0.096 ns | release-1, release-2 |
 | Clock slew at typical | 116 ps | 58.4 ps | release-1, release-2 |
 
-## Release 1.0
+### Release 1.0
 
 Release 1.0 is the design and flow of commit 1db2e41, signed off by run release-1 (`make signoff` from a
 clean checkout and `--release` on its results, both SIGNOFF PASS; runs/release-1.rst). Release-1's
 databases equal those of route-7 (runs/signoff-7.rst), the same design run from eafda13 before the
 Makefile fix of 1db2e41.
-
-### Rebuilding release 1.0
 
 Release 1.0 still builds from its commit. Its design meets the present limits; only its copy of the
 limits file is older, so take the present one into the checkout before the run:
@@ -105,61 +180,72 @@ Changes since freeze:
 | dd581c2 | The clamp selects among zero, the dose at full scale and the dose product at the end of the last stage | route-4: with the clamp ahead of the dose product, factor-to-output -0.116 ns at placement |
 | cda2f84 | `idle` in rhc_regs is a register, read by the access check and STATUS.IDLE | signoff-4: -0.147 ns from the output stage's pointer through idle and the access check to the weight table's clock-gate enables (+0.040 ns at placement in route-5, +3.868 ns from the register in route-6) |
 
-## Targets and results of release 1.1
+## Targets and results of release 1.2
 
-Figures are from release-2 (runs/release-2.rst; table in `runs/index.rst`) unless a row names another
-run. Release 1.0's are in runs/release-1.rst.
+Figures are from release-3 (runs/release-3.rst; table in `runs/index.rst`) unless a row names another
+run. Release 1.1's are in runs/release-2.rst and release 1.0's in runs/release-1.rst.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Shot interval | at most 4 cycles | 4 | bench `test=workload`, release-2 | met |
-| Latency | at most 19 cycles | 19 at most (a shot 1 cycle behind another) | bench `test=workload`, release-2 | met |
-| Output bit-exact against the model | every shot | 16 of 16 bench items; 19 directed review cases | release-2; `tests/review_cases` in CI | met |
-| No setup or table write during a shot | never answered OKAY | the bench's write check passes | release-2 | met |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30 (1 proved equivalent, 2 set aside), 20 of 20 | release-2 | met |
-| Coverage | 90% lines and branches | 370 of 370 lines, 206 of 207 branches (the reset bypass's scan-mode arm) | release-2 | met |
-| Cells | about 31,000 placed (62,000 synthesized planned, 1.5 x allowed) | 32,207 synthesized without buffers and ties (32,219 with them); 43,470 placed | release-2 | within the size check, over the plan |
-| Setup at 8.70 ns, every mode and corner | slack 0 | func +0.128 / +1.734 / +2.604 ns at slow / typ / fast; shift +21.362 ns or more | release-2 | met |
-| Hold, every mode and corner | slack 0 | func +0.206 / +0.113 / +0.047 ns; shift +0.206 / +0.113 / +0.050 ns | release-2 | met |
-| Recovery, removal, pulse width | slack 0 | removal +0.601 / +0.335 / +0.194 ns, recovery +3.823 ns or more | release-2 | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 0 pins over in every mode and corner (worst SRAM output 51.25 fF of 64, worst SRAM input slew 0.509 ns of 0.595) | release-2 | met |
-| Clocks | propagated, port registers within budget of the mean, clock slew at typical | port skew 0.110 ns (clk) and 0.153 ns (hclk) at slow; clock slew 58.4 ps of 150 | release-2 | met |
-| Port budgets, drivers, loads, derates, exceptions | the specification's | sdc 21/21, constrained 19/19, exceptions 3/3 | release-2 | met |
-| Crossings | listed schemes | 8 of 8 | release-2 | met |
-| Outline | 1.6:1 | 2,360 x 1,475 um (3.481 mm2, at most 3.745 mm2) | release-2 | met |
-| Utilization | 52% of the core less the keep-out | 52.1% by the floorplan check on the final layout | release-2 | met |
-| Scan | nine chains, eight core chains within 10% | 661 or 662 flops in chains 0 to 7, 93 in chain 8; every chain shifts | release-2 | met |
-| DRC with the kit's deck | clean | 0 markers (862 rules) | release-2 | met |
-| LVS with the kit's deck | clean | 10 of 10 (macros as black boxes) | release-2 | met |
-| Routing and antennas | no marker, open or short | 0 of 43,787 nets open, 0 violations, antenna clean | release-2 | met |
-| Static IR drop | 3% per rail | 0.046% on VDD (0.55 mV), 0.058% on VSS (0.70 mV), fed at TopMetal1 crossings of TopMetal2 straps every 200 um | release-2 | met |
-| Power | 80 to 110 mW estimated at typical | 65.74 mW on the workload | release-2 | recorded |
-| Equivalence, netlist against RTL | proved | equiv 6 of 6; rtl 7 of 7, 5,342 of 5,423 next states proved and 81 on 64 random runs of 20,000 cycles | release-2 | met |
-| Gate-level runs | pass | gatesim 24 of 24 | release-2 | met |
-| Four-state power-up | no control output unknown after reset | 964 control and 672 idle checks, all known; fails without resets | release-2 | met |
-| Hand-off views | stand alone, checked against the layout | SDC, LEF and Liberty checks pass, each fails on its bad input | release-2 | met |
+| Shot interval | at most 4 cycles | 4 | bench `test=workload`, release-3 | met |
+| Latency | at most 19 cycles | 19 at most (a shot 1 cycle behind another) | bench `test=workload`, release-3 | met |
+| Output bit-exact against the model | every shot | 16 of 16 bench items; 19 directed review cases | release-3; `tests/review_cases` in CI | met |
+| No setup or table write during a shot | never answered OKAY | the bench's write check passes | release-3 | met |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30 (1 proved equivalent, 2 set aside), 20 of 20 | release-3 | met |
+| Coverage | 90% lines and branches | 370 of 370 lines, 206 of 207 branches (the reset bypass's scan-mode arm) | release-3 | met |
+| Cells | about 31,000 placed (62,000 synthesized planned, 1.5 x allowed) | 32,207 synthesized without buffers and ties (32,219 with them); 43,515 placed | release-3 | within the size check, over the plan |
+| Setup at 8.70 ns, every mode and corner | slack 0 | func +0.109 / +1.758 / +2.612 ns at slow / typ / fast; shift +21.463 ns or more | release-3 | met |
+| Hold, every mode and corner | slack 0 | func +0.162 / +0.091 / +0.032 ns; shift +0.162 / +0.091 / +0.032 ns | release-3 | met |
+| Recovery, removal, pulse width | slack 0 | removal +0.532 / +0.287 / +0.164 ns, recovery +3.551 ns or more | release-3 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 0 pins over in every mode and corner (worst SRAM output 51.01 fF of 64, worst SRAM input slew 0.521 ns of 0.595) | release-3 | met |
+| Clocks | propagated, port registers within budget of the mean, clock slew at typical | port skew 0.120 ns (clk) and 0.090 ns (hclk) at slow; clock slew 71.6 ps of 150 | release-3 | met |
+| Port budgets, drivers, loads, derates, exceptions | the specification's | sdc 21/21, constrained 19/19, exceptions 3/3 | release-3 | met |
+| Crossings | listed schemes | 8 of 8 | release-3 | met |
+| Outline | 1.6:1 | 2,360 x 1,475 um (3.481 mm2, at most 3.745 mm2) | release-3 | met |
+| Utilization | 52% of the core less the keep-out | 52.1% by the floorplan check on the final layout | release-3 | met |
+| Scan | nine chains, eight core chains within 10% | 661 or 662 flops in chains 0 to 7, 93 in chain 8; every chain shifts | release-3 | met |
+| DRC with the kit's deck | clean | 0 markers (862 rules) | release-3 | met |
+| LVS with the kit's deck | clean | 10 of 10 (macros as black boxes) | release-3 | met |
+| Routing and antennas | no marker, open or short | 0 of 43,823 nets open, 0 violations, antenna clean | release-3 | met |
+| Static IR drop | 3% per rail | 0.050% on VDD (0.61 mV), 0.048% on VSS (0.58 mV), fed at TopMetal1 crossings of TopMetal2 straps every 200 um | release-3 | met |
+| Power | 80 to 110 mW estimated at typical | 65.85 mW on the workload | release-3 | recorded |
+| Equivalence, netlist against RTL | proved | equiv 6 of 6; rtl 7 of 7, 5,342 of 5,423 next states proved and 81 on 64 random runs of 20,000 cycles | release-3 | met |
+| Gate-level runs | pass | gatesim 24 of 24 | release-3 | met |
+| Four-state power-up | no control output unknown after reset | the selftest's good run passes and its run without resets fails | release-3 | met |
+| Hand-off views | stand alone, checked against the layout | SDC, LEF and Liberty checks pass, each fails on its bad input | release-3 | met |
+| Repeatable rebuild | equal files from a clean checkout | two flows of 90b3da1: every stage's files, 28 step DEFs and 10 views equal | release-3, repeat-1 | met on this machine |
 
 The SDC sets no slew limit on clock paths, so there is no own clock-slew check; sign-off's clock check
 holds clock pins to 150 ps at typical.
 
 ## What is closed and what is open
 
-Figures here are from release-2 (commit 44c25fd) unless they name another run.
+Figures here are from release-3 (commit 90b3da1) unless they name another run.
 
 Closed: the specification and model, the RTL of release 1.1 (frozen at 66944cd, no change since), the
 testbench with its write check, mutants, coverage, gate-level runs and the directed review cases, the
 four-state power-up check, constraints for both modes, the flow from synthesis through a two-round
-incremental ECO stage to a routed, streamed block on release 1.1's outline, sign-off (release-2), and
-the hand-off views: plain SDC read back alone, an abstract that leaves the keep-out free, and Liberty
-models within 10 ps of the routed block at their corner. The IR drop is fed as the chip feeds it.
-Release 1.0 stays signed off at its own commit (release-1).
+incremental ECO stage to a routed, streamed block on release 1.1's outline, sign-off (release-3), the
+hand-off views: plain SDC read back alone, an abstract that leaves the keep-out free, and Liberty models
+within 10 ps of the routed block at their corner, and a flow that rebuilds the block file for file
+(release-3 against repeat-1). The IR drop is fed as the chip feeds it. Releases 1.0 and 1.1 stay signed
+off at their own commits (release-1, release-2).
 
 Open (none of them is a sign-off miss; `signoff/pending` is empty):
 
-- The block holds 43,470 placed cells against the plan's about 31,000. Synthesis gives 32,207
+- Seven pins end over the flow's own slew target of 1.0 ns (flow's extraction at slow, `6_final_targets.rpt`):
+  the two clock-gate enables of segment 5 and their driver, an sg13g2_nor2_2, at 1.146 to 1.148 ns, and
+  four pins of u_ahb.request_addr[9]'s net at 1.004 to 1.012 ns. Release 1.2 mended release-2's nine
+  scan-enable pins (1.040 ns) by placing the clock gates with their registers before placement repair,
+  but the segment-5 gates then moved about 100 um more in the tree builder, away from their enable
+  logic. Both nets read under the target on the estimates that the repairing stages use, and the ECO
+  stage's design-rule repair, run on its own estimates, leaves them. A repair in the ECO stage on the
+  extracted slews, as the stage already does for SRAM output loads, is the next step and has not been
+  written. The Liberty's limits, which sign-off checks, hold these pins.
+- The block holds 43,515 placed cells against the plan's about 31,000. Synthesis gives 32,207
   flip-flops, clock gates and logic cells; the decode's ring, the lanes' product and scrub and the
   tables' flip-flops keep four units over their plan (the specification's Size section). The flow adds
-  11,263 cells, of which 6,943 are design-rule buffers, most of them for the Liberty's fanout limit of 8
+  11,308 cells, of which 6,935 are design-rule buffers, most of them for the Liberty's fanout limit of 8
   on wide nets such as the scan enable and the reset.
 - Mutants on release 1.1's RTL: the bench catches 26 of 30 (the floor is 85%). The directed review
   cases kill survivors 6, 19 and 25 on copies of the RTL with each mutation. Survivor 25 is an inverter
@@ -177,18 +263,19 @@ Open (none of them is a sign-off miss; `signoff/pending` is empty):
   finds the counterexample when the same bit is stuck at 1.
 - rtl: 81 of 5,423 registers' next states (the lanes' product registers, behind the radix-4 Booth
   recoding) rest on 64 random runs of 20,000 cycles, not on a proof (release-1: one).
-- The flow is not bit-for-bit repeatable from the tree stage on: two runs from the same placement
-  mirrored one cell more or less (runs/route-9.rst), so a rebuild of 44c25fd differs in detail from
-  release-2; whether a rebuild's figures stay within the record check's tolerance has not been run.
-  Release 1.0's flow repeated itself.
-- Nine scan-enable pins of the segment table, behind one fanout buffer, end over the flow's own slew
-  target of 1.0 ns (1.040 ns at slow on the flow's extraction of release-2's final layout; 1.19 ns in
-  eco-11), and the ECO stage's second round did not mend them. The Liberty's and the SDC's limits, which
-  sign-off checks, hold them.
-- hclk's register skew rose from 0.012 ns (release-1) to 0.190 ns at slow; its port registers stay
-  within 0.153 ns of the mean against a budget of 0.6 ns.
+- hclk's register skew is 0.131 ns at slow (release-2 0.190, release-1 0.012). Its cause is the
+  long-leaf split: four AHB address registers sit 330 um from the rest of the domain, and their copies of
+  two leaves' buffers lengthen two parent nets (the specification's Clock trees section,
+  runs/release-3.rst). The tree is kept: hclk has no skew target, and its port registers are within
+  0.090 ns of the mean against 0.6 ns.
+- The rebuild's checksums were compared between two builds on this one machine; a rebuild on another
+  machine has not been compared.
 
 ## Building and testing
+
+Every flow step that writes a result runs on eight threads (`flow_threads` in `flow/settings.tcl`);
+`NUM_CORES` (default 8) sets only how many checks and sign-off jobs run side by side. With `STEP_DUMP`
+set to a folder, each stage also writes a DEF after each of its steps.
 
 The project needs the tools of the machine image: the `signoff` command (the project's sign-off), OpenROAD
 and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit
@@ -202,10 +289,13 @@ in `$PDK_ROOT`. `build/` holds every result and is never committed.
 | `make place` | synthesis through placement repair into `build/flow/` |
 | `make -C flow gds` | the whole flow through routing, the ECO stage, fill and GDS; `make -C flow from-STAGE` restarts from a stage |
 | `make views` | the hand-off views in `build/flow/views/` |
+| `make checksums` | the views, then the SHA-256 of every stage's files in `build/flow/stages.sha256` and of the views in `build/flow/views.sha256` |
+| `make check-release` | the views, checked against `runs/release-1.2.sha256` (or `SUMS=FILE`) with `sha256sum -c` |
+| `flow/compare_builds.sh A B [STEPS_A STEPS_B]` | two `build/flow` folders compared file by file, and the DEFs after each step where `STEP_DUMP` wrote them; `selftest BUILD` must see a changed view fail |
 | `make -C flow check-views check-views-bad` | the views' checks, and each check on a bad input, which must fail |
 | `make -C flow integration` | clock latency and skew at each corner and metal density of the final layout |
 | `make check-floorplan` | utilization, keep-out, pins, macros, channel rows, layers and chains of the placed design |
-| `make signoff` | the flow to GDS and the views, the views' and the integration scripts with their bad cases, the floorplan check on the placed and the final layout, the four-state, scan shift and TopMetal2 checks, then `signoff run signoff/rhc.toml --record` in full |
+| `make signoff` | the flow to GDS and the views, the checksums and the comparison's selftest, the views' and the integration scripts with their bad cases, the floorplan check on the placed and the final layout, the four-state, scan shift and TopMetal2 checks, then `signoff run signoff/rhc.toml --record` in full |
 | `flow/unit_size.sh` | cells of each unit from a hierarchical synthesis (specification, section Size) |
 | `tests/review_cases/run.sh` | the directed cases of the design review and of the bench's surviving mutants, against the model |
 | `tests/mutant27/run.sh`, `tests/mutant31/run.sh` | equivalence checks of two surviving mutants, each with its bad case |
