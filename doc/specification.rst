@@ -1170,7 +1170,7 @@ and since release 1.2 placement repair moves them there first (Physical design f
 into the gates are buffered for where they stay.
 
 hclk's register skew is the long-leaf split's. The placer puts four of hclk's 93 registers,
-u_ahb.request_addr[2], [3], [4] and [6], about 330 um north-east of the rest of the domain, beside the
+u_ahb.request_addr[2], [3], [4] and [6], 300 um and more north-east of the rest of the domain, beside the
 logic they feed. The leaves that reach them also reach registers near the rest, so they span more than
 250 um, and the split drives the four from copies placed among them. The copies' parent nets then run about 430 um north: in release-3 (OpenSTA on
 the slow extraction with the func SDC) the copies' registers arrive 0.78 and 0.81 ns from the port, the
@@ -1327,10 +1327,10 @@ in ``<stage>_targets.rpt``: placement estimates up to the tree stage, global rou
 extraction in the ECO and final stages.
 
 **Clock gates.** The tree builder moves each clock gate to the middle of the registers it clocks. In
-release-2 that moved gates by up to 330 um from where the placer had left them beside their enable
+release-2 that moved the segment table's gates by 280 to 364 um from where the placer had left them beside their enable
 logic, after placement repair had buffered the nets into them for the old places. One scan-enable buffer
-(sg13g2_buf_1) was then left driving eight pins of the segment table over 460 um: 0.776 ns of slew on the
-tree stage's placement estimates, under the 0.8 ns at which repair acts, and 1.040 ns once extracted,
+(sg13g2_buf_1) was then left driving eight pins of the segment table over 460 um: 0.776 ns of slew on
+placement estimates (release-2's final placement), under the 0.8 ns at which repair acts, and 1.040 ns once extracted,
 over the flow's 1.0 ns. Neither ECO round mended it: after the first round the stage counted the nine
 pins over on the extraction, and the second round's design-rule repair found four other slew violations
 and left that buffer as it was. Placement repair therefore first moves every clock gate to the middle

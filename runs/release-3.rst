@@ -81,7 +81,7 @@ report on the final layout): shot_out_ready to the clock gates' enables +0.291 n
 enables +0.458 ns at slow.
 
 hclk's register skew (0.131 ns at slow; release-2 0.190, release-1 0.012) comes from the long-leaf split.
-u_ahb.request_addr[2], [3], [4] and [6] sit at about (760 to 780, 425 to 436) um, about 330 um north-east
+u_ahb.request_addr[2], [3], [4] and [6] sit at about (760 to 780, 425 to 436) um, 300 um and more north-east
 of the rest of the domain, beside the logic they feed, and two leaves reached them and registers near
 the rest. The tree stage split both and hung a copy of each leaf's buffer among the four
 (clkleaf_176 on clkbuf_2_0_0_hclk's net, clkleaf_177 on clkbuf_2_3_0_hclk's), so both parents' nets now

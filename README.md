@@ -37,7 +37,7 @@ The flow changes of release 1.2 (90b3da1), each from a finding (runs/repeat-1.rs
 | `optimize_mirroring` runs on one thread in a session of its own that reads only the database; the stage takes over the orientations it chose | two runs of the tree stage from one placement at one thread count mirrored 16,660 and 16,661 cells; the step follows the session's earlier multithreaded work |
 | Every OpenROAD step that writes a result runs on `flow_threads` = 8 (`flow/settings.tcl`), whatever `NUM_CORES` is | the mirroring gave another result in a session on seven threads than on one |
 | The GDS is written without time stamps, the SPEF with an empty date and `6_final.sdc` without a date | release-2's files held the time of writing |
-| Placement repair moves each clock gate to the middle of its registers before it buffers the nets into them | release-2: the tree builder moved gates up to 330 um after repair, and one scan-enable buffer was left driving eight pins over 460 um, nine pins at 1.040 ns of slew against the flow's 1.0 ns |
+| Placement repair moves each clock gate to the middle of its registers before it buffers the nets into them | release-2: the tree builder moved the segment table's gates 280 to 364 um after repair, and one scan-enable buffer was left driving eight pins over 460 um, nine pins at 1.040 ns of slew against the flow's 1.0 ns |
 | Each repairing stage prints every pin over the flow's slew, the Liberty's capacitance and the SDC's fanout limit (`<stage>_targets.rpt`) | no stage reported the flow's own targets |
 
 `NUM_CORES` now sets only how many checks and sign-off jobs run side by side.
@@ -264,7 +264,7 @@ Open (none of them is a sign-off miss; `signoff/pending` is empty):
 - rtl: 81 of 5,423 registers' next states (the lanes' product registers, behind the radix-4 Booth
   recoding) rest on 64 random runs of 20,000 cycles, not on a proof (release-1: one).
 - hclk's register skew is 0.131 ns at slow (release-2 0.190, release-1 0.012). Its cause is the
-  long-leaf split: four AHB address registers sit 330 um from the rest of the domain, and their copies of
+  long-leaf split: four AHB address registers sit 300 um and more from the rest of the domain, and their copies of
   two leaves' buffers lengthen two parent nets (the specification's Clock trees section,
   runs/release-3.rst). The tree is kept: hclk has no skew target, and its port registers are within
   0.090 ns of the mean against 0.6 ns.
