@@ -63,7 +63,7 @@ not been compared.
 ### Release 1.1 against release 1.2
 
 Figures of release-2 (release 1.1, runs/release-2.rst) and release-3 (release 1.2, runs/release-3.rst)
-that moved. The RTL, constraints, outline and targets are the same; the layouts differ because placement
+that moved. The RTL, constraints, outline and targets are the same; the layouts differ chiefly because placement
 repair now moves the clock gates before it buffers.
 
 | Figure | Release 1.1 (release-2) | Release 1.2 (release-3) |
