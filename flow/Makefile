@@ -42,7 +42,7 @@ final_odb := 6_final.odb
 ECO ?= 1
 export FINAL_INPUT := $(if $(filter 1,$(ECO)),$(eco_odb),$(route_odb))
 
-.PHONY: all synth gds views pictures check check-final check-bad-case check-tail-bad-case $(STAGES) $(addprefix from-,synth $(STAGES))
+.PHONY: all synth gds views pictures check check-final check-bad-case check-tail-bad-case check-spare-bad-case $(STAGES) $(addprefix from-,synth $(STAGES))
 all: gds
 
 synth: $(RESULTS)/1_synth.odb
@@ -65,7 +65,7 @@ $(eval $(call stage,scan,$(RESULTS)/$(floorplan_odb)))
 $(eval $(call stage,pdn,$(RESULTS)/$(scan_odb)))
 $(eval $(call stage,place,$(RESULTS)/$(pdn_odb)))
 $(eval $(call stage,stitch,$(RESULTS)/$(place_odb) scan_tails.tcl))
-$(eval $(call stage,repair,$(RESULTS)/$(stitch_odb)))
+$(eval $(call stage,repair,$(RESULTS)/$(stitch_odb) spares.tcl))
 $(eval $(call stage,cts,$(RESULTS)/$(repair_odb)))
 $(eval $(call stage,grt,$(RESULTS)/$(cts_odb) chains.tcl))
 $(eval $(call stage,route,$(RESULTS)/$(grt_odb)))
@@ -84,6 +84,13 @@ $(RESULTS)/6_final.gds: $(RESULTS)/$(final_odb) gds_stamp.py
 	rm -f $(RESULTS)/6_1_merged.gds
 	$(ORFS) do-gds
 	klayout -zz -r $(CURDIR)/gds_stamp.py -rd source=$(RESULTS)/6_1_merged.gds -rd target=$@
+
+# The stream of a layout that a metal-only ECO changed, in a build folder of its own (BUILD)
+.PHONY: stream
+stream:
+	rm -f $(RESULTS)/6_1_merged.gds
+	$(ORFS) do-gds
+	klayout -zz -r $(CURDIR)/gds_stamp.py -rd source=$(RESULTS)/6_1_merged.gds -rd target=$(RESULTS)/6_final.gds
 
 # Hand-off views: GDS, abstract LEF, Liberty at the slow and fast corners, the scan-inserted netlist, SPEF for each
 # corner, stand-alone constraints of both modes and the pin placement. Each timing view is written in a session of
@@ -251,11 +258,15 @@ reject-missing-layer:
 power-sources: $(RESULTS)/6_final.odb power_sources.tcl
 	ODB=$< SOURCES=$(REPORTS)/power_sources.toml $(OPENROAD) $(CURDIR)/power_sources.tcl
 
-# Layout pictures of the placed and the routed design
-pictures: $(REPORTS)/3_3_repair.png $(REPORTS)/6_final.png
-$(REPORTS)/%.png: $(RESULTS)/%.odb picture.py write_def.tcl
-	ODB=$< DEF=$(BUILD)/objects/$*.def $(OPENROAD) $(CURDIR)/write_def.tcl
-	klayout -zz -r $(CURDIR)/picture.py -rd source=$(BUILD)/objects/$*.def -rd png=$@
+# Layout pictures of the placed and the routed design, and of the spare groups on the routed one
+pictures: $(REPORTS)/3_3_repair.png $(REPORTS)/6_final.png $(REPORTS)/6_final_spares.png
+$(BUILD)/objects/%.def: $(RESULTS)/%.odb write_def.tcl
+	@mkdir -p $(dir $@)
+	ODB=$< DEF=$@ $(OPENROAD) $(CURDIR)/write_def.tcl
+$(REPORTS)/%.png: $(BUILD)/objects/%.def picture.py
+	klayout -zz -r $(CURDIR)/picture.py -rd source=$< -rd png=$@
+$(REPORTS)/%_spares.png: $(BUILD)/objects/%.def picture.py
+	klayout -zz -r $(CURDIR)/picture.py -rd source=$< -rd png=$@ -rd spares=1
 
 # Floorplan and scan targets of the placed design
 CHECK = ODB=$(RESULTS)/$(repair_odb) $(OPENROAD) $(CURDIR)/check_floorplan.tcl
@@ -264,7 +275,7 @@ check: $(RESULTS)/$(repair_odb)
 
 # The same targets on the routed, filled layout
 check-final: $(RESULTS)/$(final_odb)
-	ODB=$< $(OPENROAD) $(CURDIR)/check_floorplan.tcl
+	FINAL=1 ODB=$< $(OPENROAD) $(CURDIR)/check_floorplan.tcl
 
 # The check must reject settings with a turned macro
 check-bad-case: $(RESULTS)/$(repair_odb)
@@ -286,6 +297,19 @@ check-tail-bad-case: $(RESULTS)/$(repair_odb)
 	else \
 	    grep "^FAIL no chain ends on a synchronizer's first stage" $(REPORTS)/check_tail_bad_case.log || exit 1; \
 	    echo "floorplan check rejects a chain that ends on a first stage"; \
+	fi
+
+# The check must reject a layout with one spare group removed
+BAD_SPARES := $(BUILD)/objects/spare_group_removed.odb
+check-spare-bad-case: $(RESULTS)/$(repair_odb)
+	@mkdir -p $(dir $(BAD_SPARES)) $(REPORTS)
+	ODB=$< OUT=$(BAD_SPARES) $(OPENROAD) $(ROOT)/tests/cases/check_floorplan/spare_group_removed.tcl \
+	    > $(REPORTS)/check_spare_bad_case.log 2>&1
+	@if ODB=$(BAD_SPARES) $(OPENROAD) $(CURDIR)/check_floorplan.tcl >> $(REPORTS)/check_spare_bad_case.log 2>&1; then \
+	    echo "floorplan check passed a layout without one spare group"; exit 1; \
+	else \
+	    grep "^FAIL every functional cell within .* of a whole spare group" $(REPORTS)/check_spare_bad_case.log || exit 1; \
+	    echo "floorplan check rejects a layout without one spare group"; \
 	fi
 
 # Restart from a named stage: drop its database and every later one

@@ -3,7 +3,9 @@
 
 # Targets of the plan
 set utilization_target 52.0
-set utilization_limit 55.0
+# The final layout must round to the target; a placed one has the tree and later repair still to come
+set utilization_limit [expr {[info exists ::env(FINAL)] ? 52.5 : 55.0}]
+set spare_reach 150.0
 set keepout_size 150.0
 set frozen_outline {2360 1475}
 set planned_macros {
@@ -272,6 +274,7 @@ set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [string match sg13g2_slgcp* [$master getName]]} continue
+    if {[string match spare_g* [$inst getName]]} continue
     if {[string match sg13g2_sdf* [$master getName]]} {
         lappend scan_flops $inst
     } else {
@@ -342,6 +345,127 @@ if {$stitched == 0} {
     set bad_tails [first_stage_tails $block $chains]
     result [expr {![llength $bad_tails]}] "no chain ends on a synchronizer's first stage ($bad_tails)"
 }
+
+
+# Spare cells: whole groups of the planned mix, inputs tied by the group's own ties, outputs open, the flops on a
+# clock tree and off the chains, and every functional cell within reach of a whole group
+set planned [dict create]
+foreach row_cells $spare_rows {
+    foreach entry $row_cells {
+        dict incr planned [lindex $entry 1]
+    }
+}
+set groups [dict create]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_g[0-9]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> group kind]} continue
+    dict lappend groups $group $inst
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set kinds [dict create]
+set whole {}
+set broken {}
+set loose {}
+set unfixed {}
+set untouched {}
+set clocks [dict create]
+set tree_built 0
+foreach group [lsort [dict keys $groups]] {
+    set found [dict create]
+    set xs {}
+    set ys {}
+    foreach inst [dict get $groups $group] {
+        regexp {^spare_g[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind
+        dict incr found $kind
+        dict incr kinds $kind
+        set box [$inst getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend unfixed [$inst getName]
+        }
+        set master [$inst getMaster]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                # Tie outputs feed their own group, every other output is open
+                if {$kind eq "tielo"} {
+                    foreach load [$net getITerms] {
+                        if {[$load isInputSignal] && ![string match ${group}_* [[$load getInst] getName]]} {
+                            lappend loose "[$net getName] reaches [[$load getInst] getName]"
+                        }
+                    }
+                } elseif {$net ne "NULL"} {
+                    lappend loose "[$inst getName]/$pin drives [$net getName]"
+                }
+            } elseif {$pin eq "CLK"} {
+                set root [clock_root $inst]
+                dict lappend clocks $root $group
+                if {[driver_of $net] ne ""} {
+                    set tree_built 1
+                }
+            } else {
+                set source [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+                if {$source eq "" || ![string match ${group}_tielo_* [[$source getInst] getName]]} {
+                    lappend loose "[$inst getName]/$pin is not held by its group's tie"
+                }
+            }
+        }
+    }
+    if {[lsort -stride 2 $found] eq [lsort -stride 2 $planned]} {
+        lappend whole [list $group [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+            [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    } else {
+        lappend broken $group
+    }
+}
+puts "SPARES [dict size $groups] groups: [join [lmap {kind count} $kinds { list $kind $count }] {, }]; [format %.0f $spare_area] um2, [format %.2f [expr {100.0 * $spare_area / $cell_area}]] % of the cell area"
+result [expr {[dict size $groups] > 0 && ![llength $broken]}] \
+    "[llength $whole] whole spare groups of the planned mix, [llength $broken] not ([lrange $broken 0 3])"
+result [expr {![llength $loose]}] "spare inputs tied by their group, outputs open ([llength $loose]: [lrange $loose 0 2])"
+result [expr {![llength $unfixed]}] "spare cells fixed in place ([llength $unfixed] not: [lrange $unfixed 0 2])"
+set roots [lsort [dict keys $clocks]]
+result [expr {[llength $roots] && [llength [lsearch -all -not -regexp $roots {^h?clk$}]] == 0}] \
+    "spare flops on the clocks [join [lmap root $roots { format "%s (%d)" $root [llength [dict get $clocks $root]] }] {, }]"
+if {$tree_built} {
+    foreach inst [$block getInsts] {
+        if {[string match spare_g* [$inst getName]] && ![$inst isDoNotTouch]} {
+            lappend untouched [$inst getName]
+        }
+    }
+    result [expr {![llength $untouched]}] "spare cells dont_touch ([llength $untouched] not: [lrange $untouched 0 2])"
+}
+
+# Reach: from the centre of each functional standard cell to the nearest edge of a whole group
+set worst 0.0
+set worst_cell ""
+set far 0
+set boxes [lmap entry $whole { lrange $entry 1 4 }]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match spare_g* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest Inf
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set nearest [expr {min($nearest, hypot(max(0, $x1 - $x, $x - $x2), max(0, $y1 - $y, $y - $y2)))}]
+    }
+    set nearest [um $nearest]
+    if {$nearest > $spare_reach} {
+        incr far
+    }
+    if {$nearest > $worst} {
+        set worst $nearest
+        set worst_cell [$inst getName]
+    }
+}
+result [expr {$far == 0 && [llength $boxes]}] [format "every functional cell within %.0f um of a whole spare group (%d farther; worst %.1f um, %s)" \
+    $spare_reach $far $worst $worst_cell]
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED ($failures)" : "FLOORPLAN CHECK PASSED"}]
 exit [expr {$failures ? 1 : 0}]

@@ -75,10 +75,21 @@ proc split_clock_fanout {} {
         set master [get_property [get_cells -of_objects $driver] ref_name]
         set groups [expr {([llength $loads] + $clock_max_fanout - 1) / $clock_max_fanout}]
         set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        # Spare flops are dont_touch, which bars moving their clock pins, so it is lifted for the move
+        set spares [lmap pin $loads {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            expr {[$inst isDoNotTouch] ? $inst : [continue]}
+        }]
+        foreach inst $spares {
+            $inst setDoNotTouch 0
+        }
         for {set first 0} {$first < [llength $loads]} {incr first $size} {
             incr count
             insert_buffer -buffer_cell $master -load_pins [lrange $loads $first [expr {$first + $size - 1}]] \
                 -buffer_name clksplit_$count -net_name clksplit_net_$count
+        }
+        foreach inst $spares {
+            $inst setDoNotTouch 1
         }
         puts "clock net [get_full_name $clock_net]: [llength $loads] loads moved below $groups new drivers"
     }

@@ -308,6 +308,13 @@ puts "clock buffers added ahead of early registers and SRAMs: $trimmed"
 detailed_placement
 dump_step early_leaves
 
+# Spare flops are on their trees now, and repair leaves them alone from here on
+foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Port budgets follow the registers' mean again
 read_sdc $sdc_file
 free_test_controls

@@ -65,7 +65,8 @@ report_corners 6_1_eco_before
 # routed nets, and the router then stops on a pin that no stored segment reaches (GRT-0703, route-6 after 44 buffers
 # of long runs were removed). Global route removes the long runs of repair buffers before its last repair.
 proc eco_round {round routed setup_margin} {
-    global drv_margin route_iterations antenna_rounds antenna_margin flow_dir sram_master sram_output_max_cap
+    global drv_margin route_iterations antenna_rounds antenna_margin flow_dir sram_master sram_output_max_cap \
+        flow_max_slew
     set block [ord::get_db_block]
 
     # SRAM outputs
@@ -92,6 +93,51 @@ proc eco_round {round routed setup_margin} {
         puts [format "round %d: %s drives %.1f fF, buffered at the pin" $round [get_full_name $pin] [expr {$load * 1e15}]]
     }
     puts "round $round: SRAM outputs buffered: $count"
+
+    # Slew on the extracted parasitics
+    # Design-rule repair weighs each net on placement estimates that it makes again, so a routed net that detours or
+    # runs beside a wide neighbour keeps a slew that only extraction shows. Release-3 ended with seven pins over the
+    # flow's 1.0 ns: segment 5's clock-gate enables behind an sg13g2_nor2_2 at 1.146 to 1.148 ns, and four pins of
+    # u_ahb.request_addr[9]'s net at 1.004 to 1.012 ns. A net with a pin over the target less the design-rule margin
+    # on the extracted parasitics gets a buffer at its driver that drives the old loads.
+    set_max_transition [expr {$flow_max_slew * (1.0 - $drv_margin / 100.0)}] [current_design]
+    with_output_to_variable report {report_check_types -max_slew -violators -digits 3}
+    set_max_transition $flow_max_slew [current_design]
+    set drivers [dict create]
+    set worst_slew [dict create]
+    foreach line [split $report "\n"] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+([0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name slew]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts "round $round: slew over the target at $name, not a cell pin"
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch]} continue
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            puts "round $round: slew over the target at $name, on a net without a cell driver"
+            continue
+        }
+        set name [get_full_name $driver]
+        dict set drivers $name [list $driver $net]
+        if {![dict exists $worst_slew $name] || $slew > [dict get $worst_slew $name]} {
+            dict set worst_slew $name $slew
+        }
+    }
+    set count 0
+    dict for {name entry} $drivers {
+        lassign $entry driver net
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        lassign [lrange [[sta::sta_to_db_pin $driver] getAvgXY] 1 2] x y
+        incr count
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [microns $x] [microns $y]] \
+            -buffer_name eco${round}_slew_$count -net_name eco${round}_slew_net_$count
+        puts [format "round %d: %s drives %d loads at up to %.3f ns extracted, buffered at the pin" $round $name \
+            [llength $loads] [dict get $worst_slew $name]]
+    }
+    puts "round $round: drivers buffered for slew: $count"
 
     repair_design -slew_margin $drv_margin -cap_margin $drv_margin
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
@@ -222,16 +268,17 @@ proc eco_round {round routed setup_margin} {
 # Setup has a margin, since the nets that repair touches are timed on placement estimates until they are routed again.
 eco_round 1 $routed 0.15
 
-# A second round on the patched block's own parasitics, if setup has less than 0.05 ns or a pin is over its limit.
-# route-6 ended its single round at +0.025 ns in the flow and -0.001 ns in sign-off, with one macro output pin at
-# 66 fF against its 64.
-set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set drv_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "after round 1: setup [format %.3f $worst_setup] ns, pins over their slew or capacitance limits: $drv_left"
-if {$worst_setup < 0.05 || $drv_left > 0} {
+# Further rounds on the patched block's own parasitics, while setup has less than 0.05 ns or a pin is over its
+# limit. route-6 ended its single round at +0.025 ns in the flow and -0.001 ns in sign-off, with one macro output pin
+# at 66 fF against its 64.
+for {set round 2} {$round <= $eco_rounds} {incr round} {
+    set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set drv_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "after round [expr {$round - 1}]: setup [format %.3f $worst_setup] ns, pins over their slew or capacitance limits: $drv_left"
+    if {$worst_setup >= 0.05 && $drv_left == 0} break
     set routed [routed_cells]
     global_route -start_incremental
-    eco_round 2 $routed 0.10
+    eco_round $round $routed 0.10
 }
 
 # Fill

@@ -1,5 +1,5 @@
 # Layout picture of a placed or routed DEF, read with the kit's LEFs
-#   klayout -zz -r picture.py -rd source=FILE.def -rd png=FILE.png
+#   klayout -zz -r picture.py -rd source=FILE.def -rd png=FILE.png [-rd spares=1]
 import os
 import pya
 
@@ -18,6 +18,7 @@ config.cell_outline_layer = "OUTLINE"
 config.produce_special_routing = False
 # The LEFs name foreign GDS cells; their LEF outlines serve here
 config.macro_resolution_mode = 1
+config.instance_property_name = 1
 layout = pya.Layout()
 layout.read(source, options)
 top = layout.top_cell()
@@ -28,12 +29,19 @@ picture.dbu = layout.dbu
 canvas = picture.create_cell(top.name)
 colours = {"cells": 0xb8c8e0, "macros": 0x404860, "Metal2": 0x3050d0, "Metal3": 0x20a040, "Metal4": 0xd08020,
            "Metal5": 0xc03030, "die": 0x000000}
+# With spares set, the spare groups are drawn in red over the cells, enlarged so that they show at this scale
+marking = "spares" in globals() and spares == "1"
+if marking:
+    colours = {"cells": 0xd8dce8, "macros": 0x404860, "spares": 0xe00000, "die": 0x000000}
 layers = {name: picture.layer(pya.LayerInfo(name)) for name in colours}
 for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith(("sg13g2_fill", "sg13g2_decap", "VIA")):
         continue
     kind = "macros" if name.startswith("RM_IHPSG13") else "cells"
+    if marking and str(instance.property(1)).startswith("spare_g"):
+        canvas.shapes(layers["spares"]).insert(instance.bbox().enlarged(int(8 / layout.dbu), int(8 / layout.dbu)))
+        continue
     canvas.shapes(layers[kind]).insert(instance.bbox())
 for index in layout.layer_indexes():
     name = layout.get_info(index).name
@@ -52,7 +60,7 @@ for name, colour in colours.items():
     props.source_layer_index = layers[name]
     props.fill_color = colour
     props.frame_color = colour
-    props.dither_pattern = 0 if name in ("cells", "macros") else 1
+    props.dither_pattern = 0 if name in ("cells", "macros", "spares") else 1
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.set_config("background-color", "#ffffff")

@@ -2,6 +2,10 @@
 source [file dirname [info script]]/common.tcl
 load_stage 3_2_stitch.odb
 
+# Spare cells, fixed before legalization so that repair, the trees and routing work around them
+source [file dirname [info script]]/spares.tcl
+dump_step spares
+
 # Clock gates with their registers
 # The tree builder moves each clock gate to the middle of the registers that it clocks: in release-2 up to 330 um
 # from where the placer had left it, beside its enable logic. The nets into the gates, the enable and the scan

@@ -74,6 +74,22 @@ set place_density 0.60
 set signal_layers {Metal2 Metal5}
 set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 
+# Spare cells
+# A group on each point of a staggered grid, every second line shifted by half the x pitch. A point on a macro, a
+# halo or the keep-out moves to the nearest place on the rows within the search window (x and y), or is dropped, as
+# is one with no cell within spare_reach of it. Each group is two rows of cells; a tie cell holds at most
+# spare_tie_fanout inputs.
+set spare_pitch {240 200}
+set spare_origin {40 130}
+set spare_search {80 60}
+set spare_reach 150
+set spare_rows {
+    {{sg13g2_sdfrbpq_1 dff} {sg13g2_mux2_1 mux2} {sg13g2_xor2_1 xor2}}
+    {{sg13g2_inv_2 inv} {sg13g2_inv_2 inv} {sg13g2_buf_2 buf} {sg13g2_nand2_1 nand2} {sg13g2_nor2_1 nor2}
+     {sg13g2_a21oi_1 a21oi} {sg13g2_tielo tielo} {sg13g2_tielo tielo} {sg13g2_tielo tielo}}
+}
+set spare_tie_fanout 8
+
 # Repair
 set setup_margin 0.0
 set repair_corner slow
@@ -128,4 +144,6 @@ set antenna_margin 30
 # Detailed route and fill
 set route_iterations 64
 set antenna_rounds 3
+# Post-route ECO rounds at most
+set eco_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

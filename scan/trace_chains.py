@@ -14,6 +14,10 @@ def is_scan_flop(cell):
     return cell.startswith("sg13g2_sdf")
 
 
+def is_spare(name):
+    return name.startswith("spare_g")
+
+
 def is_buffer(cell):
     return re.match(r"sg13g2_(buf|dlygate)\w*$", cell) is not None
 
@@ -62,7 +66,15 @@ def trace(text, chains):
     instances, driver, aliases = parse(text)
     errors = []
     successors = {}
-    flops = [name for name, (cell, _) in instances.items() if is_scan_flop(cell)]
+    flops = [name for name, (cell, _) in instances.items() if is_scan_flop(cell) and not is_spare(name)]
+    # Spare flops stand off the chains with their scan input tied
+    spares = [name for name, (cell, _) in instances.items() if is_scan_flop(cell) and is_spare(name)]
+    for name in spares:
+        net = instances[name][1].get("SCD", "")
+        net = aliases.get(net, net)
+        if net not in driver or not instances[driver[net][0]][0].startswith("sg13g2_tie"):
+            errors.append(f"spare flop {name}: SCD is not tied")
+    print(f"spare flops: {len(spares)}, off the chains")
     for name in flops:
         start, parity = source(instances[name][1].get("SCD", ""), instances, driver, aliases)
         if start is None:
