@@ -1004,11 +1004,12 @@ against 44,003 in release-1. Release 1.1's first layout, route-8, ended with 43,
 Floorplan
 =========
 
-The die is a 1.6:1 rectangle of 2,360 x 1,475 um, wide east-west, fixed at release 1.1's RTL freeze. The
-core is inset by about 20 um on every side, which holds the power ring, so it is 2,319.36 x 1,432.62 um
-(3.323 mm2, 4,832 sites and 379 rows). The keep-out for the chip's process monitor is the 150 um square
-at the die's north-east corner, 129.52 x 126.52 um of it inside the core. The die is sized so that
-standard cells (without fill) and macros fill 52% of the core less the keep-out in the final layout.
+The die is a 1.6:1 rectangle of 2,376 x 1,485 um, wide east-west. The core is inset by about 20 um on
+every side, which holds the power ring, so it is 2,335.20 x 1,443.96 um (3.372 mm2, 4,865 sites and 382
+rows). The keep-out for the chip's process monitor is the 150 um square at the die's north-east corner,
+129.36 x 127.86 um of it inside the core. The die is sized so that standard cells (without fill) and
+macros fill 52% of the core less the keep-out in the final layout. It was fixed at release 1.1's RTL
+freeze at 2,360 x 1,475 um and grown at release 1.3 for the spare cells (see below).
 
 We size it from the trial placement of the recovered RTL (run place-3), grown by what release 1.0 added
 after placement. In release-1 the standard cells grew by 14% from placement repair to the final layout
@@ -1040,19 +1041,31 @@ smaller than release 1.0's 3.745 mm2. In release-2 the final layout's 0.818 mm2 
 macros fill 52.1% of its core less the keep-out (floorplan check on the final layout), against the
 estimate of 51.4%; release 1.2 (release-3), on the same outline, also fills 52.1% with 0.819 mm2.
 
+Release 1.3 adds the spare cells and the clock buffers that serve their flip-flops. In a trial of the
+spares with one flip-flop a group on release 1.2's outline (run spares-1), the standard cells at global
+route came to 0.831 mm2 against release-3's 0.819 mm2: 8,586 um2 of spares, 2,963 um2 more clock tree
+buffers, leaf buffers and trim buffers, and about 850 um2 of other repair. That is 52.47% of the old core
+less the keep-out, and release 1.0's growth from global route to the final layout would have left the
+final layout at the 52.5% limit. The outline therefore grows at 1.6:1 by the same equation, for spares
+with two flip-flops a group (about 5,000 um2 more with their tree buffers), to 2,376 x 1,485 um (3.528 mm2,
+within the limits' ceiling of release 1.0's 3.745 mm2). The macros keep their x positions and the west
+macros their y positions, the north banks stay flush with the core's top edge, and the keep-out moves
+with the die's north-east corner. The strip of rows between G1's halo and the keep-out widens to 100 um,
+and every pin keeps its edge and range.
+
 Macros
 ------
 
 Shots flow west to east along a channel at mid-height: west pins, input buffer, decode, lanes,
 correction, east pins. The grid banks sit in two rows above and below the channel with their pins facing
 it. The macros use Metal1 to Metal4 and have every signal pin on one long edge, so nothing crosses a
-bank north-south. The lower-left corners below are those of the placed database of place-3.
+bank north-south. The lower-left corners below are those of release 1.3's placed database.
 
 ======  ======  ===========================  ===========  ===========================
 Macro   Role    Lower-left corner (um)       Orientation  Pin edge
 ======  ======  ===========================  ===========  ===========================
-G0      Bank 0  (655.28, 1,231.75)           R0           South, facing the channel
-G1      Bank 1  (1,400.24, 1,231.75)         R0           South
+G0      Bank 0  (655.28, 1,243.09)           R0           South, facing the channel
+G1      Bank 1  (1,400.24, 1,243.09)         R0           South
 G2      Bank 2  (655.28, 18.90)              MX           North, facing the channel
 G3      Bank 3  (1,400.24, 18.90)            MX           North
 IB0     High    (20.24, 795.50)              R0           South, across the IB channel
@@ -1074,7 +1087,7 @@ The banks' x positions follow from the strip of rows between G1's east halo and 
 the core's top edge). The Metal1 rails reach the grid only through the TopMetal1 straps that cross them,
 so every row segment needs a VDD and a VSS strap across it. The straps of each net are 75.6 um apart and
 4.0 um wide, so a strip of rows 79.6 um wide or more always holds one of each. With the banks at x = 655
-and 1,400 um, G1's halo ends at x = 2,125.7 and the strip is 84 um wide. In run place-3 the banks first
+and 1,400 um, G1's halo ends at x = 2,125.7 and the strip is 84 um wide (100 um on release 1.3's outline). In run place-3 the banks first
 stood at x = 700 and 1,445 um, which left a 39 um strip with a VDD strap and no VSS strap, and the power
 grid stopped with PDN-0179. Moving all four banks 45 um west keeps their gaps and the channel as they
 were.
@@ -1096,7 +1109,7 @@ The regions are not fenced. They follow from the pins and macros, and the placer
 Keep-out
 --------
 
-The keep-out (x 2,210 to 2,360, y 1,325 to 1,475) has a hard placement blockage and routing blockages on
+The keep-out (x 2,226 to 2,376, y 1,335 to 1,485) has a hard placement blockage and routing blockages on
 Metal1 to Metal3. Metal4 and Metal5 signals and the TopMetal1 straps may cross it. No buffer of any net
 may be placed there.
 
@@ -1118,6 +1131,61 @@ This puts 66 pins on each of the west and east edges and 110 on the south edge (
 edge on Metal2.
 
 Signal routing uses Metal1 to Metal5. TopMetal1 carries only power, and TopMetal2 belongs to the chip.
+
+Spare cells
+-----------
+
+The block carries spare cells, so that a functional fix found after the base layers are taped out can be
+made in metal only. They stand in groups of thirteen cells, two rows high and 33.60 um wide, fixed in
+place, with every input tied low by the group's own tie cells and every output open.
+
+==================  =====  ===========================================================================
+Cell                Count  Fixes it serves
+==================  =====  ===========================================================================
+sg13g2_inv_2        2      Inverting a signal, and as a pair a buffer or a delay on a net
+sg13g2_buf_2        1      A new fanout, or a repeater on a net that a fix lengthens
+sg13g2_nand2_1      1      Gating a signal with a new condition (an AND with an inverter)
+sg13g2_nor2_1       1      The OR form of the same
+sg13g2_a21oi_1      1      A new term in an enable or a select, (A1 and A2) or B1, inverted
+sg13g2_mux2_1       1      A bypass, a new source for a register, a corrected select
+sg13g2_xor2_1       1      A bit of an adder, a compare or a parity
+sg13g2_sdfrbpq_1    2      Registers of the design's scan-flop kind with reset, already on a clock tree
+sg13g2_tielo        3      Hold the other cells' 23 inputs low, at most eight inputs each
+==================  =====  ===========================================================================
+
+A group is 228.8 um2. The inverters and the buffer mend drive and delay, the NAND, NOR and AND-OR gates
+add or change a condition, the multiplexer a choice of source, and the XOR a bit of arithmetic or a
+compare, which are the fixes that a datapath of counters, selects and table updates most often needs. Two
+flip-flops a group serve a fix that adds a pipeline bit or a small state; a wider one takes those of
+neighbouring groups, 200 to 240 um apart.
+
+The groups sit on a staggered grid over the rows: lines of groups 200 um apart from y = 140 um, with
+points every 240 um from x = 40 um and every second line shifted east by 120 um. A point that falls on a
+macro, a halo or the keep-out moves to the nearest place on the rows within 80 um east-west and 60 um
+north-south, and gets no group if there is none. No channel between macros is too narrow for a group:
+the input buffer channel holds 100 um of rows and the gaps between the banks hold none. The grid also
+covers the corners of the core that hold little logic, since repair puts buffers there on the long nets
+that pass (release-3 has a wire buffer at (33, 1072) um, at the west edge north of IB0). Every
+functional standard cell then lies within 150 um of a whole group, measured from the centre of the cell
+to the nearest edge of the group. The integration notes list every group.
+
+Each group's flip-flop clock pins join clk, and the tree stage builds them into the tree and balances
+them with the registers around them. The groups nearest to hclk's registers, the group nearest to each of
+them, join hclk instead; these are the groups beside the AHB slave. The flip-flops are not in the scan
+chains. D, SCD, SCE and RESET_B are tied low, so a spare flip-flop is held in reset and its
+output stays 0 in every simulation. A fix that uses one as a register connects its D and RESET_B and
+stitches it into the nearest chain, all in metal.
+
+The spare cells are placed after global placement and before placement repair, so that repair, the trees
+and routing work around them. Repair leaves them alone (``dont_touch``): the gates and ties from
+placement, the flip-flops from the end of the tree stage, since the tree builder must first move their
+clock pins to its leaves. Names say what each cell is, ``spare_g<group>_<kind>_<n>`` (for example
+``spare_g12_nand2_0``), and the ties' nets are ``spare_g<group>_tie_<n>``. The floorplan check counts
+the spares by kind, checks that their inputs are held by their own group's ties, their outputs open, their
+places fixed, their flip-flops on clk or hclk and, once the trees are built, that they are
+``dont_touch``, and measures the distance from every functional standard cell to its nearest whole group.
+It fails a layout with one group removed (``make -C flow check-spare-bad-case``). The scan check's chain
+trace finds every spare flip-flop off the chains with its SCD tied.
 
 
 Clocking

@@ -7,7 +7,7 @@ set utilization_target 52.0
 set utilization_limit [expr {[info exists ::env(FINAL)] ? 52.5 : 55.0}]
 set spare_reach 150.0
 set keepout_size 150.0
-set frozen_outline {2360 1475}
+set frozen_outline {2376 1485}
 set planned_macros {
     G0  {R0 x 655 top}
     G1  {R0 x 1400 top}

@@ -13,18 +13,19 @@ set corner_libs [dict create \
 set sdc_file [file normalize [file dirname [info script]]/../constraints/rhc_func.sdc]
 
 # Floorplan
-# The outline is fixed at release 1.1's RTL freeze from the placed area of the recovered RTL, grown by the clock tree
-# and later repair as in release 1.0 (see the specification's Floorplan section): cells and macros fill about 52 % of
-# the core less the keep-out on a 1.6:1 die of 2,360 x 1,475 um, with about 20 um around the core for the ring. The
-# core holds 4,832 sites of 0.48 um and 379 rows of 3.78 um.
-set die_area {0 0 2360 1475}
-set core_area {20.16 18.90 2339.52 1451.52}
+# The outline was fixed at release 1.1's RTL freeze from the placed area of the recovered RTL, grown by the clock
+# tree and later repair as in release 1.0 (see the specification's Floorplan section), and grown again at release 1.3
+# for the spare cells, at 1.6:1, so that cells and macros fill about 52 % of the core less the keep-out: a die of
+# 2,376 x 1,485 um, with about 20 um around the core for the ring. The core holds 4,865 sites of 0.48 um and 382 rows
+# of 3.78 um.
+set die_area {0 0 2376 1485}
+set core_area {20.16 18.90 2355.36 1462.86}
 set site CoreSite
 
 # Macros: instance, role, lower-left x (or west), row (north, south or a y), orientation.
 # The north row sits flush with the core's top edge, the south row with its bottom edge and the input buffer with
 # its west edge. The banks leave 60 um between them, and the strip of rows between the north-east bank's halo and the
-# keep-out is wide enough (85 um) for a TopMetal1 strap to feed its rails. The input buffer pair
+# keep-out is wide enough (100 um) for a TopMetal1 strap to feed its rails. The input buffer pair
 # faces across 120 um at mid-height.
 set macro_plan {
     {gen_lane[0].u_lane.u_bank.u_macro  G0   655 north R0}
@@ -39,7 +40,7 @@ set halo_pin_edge 10
 set halo_other 40
 
 # North-east keep-out for the chip's process monitor: no cells, no routing below Metal4
-set keepout {2210 1325 2360 1475}
+set keepout {2226 1335 2376 1485}
 set keepout_layers {Metal1 Metal2 Metal3}
 
 # Pins: edge, range along it, ports (bus names match every bit)
@@ -76,17 +77,16 @@ set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 
 # Spare cells
 # A group on each point of a staggered grid, every second line shifted by half the x pitch. A point on a macro, a
-# halo or the keep-out moves to the nearest place on the rows within the search window (x and y), or is dropped, as
-# is one with no cell within spare_reach of it. Each group is two rows of cells; a tie cell holds at most
-# spare_tie_fanout inputs.
+# halo or the keep-out moves to the nearest place on the rows within the search window (x and y), or is dropped.
+# Each group is two rows of cells; a tie cell holds at most spare_tie_fanout inputs.
 set spare_pitch {240 200}
-set spare_origin {40 130}
+set spare_origin {40 140}
 set spare_search {80 60}
-set spare_reach 150
 set spare_rows {
-    {{sg13g2_sdfrbpq_1 dff} {sg13g2_mux2_1 mux2} {sg13g2_xor2_1 xor2}}
+    {{sg13g2_sdfrbpq_1 dff} {sg13g2_sdfrbpq_1 dff}}
     {{sg13g2_inv_2 inv} {sg13g2_inv_2 inv} {sg13g2_buf_2 buf} {sg13g2_nand2_1 nand2} {sg13g2_nor2_1 nor2}
-     {sg13g2_a21oi_1 a21oi} {sg13g2_tielo tielo} {sg13g2_tielo tielo} {sg13g2_tielo tielo}}
+     {sg13g2_a21oi_1 a21oi} {sg13g2_mux2_1 mux2} {sg13g2_xor2_1 xor2} {sg13g2_tielo tielo} {sg13g2_tielo tielo}
+     {sg13g2_tielo tielo}}
 }
 set spare_tie_fanout 8
 

@@ -94,28 +94,6 @@ for {set y [um $origin_y]} {$y < [$core yMax]} {incr y [um $pitch_y]} {
     incr line
 }
 
-# Only where the logic lies: a point keeps its group if a cell lies within spare_reach of the group's box
-set centres {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
-    set box [$inst getBBox]
-    lappend centres [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set reach [um $spare_reach]
-set places [lmap place $places {
-    lassign $place left bottom
-    set right [expr {$left + $group_width}]
-    set top [expr {$bottom + $group_height}]
-    set served 0
-    foreach {x y} $centres {
-        if {hypot(max(0, $left - $x, $x - $right), max(0, $bottom - $y, $y - $top)) <= $reach} {
-            set served 1
-            break
-        }
-    }
-    expr {$served ? $place : [continue]}
-}]
-
 # Registers of hclk, through the clock gates
 set hclk_registers {}
 set nets [list [[$block findBTerm hclk] getNet]]
