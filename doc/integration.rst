@@ -154,6 +154,29 @@ are in the shift mode's SDC (25 MHz on both clocks). The SRAM macros are not in 
 ports are tied off inside the block.
 
 
+Spare cells
+===========
+
+The block holds 52 groups of spare cells for metal-only functional fixes, placed on a staggered grid of
+240 x 200 um over the rows (the specification, section Spare cells). Every group holds the same thirteen
+cells: two sg13g2_inv_2, an sg13g2_buf_2, an sg13g2_nand2_1, an sg13g2_nor2_1, an sg13g2_a21oi_1, an
+sg13g2_mux2_1, an sg13g2_xor2_1, two sg13g2_sdfrbpq_1 and three sg13g2_tielo that hold the other cells'
+inputs low. The cells are named ``spare_g<group>_<kind>_<n>``. The flip-flops' clock pins are on the clk
+tree, or on hclk's where the table says so, and they are held in reset and not in the scan chains. The
+places below are the lower-left corners of the groups (two rows high, 33.60 um wide), from the placement
+repair stage's report ``spare_groups.rpt``, tabulated by ``flow/spare_table.py``.
+
+SPARE_TABLE
+
+A fix is made on the routed database with ``flow/metal_eco.tcl``. Its edit script takes spare cells with
+``free_spares`` and ``take_spare`` (which lift ``dont_touch`` and free the inputs from the group's ties),
+rewires them, and the script then routes only the nets that changed, inside an incremental global route,
+and writes the database, DEF, netlist and SDC. The cells keep their places, so the base layers do not
+change. ``make spare-rehearsal`` runs the inverter-pair edit of ``eco/spare_rehearsal/edits.tcl`` on a
+copy of the final layout, streams it and signs it off with ``signoff/rhc_spare_rehearsal.toml``, whose
+``[frozen]`` table holds the base layers, logic, clock tree, ports, pins and outline against the
+unchanged layout.
+
 Hand-off views
 ==============
 

@@ -88,6 +88,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/$(final_odb) gds_stamp.py
 # The stream of a layout that a metal-only ECO changed, in a build folder of its own (BUILD)
 .PHONY: stream
 stream:
+	@mkdir -p $(LOGS)
 	rm -f $(RESULTS)/6_1_merged.gds
 	$(ORFS) do-gds
 	klayout -zz -r $(CURDIR)/gds_stamp.py -rd source=$(RESULTS)/6_1_merged.gds -rd target=$(RESULTS)/6_final.gds
