@@ -164,7 +164,9 @@ proc mirror_cells {} {
 # clock_max_fanout), on the stage's parasitics at every corner: each is printed in the log and the stage's report.
 # OpenSTA's fanout count crashed before placement, so fanout is counted here: loads of a net are its input pins and
 # output ports.
-# Before the tree is built (tree 0), clock nets are left out of the fanout count.
+# Before the tree is built (tree 0), clock nets are left out of the fanout count. Nets of tie cells are left out as
+# OpenSTA leaves out constant pins: the antenna repair hung three diodes on a tie of eight reset pins in the first
+# build of release 1.3, and OpenSTA saw no fanout violation there even with a limit of 2.
 proc report_flow_targets {name {tree 1}} {
     global clock_max_fanout clock_gate_master
     set clock_nets [dict create]
@@ -180,6 +182,10 @@ proc report_flow_targets {name {tree 1}} {
     set fanout {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND} || [dict exists $clock_nets [$net getName]]} continue
+        set ties [lmap iterm [$net getITerms] {
+            expr {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]}
+        }]
+        if {[llength $ties]} continue
         set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
         incr loads [llength [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "OUTPUT" ? 1 : [continue]} }]]
         if {$loads > $clock_max_fanout} {
