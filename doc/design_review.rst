@@ -214,3 +214,44 @@ to the weight, every shared multiplier, lane stage and port B update claimed at 
 shot_out_ready high and under random stalls, a stall in each cycle of the slot, the latency of a lone
 shot (16) and of a shot one cycle behind another (19), table writes and bus reads against shots in
 flight, and the absence of any multicycle path or new path from shot_out_ready to an operand select.
+
+Release 1.3 adds spare cells for metal-only fixes. Before the flow took them, the plan for the spares was
+worked through on release 1.2's layout: their area with the clock buffers that their flip-flops bring,
+the distance from late-placed cells to a group, and how the tree stage and repair treat cells that must
+not change. Rows 17 to 19 are what that found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 32 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 17
+     - One spare flip-flop a group on release 1.2's outline (52 groups, 8,586 um2): at global route the
+       standard cells came to 0.831 mm2, with 2,963 um2 more tree, leaf and trim buffers for the spare
+       flip-flops, which fills 52.47% of the core less the keep-out. Release 1.2's growth from global
+       route to the final layout puts it at the 52.5% bound of the 52% target.
+     - Serious
+     - The outline grows at 1.6:1 to 2,376 x 1,485 um, within the limits' ceiling, and each group keeps
+       two flip-flops (specification, sections Floorplan and Spare cells).
+     - Floorplan check on the final layout, which fails at 52.5% or more (release-4); runs/spares-1.rst
+   * - 18
+     - Groups only where a cell lay within 150 um at global placement: placement repair then put the
+       scan ports' buffers in the south-west corner 240 to 252 um from the nearest group, and a repair
+       buffer on a long net north of IB0, at (33, 1072) um, would stand 357 um from one.
+     - Moderate
+     - Every grid point on the rows keeps its group, the corners without logic included.
+     - The floorplan check's reach item on the placed and the final layout, and
+       ``make -C flow check-spare-bad-case``, which must fail with one group removed
+   * - 19
+     - Spare cells made ``dont_touch`` at placement: the tree builder moves every sink's clock pin to a
+       leaf net, and OpenROAD refuses to reconnect a pin of a ``dont_touch`` cell (ODB-0369), so the
+       tree stage would stop.
+     - Serious
+     - Gates and ties are ``dont_touch`` from placement, the flip-flops from the end of the tree stage,
+       and the fanout split of the ECO stage lifts it for the pins it moves.
+     - The tree stage of spares-1 and release-4; the floorplan check's ``dont_touch`` item on the final
+       layout

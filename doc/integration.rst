@@ -2,15 +2,20 @@
 Resist-heating dose corrector: integration notes
 ================================================
 
-``rhc`` is a flat hard block in IHP SG13G2 with six SRAM macros inside. Its outline is 2,360 x 1,475 um,
+``rhc`` is a flat hard block in IHP SG13G2 with six SRAM macros inside. Its outline is 2,376 x 1,485 um,
 less the 150 um square at its north-east corner that is kept for the chip's process monitor. It takes
 shots from the fracture decoder on its west edge and hands corrected shots to the deflection sequencer on
 its east edge, at one shot every four clk cycles. The fabric programs it through the AHB-Lite slave on its
 south edge. The ports are listed in the interface description, section Ports.
 
-Everything below is release 1.2's. The measured figures come from release-3, the ``make signoff`` of
-release 1.2: from the project's scripts that it runs on the final layout (``make -C flow integration``)
+Everything below is release 1.3's. The measured figures come from release-4, the ``make signoff`` of
+release 1.3: from the project's scripts that it runs on the final layout (``make -C flow integration``)
 or from its sign-off, unless they name another run.
+
+Release 1.3 grew the outline from release 1.2's 2,360 x 1,475 um for the spare cells. Every pin keeps its
+edge, layer and place along the edge (the pin placement view, rhc_pins.csv). The east edge moved 16 um
+east and the north edge 10 um north, so the keep-out moved with the north-east corner and the north
+banks moved 11.34 um north to stay flush with the core's top edge.
 
 
 Clocks
@@ -114,7 +119,7 @@ TopMetal1  386,784     11.1%
 Keep-out
 ========
 
-The 150 um square at the north-east corner, from (2,210, 1,325) to (2,360, 1,475) um, is kept for the
+The 150 um square at the north-east corner, from (2,226, 1,335) to (2,376, 1,485) um, is kept for the
 chip's process monitor. It holds no cells and nothing of the block on Metal1 to Metal4. The block's
 Metal5 stripes and ring and its TopMetal1 straps and ring cross it, so the monitor connects on Metal1 to
 Metal4. The abstract LEF gives the block an L-shaped outline on the OVERLAP layer that leaves the square
@@ -166,7 +171,36 @@ tree, or on hclk's where the table says so, and they are held in reset and not i
 places below are the lower-left corners of the groups (two rows high, 33.60 um wide), from the placement
 repair stage's report ``spare_groups.rpt``, tabulated by ``flow/spare_table.py``.
 
-SPARE_TABLE
+==========  =========  =========  =====  ==========  =========  =========  =====
+Group       x (um)     y (um)     Clock  Group       x (um)     y (um)     Clock
+==========  =========  =========  =====  ==========  =========  =========  =====
+spare_g00       23.04     136.08  clk    spare_g01      263.04     136.08  clk
+spare_g02      503.04     136.08  hclk   spare_g03    2,183.04     136.08  clk
+spare_g04      143.04     332.64  clk    spare_g05      383.04     332.64  clk
+spare_g06      623.04     332.64  clk    spare_g07      863.04     332.64  clk
+spare_g08    1,103.04     332.64  clk    spare_g09    1,343.04     332.64  clk
+spare_g10    1,583.04     332.64  clk    spare_g11    1,823.04     332.64  clk
+spare_g12    2,063.04     332.64  clk    spare_g13    2,303.04     332.64  clk
+spare_g14      747.84     532.98  hclk   spare_g15      983.04     532.98  clk
+spare_g16    1,223.04     532.98  clk    spare_g17    1,463.04     532.98  clk
+spare_g18    1,703.04     532.98  clk    spare_g19    1,943.04     532.98  clk
+spare_g20    2,183.04     532.98  clk    spare_g21      143.04     733.32  clk
+spare_g22      383.04     733.32  clk    spare_g23      623.04     733.32  clk
+spare_g24      863.04     733.32  clk    spare_g25    1,103.04     733.32  clk
+spare_g26    1,343.04     733.32  clk    spare_g27    1,583.04     733.32  clk
+spare_g28    1,823.04     733.32  clk    spare_g29    2,063.04     733.32  clk
+spare_g30    2,303.04     733.32  clk    spare_g31      747.84     933.66  clk
+spare_g32      983.04     933.66  clk    spare_g33    1,223.04     933.66  clk
+spare_g34    1,463.04     933.66  clk    spare_g35    1,703.04     933.66  clk
+spare_g36    1,943.04     933.66  clk    spare_g37    2,183.04     933.66  clk
+spare_g38      143.04   1,134.00  clk    spare_g39      383.04   1,134.00  clk
+spare_g40      623.04   1,134.00  clk    spare_g41      863.04   1,134.00  clk
+spare_g42    1,103.04   1,134.00  clk    spare_g43    1,343.04   1,134.00  clk
+spare_g44    1,583.04   1,134.00  clk    spare_g45    1,823.04   1,134.00  clk
+spare_g46    2,063.04   1,134.00  clk    spare_g47    2,303.04   1,134.00  clk
+spare_g48       23.04   1,334.34  clk    spare_g49      263.04   1,334.34  clk
+spare_g50      503.04   1,334.34  clk    spare_g51    2,183.04   1,334.34  clk
+==========  =========  =========  =====  ==========  =========  =========  =====
 
 A fix is made on the routed database with ``flow/metal_eco.tcl``. Its edit script takes spare cells with
 ``free_spares`` and ``take_spare`` (which lift ``dont_touch`` and free the inputs from the group's ties),

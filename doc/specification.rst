@@ -1375,14 +1375,15 @@ scan           2_2_scan.odb        scan flip-flops, scan enable
 pdn            2_3_pdn.odb         power grid
 place          3_1_place.odb       global placement
 stitch         3_2_stitch.odb      nine chains in placement order
-repair         3_3_repair.odb      clock gates to the middle of their registers, port buffers,
-                                   design-rule and setup repair, detailed placement, mirroring
+repair         3_3_repair.odb      spare cells, clock gates to the middle of their registers, port
+                                   buffers, design-rule and setup repair, detailed placement,
+                                   mirroring
 cts            4_1_cts.odb         trees, fanout split, long-leaf split, SRAM clock pins,
                                    early-leaf buffers, design-rule, setup and hold repair,
                                    detailed placement, mirroring
 grt            5_1_grt.odb         global route, repair on its parasitics, antenna diodes
 route          5_2_route.odb       detailed route, antenna rounds
-eco            6_1_eco.odb         up to two rounds on extracted parasitics: SRAM outputs,
+eco            6_1_eco.odb         up to three rounds on extracted parasitics: SRAM outputs, slew,
                                    design rules, setup, hold, then incremental routing; fill
 final          6_final.odb         fill, netlist, extraction at both corners, reports
 gds            6_final.gds         the stream, written without time stamps
@@ -1392,7 +1393,23 @@ gds            6_final.gds         the stream, written without time stamps
 500 um and 20% margins on slew and capacitance. Every repairing stage prints the pins still over the
 flow's slew, the Liberty's capacitance and the SDC's fanout limit on its own parasitics, in its log and
 in ``<stage>_targets.rpt``: placement estimates up to the tree stage, global routes in the grt stage,
-extraction in the ECO and final stages.
+extraction in the ECO and final stages. The fanout count leaves out the nets of tie cells, as OpenSTA
+leaves out constant pins.
+
+Design-rule repair weighs each net on placement estimates that it makes again, so a routed net that
+detours keeps a slew that only extraction shows. In release-3 segment 5's clock-gate enable was routed
+over 787 um for a bounding box of 253 um and read 0.391 ns on the estimates and 1.148 ns extracted
+(runs/spares-1.rst). Each ECO round therefore first finds every net with a pin over the flow's slew less
+the 20% margin on the extracted parasitics and buffers its driver at the pin, as it does for SRAM outputs
+over their load. A further round runs, up to three in all, while setup has less than 0.05 ns or a pin is
+over its limit on the round's own extraction.
+
+**Metal-only ECOs.** ``flow/metal_eco.tcl`` changes a routed database by an edit script that wires spare
+cells into the logic (``free_spares``, ``take_spare``, ``insert_inverter_pair``), then routes only the
+nets that changed inside an incremental global route and writes the database, DEF, netlist and SDC.
+It stops if the edits add or remove a cell. The next functional fix is to be made this way, with its own
+sign-off configuration whose ``[frozen]`` table holds the base layers against the released layout;
+``make spare-rehearsal`` does it for an inverter pair on a copy of the final layout.
 
 **Clock gates.** The tree builder moves each clock gate to the middle of the registers it clocks. In
 release-2 that moved the segment table's gates by 280 to 364 um from where the placer had left them beside their enable
