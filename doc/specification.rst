@@ -976,22 +976,32 @@ now also lets one tie cell serve up to eight pins.
 Release 1.1's final layout (run release-2) holds 43,470 placed cells without fill and 0.818 mm2 of
 standard cells, 27.4% and 15.7% below release-1. The flow adds 11,263 cells to synthesis's 32,207:
 
-===============================  ==========  ==========  ==========
-Cells, final layout              release-1   release-2   release-3
-===============================  ==========  ==========  ==========
-Flip-flops, gates and logic      44,003      32,207      32,207
-Ties                             3,733       466         466
-Port buffers                     239         239         239
-Design-rule buffers              8,043       6,943       6,935
-Setup buffers                    840         761         759
-Clock tree buffers and loads     2,013       2,162       2,172
-Clock trim buffers               0           62          106
-SRAM output buffers              0           9           6
-Hold buffers                     919         578         572
-Antenna diodes                   47          43          53
-Placed cells                     59,837      43,470      43,515
-Standard-cell area (mm2)         0.970       0.818       0.819
-===============================  ==========  ==========  ==========
+===============================  ==========  ==========  ==========  ==========
+Cells, final layout              release-1   release-2   release-3   release-4
+===============================  ==========  ==========  ==========  ==========
+Flip-flops, gates and logic      44,003      32,207      32,207      32,207
+Ties                             3,733       466         466         466
+Port buffers                     239         239         239         239
+Design-rule buffers              8,043       6,943       6,935       6,913
+Setup buffers                    840         761         759         739
+Clock tree buffers and loads     2,013       2,162       2,172       2,259
+Clock trim buffers               0           62          106         81
+SRAM output buffers              0           9           6           9
+ECO slew buffers                 0           0           0           23
+Hold buffers                     919         578         572         627
+Antenna diodes                   47          43          53          30
+Placed cells, design's own       59,837      43,470      43,515      43,593
+Spare cells                      0           0           0           676
+Placed cells                     59,837      43,470      43,515      44,269
+Standard-cell area (mm2)         0.970       0.818       0.819       0.834
+Of it, spare cells (mm2)         0           0           0           0.012
+===============================  ==========  ==========  ==========  ==========
+
+The spare cells of release 1.3 (release-4) are counted apart from the design's own: 52 groups of
+thirteen, 11,888 um2 (1.42% of the standard-cell area). The tree has 87 more buffers and loads than
+release-3's, most of them for the 104 spare flip-flops, which often stand apart from other registers
+(see Spare cells and runs/spares-1.rst). The ECO slew buffers are the ECO
+stage's, one at the driver of each net whose extracted slew came within 20% of the flow's 1.0 ns.
 
 Of the clock tree's cells, 178 in release-2 and 182 in release-3 (release 1.2) are copies of the
 buffers of long leaves (see Clock trees). The SRAM

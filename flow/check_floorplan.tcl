@@ -133,7 +133,7 @@ set free_area [expr {$core_area - [um $cut_x] * [um $cut_y]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
 puts [format "cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2" $cell_area $macro_area $free_area]
 result [expr {$utilization <= $utilization_limit}] \
-    [format "utilization %.1f %% (target %.0f %%, limit %.0f %%)" $utilization $utilization_target $utilization_limit]
+    [format "utilization %.1f %% (target %.0f %%, limit %.1f %%)" $utilization $utilization_target $utilization_limit]
 
 # Outline at the target: a 1.6:1 die with the present margins around the core and the keep-out at its corner
 set margin_x [expr {[um [$die dx]] - [um [$core dx]]}]

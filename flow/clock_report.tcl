@@ -103,10 +103,15 @@ report_worst_slack -max > /dev/null
 set rows {}
 set reached 0
 foreach clock [all_clocks] {
-    set groups [dict create registers {} macros {}]
+    # Spare flip-flops count apart from the design's registers
+    set groups [dict create registers {} macros {} spares {}]
     foreach pin [all_registers -clock_pins -clock $clock] {
-        set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
-        dict lappend groups [expr {[$master isBlock] ? "macros" : "registers"}] [latency $pin]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set group [expr {[[$inst getMaster] isBlock] ? "macros" : "registers"}]
+        if {[string match spare_g* [$inst getName]]} {
+            set group spares
+        }
+        dict lappend groups $group [latency $pin]
     }
     if {![llength [dict get $groups registers]]} {
         fail "clock [get_name $clock] reaches no register"
