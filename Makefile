@@ -38,7 +38,7 @@ views:
 	$(FLOW) views
 
 # SHA-256 of every stage's database and of the hand-off views, so that two builds can be compared file by file, and
-# a rebuild of release 1.2 checked against the release's own sums
+# a rebuild of a release checked against its own sums
 FLOW_RESULTS := build/flow/results/ihp-sg13g2/rhc/base
 STAGE_FILES := 1_2_yosys.v 1_synth.odb 2_1_floorplan.odb 2_2_scan.odb 2_3_pdn.odb 3_1_place.odb 3_2_stitch.odb \
     3_3_repair.odb 4_1_cts.odb 5_1_grt.odb 5_2_route.odb 5_2_route_slow.spef 5_2_route_fast.spef \
@@ -52,7 +52,7 @@ checksums: views
 	cd build/flow/views && sha256sum $(VIEW_FILES) > $(CURDIR)/build/flow/views.sha256
 	cat build/flow/stages.sha256 build/flow/views.sha256
 
-SUMS ?= runs/release-1.2.sha256
+SUMS ?= runs/release-1.3.sha256
 check-release: views
 	cd build/flow/views && sha256sum -c $(abspath $(SUMS))
 

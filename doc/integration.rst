@@ -12,10 +12,12 @@ Everything below is release 1.3's. The measured figures come from release-4, the
 release 1.3: from the project's scripts that it runs on the final layout (``make -C flow integration``)
 or from its sign-off, unless they name another run.
 
-Release 1.3 grew the outline from release 1.2's 2,360 x 1,475 um for the spare cells. Every pin keeps its
-edge, layer and place along the edge (the pin placement view, rhc_pins.csv). The east edge moved 16 um
-east and the north edge 10 um north, so the keep-out moved with the north-east corner and the north
-banks moved 11.34 um north to stay flush with the core's top edge.
+Release 1.3 grew the outline from release 1.2's 2,360 x 1,475 um for the spare cells. The east edge moved
+16 um east and the north edge 10 um north, so the keep-out moved with the north-east corner and the north
+banks moved 11.34 um north to stay flush with the core's top edge. Every pin keeps its edge, layer and
+range. The 110 south pins keep their places; the 66 east pins moved 16 um east with the edge, and the
+east pins and 2 of the 66 west pins (shot_in_valid and shot_in_ready) moved 5.04 um north within their ranges (the pin placement view,
+rhc_pins.csv, against release 1.2's).
 
 
 Clocks

@@ -16,8 +16,10 @@ proc direct_source {inst} {
         || [string match sg13g2_tie* [[[$source getInst] getMaster] getName]])}
 }
 set moved ""
+# Spare flip-flops have their data tied low like a reset synchronizer's first stage, but stand off the chains
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || ![direct_source $inst] || ![first_stage $inst]} continue
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} continue
+    if {![direct_source $inst] || ![first_stage $inst]} continue
     set next [scan_loads [[$inst findITerm Q] getNet]]
     if {[llength $next] == 1 && [[$inst findITerm SCD] getNet] ne "NULL"} {
         set moved $inst

@@ -8,91 +8,46 @@ piecewise-linear table turns the sum into a dose factor. Two more SRAMs hold a 5
 The block is hardened flat in IHP SG13G2 at 115 MHz and takes one shot every four cycles. It is
 configured through an AHB-Lite slave on a 50 MHz fabric clock.
 
-![Routed layout of release 1.2 (run release-3)](runs/release-3-layout.png)
+![Routed layout of release 1.3 (run release-4)](runs/release-4-layout.png)
 
 The design is described in `doc/`: the specification (function, arithmetic, pipeline, registers,
-size, floorplan, clocking, power grid, scan and the physical design flow), the interface (ports,
+size, floorplan and spare cells, clocking, power grid, scan and the physical design flow), the interface (ports,
 registers and every case where two requests meet), the integration notes with the hand-off views, and
 the design review.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the design and flow of commit 90b3da1: release 1.1's RTL, testbench, model, constraints,
-outline and targets, with a flow that rebuilds the block exactly. The block is **signed off**: `make
-signoff` ran once, uninterrupted, from a clean checkout of 90b3da1 in an empty environment (run
-release-3) and ended in SIGNOFF PASS with every project script passing, and `signoff run
-signoff/rhc.toml --release` on its results ended in SIGNOFF PASS with the release bars, the record check
-included (runs/release-3.rst). `runs/signoff.csv` is the one release-3 wrote, and `signoff/pending` is
-empty.
+Release 1.3 is the design and flow of commit c5d07d4: release 1.2's RTL, testbench, model, constraints
+and targets, with spare cells for metal-only fixes, an outline grown for them, and an ECO stage that
+repairs slew on the extracted parasitics. The block is **signed off**: `make signoff` ran once,
+uninterrupted, from a clean checkout of c5d07d4 in an empty environment (run release-4) and ended in
+SIGNOFF PASS with every project script passing, and `signoff run signoff/rhc.toml --release` on its
+results ended in SIGNOFF PASS with the release bars (runs/release-4.rst). `runs/signoff.csv` is the one
+release-4 wrote, and `signoff/pending` is empty. A second flow of c5d07d4 from another clean checkout,
+run at the same time (run repeat-2), gave equal files at every stage and equal views
+(runs/repeat-2.rst).
 
-A second flow from another clean checkout of 90b3da1 at the same settings, run at the same time (run
-repeat-1), gave equal files at every stage: the netlist, every stage's database, the extracted SPEF of
-each ECO round and of the final layout, the GDS, the DEF after each of the flow's 28 steps, and the ten
-hand-off views (runs/repeat-1.rst). The checksums were compared on this one machine only.
+![Spare groups of release 1.3 in red over the placed cells (run release-4)](runs/release-4-spares.png)
 
-The flow changes of release 1.2 (90b3da1), each from a finding (runs/repeat-1.rst):
+**Spare cells.** 52 groups stand on a staggered grid of 240 x 200 um over the rows, each of two
+sg13g2_inv_2, an sg13g2_buf_2, an sg13g2_nand2_1, an sg13g2_nor2_1, an sg13g2_a21oi_1, an
+sg13g2_mux2_1, an sg13g2_xor2_1, two sg13g2_sdfrbpq_1 and three sg13g2_tielo: SPARE_COUNTS. They are
+11,888 um2, SPARE_PCT of the placed standard-cell area. Their inputs are tied low by their own ties and
+their outputs are open; they are fixed and `dont_touch`. The flip-flops are on the clk tree (100) or,
+in the two groups beside the AHB slave, on hclk's (4); they are held in reset and are not in the scan
+chains. Every functional standard cell lies within REACH um of a whole group (limit 150). The
+specification's Spare cells section gives the reasons for the mix and the grid, and the integration
+notes list every group.
 
-| Change | Reason |
-|---|---|
-| `optimize_mirroring` runs on one thread in a session of its own that reads only the database; the stage takes over the orientations it chose | two runs of the tree stage from one placement at one thread count mirrored 16,660 and 16,661 cells; the step follows the session's earlier multithreaded work |
-| Every OpenROAD step that writes a result runs on `flow_threads` = 8 (`flow/settings.tcl`), whatever `NUM_CORES` is | the mirroring gave another result in a session on seven threads than on one |
-| The GDS is written without time stamps, the SPEF with an empty date and `6_final.sdc` without a date | release-2's files held the time of writing |
-| Placement repair moves each clock gate to the middle of its registers before it buffers the nets into them | release-2: the tree builder moved the segment table's gates 280 to 364 um after repair, and one scan-enable buffer was left driving eight pins over 460 um, nine pins at 1.040 ns of slew against the flow's 1.0 ns |
-| Each repairing stage prints every pin over the flow's slew, the Liberty's capacitance and the SDC's fanout limit (`<stage>_targets.rpt`) | no stage reported the flow's own targets |
+**Metal-only rehearsal.** On a scratch copy of release-4's routed layout, `make spare-rehearsal` put an
+inverter pair from a spare group on a net with 2 ns of setup slack, by metal only, and signed the result
+off with `signoff/rhc_spare_rehearsal.toml` against the unchanged layout: REHEARSAL (runs/rehearsal-1.rst).
 
-`NUM_CORES` now sets only how many checks and sign-off jobs run side by side.
-
-### Checking a rebuild
-
-`runs/release-1.2.sha256` holds the SHA-256 of the ten hand-off views that release-3 and repeat-1 both
-wrote. In a clean checkout of 90b3da1 with the installed tools, build the views and compare:
-
-```
-git checkout 90b3da1
-git show main:runs/release-1.2.sha256 > /tmp/release-1.2.sha256
-make check-release SUMS=/tmp/release-1.2.sha256
-```
-
-`make check-release` builds the views if they are missing and runs `sha256sum -c` on them; every line
-must read OK. `make checksums` writes the sums of every stage's files to `build/flow/stages.sha256` and
-of the views to `build/flow/views.sha256`, and `flow/compare_builds.sh BUILD_A BUILD_B` compares two
-`build/flow` folders file by file. The sums were compared between two builds on this machine only, with
-OpenROAD 26Q2, ORFS, Yosys 0.69, KLayout 0.30.8 and IHP SG13G2 0.3.0; a rebuild on another machine has
-not been compared.
-
-### Release 1.1 against release 1.2
-
-Figures of release-2 (release 1.1, runs/release-2.rst) and release-3 (release 1.2, runs/release-3.rst)
-that moved. The RTL, constraints, outline and targets are the same; the layouts differ chiefly because placement
-repair now moves the clock gates before it buffers.
-
-| Figure | Release 1.1 (release-2) | Release 1.2 (release-3) |
-|---|---|---|
-| Placed cells | 43,470 | 43,515 |
-| Standard-cell area | 0.818 mm2 (818,015 um2) | 0.819 mm2 (818,957 um2) |
-| Utilization, placed / final (floorplan check) | 48.4% / 52.1% | 48.5% / 52.1% |
-| Power on the workload, typical | 65.74 mW | 65.85 mW |
-| Setup, func, slow / typ / fast | +0.128 / +1.734 / +2.604 ns | +0.109 / +1.758 / +2.612 ns |
-| Setup, shift, slow / typ / fast | +21.362 / +22.287 / +22.746 ns | +21.463 / +22.348 / +22.825 ns |
-| Hold, func, slow / typ / fast | +0.206 / +0.113 / +0.047 ns | +0.162 / +0.091 / +0.032 ns |
-| Hold, shift, slow / typ / fast | +0.206 / +0.113 / +0.050 ns | +0.162 / +0.091 / +0.032 ns |
-| Removal, func, slow / typ / fast | +0.601 / +0.335 / +0.194 ns | +0.532 / +0.287 / +0.164 ns |
-| clk register skew, slow / fast | 0.341 / 0.200 ns | 0.332 / 0.149 ns |
-| hclk register skew, slow / fast | 0.190 / 0.113 ns | 0.131 / 0.070 ns |
-| SRAM clock pins against the registers' mean, slow | -0.056 to +0.096 ns | -0.055 to +0.113 ns |
-| SRAM clock pins against the registers' mean, fast | -0.029 to +0.037 ns | -0.017 to +0.052 ns |
-| Clock slew at typical | 58.4 ps | 71.6 ps |
-| Port skew at slow, clk / hclk | 0.110 / 0.153 ns | 0.120 / 0.090 ns |
-| Stall fan-out, shot_out_ready to a register, slow | +0.204 ns | +0.223 ns |
-| Segment-table scan enable, worst slew at slow (flow's extraction) | 1.040 ns on nine pins | under 1.0 ns on every pin |
-| Pins over the flow's 1.0 ns slew target at the end | 9, up to 1.040 ns | 7, up to 1.148 ns (another net) |
-| IR drop, VDD / VSS | 0.046% / 0.058% | 0.050% / 0.048% |
-| Worst SRAM output load | 51.25 fF | 51.01 fF |
-| Wire | 2.978 m | 2.958 m |
-| Rebuild from the commit | differs in detail | equal files, views' SHA-256 in runs/release-1.2.sha256 |
+@@REST13@@
 
 ## Earlier releases
 
+@@REL12@@
 ### Release 1.1
 
 Release 1.1 is the design and flow of commit 44c25fd, signed off by run release-2 (`make signoff` from
