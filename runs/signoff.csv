@@ -1,16 +1,16 @@
 name,figure,value
 rhc,bench_latency_cycles,19
 rhc,bench_shot_interval_cycles,4
-rhc,cell_area_um2,818957
-rhc,core_area_um2,3.32276e+06
-rhc,die_area_um2,3.481e+06
+rhc,cell_area_um2,834259
+rhc,core_area_um2,3.37194e+06
+rhc,die_area_um2,3.52836e+06
 rhc,excepted_endpoints,8732
 rhc,exceptions,16
-rhc,hold_slack_ns,0.032039
+rhc,hold_slack_ns,0.031082
 rhc,max_delays_ns,86.1
 rhc,period_ns,8.7
-rhc,power_mw,65.8493
-rhc,setup_slack_ns,0.108598
+rhc,power_mw,68.6662
+rhc,setup_slack_ns,0.165749
 rhc,synth_cells,32219
 rhc,timed_endpoints,26136
-rhc,wire_length_um,2.95772e+06
+rhc,wire_length_um,2.9898e+06
