@@ -34,19 +34,27 @@ earliest and the latest pin of a group.
 =======  =====  ==========  =====  ========  ========  =========  ========
 Corner   Clock  Sinks       Pins   Min (ns)  Max (ns)  Mean (ns)  Skew (ns)
 =======  =====  ==========  =====  ========  ========  =========  ========
-slow     clk    registers   5,290  1.644     1.976     1.776      0.332
-slow     clk    SRAMs       12     1.721     1.889     1.770      0.168
-slow     hclk   registers   93     0.400     0.532     0.441      0.131
-fast     clk    registers   5,290  0.746     0.895     0.803      0.149
-fast     clk    SRAMs       12     0.786     0.855     0.807      0.069
-fast     hclk   registers   93     0.193     0.263     0.209      0.070
+slow     clk    registers   5,290  1.653     2.008     1.796      0.354
+slow     clk    SRAMs       12     1.688     1.954     1.845      0.266
+slow     clk    spares      100    1.653     1.919     1.728      0.266
+slow     hclk   registers   93     0.408     0.504     0.464      0.095
+slow     hclk   spares      4      0.480     0.567     0.529      0.087
+fast     clk    registers   5,290  0.743     0.918     0.810      0.175
+fast     clk    SRAMs       12     0.764     0.919     0.841      0.155
+fast     clk    spares      100    0.741     0.897     0.780      0.156
+fast     hclk   registers   93     0.195     0.247     0.220      0.052
+fast     hclk   spares      4      0.229     0.299     0.265      0.070
 =======  =====  ==========  =====  ========  ========  =========  ========
 
-The chip's tree must allow for these delays at the block's clock ports. The SRAM clock pins are balanced
-to the registers' mean within 150 ps: at slow they arrive from 55 ps before it to 113 ps after it, at fast
-from 17 ps before to 52 ps after. (Release 1.0's earliest SRAM pin arrived 169 ps before the mean at
-slow.) The port budgets count from the registers' mean arrival, and the hand-off SDC names a register
-clock pin at that mean as its reference.
+The spare flip-flops are counted apart from the design's registers (``flow/clock_report.tcl`` run on
+release-4's final database after the run, whose own report counted them with the registers).
+
+The chip's tree must allow for these delays at the block's clock ports. The SRAM clock pins are to be
+balanced to the registers' mean within 150 ps: at slow they arrive from 108 ps before it to 158 ps after
+it, so the input buffer macros are 8 ps late against that, and at fast from 46 ps before to 109 ps after.
+(Release 1.2's came within 113 ps, release 1.0's earliest arrived 169 ps before the mean at slow.) The
+port budgets count from the registers' mean arrival, and the hand-off SDC names a register clock pin at
+that mean as its reference.
 
 
 Resets
@@ -88,11 +96,12 @@ The supply nets are VDD and VSS. The block's supply pins are its vertical TopMet
 is left free for the chip's straps. The chip connects by crossing the TopMetal1 straps with horizontal
 TopMetal2 straps and a TopVia2 array at each crossing.
 
-Sign-off measured 65.8 mW at typical on the bench's workload (release-3; 30.1 mW of it in the macros
-and 18.0 mW in the clock network). The static IR drop, fed at the TopMetal1 crossings of TopMetal2 straps
+Sign-off measured 68.7 mW at typical on the bench's workload (release-4; 30.1 mW of it in the macros
+and 20.3 mW in the clock network, which the spare flip-flops and their tree buffers raise by about
+2.3 mW against release 1.2). The static IR drop, fed at the TopMetal1 crossings of TopMetal2 straps
 every 200 um (a strap offset of 100 um from the die's south edge, which on route-5 put the densest cells
-midway between two straps), is 0.61 mV (0.050%) on VDD and 0.58 mV (0.048%) on VSS against a limit of 3%
-per rail (release-3). On route-5 almost all of the drop lay in the Metal1 rails and via stacks under the
+midway between two straps), is 0.65 mV (0.054%) on VDD and 0.87 mV (0.072%) on VSS against a limit of 3%
+per rail (release-4). On route-5 almost all of the drop lay in the Metal1 rails and via stacks under the
 densest cells, and the largest TopMetal1 segment current was 0.52 mA in a 4 um strap. The chip's share of
 the 3% is what the block leaves: its own drop from the pads down to the TopMetal2 straps over the block
 may take up to 2.9% on each rail, provided the straps cross the block at a pitch of 200 um or less.
@@ -109,12 +118,12 @@ drawn and filler shapes over the whole die (``flow/density.py`` on the final GDS
 =========  ==========  =======
 Layer      Area (um2)  Density
 =========  ==========  =======
-Metal1     852,242     24.5%
-Metal2     516,832     14.8%
-Metal3     655,028     18.8%
-Metal4     546,457     15.7%
-Metal5     638,889     18.4%
-TopMetal1  386,784     11.1%
+Metal1     862,560     24.4%
+Metal2     518,897     14.7%
+Metal3     660,099     18.7%
+Metal4     547,186     15.5%
+Metal5     647,220     18.3%
+TopMetal1  395,685     11.2%
 =========  ==========  =======
 
 
@@ -154,7 +163,7 @@ scan_out[8:0]           Chain outputs, from the last flip-flop of each chain.
 ======================  =====================================================================
 
 The eight clk chains hold 661 or 662 flip-flops each and the hclk chain 93, the whole fabric domain
-(release-3; the chains are stitched by placement). ``scan/shift_check.sh`` shifts a pattern through every chain of the
+(release-4; the chains are stitched by placement). The 104 spare flip-flops are not in the chains. ``scan/shift_check.sh`` shifts a pattern through every chain of the
 final netlist. The chains shift on the rising edge of their clock, and a pattern is
 applied with scan_mode at 1, scan_en at 1 for the shift and 0 for one capture edge. Shift constraints
 are in the shift mode's SDC (25 MHz on both clocks). The SRAM macros are not in the chains, and their BIST
@@ -234,9 +243,9 @@ SDC                       Constraints of the func and shift modes, rhc_func.sdc 
 Pin placement             Layer and centre of every pin, rhc_pins.csv
 ========================  ==================================================================
 
-The flow writes the views without time stamps, so a rebuild from release 1.2's commit gives the same
-files: ``runs/release-1.2.sha256`` holds their SHA-256, and ``make check-release`` compares a rebuild with
-it (the README's Checking a rebuild). The SPEF's ``*DATE`` is left empty.
+The flow writes the views without time stamps, so a rebuild from release 1.3's commit gives the same
+files: ``runs/release-1.3.sha256`` holds their SHA-256, and ``make check-release`` compares a rebuild with
+it (the README's Checking a rebuild). Release 1.2's sums stay in ``runs/release-1.2.sha256``. The SPEF's ``*DATE`` is left empty.
 
 The SDC of each mode is plain SDC. The port budgets of the project's constraints count from the mean
 arrival of the registers' clock, which only exists on the built tree, so each view names a register clock
@@ -249,7 +258,7 @@ loaded the fast model takes the slow clock-to-output delays and would hide hold 
 models are written without the driving cell and the port delays, so that the top's own drivers and
 budgets are not counted twice. ``write_timing_model`` leaves the SDC's derates out, so the setup and hold
 values are moved by the difference that the block's 5% derates make to each port's worst slack (up to
-0.26 ns for setup and 0.20 ns for hold at slow, 0.12 and 0.08 ns at fast, in release-3). Each model is checked against the
+0.25 ns for setup and 0.22 ns for hold at slow, 0.10 and 0.10 ns at fast, in release-4). Each model is checked against the
 routed block at its corner, port by port and edge by edge: setup and hold at the inputs and the early and
 late clock-to-output at the outputs must agree within 10 ps, at 20 fF of output load and with ideal input
 and clock edges. A model written with both corners loaded fails that check.

@@ -1003,12 +1003,12 @@ release-3's, most of them for the 104 spare flip-flops, which often stand apart 
 (see Spare cells and runs/spares-1.rst). The ECO slew buffers are the ECO
 stage's, one at the driver of each net whose extracted slew came within 20% of the flow's 1.0 ns.
 
-Of the clock tree's cells, 178 in release-2 and 182 in release-3 (release 1.2) are copies of the
+Of the clock tree's cells, 178 in release-2, 182 in release-3 (release 1.2) and 174 in release-4 are copies of the
 buffers of long leaves (see Clock trees). The SRAM
 output buffers are the ECO stage's, one at each SRAM output pin whose routed load came within 20% of the
 macro's 64 fF limit, since design-rule repair weighs a new buffering on placement estimates and keeps a
 wire that the router took round the macros' pin channels. Sign-off's size
-check sets buffers and ties aside and counts 32,207 cells against 1.5 x 62,000 = 93,000 (release-2 and release-3),
+check sets buffers and ties aside and counts 32,207 cells against 1.5 x 62,000 = 93,000 (release-2 to release-4),
 against 44,003 in release-1. Release 1.1's first layout, route-8, ended with 43,292 placed cells.
 
 Floorplan
@@ -1061,7 +1061,9 @@ with two flip-flops a group (about 5,000 um2 more with their tree buffers), to 2
 within the limits' ceiling of release 1.0's 3.745 mm2). The macros keep their x positions and the west
 macros their y positions, the north banks stay flush with the core's top edge, and the keep-out moves
 with the die's north-east corner. The strip of rows between G1's halo and the keep-out widens to 100 um,
-and every pin keeps its edge and range.
+and every pin keeps its edge and range. In release 1.3's final layout (release-4) the 0.834 mm2 of standard
+cells, 11,888 um2 of them spares, and the macros fill 51.8% of the new core less the keep-out (floorplan
+check on the final layout).
 
 Macros
 ------
@@ -1177,7 +1179,9 @@ the input buffer channel holds 100 um of rows and the gaps between the banks hol
 covers the corners of the core that hold little logic, since repair puts buffers there on the long nets
 that pass (release-3 has a wire buffer at (33, 1072) um, at the west edge north of IB0). Every
 functional standard cell then lies within 150 um of a whole group, measured from the centre of the cell
-to the nearest edge of the group. The integration notes list every group.
+to the nearest edge of the group; in release-4 the worst is 138.7 um on the final layout. Release 1.3 has
+52 groups, 676 cells and 11,888 um2, 1.42% of the final standard-cell area. The integration notes list
+every group.
 
 Each group's flip-flop clock pins join clk, and the tree stage builds them into the tree and balances
 them with the registers around them. The groups nearest to hclk's registers, the group nearest to each of
@@ -1335,9 +1339,10 @@ ring is 5 um per net with 2 um spacing and a 4.5 um offset from the core, 16.5 u
 TopMetal2 straps reach the block through TopVia2 where they cross the block's TopMetal1 straps.
 
 The block was estimated at 80 to 110 mW at typical, about 92 mA at 1.2 V, and sign-off measured 65.85 mW
-on the bench's workload (release-3; release-2: 65.74 mW; release-1: 69.1 mW). The static IR-drop limit is 3% per rail (36 mV).
-Fed at the crossings of chip TopMetal2 straps every 200 um, the block drops 0.61 mV (0.050%) on VDD and
-0.58 mV (0.048%) on VSS (release-3), so most of the
+on the bench's workload (release-3; release-2: 65.74 mW; release-1: 69.1 mW), and 68.67 mW with the spare
+cells (release-4). The static IR-drop limit is 3% per rail (36 mV).
+Fed at the crossings of chip TopMetal2 straps every 200 um, the block drops 0.65 mV (0.054%) on VDD and
+0.87 mV (0.072%) on VSS (release-4), so most of the
 budget is left for the chip's own grid, as the integration notes state.
 
 
@@ -1350,7 +1355,7 @@ order.
 =========  ========  =======================================================================
 Chains     Clock     Contents
 =========  ========  =======================================================================
-0 to 7     clk       Every core flip-flop, 661 or 662 each (5,290 in all, release-3)
+0 to 7     clk       Every core flip-flop, 661 or 662 each (5,290 in all, release-4)
 8          hclk      Every fabric flip-flop (the AHB-Lite slave and its synchronizers, 93)
 =========  ========  =======================================================================
 

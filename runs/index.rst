@@ -75,6 +75,17 @@ release-3  66944cd  90b3da1  global route         -0.112  -0.69   +0.055  0     
 release-3  66944cd  90b3da1  routed, extracted    +0.124  0       +0.022  0     0 (router)
 release-3  66944cd  90b3da1  sign-off             +0.109  0       +0.032  0     0 (kit)     0.819 mm2, 51.9%
 repeat-1   66944cd  90b3da1  hand-off views       +0.109  0       +0.032  0     n/a         equal to release-3
+spares-1   66944cd  3adf78e  clock tree           -0.140  -0.37   +0.043  n/a   n/a         0.821 mm2, 52.2%
+spares-1   66944cd  3adf78e  global route         -0.118  -0.53   +0.037  0     n/a         0.831 mm2, 52.47%
+eco-12     66944cd  3adf78e  ECO, final           +0.097  0       +0.032  0     0 (router)  release-3's, 0 pins over
+place-4    66944cd  fa18340  placement repair     n/a     n/a     n/a     n/a   n/a         0.709 mm2, 48.1%
+release-4  66944cd  c5d07d4  placement repair     -0.010  -0.04   n/a     n/a   n/a         0.709 mm2, 48.1%
+release-4  66944cd  c5d07d4  clock tree           0.000   0       +0.044  n/a   n/a         0.823 mm2
+release-4  66944cd  c5d07d4  global route         -0.049  -0.34   +0.052  0     n/a         0.834 mm2
+release-4  66944cd  c5d07d4  routed, extracted    +0.163  0       +0.029  0     0 (router)
+release-4  66944cd  c5d07d4  sign-off             +0.166  0       +0.031  0     0 (kit)     0.834 mm2, 51.8%
+repeat-2   66944cd  c5d07d4  hand-off views       +0.166  0       +0.031  0     n/a         equal to release-4
+rehearsal  66944cd  d46400c  metal-only ECO       n/a     n/a     n/a     0     0 (kit)     release-4's, 4 nets
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -116,3 +127,11 @@ Records:
   of 90b3da1 whose every stage, step and view equals release-3's.
 - release-3: ``make signoff`` of 90b3da1 from a clean clone, uninterrupted, and the ``--release`` run on its
   results. Release 1.2.
+- spares-1: the first spare groups in release-3's placement, through global route; eco-12: the ECO stage's
+  slew repair on release-3's routed database; place-4: the grown outline of release 1.3, through placement
+  repair (one record).
+- release-4: ``make signoff`` of c5d07d4 from a clean clone, uninterrupted, and the ``--release`` run on its
+  results. Release 1.3.
+- repeat-2: a second flow of c5d07d4 whose every stage, step and view equals release-4's.
+- rehearsal-1 (row ``rehearsal``): an inverter pair from the spare cells wired into a copy of release-4's
+  layout by metal only, with its sign-off against the unchanged layout.

@@ -6,7 +6,7 @@ make signoff
 
 ``make signoff NUM_CORES=8`` in a clean clone of c5d07d4, with the lock's reference copy beside it, run once
 without a restart in an empty environment (``env -i`` with PATH, PYTHON_EXE, a fresh HOME and
-``STEP_DUMP`` set to a folder of its own), from 2026-12-26 20:44:33 to END_TIME UTC, status 0. A second
+``STEP_DUMP`` set to a folder of its own), from 2026-12-26 20:44:33 to 23:13:40 UTC (2 hours 29 minutes), status 0. A second
 clean clone ran the flow through the views at the same time (run repeat-2, runs/repeat-2.rst), and the two
 shared the machine's 15 cores. The flow took about 1 hour 32 minutes from synthesis to the views.
 
@@ -82,3 +82,65 @@ is met at every corner (below).
 Stall fan-out (the flow's stall report on the final layout): shot_out_ready to the clock gates' enables
 +0.267 ns and to the macro enables +0.470 ns at slow. Clock gates lead their registers by 0.471 to 0.857
 ns, 72 of 349 outside 0.3 to 0.6 ns (release-3: 86).
+
+Project scripts, all passing::
+
+    checksums: build/flow/stages.sha256 and views.sha256 (runs/repeat-2.rst)
+    compare_builds selftest: PASS (a build against a copy with one view changed fails on that view)
+    check-views, check-views-bad: SDC CHECK PASS rhc_func.sdc and rhc_shift.sdc; LEF CHECK PASS rhc.lef
+        (no Metal1 to Metal3 shape in the keep-out 2226 1335 2376 1485); LIBERTY CHECK PASS rhc_slow.lib
+        at slow and rhc_fast.lib at fast within 0.010 ns; each bad view rejected
+    integration, check-integration-bad: clocks.csv and density.csv; each bad input rejected
+    check: FLOORPLAN CHECK PASSED on the placed layout (utilization 48.1%, 52 spare groups, reach 135.6 um)
+    check-final: FLOORPLAN CHECK PASSED on the final layout (utilization 51.8%, limit 52.5%; chains 0 to 7
+        of 661 or 662 flops, chain 8 of 93, balanced within 0.2%; 52 whole spare groups, reach 138.7 um)
+    check-spare-bad-case: with spare_g25 removed the check fails (500 cells farther than 150 um, the
+        worst 216.9 um)
+    xcheck selftest: PASS (good run passes, run without resets fails)
+    shift_check selftest: PASS (nine chains, 0 wrong; 104 spare flops off the chains; crossed chains fail)
+    topmetal2_check selftest: PASS (0 TopMetal2 shapes; the bad case fails)
+
+Sign-off (``signoff run signoff/rhc.toml -j 8 --record``), about 22:26 to 23:13 UTC::
+
+    PASS  lock 3/3, design 14/14, size 2/2, structure 7/7, equiv 6/6, placement 3/3, crossings 8/8
+    PASS  antenna 1/1, grid 7/7, bench 16/16, coverage 4/4, electrical 19/19, parasitics 3/3
+    PASS  slack 36/36, corners 12/12, routing 6/6, macros 7/7, power 4/4, constrained 19/19
+    PASS  clocks 16/16, exceptions 3/3, sdc 21/21, gatesim 24/24, lvs 10/10, ir 2/2, rtl 7/7
+    PASS  mutants 2/2, drc 3/3 (862 rules, 2,820 s), goals 3/3
+    N/A   frozen, rebuilt, levels, faults; record: 15 figures written to runs/signoff.csv
+    SIGNOFF PASS rhc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``--record`` wrote ``runs/signoff.csv``, which is committed in 5368c0e. Sign-off's structure, equivalence,
+rtl and crossing checks take the spare cells without a listed exception.
+
+Slack by mode and corner (ns):
+
+=====  ======  =======  =======  ========  =======  =========================================================
+Mode   Corner  Setup    Hold     Recovery  Removal  Worst setup path
+=====  ======  =======  =======  ========  =======  =========================================================
+func   slow    +0.166   +0.135   +3.161    +0.526   the decode's sweep_column[3] to column 33's live flag
+func   typ     +1.748   +0.085   +5.308    +0.287   shot_out_ready to lane 3's scrub_pending_addr[0]
+func   fast    +2.620   +0.031   +6.512    +0.160   shot_out_ready to lane 3's scrub_pending_addr[2]
+shift  slow    +21.343  +0.135
+shift  typ     +22.282  +0.085
+shift  fast    +22.807  +0.031
+=====  ======  =======  =======  ========  =======  =========================================================
+
+The worst hold path is at fast, in both modes, from column 32's live flag to the scan input of the
+decode's recycle-mask bits[37]. The flow's own final report read setup at slow 52 ps worse (+0.114 ns)
+than sign-off; the ECO stage's last extraction read +0.166 ns, as sign-off does.
+
+Other figures: clock slew at typical 62.1 ps (limit 150); port skew at slow 0.166 ns for clk (the input
+buffer's read_pointer[4], against 0.5) and 0.059 ns for hclk; worst SRAM output 50.09 fF of 64 and worst
+SRAM input slew 0.471 ns of 0.595 at slow; fanout at most 8; power 68.67 mW on the workload at typical
+(20.27 mW in the clock network, 30.09 mW in the macros); IR drop 0.054% on VDD (0.647 mV) and 0.072% on
+VSS (0.867 mV); 44,269 placed cells, 0.834 mm2 of standard cells, 51.5% in sign-off's own utilization,
+wire 2.990 m, 0 of 44,062 signal nets open; rtl 5,338 of 5,423 next states proved, 85 (the lanes'
+product registers) on 64 random runs; mutants 26 of 30 and 20 of 20; coverage 370 of 370 lines and 206
+of 207 branches; size 32,207 of 93,000. Release-3 had 65.85 mW and 17.98 mW in the clock network; the
+104 spare flip-flops and their tree buffers take most of the 2.3 mW more.
+
+Release run
+-----------
+
+RELEASE_RUN

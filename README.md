@@ -25,29 +25,158 @@ SIGNOFF PASS with every project script passing, and `signoff run signoff/rhc.tom
 results ended in SIGNOFF PASS with the release bars (runs/release-4.rst). `runs/signoff.csv` is the one
 release-4 wrote, and `signoff/pending` is empty. A second flow of c5d07d4 from another clean checkout,
 run at the same time (run repeat-2), gave equal files at every stage and equal views
-(runs/repeat-2.rst).
+(runs/repeat-2.rst). The later commits on main leave the design, flow and views as they are: they count
+the spare flip-flops apart in the clock report (`flow/clock_report.tcl`), print the utilization limit to a
+tenth, keep the chain-tail check's bad case off the spare flip-flops (a CI test that crashed on their
+open outputs), make release 1.3's sums the default of `make check-release`, and add the records.
 
 ![Spare groups of release 1.3 in red over the placed cells (run release-4)](runs/release-4-spares.png)
 
 **Spare cells.** 52 groups stand on a staggered grid of 240 x 200 um over the rows, each of two
 sg13g2_inv_2, an sg13g2_buf_2, an sg13g2_nand2_1, an sg13g2_nor2_1, an sg13g2_a21oi_1, an
-sg13g2_mux2_1, an sg13g2_xor2_1, two sg13g2_sdfrbpq_1 and three sg13g2_tielo: SPARE_COUNTS. They are
-11,888 um2, SPARE_PCT of the placed standard-cell area. Their inputs are tied low by their own ties and
+sg13g2_mux2_1, an sg13g2_xor2_1, two sg13g2_sdfrbpq_1 and three sg13g2_tielo: 104 inverters, 52 each of the buffer, NAND, NOR, AND-OR, multiplexer and XOR, 104 flip-flops and 156 ties, 676 cells. They are
+11,888 um2, 1.42% of the final standard-cell area. Their inputs are tied low by their own ties and
 their outputs are open; they are fixed and `dont_touch`. The flip-flops are on the clk tree (100) or,
 in the two groups beside the AHB slave, on hclk's (4); they are held in reset and are not in the scan
-chains. Every functional standard cell lies within REACH um of a whole group (limit 150). The
+chains. Every functional standard cell lies within 138.7 um of a whole group (limit 150). The
 specification's Spare cells section gives the reasons for the mix and the grid, and the integration
 notes list every group.
 
-**Metal-only rehearsal.** On a scratch copy of release-4's routed layout, `make spare-rehearsal` put an
+**Metal-only rehearsal.** On a scratch copy of release-4's routed layout, the steps of `make spare-rehearsal`, run by hand on release-4's results, put an
 inverter pair from a spare group on a net with 2 ns of setup slack, by metal only, and signed the result
-off with `signoff/rhc_spare_rehearsal.toml` against the unchanged layout: REHEARSAL (runs/rehearsal-1.rst).
+off with `signoff/rhc_spare_rehearsal.toml` against the unchanged layout: frozen 7 of 7 (base layers,
+logic, clock tree, ports, pins, pin order, outline), routing 6 of 6, antenna 1 of 1 and DRC 0 markers,
+with four nets rerouted on Metal2 and Metal3 (runs/rehearsal-1.rst).
 
-@@REST13@@
+The changes of release 1.3, each from a finding (runs/spares-1.rst, runs/release-4.rst):
+
+| Change | Reason |
+|---|---|
+| 52 spare groups on a staggered 240 x 200 um grid over the rows, placed and fixed after global placement, before placement repair; their flip-flops join the trees, and they are `dont_touch` from placement (gates, ties) or from the end of the tree stage (flip-flops) | a metal-only fix needs cells in the base layers; the tree builder cannot move a `dont_touch` cell's clock pin (ODB-0369) |
+| The outline grows at 1.6:1 from 2,360 x 1,475 to 2,376 x 1,485 um; the macros keep their x places, the keep-out follows the north-east corner, and every pin keeps its edge and range | spares-1: with one flip-flop a group on the old outline, the layout filled 52.47% of the core less the keep-out at global route, at the edge of the 52% target |
+| Every grid point on the rows gets a group, the corners without logic too | a trial that skipped points without cells at global placement left port and repair buffers 240 to 357 um from a group |
+| Each ECO round buffers the driver of every net whose extracted slew is within 20% of the flow's 1.0 ns, in up to three rounds | release-3 ended with seven pins over 1.0 ns on nets routed 1.9 and 3.1 times their bounding box, which the estimates did not show |
+| The flow's fanout count leaves out tie nets, as OpenSTA does | the antenna repair hung three diodes on a tie of eight reset pins |
+| The floorplan check counts the spares by kind, checks their ties, places, clocks and `dont_touch`, and the reach from every functional cell (150 um), and fails at 52.5% on the final layout; `make -C flow check-spare-bad-case` must see it fail with one group removed; the chain trace keeps spare flip-flops off the chains | the spares' own targets |
+| `flow/metal_eco.tcl` wires spare cells into a routed database and routes only the nets that changed; `make spare-rehearsal` runs it on a copy with `signoff/rhc_spare_rehearsal.toml` | the next functional fix is to be made in metal only |
+
+### Checking a rebuild
+
+`runs/release-1.3.sha256` holds the SHA-256 of the ten hand-off views that release-4 and repeat-2 both
+wrote. In a clean checkout of c5d07d4 with the installed tools, build the views and compare:
+
+```
+git checkout c5d07d4
+git show main:runs/release-1.3.sha256 > /tmp/release-1.3.sha256
+make check-release SUMS=/tmp/release-1.3.sha256
+```
+
+On main, `make check-release` checks against `runs/release-1.3.sha256` by default. Release 1.2 is rebuilt
+the same way from its own commit against its own sums, which stay in `runs/release-1.2.sha256`:
+
+```
+git checkout 90b3da1
+git show main:runs/release-1.2.sha256 > /tmp/release-1.2.sha256
+make check-release SUMS=/tmp/release-1.2.sha256
+```
+
+`make check-release` builds the views if they are missing and runs `sha256sum -c` on them; every line
+must read OK. `make checksums` writes the sums of every stage's files to `build/flow/stages.sha256` and
+of the views to `build/flow/views.sha256`, and `flow/compare_builds.sh BUILD_A BUILD_B` compares two
+`build/flow` folders file by file. The sums were compared between two builds on this machine only, with
+OpenROAD 26Q2, ORFS, Yosys 0.69, KLayout 0.30.8 and IHP SG13G2 0.3.0; a rebuild on another machine has
+not been compared, and release 1.2's rebuild was not run again in this release.
+
+### Release 1.2 against release 1.3
+
+Figures of release-3 (release 1.2, runs/release-3.rst) and release-4 (release 1.3, runs/release-4.rst)
+that moved. The RTL, constraints and targets are the same.
+
+| Figure | Release 1.2 (release-3) | Release 1.3 (release-4) |
+|---|---|---|
+| Outline | 2,360 x 1,475 um (3.481 mm2) | 2,376 x 1,485 um (3.528 mm2) |
+| Placed cells, design's own / spare / all | 43,515 / 0 / 43,515 | 43,593 / 676 / 44,269 |
+| Standard-cell area, all (spare cells) | 0.819 mm2 (0) | 0.834 mm2 (0.012 mm2, 11,888 um2) |
+| Utilization, placed / final (floorplan check) | 48.5% / 52.1% | 48.1% / 51.8% |
+| Power on the workload, typical (clock network) | 65.85 mW (17.98 mW) | 68.67 mW (20.27 mW) |
+| Setup, func, slow / typ / fast | +0.109 / +1.758 / +2.612 ns | +0.166 / +1.748 / +2.620 ns |
+| Setup, shift, slow / typ / fast | +21.463 / +22.348 / +22.825 ns | +21.343 / +22.282 / +22.807 ns |
+| Hold, func, slow / typ / fast | +0.162 / +0.091 / +0.032 ns | +0.135 / +0.085 / +0.031 ns |
+| Hold, shift, slow / typ / fast | +0.162 / +0.091 / +0.032 ns | +0.135 / +0.085 / +0.031 ns |
+| Removal, func, slow / typ / fast | +0.532 / +0.287 / +0.164 ns | +0.526 / +0.287 / +0.160 ns |
+| clk register skew, slow / fast (design's registers) | 0.332 / 0.149 ns | 0.354 / 0.175 ns |
+| hclk register skew, slow / fast (design's registers) | 0.131 / 0.070 ns | 0.095 / 0.052 ns |
+| Spare flip-flops' skew, clk at slow / fast | none | 0.266 / 0.156 ns (100 pins) |
+| SRAM clock pins against the registers' mean, slow | -0.055 to +0.113 ns | -0.108 to +0.158 ns |
+| SRAM clock pins against the registers' mean, fast | -0.017 to +0.052 ns | -0.046 to +0.109 ns |
+| Clock slew at typical | 71.6 ps | 62.1 ps |
+| Port skew at slow, clk / hclk | 0.120 / 0.090 ns | 0.166 / 0.059 ns |
+| Stall report, shot_out_ready to gate / macro enables, slow (flow) | +0.291 / +0.458 ns | +0.267 / +0.470 ns |
+| Pins over the flow's slew, capacitance or fanout targets at the end | 7, up to 1.148 ns | none |
+| IR drop, VDD / VSS | 0.050% / 0.048% | 0.054% / 0.072% |
+| Worst SRAM output load | 51.01 fF | 50.09 fF |
+| Wire | 2.958 m | 2.990 m |
+| rtl, next states proved | 5,342 of 5,423 | 5,338 of 5,423 |
 
 ## Earlier releases
 
-@@REL12@@
+### Release 1.2
+
+Release 1.2 is the design and flow of commit 90b3da1: release 1.1's RTL, testbench, model, constraints,
+outline and targets, with a flow that rebuilds the block exactly. It was signed off by run release-3
+(`make signoff` from a clean checkout of 90b3da1 and `--release` on its results, both SIGNOFF PASS;
+runs/release-3.rst; its `runs/signoff.csv` is the one at b1e8833). A rebuild from its commit is checked
+against `runs/release-1.2.sha256` (Checking a rebuild, above).
+
+A second flow from another clean checkout of 90b3da1 at the same settings, run at the same time (run
+repeat-1), gave equal files at every stage: the netlist, every stage's database, the extracted SPEF of
+each ECO round and of the final layout, the GDS, the DEF after each of the flow's 28 steps, and the ten
+hand-off views (runs/repeat-1.rst). The checksums were compared on this one machine only.
+
+The flow changes of release 1.2 (90b3da1), each from a finding (runs/repeat-1.rst):
+
+| Change | Reason |
+|---|---|
+| `optimize_mirroring` runs on one thread in a session of its own that reads only the database; the stage takes over the orientations it chose | two runs of the tree stage from one placement at one thread count mirrored 16,660 and 16,661 cells; the step follows the session's earlier multithreaded work |
+| Every OpenROAD step that writes a result runs on `flow_threads` = 8 (`flow/settings.tcl`), whatever `NUM_CORES` is | the mirroring gave another result in a session on seven threads than on one |
+| The GDS is written without time stamps, the SPEF with an empty date and `6_final.sdc` without a date | release-2's files held the time of writing |
+| Placement repair moves each clock gate to the middle of its registers before it buffers the nets into them | release-2: the tree builder moved the segment table's gates 280 to 364 um after repair, and one scan-enable buffer was left driving eight pins over 460 um, nine pins at 1.040 ns of slew against the flow's 1.0 ns |
+| Each repairing stage prints every pin over the flow's slew, the Liberty's capacitance and the SDC's fanout limit (`<stage>_targets.rpt`) | no stage reported the flow's own targets |
+
+`NUM_CORES` now sets only how many checks and sign-off jobs run side by side.
+
+
+#### Release 1.1 against release 1.2
+
+Figures of release-2 (release 1.1, runs/release-2.rst) and release-3 (release 1.2, runs/release-3.rst)
+that moved. The RTL, constraints, outline and targets are the same; the layouts differ chiefly because placement
+repair now moves the clock gates before it buffers.
+
+| Figure | Release 1.1 (release-2) | Release 1.2 (release-3) |
+|---|---|---|
+| Placed cells | 43,470 | 43,515 |
+| Standard-cell area | 0.818 mm2 (818,015 um2) | 0.819 mm2 (818,957 um2) |
+| Utilization, placed / final (floorplan check) | 48.4% / 52.1% | 48.5% / 52.1% |
+| Power on the workload, typical | 65.74 mW | 65.85 mW |
+| Setup, func, slow / typ / fast | +0.128 / +1.734 / +2.604 ns | +0.109 / +1.758 / +2.612 ns |
+| Setup, shift, slow / typ / fast | +21.362 / +22.287 / +22.746 ns | +21.463 / +22.348 / +22.825 ns |
+| Hold, func, slow / typ / fast | +0.206 / +0.113 / +0.047 ns | +0.162 / +0.091 / +0.032 ns |
+| Hold, shift, slow / typ / fast | +0.206 / +0.113 / +0.050 ns | +0.162 / +0.091 / +0.032 ns |
+| Removal, func, slow / typ / fast | +0.601 / +0.335 / +0.194 ns | +0.532 / +0.287 / +0.164 ns |
+| clk register skew, slow / fast | 0.341 / 0.200 ns | 0.332 / 0.149 ns |
+| hclk register skew, slow / fast | 0.190 / 0.113 ns | 0.131 / 0.070 ns |
+| SRAM clock pins against the registers' mean, slow | -0.056 to +0.096 ns | -0.055 to +0.113 ns |
+| SRAM clock pins against the registers' mean, fast | -0.029 to +0.037 ns | -0.017 to +0.052 ns |
+| Clock slew at typical | 58.4 ps | 71.6 ps |
+| Port skew at slow, clk / hclk | 0.110 / 0.153 ns | 0.120 / 0.090 ns |
+| Stall fan-out, shot_out_ready to a register, slow | +0.204 ns | +0.223 ns |
+| Segment-table scan enable, worst slew at slow (flow's extraction) | 1.040 ns on nine pins | under 1.0 ns on every pin |
+| Pins over the flow's 1.0 ns slew target at the end | 9, up to 1.040 ns | 7, up to 1.148 ns (another net) |
+| IR drop, VDD / VSS | 0.046% / 0.058% | 0.050% / 0.048% |
+| Worst SRAM output load | 51.25 fF | 51.01 fF |
+| Wire | 2.978 m | 2.958 m |
+| Rebuild from the commit | differs in detail | equal files, views' SHA-256 in runs/release-1.2.sha256 |
+
 ### Release 1.1
 
 Release 1.1 is the design and flow of commit 44c25fd, signed off by run release-2 (`make signoff` from
@@ -135,72 +264,79 @@ Changes since freeze:
 | dd581c2 | The clamp selects among zero, the dose at full scale and the dose product at the end of the last stage | route-4: with the clamp ahead of the dose product, factor-to-output -0.116 ns at placement |
 | cda2f84 | `idle` in rhc_regs is a register, read by the access check and STATUS.IDLE | signoff-4: -0.147 ns from the output stage's pointer through idle and the access check to the weight table's clock-gate enables (+0.040 ns at placement in route-5, +3.868 ns from the register in route-6) |
 
-## Targets and results of release 1.2
+## Targets and results of release 1.3
 
-Figures are from release-3 (runs/release-3.rst; table in `runs/index.rst`) unless a row names another
-run. Release 1.1's are in runs/release-2.rst and release 1.0's in runs/release-1.rst.
+Figures are from release-4 (runs/release-4.rst; table in `runs/index.rst`) unless a row names another
+run. Release 1.2's are in runs/release-3.rst, release 1.1's in runs/release-2.rst and release 1.0's in
+runs/release-1.rst.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Shot interval | at most 4 cycles | 4 | bench `test=workload`, release-3 | met |
-| Latency | at most 19 cycles | 19 at most (a shot 1 cycle behind another) | bench `test=workload`, release-3 | met |
-| Output bit-exact against the model | every shot | 16 of 16 bench items; 19 directed review cases | release-3; `tests/review_cases` in CI | met |
-| No setup or table write during a shot | never answered OKAY | the bench's write check passes | release-3 | met |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30 (1 proved equivalent, 2 set aside), 20 of 20 | release-3 | met |
-| Coverage | 90% lines and branches | 370 of 370 lines, 206 of 207 branches (the reset bypass's scan-mode arm) | release-3 | met |
-| Cells | about 31,000 placed (62,000 synthesized planned, 1.5 x allowed) | 32,207 synthesized without buffers and ties (32,219 with them); 43,515 placed | release-3 | within the size check, over the plan |
-| Setup at 8.70 ns, every mode and corner | slack 0 | func +0.109 / +1.758 / +2.612 ns at slow / typ / fast; shift +21.463 ns or more | release-3 | met |
-| Hold, every mode and corner | slack 0 | func +0.162 / +0.091 / +0.032 ns; shift +0.162 / +0.091 / +0.032 ns | release-3 | met |
-| Recovery, removal, pulse width | slack 0 | removal +0.532 / +0.287 / +0.164 ns, recovery +3.551 ns or more | release-3 | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 0 pins over in every mode and corner (worst SRAM output 51.01 fF of 64, worst SRAM input slew 0.521 ns of 0.595) | release-3 | met |
-| Clocks | propagated, port registers within budget of the mean, clock slew at typical | port skew 0.120 ns (clk) and 0.090 ns (hclk) at slow; clock slew 71.6 ps of 150 | release-3 | met |
-| Port budgets, drivers, loads, derates, exceptions | the specification's | sdc 21/21, constrained 19/19, exceptions 3/3 | release-3 | met |
-| Crossings | listed schemes | 8 of 8 | release-3 | met |
-| Outline | 1.6:1 | 2,360 x 1,475 um (3.481 mm2, at most 3.745 mm2) | release-3 | met |
-| Utilization | 52% of the core less the keep-out | 52.1% by the floorplan check on the final layout | release-3 | met |
-| Scan | nine chains, eight core chains within 10% | 661 or 662 flops in chains 0 to 7, 93 in chain 8; every chain shifts | release-3 | met |
-| DRC with the kit's deck | clean | 0 markers (862 rules) | release-3 | met |
-| LVS with the kit's deck | clean | 10 of 10 (macros as black boxes) | release-3 | met |
-| Routing and antennas | no marker, open or short | 0 of 43,823 nets open, 0 violations, antenna clean | release-3 | met |
-| Static IR drop | 3% per rail | 0.050% on VDD (0.61 mV), 0.048% on VSS (0.58 mV), fed at TopMetal1 crossings of TopMetal2 straps every 200 um | release-3 | met |
-| Power | 80 to 110 mW estimated at typical | 65.85 mW on the workload | release-3 | recorded |
-| Equivalence, netlist against RTL | proved | equiv 6 of 6; rtl 7 of 7, 5,342 of 5,423 next states proved and 81 on 64 random runs of 20,000 cycles | release-3 | met |
-| Gate-level runs | pass | gatesim 24 of 24 | release-3 | met |
-| Four-state power-up | no control output unknown after reset | the selftest's good run passes and its run without resets fails | release-3 | met |
-| Hand-off views | stand alone, checked against the layout | SDC, LEF and Liberty checks pass, each fails on its bad input | release-3 | met |
-| Repeatable rebuild | equal files from a clean checkout | two flows of 90b3da1: every stage's files, 28 step DEFs and 10 views equal | release-3, repeat-1 | met on this machine |
+| Shot interval | at most 4 cycles | 4 | bench `test=workload`, release-4 | met |
+| Latency | at most 19 cycles | 19 at most (a shot 1 cycle behind another) | bench `test=workload`, release-4 | met |
+| Output bit-exact against the model | every shot | 16 of 16 bench items; 19 directed review cases | release-4; `tests/review_cases` in CI | met |
+| No setup or table write during a shot | never answered OKAY | the bench's write check passes | release-4 | met |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30 (1 proved equivalent, 2 set aside), 20 of 20 | release-4 | met |
+| Coverage | 90% lines and branches | 370 of 370 lines, 206 of 207 branches (the reset bypass's scan-mode arm) | release-4 | met |
+| Cells | about 31,000 placed (62,000 synthesized planned, 1.5 x allowed) | 32,207 synthesized without buffers and ties (32,219 with them); 43,593 placed and 676 spare cells, 44,269 in all | release-4 | within the size check, over the plan |
+| Setup at 8.70 ns, every mode and corner | slack 0 | func +0.166 / +1.748 / +2.620 ns at slow / typ / fast; shift +21.343 ns or more | release-4 | met |
+| Hold, every mode and corner | slack 0 | func +0.135 / +0.085 / +0.031 ns; shift +0.135 / +0.085 / +0.031 ns | release-4 | met |
+| Recovery, removal, pulse width | slack 0 | removal +0.526 / +0.287 / +0.160 ns, recovery +3.161 ns or more | release-4 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 0 pins over in every mode and corner (worst SRAM output 50.09 fF of 64, worst SRAM input slew 0.471 ns of 0.595) | release-4 | met |
+| The flow's own targets | 1.0 ns slew, Liberty's capacitance, fanout 8, at the end | no pin over (`6_final_targets.rpt`, and at every stage) | release-4 | met |
+| Clocks | propagated, port registers within budget of the mean, clock slew at typical | port skew 0.166 ns (clk) and 0.059 ns (hclk) at slow; clock slew 62.1 ps of 150 | release-4 | met |
+| SRAM clock pins | within 150 ps of the registers' mean (specification, Clock trees) | -108 to +158 ps at slow (IB0 at +158), -46 to +109 ps at fast | release-4 | missed by 8 ps at slow |
+| Port budgets, drivers, loads, derates, exceptions | the specification's | sdc 21/21, constrained 19/19, exceptions 3/3 | release-4 | met |
+| Crossings | listed schemes | 8 of 8 | release-4 | met |
+| Outline | 1.6:1, within release 1.0's die | 2,376 x 1,485 um (3.528 mm2, at most 3.745 mm2) | release-4 | met |
+| Utilization | 52% of the core less the keep-out | 51.8% by the floorplan check on the final layout (under 52.5%) | release-4 | met |
+| Spare cells | groups of the planned mix within about 150 um of every functional cell, 1 to 2% of the area | 52 groups, 676 cells, 11,888 um2 (1.42%), worst distance 138.7 um | release-4 | met |
+| Metal-only ECO on the spares | base layers kept, routing, antennas and DRC clean | frozen 7/7, routing 6/6, antenna 1/1, DRC 0 markers (862 rules) | rehearsal-1 | met |
+| Scan | nine chains, eight core chains within 10% | 661 or 662 flops in chains 0 to 7, 93 in chain 8; every chain shifts; the 104 spare flops off the chains | release-4 | met |
+| DRC with the kit's deck | clean | 0 markers (862 rules) | release-4 | met |
+| LVS with the kit's deck | clean | 10 of 10 (macros as black boxes) | release-4 | met |
+| Routing and antennas | no marker, open or short | 0 of 44,062 nets open, 0 violations, antenna clean | release-4 | met |
+| Static IR drop | 3% per rail | 0.054% on VDD (0.647 mV), 0.072% on VSS (0.867 mV), fed at TopMetal1 crossings of TopMetal2 straps every 200 um | release-4 | met |
+| Power | 80 to 110 mW estimated at typical | 68.67 mW on the workload | release-4 | recorded |
+| Equivalence, netlist against RTL | proved | equiv 6 of 6; rtl 7 of 7, 5,338 of 5,423 next states proved and 85 on 64 random runs of 20,000 cycles | release-4 | met |
+| Gate-level runs | pass | gatesim 24 of 24 | release-4 | met |
+| Four-state power-up | no control output unknown after reset | the selftest's good run passes and its run without resets fails | release-4 | met |
+| Hand-off views | stand alone, checked against the layout | SDC, LEF and Liberty checks pass, each fails on its bad input | release-4 | met |
+| Repeatable rebuild | equal files from a clean checkout | two flows of c5d07d4: every stage's files, 27 step DEFs and 10 views equal | release-4, repeat-2 | met on this machine |
 
 The SDC sets no slew limit on clock paths, so there is no own clock-slew check; sign-off's clock check
 holds clock pins to 150 ps at typical.
 
 ## What is closed and what is open
 
-Figures here are from release-3 (commit 90b3da1) unless they name another run.
+Figures here are from release-4 (commit c5d07d4) unless they name another run.
 
 Closed: the specification and model, the RTL of release 1.1 (frozen at 66944cd, no change since), the
 testbench with its write check, mutants, coverage, gate-level runs and the directed review cases, the
-four-state power-up check, constraints for both modes, the flow from synthesis through a two-round
-incremental ECO stage to a routed, streamed block on release 1.1's outline, sign-off (release-3), the
-hand-off views: plain SDC read back alone, an abstract that leaves the keep-out free, and Liberty models
-within 10 ps of the routed block at their corner, and a flow that rebuilds the block file for file
-(release-3 against repeat-1). The IR drop is fed as the chip feeds it. Releases 1.0 and 1.1 stay signed
-off at their own commits (release-1, release-2).
+four-state power-up check, constraints for both modes, the flow from synthesis through an incremental ECO
+stage of up to three rounds to a routed, streamed block on release 1.3's outline, spare cells with their
+checks and a metal-only rehearsal on them (rehearsal-1), no pin over the flow's own targets at the end,
+sign-off (release-4), the hand-off views: plain SDC read back alone, an abstract that leaves the keep-out
+free, and Liberty models within 10 ps of the routed block at their corner, and a flow that rebuilds the
+block file for file (release-4 against repeat-2). The IR drop is fed as the chip feeds it. Releases 1.0,
+1.1 and 1.2 stay signed off at their own commits (release-1, release-2, release-3).
 
 Open (none of them is a sign-off miss; `signoff/pending` is empty):
 
-- Seven pins end over the flow's own slew target of 1.0 ns (flow's extraction at slow, `6_final_targets.rpt`):
-  the two clock-gate enables of segment 5 and their driver, an sg13g2_nor2_2, at 1.146 to 1.148 ns, and
-  four pins of u_ahb.request_addr[9]'s net at 1.004 to 1.012 ns. Release 1.2 mended release-2's nine
-  scan-enable pins (1.040 ns) by placing the clock gates with their registers before placement repair,
-  but the segment-5 gates then moved about 100 um more in the tree builder, away from their enable
-  logic. Both nets read under the target on the estimates that the repairing stages use, and the ECO
-  stage's design-rule repair, run on its own estimates, leaves them. A repair in the ECO stage on the
-  extracted slews, as the stage already does for SRAM output loads, is the next step and has not been
-  written. The Liberty's limits, which sign-off checks, hold these pins.
-- The block holds 43,515 placed cells against the plan's about 31,000. Synthesis gives 32,207
+- The input buffer macros' clock pins arrive up to 158 ps after the registers' mean at slow, against the
+  specification's 150 ps (release-3: 113 ps at most); the flow's own report, with the SDC's derates, puts
+  IB0 at +0.176 ns and IB1 at +0.171 ns. The tree stage hangs each SRAM
+  on the free-running leaf whose registers arrive nearest the mean on placement estimates, and nothing
+  after it moves a macro's clock pin; on the grown outline the routed wires to IB0 and IB1 came out
+  later. A check of the SRAM pins on the extracted tree, with a trim buffer or another leaf in the ECO
+  stage, is the next step and has not been written. Hold at the macros' inputs is met at every corner
+  (+0.031 ns at fast is elsewhere, in the decode).
+- Each spare group holds two flip-flops; a fix that needs more register bits takes neighbouring
+  groups', 200 to 240 um apart. The spares' flip-flops raise clock power by 2.3 mW.
+- The block holds 43,593 placed cells of its own against the plan's about 31,000. Synthesis gives 32,207
   flip-flops, clock gates and logic cells; the decode's ring, the lanes' product and scrub and the
   tables' flip-flops keep four units over their plan (the specification's Size section). The flow adds
-  11,308 cells, of which 6,935 are design-rule buffers, most of them for the Liberty's fanout limit of 8
+  11,386 cells, of which 6,913 are design-rule buffers, most of them for the Liberty's fanout limit of 8
   on wide nets such as the scan enable and the reset.
 - Mutants on release 1.1's RTL: the bench catches 26 of 30 (the floor is 85%). The directed review
   cases kill survivors 6, 19 and 25 on copies of the RTL with each mutation. Survivor 25 is an inverter
@@ -208,21 +344,15 @@ Open (none of them is a sign-off miss; `signoff/pending` is empty):
   argued unobservable (the column it changes holds no word newer than its last recycle), not proved.
   Survivor 31 (a lane's read-data load enable stuck at 1) reloads the word the register already holds;
   its equivalence check (tests/mutant31, smtbmc z3) passed its base case and its induction step did not
-  end within 30 minutes; abc pdr on the same miter with the same strengthening (`tests/mutant31/run.sh
-  pdr`, run from a copy whose proof task named that engine) stopped undecided at its 90-minute limit. So
-  it is not proved. The pdr run's bad case, fetch_read stuck at 0, fails in 6 seconds. Neither proof
-  script is in CI.
+  end within 30 minutes; abc pdr on the same miter stopped undecided at its 90-minute limit. So it is not
+  proved. The pdr run's bad case, fetch_read stuck at 0, fails in 6 seconds. Neither proof script is in
+  CI.
 - Mutant 27 of release 1.0 (bit 6 of a recycle stamp in the live sweep) is not proved equivalent:
   abc pdr proved 11 of the 12 assertions and left the one that carries the live flags open, and smtbmc
   z3 proved nothing (tests/mutant27, on release 1.0's RTL, 75 minutes each). On both engines the proof
   finds the counterexample when the same bit is stuck at 1.
-- rtl: 81 of 5,423 registers' next states (the lanes' product registers, behind the radix-4 Booth
-  recoding) rest on 64 random runs of 20,000 cycles, not on a proof (release-1: one).
-- hclk's register skew is 0.131 ns at slow (release-2 0.190, release-1 0.012). Its cause is the
-  long-leaf split: four AHB address registers sit 300 um and more from the rest of the domain, and their copies of
-  two leaves' buffers lengthen two parent nets (the specification's Clock trees section,
-  runs/release-3.rst). The tree is kept: hclk has no skew target, and its port registers are within
-  0.090 ns of the mean against 0.6 ns.
+- rtl: 85 of 5,423 registers' next states (the lanes' product registers, behind the radix-4 Booth
+  recoding) rest on 64 random runs of 20,000 cycles, not on a proof (release-3: 81).
 - The rebuild's checksums were compared between two builds on this one machine; a rebuild on another
   machine has not been compared.
 
@@ -238,19 +368,22 @@ in `$PDK_ROOT`. `build/` holds every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the four-state check, the directed review cases, the flow through placement repair, the floorplan check and its two bad cases, and the early sign-off |
+| `make ci` | the test command: bench, coverage and mutants, the four-state check, the directed review cases, the flow through placement repair, the floorplan check and its three bad cases, and the early sign-off |
 | `make bench` | the bench on the RTL through signoff |
 | `tb/xcheck.sh selftest` | the four-state power-up check in Icarus, and the same run without resets, which must fail |
 | `make place` | synthesis through placement repair into `build/flow/` |
 | `make -C flow gds` | the whole flow through routing, the ECO stage, fill and GDS; `make -C flow from-STAGE` restarts from a stage |
 | `make views` | the hand-off views in `build/flow/views/` |
 | `make checksums` | the views, then the SHA-256 of every stage's files in `build/flow/stages.sha256` and of the views in `build/flow/views.sha256` |
-| `make check-release` | the views, checked against `runs/release-1.2.sha256` (or `SUMS=FILE`) with `sha256sum -c` |
+| `make check-release` | the views, checked against `runs/release-1.3.sha256` (or `SUMS=FILE`) with `sha256sum -c` |
 | `flow/compare_builds.sh A B [STEPS_A STEPS_B]` | two `build/flow` folders compared file by file, and the DEFs after each step where `STEP_DUMP` wrote them; `selftest BUILD` must see a changed view fail |
 | `make -C flow check-views check-views-bad` | the views' checks, and each check on a bad input, which must fail |
 | `make -C flow integration` | clock latency and skew at each corner and metal density of the final layout |
-| `make check-floorplan` | utilization, keep-out, pins, macros, channel rows, layers and chains of the placed design |
-| `make signoff` | the flow to GDS and the views, the checksums and the comparison's selftest, the views' and the integration scripts with their bad cases, the floorplan check on the placed and the final layout, the four-state, scan shift and TopMetal2 checks, then `signoff run signoff/rhc.toml --record` in full |
+| `make check-floorplan` | utilization, keep-out, pins, macros, channel rows, layers, chains and spare cells of the placed design |
+| `make -C flow check-spare-bad-case` | the floorplan check on the placed design with one spare group removed, which must fail on the reach |
+| `make spare-rehearsal` | an inverter pair from the spare cells wired into a copy of the final layout by `flow/metal_eco.tcl`, streamed and signed off with `signoff/rhc_spare_rehearsal.toml` (frozen, routing, antenna, DRC) |
+| `make -C flow pictures` | layout pictures of the placed and the final design, and of the spare groups |
+| `make signoff` | the flow to GDS and the views, the checksums and the comparison's selftest, the views' and the integration scripts with their bad cases, the floorplan check on the placed and the final layout and its spare-group bad case, the four-state, scan shift and TopMetal2 checks, then `signoff run signoff/rhc.toml --record` in full |
 | `flow/unit_size.sh` | cells of each unit from a hierarchical synthesis (specification, section Size) |
 | `tests/review_cases/run.sh` | the directed cases of the design review and of the bench's surviving mutants, against the model |
 | `tests/mutant27/run.sh`, `tests/mutant31/run.sh` | equivalence checks of two surviving mutants, each with its bad case |
