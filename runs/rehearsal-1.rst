@@ -53,7 +53,8 @@ clock_tree, ports, pins, pin_order and outline)::
     PASS  antenna      1 of 1 items passed
     PASS  frozen       7 of 7 items passed (every item 0 changes)
     PASS  routing      6 of 6 items passed
-    DRC_LINE
+    PASS  drc          3 of 3 items passed (862 KLayout rules, 0 markers, 2,731 s)
+    SIGNOFF PARTIAL rhc_spare_rehearsal: 4 passed (the other groups were left out with --only)
     figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4 router_violations=0
 
 The frozen check counts the inverter pair as no logic change, as its help says it allows. Timing is not

@@ -143,4 +143,26 @@ of 207 branches; size 32,207 of 93,000. Release-3 had 65.85 mW and 17.98 mW in t
 Release run
 -----------
 
-RELEASE_RUN
+``signoff run signoff/rhc.toml --release -j 8 -D layout=<release-4's results>`` from a clean clone of
+5368c0e (the design and flow of c5d07d4, the ``runs/signoff.csv`` that release-4 wrote and the records)
+with the lock's reference copy beside it, in an empty environment, from 23:24:30 to 23:42:06 UTC
+(18 minutes)::
+
+    PASS  lock 3/3, design 14/14, size 2/2, structure 7/7, equiv 6/6, placement 3/3, antenna 1/1
+    PASS  crossings 8/8, grid 7/7, parasitics 3/3, electrical 19/19, slack 36/36, corners 12/12
+    PASS  bench 16/16, coverage 4/4, routing 6/6, exceptions 3/3, constrained 19/19, clocks 16/16
+    PASS  sdc 21/21, macros 7/7, power 4/4, gatesim 24/24, lvs 10/10, drc 3/3 (590 KLayout rules)
+    PASS  mutants 2/2, rtl 7/7, ir 2/2, goals 3/3, record 17/17
+    N/A   frozen (the configuration freezes nothing), rebuilt (no view listed), levels (no hardened
+          block), faults (no [[fault]] listed)
+    figures: synth_cells=32219 die_area_um2=3.5284e+06 cell_area_um2=8.3426e+05 wire_length_um=2.9898e+06
+             power_mw=68.666 period_ns=8.7 setup_slack_ns=0.16575 hold_slack_ns=0.031082
+    SIGNOFF PASS rhc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``report.json`` gives ``"release": true`` and ``"verdict": "PASS"``. The record check compared the
+figures with ``runs/signoff.csv``; every one is within its bar. The make signoff's DRC ran 862 of the
+deck's rules and the release run's 590; both found no marker.
+
+Not run or not judged here: the rehearsal's layout is signed off apart (runs/rehearsal-1.rst); the SRAM
+clock pins' 150 ps is the specification's own figure, which neither run checks, and it is missed by
+8 ps at slow (above).
