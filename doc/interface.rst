@@ -219,7 +219,8 @@ no shot anywhere in the block from the input buffer to the output register, and 
    * - 0x008
      - STATUS
      - Never
-     -
+     - Read only. CLIPPED (bit 3) is set when a shot whose correction was limited (factor clamped or dose
+       saturated) loads the output register, and is cleared by a stripe start or a core reset.
    * - 0x00C
      - TIME_STEP
      - Idle, value 1 to 5
@@ -298,6 +299,18 @@ always equal the reference model's.
    * - Shots against the clear engine
      - Cannot meet. The buffer is empty after a core reset and shot_in_ready stays low until the clear
        ends.
+   * - STATUS.CLIPPED set against its clear by a stripe start
+     - Cannot meet. A stripe write is accepted only while the block is idle, when no shot can load the
+       output register. The flag is cleared at the edge at which the write is accepted, and a shot of
+       the new stripe can set it again. If both came at one edge, the clear would win.
+   * - STATUS.CLIPPED set against a STATUS read
+     - Order free. A read sampled at the edge at which the flag is set returns it clear, and every later
+       read returns it set until the next stripe start.
+   * - STATUS.CLIPPED against the stall
+     - A clipped shot sets the flag only at the edge at which it loads the output register, which needs
+       shot_out_ready high. While the stall holds the shot in the pipeline the flag stays as it was.
+   * - STATUS.CLIPPED against core reset
+     - The reset clears it. A STATUS read answered before the reset returns the value of that time.
    * - Stripe start against shots
      - STRIPE is refused while shots are in the block. Shots accepted after the write (once RUN is set
        again) are not read until the start has run, which waits for the first edge with shot_out_ready

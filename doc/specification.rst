@@ -193,6 +193,12 @@ The product slope x frac is 26 bits signed and the shift is arithmetic, so a neg
 half up as well (-121.68 becomes -122). The sum f needs 18 bits signed before the clamp. At reset every
 segment is base 0x8000 and slope 0, a factor of exactly 1.0, and dose_out equals dose.
 
+A shot's correction is limited when its f was clamped (below 0 or above 65535) or its product saturated,
+that is (dose * f + 2^14) >> 15 was above 65535. STATUS.CLIPPED is set at the edge at which such a shot
+loads the output register, and it stays set until a core reset or the next stripe start. The writer's
+control software reads it to mark the stripe. A shot whose dose_out is exactly 65535 without a clamp or
+a saturation does not set it, and neither does a shot that waits in a stall before the output register.
+
 Deposit
 -------
 
@@ -660,6 +666,13 @@ rounded dose x factor otherwise. The dose at the full-scale factor needs no mult
 min(65535, (dose x 65535 + 2^14) >> 15) is 65535 for dose >= 32768, 2 x dose - 1 for
 16384 < dose < 32768, and 2 x dose otherwise (checked for all 65,536 doses).
 
+The same stage gives the clip flag. The factor register's bits 17 and 16 tell a clamp, and the
+product's carry above bit 15 tells a saturation; the three are ORed with the output register's load
+(advance with a valid shot) into the flag CLIPPED in the register block. A write of 1 to STRIPE[0]
+clears it at the edge at which the write is accepted. Such a write is accepted only while the block is
+idle, so no shot loads the output register at that edge, and the clear would win if they met. No stage
+moves, and the latency stays at 16 cycles.
+
 The segment table (32 x 32 bits) and the weight table (64 x 14 bits) are flip-flops. The segment lookup
 and the PWL bus read each select a segment as a decoded AND-OR: the 5-bit index is decoded to 32 lines,
 and every bit is the OR of the 32 segments' bits ANDed with their lines. Synthesis maps the indexed form
@@ -709,7 +722,7 @@ in the core (``clk``) domain and is reached through the clock-domain handshake.
      - STATUS
      - RO
      - 0
-     - [0] IDLE, [1] CLEARING, [2] STRIPE_PENDING, [25:16] input buffer count
+     - [0] IDLE, [1] CLEARING, [2] STRIPE_PENDING, [3] CLIPPED, [25:16] input buffer count
    * - 0x00C
      - TIME_STEP
      - RW, setup

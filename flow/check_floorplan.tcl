@@ -268,13 +268,26 @@ set supply_pins [lsort -unique $supply_pins]
 result [expr {$supply_pins eq [list $supply_pin_layer]}] "supply pins on $supply_pin_layer ($supply_pins)"
 result [expr {$chip_shapes == 0}] "nothing drawn on $chip_layer ($chip_shapes shapes)"
 
+# A spare cell that a metal ECO has wired in drives a net; a tie drives its own group's spares in any case
+proc spare_in_use {inst} {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Scan: every flop a scan flop, and when stitched, the planned chains
 set scan_flops {}
 set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [string match sg13g2_slgcp* [$master getName]]} continue
-    if {[string match spare_g* [$inst getName]]} continue
+    if {[string match spare_g* [$inst getName]] && ![spare_in_use $inst]} continue
     if {[string match sg13g2_sdf* [$master getName]]} {
         lappend scan_flops $inst
     } else {
@@ -371,6 +384,7 @@ set unfixed {}
 set untouched {}
 set clocks [dict create]
 set tree_built 0
+set in_use {}
 foreach group [lsort [dict keys $groups]] {
     set found [dict create]
     set xs {}
@@ -384,6 +398,11 @@ foreach group [lsort [dict keys $groups]] {
         lappend ys [$box yMin] [$box yMax]
         if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
             lappend unfixed [$inst getName]
+        }
+        # Cells in use keep their place, and their pins are the ECO's
+        if {[spare_in_use $inst]} {
+            lappend in_use [$inst getName]
+            continue
         }
         set master [$inst getMaster]
         foreach iterm [$inst getITerms] {
@@ -425,6 +444,7 @@ foreach group [lsort [dict keys $groups]] {
 puts "SPARES [dict size $groups] groups: [join [lmap {kind count} $kinds { list $kind $count }] {, }]; [format %.0f $spare_area] um2, [format %.2f [expr {100.0 * $spare_area / $cell_area}]] % of the cell area"
 result [expr {[dict size $groups] > 0 && ![llength $broken]}] \
     "[llength $whole] whole spare groups of the planned mix, [llength $broken] not ([lrange $broken 0 3])"
+puts "SPARES in use by metal ECOs: [llength $in_use] ([join $in_use { }])"
 result [expr {![llength $loose]}] "spare inputs tied by their group, outputs open ([llength $loose]: [lrange $loose 0 2])"
 result [expr {![llength $unfixed]}] "spare cells fixed in place ([llength $unfixed] not: [lrange $unfixed 0 2])"
 set roots [lsort [dict keys $clocks]]
@@ -432,7 +452,7 @@ result [expr {[llength $roots] && [llength [lsearch -all -not -regexp $roots {^h
     "spare flops on the clocks [join [lmap root $roots { format "%s (%d)" $root [llength [dict get $clocks $root]] }] {, }]"
 if {$tree_built} {
     foreach inst [$block getInsts] {
-        if {[string match spare_g* [$inst getName]] && ![$inst isDoNotTouch]} {
+        if {[string match spare_g* [$inst getName]] && ![$inst isDoNotTouch] && [$inst getName] ni $in_use} {
             lappend untouched [$inst getName]
         }
     }

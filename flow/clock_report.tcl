@@ -103,12 +103,12 @@ report_worst_slack -max > /dev/null
 set rows {}
 set reached 0
 foreach clock [all_clocks] {
-    # Spare flip-flops count apart from the design's registers
+    # Spare flip-flops count apart from the design's registers, until a metal ECO wires one in
     set groups [dict create registers {} macros {} spares {}]
     foreach pin [all_registers -clock_pins -clock $clock] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set group [expr {[[$inst getMaster] isBlock] ? "macros" : "registers"}]
-        if {[string match spare_g* [$inst getName]]} {
+        if {[string match spare_g* [$inst getName]] && [[$inst findITerm Q] getNet] eq "NULL"} {
             set group spares
         }
         dict lappend groups $group [latency $pin]

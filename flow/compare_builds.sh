@@ -10,7 +10,7 @@ stages="1_2_yosys.v 1_synth.odb 2_1_floorplan.odb 2_2_scan.odb 2_3_pdn.odb 3_1_p
     3_3_repair.odb 4_1_cts.odb 5_1_grt.odb 5_2_route.odb 5_2_route_slow.spef 5_2_route_fast.spef
     6_1_eco_round1.odb 6_1_eco_round1_slow.spef 6_1_eco_round1_fast.spef 6_1_eco_round2.odb
     6_1_eco_round2_slow.spef 6_1_eco_round2_fast.spef 6_1_eco.odb 6_final.odb 6_final.def 6_final.v 6_final.sdc
-    6_final.spef 6_final_slow.spef 6_final_fast.spef 6_final.gds"
+    6_final.spef 6_final_slow.spef 6_final_fast.spef 6_final.gds metal_eco.rpt"
 views="rhc.gds rhc.lef rhc_slow.lib rhc_fast.lib rhc.v rhc_slow.spef rhc_fast.spef rhc_func.sdc rhc_shift.sdc
     rhc_pins.csv"
 
@@ -54,9 +54,10 @@ compare() {
     fi
 }
 for f in $stages; do
-    # the second ECO round runs only when the first leaves work
+    # The second ECO round runs only when the first leaves work. A layout from a metal-only ECO has no stage
+    # databases of its own between synthesis and the final one, and a flow layout has no ECO report.
     optional=0
-    case $f in 6_1_eco_round2*) optional=1 ;; esac
+    case $f in 1_* | 6_final*) ;; *) optional=1 ;; esac
     compare results/$f $a/$results/$f $b/$results/$f $optional
 done
 for f in $views; do

@@ -1,5 +1,5 @@
 # Layout picture of a placed or routed DEF, read with the kit's LEFs
-#   klayout -zz -r picture.py -rd source=FILE.def -rd png=FILE.png [-rd spares=1]
+#   klayout -zz -r picture.py -rd source=FILE.def -rd png=FILE.png [-rd spares=1 [-rd used=metal_eco.rpt]]
 import os
 import pya
 
@@ -32,13 +32,23 @@ colours = {"cells": 0xb8c8e0, "macros": 0x404860, "Metal2": 0x3050d0, "Metal3": 
 # With spares set, the spare groups are drawn in red over the cells, enlarged so that they show at this scale
 marking = "spares" in globals() and spares == "1"
 if marking:
-    colours = {"cells": 0xd8dce8, "macros": 0x404860, "spares": 0xe00000, "die": 0x000000}
+    colours = {"cells": 0xd8dce8, "macros": 0x404860, "spares": 0xe00000, "used": 0x0040ff, "die": 0x000000}
+# Spare cells that a metal ECO has put in use, from its report, in blue and larger still
+in_use = set()
+if marking and "used" in globals():
+    with open(used) as report:
+        in_use = {line.split()[0] for line in report if line.startswith("spare_g")}
+    if not in_use:
+        raise SystemExit(f"{used}: no spare cells listed")
 layers = {name: picture.layer(pya.LayerInfo(name)) for name in colours}
 for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith(("sg13g2_fill", "sg13g2_decap", "VIA")):
         continue
     kind = "macros" if name.startswith("RM_IHPSG13") else "cells"
+    if marking and str(instance.property(1)) in in_use:
+        canvas.shapes(layers["used"]).insert(instance.bbox().enlarged(int(14 / layout.dbu), int(14 / layout.dbu)))
+        continue
     if marking and str(instance.property(1)).startswith("spare_g"):
         canvas.shapes(layers["spares"]).insert(instance.bbox().enlarged(int(8 / layout.dbu), int(8 / layout.dbu)))
         continue
@@ -60,7 +70,7 @@ for name, colour in colours.items():
     props.source_layer_index = layers[name]
     props.fill_color = colour
     props.frame_color = colour
-    props.dither_pattern = 0 if name in ("cells", "macros", "spares") else 1
+    props.dither_pattern = 0 if name in ("cells", "macros", "spares", "used") else 1
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.set_config("background-color", "#ffffff")

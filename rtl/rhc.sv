@@ -114,6 +114,7 @@ module rhc #(
     logic [4:0]  pwl_index;
     logic [31:0] pwl_wr_data;
     logic [31:0] pwl_rd_data;
+    logic        clip;
 
     rhc_regs u_regs (
         .clk            (clk),
@@ -134,6 +135,7 @@ module rhc #(
         .origin_y       (origin_y),
         .stripe_write   (stripe_write),
         .stripe_pending (stripe_pending),
+        .clip           (clip),
         .clear_active   (clear_active),
         .buffer_count   (buffer_count),
         .inbuf_empty    (inbuf_empty),
@@ -271,7 +273,8 @@ module rhc #(
         .pwl_rd_index (pwl_index),
         .pwl_rd_data  (pwl_rd_data),
         .dose_out     (dose_out),
-        .out_valid    (out_valid)
+        .out_valid    (out_valid),
+        .clip         (clip)
     );
 
     // Output stage

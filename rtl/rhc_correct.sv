@@ -18,7 +18,8 @@ module rhc_correct (
     input  logic [4:0]       pwl_rd_index,
     output logic [31:0]      pwl_rd_data,
     output logic [15:0]      dose_out,
-    output logic             out_valid
+    output logic             out_valid,
+    output logic             clip
 );
 
     localparam logic [31:0] SEGMENT_RESET = 32'h0000_8000;
@@ -172,6 +173,12 @@ module rhc_correct (
     assign dose_out = dose_next;
 
     assign out_valid = factor_valid;
+
+    // Clip flag
+    // A shot's correction is limited when its factor is clamped (below 0 or above 65535) or its dose saturates at
+    // 65535; the flag is raised at the edge at which such a shot loads the output register.
+    assign clip = advance & factor_valid
+                  & (factor_sum[18] | (factor_sum[17:16] != 2'd0) | (scaled[17:16] != 2'd0));
 
     // Stage valids
     always_ff @(posedge clk or negedge rst_n) begin

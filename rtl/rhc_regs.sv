@@ -20,6 +20,7 @@ module rhc_regs (
     output logic [15:0] origin_y,
     output logic        stripe_write,
     input  logic        stripe_pending,
+    input  logic        clip,
     input  logic        clear_active,
     input  logic [9:0]  buffer_count,
     input  logic        inbuf_empty,
@@ -108,6 +109,20 @@ module rhc_regs (
 
     assign stripe_write = write_strobe & select_stripe & access_wdata[0];
 
+    // STATUS.CLIPPED: set when a shot whose correction was limited loads the output register, cleared by a stripe
+    // start. A start is accepted only while the block is idle, so no shot loads at the same edge.
+    logic clipped;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clipped <= 1'b0;
+        end else if (stripe_write) begin
+            clipped <= 1'b0;
+        end else if (clip) begin
+            clipped <= 1'b1;
+        end
+    end
+
     // Stripe setup
     logic time_step_enable;
     logic dep_scale_enable;
@@ -187,7 +202,7 @@ module rhc_regs (
             case (access_addr[4:2])
                 3'd0: access_rdata = {31'd0, run};
                 3'd1: access_rdata = {31'd0, stripe_pending};
-                3'd2: access_rdata = {6'd0, buffer_count, 13'd0, stripe_pending, clear_active, idle};
+                3'd2: access_rdata = {6'd0, buffer_count, 12'd0, clipped, stripe_pending, clear_active, idle};
                 3'd3: access_rdata = {29'd0, time_step};
                 3'd4: access_rdata = {16'd0, dep_scale};
                 3'd5: access_rdata = {28'd0, sum_shift};

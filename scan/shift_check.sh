@@ -5,7 +5,13 @@ cd "$(dirname "$0")/.."
 
 mode=${1:-check}
 design=${2:-build/flow/results/ihp-sg13g2/rhc/base/6_final.v}
-stitch_log=build/flow/logs/ihp-sg13g2/rhc/base/3_2_stitch.log
+# A layout from a metal-only ECO takes its stitch log from the start's build and the chain joins from the ECO's report
+stitch_log=${STITCH_LOG:-build/flow/logs/ihp-sg13g2/rhc/base/3_2_stitch.log}
+eco_report=${ECO_REPORT:-}
+eco_args=()
+if [ -n "$eco_report" ]; then
+    eco_args=(--eco-report "$eco_report")
+fi
 work=build/scan
 python=${PYTHON_EXE:-python3}
 threads=2
@@ -19,7 +25,7 @@ case $mode in
         exit 2
         ;;
 esac
-for file in "$design" "$stitch_log" "$stdcells" "$sram"; do
+for file in "$design" "$stitch_log" "$stdcells" "$sram" ${eco_report:+"$eco_report"}; do
     if [ ! -f "$file" ]; then
         echo "shift_check: missing $file" >&2
         exit 1
@@ -64,7 +70,7 @@ flush() {
     rm -f "$log" "$work/$name.lengths"
 
     echo "=== $name: $source"
-    "$python" scan/trace_chains.py "$source" --stitch-log "$stitch_log" --lengths "$work/$name.lengths" "$@" \
+    "$python" scan/trace_chains.py "$source" --stitch-log "$stitch_log" --lengths "$work/$name.lengths" "${eco_args[@]}" "$@" \
         | tee "$work/$name.trace"
     local traced=${PIPESTATUS[0]}
     if [ ! -s "$work/$name.lengths" ]; then
@@ -93,7 +99,7 @@ flush() {
 
 # Two scan inputs exchanged between chains 2 and 5
 broken() {
-    "$python" scan/trace_chains.py "$netlist" --stitch-log "$stitch_log" --lengths "$work/source.lengths" \
+    "$python" scan/trace_chains.py "$netlist" --stitch-log "$stitch_log" --lengths "$work/source.lengths" "${eco_args[@]}" \
         --swap "$work/crossed.v" >"$work/crossed.trace" || return 1
     flush crossed "$work/crossed.v"
 }

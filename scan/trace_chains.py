@@ -18,6 +18,11 @@ def is_spare(name):
     return name.startswith("spare_g")
 
 
+def in_use(pins):
+    """A spare flop that a metal ECO has wired in drives its output"""
+    return bool(pins.get("Q"))
+
+
 def is_buffer(cell):
     return re.match(r"sg13g2_(buf|dlygate)\w*$", cell) is not None
 
@@ -66,15 +71,18 @@ def trace(text, chains):
     instances, driver, aliases = parse(text)
     errors = []
     successors = {}
-    flops = [name for name, (cell, _) in instances.items() if is_scan_flop(cell) and not is_spare(name)]
-    # Spare flops stand off the chains with their scan input tied
-    spares = [name for name, (cell, _) in instances.items() if is_scan_flop(cell) and is_spare(name)]
+    flops = [name for name, (cell, pins) in instances.items()
+             if is_scan_flop(cell) and (not is_spare(name) or in_use(pins))]
+    # Spare flops stand off the chains with their scan input tied, until an ECO puts one in use
+    spares = [name for name, (cell, pins) in instances.items()
+              if is_scan_flop(cell) and is_spare(name) and not in_use(pins)]
+    used = [name for name in flops if is_spare(name)]
     for name in spares:
         net = instances[name][1].get("SCD", "")
         net = aliases.get(net, net)
         if net not in driver or not instances[driver[net][0]][0].startswith("sg13g2_tie"):
             errors.append(f"spare flop {name}: SCD is not tied")
-    print(f"spare flops: {len(spares)}, off the chains")
+    print(f"spare flops: {len(spares)} off the chains, {len(used)} in use ({' '.join(used)})")
     for name in flops:
         start, parity = source(instances[name][1].get("SCD", ""), instances, driver, aliases)
         if start is None:
@@ -140,6 +148,7 @@ def main():
     parser.add_argument("--chains", type=int, default=9)
     parser.add_argument("--stitch-log", required=True)
     parser.add_argument("--lengths", required=True, help="chain lengths written for the testbench")
+    parser.add_argument("--eco-report", help="a metal-only ECO's report, whose chain joins lengthen their chains")
     parser.add_argument("--swap", help="write a netlist with two chains crossed here")
     args = parser.parse_args()
 
@@ -151,6 +160,23 @@ def main():
     expected = expected_lengths(args.stitch_log)
     if sorted(expected) != list(range(args.chains)):
         errors.append(f"{args.stitch_log}: lengths for chains {sorted(expected)}, expected 0 to {args.chains - 1}")
+    # A flop that an ECO put ahead of a register lengthens the chain that the register is on
+    if args.eco_report:
+        joins = []
+        with open(args.eco_report) as handle:
+            for line in handle:
+                match = re.match(r"chain join: (\S+) ahead of (\S+)$", line.strip())
+                if match:
+                    joins.append(match.groups())
+        if not joins:
+            errors.append(f"{args.eco_report}: no chain join")
+        for flop, register in joins:
+            chains = [chain for chain, _, _, order in result if register in order]
+            if len(chains) != 1:
+                errors.append(f"{register}, which {flop} was put ahead of, is on no chain")
+                continue
+            expected[chains[0]] = expected.get(chains[0], 0) + 1
+            print(f"{flop} joined chain {chains[0]} ahead of {register}")
     with open(args.lengths, "w") as handle:
         for chain, length, parity, _ in result:
             handle.write(f"{chain} {expected.get(chain, length)} {parity}\n")

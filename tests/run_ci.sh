@@ -35,11 +35,11 @@ mkdir -p build/ci
 step bench signoff_partial build/ci/bench.log signoff/rhc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
 step xcheck tb/xcheck.sh selftest
 step review_cases tests/review_cases/run.sh
-step place make -C flow repair NUM_CORES=8
-step floorplan_check make -C flow check NUM_CORES=8
-step floorplan_check_rejects_bad_case make -C flow check-bad-case NUM_CORES=8
-step floorplan_check_rejects_first_stage_tail make -C flow check-tail-bad-case NUM_CORES=8
-step floorplan_check_rejects_missing_spare_group make -C flow check-spare-bad-case NUM_CORES=8
+step place make -C flow repair NUM_CORES=8 METAL_ECO=
+step floorplan_check make -C flow check NUM_CORES=8 METAL_ECO=
+step floorplan_check_rejects_bad_case make -C flow check-bad-case NUM_CORES=8 METAL_ECO=
+step floorplan_check_rejects_first_stage_tail make -C flow check-tail-bad-case NUM_CORES=8 METAL_ECO=
+step floorplan_check_rejects_missing_spare_group make -C flow check-spare-bad-case NUM_CORES=8 METAL_ECO=
 step early signoff_partial build/ci/early.log signoff/rhc.toml --early build/flow/results/ihp-sg13g2/rhc/base/3_3_repair.odb --out build/signoff/ci_early
 
 for name in "${failures[@]}"; do
