@@ -82,6 +82,9 @@ signoff: start
 	$(FLOW) check-final
 	$(FLOW) check-spare-bad-case
 	tb/xcheck.sh selftest
+	tests/clipped_mutants/run.sh
+	tests/shot_stream/run.sh
+	tests/shot_stream/run.sh selftest
 	STITCH_LOG=$(START)/build/flow/logs/ihp-sg13g2/rhc/base/3_2_stitch.log ECO_REPORT=$(FLOW_RESULTS)/metal_eco.rpt \
 	    scan/shift_check.sh selftest
 	$${PYTHON_EXE:-python3} tests/topmetal2_check.py selftest

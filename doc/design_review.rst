@@ -255,3 +255,26 @@ not change. Rows 17 to 19 are what that found.
        and the fanout split of the ECO stage lifts it for the pins it moves.
      - The tree stage of spares-1 and release-4; the floorplan check's ``dont_touch`` item on the final
        layout
+
+Release 1.4 adds STATUS.CLIPPED as a metal-only change on release 1.3's layout. Row 20 is the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 32 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 20
+     - Nothing in the block tells the writer's control software that a shot's correction was limited
+       (factor clamped below 0 or above 65535, or dose saturated at 65535), so a stripe written with
+       such shots cannot be marked.
+     - Moderate
+     - STATUS[3] CLIPPED, set when such a shot loads the output register and cleared by a stripe start
+       or core reset (specification, sections Correction, Correction unit and Registers). Release 1.4
+       wires it on release 1.3's routed layout from 13 spare cells by metal and vias only.
+     - The bench's CLIPPED tests in ``+test=centred`` and ``+test=backpressure``,
+       ``tests/clipped_mutants/run.sh`` (seven mutants, each caught) and ``tests/shot_stream/run.sh``;
+       sign-off's equiv, rtl, gatesim and frozen checks on the ECO layout (release-5)

@@ -1476,15 +1476,24 @@ Run                              Content
                                  output handshakes, at most 4) and FIGURE latency_cycles (largest
                                  latency of the paced shots and of shots that arrive one to three
                                  cycles behind a lone shot, at most 19). Its activity gives power.
-``+test=backpressure +seed=1``   Random shot_out_ready and random arrivals (seeds 1, 2, 3)
+``+test=backpressure +seed=1``   Random shot_out_ready and random arrivals (seeds 1, 2, 3). Then one
+                                 saturating shot among 300 at half backpressure, with STATUS polled
+                                 before and after the set
 ``+test=same_cell``              Back-to-back shots on one cell (the bypass)
 ``+test=lines``                  Lines of maximum-width and of 4 um shots along x, a covered area of
                                  16 x 16 um shots, a jump of more than 64 columns. The interval stays
                                  4 and latency at most 19.
 ``+test=aging``                  A cell left for more than 4,096 time units, then read, and words
                                  written before a recycle while every column's live flag ages out
-``+test=centred``                A shot centred on a cell, and one with a zero fraction in one axis
-``+test=ahb``                    Programming and every error response
+``+test=centred``                A shot centred on a cell, and one with a zero fraction in one axis.
+                                 Then STATUS.CLIPPED: stripes whose factor is above 65535 or below 0
+                                 or whose dose saturates (by one, too), stripes with a dose_out of
+                                 exactly 65535 that do not clip, clear by a stripe start written
+                                 under a stall, a clipped shot held by a stall, a shot loading one
+                                 edge before, at and after a STATUS access, and core resets with
+                                 the flag set
+``+test=ahb``                    Programming and every error response, then a read-back of the
+                                 segment table with alternating all-ones and all-zeros segments
 ``+test=resets +seed=1``         Each reset alone and both together, in mid-traffic, at minimum
                                  length, from random start states, with an access in the first cycle
                                  after each reset ends, and core resets placed just before and just
@@ -1495,7 +1504,15 @@ Run                              Content
                                  scrub, queued scrub writes, a core reset between a shot's commands
 ===============================  ======================================================================
 
-The stall test under random backpressure also runs on the final netlist.
+The stall test under random backpressure also runs on the final netlist. Every STATUS read of every run
+is compared with the flag that the bench tracks from the model's clipped shots; a read whose transfer
+spans the edge of a set or a clear may return either value.
+
+``tests/clipped_mutants/run.sh`` builds the bench on copies of the RTL with seven mutants of the
+CLIPPED logic (never set, never cleared by a stripe start, kept through core reset, set on a dose_out of
+65535, set without a shot, set under a stall, and a read that sees the set at its own edge) and fails
+unless each one fails a run. ``tests/shot_stream/run.sh`` prints every delivered shot of every run on
+this bench and on release 1.3's bench and model and fails on any difference before the CLIPPED tests.
 
 The directed cases of the design review's rows 13 to 15 run outside the bench, with
 ``tests/review_cases/run.sh``. It builds the RTL with the reference model and its own testbench, which

@@ -285,7 +285,7 @@ power-sources: $(RESULTS)/6_final.odb power_sources.tcl
 	ODB=$< SOURCES=$(REPORTS)/power_sources.toml $(OPENROAD) $(CURDIR)/power_sources.tcl
 
 # Layout pictures of the placed and the routed design, and of the spare groups on the routed one
-pictures: $(REPORTS)/3_3_repair.png $(REPORTS)/6_final.png $(REPORTS)/6_final_spares.png
+pictures: $(if $(METAL_ECO),,$(REPORTS)/3_3_repair.png) $(REPORTS)/6_final.png $(REPORTS)/6_final_spares.png
 $(BUILD)/objects/%.def: $(RESULTS)/%.odb write_def.tcl
 	@mkdir -p $(dir $@)
 	ODB=$< DEF=$@ $(OPENROAD) $(CURDIR)/write_def.tcl

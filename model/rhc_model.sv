@@ -31,6 +31,13 @@ package rhc_model_pkg;
     longint energy [Banks][Words];
     longint stamp [Banks][Words];
 
+    // Limits met by the last shot, and STATUS.CLIPPED as of the shots processed so far
+    bit factor_below;
+    bit factor_above;
+    bit dose_saturated;
+    bit shot_clipped;
+    bit clipped;
+
     function new();
       reset();
     endfunction
@@ -53,6 +60,11 @@ package rhc_model_pkg;
         energy[b][a] = 0;
         stamp[b][a] = 0;
       end
+      factor_below = 1'b0;
+      factor_above = 1'b0;
+      dose_saturated = 1'b0;
+      shot_clipped = 1'b0;
+      clipped = 1'b0;
     endfunction
 
     function bit [11:0] shot_time();
@@ -66,6 +78,7 @@ package rhc_model_pkg;
         live[p] = 1'b1;
       end
       now += time_step;
+      clipped = 1'b0;
     endfunction
 
     // Grid geometry
@@ -197,10 +210,15 @@ package rhc_model_pkg;
       frac = int'(x_scaled & 1023);
       slope = longint'($signed(pwl[seg][31:16]));
       factor = longint'(pwl[seg][15:0]) + ((slope * frac + 512) >>> 10);
-      if (factor < 0) factor = 0;
-      if (factor > 65535) factor = 65535;
+      factor_below = factor < 0;
+      factor_above = factor > 65535;
+      if (factor_below) factor = 0;
+      if (factor_above) factor = 65535;
       dose_out = (dose * factor + (64'd1 << 14)) >> 15;
-      if (dose_out > 65535) dose_out = 65535;
+      dose_saturated = dose_out > 65535;
+      if (dose_saturated) dose_out = 65535;
+      shot_clipped = factor_below || factor_above || dose_saturated;
+      if (shot_clipped) clipped = 1'b1;
 
       now += time_step;
       return {dose_out[15:0], shot[47:0]};

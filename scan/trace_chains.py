@@ -170,8 +170,12 @@ def main():
                     joins.append(match.groups())
         if not joins:
             errors.append(f"{args.eco_report}: no chain join")
+        # The report gives database names, with escaped brackets, and the netlist escaped identifiers
+        def plain(name):
+            return name.lstrip("\\").replace("\\[", "[").replace("\\]", "]")
+
         for flop, register in joins:
-            chains = [chain for chain, _, _, order in result if register in order]
+            chains = [chain for chain, _, _, order in result if plain(register) in map(plain, order)]
             if len(chains) != 1:
                 errors.append(f"{register}, which {flop} was put ahead of, is on no chain")
                 continue

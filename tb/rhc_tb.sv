@@ -131,6 +131,7 @@ module rhc_tb;
     bit [63:0] record;
     longint in_cycle;
     bit timed;
+    bit clip;
   } expected_t;
 
   bit [63:0] send_queue[$];
@@ -158,6 +159,41 @@ module rhc_tb;
   bit [63:0] out_held;
   int typed_check_count = 0;
   int typed_expect[$];
+  bit show_shots = 1'b0;
+
+  // STATUS.CLIPPED as the block must show it
+  // The flag's value after each clk edge is kept as a list of its changes. A shot sets it at the edge
+  // that loads the shot into the output register, which the scoreboard sees one edge later.
+  bit clip_now = 1'b0;
+  longint clip_edges[$];
+  bit clip_values[$];
+  int below_count = 0;
+  int above_count = 0;
+  int saturated_count = 0;
+  int full_scale_count = 0;
+
+  function automatic void clip_change(longint clock_edge, bit value);
+    if (value == clip_now) return;
+    clip_now = value;
+    clip_edges.push_back(clock_edge);
+    clip_values.push_back(value);
+  endfunction
+
+  function automatic bit clip_after(longint clock_edge);
+    bit value;
+    value = 1'b0;
+    foreach (clip_edges[i]) if (clip_edges[i] <= clock_edge) value = clip_values[i];
+    return value;
+  endfunction
+
+  // A read takes the flag as it stood after one of the edges from first to last
+  function automatic bit clip_possible(longint first, longint last, bit value);
+    if (clip_after(first) == value) return 1'b1;
+    foreach (clip_edges[i]) begin
+      if (clip_edges[i] > first && clip_edges[i] <= last && clip_values[i] == value) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   // Exact arrival gaps, and the edges at which accepted shots write the grid back
   int gap_plan[$];
@@ -237,6 +273,11 @@ module rhc_tb;
         void'(send_queue.pop_front());
       end
       entry.record = model.process(shot_in_data);
+      entry.clip = model.shot_clipped;
+      if (model.factor_below) below_count++;
+      if (model.factor_above) above_count++;
+      if (model.dose_saturated && !model.factor_above) saturated_count++;
+      if (!model.shot_clipped && entry.record[63:48] == 16'hFFFF) full_scale_count++;
       entry.in_cycle = cycle;
       entry.timed = timed_shots;
       expected.push_back(entry);
@@ -254,6 +295,7 @@ module rhc_tb;
 
     if (shot_out_valid && !out_presented && rst_n && reset_seen) begin
       out_presented = 1'b1;
+      if (expected.size() > 0 && expected[0].clip) clip_change(cycle - 1, 1'b1);
       if (expected.size() > 0 && expected[0].timed) begin
         longint latency;
         latency = cycle - 1 - expected[0].in_cycle;
@@ -272,6 +314,7 @@ module rhc_tb;
           expected_t entry;
           entry = expected.pop_front();
           delivered = 1'b1;
+          if (show_shots) $display("SHOT %0d %0d %h %h", shots_out, cycle, shot_out_data, entry.record);
           if (shot_out_data !== entry.record) begin
             fail($sformatf("shot %0d: got %h expected %h (dose %0d, expected %0d)", shots_out,
                            shot_out_data, entry.record, shot_out_data[63:48], entry.record[63:48]));
@@ -349,6 +392,7 @@ module rhc_tb;
     out_presented = 1'b0;
     out_waiting = 1'b0;
     ctrl_run = 1'b0;
+    clip_change(cycle, 1'b0);
   end
 
   always @(negedge hresetn) fabric_epoch++;
@@ -384,6 +428,7 @@ module rhc_tb;
     int waits;
     bit error_first;
     longint driven_edge;
+    longint first_edge;
     start_fabric = fabric_epoch;
     if (align) @(negedge hclk);
     resp = RespAbort;
@@ -396,6 +441,7 @@ module rhc_tb;
     ahb_hsize = size;
     ahb_hwdata = $urandom;
     driven_edge = hclk_edges;
+    first_edge = cycle;
 
     waits = 0;
     do begin
@@ -446,6 +492,9 @@ module rhc_tb;
       resp = RespOkay;
     end
     rdata = sampled_hrdata;
+    if (!write && resp == RespOkay && address == AddrStatus && !clip_possible(first_edge, cycle - 1, rdata[3])) begin
+      fail($sformatf("STATUS %h: CLIPPED is %0d, but the flag was %0d at every clk edge of the read", rdata, rdata[3], !rdata[3]));
+    end
   endtask
 
   task automatic ahb_write(input bit [11:0] address, input bit [31:0] data, output int resp);
@@ -480,10 +529,17 @@ module rhc_tb;
     return RespError;
   endfunction
 
+  // The start clears the flag at the write's own edge inside the transfer, and is logged here when the
+  // write has completed. No read overlaps a write, and the block is idle, so no set can fall in between.
+  function automatic void stripe_started();
+    model.stripe_start();
+    clip_change(cycle, 1'b0);
+  endfunction
+
   function automatic void apply_write(bit [11:0] address, bit [31:0] data);
     if (address == AddrCtrl) ctrl_run = data[0];
     else if (address == AddrStripe) begin
-      if (data[0]) model.stripe_start();
+      if (data[0]) stripe_started();
     end
     else if (address == AddrTimeStep) model.time_step = data[2:0];
     else if (address == AddrDepScale) model.dep_scale = data[15:0];
@@ -635,7 +691,7 @@ module rhc_tb;
     int resp;
     read_status(status, resp);
     if (resp != RespOkay) fail("STATUS read failed");
-    else if (status[0] != device_idle() || status[1] || status[2] || status[25:16] != 0) begin
+    else if (status[0] != device_idle() || status[1] || status[2] || status[3] != model.clipped || status[25:16] != 0) begin
       fail($sformatf("STATUS %h when drained (run %0d)", status, ctrl_run));
     end
   endtask
@@ -1465,7 +1521,7 @@ module rhc_tb;
         ahb_read(AddrShotTime, data, read_resp);
         now_time = data[11:0];
         if (read_resp != RespOkay) fail("SHOT_TIME read failed after a fabric reset");
-        else if (now_time == shot_time_before + 12'(model.time_step)) model.stripe_start();
+        else if (now_time == shot_time_before + 12'(model.time_step)) stripe_started();
         else if (now_time != shot_time_before) begin
           fail($sformatf("stripe start in flight during a fabric reset: shot time %0d, before %0d, step %0d", now_time, shot_time_before, model.time_step));
         end
@@ -1921,11 +1977,282 @@ module rhc_tb;
     stop_and_drain();
   endtask
 
+  // STATUS.CLIPPED
+  // Every shot sits on the centre of cell (10, 8). A shot of size 0 deposits nothing, and one of 64 x 64
+  // deposits its dose, which the next shot there reads at half weight. So the window sum of a shot stays
+  // below 1024, and segment 0 with its slope decides every factor.
+  task automatic read_clipped(output bit value);
+    bit [31:0] status;
+    int resp;
+    read_status(status, resp);
+    if (resp != RespOkay) fail("STATUS read failed");
+    value = status[3];
+  endtask
+
+  task automatic clip_stripe(bit [31:0] segment);
+    bit value;
+    stop_and_drain();
+    reg_write(AddrStripe, 1);
+    read_clipped(value);
+    if (value) fail("CLIPPED still set after a stripe start");
+    reg_write(AddrPwl, segment);
+    set_run(1'b1);
+  endtask
+
+  task automatic clip_shot(int size, int dose);
+    send_queue.push_back(make_shot(64 * 10 + 32 - size / 2, 64 * 8 + 32 - size / 2, size, size, dose));
+  endtask
+
+  // Drained and stopped, the flag reads the same twice, since reads have no side effect
+  task automatic check_clipped(bit intended, string label);
+    bit first;
+    bit second;
+    wait_drain(20000);
+    stop_and_drain();
+    if (model.clipped != intended) fail($sformatf("%s: the shots do not reach the case (model flag %0d)", label, model.clipped));
+    read_clipped(first);
+    read_clipped(second);
+    if (first != model.clipped || second != model.clipped) begin
+      fail($sformatf("%s: CLIPPED read %0d then %0d, model %0d", label, first, second, model.clipped));
+    end
+    $display("clipped: %s, CLIPPED %0d", label, first);
+  endtask
+
+  task automatic clip_cases();
+    set_traffic(3, 3, 100);
+
+    clip_stripe(32'h0000_8000);
+    clip_shot(0, 65535);
+    clip_shot(0, 40000);
+    clip_shot(64, 200);
+    clip_shot(0, 1000);
+    check_clipped(1'b0, "factor 1.0, dose_out up to exactly 65535");
+
+    clip_stripe(32'h0000_FFFF);
+    clip_shot(0, 32767);
+    clip_shot(0, 32768);
+    check_clipped(1'b0, "factor 65535 unclamped, dose_out exactly 65535");
+
+    clip_stripe(32'h0000_0000);
+    clip_shot(0, 50000);
+    check_clipped(1'b0, "factor 0 unclamped");
+
+    clip_stripe(32'h0000_8001);
+    clip_shot(0, 65533);
+    check_clipped(1'b0, "dose_out exactly 65535 at a factor above 1.0");
+    set_run(1'b1);
+    clip_shot(0, 65534);
+    check_clipped(1'b1, "dose saturated by one");
+
+    clip_stripe(32'h7FFF_FFFF);
+    clip_shot(64, 200);
+    check_clipped(1'b0, "factor 65535 at the start of its segment");
+    set_run(1'b1);
+    clip_shot(0, 1000);
+    check_clipped(1'b1, "factor above 65535");
+
+    clip_stripe(32'h8000_0010);
+    clip_shot(64, 200);
+    clip_shot(0, 1000);
+    check_clipped(1'b1, "factor below 0");
+
+    clip_stripe(32'h0000_C000);
+    clip_shot(0, 30000);
+    clip_shot(0, 50000);
+    clip_shot(0, 20000);
+    check_clipped(1'b1, "dose saturated, then a shot that is not limited");
+
+    // a start written under a stall clears the flag at once, not when the start runs
+    ready_hold = 1'b1;
+    wait_clk(4);
+    reg_write(AddrStripe, 1);
+    begin
+      bit [31:0] status;
+      int resp;
+      read_status(status, resp);
+      if (resp != RespOkay || status[3] || !status[2]) fail($sformatf("STATUS %h after a stripe start written under a stall", status));
+    end
+    ready_hold = 1'b0;
+    wait_clk(4);
+    reg_write(AddrPwl, 32'h0000_8000);
+    set_run(1'b1);
+    clip_shot(0, 65535);
+    check_clipped(1'b0, "stripe start under a stall");
+  endtask
+
+  // A lone shot that saturates, with the stall starting the given number of edges after its handshake.
+  // The shot loads the output register at edge 16, so a stall from edge 16 holds it in the factor register.
+  task automatic lone_clipping_shot(int stall_edge, output longint accepted_edge);
+    longint accepted;
+    clip_stripe(32'h0000_C000);
+    accepted = shots_in;
+    clip_shot(0, 50000);
+    wait (shots_in == accepted + 1);
+    accepted_edge = cycle;
+    do begin
+      @(posedge clk);
+      #0.5;
+    end while (cycle < accepted_edge + stall_edge - 1);
+    ready_hold = 1'b1;
+  endtask
+
+  task automatic clip_stall();
+    longint accepted_edge;
+    bit value;
+    for (int stall_edge = 12; stall_edge <= 18; stall_edge++) begin
+      lone_clipping_shot(stall_edge, accepted_edge);
+      wait_clk(4);
+      read_clipped(value);
+      if (value != (stall_edge > 16)) fail($sformatf("stall from edge %0d: CLIPPED %0d during the stall", stall_edge, value));
+      ready_hold = 1'b0;
+      check_clipped(1'b1, $sformatf("stall from edge %0d after the handshake, CLIPPED %0d during it", stall_edge, value));
+      if (clip_edges[$] != accepted_edge + 16 && stall_edge > 16) fail($sformatf("lone shot loaded at edge %0d", clip_edges[$] - accepted_edge));
+    end
+  endtask
+
+  // The stall ends so that the shot loads one edge before, at or after the edge at which the core takes
+  // a STATUS read. The core takes it at the third clk edge after the request rises.
+  task automatic clip_same_edge();
+    longint accepted_edge;
+    longint access_edge;
+    bit [31:0] data;
+    int resp;
+    bit value;
+    for (int offset = -1; offset <= 1; offset++) begin
+      lone_clipping_shot(16, accepted_edge);
+      wait_hclk(8);
+      fork
+        ahb_read(AddrStatus, data, resp);
+        begin
+          @(negedge hclk);
+          @(posedge hclk);
+          @(posedge hclk);
+          for (int k = 1; k <= 3; k++) begin
+            @(posedge clk);
+            #0.5;
+            if (k == 3) access_edge = cycle;
+            if (k == 2 + offset) ready_hold = 1'b0;
+          end
+        end
+      join
+      if (clip_edges[$] != access_edge + offset) begin
+        fail($sformatf("read against a set: the shot loaded at edge %0d, the read at %0d", clip_edges[$], access_edge));
+      end
+      if (resp != RespOkay || data[3] != (offset < 0)) begin
+        fail($sformatf("shot loaded %0d edge(s) after the STATUS read: CLIPPED %0d", offset, data[3]));
+      end
+      read_clipped(value);
+      if (!value) fail($sformatf("shot loaded %0d edge(s) after the STATUS read: next read gives CLIPPED 0", offset));
+      $display("clipped: shot loaded %0d edge(s) after the STATUS read, CLIPPED %0d, then %0d", offset, data[3], value);
+    end
+    stop_and_drain();
+  endtask
+
+  // Core reset with the flag set, once idle and once in traffic under backpressure
+  task automatic clip_reset();
+    bit seen;
+    bit value;
+    clip_stripe(32'h0000_C000);
+    clip_shot(0, 50000);
+    check_clipped(1'b1, "before a core reset");
+    wait_hclk(2);
+    core_reset_pulse(0);
+    wait_clear(seen);
+    read_clipped(value);
+    if (value) fail("CLIPPED set after a core reset");
+
+    reg_write(AddrPwl, 32'h0000_C000);
+    set_run(1'b1);
+    set_traffic(0, 2, 60);
+    for (int i = 0; i < 40; i++) clip_shot(64 * int'(i % 2), 50000 + 100 * i);
+    for (int waited = 0; !clip_now || expected.size() < 4; waited++) begin
+      @(negedge clk);
+      if (waited > 4000) begin
+        fail("no clipped shot in traffic before the core reset");
+        break;
+      end
+    end
+    core_reset_pulse(0);
+    wait_clear(seen);
+    read_clipped(value);
+    if (value) fail("CLIPPED set after a core reset in traffic");
+    if (model.clipped) fail("model flag set after a core reset");
+    set_traffic(3, 3, 100);
+  endtask
+
+  task automatic run_clipped();
+    $display("clipped: tests start");
+    reg_write(AddrTimeStep, 1);
+    reg_write(AddrDepScale, 4096);
+    reg_write(AddrSumShift, 0);
+    reg_write(AddrOrigin, 0);
+    reg_write(AddrWeight, 8192);
+    clip_cases();
+    clip_stall();
+    clip_same_edge();
+    clip_reset();
+    $display("clipped: %0d shots with the factor below 0, %0d above 65535, %0d with the dose saturated alone, %0d at exactly 65535 unclipped",
+             below_count, above_count, saturated_count, full_scale_count);
+    if (below_count == 0 || above_count == 0 || saturated_count == 0 || full_scale_count == 0) fail("a clip case was not reached");
+  endtask
+
+  // Random shots and backpressure after a stripe start, with one shot in the middle that saturates.
+  // STATUS is read all the while, and every read is compared with the flag at its clk edges.
+  task automatic clip_backpressure();
+    int strike;
+    int zeros;
+    int ones;
+    bit drained;
+    $display("clipped: tests start");
+    stop_and_drain();
+    reg_write(AddrStripe, 1);
+    for (int segment = 0; segment < 32; segment++) reg_write(AddrPwl + 12'(4 * segment), 32'h0000_C000);
+    set_run(1'b1);
+    set_traffic(0, 3, 50);
+    strike = 100 + int'($urandom % 100);
+    for (int i = 0; i < 300; i++) begin
+      bit [63:0] shot;
+      shot = random_shot(256, 16);
+      shot[63:48] = (i == strike) ? 16'(43691 + $urandom % 21845) : 16'($urandom % 43691);
+      send_queue.push_back(shot);
+    end
+    zeros = 0;
+    ones = 0;
+    drained = 1'b0;
+    fork
+      begin
+        wait_drain(400000);
+        drained = 1'b1;
+      end
+      while (!drained) begin
+        bit value;
+        read_clipped(value);
+        if (value) ones++;
+        else zeros++;
+      end
+    join
+    $display("clipped: %0d STATUS reads under backpressure before the set and %0d after it", zeros, ones);
+    if (zeros == 0 || ones == 0) fail("the set under backpressure fell outside the reads");
+    check_clipped(1'b1, "one shot saturated under backpressure");
+  endtask
+
+  // Segment table read back with alternate segments all ones and all zeros, then the other way round.
+  // A segment whose bus select leaks into the read of another one then shows in every bit.
+  task automatic segment_read_patterns();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int segment = 0; segment < 32; segment++) begin
+        reg_write(AddrPwl + 12'(4 * segment), (segment % 2 == pass) ? 32'hFFFF_FFFF : 32'h0000_0000);
+      end
+      for (int segment = 0; segment < 32; segment++) reg_read_check(AddrPwl + 12'(4 * segment));
+    end
+  endtask
+
   // Main
   initial begin
     real limit_ns;
     model = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    show_shots = $test$plusargs("shots");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     $display("rhc_tb: test %s, seed %0d, clk period %0.3f ns, hclk phase %0.3f ns", test_name, seed, clk_period, hclk_phase);
@@ -1941,12 +2268,21 @@ module rhc_tb;
 
     case (test_name)
       "workload": run_workload();
-      "backpressure": run_backpressure();
+      "backpressure": begin
+        run_backpressure();
+        clip_backpressure();
+      end
       "same_cell": run_same_cell();
       "lines": run_lines();
       "aging": run_aging();
-      "centred": run_centred();
-      "ahb": run_ahb();
+      "centred": begin
+        run_centred();
+        run_clipped();
+      end
+      "ahb": begin
+        run_ahb();
+        segment_read_patterns();
+      end
       "resets": run_resets();
       "review": run_review();
       default: fail($sformatf("unknown test %s", test_name));

@@ -35,6 +35,9 @@ mkdir -p build/ci
 step bench signoff_partial build/ci/bench.log signoff/rhc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
 step xcheck tb/xcheck.sh selftest
 step review_cases tests/review_cases/run.sh
+step clipped_mutants tests/clipped_mutants/run.sh
+step shot_stream tests/shot_stream/run.sh
+step shot_stream_rejects_perturbed_model tests/shot_stream/run.sh selftest
 step place make -C flow repair NUM_CORES=8 METAL_ECO=
 step floorplan_check make -C flow check NUM_CORES=8 METAL_ECO=
 step floorplan_check_rejects_bad_case make -C flow check-bad-case NUM_CORES=8 METAL_ECO=

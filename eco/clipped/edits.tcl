@@ -123,13 +123,13 @@ proc report_edit_paths {file} {
     puts $out "endpoint                                     corner  setup (ns)  hold (ns)"
     foreach pin $edit_endpoints {
         foreach corner {slow fast} {
-            set setup [sta::format_time [get_property [lindex [find_timing_paths -to [get_pins $pin] -path_delay max -corner $corner] 0] slack] 3]
-            set hold [sta::format_time [get_property [lindex [find_timing_paths -to [get_pins $pin] -path_delay min -corner $corner] 0] slack] 3]
-            puts $out [format "%-44s %-7s %10s %10s" $pin $corner $setup $hold]
+            set setup [get_property [lindex [find_timing_paths -to [get_pins $pin] -path_delay max -corner $corner -sort_by_slack] 0] slack]
+            set hold [get_property [lindex [find_timing_paths -to [get_pins $pin] -path_delay min -corner $corner -sort_by_slack] 0] slack]
+            puts $out [format "%-44s %-7s %10.3f %10.3f" $pin $corner $setup $hold]
         }
     }
     close $out
     foreach pin $edit_endpoints {
-        report_checks -to [get_pins $pin] -path_delay min_max -format full_clock_expanded -digits 3
+        report_checks -to [get_pins $pin] -path_delay min_max
     }
 }

@@ -263,6 +263,7 @@ Changes since freeze:
 | f752ab8 | The factor register takes the multiply-add's 19-bit sum, and the clamp moves behind it | signoff-3: lookup-to-factor -0.398 ns, the last carry driving the clamp of all sixteen factor bits |
 | dd581c2 | The clamp selects among zero, the dose at full scale and the dose product at the end of the last stage | route-4: with the clamp ahead of the dose product, factor-to-output -0.116 ns at placement |
 | cda2f84 | `idle` in rhc_regs is a register, read by the access check and STATUS.IDLE | signoff-4: -0.147 ns from the output stage's pointer through idle and the access check to the weight table's clock-gate enables (+0.040 ns at placement in route-5, +3.868 ns from the register in route-6) |
+| ae53f4d | STATUS[3] CLIPPED: the correction unit raises `clip` when a shot whose factor was clamped or whose dose saturated loads the output register, and the register block holds it in `clipped` until a stripe start or core reset; STATUS reads it | release 1.4's requirement: the writer's control software must learn when a shot's correction could not be applied exactly, so that it can mark the stripe |
 
 ## Targets and results of release 1.3
 
