@@ -4,13 +4,13 @@ rhc,bench_shot_interval_cycles,4
 rhc,cell_area_um2,834259
 rhc,core_area_um2,3.37194e+06
 rhc,die_area_um2,3.52836e+06
-rhc,excepted_endpoints,8732
+rhc,excepted_endpoints,8736
 rhc,exceptions,16
-rhc,hold_slack_ns,0.031082
+rhc,hold_slack_ns,0.031064
 rhc,max_delays_ns,86.1
 rhc,period_ns,8.7
-rhc,power_mw,68.6662
+rhc,power_mw,68.6724
 rhc,setup_slack_ns,0.165749
-rhc,synth_cells,32219
-rhc,timed_endpoints,26136
-rhc,wire_length_um,2.9898e+06
+rhc,synth_cells,32281
+rhc,timed_endpoints,26141
+rhc,wire_length_um,2.99371e+06
