@@ -1214,6 +1214,13 @@ places fixed, their flip-flops on clk or hclk and, once the trees are built, tha
 It fails a layout with one group removed (``make -C flow check-spare-bad-case``). The scan check's chain
 trace finds every spare flip-flop off the chains with its SCD tied.
 
+A spare cell that an ECO has wired in drives a net. The floorplan check counts such cells apart, leaves
+their pins and ``dont_touch`` to the ECO, and counts a spare flip-flop in use among the scan flip-flops,
+which must then be on a chain; the chain trace takes it as a chain flip-flop, and the scan check adds one
+to the stitched length of each chain that the ECO's report names. Release 1.4 uses 13 spare cells of
+groups g02, g14, g24 and g27 for STATUS.CLIPPED, one flip-flop among them, and leaves 663 (the
+integration notes list them by group and kind).
+
 
 Clocking
 ========
@@ -1433,11 +1440,14 @@ over their load. A further round runs, up to three in all, while setup has less 
 over its limit on the round's own extraction.
 
 **Metal-only ECOs.** ``flow/metal_eco.tcl`` changes a routed database by an edit script that wires spare
-cells into the logic (``free_spares``, ``take_spare``, ``insert_inverter_pair``), then routes only the
-nets that changed inside an incremental global route and writes the database, DEF, netlist and SDC.
-It stops if the edits add or remove a cell. The next functional fix is to be made this way, with its own
-sign-off configuration whose ``[frozen]`` table holds the base layers against the released layout;
-``make spare-rehearsal`` does it for an inverter pair on a copy of the final layout.
+cells into the logic (``group_spare``, ``free_spares``, ``take_spare``, ``tapped_net``, ``join_chain``,
+``insert_inverter_pair``), then routes only the nets that changed inside an incremental global route and
+writes the database, DEF, netlist, SDC, the parasitics of both corners and the final stage's reports.
+It stops if the edits add or remove a cell. Release 1.4 is such a change: with ``METAL_ECO`` set (the
+default, ``clipped``), the final stage is ``eco/clipped/edits.tcl`` on release 1.3's ``6_final.odb``,
+which ``make start`` builds from c5d07d4 and checks against release 1.3's sums. The stages before it
+still run for the RTL's own layout (``METAL_ECO=``), which CI places. ``signoff/rhc.toml`` holds the
+ECO's ``[frozen]`` table against the start (base layers, clock tree, ports, pins, pin order, outline).
 
 **Clock gates.** The tree builder moves each clock gate to the middle of the registers it clocks. In
 release-2 that moved the segment table's gates by 280 to 364 um from where the placer had left them beside their enable

@@ -1,4 +1,4 @@
-"""Wire length and vias by layer of the nets that a metal-only ECO routed again, before and after
+"""Wire length and vias by layer of every net whose routing a metal-only ECO changed, before and after
     python3 eco_wires.py START.def ECO.def metal_eco.rpt
 """
 import re
@@ -16,6 +16,27 @@ with open(report) as handle:
             nets.append(line.strip())
 if not nets:
     sys.exit(f"{report}: no nets routed again")
+edited = set(nets)
+
+
+def routes(path):
+    """Each net's routing text, from the NETS section"""
+    with open(path) as handle:
+        text = handle.read()
+    section = text[text.index("\nNETS "):text.index("END NETS")]
+    found = {}
+    for block in section.split(";\n"):
+        match = re.match(r"\s*- (\S+)", block)
+        if match:
+            start = block.find("+ ROUTED")
+            found[match.group(1)] = block[start:] if start >= 0 else ""
+    return found
+
+
+# Every net whose routing differs, the ECO's own and any neighbour that the router moved
+old_routes = routes(start_def)
+new_routes = routes(eco_def)
+nets = sorted(name for name in set(old_routes) | set(new_routes) if old_routes.get(name) != new_routes.get(name))
 wanted = set(nets)
 
 
@@ -66,7 +87,10 @@ for net in nets:
             entry = totals.setdefault(layer, {"before": [0.0, 0], "after": [0.0, 0]})
             entry[side][0] += length
             entry[side][1] += vias
-print(f"{len(nets)} nets routed again ({sum(1 for net in nets if net in before)} in the start)")
+moved = [net for net in nets if net not in edited]
+print(f"{len(nets)} nets with changed routing: {len(edited)} that the ECO routed again "
+      f"({sum(1 for net in edited if net in old_routes)} of them in the start), {len(moved)} moved by the router "
+      f"({' '.join(moved)})")
 print(f"{'layer or via':16} {'wire before (um)':>17} {'wire after (um)':>16} {'vias before':>12} {'vias after':>11}")
 for layer in sorted(totals):
     entry = totals[layer]

@@ -86,6 +86,10 @@ release-4  66944cd  c5d07d4  routed, extracted    +0.163  0       +0.029  0     
 release-4  66944cd  c5d07d4  sign-off             +0.166  0       +0.031  0     0 (kit)     0.834 mm2, 51.8%
 repeat-2   66944cd  c5d07d4  hand-off views       +0.166  0       +0.031  0     n/a         equal to release-4
 rehearsal  66944cd  d46400c  metal-only ECO       n/a     n/a     n/a     0     0 (kit)     release-4's, 4 nets
+clipped-1  ae53f4d  ae53f4d  metal-only ECO       +0.166  0       +0.031  0     0 (kit)     release-4's, 34 nets
+release-5  ae53f4d  6a679d6  metal-only ECO       +0.166  0       +0.031  0     0 (router)  release-4's cells
+release-5  ae53f4d  6a679d6  sign-off             +0.166  0       +0.031  0     0 (kit)     0.834 mm2, 51.8%
+repeat-3   ae53f4d  6a679d6  hand-off views       +0.166  0       +0.031  0     n/a         equal to release-5
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -135,3 +139,9 @@ Records:
 - repeat-2: a second flow of c5d07d4 whose every stage, step and view equals release-4's.
 - rehearsal-1 (row ``rehearsal``): an inverter pair from the spare cells wired into a copy of release-4's
   layout by metal only, with its sign-off against the unchanged layout.
+- clipped-1: STATUS.CLIPPED wired from spare cells into release-4's routed layout by metal only, worked out
+  and signed off in part before the release run.
+- release-5: ``make signoff`` of 6a679d6 from a clean clone, uninterrupted (the start taken from
+  release-4's build of c5d07d4), and the ``--release`` run on its results. Release 1.4.
+- repeat-3: ``make start`` from a clean clone, then a second flow of 6a679d6 whose ECO, GDS and views
+  are compared with release-5's.

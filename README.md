@@ -8,14 +8,171 @@ piecewise-linear table turns the sum into a dose factor. Two more SRAMs hold a 5
 The block is hardened flat in IHP SG13G2 at 115 MHz and takes one shot every four cycles. It is
 configured through an AHB-Lite slave on a 50 MHz fabric clock.
 
-![Routed layout of release 1.3 (run release-4)](runs/release-4-layout.png)
-
 The design is described in `doc/`: the specification (function, arithmetic, pipeline, registers,
 size, floorplan and spare cells, clocking, power grid, scan and the physical design flow), the interface (ports,
 registers and every case where two requests meet), the integration notes with the hand-off views, and
 the design review.
 
-## Release 1.3
+## Release 1.4
+
+![Release 1.4: the spare cells in use in blue, the spare groups in red (run release-5)](runs/release-5-eco.png)
+
+Release 1.4 is commit 6a679d6. It adds STATUS[3] CLIPPED, which tells the writer's control software
+that a shot's correction could not be applied exactly: the flag is set at the edge at which a shot whose
+factor was clamped (below 0 or above 65535) or whose dose saturated at 65535 loads the output register,
+and it stays set until a stripe start or a core reset (specification, sections Correction, Correction
+unit and Registers; interface, section Requests that meet). The change is **metal-only**: release 1.3's
+routed layout is the start, its cells, places, fill and power grid stay exactly as they are, and 13 spare
+cells are wired in by metal and vias. The block is **signed off**: `make signoff`
+ran once, uninterrupted, from a clean checkout of 6a679d6 in an empty environment (run release-5) and
+ended in SIGNOFF PASS with every project script passing, and `signoff run signoff/rhc.toml --release` on
+its results ended in SIGNOFF PASS with the release bars (31 passed, the lock compared, record 17 of 17;
+runs/release-5.rst). `runs/signoff.csv` is the one release-5 wrote, and `signoff/pending` is empty. A
+second flow of 6a679d6 from another clean checkout, which built its start itself (run repeat-3), gave
+equal files and views (runs/repeat-3.rst). The later commits on main add the records, the documents'
+figures and `flow/eco_wires.py`'s count of the nets that the router moved; the design, flow and views
+are 6a679d6's.
+
+**The start.** `make start` clones this repository at c5d07d4 into `build/release-1.3` (or the folder
+that `START` names), builds release 1.3 there with that commit's own flow, and checks its views against
+`runs/release-1.3.sha256`, every line OK; the ECO stage checks the sums again before it begins. From a
+clean checkout this took 1 h 36 min on 8 threads (run repeat-3, every line OK). Release-5 took its start
+from release-4's own clean build of c5d07d4, whose views also passed the check.
+
+**The edit.** `eco/clipped/edits.tcl`, run by `flow/metal_eco.tcl` in the flow's final stage, reads
+release 1.3's `6_final.odb`, taps eight nets that the start's netlist already has, wires the spares and
+routes again only the nets that changed, inside an incremental global route; nothing is placed, no tree
+is built and no cell is added, removed, resized or moved. It then extracts the layout and writes the
+flow's reports. The same stage on 8 threads gave the same database byte for byte in clipped-1, release-5
+and repeat-3.
+
+| Cell | Group | Kind | Place (um) | Function |
+|---|---|---|---|---|
+| spare_g27_dff_0 | g27 | sg13g2_sdfrbpq_1 | (1,583.04, 733.32) | the flag; clk from its group's leaf, reset from a lane 3 register's reset net, in scan chain 5 |
+| spare_g27_a21oi_0 | g27 | sg13g2_a21oi_1 | (1,593.12, 737.10) | not (flag or (load and limited)) |
+| spare_g27_inv_0 | g27 | sg13g2_inv_2 | (1,583.04, 737.10) | flag or (load and limited) |
+| spare_g27_mux2_0 | g27 | sg13g2_mux2_1 | (1,595.52, 737.10) | 0 on a stripe write (A1 stays on its tie), else the above: the flag's D |
+| spare_g27_buf_0 | g27 | sg13g2_buf_2 | (1,586.88, 737.10) | the flag to g14 |
+| spare_g24_nor2_0 | g24 | sg13g2_nor2_1 | (871.20, 737.10) | stripe write, from the two terms of the stripe-pending register's next state |
+| spare_g24_buf_0 | g24 | sg13g2_buf_2 | (866.88, 737.10) | the stripe write to g27 |
+| spare_g14_nor2_0 | g14 | sg13g2_nor2_1 | (756.00, 536.76) | STATUS selected: address bits [4:2] = 2 outside the tables |
+| spare_g14_nand2_0 | g14 | sg13g2_nand2_1 | (754.08, 536.76) | not (selected and flag) |
+| spare_g14_buf_0 | g14 | sg13g2_buf_2 | (751.68, 536.76) | the above to g02 |
+| spare_g02_inv_0 | g02 | sg13g2_inv_2 | (503.04, 139.86) | not access |
+| spare_g02_a21oi_0 | g02 | sg13g2_a21oi_1 | (513.12, 139.86) | access and selected and flag |
+| spare_g02_mux2_0 | g02 | sg13g2_mux2_1 | (515.52, 139.86) | response_rdata[3]'s D: its old next state, or 1 when the above is high |
+
+Existing nets tapped, each checked against its driver before the edit: `_17188_` (limited: the factor
+register's bits 17 or 16, or the product's carry above 65535; nand2_1), `u_output.output_enable` (the
+output register's load; inv_4), `_17223_` and `_17225_` (the two terms of the stripe-pending register's
+next state, both low only on an accepted write of 1 to STRIPE; nand3_1, inv_1), `_18535_` (address bits
+[4:2] not 2; inv_1), `_16240_` (weight or PWL space; inv_1), `_16253_` (access; nor2b_2) and `_00211_`
+(response_rdata[3]'s old next state; o21ai_1). The flag also takes the reset net `net8229`, the scan data
+`gen_lane[3].u_lane.product[11]` and scan enable `net10290` of gen_lane[3].u_lane.u_product bit 8, ahead
+of which it joins chain 5 (now 662 flip-flops; the core chains stay within 0.2% of each other). Each
+tapped net keeps at most 8 loads, and the tie nets that the spares left keep their other loads.
+
+**Layers and nets.** 34 nets changed their routing: 31 that the edit routed again (13 new, 18 of the
+start) and 3 neighbours that the router moved (`_23066_`, `net5785`, `net9326`). Only Metal2 to Metal5 and
+Via1 to Via4 changed (with Via1's landings on the cells' Metal1 pins); TopMetal1, TopMetal2, the power
+grid and every cell and fill instance are as release 1.3 has them. As in release 1.3 the block holds no
+metal fill, and sign-off's DRC runs without the kit's density rules, since the chip's fill brings each
+layer up (integration notes, section Metal density); so no fill was redone, and the densities moved by
+0.02 points at most (Metal3 18.71% to 18.73%). By `flow/eco_wires.py` on the two DEFs:
+
+| Layer | Wire before (um) | Wire after (um) | Cuts before | Cuts after |
+|---|---|---|---|---|
+| Metal2 | 394.4 | 920.2 | | |
+| Metal3 | 1,046.6 | 4,187.7 | | |
+| Metal4 | 247.3 | 857.8 | | |
+| Metal5 | 575.1 | 205.9 | | |
+| Via1 | | | 125 | 139 |
+| Via2 | | | 139 | 201 |
+| Via3 | | | 18 | 32 |
+| Via4 | | | 22 | 12 |
+
+**Frozen.** Sign-off's frozen check against release 1.3's `6_final.odb` (base_layers, clock_tree, ports,
+pins, pin_order, outline): 6 of 6, every item 0 changes; cells_added 0, cells_removed 0, cells_resized 0,
+cells_moved 0, nets_rerouted 34 (release-5). Equiv matched spare_g27_dff_0 to the RTL's `u_regs.clipped`
+and proved all 5,384 registers against the synthesis of the new RTL.
+
+**New paths**, on the ECO's extraction (`metal_eco_paths.rpt`, OpenSTA with the flow's constraints,
+release-5, ns):
+
+| Endpoint | Setup slow | Setup fast | Hold slow | Hold fast |
+|---|---|---|---|---|
+| spare_g27_dff_0/D (worst from the factor register) | +0.547 | +3.024 | +0.835 | +0.305 |
+| spare_g27_dff_0/SCD | +7.303 | +7.972 | +0.524 | +0.185 |
+| u_cdc.response_rdata[3]/D | +3.915 | +6.795 | +0.895 | +0.326 |
+| gen_lane[3].u_lane.u_product bit 8/SCD (from the flag) | +7.632 | +8.127 | +0.199 | +0.032 |
+
+No hold or slew fix was needed; the flow's targets report lists no pin over its slew, capacitance or
+fanout targets (`6_final_targets.rpt`), and the stall report is within 1 ps of release 1.3's.
+
+### Release 1.3 against release 1.4
+
+Figures of release-4 (release 1.3, runs/release-4.rst) and release-5 (release 1.4, runs/release-5.rst)
+that moved, and the frozen check's. Cells, places, area, utilization, the outline, setup at every corner
+(to the picosecond at slow), the IR drop and DRC did not change.
+
+| Figure | Release 1.3 (release-4) | Release 1.4 (release-5) |
+|---|---|---|
+| Frozen against release 1.3: base layers, clock tree, ports, pins, pin order, outline | (none) | 6 of 6, every item 0 changes |
+| Cells added / removed / resized / moved | (none) | 0 / 0 / 0 / 0 |
+| Nets rerouted | (none) | 34 (31 by the edit, 3 neighbours by the router) |
+| Spare cells in use / free | 0 / 676 | 13 / 663 |
+| Signal nets | 44,062 | 44,075 |
+| Wire / vias | 2,989,803 um / 336,374 | 2,993,711 um / 336,454 |
+| Synthesized cells, all (without buffers and ties) | 32,219 (32,207) | 32,281 (32,269) |
+| Registers | 5,383 | 5,384 |
+| Scan chain 5 | 661 flip-flops | 662 (with the flag) |
+| Hold, func and shift, slow / typ / fast | +0.135 / +0.085 / +0.031 ns | +0.134 / +0.084 / +0.031 ns |
+| Recovery, slow | +3.161 ns | +3.162 ns |
+| Port skew at slow, clk | 0.166 ns | 0.164 ns |
+| clk register skew, slow / fast | 0.354 / 0.175 ns (5,290 pins) | 0.355 / 0.173 ns (5,291 pins) |
+| SRAM clock pins against the registers' mean, slow / fast | -108 to +158 / -46 to +109 ps | -106 to +157 / -45 to +107 ps |
+| Stall report, shot_out_ready to gate / macro enables, slow (flow) | +0.267 / +0.470 ns | +0.268 / +0.472 ns |
+| Power on the workload (clock network) | 68.666 mW (20.273 mW) | 68.672 mW (20.276 mW) |
+| Metal3 density | 18.71% | 18.73% |
+| Crossings searched / timed endpoints | 4,920 / 26,136 | 4,939 / 26,141 |
+| Mutants, all / control | 26 of 30 / 20 of 20 | 27 of 30 / 20 of 20 |
+| Coverage, lines / branches | 370 of 370 / 206 of 207 | 377 of 377 / 210 of 211 |
+| rtl, next states proved | 5,338 of 5,423 | 5,339 of 5,424 |
+
+### Rebuilding each release
+
+Each release rebuilds from its own commit with the installed tools, and the views of releases 1.2 to
+1.4 are checked against their own sums. `make check-release` builds the views if they are missing and
+runs `sha256sum -c` on them; every line must read OK.
+
+```
+# release 1.4 (main): make start builds release 1.3 from c5d07d4 in build/release-1.3, then the ECO
+make check-release                      # against runs/release-1.4.sha256
+
+# release 1.3
+git checkout c5d07d4
+git show main:runs/release-1.3.sha256 > /tmp/release-1.3.sha256
+make check-release SUMS=/tmp/release-1.3.sha256
+
+# release 1.2
+git checkout 90b3da1
+git show main:runs/release-1.2.sha256 > /tmp/release-1.2.sha256
+make check-release SUMS=/tmp/release-1.2.sha256
+```
+
+Release 1.1 (44c25fd) and release 1.0 (1db2e41) have no sums: their flow mirrored cells differently from
+run to run, so a rebuild differs in detail from the signed-off layout. Each is rebuilt with `make signoff
+NUM_CORES=8` at its commit, with the lock's reference copy beside the checkout; release 1.0 also takes the
+present `signoff/rhc.limits.toml` (`git checkout main -- signoff/rhc.limits.toml`), since its own is older.
+`make checksums` writes the sums of every stage's files to `build/flow/stages.sha256` and of the views to
+`build/flow/views.sha256`, and `flow/compare_builds.sh BUILD_A BUILD_B` compares two `build/flow` folders
+file by file. The sums were compared between builds on this machine only, with OpenROAD 26Q2, ORFS, Yosys
+0.69, KLayout 0.30.8 and IHP SG13G2 0.3.0; a rebuild on another machine has not been compared, and the
+rebuilds of releases 1.2, 1.1 and 1.0 were not run again in this release.
+
+## Earlier releases
+
+### Release 1.3
 
 Release 1.3 is the design and flow of commit c5d07d4: release 1.2's RTL, testbench, model, constraints
 and targets, with spare cells for metal-only fixes, an outline grown for them, and an ECO stage that
@@ -42,7 +199,7 @@ chains. Every functional standard cell lies within 138.7 um of a whole group (li
 specification's Spare cells section gives the reasons for the mix and the grid, and the integration
 notes list every group.
 
-**Metal-only rehearsal.** On a scratch copy of release-4's routed layout, the steps of `make spare-rehearsal`, run by hand on release-4's results, put an
+**Metal-only rehearsal.** On a scratch copy of release-4's routed layout, the steps of `make spare-rehearsal` (a target of the commits from c5d07d4 to e58d22c, replaced in release 1.4 by the ECO itself), run by hand on release-4's results, put an
 inverter pair from a spare group on a net with 2 ns of setup slack, by metal only, and signed the result
 off with `signoff/rhc_spare_rehearsal.toml` against the unchanged layout: frozen 7 of 7 (base layers,
 logic, clock tree, ports, pins, pin order, outline), routing 6 of 6, antenna 1 of 1 and DRC 0 markers,
@@ -60,34 +217,10 @@ The changes of release 1.3, each from a finding (runs/spares-1.rst, runs/release
 | The floorplan check counts the spares by kind, checks their ties, places, clocks and `dont_touch`, and the reach from every functional cell (150 um), and fails at 52.5% on the final layout; `make -C flow check-spare-bad-case` must see it fail with one group removed; the chain trace keeps spare flip-flops off the chains | the spares' own targets |
 | `flow/metal_eco.tcl` wires spare cells into a routed database and routes only the nets that changed; `make spare-rehearsal` runs it on a copy with `signoff/rhc_spare_rehearsal.toml` | the next functional fix is to be made in metal only |
 
-### Checking a rebuild
+Release 1.3 rebuilds from commit c5d07d4 and is checked against `runs/release-1.3.sha256` (Rebuilding each
+release, above); `make start` on main does exactly that.
 
-`runs/release-1.3.sha256` holds the SHA-256 of the ten hand-off views that release-4 and repeat-2 both
-wrote. In a clean checkout of c5d07d4 with the installed tools, build the views and compare:
-
-```
-git checkout c5d07d4
-git show main:runs/release-1.3.sha256 > /tmp/release-1.3.sha256
-make check-release SUMS=/tmp/release-1.3.sha256
-```
-
-On main, `make check-release` checks against `runs/release-1.3.sha256` by default. Release 1.2 is rebuilt
-the same way from its own commit against its own sums, which stay in `runs/release-1.2.sha256`:
-
-```
-git checkout 90b3da1
-git show main:runs/release-1.2.sha256 > /tmp/release-1.2.sha256
-make check-release SUMS=/tmp/release-1.2.sha256
-```
-
-`make check-release` builds the views if they are missing and runs `sha256sum -c` on them; every line
-must read OK. `make checksums` writes the sums of every stage's files to `build/flow/stages.sha256` and
-of the views to `build/flow/views.sha256`, and `flow/compare_builds.sh BUILD_A BUILD_B` compares two
-`build/flow` folders file by file. The sums were compared between two builds on this machine only, with
-OpenROAD 26Q2, ORFS, Yosys 0.69, KLayout 0.30.8 and IHP SG13G2 0.3.0; a rebuild on another machine has
-not been compared, and release 1.2's rebuild was not run again in this release.
-
-### Release 1.2 against release 1.3
+#### Release 1.2 against release 1.3
 
 Figures of release-3 (release 1.2, runs/release-3.rst) and release-4 (release 1.3, runs/release-4.rst)
 that moved. The RTL, constraints and targets are the same.
@@ -118,7 +251,6 @@ that moved. The RTL, constraints and targets are the same.
 | Wire | 2.958 m | 2.990 m |
 | rtl, next states proved | 5,342 of 5,423 | 5,338 of 5,423 |
 
-## Earlier releases
 
 ### Release 1.2
 
@@ -265,81 +397,94 @@ Changes since freeze:
 | cda2f84 | `idle` in rhc_regs is a register, read by the access check and STATUS.IDLE | signoff-4: -0.147 ns from the output stage's pointer through idle and the access check to the weight table's clock-gate enables (+0.040 ns at placement in route-5, +3.868 ns from the register in route-6) |
 | ae53f4d | STATUS[3] CLIPPED: the correction unit raises `clip` when a shot whose factor was clamped or whose dose saturated loads the output register, and the register block holds it in `clipped` until a stripe start or core reset; STATUS reads it | release 1.4's requirement: the writer's control software must learn when a shot's correction could not be applied exactly, so that it can mark the stripe |
 
-## Targets and results of release 1.3
+## Targets and results of release 1.4
 
-Figures are from release-4 (runs/release-4.rst; table in `runs/index.rst`) unless a row names another
-run. Release 1.2's are in runs/release-3.rst, release 1.1's in runs/release-2.rst and release 1.0's in
-runs/release-1.rst.
+Figures are from release-5 (runs/release-5.rst; table in `runs/index.rst`) unless a row names another
+run. Release 1.3's are in runs/release-4.rst, release 1.2's in runs/release-3.rst, release 1.1's in
+runs/release-2.rst and release 1.0's in runs/release-1.rst.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Shot interval | at most 4 cycles | 4 | bench `test=workload`, release-4 | met |
-| Latency | at most 19 cycles | 19 at most (a shot 1 cycle behind another) | bench `test=workload`, release-4 | met |
-| Output bit-exact against the model | every shot | 16 of 16 bench items; 19 directed review cases | release-4; `tests/review_cases` in CI | met |
-| No setup or table write during a shot | never answered OKAY | the bench's write check passes | release-4 | met |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30 (1 proved equivalent, 2 set aside), 20 of 20 | release-4 | met |
-| Coverage | 90% lines and branches | 370 of 370 lines, 206 of 207 branches (the reset bypass's scan-mode arm) | release-4 | met |
-| Cells | about 31,000 placed (62,000 synthesized planned, 1.5 x allowed) | 32,207 synthesized without buffers and ties (32,219 with them); 43,593 placed and 676 spare cells, 44,269 in all | release-4 | within the size check, over the plan |
-| Setup at 8.70 ns, every mode and corner | slack 0 | func +0.166 / +1.748 / +2.620 ns at slow / typ / fast; shift +21.343 ns or more | release-4 | met |
-| Hold, every mode and corner | slack 0 | func +0.135 / +0.085 / +0.031 ns; shift +0.135 / +0.085 / +0.031 ns | release-4 | met |
-| Recovery, removal, pulse width | slack 0 | removal +0.526 / +0.287 / +0.160 ns, recovery +3.161 ns or more | release-4 | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 0 pins over in every mode and corner (worst SRAM output 50.09 fF of 64, worst SRAM input slew 0.471 ns of 0.595) | release-4 | met |
-| The flow's own targets | 1.0 ns slew, Liberty's capacitance, fanout 8, at the end | no pin over (`6_final_targets.rpt`, and at every stage) | release-4 | met |
-| Clocks | propagated, port registers within budget of the mean, clock slew at typical | port skew 0.166 ns (clk) and 0.059 ns (hclk) at slow; clock slew 62.1 ps of 150 | release-4 | met |
-| SRAM clock pins | within 150 ps of the registers' mean (specification, Clock trees) | -108 to +158 ps at slow (IB0 at +158), -46 to +109 ps at fast | release-4 | missed by 8 ps at slow |
-| Port budgets, drivers, loads, derates, exceptions | the specification's | sdc 21/21, constrained 19/19, exceptions 3/3 | release-4 | met |
-| Crossings | listed schemes | 8 of 8 | release-4 | met |
-| Outline | 1.6:1, within release 1.0's die | 2,376 x 1,485 um (3.528 mm2, at most 3.745 mm2) | release-4 | met |
-| Utilization | 52% of the core less the keep-out | 51.8% by the floorplan check on the final layout (under 52.5%) | release-4 | met |
-| Spare cells | groups of the planned mix within about 150 um of every functional cell, 1 to 2% of the area | 52 groups, 676 cells, 11,888 um2 (1.42%), worst distance 138.7 um | release-4 | met |
-| Metal-only ECO on the spares | base layers kept, routing, antennas and DRC clean | frozen 7/7, routing 6/6, antenna 1/1, DRC 0 markers (862 rules) | rehearsal-1 | met |
-| Scan | nine chains, eight core chains within 10% | 661 or 662 flops in chains 0 to 7, 93 in chain 8; every chain shifts; the 104 spare flops off the chains | release-4 | met |
-| DRC with the kit's deck | clean | 0 markers (862 rules) | release-4 | met |
-| LVS with the kit's deck | clean | 10 of 10 (macros as black boxes) | release-4 | met |
-| Routing and antennas | no marker, open or short | 0 of 44,062 nets open, 0 violations, antenna clean | release-4 | met |
-| Static IR drop | 3% per rail | 0.054% on VDD (0.647 mV), 0.072% on VSS (0.867 mV), fed at TopMetal1 crossings of TopMetal2 straps every 200 um | release-4 | met |
-| Power | 80 to 110 mW estimated at typical | 68.67 mW on the workload | release-4 | recorded |
-| Equivalence, netlist against RTL | proved | equiv 6 of 6; rtl 7 of 7, 5,338 of 5,423 next states proved and 85 on 64 random runs of 20,000 cycles | release-4 | met |
-| Gate-level runs | pass | gatesim 24 of 24 | release-4 | met |
-| Four-state power-up | no control output unknown after reset | the selftest's good run passes and its run without resets fails | release-4 | met |
-| Hand-off views | stand alone, checked against the layout | SDC, LEF and Liberty checks pass, each fails on its bad input | release-4 | met |
-| Repeatable rebuild | equal files from a clean checkout | two flows of c5d07d4: every stage's files, 27 step DEFs and 10 views equal | release-4, repeat-2 | met on this machine |
+| Shot interval | at most 4 cycles | 4 | bench `test=workload`, release-5 | met |
+| Latency | at most 19 cycles | 19 at most (a shot 1 cycle behind another) | bench `test=workload`, release-5 | met |
+| Output bit-exact against the model | every shot | 16 of 16 bench items; 19 directed review cases; every run's shots equal to release 1.3's bench and model before the CLIPPED tests | release-5; `tests/review_cases` and `tests/shot_stream` in CI and release-5 | met |
+| No setup or table write during a shot | never answered OKAY | the bench's write check passes | release-5 | met |
+| STATUS.CLIPPED | set by a clamped or saturated shot as it loads the output register, cleared by a stripe start or core reset, no side effect on read | the bench's CLIPPED tests pass and every STATUS read matches; the seven mutants of the flag are each caught | release-5, `tests/clipped_mutants` | met |
+| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 (1 proved equivalent, 2 set aside), 20 of 20 | release-5 | met |
+| Coverage | 90% lines and branches | 377 of 377 lines, 210 of 211 branches (the reset bypass's scan-mode arm) | release-5 | met |
+| Cells | about 31,000 placed (62,000 synthesized planned, 1.5 x allowed) | 32,269 synthesized without buffers and ties (32,281 with them); 44,269 placed, of which 663 spare cells are free and 13 in use | release-5 | within the size check, over the plan |
+| Setup at 8.70 ns, every mode and corner | slack 0 | func +0.166 / +1.748 / +2.620 ns at slow / typ / fast; shift +21.343 ns or more | release-5 | met |
+| Hold, every mode and corner | slack 0 | func +0.134 / +0.084 / +0.031 ns; shift +0.134 / +0.084 / +0.031 ns | release-5 | met |
+| Recovery, removal, pulse width | slack 0 | removal +0.526 / +0.287 / +0.160 ns, recovery +3.162 ns or more | release-5 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 0 pins over in every mode and corner (worst SRAM output 50.09 fF of 64, worst SRAM input slew 0.471 ns of 0.595) | release-5 | met |
+| The flow's own targets | 1.0 ns slew, Liberty's capacitance, fanout 8, at the end | no pin over (`6_final_targets.rpt`, and at every stage) | release-5 | met |
+| Clocks | propagated, port registers within budget of the mean, clock slew at typical | port skew 0.164 ns (clk) and 0.059 ns (hclk) at slow; clock slew 62.1 ps of 150 | release-5 | met |
+| SRAM clock pins | within 150 ps of the registers' mean (specification, Clock trees) | -106 to +157 ps at slow (IB0 at +157), -45 to +107 ps at fast | release-5 | missed by 7 ps at slow |
+| Port budgets, drivers, loads, derates, exceptions | the specification's | sdc 21/21, constrained 19/19, exceptions 3/3 | release-5 | met |
+| Crossings | listed schemes | 8 of 8 | release-5 | met |
+| Outline | 1.6:1, within release 1.0's die | 2,376 x 1,485 um (3.528 mm2, at most 3.745 mm2) | release-5 | met |
+| Utilization | 52% of the core less the keep-out | 51.8% by the floorplan check on the final layout (under 52.5%) | release-5 | met |
+| Spare cells | groups of the planned mix within about 150 um of every functional cell, 1 to 2% of the area | 52 groups, 676 cells, 11,888 um2 (1.42%), worst distance 138.7 um; 13 in use in four groups, 663 free | release-5 | met |
+| Metal-only ECO | base layers, clock tree, ports, pins, pin order and outline kept; no cell added, removed, resized or moved | frozen 6 of 6, every item 0 changes; cells added, removed, resized and moved 0; 34 nets rerouted | release-5 | met |
+| Scan | nine chains, eight core chains within 10%, full scan | 661 or 662 flops in chains 0 to 7 (the CLIPPED flag in chain 5, now 662), 93 in chain 8; every chain shifts; the 103 free spare flops off the chains | release-5 | met |
+| DRC with the kit's deck | clean | 0 markers (862 rules) | release-5 | met |
+| LVS with the kit's deck | clean | 10 of 10 (macros as black boxes) | release-5 | met |
+| Routing and antennas | no marker, open or short | 0 of 44,075 nets open, 0 violations, antenna clean | release-5 | met |
+| Static IR drop | 3% per rail | 0.054% on VDD (0.647 mV), 0.072% on VSS (0.867 mV), fed at TopMetal1 crossings of TopMetal2 straps every 200 um | release-5 | met |
+| Power | 80 to 110 mW estimated at typical | 68.67 mW on the workload | release-5 | recorded |
+| Equivalence, netlist against RTL | proved | equiv 6 of 6 against the synthesis of release 1.4's RTL (5,384 registers, the flag matched to `u_regs.clipped`); rtl 7 of 7, 5,339 of 5,424 next states proved and 85 on 64 random runs of 20,000 cycles | release-5 | met |
+| Gate-level runs | pass | gatesim 24 of 24, with the CLIPPED tests, on the synthesised and the ECO netlist | release-5 | met |
+| Four-state power-up | no control output unknown after reset | the selftest's good run passes and its run without resets fails | release-5 | met |
+| Hand-off views | stand alone, checked against the layout | SDC, LEF and Liberty checks pass, each fails on its bad input | release-5 | met |
+| Repeatable rebuild | equal files from a clean checkout | two flows of 6a679d6 (the second building its own start): the synthesis (2 files), the ECO's 8 result files and its report, and the 10 views equal | release-5, repeat-3 | met on this machine |
 
 The SDC sets no slew limit on clock paths, so there is no own clock-slew check; sign-off's clock check
 holds clock pins to 150 ps at typical.
 
 ## What is closed and what is open
 
-Figures here are from release-4 (commit c5d07d4) unless they name another run.
+Figures here are from release-5 (commit 6a679d6) unless they name another run.
 
-Closed: the specification and model, the RTL of release 1.1 (frozen at 66944cd, no change since), the
-testbench with its write check, mutants, coverage, gate-level runs and the directed review cases, the
+Closed: the specification and model, the RTL of release 1.1 (frozen at 66944cd) with release 1.4's
+STATUS.CLIPPED (ae53f4d, the only change since), the testbench with its write check and its CLIPPED
+tests, mutants, coverage, gate-level runs, the directed review cases, the flag's own mutants and the
+comparison of every run's shot stream with release 1.3's, the metal-only ECO of release 1.4 on release
+1.3's layout (release-5, frozen 6 of 6 with no cell changed), the
 four-state power-up check, constraints for both modes, the flow from synthesis through an incremental ECO
 stage of up to three rounds to a routed, streamed block on release 1.3's outline, spare cells with their
 checks and a metal-only rehearsal on them (rehearsal-1), no pin over the flow's own targets at the end,
 sign-off (release-4), the hand-off views: plain SDC read back alone, an abstract that leaves the keep-out
 free, and Liberty models within 10 ps of the routed block at their corner, and a flow that rebuilds the
-block file for file (release-4 against repeat-2). The IR drop is fed as the chip feeds it. Releases 1.0,
-1.1 and 1.2 stay signed off at their own commits (release-1, release-2, release-3).
+block file for file (release-4 against repeat-2 for release 1.3, release-5 against repeat-3 for release 1.4). The IR drop
+is fed as the chip feeds it. Releases 1.0, 1.1, 1.2 and 1.3 stay signed off at their own commits
+(release-1, release-2, release-3, release-4).
 
 Open (none of them is a sign-off miss; `signoff/pending` is empty):
 
-- The input buffer macros' clock pins arrive up to 158 ps after the registers' mean at slow, against the
-  specification's 150 ps (release-3: 113 ps at most); the flow's own report, with the SDC's derates, puts
-  IB0 at +0.176 ns and IB1 at +0.171 ns. The tree stage hangs each SRAM
+- The input buffer macros' clock pins arrive up to 157 ps after the registers' mean at slow, against the
+  specification's 150 ps (release-3: 113 ps at most). Release 1.4 leaves the clock tree as release 1.3
+  built it, so the miss stays; the flow's own report, with the SDC's derates, puts IB0 at +0.176 ns and
+  IB1 at +0.171 ns (release-4). The tree stage hangs each SRAM
   on the free-running leaf whose registers arrive nearest the mean on placement estimates, and nothing
   after it moves a macro's clock pin; on the grown outline the routed wires to IB0 and IB1 came out
   later. A check of the SRAM pins on the extracted tree, with a trim buffer or another leaf in the ECO
   stage, is the next step and has not been written. Hold at the macros' inputs is met at every corner
   (+0.031 ns at fast is elsewhere, in the decode).
 - Each spare group holds two flip-flops; a fix that needs more register bits takes neighbouring
-  groups', 200 to 240 um apart. The spares' flip-flops raise clock power by 2.3 mW.
+  groups', 200 to 240 um apart. The spares' flip-flops raise clock power by 2.3 mW. After release 1.4,
+  groups g02, g14, g24 and g27 are partly used (integration notes, section Spare cells); the floorplan
+  check still measures the reach to every group as a whole.
+- STATUS reads in traffic are checked loosely by the bench: a read whose transfer spans the edge of a set
+  or clear may return either value. The exact edge is tested in the directed stall and same-edge cases
+  of `+test=centred`.
+- Release 1.4's ECO taps nets by their names in release 1.3's netlist (`_17188_` and the like); the
+  script checks each one's driver cell and stops if the start differs, so it serves that database only.
 - The block holds 43,593 placed cells of its own against the plan's about 31,000. Synthesis gives 32,207
   flip-flops, clock gates and logic cells; the decode's ring, the lanes' product and scrub and the
   tables' flip-flops keep four units over their plan (the specification's Size section). The flow adds
   11,386 cells, of which 6,913 are design-rule buffers, most of them for the Liberty's fanout limit of 8
   on wide nets such as the scan enable and the reset.
-- Mutants on release 1.1's RTL: the bench catches 26 of 30 (the floor is 85%). The directed review
+- Mutants: on release 1.4's RTL the bench catches 27 of 30 (survivors 19, 25 and 31); on release 1.1's it caught 26 of 30 (the floor is 85%). The directed review
   cases kill survivors 6, 19 and 25 on copies of the RTL with each mutation. Survivor 25 is an inverter
   used twice; with only its use in the wrapping case mutated, it survives the directed cases too, and is
   argued unobservable (the column it changes holds no word newer than its last recycle), not proved.
@@ -352,8 +497,8 @@ Open (none of them is a sign-off miss; `signoff/pending` is empty):
   abc pdr proved 11 of the 12 assertions and left the one that carries the live flags open, and smtbmc
   z3 proved nothing (tests/mutant27, on release 1.0's RTL, 75 minutes each). On both engines the proof
   finds the counterexample when the same bit is stuck at 1.
-- rtl: 85 of 5,423 registers' next states (the lanes' product registers, behind the radix-4 Booth
-  recoding) rest on 64 random runs of 20,000 cycles, not on a proof (release-3: 81).
+- rtl: 85 of 5,424 registers' next states (the lanes' product registers, behind the radix-4 Booth recoding) rest on 64 random
+  runs of 20,000 cycles, not on a proof (release-4: 85 of 5,423 next states).
 - The rebuild's checksums were compared between two builds on this one machine; a rebuild on another
   machine has not been compared.
 
@@ -369,22 +514,27 @@ in `$PDK_ROOT`. `build/` holds every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the four-state check, the directed review cases, the flow through placement repair, the floorplan check and its three bad cases, and the early sign-off |
+| `make ci` | the test command: bench, coverage and mutants, the four-state check, the directed review cases, the flag's mutants, the shot-stream comparison and its selftest, the flow through placement repair, the floorplan check and its three bad cases, and the early sign-off |
 | `make bench` | the bench on the RTL through signoff |
 | `tb/xcheck.sh selftest` | the four-state power-up check in Icarus, and the same run without resets, which must fail |
-| `make place` | synthesis through placement repair into `build/flow/` |
-| `make -C flow gds` | the whole flow through routing, the ECO stage, fill and GDS; `make -C flow from-STAGE` restarts from a stage |
+| `make start` | release 1.3 built from c5d07d4 in `build/release-1.3` (or `START=DIR`) and checked against `runs/release-1.3.sha256` |
+| `make place` | synthesis of the RTL through placement repair into `build/flow/`, with the flow's own stages |
+| `make -C flow gds` | release 1.4's layout: the metal-only ECO `eco/clipped` on the start's routed database, its extraction and reports, and the GDS |
+| `make -C flow gds METAL_ECO=` | the flow's own layout of the RTL: routing, the ECO stage, fill and GDS; `make -C flow from-STAGE` restarts from a stage |
+| `make -C flow eco-picture` | the layout picture with the spare groups and the spare cells in use |
+| `tests/clipped_mutants/run.sh` | the bench on seven mutants of the CLIPPED logic; each must fail a run |
+| `tests/shot_stream/run.sh [selftest]` | every run's delivered shots against release 1.3's bench and model; the selftest must tell a perturbed model apart |
+| `python3 flow/eco_wires.py START.def ECO.def metal_eco.rpt` | wire and cuts by layer of every net whose routing the ECO changed |
 | `make views` | the hand-off views in `build/flow/views/` |
 | `make checksums` | the views, then the SHA-256 of every stage's files in `build/flow/stages.sha256` and of the views in `build/flow/views.sha256` |
-| `make check-release` | the views, checked against `runs/release-1.3.sha256` (or `SUMS=FILE`) with `sha256sum -c` |
+| `make check-release` | the views, checked against `runs/release-1.4.sha256` (or `SUMS=FILE`) with `sha256sum -c` |
 | `flow/compare_builds.sh A B [STEPS_A STEPS_B]` | two `build/flow` folders compared file by file, and the DEFs after each step where `STEP_DUMP` wrote them; `selftest BUILD` must see a changed view fail |
 | `make -C flow check-views check-views-bad` | the views' checks, and each check on a bad input, which must fail |
 | `make -C flow integration` | clock latency and skew at each corner and metal density of the final layout |
-| `make check-floorplan` | utilization, keep-out, pins, macros, channel rows, layers, chains and spare cells of the placed design |
+| `make check-floorplan` | utilization, keep-out, pins, macros, channel rows, layers, chains and spare cells of the RTL's own placed design |
 | `make -C flow check-spare-bad-case` | the floorplan check on the placed design with one spare group removed, which must fail on the reach |
-| `make spare-rehearsal` | an inverter pair from the spare cells wired into a copy of the final layout by `flow/metal_eco.tcl`, streamed and signed off with `signoff/rhc_spare_rehearsal.toml` (frozen, routing, antenna, DRC) |
 | `make -C flow pictures` | layout pictures of the placed and the final design, and of the spare groups |
-| `make signoff` | the flow to GDS and the views, the checksums and the comparison's selftest, the views' and the integration scripts with their bad cases, the floorplan check on the placed and the final layout and its spare-group bad case, the four-state, scan shift and TopMetal2 checks, then `signoff run signoff/rhc.toml --record` in full |
+| `make signoff` | the start, synthesis of the RTL (for equivalence), the ECO to GDS and the views, the checksums and the comparison's selftest, the views' and the integration scripts with their bad cases and the ECO picture, the floorplan check on the start's placed and the final layout and its spare-group bad case, the four-state check, the flag's mutants, the shot-stream comparison, the scan shift and TopMetal2 checks, then `signoff run signoff/rhc.toml --record` in full, with its `[frozen]` table on the start |
 | `flow/unit_size.sh` | cells of each unit from a hierarchical synthesis (specification, section Size) |
 | `tests/review_cases/run.sh` | the directed cases of the design review and of the bench's surviving mutants, against the model |
 | `tests/mutant27/run.sh`, `tests/mutant31/run.sh` | equivalence checks of two surviving mutants, each with its bad case |
