@@ -49,7 +49,7 @@ Sign-off
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no reference copy of the lock beside the clone, so nothing was compared)
     PASS  equiv        6 of 6 items passed, 138 s
     PASS  frozen       6 of 6 items passed, 228 s
     PASS  slack        36 of 36 items passed
