@@ -453,7 +453,7 @@ comparison of every run's shot stream with release 1.3's, the metal-only ECO of 
 four-state power-up check, constraints for both modes, the flow from synthesis through an incremental ECO
 stage of up to three rounds to a routed, streamed block on release 1.3's outline, spare cells with their
 checks and a metal-only rehearsal on them (rehearsal-1), no pin over the flow's own targets at the end,
-sign-off (release-4), the hand-off views: plain SDC read back alone, an abstract that leaves the keep-out
+sign-off (release-5, and release-4 for release 1.3), the hand-off views: plain SDC read back alone, an abstract that leaves the keep-out
 free, and Liberty models within 10 ps of the routed block at their corner, and a flow that rebuilds the
 block file for file (release-4 against repeat-2 for release 1.3, release-5 against repeat-3 for release 1.4). The IR drop
 is fed as the chip feeds it. Releases 1.0, 1.1, 1.2 and 1.3 stay signed off at their own commits
@@ -470,6 +470,9 @@ Open (none of them is a sign-off miss; `signoff/pending` is empty):
   later. A check of the SRAM pins on the extracted tree, with a trim buffer or another leaf in the ECO
   stage, is the next step and has not been written. Hold at the macros' inputs is met at every corner
   (+0.031 ns at fast is elsewhere, in the decode).
+- Release-5 took its start from release-4's clean build of c5d07d4 rather than building it, and with no
+  reference copy of the lock beside its clone its lock check read N/A; repeat-3 built the start from a
+  clean checkout and matched, and the release run compared the lock.
 - Each spare group holds two flip-flops; a fix that needs more register bits takes neighbouring
   groups', 200 to 240 um apart. The spares' flip-flops raise clock power by 2.3 mW. After release 1.4,
   groups g02, g14, g24 and g27 are partly used (integration notes, section Spare cells); the floorplan
