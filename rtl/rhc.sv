@@ -173,6 +173,7 @@ module rhc #(
     );
 
     // Decode and command stream
+    logic                   scrub_enable;
     logic                   cmd_valid;
     logic [1:0]             cmd_class;
     logic [11:0]            cmd_time;
@@ -198,6 +199,7 @@ module rhc #(
         .clear_active   (clear_active),
         .clear_addr     (clear_addr),
         .time_now       (time_now),
+        .scrub_enable   (scrub_enable),
         .cmd_valid      (cmd_valid),
         .cmd_class      (cmd_class),
         .cmd_time       (cmd_time),
@@ -246,6 +248,7 @@ module rhc #(
             .weight_row   (weight_row),
             .dep_energy   (dep_energy[b]),
             .time_now     (time_now),
+            .scrub_enable (scrub_enable),
             .clear_active (clear_active),
             .clear_addr   (clear_addr),
             .acc          (lane_acc[b]),

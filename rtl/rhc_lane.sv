@@ -4,7 +4,8 @@
 // rule and its weight from the broadcast row, then the rounded product, and after the fourth class the
 // window's partial sum. The class-0 product plus the deposit share goes back through port B four edges after
 // its read, and a read that meets that write on one address takes the write data instead of the macro's.
-// Port B also clears the bank after reset and, in edges left free, scrubs words that are too old to be read.
+// Port B also clears the bank after reset and, in edges left free while decode allows it, scrubs words that are
+// too old to be read.
 module rhc_lane (
     input  logic         clk,
     input  logic         rst_n,
@@ -20,6 +21,7 @@ module rhc_lane (
     input  logic [223:0] weight_row,
     input  logic [19:0]  dep_energy,
     input  logic [11:0]  time_now,
+    input  logic         scrub_enable,
     input  logic         clear_active,
     input  logic [8:0]   clear_addr,
     output logic [21:0]  acc,
@@ -407,7 +409,7 @@ module rhc_lane (
     assign scrub_word_moves = scrub_word_due & scrub_pending_frees;
     assign scrub_word_holds = scrub_word_due & ~scrub_pending_frees;
     assign scrub_word_loads = scrub_read_pending & ~scrub_word_holds;
-    assign scrub_read = ~clear_active & ~update_due & ~scrub_write & ~scrub_word_holds;
+    assign scrub_read = scrub_enable & ~clear_active & ~update_due & ~scrub_write & ~scrub_word_holds;
 
     // Port B: clear, then update, then scrub
     assign port_b_write = clear_active | update_due | scrub_write;
