@@ -25,28 +25,28 @@ mutants:
 
 # Physical design of the RTL through placement repair, with the flow's own stages
 place:
-	$(FLOW) repair METAL_ECO=
+	$(FLOW) repair
 
 check-floorplan: place
-	$(FLOW) check METAL_ECO=
+	$(FLOW) check
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED) --out $(OUT)/early
 
-# Release 1.3's routed database, the start of release 1.4's metal-only ECO: commit c5d07d4 is cloned into START and
-# built by its own flow, and its views must match release 1.3's sums. START may name a folder where that was done.
-START_COMMIT := c5d07d4
-START ?= $(CURDIR)/build/release-1.3
+# Release 1.4's routed database, against which the footprint of release 1.5 is checked: commit 6a679d6 is cloned
+# into START and built as its README says (its own start, release 1.3, inside it), and its views must match release
+# 1.4's sums. START may name a folder where that was done.
+START_COMMIT := 6a679d6
+START ?= $(CURDIR)/build/release-1.4
 START_RESULTS := $(START)/build/flow/results/ihp-sg13g2/rhc/base
-FLOW += START=$(START)
 start:
 	test -d $(START)/.git || git clone -q --no-checkout $(CURDIR) $(START)
 	git -C $(START) -c advice.detachedHead=false checkout -q $(START_COMMIT)
-	$(MAKE) -C $(START) views NUM_CORES=$(NUM_CORES)
-	cd $(START)/build/flow/views && sha256sum -c $(CURDIR)/runs/release-1.3.sha256
+	$(MAKE) -C $(START) views NUM_CORES=$(NUM_CORES) START=$(START)/build/release-1.3
+	cd $(START)/build/flow/views && sha256sum -c $(CURDIR)/runs/release-1.4.sha256
 
 # Hand-off views of the routed block
-views: start
+views:
 	$(FLOW) views
 
 # SHA-256 of every stage's database and of the hand-off views, so that two builds can be compared file by file, and
@@ -55,38 +55,36 @@ FLOW_RESULTS := build/flow/results/ihp-sg13g2/rhc/base
 STAGE_FILES := 1_2_yosys.v 1_synth.odb 2_1_floorplan.odb 2_2_scan.odb 2_3_pdn.odb 3_1_place.odb 3_2_stitch.odb \
     3_3_repair.odb 4_1_cts.odb 5_1_grt.odb 5_2_route.odb 5_2_route_slow.spef 5_2_route_fast.spef \
     $(foreach r,1 2 3,6_1_eco_round$(r).odb 6_1_eco_round$(r)_slow.spef 6_1_eco_round$(r)_fast.spef) 6_1_eco.odb \
-    6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final_slow.spef 6_final_fast.spef 6_final.gds \
-    metal_eco.rpt
+    6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final_slow.spef 6_final_fast.spef 6_final.gds
 VIEW_FILES := rhc.gds rhc.lef rhc_slow.lib rhc_fast.lib rhc.v rhc_slow.spef rhc_fast.spef rhc_func.sdc rhc_shift.sdc \
     rhc_pins.csv
-checksums: start views
+checksums: views
 	cd $(FLOW_RESULTS) && for f in $(STAGE_FILES); do if [ -e $$f ]; then sha256sum $$f; fi; done \
 	    > $(CURDIR)/build/flow/stages.sha256
 	cd build/flow/views && sha256sum $(VIEW_FILES) > $(CURDIR)/build/flow/views.sha256
 	cat build/flow/stages.sha256 build/flow/views.sha256
 
-SUMS ?= runs/release-1.4.sha256
+SUMS ?= runs/release-1.5.sha256
 check-release: views
 	cd build/flow/views && sha256sum -c $(abspath $(SUMS))
 
-# Full sign-off: release 1.3's layout, the metal-only ECO on it, synthesis of the RTL for equivalence, the GDS and the
-# hand-off views, the project's own checks, then signoff, which writes its figures to runs/signoff.csv for the run's
-# record
+# Full sign-off: release 1.4's layout for the footprint check, the flow from synthesis to GDS and the hand-off views,
+# the project's own checks, then signoff, which writes its figures to runs/signoff.csv for the run's record
 signoff: start
-	$(FLOW) synth gds views
+	$(FLOW) gds views
 	$(MAKE) checksums
 	flow/compare_builds.sh selftest build/flow
 	$(FLOW) check-views check-views-bad
-	$(FLOW) integration check-integration-bad eco-picture
+	$(FLOW) integration check-integration-bad pictures
 	$(FLOW) check
 	$(FLOW) check-final
-	$(FLOW) check-spare-bad-case
+	$(FLOW) check-bad-case check-tail-bad-case check-spare-bad-case
 	tb/xcheck.sh selftest
+	tests/power/run.sh selftest
 	tests/clipped_mutants/run.sh
 	tests/shot_stream/run.sh
 	tests/shot_stream/run.sh selftest
-	STITCH_LOG=$(START)/build/flow/logs/ihp-sg13g2/rhc/base/3_2_stitch.log ECO_REPORT=$(FLOW_RESULTS)/metal_eco.rpt \
-	    scan/shift_check.sh selftest
+	scan/shift_check.sh selftest
 	$${PYTHON_EXE:-python3} tests/topmetal2_check.py selftest
 	signoff run $(CONFIG) -j $(NUM_CORES) -D start=$(START_RESULTS) --record --out $(OUT)/full
 

@@ -400,12 +400,17 @@ Its conflicts on port B are resolved as follows:
 * One zero write can wait. If a second one is due while the first still waits, the scrub repeats the
   second word's read later.
 
-Updates use at most one port B cycle in four. In the worst case every word needs a read and a write, so a
-sweep of 512 words takes at most about 1,024 / (3/4) = 1,366 advance cycles, plus a few repeated reads.
-Shots and stripe starts together advance T by at most 5 units per 4 advance cycles, so a sweep spans at
+The scrub reads only in the four advance cycles that follow a step of T (a shot or a stripe start).
+Words age only when T steps, so a block that receives no shots has nothing to scrub, and port B then
+rests. This saves a read in every idle cycle of every bank, about 4 mW on the workload of release 1.4
+(runs/power-1.rst). A scrub write that is already waiting is not held back by this window.
+
+Each step of T is at most 5 units and opens four scrub cycles, of which updates take at most one, since
+shots are at least four cycles apart. In the worst case every word needs a read and a write, so a sweep
+of 512 words takes at most about 1,024 / 3 = 342 steps of T, plus a few repeated reads, and spans at
 most about 1,710 units. A word is therefore zeroed by the time it is 2,111 + 1,710 = 3,821 units old, well
-before its age could wrap at 4,096. The stall freezes both the scrub and the shot time, so it does not
-change this bound.
+before its age could wrap at 4,096. The stall freezes the scrub, its window and the shot time together,
+so it does not change this bound.
 
 
 Clear after reset

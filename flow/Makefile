@@ -2,8 +2,6 @@
 #   make -C flow place            run up to a stage
 #   make -C flow from-pdn         run again from a stage onwards (UNTIL=stage stops earlier)
 #   make -C flow eco              timing ECO on the routed design; final and gds take it unless ECO=0
-#   make -C flow gds METAL_ECO=   the flow's own layout of the RTL; by default the layout is the metal-only ECO
-#                                 eco/$(METAL_ECO) on release 1.3's routed database (START)
 
 ROOT := $(abspath ..)
 BUILD ?= $(ROOT)/build/flow
@@ -44,7 +42,7 @@ final_odb := 6_final.odb
 ECO ?= 1
 export FINAL_INPUT := $(if $(filter 1,$(ECO)),$(eco_odb),$(route_odb))
 
-.PHONY: all synth gds views pictures eco-picture check check-final check-bad-case check-tail-bad-case check-spare-bad-case $(STAGES) $(addprefix from-,synth $(STAGES))
+.PHONY: all synth gds views pictures check check-final check-bad-case check-tail-bad-case check-spare-bad-case $(STAGES) $(addprefix from-,synth $(STAGES))
 all: gds
 
 synth: $(RESULTS)/1_synth.odb
@@ -73,29 +71,8 @@ $(eval $(call stage,grt,$(RESULTS)/$(cts_odb) chains.tcl))
 $(eval $(call stage,route,$(RESULTS)/$(grt_odb)))
 $(eval $(call stage,eco,$(RESULTS)/$(route_odb) $(RESULTS)/5_2_route_slow.spef scan_tails.tcl))
 
-# The release's layout: a metal-only ECO on release 1.3's routed database, which c5d07d4's own flow builds in START
-# (make start). Its views are checked against release 1.3's sums before the edit begins.
-METAL_ECO ?= clipped
-START ?= $(ROOT)/build/release-1.3
-START_RESULTS := $(START)/build/flow/results/ihp-sg13g2/rhc/base
-START_SUMS := $(ROOT)/runs/release-1.3.sha256
-export START_RESULTS
-ifeq ($(METAL_ECO),)
 $(eval $(call stage,final,$(RESULTS)/$(FINAL_INPUT)))
 PLACED_ODB ?= $(RESULTS)/$(repair_odb)
-else
-PLACED_ODB ?= $(START_RESULTS)/$(repair_odb)
-final: $(RESULTS)/$(final_odb)
-$(START_RESULTS)/$(final_odb):
-	@echo "no start database $@: run make start first"; exit 1
-
-$(RESULTS)/$(final_odb): $(START_RESULTS)/$(final_odb) $(START_SUMS) metal_eco.tcl common.tcl spef.tcl $(SETTINGS) \
-        $(ROOT)/eco/$(METAL_ECO)/edits.tcl $(ROOT)/constraints/rhc_func.sdc
-	@mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
-	cd $(START)/build/flow/views && sha256sum -c $(START_SUMS)
-	RESULTS=$(START_RESULTS) ODB=$(final_odb) EDITS=$(ROOT)/eco/$(METAL_ECO)/edits.tcl OUT=$(RESULTS) EXTRACT=1 \
-	    $(OPENROAD) $(CURDIR)/metal_eco.tcl 2>&1 | tee $(LOGS)/6_final.log; test $${PIPESTATUS[0]} -eq 0
-endif
 
 # Parasitics of the routed design at each corner, for the ECO
 $(RESULTS)/5_2_route_slow.spef $(RESULTS)/5_2_route_fast.spef &: $(RESULTS)/$(route_odb) extract.tcl spef.tcl $(SETTINGS)
@@ -285,7 +262,7 @@ power-sources: $(RESULTS)/6_final.odb power_sources.tcl
 	ODB=$< SOURCES=$(REPORTS)/power_sources.toml $(OPENROAD) $(CURDIR)/power_sources.tcl
 
 # Layout pictures of the placed and the routed design, and of the spare groups on the routed one
-pictures: $(if $(METAL_ECO),,$(REPORTS)/3_3_repair.png) $(REPORTS)/6_final.png $(REPORTS)/6_final_spares.png
+pictures: $(REPORTS)/3_3_repair.png $(REPORTS)/6_final.png $(REPORTS)/6_final_spares.png
 $(BUILD)/objects/%.def: $(RESULTS)/%.odb write_def.tcl
 	@mkdir -p $(dir $@)
 	ODB=$< DEF=$@ $(OPENROAD) $(CURDIR)/write_def.tcl
@@ -293,11 +270,6 @@ $(REPORTS)/%.png: $(BUILD)/objects/%.def picture.py
 	klayout -zz -r $(CURDIR)/picture.py -rd source=$< -rd png=$@
 $(REPORTS)/%_spares.png: $(BUILD)/objects/%.def picture.py
 	klayout -zz -r $(CURDIR)/picture.py -rd source=$< -rd png=$@ -rd spares=1
-
-# The metal-only ECO's spare cells in use, marked over the spare groups
-eco-picture: $(REPORTS)/6_final_eco.png
-$(REPORTS)/6_final_eco.png: $(BUILD)/objects/6_final.def picture.py $(RESULTS)/$(final_odb)
-	klayout -zz -r $(CURDIR)/picture.py -rd source=$< -rd png=$@ -rd spares=1 -rd used=$(RESULTS)/metal_eco.rpt
 
 # Floorplan and scan targets of the placed design
 CHECK = ODB=$(PLACED_ODB) $(OPENROAD) $(CURDIR)/check_floorplan.tcl

@@ -35,6 +35,38 @@ dump_step builder
 split_clock_fanout
 dump_step fanout_split
 
+# Clock buffer sizes
+# The builder takes its characterization buffer, the largest in the list, for every level, so each clock gate's
+# small tree of 16 registers was built of sg13g2_buf_16 driving about 20 fF: 1,821 of them gave 16 mW of release
+# 1.4's 20 mW clock network. Each buffer gets the smallest size whose load stays within its bound, leaves first, so
+# that a parent sees its children's new input pins. The long nets of the trunks keep their size.
+proc size_clock_buffers {} {
+    global clock_buffer_loads
+    set resized 0
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        estimate_parasitics -placement
+        foreach cell [get_cells -quiet {clkbuf_* delaybuf*}] {
+            set output [get_pins -of_objects $cell -filter "direction == output"]
+            set load [[get_nets -of_objects $output] capacitance [sta::cmd_scene] max]
+            set master [get_property $cell ref_name]
+            set size $master
+            foreach {candidate bound} $clock_buffer_loads {
+                if {$load <= $bound * 1e-12} {
+                    set size $candidate
+                    break
+                }
+            }
+            if {$size ne $master} {
+                replace_cell $cell $size
+                incr resized
+            }
+        }
+    }
+    puts "clock buffers resized to their loads: $resized"
+}
+size_clock_buffers
+dump_step buffer_sizes
+
 # Long leaves
 # Below a clock gate the builder makes a small tree of its own, whose last buffers can reach registers that the
 # placer spread along their data over 500 um and more. In route-8, 100 leaf nets spanned more than 300 um (half

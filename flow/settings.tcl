@@ -110,6 +110,9 @@ set clock_gate_master sg13g2_slgcp_1
 # Liberty's fanout limit of 8 binds leaf clusters; a clock gate leads its registers by 0.3 to 0.6 ns in the stall budget.
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Largest load (pF) of each clock buffer size after the tree is built, about 100 ps of slew at slow; above the last
+# bound a buffer keeps its size.
+set clock_buffer_loads {sg13g2_buf_4 0.045 sg13g2_buf_8 0.100 sg13g2_buf_16 100}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200

@@ -38,11 +38,12 @@ step review_cases tests/review_cases/run.sh
 step clipped_mutants tests/clipped_mutants/run.sh
 step shot_stream tests/shot_stream/run.sh
 step shot_stream_rejects_perturbed_model tests/shot_stream/run.sh selftest
-step place make -C flow repair NUM_CORES=8 METAL_ECO=
-step floorplan_check make -C flow check NUM_CORES=8 METAL_ECO=
-step floorplan_check_rejects_bad_case make -C flow check-bad-case NUM_CORES=8 METAL_ECO=
-step floorplan_check_rejects_first_stage_tail make -C flow check-tail-bad-case NUM_CORES=8 METAL_ECO=
-step floorplan_check_rejects_missing_spare_group make -C flow check-spare-bad-case NUM_CORES=8 METAL_ECO=
+step scrub_window tests/power/run.sh selftest
+step place make -C flow repair NUM_CORES=8
+step floorplan_check make -C flow check NUM_CORES=8
+step floorplan_check_rejects_bad_case make -C flow check-bad-case NUM_CORES=8
+step floorplan_check_rejects_first_stage_tail make -C flow check-tail-bad-case NUM_CORES=8
+step floorplan_check_rejects_missing_spare_group make -C flow check-spare-bad-case NUM_CORES=8
 step early signoff_partial build/ci/early.log signoff/rhc.toml --early build/flow/results/ihp-sg13g2/rhc/base/3_3_repair.odb --out build/signoff/ci_early
 
 for name in "${failures[@]}"; do
