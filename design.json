@@ -11,6 +11,7 @@
     "rtl/rhc_correct.sv",
     "rtl/rhc_inbuf.sv",
     "rtl/rhc_decode.sv",
+    "rtl/rhc_scrub_window.sv",
     "rtl/rhc_regs.sv",
     "rtl/rhc_cdc.sv",
     "rtl/rhc_ahb.sv",

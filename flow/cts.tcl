@@ -36,16 +36,50 @@ split_clock_fanout
 dump_step fanout_split
 
 # Clock buffer sizes
-# The builder takes its characterization buffer, the largest in the list, for every level, so each clock gate's
-# small tree of 16 registers was built of sg13g2_buf_16 driving about 20 fF: 1,821 of them gave 16 mW of release
-# 1.4's 20 mW clock network. Each buffer gets the smallest size whose load stays within its bound, leaves first, so
-# that a parent sees its children's new input pins. The long nets of the trunks keep their size.
+# The builder takes its characterization buffer, the largest in the list, for every level, so the small tree
+# below each clock gate was built of sg13g2_buf_16 driving about 20 fF: 1,479 of them gave most of the 16 mW that
+# release 1.4's tree buffers drew. Each buffer below a gate, and each leaf buffer of the trunks, gets the smallest
+# size whose load stays within its bound, leaves first, so that a parent sees its children's new input pins. The
+# trunks' other buffers keep the builder's sizes: shrunk too, their long wires moved the two trunks apart by up to
+# 0.25 ns at global route, while the gates' trees and the leaves are short and alike enough to shift together.
+proc gated_buffer {cell} {
+    global clock_gate_master
+    while 1 {
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        if {$driver eq ""} {
+            return 0
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {$master eq $clock_gate_master} {
+            return 1
+        }
+        if {![string match sg13g2_buf_* $master]} {
+            return 0
+        }
+    }
+}
+
+proc leaf_buffer {cell} {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        if {[string match sg13g2_buf_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc size_clock_buffers {} {
     global clock_buffer_loads
+    set cells [lmap cell [get_cells -quiet clkbuf_*] {
+        if {[gated_buffer $cell] || [leaf_buffer $cell]} { set cell } else continue
+    }]
     set resized 0
     for {set pass 1} {$pass <= 2} {incr pass} {
         estimate_parasitics -placement
-        foreach cell [get_cells -quiet {clkbuf_* delaybuf*}] {
+        foreach cell $cells {
             set output [get_pins -of_objects $cell -filter "direction == output"]
             set load [[get_nets -of_objects $output] capacitance [sta::cmd_scene] max]
             set master [get_property $cell ref_name]
@@ -62,7 +96,7 @@ proc size_clock_buffers {} {
             }
         }
     }
-    puts "clock buffers resized to their loads: $resized"
+    puts "clock buffers below the gates or at the leaves: [llength $cells], resized to their loads: $resized"
 }
 size_clock_buffers
 dump_step buffer_sizes

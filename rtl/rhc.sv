@@ -199,7 +199,6 @@ module rhc #(
         .clear_active   (clear_active),
         .clear_addr     (clear_addr),
         .time_now       (time_now),
-        .scrub_enable   (scrub_enable),
         .cmd_valid      (cmd_valid),
         .cmd_class      (cmd_class),
         .cmd_time       (cmd_time),
@@ -208,6 +207,15 @@ module rhc #(
         .cmd_live       (cmd_live),
         .cmd_col_age    (cmd_col_age),
         .dep_energy     (dep_energy)
+    );
+
+    rhc_scrub_window u_scrub_window (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .advance        (advance),
+        .record_valid   (record_valid),
+        .stripe_pending (stripe_pending),
+        .scrub_enable   (scrub_enable)
     );
 
     // Weight table

@@ -21,7 +21,6 @@ module rhc_decode (
     output logic              clear_active,
     output logic [8:0]        clear_addr,
     output logic [11:0]       time_now,
-    output logic              scrub_enable,
     output logic              cmd_valid,
     output logic [1:0]        cmd_class,
     output logic [11:0]       cmd_time,
@@ -72,23 +71,6 @@ module rhc_decode (
     end
 
     assign time_now = shot_clock;
-
-    // Scrub window
-    // The scrub only has to keep pace with T, so it runs for the four advance edges that follow each step of T
-    // (a shot or a stripe start) and the grid banks' port B rests while the block is idle.
-    logic [2:0] scrub_credit;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            scrub_credit <= 3'd0;
-        end else if (time_enable) begin
-            scrub_credit <= 3'd4;
-        end else if (advance & (scrub_credit != 3'd0)) begin
-            scrub_credit <= scrub_credit - 3'd1;
-        end
-    end
-
-    assign scrub_enable = scrub_credit != 3'd0;
 
     // Shot centre against the cell centres
     logic [18:0]        centre_x;
