@@ -300,7 +300,8 @@ proc pin_location {pin} {
 
 # SRAM clock pins on the registers' tree
 # Each SRAM takes the free-running leaf net near its clock pins whose registers arrive closest to the clock's mean,
-# among the nets with room for its two pins under the fanout limit.
+# among the nets with room for its two pins under the fanout limit. Where every leaf within reach is full, as
+# route-11 found beside lane 2's bank, the search goes on to twice the reach.
 foreach entry $sram_clocks {
     lassign $entry inst root
     set clock [clock_of_net [$block findNet $root]]
@@ -308,22 +309,25 @@ foreach entry $sram_clocks {
     set pins [lmap name {A_CLK B_CLK} { $inst findITerm $name }]
     lassign [lrange [[lindex $pins 0] getAvgXY] 1 2] x y
     set best ""
-    foreach leaf [free_leaves [sta::find_net $root]] {
-        lassign $leaf net registers
-        if {[llength [get_pins -of_objects $net -filter "direction == input"]] + [llength $pins] > $clock_max_fanout} continue
-        set distance Inf
-        foreach pin $registers {
-            lassign [pin_location $pin] px py
-            set distance [expr {min($distance, [microns [expr {abs($px - $x) + abs($py - $y)}]])}]
+    foreach reach [list $sram_clock_reach [expr {2 * $sram_clock_reach}]] {
+        foreach leaf [free_leaves [sta::find_net $root]] {
+            lassign $leaf net registers
+            if {[llength [get_pins -of_objects $net -filter "direction == input"]] + [llength $pins] > $clock_max_fanout} continue
+            set distance Inf
+            foreach pin $registers {
+                lassign [pin_location $pin] px py
+                set distance [expr {min($distance, [microns [expr {abs($px - $x) + abs($py - $y)}]])}]
+            }
+            if {$distance > $reach} continue
+            set offset [expr {[mean [lmap pin $registers { clock_arrival $pin }]] - $target}]
+            if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+                set best [list $net $offset $distance]
+            }
         }
-        if {$distance > $sram_clock_reach} continue
-        set offset [expr {[mean [lmap pin $registers { clock_arrival $pin }]] - $target}]
-        if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
-            set best [list $net $offset $distance]
-        }
+        if {$best ne ""} break
     }
     if {$best eq ""} {
-        error "[$inst getName]: no free-running leaf of [get_name $clock] within $sram_clock_reach um of its clock pins"
+        error "[$inst getName]: no free-running leaf of [get_name $clock] within $reach um of its clock pins"
     }
     lassign $best net offset distance
     foreach pin $pins {
