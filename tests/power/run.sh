@@ -21,7 +21,12 @@ sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 build() {
     local folder=$1
     local obj=$2
-    local list="import json; print(' '.join(f.split('/')[-1] for f in json.load(open('$root/design.json'))['files']))"
+    # A release's own file list lies beside its RTL, since each release has its own set of modules
+    local json=$root/design.json
+    if [ -f "$folder/../design.json" ]; then
+        json=$folder/../design.json
+    fi
+    local list="import json; print(' '.join(f.split('/')[-1] for f in json.load(open('$json'))['files']))"
     local files
     files=$(python3 -c "$list" | tr ' ' '\n' | sed "s|^|$folder/|" | tr '\n' ' ')
     rm -rf "$obj"
@@ -145,7 +150,7 @@ case $mode in
         # Release 1.4 scrubs in every free cycle, so the check must fail there and pass on rtl/.
         rm -rf "$out/release/rtl"
         mkdir -p "$out/release"
-        git -C "$root" archive "$release" rtl | tar -x -C "$out/release" || { echo "power: cannot extract $release"; exit 2; }
+        git -C "$root" archive "$release" rtl design.json | tar -x -C "$out/release" || { echo "power: cannot extract $release"; exit 2; }
         check "$out/release/rtl"
         bad=$?
         check "$root/rtl"
