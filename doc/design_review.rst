@@ -278,3 +278,46 @@ Release 1.4 adds STATUS.CLIPPED as a metal-only change on release 1.3's layout. 
      - The bench's CLIPPED tests in ``+test=centred`` and ``+test=backpressure``,
        ``tests/clipped_mutants/run.sh`` (seven mutants, each caught) and ``tests/shot_stream/run.sh``;
        sign-off's equiv, rtl, gatesim and frozen checks on the ECO layout (release-5)
+
+Release 1.5 is a new layout of the same function in release 1.4's footprint, at 10% less power. Rows 21
+to 23 are the causes that release 1.4's power table showed (runs/power-1.rst) and one hazard met while
+fixing the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 32 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 21
+     - The tree builder builds every level of every tree from its characterization buffer, the largest
+       in its list: release 1.4 held 1,821 sg13g2_buf_16 tree buffers, 1,479 of them below the 349 clock
+       gates, where one drives two or four more, each with about 20 fF of load. The clock network drew
+       20.3 mW of the block's 68.7 mW on the workload (release-5).
+     - Moderate
+     - After the builder, every tree and delay buffer gets the smallest of sg13g2_buf_4, sg13g2_buf_8
+       and sg13g2_buf_16 whose load bound it meets (specification, section Clock trees). The early-leaf
+       buffers then take up the skew that the smaller buffers add below the gates.
+     - Sign-off's power, clocks, slack and electrical checks on the new layout; the tree stage's
+       estimate with ``flow/power_estimate.tcl``
+   * - 22
+     - The scrub read port B of every grid bank in every free cycle, idle cycles included: 8,110 reads
+       a bank in the workload's 10,771 cycles (lane 0), of which 2,065 fell outside the four cycles that
+       follow a step of the shot time. Words age only when the shot time steps, so those reads bought
+       nothing.
+     - Moderate
+     - The scrub reads only in the four advance cycles after each step of the shot time (specification,
+       section Scrub). A waiting zero write still goes in any free cycle.
+     - The bench's 12 runs, ``+test=aging`` among them; ``tests/power/run.sh selftest``, which fails
+       on release 1.4's RTL for its port B reads outside the window and passes on the new RTL
+   * - 23
+     - A scrub tied to the shot commands alone would stop while stripe starts step the shot time with
+       no shots in between. About 400 stripe starts could then carry a word past 4,096 units unscrubbed.
+     - Serious
+     - The window follows every step of the shot time, stripe starts included, so each step of at most
+       5 units opens four scrub cycles, and the sweep's bound in the specification holds unchanged.
+     - Argued in the specification's Scrub section. No test writes hundreds of stripe starts without
+       shots.

@@ -8,16 +8,17 @@ shots from the fracture decoder on its west edge and hands corrected shots to th
 its east edge, at one shot every four clk cycles. The fabric programs it through the AHB-Lite slave on its
 south edge. The ports are listed in the interface description, section Ports.
 
-Everything below is release 1.4's. The measured figures come from release-5, the ``make signoff`` of
-release 1.4: from the project's scripts that it runs on the final layout (``make -C flow integration``)
+Everything below is release 1.5's. The measured figures come from release-6, the ``make signoff`` of
+release 1.5: from the project's scripts that it runs on the final layout (``make -C flow integration``)
 or from its sign-off, unless they name another run.
 
-Release 1.4 is release 1.3's layout with STATUS[3] CLIPPED added by metal and vias alone: every cell,
-place, fill instance, the power grid, the clock tree, the pins and the outline are release 1.3's, and 13
-spare cells are wired into the logic (section Spare cells). CLIPPED is set when a shot whose factor was
-clamped or whose dose saturated loads the output register, and is cleared by a stripe start or a core
-reset (the specification, section Registers). Software that marks stripes should read STATUS after the
-stripe's last shot has left the block and before the next stripe start.
+Release 1.5 is a new layout of the RTL in release 1.4's footprint: the outline, the ports, the pins and
+their order are release 1.4's (sign-off's frozen check against release 1.4's database), and the function
+is release 1.4's, with STATUS[3] CLIPPED now an ordinary register of the RTL. CLIPPED is set when a shot
+whose factor was clamped or whose dose saturated loads the output register, and is cleared by a stripe
+start or a core reset (the specification, section Registers). Software that marks stripes should read
+STATUS after the stripe's last shot has left the block and before the next stripe start. The block draws
+58.5 mW on the bench's workload against release 1.4's 68.7 mW (section Power).
 
 Release 1.3 grew the outline from release 1.2's 2,360 x 1,475 um for the spare cells. The east edge moved
 16 um east and the north edge 10 um north, so the keep-out moved with the north-east corner and the north
@@ -40,29 +41,29 @@ earliest and the latest pin of a group.
 =======  =====  ==========  =====  ========  ========  =========  ========
 Corner   Clock  Sinks       Pins   Min (ns)  Max (ns)  Mean (ns)  Skew (ns)
 =======  =====  ==========  =====  ========  ========  =========  ========
-slow     clk    registers   5,291  1.653     2.009     1.796      0.355
-slow     clk    SRAMs       12     1.690     1.953     1.845      0.263
-slow     clk    spares      99     1.653     1.917     1.730      0.264
-slow     hclk   registers   93     0.408     0.504     0.464      0.095
-slow     hclk   spares      4      0.480     0.567     0.529      0.087
-fast     clk    registers   5,291  0.743     0.916     0.810      0.173
-fast     clk    SRAMs       12     0.765     0.917     0.840      0.152
-fast     clk    spares      99     0.741     0.895     0.780      0.154
-fast     hclk   registers   93     0.195     0.247     0.220      0.052
-fast     hclk   spares      4      0.229     0.299     0.265      0.070
+slow     clk    registers   5,294  1.547     2.129     1.736      0.582
+slow     clk    SRAMs       12     1.617     1.880     1.720      0.263
+slow     clk    spares      100    1.546     1.788     1.626      0.241
+slow     hclk   registers   93     0.411     0.509     0.461      0.098
+slow     hclk   spares      4      0.440     0.476     0.458      0.036
+fast     clk    registers   5,294  0.707     0.909     0.774      0.201
+fast     clk    SRAMs       12     0.730     0.836     0.778      0.106
+fast     clk    spares      100    0.702     0.848     0.740      0.146
+fast     hclk   registers   93     0.189     0.233     0.214      0.044
+fast     hclk   spares      4      0.200     0.228     0.214      0.028
 =======  =====  ==========  =====  ========  ========  =========  ========
 
-The spare flip-flops are counted apart from the design's registers; the one that release 1.4 uses for
-STATUS.CLIPPED counts among the registers (5,291 pins against release 1.3's 5,290). The tree is release
-1.3's; the figures moved by at most 3 ps because the ECO's new wires couple to its nets.
+The spare flip-flops are counted apart from the design's registers. Release 1.5's tree is new (run
+release-6): the buffers below the clock gates and the trunks' leaf buffers are sized to their loads, so
+the insertion delay at slow is 1.736 ns on average against release 1.4's 1.796 ns, and the registers'
+spread is 0.582 ns against 0.355 ns. Which registers arrive latest has not been analysed. Setup and
+hold are met at every corner.
 
 The chip's tree must allow for these delays at the block's clock ports. The SRAM clock pins are to be
-balanced to the registers' mean within 150 ps: at slow they arrive from 106 ps before it to 157 ps after
-it, so the input buffer macros are 7 ps late against that, and at fast from 45 ps before to 107 ps after.
-(Release 1.3's report gave -108 to +158 ps, release 1.2's came within 113 ps, release 1.0's earliest
-arrived 169 ps before the mean at slow.) The
-port budgets count from the registers' mean arrival, and the hand-off SDC names a register clock pin at
-that mean as its reference.
+balanced to the registers' mean within 150 ps: at slow they arrive from 119 ps before it to 144 ps after
+it, and at fast from 44 ps before to 62 ps after (release 1.4: -106 to +157 ps at slow, with the input
+buffer macros 7 ps late). The port budgets count from the registers' mean arrival, and the hand-off SDC
+names a register clock pin at that mean as its reference.
 
 
 Resets
@@ -104,12 +105,11 @@ The supply nets are VDD and VSS. The block's supply pins are its vertical TopMet
 is left free for the chip's straps. The chip connects by crossing the TopMetal1 straps with horizontal
 TopMetal2 straps and a TopVia2 array at each crossing.
 
-Sign-off measured 68.7 mW at typical on the bench's workload (release-5; 30.1 mW of it in the macros
-and 20.3 mW in the clock network, which the spare flip-flops and their tree buffers raise by about
-2.3 mW against release 1.2). The static IR drop, fed at the TopMetal1 crossings of TopMetal2 straps
+Sign-off measured 58.5 mW at typical on the bench's workload (release-6; 27.3 mW of it in the macros
+and 13.0 mW in the clock network, against release 1.4's 68.7, 30.1 and 20.3 mW). The static IR drop, fed at the TopMetal1 crossings of TopMetal2 straps
 every 200 um (a strap offset of 100 um from the die's south edge, which on route-5 put the densest cells
-midway between two straps), is 0.65 mV (0.054%) on VDD and 0.87 mV (0.072%) on VSS against a limit of 3%
-per rail (release-5, as in release-4). On route-5 almost all of the drop lay in the Metal1 rails and via stacks under the
+midway between two straps), is 0.50 mV (0.042%) on VDD and 0.51 mV (0.043%) on VSS against a limit of 3%
+per rail (release-6; release-5: 0.65 mV, 0.054% on VDD and 0.87 mV, 0.072% on VSS). On route-5 almost all of the drop lay in the Metal1 rails and via stacks under the
 densest cells, and the largest TopMetal1 segment current was 0.52 mA in a 4 um strap. The chip's share of
 the 3% is what the block leaves: its own drop from the pads down to the TopMetal2 straps over the block
 may take up to 2.9% on each rail, provided the straps cross the block at a pitch of 200 um or less.
@@ -121,16 +121,16 @@ Metal density
 The block's DRC ran with the kit's deck without its density rules, and the block holds no metal fill.
 Every layer is below the deck's minimum density over the die (35% on Metal1 to Metal5, 25% on
 TopMetal1), so the chip's fill must bring each layer up, inside the block's outline too. Density counts
-drawn and filler shapes over the whole die (``flow/density.py`` on the final GDS).
+drawn and filler shapes over the whole die (``flow/density.py`` on release-6's GDS).
 
 =========  ==========  =======
 Layer      Area (um2)  Density
 =========  ==========  =======
-Metal1     862,560     24.4%
-Metal2     519,003     14.7%
-Metal3     660,730     18.7%
-Metal4     547,308     15.5%
-Metal5     647,145     18.3%
+Metal1     847,445     24.0%
+Metal2     517,694     14.7%
+Metal3     657,817     18.6%
+Metal4     543,253     15.4%
+Metal5     647,245     18.3%
 TopMetal1  395,685     11.2%
 =========  ==========  =======
 
@@ -171,9 +171,8 @@ scan_out[8:0]           Chain outputs, from the last flip-flop of each chain.
 ======================  =====================================================================
 
 The eight clk chains hold 661 or 662 flip-flops each and the hclk chain 93, the whole fabric domain
-(release-5; the chains are stitched by placement). The flip-flop of STATUS.CLIPPED, a spare wired in by
-release 1.4, sits in chain 5 (now 662) ahead of gen_lane[3].u_lane.u_product bit 8; the other 103 spare
-flip-flops are not in the chains. ``scan/shift_check.sh`` shifts a pattern through every chain of the
+(release-6; the chains are stitched by placement). STATUS.CLIPPED's flip-flop is now an ordinary register
+of the RTL, and the 104 spare flip-flops are not in the chains. ``scan/shift_check.sh`` shifts a pattern through every chain of the
 final netlist. The chains shift on the rising edge of their clock, and a pattern is
 applied with scan_mode at 1, scan_en at 1 for the shift and 0 for one capture edge. Shift constraints
 are in the shift mode's SDC (25 MHz on both clocks). The SRAM macros are not in the chains, and their BIST
@@ -229,72 +228,12 @@ the group's ties, except those it is told to keep), taps existing nets with ``ta
 each net's driver first), and joins a spare flip-flop to a scan chain with ``join_chain``. The script then
 routes only the nets that changed, inside an incremental global route, and writes the database, DEF,
 netlist, SDC, parasitics and a report of the cells used, the nets tapped and the nets routed again
-(``metal_eco.rpt``). The cells keep their places, so the base layers do not change. Release 1.4's edit is
-``eco/clipped/edits.tcl``.
+(``metal_eco.rpt``). The cells keep their places, so the base layers do not change. Release 1.4's edit,
+``eco/clipped/edits.tcl`` at commit 6a679d6, shows the form.
 
-Release 1.4 uses 13 spares in four groups: in spare_g27 a flip-flop (the flag, in scan chain 5), the
-AND-OR, an inverter, the multiplexer and the buffer; in spare_g24 the NOR and the buffer; in spare_g14 the
-NOR, the NAND and the buffer; in spare_g02 an inverter, the AND-OR and the multiplexer. These are left,
-by group and kind (``flow/spare_table.py`` with release-5's ``metal_eco.rpt``; every group also keeps its
-three ties):
+Release 1.5 is a new layout, and all 676 spare cells are free: 104 inverters, 52 each of the buffer,
+NAND, NOR, AND-OR, multiplexer and XOR, and 104 flip-flops.
 
-==========  =====  =====  =====  =====  =====  =====  =====  =====
-Group       inv    buf    nand2  nor2   a21oi  mux2   xor2   dff
-==========  =====  =====  =====  =====  =====  =====  =====  =====
-spare_g00       2      1      1      1      1      1      1      2
-spare_g01       2      1      1      1      1      1      1      2
-spare_g02       1      1      1      1      0      0      1      2
-spare_g03       2      1      1      1      1      1      1      2
-spare_g04       2      1      1      1      1      1      1      2
-spare_g05       2      1      1      1      1      1      1      2
-spare_g06       2      1      1      1      1      1      1      2
-spare_g07       2      1      1      1      1      1      1      2
-spare_g08       2      1      1      1      1      1      1      2
-spare_g09       2      1      1      1      1      1      1      2
-spare_g10       2      1      1      1      1      1      1      2
-spare_g11       2      1      1      1      1      1      1      2
-spare_g12       2      1      1      1      1      1      1      2
-spare_g13       2      1      1      1      1      1      1      2
-spare_g14       2      0      0      0      1      1      1      2
-spare_g15       2      1      1      1      1      1      1      2
-spare_g16       2      1      1      1      1      1      1      2
-spare_g17       2      1      1      1      1      1      1      2
-spare_g18       2      1      1      1      1      1      1      2
-spare_g19       2      1      1      1      1      1      1      2
-spare_g20       2      1      1      1      1      1      1      2
-spare_g21       2      1      1      1      1      1      1      2
-spare_g22       2      1      1      1      1      1      1      2
-spare_g23       2      1      1      1      1      1      1      2
-spare_g24       2      0      1      0      1      1      1      2
-spare_g25       2      1      1      1      1      1      1      2
-spare_g26       2      1      1      1      1      1      1      2
-spare_g27       1      0      1      1      0      0      1      1
-spare_g28       2      1      1      1      1      1      1      2
-spare_g29       2      1      1      1      1      1      1      2
-spare_g30       2      1      1      1      1      1      1      2
-spare_g31       2      1      1      1      1      1      1      2
-spare_g32       2      1      1      1      1      1      1      2
-spare_g33       2      1      1      1      1      1      1      2
-spare_g34       2      1      1      1      1      1      1      2
-spare_g35       2      1      1      1      1      1      1      2
-spare_g36       2      1      1      1      1      1      1      2
-spare_g37       2      1      1      1      1      1      1      2
-spare_g38       2      1      1      1      1      1      1      2
-spare_g39       2      1      1      1      1      1      1      2
-spare_g40       2      1      1      1      1      1      1      2
-spare_g41       2      1      1      1      1      1      1      2
-spare_g42       2      1      1      1      1      1      1      2
-spare_g43       2      1      1      1      1      1      1      2
-spare_g44       2      1      1      1      1      1      1      2
-spare_g45       2      1      1      1      1      1      1      2
-spare_g46       2      1      1      1      1      1      1      2
-spare_g47       2      1      1      1      1      1      1      2
-spare_g48       2      1      1      1      1      1      1      2
-spare_g49       2      1      1      1      1      1      1      2
-spare_g50       2      1      1      1      1      1      1      2
-spare_g51       2      1      1      1      1      1      1      2
-Total         102     49     51     50     50     50     52    103
-==========  =====  =====  =====  =====  =====  =====  =====  =====
 
 Hand-off views
 ==============
@@ -333,7 +272,7 @@ loaded the fast model takes the slow clock-to-output delays and would hide hold 
 models are written without the driving cell and the port delays, so that the top's own drivers and
 budgets are not counted twice. ``write_timing_model`` leaves the SDC's derates out, so the setup and hold
 values are moved by the difference that the block's 5% derates make to each port's worst slack (up to
-0.25 ns for setup and 0.22 ns for hold at slow, 0.10 and 0.10 ns at fast, in release-5). Each model is checked against the
+0.25 ns for setup and 0.21 ns for hold at slow, 0.11 and 0.09 ns at fast, in release-6). Each model is checked against the
 routed block at its corner, port by port and edge by edge: setup and hold at the inputs and the early and
 late clock-to-output at the outputs must agree within 10 ps, at 20 fF of output load and with ideal input
 and clock edges. A model written with both corners loaded fails that check.

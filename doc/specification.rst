@@ -400,10 +400,11 @@ Its conflicts on port B are resolved as follows:
 * One zero write can wait. If a second one is due while the first still waits, the scrub repeats the
   second word's read later.
 
-The scrub reads only in the four advance cycles that follow a step of T (a shot or a stripe start).
+The scrub reads only in the four advance cycles that follow a step of T (a shot or a stripe start),
+which ``rhc_scrub_window`` counts from the same condition that steps decode's shot clock.
 Words age only when T steps, so a block that receives no shots has nothing to scrub, and port B then
-rests. This saves a read in every idle cycle of every bank, about 4 mW on the workload of release 1.4
-(runs/power-1.rst). A scrub write that is already waiting is not held back by this window.
+rests. This saves a read in every idle cycle of every bank, about 3 mW on the bench's workload by
+release 1.4's power table (runs/power-1.rst). A scrub write that is already waiting is not held back by this window.
 
 Each step of T is at most 5 units and opens four scrub cycles, of which updates take at most one, since
 shots are at least four cycles apart. In the worst case every word needs a read and a write, so a sweep
@@ -1272,6 +1273,16 @@ gains the wire to each copy, though, which delays the parent's other leaves as w
 parent net would pass the fanout limit is left as it is. Leaf nets that still arrive more than 0.10 ns
 before the registers' mean, and SRAM pins more than 0.05 ns before it, get a buffer of their own.
 
+The builder builds every level of every tree from its characterization buffer, which is the largest in
+its list. Release 1.4's trees therefore held 1,821 sg13g2_buf_16, and 1,479 of them sat below the clock
+gates, one driving two or four more with about 20 fF each. They drew 16.0 mW of the clock network's
+20.3 mW on the bench's workload (runs/power-1.rst). Since release 1.5 the flow sizes every tree and
+delay buffer to its load right after the builder, leaves first and in two passes so that a parent sees
+its children's input pins. A buffer takes sg13g2_buf_4 up to 45 fF of load, sg13g2_buf_8 up to 100 fF and
+keeps sg13g2_buf_16 above that, which holds its slew near 100 ps at slow. The trunks' long nets keep
+sg13g2_buf_16. The smaller buffers below the gates delay the gated registers more than the free-running
+ones, and the early-leaf buffers take up the difference.
+
 Clock gates are placed with their registers. The builder moves each gate to the middle of its registers,
 and since release 1.2 placement repair moves them there first (Physical design flow), so that the nets
 into the gates are buffered for where they stay.
@@ -1365,9 +1376,10 @@ TopMetal2 straps reach the block through TopVia2 where they cross the block's To
 
 The block was estimated at 80 to 110 mW at typical, about 92 mA at 1.2 V, and sign-off measured 65.85 mW
 on the bench's workload (release-3; release-2: 65.74 mW; release-1: 69.1 mW), and 68.67 mW with the spare
-cells (release-4). The static IR-drop limit is 3% per rail (36 mV).
-Fed at the crossings of chip TopMetal2 straps every 200 um, the block drops 0.65 mV (0.054%) on VDD and
-0.87 mV (0.072%) on VSS (release-4), so most of the
+cells (release-4). Release 1.5 draws 58.54 mW (release-6), after the clock buffer sizes of Clock trees and
+the scrub window of Scrub. The static IR-drop limit is 3% per rail (36 mV).
+Fed at the crossings of chip TopMetal2 straps every 200 um, the block drops 0.50 mV (0.042%) on VDD and
+0.51 mV (0.043%) on VSS (release-6; release-4: 0.65 and 0.87 mV), so most of the
 budget is left for the chip's own grid, as the integration notes state.
 
 
@@ -1380,7 +1392,7 @@ order.
 =========  ========  =======================================================================
 Chains     Clock     Contents
 =========  ========  =======================================================================
-0 to 7     clk       Every core flip-flop, 661 or 662 each (5,290 in all, release-4)
+0 to 7     clk       Every core flip-flop, 661 or 662 each (5,294 in all, release-6)
 8          hclk      Every fabric flip-flop (the AHB-Lite slave and its synchronizers, 93)
 =========  ========  =======================================================================
 
@@ -1448,11 +1460,11 @@ over its limit on the round's own extraction.
 cells into the logic (``group_spare``, ``free_spares``, ``take_spare``, ``tapped_net``, ``join_chain``,
 ``insert_inverter_pair``), then routes only the nets that changed inside an incremental global route and
 writes the database, DEF, netlist, SDC, the parasitics of both corners and the final stage's reports.
-It stops if the edits add or remove a cell. Release 1.4 is such a change: with ``METAL_ECO`` set (the
-default, ``clipped``), the final stage is ``eco/clipped/edits.tcl`` on release 1.3's ``6_final.odb``,
-which ``make start`` builds from c5d07d4 and checks against release 1.3's sums. The stages before it
-still run for the RTL's own layout (``METAL_ECO=``), which CI places. ``signoff/rhc.toml`` holds the
-ECO's ``[frozen]`` table against the start (base layers, clock tree, ports, pins, pin order, outline).
+It stops if the edits add or remove a cell. Release 1.4 was such a change (``eco/clipped/edits.tcl`` on
+release 1.3's ``6_final.odb``, at commit 6a679d6). Release 1.5 is the flow's own layout again, and
+``make start`` now builds release 1.4 from 6a679d6 and checks it against release 1.4's sums, so that
+``signoff/rhc.toml``'s ``[frozen]`` table can hold release 1.5 to release 1.4's ports, pins, pin order and
+outline.
 
 **Clock gates.** The tree builder moves each clock gate to the middle of the registers it clocks. In
 release-2 that moved the segment table's gates by 280 to 364 um from where the placer had left them beside their enable

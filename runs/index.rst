@@ -90,6 +90,11 @@ clipped-1  ae53f4d  ae53f4d  metal-only ECO       +0.166  0       +0.031  0     
 release-5  ae53f4d  6a679d6  metal-only ECO       +0.166  0       +0.031  0     0 (router)  release-4's cells
 release-5  ae53f4d  6a679d6  sign-off             +0.166  0       +0.031  0     0 (kit)     0.834 mm2, 51.8%
 repeat-3   ae53f4d  6a679d6  hand-off views       +0.166  0       +0.031  0     n/a         equal to release-5
+cts-13     ae53f4d  8ac7ac4  clock tree           +0.019  0       n/a     n/a   n/a         release-4's placement
+route-10   b9c6031  8ac7ac4  placement repair     -0.042  -0.06   n/a     n/a   n/a
+route-10   b9c6031  8ac7ac4  clock tree           -0.189  -0.19   +0.047  n/a   n/a
+route-10   b9c6031  8ac7ac4  global route         -0.863  -23.6   +0.051  0     n/a         stopped
+cts-14     b9c6031  (note)   clock tree           -0.115  -0.12   +0.046  n/a   n/a         route-10's placement
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -145,3 +150,16 @@ Records:
   release-4's build of c5d07d4), and the ``--release`` run on its results. Release 1.4.
 - repeat-3: ``make start`` from a clean clone, then a second flow of 6a679d6 whose ECO, GDS and views
   are compared with release-5's.
+- power-1: where release 1.4's 68.67 mW goes (release-5's sign-off power by class, unit and macro, the
+  workload's macro accesses and duty on the RTL), and the plan of fixes for release 1.5.
+- cts-13: the tree stage alone on release-4's placement with the builder's buffer options and with
+  buffers sized after the builder, each with a power estimate (record in runs/route-10.rst).
+- route-10: the first layout of release 1.5 (8ac7ac4), stopped at global route at -0.86 ns; route-11 (26b26b2),
+  stopped in the tree stage on an SRAM with no free leaf in reach; cts-14: the
+  tree stage again on its placement with only the gates' trees sized, from the working tree before
+  26b26b2 (one record).
+- rebuild-1: release 1.4 rebuilt from a clean clone of 6a679d6 as its section of the release history
+  says, its start included; every view matched its sums.
+- release-6: ``make signoff`` of c06281c (with fe48e4a's ``tests/power/run.sh``) from a clean clone, and
+  the ``--release`` run on its results. Release 1.5.
+- repeat-4: a second flow of fe48e4a whose views are compared with release-6's.
