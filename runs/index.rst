@@ -95,6 +95,12 @@ route-10   b9c6031  8ac7ac4  placement repair     -0.042  -0.06   n/a     n/a   
 route-10   b9c6031  8ac7ac4  clock tree           -0.189  -0.19   +0.047  n/a   n/a
 route-10   b9c6031  8ac7ac4  global route         -0.863  -23.6   +0.051  0     n/a         stopped
 cts-14     b9c6031  (note)   clock tree           -0.115  -0.12   +0.046  n/a   n/a         route-10's placement
+route-11   26b26b2  26b26b2  placement repair     -0.016  n/a     n/a     n/a   n/a         tree stage stopped
+cts-15     26b26b2  c06281c  clock tree           +0.059  0       +0.046  n/a   n/a         route-11's placement
+cts-15     26b26b2  c06281c  global route         -0.296  -1.9    +0.050  0     n/a
+release-6  26b26b2  c06281c  routed, extracted    +0.002  0       +0.033  0     0 (router)
+release-6  26b26b2  c06281c  GDS, extracted       +0.156  0       +0.032  0     0 (router)  0.791 mm2, 50.5%
+release-6  26b26b2  c06281c  sign-off             +0.094  0       +0.032  0     0 (kit)     0.791 mm2, 50.5%
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -155,7 +161,8 @@ Records:
 - cts-13: the tree stage alone on release-4's placement with the builder's buffer options and with
   buffers sized after the builder, each with a power estimate (record in runs/route-10.rst).
 - route-10: the first layout of release 1.5 (8ac7ac4), stopped at global route at -0.86 ns; route-11 (26b26b2),
-  stopped in the tree stage on an SRAM with no free leaf in reach; cts-14: the
+  stopped in the tree stage on an SRAM with no free leaf in reach; cts-15: c06281c's tree stage and global
+  route on route-11's placement; cts-14: the
   tree stage again on its placement with only the gates' trees sized, from the working tree before
   26b26b2 (one record).
 - rebuild-1: release 1.4 rebuilt from a clean clone of 6a679d6 as its section of the release history

@@ -87,7 +87,11 @@ route-10. The tree stage then stopped where it hangs the SRAMs' clock pins on th
 
 No free-running leaf within 150 um of lane 2's bank had room for the macro's two clock pins under the
 fanout limit of 8, on a placement that differs from route-10's since the netlist does. Since c06281c the
-search goes on to twice the reach when it finds nothing within it.
+search goes on to twice the reach when it finds nothing within it. Run by hand on route-11's placement
+with that change (cts-15), the tree stage hung lane 2's bank on a leaf 198 um away and ended at +0.059 ns
+with 54 early-leaf and 208 hold buffers; ``flow/power_estimate.tcl`` gave 61.46 mW, 12.13 mW of it in
+the tree, with release-5's activity. Its global route reached -0.296 ns after repair, as release-6's did
+later.
 
 Not checked: route-10 was not routed to the end, so whether the ECO stage could have recovered it is not
 known; cts-14 was stopped during global-route repair.

@@ -36,9 +36,11 @@ Two causes made most of the difference. The power table of release 1.4 is runs/p
   time, because words age only when the shot time steps (commits b9c6031 and 26b26b2). The macros fell
   from 30.09 to 27.31 mW, as the what-if in runs/power-1.rst predicted (2.78 mW).
 
-The estimates made before the layout were `flow/power_estimate.tcl` on the tree stage's database with
-release-5's workload activity: 68.15 mW for release 1.4's tree and 61.46 mW for release 1.5's, both
-without the scrub window.
+Before the layout was routed, `flow/power_estimate.tcl` estimated each tree stage's database with
+release-5's workload activity: 68.15 mW for release 1.3's tree (release-4, release 1.4's cells) and
+61.46 mW for release 1.5's (c06281c's tree stage, run by hand on route-11's placement of the same
+netlist), both with release 1.4's macro
+activity and so without the scrub window's gain.
 
 Release 1.4 (release-5) against release 1.5 (release-6), both from sign-off unless the row says
 otherwise; the clock cells and registers are counted on each final database, and the SRAM pins and
