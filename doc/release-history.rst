@@ -903,7 +903,8 @@ Rebuilding each release
 
 Each release rebuilds from its own commit with the installed tools, and the views of releases 1.2 to 1.4
 are checked against their own sums. ``make check-release`` builds the views if they are missing and runs
-``sha256sum -c`` on them; every line must read OK. The sums of release 1.4 were committed after 6a679d6,
+``sha256sum -c`` on them; every line must read OK. Run rebuild-1 ran release 1.4's commands below from a clean clone
+(runs/rebuild-1.rst), and every line read OK. The sums of release 1.4 were committed after 6a679d6,
 so they are taken from main like the others.
 
 ::

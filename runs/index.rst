@@ -101,6 +101,7 @@ cts-15     26b26b2  c06281c  global route         -0.296  -1.9    +0.050  0     
 release-6  26b26b2  c06281c  routed, extracted    +0.002  0       +0.033  0     0 (router)
 release-6  26b26b2  c06281c  GDS, extracted       +0.156  0       +0.032  0     0 (router)  0.791 mm2, 50.5%
 release-6  26b26b2  c06281c  sign-off             +0.094  0       +0.032  0     0 (kit)     0.791 mm2, 50.5%
+repeat-4   26b26b2  fe48e4a  hand-off views       +0.156  0       +0.032  0     n/a         equal to release-6
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:

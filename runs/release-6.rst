@@ -73,6 +73,21 @@ nets routed again) are those of a new layout and are not judged. Mutants: 26 of 
 changes no output; ``tests/power/run.sh check`` on a copy of the RTL with that mutation fails with 8,264
 port B accesses outside the window.
 
+Release run
+-----------
+
+``signoff run signoff/rhc.toml --release -j 8 -D layout=<release-6's results> -D start=<repeat-3's
+release 1.4>`` from a clean clone of ccf7d21 (runs/signoff.csv committed), with the lock's reference
+copy beside it, 12:41:14 to 12:59:18 UTC::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 277 s
+    PASS  drc          3 of 3 items passed, 1075 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rhc: 31 passed; not applicable: rebuilt, levels, faults
+
+report.json gives ``release`` true; the release DRC ran 590 rules.
+
 Power
 -----
 

@@ -20,7 +20,7 @@ the design review.
 Release 1.5 is commit fe48e4a. It is a respin of release 1.4 for the chip's next base-layer tape-out,
 with the same function (STATUS.CLIPPED now native in the RTL), the same outline, ports, pins and pin
 order, and a new layout from the RTL's own flow. Sign-off measures 58.54 mW on the bench's workload at
-typical, against release 1.4's 68.67 mW and the goal of 61.8 mW (14.8% less). Release 1.5 is **signed off**: one `make signoff` from a clean clone ended in SIGNOFF PASS with every project script passing (run release-6, runs/release-6.rst, with one test script replaced mid-run as that record says).
+typical, against release 1.4's 68.67 mW and the goal of 61.8 mW (14.8% less). Release 1.5 is **signed off**: one `make signoff` from a clean clone ended in SIGNOFF PASS with every project script passing (run release-6, runs/release-6.rst, with one test script replaced mid-run as that record says), and `signoff run signoff/rhc.toml --release` on its results ended in SIGNOFF PASS with the release bars (31 passed, the lock compared, frozen 4 of 4, record 17 of 17). A second flow of fe48e4a gave equal files and views (run repeat-4), whose sums are `runs/release-1.5.sha256`.
 
 Two causes made most of the difference. The power table of release 1.4 is runs/power-1.rst.
 
@@ -122,7 +122,7 @@ run. Earlier releases' figures are in the release history.
 | Gate-level runs | pass | gatesim 24 of 24 | release-6 | met |
 | Four-state power-up | no control output unknown after reset | the selftest's good run passes and its run without resets fails | release-6 | met |
 | Hand-off views | stand alone, checked against the layout | SDC, LEF and Liberty checks pass, each fails on its bad input | release-6 | met |
-| Repeatable rebuild | equal views from a clean checkout | a second flow of fe48e4a is compared in repeat-4 | release-6, repeat-4 | see repeat-4 |
+| Repeatable rebuild | equal views from a clean checkout | two flows of the same flow files: 25 stage files, 28 step DEFs and 10 views equal | release-6, repeat-4 | met on this machine |
 
 The SDC sets no slew limit on clock paths, so there is no own clock-slew check; sign-off's clock check
 holds clock pins to 150 ps at typical.
@@ -195,7 +195,7 @@ in `$PDK_ROOT`. `build/` holds every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the four-state check, the directed review cases, the flag's mutants, the shot-stream comparison and its selftest, the flow through placement repair, the floorplan check and its three bad cases, and the early sign-off |
+| `make ci` | the test command: bench, coverage and mutants, the four-state check, the directed review cases, the flag's mutants, the shot-stream comparison and its selftest, the scrub window's check and its selftest, the flow through placement repair, the floorplan check and its three bad cases, and the early sign-off |
 | `make bench` | the bench on the RTL through signoff |
 | `tb/xcheck.sh selftest` | the four-state power-up check in Icarus, and the same run without resets, which must fail |
 | `make start` | release 1.4 built from 6a679d6 in `build/release-1.4` (or `START=DIR`) and checked against `runs/release-1.4.sha256`; its `6_final.odb` is the reference of release 1.5's frozen check |
@@ -203,7 +203,9 @@ in `$PDK_ROOT`. `build/` holds every result and is never committed.
 | `make -C flow gds` | the flow's own stages on the RTL to GDS: routing, the ECO stage, fill and the GDS; `make -C flow from-STAGE` restarts from a stage |
 | `tests/clipped_mutants/run.sh` | the bench on seven mutants of the CLIPPED logic; each must fail a run |
 | `tests/shot_stream/run.sh [selftest]` | every run's delivered shots against release 1.3's bench and model; the selftest must tell a perturbed model apart |
-| `tests/power/run.sh [RTL]` | the workload's macro accesses and stage duty on the RTL in the folder given, with a check mode |
+| `tests/power/run.sh [check\|selftest] [RTL]` | the workload's macro accesses and stage duty on the RTL in the folder given; `check` fails on any grid-bank port B access outside the clear, the scrub window and due writes, and `selftest` must see it fail on release 1.4's RTL |
+| `openroad -exit flow/power_estimate.tcl` | with ODB, ACTIVITY (a sign-off run's `activity/activity.tcl`) and SETTINGS: power of a placed or routed database at typical, as an estimate |
+| `openroad -exit tests/power/split.tcl` | with RESULTS (a sign-off folder): its power by unit, by clock-tree kind and by register pin |
 | `make views` | the hand-off views in `build/flow/views/` |
 | `make checksums` | the views, then the SHA-256 of every stage's files in `build/flow/stages.sha256` and of the views in `build/flow/views.sha256` |
 | `make check-release` | the views, checked against `runs/release-1.5.sha256` (or `SUMS=FILE`) with `sha256sum -c` |
