@@ -45,6 +45,8 @@ free_test_controls
 # Each port that switches gets a buffer at its pin, so that a register placed among its own fan-in does not drive
 # the port wire. In route-1 the shot output registers drove up to 455 fF of it.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+source [file dirname [info script]]/stall_tree.tcl
+detailed_placement
 
 estimate_parasitics -placement
 repair_drv

@@ -99,6 +99,14 @@ set repair_corner slow
 set flow_max_slew 1.0
 set max_wire_length 500
 set drv_margin 20
+# Stall tree: trunk nodes every 300 um along the channel between the north and south macro rows, at the height of
+# the shot pins, and branches of at most 8 loads a buffer
+set stall_trunk_pitch 300.0
+set stall_trunk_y 735.5
+set stall_trunk_buffer sg13g2_buf_16
+set stall_branch_buffer sg13g2_buf_8
+set stall_leaf_buffer sg13g2_buf_4
+set stall_fanout 8
 # The SRAM Liberty's max_capacitance on every output pin (pF)
 set sram_output_max_cap 0.064
 # Estimated wire capacitance follows sign-off's corners, which scale the extracted values by about 11 %.
