@@ -33,17 +33,17 @@ check-floorplan: place
 early: place
 	signoff run $(CONFIG) --early $(PLACED) --out $(OUT)/early
 
-# Release 1.4's routed database, against which the footprint of release 1.5 is checked: commit 6a679d6 is cloned
-# into START and built as its README says (its own start, release 1.3, inside it), and its views must match release
-# 1.4's sums. START may name a folder where that was done.
-START_COMMIT := 6a679d6
-START ?= $(CURDIR)/build/release-1.4
+# Release 1.5's routed database, against which the footprint of release 1.6 is checked: commit fe48e4a is cloned
+# into START and its own flow builds it to the views, which must match release 1.5's sums. Its layout needs nothing
+# from release 1.4. START may name a folder where that was done.
+START_COMMIT := fe48e4a
+START ?= $(CURDIR)/build/release-1.5
 START_RESULTS := $(START)/build/flow/results/ihp-sg13g2/rhc/base
 start:
 	test -d $(START)/.git || git clone -q --no-checkout $(CURDIR) $(START)
 	git -C $(START) -c advice.detachedHead=false checkout -q $(START_COMMIT)
-	$(MAKE) -C $(START) views NUM_CORES=$(NUM_CORES) START=$(START)/build/release-1.3
-	cd $(START)/build/flow/views && sha256sum -c $(CURDIR)/runs/release-1.4.sha256
+	$(MAKE) -C $(START) views NUM_CORES=$(NUM_CORES)
+	cd $(START)/build/flow/views && sha256sum -c $(CURDIR)/runs/release-1.5.sha256
 
 # Hand-off views of the routed block
 views:
@@ -64,14 +64,19 @@ checksums: views
 	cd build/flow/views && sha256sum $(VIEW_FILES) > $(CURDIR)/build/flow/views.sha256
 	cat build/flow/stages.sha256 build/flow/views.sha256
 
-SUMS ?= runs/release-1.5.sha256
+SUMS ?= runs/release-1.6.sha256
 check-release: views
 	cd build/flow/views && sha256sum -c $(abspath $(SUMS))
 
-# Full sign-off: release 1.4's layout for the footprint check, the flow from synthesis to GDS and the hand-off views,
-# the project's own checks, then signoff, which writes its figures to runs/signoff.csv for the run's record
-signoff: start
-	$(FLOW) gds views
+# Full sign-off: release 1.5's layout for the footprint check, built beside the flow from synthesis to GDS and the
+# hand-off views, then the project's own checks and signoff, which writes its figures to runs/signoff.csv for the
+# run's record
+signoff:
+	@mkdir -p build
+	$(MAKE) start > build/start.log 2>&1 & start=$$!; \
+	    $(FLOW) gds views; flow=$$?; \
+	    wait $$start; status=$$?; tail -n 12 build/start.log; \
+	    echo "flow: $$flow, start: $$status"; [ $$flow -eq 0 ] && [ $$status -eq 0 ]
 	$(MAKE) checksums
 	flow/compare_builds.sh selftest build/flow
 	$(FLOW) check-views check-views-bad
