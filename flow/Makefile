@@ -65,7 +65,7 @@ $(eval $(call stage,scan,$(RESULTS)/$(floorplan_odb)))
 $(eval $(call stage,pdn,$(RESULTS)/$(scan_odb)))
 $(eval $(call stage,place,$(RESULTS)/$(pdn_odb)))
 $(eval $(call stage,stitch,$(RESULTS)/$(place_odb) scan_tails.tcl))
-$(eval $(call stage,repair,$(RESULTS)/$(stitch_odb) spares.tcl stall_tree.tcl))
+$(eval $(call stage,repair,$(RESULTS)/$(stitch_odb) spares.tcl stall_tree.tcl read_registers.tcl))
 $(eval $(call stage,cts,$(RESULTS)/$(repair_odb)))
 $(eval $(call stage,grt,$(RESULTS)/$(cts_odb) chains.tcl))
 $(eval $(call stage,route,$(RESULTS)/$(grt_odb)))

@@ -6,6 +6,8 @@ load_stage 3_2_stitch.odb
 source [file dirname [info script]]/spares.tcl
 dump_step spares
 
+source [file dirname [info script]]/read_registers.tcl
+
 # Clock gates with their registers
 # The tree builder moves each clock gate to the middle of the registers that it clocks: in release-2 up to 330 um
 # from where the placer had left it, beside its enable logic. The nets into the gates, the enable and the scan
