@@ -3,8 +3,8 @@
 # as a chain of buffers that ran from the east pins to the far west of the core and back (release 1.5: 2.7 to 3.0 ns
 # of buffers before the enables at slow), and the placer left its inverter in the north-west corner. Here its
 # inverters move to the input buffer at the pin, and each polarity gets a trunk of buffers along the channel's centre
-# line, westwards from the pin, with a branch buffer for the enables north and south of each trunk node. Repair may
-# then buffer the branches for fanout but leaves the trunk as placed.
+# line, westwards from the pin. Each trunk node drives a small tree of its own, at most 8 loads a buffer, over the
+# enables nearest to it. Repair may then resize the branches but leaves the trunk and its nets as placed.
 set stall_port [[ord::get_db_block] findBTerm shot_out_ready]
 set stall_root [$stall_port getNet]
 
@@ -142,4 +142,5 @@ foreach net $stall_nets {
 }
 foreach inst $stall_trunk {
     $inst setDoNotTouch 1
+    [stall_output $inst] setDoNotTouch 1
 }
