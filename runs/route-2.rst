@@ -35,14 +35,14 @@ Figures
 
 Slow corner unless stated; WNS and TNS in ns.
 
-=====================  ================  ================  ==========================
-Stage                  route-1           route-2           Note
-=====================  ================  ================  ==========================
-placement repair       -0.269 / -2.6     -0.140 / -2.2     utilization 51.4%, 52%
-clock tree             -0.369 / -6.0     -0.248 / -5.7     hold fast +0.028, +0.041
-global route           -0.428 / -6.0     -0.742 / -13.5    utilization 56% in route-2
-routed, extracted      -1.563 (sign-off) -0.425 / -2.6     17 endpoints; hold fast -0.006
-=====================  ================  ================  ==========================
+=====================  =================  ================  ==========================
+Stage                  route-1            route-2           Note
+=====================  =================  ================  ==========================
+placement repair       -0.269 / -2.6      -0.140 / -2.2     utilization 51.4%, 52%
+clock tree             -0.369 / -6.0      -0.248 / -5.7     hold fast +0.028, +0.041
+global route           -0.428 / -6.0      -0.742 / -13.5    utilization 56% in route-2
+routed, extracted      -1.563 (sign-off)  -0.425 / -2.6     17 endpoints; hold fast -0.006
+=====================  =================  ================  ==========================
 
 The routed figure of route-2 is the flow's own timing on sign-off's extraction with the corner
 scale, read before the ECO stage. At global route the sixteen worst endpoints were the correction

@@ -1,5 +1,5 @@
 route-4: the frozen outline and the factor registered before its clamp, stopped in detailed route
-================================================================================================
+=================================================================================================
 
 RTL and flow of commit f752ab8, eight threads, from a clean clone through ``make signoff``. The run was
 stopped in detailed routing once global route had shown two faults, and its RTL was replaced before

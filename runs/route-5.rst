@@ -1,5 +1,5 @@
 route-5 and eco-3: the frozen outline and the clamp at the end of the dose stage, to sign-off
-===========================================================================================
+=============================================================================================
 
 ``make signoff`` in a clean clone with seven threads. The clone was of commit ca45d4b, and it ran
 through the tree stage. The run was then stopped, the clone moved to 5036ffd and to 9cf50b5 (global
