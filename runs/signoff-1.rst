@@ -5,40 +5,59 @@ signoff-1: first full sign-off on the routed block
 netlist, routed database and GDS (RTL of 0bd068a, flow of 8787c97), with the configuration of commit
 d8b5c6e. It was the first run of every check on a routed database.
 
-=============  =========  ===========================================================================
-Check          Result     Figures and cause
-=============  =========  ===========================================================================
-lock, design   pass
-size           pass       well under 1.5 times the 62,000-cell ceiling
-structure      pass       HTRANS[0] listed as unread with its reason
-crossings      fail       8 of 9: the shift-mode entry for rst_n matched nothing, because only the
-                          functional mode is searched. Removed in e6bbfc0, after which crossings
-                          passed 8 of 8 on the same layout.
-equiv          pass       scan compared off (scan_en = 0, scan_mode = 0)
-rtl            fail       7 of 8: hresetn was stated as synchronous in the design description while
-                          it resets the slave asynchronously. Corrected in f051f7d, not rerun.
-placement,     pass
-antenna, grid,
-routing, macros
-parasitics,    pass       nominal RC scaled by 1.12 and 0.88 for the slow and fast corners
-corners
-bench          pass       16 of 16
-coverage       pass       one point excluded (the AHB state register's default arm)
-mutants        pass       28 of 30 and 20 of 20; survivors 12 and 27, see the README
-gatesim        fail       0 of 24: the bench judged shot_out_valid before the first reset, while the
-                          netlist still held random states. Fixed in f051f7d, after which gatesim
-                          passed 24 of 24 on the same netlists.
-electrical     fail       57 slew pins, 31 capacitance pins, one fanout pin (see below)
-slack          fail       33 of 36: setup at slow, hold at typical and fast (see below)
-power          pass       68.4 mW on the workload
-ir             pass       0.05% on VDD and VSS
-clocks, sdc,   pass
-constrained,
-exceptions
-lvs            pass       macros as black boxes
-drc            pass       3 of 3, macros as black boxes, density not checked (4,036 s)
-record         fail       runs/signoff.csv not yet written (--record)
-=============  =========  ===========================================================================
++-----------------+--------+----------------------------------------------------------------------------+
+| Check           | Result | Figures and cause                                                          |
++=================+========+============================================================================+
+| lock, design    | pass   |                                                                            |
++-----------------+--------+----------------------------------------------------------------------------+
+| size            | pass   | well under 1.5 times the 62,000-cell ceiling                               |
++-----------------+--------+----------------------------------------------------------------------------+
+| structure       | pass   | HTRANS[0] listed as unread with its reason                                 |
++-----------------+--------+----------------------------------------------------------------------------+
+| crossings       | fail   | 8 of 9: the shift-mode entry for rst_n matched nothing, because only the   |
+|                 |        | functional mode is searched. Removed in e6bbfc0, after which crossings     |
+|                 |        | passed 8 of 8 on the same layout.                                          |
++-----------------+--------+----------------------------------------------------------------------------+
+| equiv           | pass   | scan compared off (scan_en = 0, scan_mode = 0)                             |
++-----------------+--------+----------------------------------------------------------------------------+
+| rtl             | fail   | 7 of 8: hresetn was stated as synchronous in the design description while  |
+|                 |        | it resets the slave asynchronously. Corrected in f051f7d, not rerun.       |
++-----------------+--------+----------------------------------------------------------------------------+
+| placement,      | pass   |                                                                            |
+| antenna, grid,  |        |                                                                            |
+| routing, macros |        |                                                                            |
++-----------------+--------+----------------------------------------------------------------------------+
+| parasitics,     | pass   | nominal RC scaled by 1.12 and 0.88 for the slow and fast corners           |
+| corners         |        |                                                                            |
++-----------------+--------+----------------------------------------------------------------------------+
+| bench           | pass   | 16 of 16                                                                   |
++-----------------+--------+----------------------------------------------------------------------------+
+| coverage        | pass   | one point excluded (the AHB state register's default arm)                  |
++-----------------+--------+----------------------------------------------------------------------------+
+| mutants         | pass   | 28 of 30 and 20 of 20; survivors 12 and 27, see the README                 |
++-----------------+--------+----------------------------------------------------------------------------+
+| gatesim         | fail   | 0 of 24: the bench judged shot_out_valid before the first reset, while the |
+|                 |        | netlist still held random states. Fixed in f051f7d, after which gatesim    |
+|                 |        | passed 24 of 24 on the same netlists.                                      |
++-----------------+--------+----------------------------------------------------------------------------+
+| electrical      | fail   | 57 slew pins, 31 capacitance pins, one fanout pin (see below)              |
++-----------------+--------+----------------------------------------------------------------------------+
+| slack           | fail   | 33 of 36: setup at slow, hold at typical and fast (see below)              |
++-----------------+--------+----------------------------------------------------------------------------+
+| power           | pass   | 68.4 mW on the workload                                                    |
++-----------------+--------+----------------------------------------------------------------------------+
+| ir              | pass   | 0.05% on VDD and VSS                                                       |
++-----------------+--------+----------------------------------------------------------------------------+
+| clocks, sdc,    | pass   |                                                                            |
+| constrained,    |        |                                                                            |
+| exceptions      |        |                                                                            |
++-----------------+--------+----------------------------------------------------------------------------+
+| lvs             | pass   | macros as black boxes                                                      |
++-----------------+--------+----------------------------------------------------------------------------+
+| drc             | pass   | 3 of 3, macros as black boxes, density not checked (4,036 s)               |
++-----------------+--------+----------------------------------------------------------------------------+
+| record          | fail   | runs/signoff.csv not yet written (--record)                                |
++-----------------+--------+----------------------------------------------------------------------------+
 
 Tool lines::
 

@@ -13,35 +13,48 @@ their limits. Record failed because the layout is no longer signoff-3's (die and
 outline, setup slack, synthesized cells 89,219 against 86,568). Commit 676dc78 removed the row and this
 run wrote the new record.
 
-=============  =========  ===========================================================================
-Check          Result     Figures and cause
-=============  =========  ===========================================================================
-lock, design,  pass       89,219 synthesized cells; 59,358 routed cells without fill, 0.968 mm2
-size,
-structure
-placement,     pass
-antenna, grid,
-routing, macros
-crossings      pass       8 of 8
-equiv, rtl     pass       equiv 6 of 6, rtl 7 of 7 (1 of 18,834 compare points rests on 20,000 random
-                          cycles), scan compared off
-parasitics,    pass       nominal rules, max and min RC at 1.12 and 0.88 times the capacitance
-corners
-bench, gatesim pass       16 of 16; 24 of 24 on the netlists, random backpressure included
-coverage,      pass       one point excluded; mutants 28 of 30 and 20 of 20
-mutants
-power, ir      pass       69.6 mW on the workload; IR 0.08% (0.92 mV on VDD), fed at every TopMetal1 pin
-lvs            pass       10 of 10, macros as black boxes
-drc            pass       3 of 3 in 3,135 s, macros as black boxes, density not checked
-clocks, sdc,   pass
-constrained,
-exceptions
-electrical     pass       every pin within Liberty's limits, the input buffer macro's included
-slack          open       setup -0.147 ns at slow, 7 of 11,818 endpoints (0.460 ns in all), from
-                          u_output.shot_pointer to the weight table's clock-gate enables; hold met at
-                          every corner (+0.020 ns worst, fast)
-record         written    figures written to runs/signoff.csv
-=============  =========  ===========================================================================
++-----------------+---------+--------------------------------------------------------------------------------+
+| Check           | Result  | Figures and cause                                                              |
++=================+=========+================================================================================+
+| lock, design,   | pass    | 89,219 synthesized cells; 59,358 routed cells without fill, 0.968 mm2          |
+| size,           |         |                                                                                |
+| structure       |         |                                                                                |
++-----------------+---------+--------------------------------------------------------------------------------+
+| placement,      | pass    |                                                                                |
+| antenna, grid,  |         |                                                                                |
+| routing, macros |         |                                                                                |
++-----------------+---------+--------------------------------------------------------------------------------+
+| crossings       | pass    | 8 of 8                                                                         |
++-----------------+---------+--------------------------------------------------------------------------------+
+| equiv, rtl      | pass    | equiv 6 of 6, rtl 7 of 7 (1 of 18,834 compare points rests on 20,000 random    |
+|                 |         | cycles), scan compared off                                                     |
++-----------------+---------+--------------------------------------------------------------------------------+
+| parasitics,     | pass    | nominal rules, max and min RC at 1.12 and 0.88 times the capacitance           |
+| corners         |         |                                                                                |
++-----------------+---------+--------------------------------------------------------------------------------+
+| bench, gatesim  | pass    | 16 of 16; 24 of 24 on the netlists, random backpressure included               |
++-----------------+---------+--------------------------------------------------------------------------------+
+| coverage,       | pass    | one point excluded; mutants 28 of 30 and 20 of 20                              |
+| mutants         |         |                                                                                |
++-----------------+---------+--------------------------------------------------------------------------------+
+| power, ir       | pass    | 69.6 mW on the workload; IR 0.08% (0.92 mV on VDD), fed at every TopMetal1 pin |
++-----------------+---------+--------------------------------------------------------------------------------+
+| lvs             | pass    | 10 of 10, macros as black boxes                                                |
++-----------------+---------+--------------------------------------------------------------------------------+
+| drc             | pass    | 3 of 3 in 3,135 s, macros as black boxes, density not checked                  |
++-----------------+---------+--------------------------------------------------------------------------------+
+| clocks, sdc,    | pass    |                                                                                |
+| constrained,    |         |                                                                                |
+| exceptions      |         |                                                                                |
++-----------------+---------+--------------------------------------------------------------------------------+
+| electrical      | pass    | every pin within Liberty's limits, the input buffer macro's included           |
++-----------------+---------+--------------------------------------------------------------------------------+
+| slack           | open    | setup -0.147 ns at slow, 7 of 11,818 endpoints (0.460 ns in all), from         |
+|                 |         | u_output.shot_pointer to the weight table's clock-gate enables; hold met at    |
+|                 |         | every corner (+0.020 ns worst, fast)                                           |
++-----------------+---------+--------------------------------------------------------------------------------+
+| record          | written | figures written to runs/signoff.csv                                            |
++-----------------+---------+--------------------------------------------------------------------------------+
 
 Tool line::
 
