@@ -319,5 +319,6 @@ fixing the second.
      - Serious
      - The window follows every step of the shot time, stripe starts included, so each step of at most
        5 units opens four scrub cycles, and the sweep's bound in the specification holds unchanged.
-     - Argued in the specification's Scrub section. No test writes hundreds of stripe starts without
-       shots.
+     - Argued in the specification's Scrub section. ``tests/stripe_starts/run.sh`` writes 780 stripe
+       starts without shots and then reads the cells written before them, and its selftest fails on RTL
+       whose scrub window opens on shots alone

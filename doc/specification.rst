@@ -1551,6 +1551,15 @@ rounding carry, and scrolls whose recycle run wraps past ring column 63 and ends
 scrolling run long enough for the shot time to wrap. In all it runs 19 cases and about 7,100 shots
 against the model in about 80 s.
 
+``tests/stripe_starts/run.sh`` covers stripe starts without shots, the case of the design review's row
+23, in the same way. Its testbench deposits 40 shots on separate cells with TIME_STEP 5 and then writes
+780 stripe starts with no shot between them, until the first deposit is 4,095 units old and the last
+3,900. It then sends the same 40 shots twice and compares every output with the model. Only the scrub
+in the cycles after each stripe start has zeroed those words by then. Without it their 12-bit ages
+wrap to 0 to 4, below the age of every column's last recycle, so they would read as fresh energy. ``tests/stripe_starts/run.sh selftest`` also builds a copy of the RTL whose scrub
+window opens on shots alone and passes only if the RTL passes and the copy's shots differ from the
+model (74 of the 80 do).
+
 Every run also watches the bus at the ports. A write to STRIPE, a setup register or a table that is
 answered OKAY although a shot was held (accepted and not yet delivered) across every clk edge of its
 transfer fails the run.

@@ -35,6 +35,8 @@ mkdir -p build/ci
 step bench signoff_partial build/ci/bench.log signoff/rhc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
 step xcheck tb/xcheck.sh selftest
 step review_cases tests/review_cases/run.sh
+step stripe_starts tests/stripe_starts/run.sh
+step stripe_starts_rejects_shot_only_scrub tests/stripe_starts/run.sh selftest
 step clipped_mutants tests/clipped_mutants/run.sh
 step shot_stream tests/shot_stream/run.sh
 step shot_stream_rejects_perturbed_model tests/shot_stream/run.sh selftest
