@@ -55,6 +55,7 @@ done
 wait
 
 # A run catches a mutant when it fails or hangs
+period_ns=8.0
 status=0
 for index in "${!names[@]}"; do
     name=${names[$index]}
@@ -68,7 +69,7 @@ for index in "${!names[@]}"; do
     for run in ${runs[$index]}; do
         plusargs=$(echo "+$run" | sed 's/,/ +/g')
         log=$out/$name/$run.log
-        timeout 60 "$out/$name/obj/bench" $plusargs +period_ns=8.7 > "$log" 2>&1
+        timeout 60 "$out/$name/obj/bench" $plusargs +period_ns=$period_ns > "$log" 2>&1
         result=$?
         # Verilator's own closing lines begin with "- "
         last=$(grep -v '^- ' "$log" | tail -n 1)

@@ -52,14 +52,15 @@ build() {
     ) && [ -x "$obj/bench" ]
 }
 
-# The workload run of design.json, seed 1, at the signed-off period
+# The workload run of design.json, seed 1, at release 1.6's clk period
+period_ns=8.0
 run() {
     local folder=$1
     local name
     name=$(printf %s "$folder" | tr -c 'A-Za-z0-9._-' '_' | sed 's/^_*//')
     local work=$out/$name
     build "$folder" "$work/obj" || { echo "power: build of $folder failed, see $work/obj/build.log"; return 2; }
-    (cd "$root" && timeout 300 "$work/obj/bench" +verilator+seed+1 +test=workload +period_ns=8.7) > "$work/run.log" 2>&1
+    (cd "$root" && timeout 300 "$work/obj/bench" +verilator+seed+1 +test=workload +period_ns=$period_ns) > "$work/run.log" 2>&1
     if ! grep -q '^BENCH PASS' "$work/run.log"; then
         echo "power: the workload did not pass on $folder, see $work/run.log"
         return 2

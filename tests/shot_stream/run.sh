@@ -44,11 +44,12 @@ wait $release_build || { echo "shot_stream: FAIL, build of release $release"; ex
 
 # Each run on both benches. Today's bench appends its CLIPPED tests after a marker line, so only the
 # shots before it are compared.
+period_ns=8.0
 status=0
 while read -r plusargs; do
     name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
-    timeout 120 "$out/release/obj/bench" $plusargs +shots +period_ns=8.7 > "$out/release/$name.log" 2>&1 &
-    timeout 120 "$out/current/obj/bench" $plusargs +shots +period_ns=8.7 > "$out/current/$name.log" 2>&1
+    timeout 120 "$out/release/obj/bench" $plusargs +shots +period_ns=$period_ns > "$out/release/$name.log" 2>&1 &
+    timeout 120 "$out/current/obj/bench" $plusargs +shots +period_ns=$period_ns > "$out/current/$name.log" 2>&1
     wait
     grep '^SHOT ' "$out/release/$name.log" > "$out/release/$name.shots"
     sed '/^clipped: tests start/q' "$out/current/$name.log" | grep '^SHOT ' > "$out/current/$name.shots"
