@@ -30,7 +30,7 @@ module rhc_xcheck_tb;
 
   rhc dut (.*);
 
-  always #4.35 clk = ~clk;
+  always #4.00 clk = ~clk;
 
   initial begin
     #3.1;

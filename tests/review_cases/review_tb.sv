@@ -62,7 +62,7 @@ module rhc_review_tb;
   logic ahb_hresp;
   logic [8:0] scan_out;
 
-  always #4.35 clk = ~clk;
+  always #4.00 clk = ~clk;
 
   initial begin
     #3.217;
