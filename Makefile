@@ -86,6 +86,9 @@ signoff:
 	$(FLOW) check-bad-case check-tail-bad-case check-spare-bad-case
 	tb/xcheck.sh selftest
 	tests/power/run.sh selftest
+	tests/rtl_equivalence/run.sh selftest
+	tests/review_cases/run.sh
+	tests/stripe_starts/run.sh selftest
 	tests/clipped_mutants/run.sh
 	tests/shot_stream/run.sh
 	tests/shot_stream/run.sh selftest

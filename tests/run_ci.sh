@@ -41,6 +41,7 @@ step clipped_mutants tests/clipped_mutants/run.sh
 step shot_stream tests/shot_stream/run.sh
 step shot_stream_rejects_perturbed_model tests/shot_stream/run.sh selftest
 step scrub_window tests/power/run.sh selftest
+step rtl_equivalence tests/rtl_equivalence/run.sh selftest
 step place make -C flow repair NUM_CORES=8
 step floorplan_check make -C flow check NUM_CORES=8
 step floorplan_check_rejects_bad_case make -C flow check-bad-case NUM_CORES=8
