@@ -77,6 +77,7 @@ module rhc_decode (
     logic [18:0]        centre_y;
     logic signed [13:0] column;
     logic signed [13:0] row;
+    logic signed [13:0] base_signed;
     logic               scroll;
     logic [3:0]         column_in_grid;
     logic [3:0]         column_recycled;
@@ -86,34 +87,25 @@ module rhc_decode (
     assign centre_y    = {3'd0, shot_y} + {12'd0, shot_height[7:1]} - {3'd0, origin_y} - 19'd32;
     assign column      = {centre_x[18], centre_x[18:6]};
     assign row         = {centre_y[18], centre_y[18:6]};
+    assign base_signed = {3'd0, base};
 
     // Window columns and rows, offsets -1 .. 2 at index 0 .. 3
-    // column >= base + k holds exactly when centre_x - 64 * base >= 64 * k, so the column tests compare one
-    // sum of the record, the origin and the base against constants, and the scrolled base is the centre less
-    // 45 columns taken from one sum as well. Compared as written, each test waited for centre_x's carry and
-    // then a carry of its own, and the scroll missed 8.00 ns at slow by 0.52 ns after routing.
-    logic signed [19:0] centre_offset;
-    logic [18:0]        scroll_centre;
-
-    assign centre_offset = 20'(shot_x) + 20'(shot_width[7:1]) - 20'(origin_x) - 20'd32 - {3'd0, base, 6'd0};
-    assign scroll        = centre_offset >= 20'sd2944;
+    assign scroll = column >= base_signed + 14'sd46;
 
     for (genvar j = 0; j < 4; j++) begin : gen_window_edge
-        localparam logic signed [13:0] LOW        = 14'sd1 - 14'(j);
-        localparam logic signed [13:0] HIGH       = 14'sd32 - 14'(j);
-        localparam logic signed [19:0] LOW_EDGE   = 20'sd64 - 20'sd64 * 20'(j);
-        localparam logic signed [19:0] NEW_EDGE   = 20'sd4160 - 20'sd64 * 20'(j);
+        localparam logic signed [13:0] LOW  = 14'sd1 - 14'(j);
+        localparam logic signed [13:0] HIGH = 14'sd32 - 14'(j);
+        localparam logic signed [13:0] NEW  = 14'sd65 - 14'(j);
 
-        assign column_in_grid[j]  = scroll | (centre_offset >= LOW_EDGE);
-        assign column_recycled[j] = centre_offset >= NEW_EDGE;
+        assign column_in_grid[j]  = scroll | (column >= base_signed + LOW);
+        assign column_recycled[j] = column >= base_signed + NEW;
         assign row_in_grid[j]     = (row >= LOW) & (row <= HIGH);
     end
 
     logic [10:0] scroll_base;
 
-    assign scroll_centre = {3'd0, shot_x} + {12'd0, shot_width[7:1]} - {3'd0, origin_x} - 19'd2912;
-    assign scroll_base   = scroll_centre[16:6];
-    assign base_next     = scroll ? scroll_base : base;
+    assign scroll_base = column[10:0] - 11'd45;
+    assign base_next   = scroll ? scroll_base : base;
 
     // Decode stage registers
     // The window fields hold until the next record's decode edge, four advance edges on at the earliest,
@@ -201,26 +193,21 @@ module rhc_decode (
     logic [1:0][1:0] column_offset;
     logic [1:0][3:0] row_index;
     logic [1:0][1:0] row_offset;
-    logic [1:0][4:0] inner_index;
-    logic [1:0][4:0] outer_index;
 
     assign outer_columns = current_class[0];
     assign outer_rows    = current_class[1];
     assign column_half   = window_column[5:1];
     assign row_half      = window_row[4:1];
 
-    assign inner_index[0] = column_half + {4'd0, window_column[0]};
-    assign inner_index[1] = column_half;
-    assign outer_index[0] = column_half + {4'd0, ~window_column[0]};
-    assign outer_index[1] = window_column[0] ? column_half + 5'd1 : column_half - 5'd1;
-
     always_comb begin
         if (outer_columns) begin
-            column_index     = outer_index;
+            column_index[0]  = column_half + {4'd0, ~window_column[0]};
+            column_index[1]  = window_column[0] ? column_half + 5'd1 : column_half - 5'd1;
             column_offset[0] = window_column[0] ? 2'd0 : 2'd3;
             column_offset[1] = window_column[0] ? 2'd3 : 2'd0;
         end else begin
-            column_index     = inner_index;
+            column_index[0]  = column_half + {4'd0, window_column[0]};
+            column_index[1]  = column_half;
             column_offset[0] = window_column[0] ? 2'd2 : 2'd1;
             column_offset[1] = window_column[0] ? 2'd1 : 2'd2;
         end
@@ -245,25 +232,13 @@ module rhc_decode (
     logic [11:0]       recycle_time;
     logic [63:0][11:0] stamp;
     logic [63:0]       live;
+    logic [1:0][11:0]  pair_stamp;
     logic [1:0]        pair_live;
 
-    // Each pair is read at both its inner and its outer column, and the class picks one at the end. With the
-    // class in front of the column index, its carry and the select fan-out came ahead of the stamp read and the
-    // age subtraction, and the command missed 8.00 ns at slow by 0.44 ns after routing.
-    logic [1:0][11:0] inner_age;
-    logic [1:0][11:0] outer_age;
-    logic [1:0]       inner_live;
-    logic [1:0]       outer_live;
-    logic [1:0][11:0] pair_age;
-
-    for (genvar p = 0; p < 2; p++) begin : gen_pair
-        assign inner_age[p]  = window_time - stamp[{inner_index[p], 1'(p)}];
-        assign outer_age[p]  = window_time - stamp[{outer_index[p], 1'(p)}];
-        assign inner_live[p] = live[{inner_index[p], 1'(p)}];
-        assign outer_live[p] = live[{outer_index[p], 1'(p)}];
-        assign pair_age[p]   = outer_columns ? outer_age[p] : inner_age[p];
-        assign pair_live[p]  = outer_columns ? outer_live[p] : inner_live[p];
-    end
+    assign pair_stamp[0] = stamp[{column_index[0], 1'b0}];
+    assign pair_stamp[1] = stamp[{column_index[1], 1'b1}];
+    assign pair_live[0]  = live[{column_index[0], 1'b0}];
+    assign pair_live[1]  = live[{column_index[1], 1'b1}];
 
     // Commands per bank, bank = {row parity, column parity}
     logic [3:0]       bank_in_grid;
@@ -281,7 +256,7 @@ module rhc_decode (
         assign bank_in_grid[b] = window_column_in_grid[column_offset[CP]] & window_row_in_grid[row_offset[RP]];
         assign bank_addr[b]    = {row_index[RP], column_index[CP]};
         assign bank_live[b]    = recycled | pair_live[CP];
-        assign bank_col_age[b] = recycled ? 12'd0 : pair_age[CP];
+        assign bank_col_age[b] = recycled ? 12'd0 : window_time - pair_stamp[CP];
     end
 
     logic command_enable;
