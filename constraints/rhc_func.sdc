@@ -1,7 +1,11 @@
 # rhc functional mode
 
 # Core clock
-create_clock -name clk -period 8.00 [get_ports clk]
+# Period of the speed grade, unless a timing run names a longer one
+if {![info exists ::clk_period_ns]} {
+    set ::clk_period_ns 8.00
+}
+create_clock -name clk -period $::clk_period_ns [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -75,7 +79,7 @@ set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[8]}]
 # rst_n is asserted asynchronously and released through rhc_reset_sync, so it has no input delay. Its paths to the
 # reset pins are held to one clk period instead, and its hold and removal checks are dropped, since the synchronizer
 # takes the release.
-set_max_delay -ignore_clock_latency 8.00 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $::clk_period_ns -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Clock domain crossings
@@ -86,5 +90,5 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # Fabric to core: write data is loaded on the edge that raises the request (address and direction a cycle earlier),
 # and the core takes it two clk edges after the synchronizer's first stage, so it has two core periods. Hold is not
 # checked.
-set_max_delay -ignore_clock_latency 16.0 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency [expr {2 * $::clk_period_ns}] -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

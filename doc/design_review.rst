@@ -322,3 +322,20 @@ fixing the second.
      - Argued in the specification's Scrub section. ``tests/stripe_starts/run.sh`` writes 780 stripe
        starts without shots and then reads the cells written before them, and its selftest fails on RTL
        whose scrub window opens on shots alone
+   * - 24
+     - At 8.00 ns the stall net missed by up to 0.61 ns. Repair had laid shot_out_ready's 93 buffers as a
+       chain from the east pins to the far west and back, and the placer had left its inverter in the
+       north-west corner, so the enables saw 2.1 to 3.1 ns of buffers (run speed-1).
+     - Serious
+     - The flow builds the planned tree of the specification's Stall budget: the inverter beside the
+       input buffer, a trunk of sg13g2_buf_16 along the channel's centre line for each polarity, and a
+       tree of at most 8 loads a buffer at each trunk node, all ahead of placement repair.
+     - The flow's stall report at every stage; sign-off's setup check, which times every enable
+   * - 25
+     - The grid banks' and input buffer's read data reached their capture registers through up to three
+       buffers (0.70 ns), since the placer pulled the registers up to 648 um towards the logic they feed.
+       The read takes 6.93 to 6.98 ns with derates, so at 8.00 ns those paths missed by 0.47 ns.
+     - Serious
+     - Each register that a macro output drives is placed at its pin, outside the halo, before repair.
+     - Sign-off's setup check on the read paths; the flow's macro read report at every stage
+

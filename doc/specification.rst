@@ -12,8 +12,8 @@ The heat history is an energy grid of 32 x 64 coarse cells of 4 um that scrolls 
 held in four two-port 512 x 32 SRAM macros (RM_IHPSG13_2P_512x32_c2_bm_bist), one per bank, and two
 more macros hold a 512-shot input buffer. Four evaluation lanes, one per bank, read a 4 x 4 window of
 cells around each shot, weight every cell by its age and distance, and sum the result. The sum selects
-a dose factor from a piecewise-linear table. The block runs at 115 MHz in IHP SG13G2, takes one shot
-every four cycles (28.75 Mshots/s) and is configured through a 32-bit AHB-Lite slave on a 50 MHz fabric
+a dose factor from a piecewise-linear table. The block runs at 125 MHz in IHP SG13G2, takes one shot
+every four cycles (31.25 Mshots/s) and is configured through a 32-bit AHB-Lite slave on a 50 MHz fabric
 clock.
 
 The reference model follows this document and is bit-exact with the RTL at the shot ports. The
@@ -504,7 +504,7 @@ Latency is counted in edges from the input handshake to the edge that loads the 
 that arrives less than four cycles after a shot that did not wait, against the limit of 19.
 
 A new shot is read every four advance cycles, so with shot_out_ready high the block delivers one shot
-every four cycles (28.75 Mshots/s at 115 MHz), also when shots arrive back to back and the buffer is full.
+every four cycles (31.25 Mshots/s at 125 MHz), also when shots arrive back to back and the buffer is full.
 Shots that wait in a filling buffer take longer than 19 cycles, which is queueing, not latency, so the
 latency figure is measured only on shots offered at least four cycles apart and on shots that arrive one
 to three cycles behind a shot that found the pipeline idle.
@@ -1234,7 +1234,7 @@ Clocking
 ==========  ==============  ===========  ====================================
 Clock       Period (func)   Shift mode   Uncertainty (setup, hold)
 ==========  ==============  ===========  ====================================
-clk         8.70 ns         40 ns        260 ps, 50 ps
+clk         8.00 ns         40 ns        260 ps, 50 ps
 hclk        20.0 ns         40 ns        600 ps, 50 ps
 ==========  ==============  ===========  ====================================
 
@@ -1304,9 +1304,9 @@ Port budgets
 =========================  ===========  =============================================================
 Path                       External     Left inside the block (period - external - uncertainty)
 =========================  ===========  =============================================================
-shot_in to IB port B       3.5 ns in    8.70 - 3.5 - 0.26 = 4.94 ns, less MEN setup 0.97 = 3.97 ns
-shot_in_ready              3.5 ns out   4.94 ns from the clock edge to the pin
-shot_out_valid, data       4.3 ns out   8.70 - 4.3 - 0.26 = 4.14 ns
+shot_in to IB port B       3.5 ns in    8.00 - 3.5 - 0.26 = 4.24 ns, less MEN setup 0.97 = 3.27 ns
+shot_in_ready              3.5 ns out   4.24 ns from the clock edge to the pin
+shot_out_valid, data       4.3 ns out   8.00 - 4.3 - 0.26 = 3.44 ns
 shot_out_ready (advance)   4.0 ns in    See below
 ahb_* and hresetn          9.0 ns       20.0 - 9.0 - 0.6 = 10.4 ns
 scan_in, scan_out (shift)  16 ns        40 - 16 - 0.6 = 23.4 ns or more
@@ -1322,26 +1322,33 @@ shot_out_ready arrives 4.0 ns after the clock edge at the east pins and must rea
 gate and macro enable in the same cycle. At a clock gate, whose clock pin leads its registers by up to
 0.6 ns and whose GATE setup is about 0.37 ns at slow::
 
-    8.70 - 4.0 - 0.26 - 0.37 - 0.6 = 3.47 ns       (3.77 ns for a gate with a 0.3 ns lead)
+    8.00 - 4.0 - 0.26 - 0.37 - 0.6 = 2.77 ns       (3.07 ns for a gate with a 0.3 ns lead)
 
 At a macro, with MEN setup up to 0.97 ns at slow and the clock pin up to 150 ps early::
 
-    8.70 - 4.0 - 0.26 - 0.97 - 0.15 = 3.32 ns
+    8.00 - 4.0 - 0.26 - 0.97 - 0.15 = 2.62 ns
 
-In that time the signal crosses up to 1.9 mm, from the east pins to port A of the input buffer macros,
-and fans out (fan-out at most 8, three or four levels) to about 180 gate enables and ten macro enables
-(both ports of the four banks, port A of the two buffer macros). Our estimate is about 2 ns with derates,
-which leaves about 1.3 ns. The net is routed as a planned tree on Metal4 and Metal5 along the channel's
-centre line from the east edge, with none of its buffers in the north-east corner. No timing exception
-applies to it, nor to the shot time or the table outputs.
+In that time the signal crosses up to 2.1 mm, from the east pins to port A of the input buffer macros,
+and fans out to 279 loads and one inverter with 47 more, among them the 349 clock gates' enable logic and
+the macro enables (both ports of the four banks, port A of the two buffer macros). The flow builds the net
+as a planned tree (flow/stall_tree.tcl, before placement repair). The inverter sits beside the pin's
+input buffer, and each polarity has a trunk of sg13g2_buf_16 along the channel's centre line (y 735.5 um),
+one node every 300 um westwards from the pin, with none in the north-east corner. Each node drives the
+next and a tree of its own over the loads nearest to it, at most 8 loads a buffer (sg13g2_buf_4 at the
+leaves, sg13g2_buf_8 above). Repair may resize the branches but leaves the trunk and its nets alone.
+The trunk reaches its far node, 2.1 mm from the pin, in about 0.9 ns at slow, and a branch adds two or
+three levels. In release 1.5 the net had no such tree: repair had laid a chain of 93 buffers from the pin
+to the far west and back (2.1 to 3.1 ns, run speed-1). No timing exception applies to it, nor to the shot
+time or the table outputs.
 
 The shot-interval loop
 ----------------------
 
-The loop of Update and bypass has four stages, each a full cycle of 8.44 ns after uncertainty. The
-macros' clock-to-output is 6.6 to 6.9 ns at slow, which leaves about 1.5 ns at S+1 for the wire and
-setup, or about 0.5 ns after derates, so nothing sits in front of the read-data register and the bypass
-choice waits for the cell stage. The 20 x 14 product has the stage after the registered weight digits to
+The loop of Update and bypass has four stages, each a full cycle of 7.74 ns after uncertainty. The
+macros' clock-to-output is 6.6 to 6.9 ns at slow, 6.93 to 6.98 ns with the late derate, which leaves
+about 0.8 ns at S+1 for the wire and setup, or about 0.25 ns once the clocks' derates are counted too. So
+nothing sits in front of the read-data register, the flow places that register at its macro pin, and the
+bypass choice waits for the cell stage. The 20 x 14 product has the stage after the registered weight digits to
 itself. The write-back at S+4 adds the share and saturates, and the macros' address and data setup is
 negative, so the write itself is not critical. Because the loop is fixed by the shot interval, a miss
 here can only be fixed by logic and placement, not by another stage.

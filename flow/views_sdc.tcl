@@ -24,6 +24,7 @@ write_sdc -no_timestamp $::env(VIEW_WORK)/rhc_${mode}_read.sdc
 
 # Rewrite
 # Variables become their values, the clock-tree condition is taken as met and the source of the signoff command's file is dropped.
+# The core clock's period becomes the number that was read.
 # Anything else that is not plain SDC stops the rewrite.
 proc longer_first {a b} {
     expr {[string length $b] - [string length $a]}
@@ -35,8 +36,24 @@ close $in
 set values {}
 set output {}
 set in_condition 0
+set period_values {}
+if {[info exists ::clk_period_ns]} {
+    set period_values [list "\[expr {2 * \$::clk_period_ns}\]" [expr {2 * $::clk_period_ns}] "\$::clk_period_ns" $::clk_period_ns]
+}
+set in_period 0
 foreach line $lines {
     if {[regexp {^source \S*/sdc\.tcl$} $line]} continue
+
+    # The period's default becomes the period read
+    if {$line eq "if {!\[info exists ::clk_period_ns\]} \{"} {
+        set in_period 1
+        continue
+    }
+    if {$in_period} {
+        set in_period [expr {$line ne "\}"}]
+        continue
+    }
+    set line [string map $period_values $line]
     if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> name clock]} {
         lassign [set ::$name] clock_option clock reference_option pin
         if {$reference_option ne "-reference_pin"} {
