@@ -48,7 +48,6 @@ design -copy-from gold -as gold gold
 equiv_make gold gate equiv
 hierarchy -top equiv
 equiv_simple -seq 2
-equiv_induct
 equiv_status -assert
 SCRIPT
     timeout 1200 yosys -q -l $out/$name.log $out/$name.ys > /dev/null 2>&1
@@ -92,7 +91,7 @@ selftest() {
     check || return 1
     local file=rtl/rhc_decode.sv
     git show $reference:$file > $out/rhc_decode.reference.sv
-    sed "s/20'sd2944/20'sd2880/" $file > $out/rhc_decode.mutant.sv
+    sed "s/base_signed + 14'sd46/base_signed + 14'sd45/" $file > $out/rhc_decode.mutant.sv
     if cmp -s $file $out/rhc_decode.mutant.sv; then
         echo "rtl_equivalence: selftest FAIL, the mutation did not apply"
         return 1
