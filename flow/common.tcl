@@ -96,6 +96,20 @@ proc split_clock_fanout {} {
     puts "clock buffers added for fanout: $count"
 }
 
+# Antenna repair with every net open to diodes
+# The stall tree's trunk nets are kept from repair, and repair_antennas stops on a diode for a dont_touch net
+# (ODB-0373 after detailed routing in route-13), so the flag is lifted for the repair.
+proc repair_antennas_on_all {args} {
+    set kept [lmap net [[ord::get_db_block] getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
+    foreach net $kept {
+        $net setDoNotTouch 0
+    }
+    repair_antennas {*}$args
+    foreach net $kept {
+        $net setDoNotTouch 1
+    }
+}
+
 proc set_routing {} {
     global signal_layers layer_adjustments
     set_routing_layers -signal [join $signal_layers -]

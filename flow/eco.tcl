@@ -244,7 +244,7 @@ proc eco_round {round routed setup_margin} {
     set route_args [list -output_drc $::env(REPORTS)/6_1_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
     detailed_route {*}$route_args
     for {set count 0} {$count < $antenna_rounds && [check_antennas]} {incr count} {
-        repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+        repair_antennas_on_all sg13g2_antennanp -ratio_margin $antenna_margin
         detailed_route {*}$route_args
     }
     check_antennas -report_file $::env(REPORTS)/6_1_eco_antennas.rpt

@@ -12,7 +12,7 @@ dump_step detailed_route
 
 # Each antenna round reroutes only the nets it touched
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+    repair_antennas_on_all sg13g2_antennanp -ratio_margin $antenna_margin
     detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS)/5_2_antennas.rpt
