@@ -2,10 +2,339 @@
 Resist-heating dose corrector: release history
 ==============================================
 
-This document keeps releases 1.0 to 1.4 of ``rhc``, newest first, with what each release changed, the
-figures that moved against the release before it and the runs that signed it off. Release 1.4 (commit
-6a679d6, run release-5) is the last signed-off release, and the commands that rebuild each release from
+This document keeps releases 1.0 to 1.5 of ``rhc``, newest first, with what each release changed, the
+figures that moved against the release before it and the runs that signed it off. Release 1.5 (commit
+fe48e4a, run release-6) is the last signed-off release, and the commands that rebuild each release from
 its own commit close the document.
+
+
+Release 1.5
+===========
+
+.. figure:: ../runs/release-6-layout.png
+
+   Release 1.5: the routed block with its spare groups in red (run release-6)
+
+
+Release 1.5 is commit fe48e4a. It is a respin of release 1.4 for the chip's next base-layer tape-out,
+with the same function (STATUS.CLIPPED now native in the RTL), the same outline, ports, pins and pin
+order, and a new layout from the RTL's own flow. Sign-off measures 58.54 mW on the bench's workload at
+typical, against release 1.4's 68.67 mW and the goal of 61.8 mW (14.8% less). Release 1.5 is **signed off**: one ``make signoff`` from a clean clone ended in SIGNOFF PASS with every project script passing (run release-6, runs/release-6.rst, with one test script replaced mid-run as that record says), and ``signoff run signoff/rhc.toml --release`` on its results ended in SIGNOFF PASS with the release bars (31 passed, the lock compared, frozen 4 of 4, record 17 of 17). A second flow of fe48e4a gave equal files and views (run repeat-4), whose sums are ``runs/release-1.5.sha256``.
+
+Two causes made most of the difference. The power table of release 1.4 is runs/power-1.rst.
+
+- **Clock tree buffers.** The tree builder builds every level from the largest buffer in its list, so
+  release 1.4 held 1,821 sg13g2_buf_16 tree buffers, 1,479 of them below the clock gates with about
+  20 fF of load each. Together they drew 16.0 mW of the clock network's 20.3 mW. The flow now sizes each
+  buffer below a gate, and each leaf buffer of the trunks, to its load right after the builder
+  (sg13g2_buf_4 up to 45 fF, sg13g2_buf_8 up to 100 fF). The trunks keep the builder's sizes, because
+  shrinking them too moved the register tree and the gates' tree apart at global route (runs/route-10.rst).
+  The clock network fell from 20.28 to 12.99 mW.
+- **Scrub reads in idle cycles.** The scrub read every grid bank's port B in every free cycle, idle ones
+  included, at 36 pJ a read. It now reads only in the four advance cycles after each step of the shot
+  time, because words age only when the shot time steps (commits b9c6031 and 26b26b2). The macros fell
+  from 30.09 to 27.31 mW, as the what-if in runs/power-1.rst predicted (2.78 mW).
+
+Before the layout was routed, ``flow/power_estimate.tcl`` estimated each tree stage's database with
+release-5's workload activity: 68.15 mW for release 1.3's tree (release-4, release 1.4's cells) and
+61.46 mW for release 1.5's (c06281c's tree stage, run by hand on route-11's placement of the same
+netlist), both with release 1.4's macro
+activity and so without the scrub window's gain.
+
+Release 1.4 (release-5) against release 1.5 (release-6), both from sign-off unless the row says
+otherwise; the clock cells and registers are counted on each final database, and the SRAM pins and
+utilization come from the flow's own reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Power, total (mW)
+     - 68.67
+     - 58.54
+   * - Clock network (mW)
+     - 20.28
+     - 12.99
+   * - Macros (mW)
+     - 30.09
+     - 27.31
+   * - Registers (sequential, mW)
+     - 9.93
+     - 9.79
+   * - Logic and buffers (combinational, mW)
+     - 8.38
+     - 8.45
+   * - Internal / switching (mW)
+     - 56.81 / 11.85
+     - 47.82 / 10.71
+   * - Workload energy (nJ)
+     - 6,434.9
+     - 5,485.3
+   * - Setup, func, slow (ns)
+     - 0.166
+     - 0.094
+   * - Setup, func, typ (ns)
+     - 1.748
+     - 1.695
+   * - Setup, func, fast (ns)
+     - 2.620
+     - 2.608
+   * - Hold, func, slow (ns)
+     - 0.134
+     - 0.097
+   * - Hold, func, typ (ns)
+     - 0.084
+     - 0.067
+   * - Hold, func, fast (ns)
+     - 0.031
+     - 0.032
+   * - Setup, shift, slow (ns)
+     - 21.343
+     - 21.295
+   * - Setup, shift, fast (ns)
+     - 22.807
+     - 22.776
+   * - Clock skew, clk registers, slow (ns)
+     - 0.347
+     - 0.577
+   * - Port skew (ns)
+     - 0.164
+     - 0.182
+   * - Clock latency, clk, slow (ns)
+     - 2.108
+     - 2.032
+   * - Clock slew, typical (ps)
+     - 62.1
+     - 69.4
+   * - Synthesized cells
+     - 32,281
+     - 32,415
+   * - Registers
+     - 5,384
+     - 5,387
+   * - Placed cells
+     - 44,269
+     - 44,692
+   * - Standard-cell area (mm2)
+     - 0.834
+     - 0.791
+   * - Signal wire (um)
+     - 2,993,711
+     - 2,953,486
+   * - Vias
+     - 336,454
+     - 334,935
+   * - IR drop (%)
+     - 0.072
+     - 0.043
+   * - Grid bank macros, each (mW)
+     - 6.55 to 6.60
+     - 5.85 to 5.90
+   * - Input buffer macros, each (mW)
+     - 1.90, 1.91
+     - 1.90, 1.91
+   * - Clock tree buffers (clkbuf)
+     - 1,821, all sg13g2_buf_16
+     - 1,789: 221 buf_16, 660 buf_8, 908 buf_4
+   * - Other clock cells
+     - 174 long-leaf copies, 90 delay, 174 dummy loads, 81 early-leaf
+     - 213, 73, 161, 54
+   * - Registers behind a clock gate
+     - 4,891
+     - 4,891
+   * - Utilization (floorplan check, final)
+     - 51.8%
+     - 50.5%
+   * - SRAM clock pins against the registers' mean, slow (ps)
+     - -106 to +157
+     - -119 to +144
+   * - Frozen check
+     - base layers, clock tree, ports, pins, pin order, outline against release 1.3: 0 changes
+     - ports, pins, pin order, outline against release 1.4: 0 changes
+
+
+
+
+Release 1.5: targets and results
+--------------------------------
+
+Figures are from release-6 (runs/release-6.rst; table in ``runs/index.rst``) unless a row names another
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+     - State
+   * - Power
+     - 10% below release 1.4's 68.67 mW on the bench's workload at typical (goal 61.8 mW)
+     - 58.54 mW (clock network 12.99, macros 27.31)
+     - release-6
+     - met
+   * - Shot interval
+     - at most 4 cycles
+     - 4
+     - bench ``test=workload``, release-6
+     - met
+   * - Latency
+     - at most 19 cycles
+     - 19 at most (a shot 1 cycle behind another)
+     - bench ``test=workload``, release-6
+     - met
+   * - Output bit-exact against the model
+     - every shot
+     - 16 of 16 bench items (the locked bench); 19 directed review cases; every run's shots equal to release 1.3's bench and model
+     - release-6; ``tests/review_cases`` and ``tests/shot_stream`` in CI and release-6
+     - met
+   * - No setup or table write during a shot
+     - never answered OKAY
+     - the bench's write check passes
+     - release-6
+     - met
+   * - STATUS.CLIPPED
+     - as release 1.4
+     - the bench's CLIPPED tests pass; the seven mutants of the flag are each caught
+     - release-6, ``tests/clipped_mutants``
+     - met
+   * - Scrub window
+     - the grid banks' port B rests outside the clear, the scrub window and due writes
+     - 0 accesses outside on the RTL; 8,264 on release 1.4's RTL and on survivor 11, which the check must fail
+     - ``tests/power/run.sh selftest`` in CI and release-6
+     - met
+   * - Mutants caught
+     - 85% of 30, 70% of 20
+     - 26 of 30 (survivors 11, 20, 26, 32), 20 of 20
+     - release-6
+     - met
+   * - Coverage
+     - 90% lines and branches
+     - 384 of 384 lines, 214 of 215 branches (the reset bypass's scan-mode arm)
+     - release-6
+     - met
+   * - Cells
+     - about 31,000 placed (62,000 synthesized planned, 1.5 x allowed)
+     - 32,403 synthesized without buffers and ties (32,415 with them); 44,692 placed, of which 676 spare cells, all free
+     - release-6
+     - within the size check, over the plan
+   * - Setup at 8.70 ns, every mode and corner
+     - slack 0
+     - func +0.094 / +1.695 / +2.608 ns at slow / typ / fast; shift +21.295 ns or more
+     - release-6
+     - met
+   * - Hold, every mode and corner
+     - slack 0
+     - func +0.097 / +0.067 / +0.032 ns
+     - release-6
+     - met
+   * - Recovery, removal, pulse width
+     - slack 0
+     - removal +0.538 / +0.296 / +0.168 ns, recovery +3.554 ns or more
+     - release-6
+     - met
+   * - Slew, capacitance, fanout
+     - Liberty's and the SDC's
+     - 0 pins over in every mode and corner
+     - release-6
+     - met
+   * - The flow's own targets
+     - 1.0 ns slew, Liberty's capacitance, fanout 8, at the end
+     - no pin over (``6_final_targets.rpt``)
+     - release-6
+     - met
+   * - Clocks
+     - propagated, port registers within budget of the mean, clock slew at typical
+     - port skew 0.182 ns at slow; clock slew 69.4 ps of 150
+     - release-6
+     - met
+   * - SRAM clock pins
+     - within 150 ps of the registers' mean (specification, Clock trees)
+     - -119 to +144 ps at slow, -44 to +62 ps at fast (``make -C flow integration``)
+     - release-6
+     - met
+   * - Port budgets, drivers, loads, derates, exceptions
+     - the specification's
+     - sdc 21/21, constrained 19/19, exceptions 3/3
+     - release-6
+     - met
+   * - Crossings
+     - listed schemes
+     - 8 of 8
+     - release-6
+     - met
+   * - Footprint
+     - release 1.4's outline, ports, pins and pin order
+     - 2,376 x 1,485 um; frozen 4 of 4 against release 1.4's ``6_final.odb``, 0 changes each
+     - release-6
+     - met
+   * - Utilization
+     - at most 52% of the core less the keep-out
+     - 50.5% by the floorplan check on the final layout
+     - release-6
+     - met
+   * - Spare cells
+     - every kind of release 1.3's groups within about 150 um of every cell, 1 to 2% of the area, all free
+     - 52 groups, 676 cells, 11,888 um2 (1.50%), worst distance 139.7 um, 0 in use; the check fails with a group removed
+     - release-6
+     - met
+   * - Scan
+     - nine chains, eight core chains within 10%, full scan
+     - 661 or 662 flops in chains 0 to 7, 93 in chain 8, 5,387 of 5,387; every chain shifts
+     - release-6
+     - met
+   * - DRC with the kit's deck
+     - clean
+     - 0 markers (862 rules)
+     - release-6
+     - met
+   * - LVS with the kit's deck
+     - clean
+     - 10 of 10 (macros as black boxes)
+     - release-6
+     - met
+   * - Routing and antennas
+     - no marker, open or short
+     - 0 of 44,487 nets open, 0 violations, antenna clean
+     - release-6
+     - met
+   * - Static IR drop
+     - 3% per rail
+     - 0.042% on VDD (0.498 mV), 0.043% on VSS (0.513 mV)
+     - release-6
+     - met
+   * - Equivalence, netlist against RTL
+     - proved
+     - equiv 6 of 6 against the synthesis of release 1.5's RTL; rtl 7 of 7, 5,346 of 5,427 next states proved and 81 on 64 random runs of 20,000 cycles
+     - release-6
+     - met
+   * - Gate-level runs
+     - pass
+     - gatesim 24 of 24
+     - release-6
+     - met
+   * - Four-state power-up
+     - no control output unknown after reset
+     - the selftest's good run passes and its run without resets fails
+     - release-6
+     - met
+   * - Hand-off views
+     - stand alone, checked against the layout
+     - SDC, LEF and Liberty checks pass, each fails on its bad input
+     - release-6
+     - met
+   * - Repeatable rebuild
+     - equal views from a clean checkout
+     - two flows of the same flow files: 25 stage files, 28 step DEFs and 10 views equal
+     - release-6, repeat-4
+     - met on this machine
+
+
+The SDC sets no slew limit on clock paths, so there is no own clock-slew check; sign-off's clock check
+holds clock pins to 150 ps at typical.
 
 
 Release 1.4
@@ -901,13 +1230,21 @@ the RTL freeze.
 Rebuilding each release
 =======================
 
-Each release rebuilds from its own commit with the installed tools, and the views of releases 1.2 to 1.4
+Each release rebuilds from its own commit with the installed tools, and the views of releases 1.2 to 1.5
 are checked against their own sums. ``make check-release`` builds the views if they are missing and runs
 ``sha256sum -c`` on them; every line must read OK. Run rebuild-1 ran release 1.4's commands below from a clean clone
 (runs/rebuild-1.rst), and every line read OK. The sums of release 1.4 were committed after 6a679d6,
 so they are taken from main like the others.
 
+Release 1.6's ``make start`` runs release 1.5's commands below in ``build/release-1.5``, so every
+``make signoff`` of release 1.6 rebuilds release 1.5 and checks its sums (run release-7).
+
 ::
+
+    # release 1.5
+    git checkout fe48e4a
+    git show main:runs/release-1.5.sha256 > /tmp/release-1.5.sha256
+    make check-release SUMS=/tmp/release-1.5.sha256
 
     # release 1.4: make start builds release 1.3 from c5d07d4 in build/release-1.3, then the ECO
     git checkout 6a679d6

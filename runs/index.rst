@@ -102,6 +102,14 @@ release-6  26b26b2  c06281c  routed, extracted    +0.002  0       +0.033  0     
 release-6  26b26b2  c06281c  GDS, extracted       +0.156  0       +0.032  0     0 (router)  0.791 mm2, 50.5%
 release-6  26b26b2  c06281c  sign-off             +0.094  0       +0.032  0     0 (kit)     0.791 mm2, 50.5%
 repeat-4   26b26b2  fe48e4a  hand-off views       +0.156  0       +0.032  0     n/a         equal to release-6
+speed-1    26b26b2  c06281c  sign-off at 8.00 ns  -0.606  -42.6   +0.032  0     n/a         release-6's layout
+route-12   26b26b2  ba4bc0c  placement repair     -0.659  n/a     n/a     n/a   n/a         stopped
+route-13   26b26b2  296aea7  placement repair     -0.177  -0.96   n/a     n/a   n/a         48%
+route-13   26b26b2  296aea7  clock tree           -0.452  -19.2   +0.044  n/a   n/a
+route-13   26b26b2  296aea7  global route         -1.029  -77.5   +0.050  0     n/a         route stopped, ODB-0373
+route-14   d7f0b0a  d7f0b0a  placement repair     -0.410  n/a     n/a     n/a   n/a         stopped
+route-15   d7f0b0a  (note)   placement repair     -1.066  n/a     n/a     n/a   n/a         stopped
+route-16   26b26b2  (note)   placement repair     -1.278  n/a     n/a     n/a   n/a         stopped
 =========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -171,3 +179,8 @@ Records:
 - release-6: ``make signoff`` of c06281c (with fe48e4a's ``tests/power/run.sh``) from a clean clone, and
   the ``--release`` run on its results. Release 1.5.
 - repeat-4: a second flow of fe48e4a whose views are compared with release-6's.
+- speed-1: release 1.5's routed layout (release-6) timed at 8.00 ns, the failing paths by class and the
+  plan for release 1.6.
+- route-12 to route-16: the first layouts at 8.00 ns. route-12 with the period alone, route-13 with the
+  stall tree and the read-data registers at the macro pins, route-14 with decode restructured as well,
+  route-15 and route-16 with Booth multipliers and Han-Carlson carries in synthesis (one record).
