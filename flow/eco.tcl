@@ -140,7 +140,10 @@ proc eco_round {round routed setup_margin} {
     puts "round $round: drivers buffered for slew: $count"
 
     repair_design -slew_margin $drv_margin -cap_margin $drv_margin
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+    # Sizes and pin swaps only. With buffering, route-13's first round strung 52 rebuffer cells in a row on one
+    # path into decode's stage register (-2.887 ns once routed), and the second round stopped building a buffered
+    # net from the incremental global routes (RSZ-0074).
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_buffering
     # A small hold margin: each hold buffer costs a rerouted net.
     repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 
