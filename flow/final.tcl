@@ -6,7 +6,18 @@ load_stage $::env(FINAL_INPUT)
 # Fill cells only: decap cells break Metal1 spacing (M1.b) in the kit's deck
 filler_placement $fill_cells
 check_placement
+
+# Supplies of every cell
+# global_connect leaves dont_touch cells alone, and the stall trunk's buffers were inserted after the grid's last
+# connection, so signoff-9 found their 32 supply pins on no net. The flag is lifted for the connection.
+set kept [lmap inst [[ord::get_db_block] getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
+foreach inst $kept {
+    $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
 
 # Views for the stream and for the record, written before extraction drops the router's patches
 set base $::env(RESULTS)/6_final
