@@ -338,4 +338,18 @@ fixing the second.
      - Serious
      - Each register that a macro output drives is placed at its pin, outside the halo, before repair.
      - Sign-off's setup check on the read paths; the flow's macro read report at every stage
+   * - 26
+     - The stall trunk's nets are kept from repair, and the router's antenna repair then stopped on a diode
+       for one of them (ODB-0373), and the final stage's global_connect skipped the trunk's dont_touch
+       buffers, whose 32 supply pins stayed on no net (signoff-9).
+     - Serious
+     - Antenna repair after routing and in the ECO, and the final stage's supply connection, lift the
+       dont_touch flag for their duration.
+     - Sign-off's grid and antenna checks on the final layout (signoff-10)
+   * - 27
+     - The ECO stage's setup repair strung 52 rebuffer cells in a row on one path (-2.887 ns once routed) and
+       stopped in its next round building a buffered net from the incremental global routes (RSZ-0074).
+     - Serious
+     - The ECO repairs setup by sizes and pin swaps only; buffering stays with the stages before routing.
+     - The ECO's reports for each round (runs/route-12.rst); sign-off's setup check
 

@@ -1336,8 +1336,8 @@ input buffer, and each polarity has a trunk of sg13g2_buf_16 along the channel's
 one node every 300 um westwards from the pin, with none in the north-east corner. Each node drives the
 next and a tree of its own over the loads nearest to it, at most 8 loads a buffer (sg13g2_buf_4 at the
 leaves, sg13g2_buf_8 above). Repair may resize the branches but leaves the trunk and its nets alone.
-The trunk reaches its far node, 2.1 mm from the pin, in about 0.9 ns at slow, and a branch adds two or
-three levels. In release 1.5 the net had no such tree: repair had laid a chain of 93 buffers from the pin
+On route-13's final layout (the flow's stall report at 8.00 ns, slow) the gate enables keep at least
++0.353 ns and the macro enables +0.562 ns. In release 1.5 the net had no such tree: repair had laid a chain of 93 buffers from the pin
 to the far west and back (2.1 to 3.1 ns, run speed-1). No timing exception applies to it, nor to the shot
 time or the table outputs.
 

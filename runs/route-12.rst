@@ -10,7 +10,7 @@ own estimates (placement parasitics scaled as sign-off scales them, ideal clocks
 Run        Commit       Change against release 1.5                       Outcome
 =========  ===========  ===============================================  =======================================
 route-12   ba4bc0c      clk at 8.00 ns only                              placement repair -0.659, stopped
-route-13   296aea7      stall tree, read-data registers at the pins      routed, the layout of release-7
+route-13   296aea7      stall tree, read-data registers at the pins      final layout, -0.238 at 8.00 ns
 route-14   d7f0b0a      route-13 and the decode restructured             placement repair -0.410, stopped
 route-15   d7f0b0a      route-14 and Booth multipliers in synthesis      placement repair -1.066, stopped
 route-16   8a4db7d      route-13 and Han-Carlson carries in synthesis    placement repair -1.278, stopped
@@ -51,7 +51,40 @@ Stage                      Setup    TNS        Failing   Stall (gate / macro)   
 placement repair           -0.177   -0.960     n/a       +0.225 / +0.375        n/a
 clock tree                 -0.452   -19.194    99        +0.243 / +0.338        +0.187 / +0.044
 global route               -1.029   -77.455    206       +0.209 / +0.393        +0.188 / +0.050
+routed, extracted          -0.374   -3.526     31        n/a                    +0.129 / +0.023
+ECO round 1                -0.217   -1.615     16        n/a                    n/a
+ECO round 2                -0.298   -2.271     17        n/a                    n/a
+ECO round 3, final         -0.238   -1.717     16        +0.353 / +0.562        +0.134 / +0.038
 =========================  =======  =========  ========  =====================  ======================
+
+Three faults of the flow showed after global route, each fixed before the stage was run again from the
+database before it:
+
+- Detailed routing stopped in antenna repair (``ODB-0373 Attempt to connect iterm to dont_touch net
+  stall_trunk_1_4_net3806``): the trunk's nets are kept from repair, and a diode is a connection. Antenna
+  repair after routing and in the ECO now lifts the flag for its duration (5008751).
+- The ECO's first round, routed and extracted, ended at -2.887 ns: repair_timing had strung 52 rebuffer
+  cells in a row on the record-to-decode-stage path, and the second round stopped building a buffered net
+  from the incremental global routes (``RSZ-0074 ... found route to 1 pins, expected 2``). The ECO now
+  repairs setup by sizes and pin swaps only (4e5547e). With that, the rounds above.
+- The sign-off of the final layout (signoff-9) found the trunk's 32 supply pins on no net, since
+  global_connect skips dont_touch cells. The final stage now lifts the flag for its global_connect
+  (1a2a2ad), and was run again on the ECO's database; timing did not move.
+
+The endpoints that fail at 8.00 ns on the final layout (OpenSTA on the final slow extraction):
+
+==============================================================  ======  =========
+Start and endpoint                                              Worst   Failing
+==============================================================  ======  =========
+correct.lookup to correct.factor (the ramp's multiply-add)      -0.238  5
+shot_out_ready to decode.time_now (stall into the shot time)    -0.203  3
+decode.decode_valid to decode stage, deposit and partial        -0.097  7
+decode.deposit to decode.energy (share multiplier)              -0.027  1
+==============================================================  ======  =========
+
+So the stall tree and the read registers closed their classes, and what limits the layout is the
+arithmetic of the factor and of decode's shared multiplier, with the shot time's increment behind the
+stall.
 
 At the tree stage the failing endpoints were the shared multiplier in decode behind the operand selects
 (decode_valid to the decode stage, partial and deposit registers, -0.27 ns on plain placement estimates),
@@ -78,4 +111,7 @@ What failed or went unchecked
 -----------------------------
 
 route-12, route-14, route-15 and route-16 were stopped at placement repair, so their later stages were
-not run. The causes given for route-14 to route-16 are read off the worst paths, not proved.
+not run. The causes given for route-14 to route-16 are read off the worst paths, not proved. route-13 is
+not one uninterrupted run: its stages up to global route ran at 296aea7 (synthesis to stitching taken
+from route-12, whose inputs to those stages are the same), routing at 5008751, the ECO at 4e5547e and the
+final stage again at 1a2a2ad, each from the database before it.
