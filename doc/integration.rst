@@ -279,3 +279,35 @@ and clock edges. A model written with both corners loaded fails that check.
 
 The abstract's check reads the LEF and fails on any Metal1 to Metal3 pin or obstruction inside the
 keep-out, and on an outline that covers it. The stock abstract of ``write_abstract_lef`` fails it.
+
+
+Release 1.6's layout
+====================
+
+Release 1.6, the 125 MHz grade, is not released: its layout misses clk at 8.00 ns by 0.238 ns at slow
+and meets every timing check at 8.25 ns (signoff-10 and its period runs). Its footprint, ports, pins and
+their order are release 1.5's (sign-off's frozen check, 4 of 4), so it would drop into the same place.
+Until it closes, everything above stays release 1.5's. The figures below are route-13's final layout,
+from the project's scripts in its clone (``make -C flow integration``, ``make -C flow check-final``) or
+from signoff-10.
+
+=======  =====  ==========  =====  ========  ========  =========  ========
+Corner   Clock  Sinks       Pins   Min (ns)  Max (ns)  Mean (ns)  Skew (ns)
+=======  =====  ==========  =====  ========  ========  =========  ========
+slow     clk    registers   5,294  1.575     2.174     1.784      0.599
+slow     clk    macros      12     1.647     1.805     1.754      0.158
+slow     hclk   registers   93     0.386     0.502     0.455      0.116
+fast     clk    registers   5,294  0.720     0.948     0.805      0.228
+fast     clk    macros      12     0.745     0.815     0.791      0.069
+fast     hclk   registers   93     0.184     0.226     0.206      0.042
+=======  =====  ==========  =====  ========  ========  =========  ========
+
+The SRAM clock pins arrive from 137 ps before to 21 ps after the registers' mean at slow, and from 60 ps
+before to 10 ps after it at fast. The stall net is a planned tree (specification, section Stall budget).
+The scan chains are release 1.5's: 661 or 662 flops in chains 0 to 7 and 93 in chain 8, 5,387 of 5,387
+on the chains. The 52 spare groups (676 cells, 1.48% of the cell area, worst reach 139.7 um) are all
+free. Utilization is 50.9% by the floorplan check.
+
+Sign-off measured 63.2 mW at typical on the bench's workload at 8.00 ns (signoff-10; 28.9 mW in the
+macros and 14.7 mW in the clock network), 5,594 nJ over the workload against release 1.5's 5,485 nJ at
+8.70 ns. The static IR drop with the same feed points is 0.69 mV (0.057%), against the limit of 3%.

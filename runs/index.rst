@@ -4,113 +4,118 @@ Runs
 Each row is one run of the flow or of sign-off that decided something. Slack is at the slow corner in ns,
 hold is the worse of the slow and fast corners. Area is standard-cell area without fill.
 
-=========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
-Run        RTL      Flow     Stage reached        WNS     TNS     Hold    Ovfl  DRC         Cell area, utilization
-=========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
-place-1    d804f86  f20cf31  placement repair     -0.257  -3.2    n/a     n/a   n/a         0.796 mm2, 57.1%
-route-1    0bd068a  8787c97  placement repair     -0.269  -2.6    n/a     n/a   n/a         51.4%
-route-1    0bd068a  8787c97  clock tree           -0.369  -6.0    +0.028  n/a   n/a
-route-1    0bd068a  8787c97  global route         -0.428  -6.0    +0.052  0     n/a
-route-1    0bd068a  8787c97  GDS, extracted       -1.029  -5.3    -0.042  0     0 (router)  54.6%
-signoff-1  0bd068a  8787c97  sign-off of route-1  -1.563  -51.6   -0.042  0     0 (kit)     54.6%
-eco-1      0bd068a  (note)   ECO, extracted       -3.067  -203.7  +0.031  0     0 (router)
-route-2    0bd068a  ffbba9c  placement repair     -0.140  -2.2    n/a     n/a   n/a         52%
-route-2    0bd068a  ffbba9c  clock tree           -0.248  -5.7    +0.041  n/a   n/a
-route-2    0bd068a  ffbba9c  global route         -0.742  -13.5   +0.031  0     n/a         56%
-route-2    0bd068a  ffbba9c  routed, extracted    -0.425  -2.6    -0.006  0     0 (router)
-route-3    4f8f1c4  ffbba9c  placement repair     -0.172  -2.3    n/a     n/a   n/a         52.6%
-route-3    4f8f1c4  ffbba9c  clock tree           -0.008  -0.02   +0.045  n/a   n/a
-route-3    4f8f1c4  ffbba9c  global route         -0.484  -9.3    +0.051  0     n/a         56%
-route-3    4f8f1c4  ffbba9c  GDS, extracted       -0.288  -1.3    -0.016  0     0 (router)  0.948 mm2, 56.0%
-signoff-2  4f8f1c4  ffbba9c  sign-off of route-3  -0.288  -2.9    -0.016  0     not run     56.0%
-eco-2      4f8f1c4  b545bea  ECO, extracted       -0.398  -0.76   +0.018  0     0 (router)  0.949 mm2, 56.1%
-signoff-3  4f8f1c4  b545bea  sign-off of eco-2    -0.398  -0.77   +0.018  0     0 (kit)     56.1%
-route-4    f752ab8  f752ab8  placement repair     -0.116  -2.3    n/a     n/a   n/a         49%
-route-4    f752ab8  f752ab8  clock tree           +0.049  0       +0.043  n/a   n/a
-route-4    f752ab8  f752ab8  global route         -0.559  -5.0    +0.050  0     n/a         52%
-route-5    dd581c2  ca45d4b  placement repair     -0.165  -2.2    n/a     n/a   n/a         49.1%
-route-5    dd581c2  ca45d4b  clock tree           -0.055  -0.09   +0.035  n/a   n/a
-route-5    dd581c2  5036ffd  global route         -1.184  -12.6   +0.050  0     n/a         52%
-route-5    dd581c2  5036ffd  routed, extracted    +0.028  0       -0.060  0     0 (router)
-eco-3      dd581c2  9cf50b5  ECO, extracted       -0.147  -0.46   +0.020  0     0 (router)  0.968 mm2, 52.4%
-signoff-4  dd581c2  9cf50b5  sign-off of eco-3    -0.147  -0.46   +0.020  0     0 (kit)     52.4%
-eco-5      dd581c2  652ae98  ECO, extracted       +0.171  0       +0.028  0     0 (kit)     0.967 mm2
-route-6    cda2f84  652ae98  placement repair     -0.323  n/a     n/a     n/a   n/a         49%
-route-6    cda2f84  652ae98  clock tree           -0.342  -13.0   +0.046  n/a   n/a
-route-6    cda2f84  652ae98  global route         -0.113  -0.30   +0.050  0     n/a         52%
-route-6    cda2f84  652ae98  routed, extracted    -0.049  -0.05   +0.018  0     0 (router)
-route-6    cda2f84  652ae98  ECO, extracted       +0.025  0       +0.032  0     0 (router)  52%
-signoff-5  cda2f84  652ae98  sign-off of route-6  -0.001  -0.001  +0.032  0     not run     52%
-eco-6      cda2f84  ad239ed  ECO, two rounds      +0.044  0       +0.032  0     0 (router)
-eco-7      cda2f84  00b0561  ECO, two rounds      +0.047  0       +0.032  0     0 (router)  52%
-signoff-6  cda2f84  00b0561  sign-off of eco-7    +0.047  0       +0.032  0     9,823 chk   52%
-eco-8      cda2f84  5076fb1  ECO, round 1 db      -0.005  -0.005  +0.032  0     0 (chk)     52%
-eco-9      cda2f84  5076fb1  ECO, two rounds      +0.047  0       +0.032  0     0 (chk)     52%
-route-7    cda2f84  5076fb1  routed, extracted    -0.075  -0.10   +0.018  0     0 (router)
-route-7    cda2f84  5076fb1  ECO, two rounds      +0.047  0       +0.032  0     0 (router)  52%
-signoff-7  cda2f84  5076fb1  sign-off of route-7  +0.047  0       +0.032  0     0 (kit)     52%
-release-1  cda2f84  5076fb1  make signoff, PASS   +0.047  0       +0.032  0     0 (kit)     52%
-release-1  cda2f84  5076fb1  --release, PASS      +0.047  0       +0.032  0     0 (kit)     52%
-place-2    9c58696  231ff06  placement repair     -0.152  -3.1    n/a     n/a   n/a         0.784 mm2
-place-3    66944cd  a18d522  placement repair     -0.135  -3.3    n/a     n/a   n/a         0.697 mm2, 48.4%
-route-8    66944cd  a18d522  clock tree           -0.132  -0.57   +0.040  n/a   n/a         0.800 mm2
-route-8    66944cd  a18d522  global route         -0.060  -0.30   +0.053  0     n/a         0.810 mm2
-route-8    66944cd  a18d522  routed, extracted    -0.026  -0.14   +0.022  0     0 (router)
-route-8    66944cd  a18d522  ECO, extracted       +0.121  0       +0.048  0     0 (router)  0.810 mm2, 51.8%
-signoff-8  66944cd  a18d522  sign-off of route-8  +0.121  0       +0.048  0     0 (kit)     51.6%
-eco-10     66944cd  (note)   ECO round 1, stop    -0.293  -1.6    -0.548  0     n/a
-route-9    66944cd  225c19e  clock tree           -0.019  -0.03   +0.040  n/a   n/a
-route-9    66944cd  225c19e  global route         -0.059  -0.29   +0.052  0     n/a
-route-9    66944cd  225c19e  routed, extracted    +0.042  0       -0.002  0     0 (router)
-route-9    66944cd  225c19e  ECO, extracted       +0.173  0       +0.047  0     0 (router)
-cts-12     66944cd  5e37ee0  clock tree           -0.129  -0.71   +0.048  n/a   n/a
-eco-11     66944cd  44c25fd  sign-off of ECO      +0.130  0       +0.047  0     0 (kit)     0.818 mm2, 51.8%
-release-2  66944cd  44c25fd  clock tree           -0.129  -0.71   +0.048  n/a   n/a         0.808 mm2
-release-2  66944cd  44c25fd  global route         -0.064  -0.26   +0.052  0     n/a         0.818 mm2
-release-2  66944cd  44c25fd  routed, extracted    +0.073  0       +0.027  0     0 (router)
-release-2  66944cd  44c25fd  sign-off             +0.128  0       +0.047  0     0 (kit)     0.818 mm2, 51.8%
-release-3  66944cd  90b3da1  placement repair     -0.079  -0.32   n/a     n/a   n/a         0.699 mm2, 48.5%
-release-3  66944cd  90b3da1  clock tree           -0.162  -1.38   +0.047  n/a   n/a         0.810 mm2
-release-3  66944cd  90b3da1  global route         -0.112  -0.69   +0.055  0     n/a         0.819 mm2
-release-3  66944cd  90b3da1  routed, extracted    +0.124  0       +0.022  0     0 (router)
-release-3  66944cd  90b3da1  sign-off             +0.109  0       +0.032  0     0 (kit)     0.819 mm2, 51.9%
-repeat-1   66944cd  90b3da1  hand-off views       +0.109  0       +0.032  0     n/a         equal to release-3
-spares-1   66944cd  3adf78e  clock tree           -0.140  -0.37   +0.043  n/a   n/a         0.821 mm2, 52.2%
-spares-1   66944cd  3adf78e  global route         -0.118  -0.53   +0.037  0     n/a         0.831 mm2, 52.47%
-eco-12     66944cd  3adf78e  ECO, final           +0.097  0       +0.032  0     0 (router)  release-3's, 0 pins over
-place-4    66944cd  fa18340  placement repair     n/a     n/a     n/a     n/a   n/a         0.709 mm2, 48.1%
-release-4  66944cd  c5d07d4  placement repair     -0.010  -0.04   n/a     n/a   n/a         0.709 mm2, 48.1%
-release-4  66944cd  c5d07d4  clock tree           0.000   0       +0.044  n/a   n/a         0.823 mm2
-release-4  66944cd  c5d07d4  global route         -0.049  -0.34   +0.052  0     n/a         0.834 mm2
-release-4  66944cd  c5d07d4  routed, extracted    +0.163  0       +0.029  0     0 (router)
-release-4  66944cd  c5d07d4  sign-off             +0.166  0       +0.031  0     0 (kit)     0.834 mm2, 51.8%
-repeat-2   66944cd  c5d07d4  hand-off views       +0.166  0       +0.031  0     n/a         equal to release-4
-rehearsal  66944cd  d46400c  metal-only ECO       n/a     n/a     n/a     0     0 (kit)     release-4's, 4 nets
-clipped-1  ae53f4d  ae53f4d  metal-only ECO       +0.166  0       +0.031  0     0 (kit)     release-4's, 34 nets
-release-5  ae53f4d  6a679d6  metal-only ECO       +0.166  0       +0.031  0     0 (router)  release-4's cells
-release-5  ae53f4d  6a679d6  sign-off             +0.166  0       +0.031  0     0 (kit)     0.834 mm2, 51.8%
-repeat-3   ae53f4d  6a679d6  hand-off views       +0.166  0       +0.031  0     n/a         equal to release-5
-cts-13     ae53f4d  8ac7ac4  clock tree           +0.019  0       n/a     n/a   n/a         release-4's placement
-route-10   b9c6031  8ac7ac4  placement repair     -0.042  -0.06   n/a     n/a   n/a
-route-10   b9c6031  8ac7ac4  clock tree           -0.189  -0.19   +0.047  n/a   n/a
-route-10   b9c6031  8ac7ac4  global route         -0.863  -23.6   +0.051  0     n/a         stopped
-cts-14     b9c6031  (note)   clock tree           -0.115  -0.12   +0.046  n/a   n/a         route-10's placement
-route-11   26b26b2  26b26b2  placement repair     -0.016  n/a     n/a     n/a   n/a         tree stage stopped
-cts-15     26b26b2  c06281c  clock tree           +0.059  0       +0.046  n/a   n/a         route-11's placement
-cts-15     26b26b2  c06281c  global route         -0.296  -1.9    +0.050  0     n/a
-release-6  26b26b2  c06281c  routed, extracted    +0.002  0       +0.033  0     0 (router)
-release-6  26b26b2  c06281c  GDS, extracted       +0.156  0       +0.032  0     0 (router)  0.791 mm2, 50.5%
-release-6  26b26b2  c06281c  sign-off             +0.094  0       +0.032  0     0 (kit)     0.791 mm2, 50.5%
-repeat-4   26b26b2  fe48e4a  hand-off views       +0.156  0       +0.032  0     n/a         equal to release-6
-speed-1    26b26b2  c06281c  sign-off at 8.00 ns  -0.606  -42.6   +0.032  0     n/a         release-6's layout
-route-12   26b26b2  ba4bc0c  placement repair     -0.659  n/a     n/a     n/a   n/a         stopped
-route-13   26b26b2  296aea7  placement repair     -0.177  -0.96   n/a     n/a   n/a         48%
-route-13   26b26b2  296aea7  clock tree           -0.452  -19.2   +0.044  n/a   n/a
-route-13   26b26b2  296aea7  global route         -1.029  -77.5   +0.050  0     n/a         route stopped, ODB-0373
-route-14   d7f0b0a  d7f0b0a  placement repair     -0.410  n/a     n/a     n/a   n/a         stopped
-route-15   d7f0b0a  (note)   placement repair     -1.066  n/a     n/a     n/a   n/a         stopped
-route-16   26b26b2  (note)   placement repair     -1.278  n/a     n/a     n/a   n/a         stopped
-=========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
+==========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
+Run         RTL      Flow     Stage reached        WNS     TNS     Hold    Ovfl  DRC         Cell area, utilization
+==========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
+place-1     d804f86  f20cf31  placement repair     -0.257  -3.2    n/a     n/a   n/a         0.796 mm2, 57.1%
+route-1     0bd068a  8787c97  placement repair     -0.269  -2.6    n/a     n/a   n/a         51.4%
+route-1     0bd068a  8787c97  clock tree           -0.369  -6.0    +0.028  n/a   n/a
+route-1     0bd068a  8787c97  global route         -0.428  -6.0    +0.052  0     n/a
+route-1     0bd068a  8787c97  GDS, extracted       -1.029  -5.3    -0.042  0     0 (router)  54.6%
+signoff-1   0bd068a  8787c97  sign-off of route-1  -1.563  -51.6   -0.042  0     0 (kit)     54.6%
+eco-1       0bd068a  (note)   ECO, extracted       -3.067  -203.7  +0.031  0     0 (router)
+route-2     0bd068a  ffbba9c  placement repair     -0.140  -2.2    n/a     n/a   n/a         52%
+route-2     0bd068a  ffbba9c  clock tree           -0.248  -5.7    +0.041  n/a   n/a
+route-2     0bd068a  ffbba9c  global route         -0.742  -13.5   +0.031  0     n/a         56%
+route-2     0bd068a  ffbba9c  routed, extracted    -0.425  -2.6    -0.006  0     0 (router)
+route-3     4f8f1c4  ffbba9c  placement repair     -0.172  -2.3    n/a     n/a   n/a         52.6%
+route-3     4f8f1c4  ffbba9c  clock tree           -0.008  -0.02   +0.045  n/a   n/a
+route-3     4f8f1c4  ffbba9c  global route         -0.484  -9.3    +0.051  0     n/a         56%
+route-3     4f8f1c4  ffbba9c  GDS, extracted       -0.288  -1.3    -0.016  0     0 (router)  0.948 mm2, 56.0%
+signoff-2   4f8f1c4  ffbba9c  sign-off of route-3  -0.288  -2.9    -0.016  0     not run     56.0%
+eco-2       4f8f1c4  b545bea  ECO, extracted       -0.398  -0.76   +0.018  0     0 (router)  0.949 mm2, 56.1%
+signoff-3   4f8f1c4  b545bea  sign-off of eco-2    -0.398  -0.77   +0.018  0     0 (kit)     56.1%
+route-4     f752ab8  f752ab8  placement repair     -0.116  -2.3    n/a     n/a   n/a         49%
+route-4     f752ab8  f752ab8  clock tree           +0.049  0       +0.043  n/a   n/a
+route-4     f752ab8  f752ab8  global route         -0.559  -5.0    +0.050  0     n/a         52%
+route-5     dd581c2  ca45d4b  placement repair     -0.165  -2.2    n/a     n/a   n/a         49.1%
+route-5     dd581c2  ca45d4b  clock tree           -0.055  -0.09   +0.035  n/a   n/a
+route-5     dd581c2  5036ffd  global route         -1.184  -12.6   +0.050  0     n/a         52%
+route-5     dd581c2  5036ffd  routed, extracted    +0.028  0       -0.060  0     0 (router)
+eco-3       dd581c2  9cf50b5  ECO, extracted       -0.147  -0.46   +0.020  0     0 (router)  0.968 mm2, 52.4%
+signoff-4   dd581c2  9cf50b5  sign-off of eco-3    -0.147  -0.46   +0.020  0     0 (kit)     52.4%
+eco-5       dd581c2  652ae98  ECO, extracted       +0.171  0       +0.028  0     0 (kit)     0.967 mm2
+route-6     cda2f84  652ae98  placement repair     -0.323  n/a     n/a     n/a   n/a         49%
+route-6     cda2f84  652ae98  clock tree           -0.342  -13.0   +0.046  n/a   n/a
+route-6     cda2f84  652ae98  global route         -0.113  -0.30   +0.050  0     n/a         52%
+route-6     cda2f84  652ae98  routed, extracted    -0.049  -0.05   +0.018  0     0 (router)
+route-6     cda2f84  652ae98  ECO, extracted       +0.025  0       +0.032  0     0 (router)  52%
+signoff-5   cda2f84  652ae98  sign-off of route-6  -0.001  -0.001  +0.032  0     not run     52%
+eco-6       cda2f84  ad239ed  ECO, two rounds      +0.044  0       +0.032  0     0 (router)
+eco-7       cda2f84  00b0561  ECO, two rounds      +0.047  0       +0.032  0     0 (router)  52%
+signoff-6   cda2f84  00b0561  sign-off of eco-7    +0.047  0       +0.032  0     9,823 chk   52%
+eco-8       cda2f84  5076fb1  ECO, round 1 db      -0.005  -0.005  +0.032  0     0 (chk)     52%
+eco-9       cda2f84  5076fb1  ECO, two rounds      +0.047  0       +0.032  0     0 (chk)     52%
+route-7     cda2f84  5076fb1  routed, extracted    -0.075  -0.10   +0.018  0     0 (router)
+route-7     cda2f84  5076fb1  ECO, two rounds      +0.047  0       +0.032  0     0 (router)  52%
+signoff-7   cda2f84  5076fb1  sign-off of route-7  +0.047  0       +0.032  0     0 (kit)     52%
+release-1   cda2f84  5076fb1  make signoff, PASS   +0.047  0       +0.032  0     0 (kit)     52%
+release-1   cda2f84  5076fb1  --release, PASS      +0.047  0       +0.032  0     0 (kit)     52%
+place-2     9c58696  231ff06  placement repair     -0.152  -3.1    n/a     n/a   n/a         0.784 mm2
+place-3     66944cd  a18d522  placement repair     -0.135  -3.3    n/a     n/a   n/a         0.697 mm2, 48.4%
+route-8     66944cd  a18d522  clock tree           -0.132  -0.57   +0.040  n/a   n/a         0.800 mm2
+route-8     66944cd  a18d522  global route         -0.060  -0.30   +0.053  0     n/a         0.810 mm2
+route-8     66944cd  a18d522  routed, extracted    -0.026  -0.14   +0.022  0     0 (router)
+route-8     66944cd  a18d522  ECO, extracted       +0.121  0       +0.048  0     0 (router)  0.810 mm2, 51.8%
+signoff-8   66944cd  a18d522  sign-off of route-8  +0.121  0       +0.048  0     0 (kit)     51.6%
+eco-10      66944cd  (note)   ECO round 1, stop    -0.293  -1.6    -0.548  0     n/a
+route-9     66944cd  225c19e  clock tree           -0.019  -0.03   +0.040  n/a   n/a
+route-9     66944cd  225c19e  global route         -0.059  -0.29   +0.052  0     n/a
+route-9     66944cd  225c19e  routed, extracted    +0.042  0       -0.002  0     0 (router)
+route-9     66944cd  225c19e  ECO, extracted       +0.173  0       +0.047  0     0 (router)
+cts-12      66944cd  5e37ee0  clock tree           -0.129  -0.71   +0.048  n/a   n/a
+eco-11      66944cd  44c25fd  sign-off of ECO      +0.130  0       +0.047  0     0 (kit)     0.818 mm2, 51.8%
+release-2   66944cd  44c25fd  clock tree           -0.129  -0.71   +0.048  n/a   n/a         0.808 mm2
+release-2   66944cd  44c25fd  global route         -0.064  -0.26   +0.052  0     n/a         0.818 mm2
+release-2   66944cd  44c25fd  routed, extracted    +0.073  0       +0.027  0     0 (router)
+release-2   66944cd  44c25fd  sign-off             +0.128  0       +0.047  0     0 (kit)     0.818 mm2, 51.8%
+release-3   66944cd  90b3da1  placement repair     -0.079  -0.32   n/a     n/a   n/a         0.699 mm2, 48.5%
+release-3   66944cd  90b3da1  clock tree           -0.162  -1.38   +0.047  n/a   n/a         0.810 mm2
+release-3   66944cd  90b3da1  global route         -0.112  -0.69   +0.055  0     n/a         0.819 mm2
+release-3   66944cd  90b3da1  routed, extracted    +0.124  0       +0.022  0     0 (router)
+release-3   66944cd  90b3da1  sign-off             +0.109  0       +0.032  0     0 (kit)     0.819 mm2, 51.9%
+repeat-1    66944cd  90b3da1  hand-off views       +0.109  0       +0.032  0     n/a         equal to release-3
+spares-1    66944cd  3adf78e  clock tree           -0.140  -0.37   +0.043  n/a   n/a         0.821 mm2, 52.2%
+spares-1    66944cd  3adf78e  global route         -0.118  -0.53   +0.037  0     n/a         0.831 mm2, 52.47%
+eco-12      66944cd  3adf78e  ECO, final           +0.097  0       +0.032  0     0 (router)  release-3's, 0 pins over
+place-4     66944cd  fa18340  placement repair     n/a     n/a     n/a     n/a   n/a         0.709 mm2, 48.1%
+release-4   66944cd  c5d07d4  placement repair     -0.010  -0.04   n/a     n/a   n/a         0.709 mm2, 48.1%
+release-4   66944cd  c5d07d4  clock tree           0.000   0       +0.044  n/a   n/a         0.823 mm2
+release-4   66944cd  c5d07d4  global route         -0.049  -0.34   +0.052  0     n/a         0.834 mm2
+release-4   66944cd  c5d07d4  routed, extracted    +0.163  0       +0.029  0     0 (router)
+release-4   66944cd  c5d07d4  sign-off             +0.166  0       +0.031  0     0 (kit)     0.834 mm2, 51.8%
+repeat-2    66944cd  c5d07d4  hand-off views       +0.166  0       +0.031  0     n/a         equal to release-4
+rehearsal   66944cd  d46400c  metal-only ECO       n/a     n/a     n/a     0     0 (kit)     release-4's, 4 nets
+clipped-1   ae53f4d  ae53f4d  metal-only ECO       +0.166  0       +0.031  0     0 (kit)     release-4's, 34 nets
+release-5   ae53f4d  6a679d6  metal-only ECO       +0.166  0       +0.031  0     0 (router)  release-4's cells
+release-5   ae53f4d  6a679d6  sign-off             +0.166  0       +0.031  0     0 (kit)     0.834 mm2, 51.8%
+repeat-3    ae53f4d  6a679d6  hand-off views       +0.166  0       +0.031  0     n/a         equal to release-5
+cts-13      ae53f4d  8ac7ac4  clock tree           +0.019  0       n/a     n/a   n/a         release-4's placement
+route-10    b9c6031  8ac7ac4  placement repair     -0.042  -0.06   n/a     n/a   n/a
+route-10    b9c6031  8ac7ac4  clock tree           -0.189  -0.19   +0.047  n/a   n/a
+route-10    b9c6031  8ac7ac4  global route         -0.863  -23.6   +0.051  0     n/a         stopped
+cts-14      b9c6031  (note)   clock tree           -0.115  -0.12   +0.046  n/a   n/a         route-10's placement
+route-11    26b26b2  26b26b2  placement repair     -0.016  n/a     n/a     n/a   n/a         tree stage stopped
+cts-15      26b26b2  c06281c  clock tree           +0.059  0       +0.046  n/a   n/a         route-11's placement
+cts-15      26b26b2  c06281c  global route         -0.296  -1.9    +0.050  0     n/a
+release-6   26b26b2  c06281c  routed, extracted    +0.002  0       +0.033  0     0 (router)
+release-6   26b26b2  c06281c  GDS, extracted       +0.156  0       +0.032  0     0 (router)  0.791 mm2, 50.5%
+release-6   26b26b2  c06281c  sign-off             +0.094  0       +0.032  0     0 (kit)     0.791 mm2, 50.5%
+repeat-4    26b26b2  fe48e4a  hand-off views       +0.156  0       +0.032  0     n/a         equal to release-6
+speed-1     26b26b2  c06281c  sign-off at 8.00 ns  -0.606  -42.6   +0.032  0     n/a         release-6's layout
+route-12    26b26b2  ba4bc0c  placement repair     -0.659  n/a     n/a     n/a   n/a         stopped
+route-13    26b26b2  296aea7  placement repair     -0.177  -0.96   n/a     n/a   n/a         48%
+route-13    26b26b2  296aea7  clock tree           -0.452  -19.2   +0.044  n/a   n/a
+route-13    26b26b2  296aea7  global route         -1.029  -77.5   +0.050  0     n/a         route stopped, ODB-0373
+route-13    26b26b2  5008751  routed, extracted    -0.374  -3.5    +0.023  0     0 (router)
+route-13    26b26b2  4e5547e  ECO, three rounds    -0.238  -1.7    +0.038  0     0 (router)  50.9%
+signoff-9   26b26b2  4e5547e  sign-off at 8.25 ns  +0.012  0       +0.038  0     stopped     grid: trunk supplies
+release-7   26b26b2  5008751  make signoff, start  n/a     n/a     n/a     n/a   n/a         release 1.5 rebuilt, OK
+signoff-10  26b26b2  1a2a2ad  sign-off at 8.00 ns  -0.238  -1.7    +0.038  0     0 (kit)     0.805 mm2, 50.7%
+route-14    d7f0b0a  d7f0b0a  placement repair     -0.410  n/a     n/a     n/a   n/a         stopped
+route-15    d7f0b0a  (note)   placement repair     -1.066  n/a     n/a     n/a   n/a         stopped
+route-16    26b26b2  (note)   placement repair     -1.278  n/a     n/a     n/a   n/a         stopped
+==========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
 
@@ -184,3 +189,7 @@ Records:
 - route-12 to route-16: the first layouts at 8.00 ns. route-12 with the period alone, route-13 with the
   stall tree and the read-data registers at the macro pins, route-14 with decode restructured as well,
   route-15 and route-16 with Booth multipliers and Han-Carlson carries in synthesis (one record).
+- release-7: ``make signoff`` of 5008751 (with 4e5547e's ECO stage), stopped in the ECO stage after its
+  start had rebuilt release 1.5; signoff-9: route-13's final layout signed off at 8.25 ns, stopped on the
+  trunk's supply pins; signoff-10: the same layout with the supplies connected, signed off at 8.00 ns
+  (one record, runs/release-7.rst).

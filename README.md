@@ -5,7 +5,8 @@ shots have left in the resist. It sits in the writer's data-path chip between th
 (west) and the deflection sequencer (east). An energy grid of 32 x 64 cells of 4 um scrolls with the
 stripe in four two-port SRAMs, four lanes weight a 4 x 4 window of it by age and distance, and a
 piecewise-linear table turns the sum into a dose factor. Two more SRAMs hold a 512-shot input buffer.
-The block is hardened flat in IHP SG13G2 at 115 MHz and takes one shot every four cycles. It is
+The block is hardened flat in IHP SG13G2 at 115 MHz (release 1.5) and takes one shot every four cycles;
+release 1.6, a 125 MHz grade of the same design, is not signed off. It is
 configured through an AHB-Lite slave on a 50 MHz fabric clock.
 
 The design is described in `doc/`: the specification (function, arithmetic, pipeline, registers,
@@ -13,160 +14,149 @@ size, floorplan and spare cells, clocking, power grid, scan and the physical des
 registers and every case where two requests meet), the integration notes with the hand-off views, and
 the design review.
 
-## Release 1.5
+## Release 1.6: the 125 MHz grade, not signed off
 
-![Release 1.5: the routed block with its spare groups in red (run release-6)](runs/release-6-layout.png)
+![Release 1.6's layout: the routed block with its spare groups in red (route-13)](runs/route-13-layout.png)
 
-Release 1.5 is commit fe48e4a. It is a respin of release 1.4 for the chip's next base-layer tape-out,
-with the same function (STATUS.CLIPPED now native in the RTL), the same outline, ports, pins and pin
-order, and a new layout from the RTL's own flow. Sign-off measures 58.54 mW on the bench's workload at
-typical, against release 1.4's 68.67 mW and the goal of 61.8 mW (14.8% less). Release 1.5 is **signed off**: one `make signoff` from a clean clone ended in SIGNOFF PASS with every project script passing (run release-6, runs/release-6.rst, with one test script replaced mid-run as that record says), and `signoff run signoff/rhc.toml --release` on its results ended in SIGNOFF PASS with the release bars (31 passed, the lock compared, frozen 4 of 4, record 17 of 17). A second flow of fe48e4a gave equal files and views (run repeat-4), whose sums are `runs/release-1.5.sha256`.
+Release 1.6 is to be the 125 MHz speed grade of release 1.5 for the writer's next model: the same
+function cycle for cycle, release 1.5's outline, ports, pins and pin order, and a new layout closed with
+clk at 8.00 ns at the slow corner, the port budgets unchanged in ns. Its design and flow are commit
+1a2a2ad; the RTL is release 1.5's, unchanged. **Release 1.6 is not signed off, and release 1.5 (fe48e4a,
+115 MHz) stays the released block.** The layout misses 8.00 ns by 0.238 ns at slow and meets every
+timing check at 8.25 ns (runs/release-7.rst). Sign-off ran at the goal's 8.00 ns, so the miss shows
+as its setup item, which stands in `tb/pending` with both figures; the goal of 8.00 ns is not lowered.
+That sign-off (signoff-10, on route-13's final layout) ended in SIGNOFF FAIL with 29 checks passed,
+failing the setup item and the record of release 1.5's figures, which a `--record` run then renewed
+(runs/signoff.csv); with the setup row now in `tb/pending`, the same run would read OPEN.
 
-Two causes made most of the difference. The power table of release 1.4 is runs/power-1.rst.
+Where release 1.5's layout failed at 8.00 ns, and why, is runs/speed-1.rst: -0.606 ns and 220 endpoints,
+most of them on the stall net and the macros' read data. Two fixes at those causes landed, both in the
+flow:
 
-- **Clock tree buffers.** The tree builder builds every level from the largest buffer in its list, so
-  release 1.4 held 1,821 sg13g2_buf_16 tree buffers, 1,479 of them below the clock gates with about
-  20 fF of load each. Together they drew 16.0 mW of the clock network's 20.3 mW. The flow now sizes each
-  buffer below a gate, and each leaf buffer of the trunks, to its load right after the builder
-  (sg13g2_buf_4 up to 45 fF, sg13g2_buf_8 up to 100 fF). The trunks keep the builder's sizes, because
-  shrinking them too moved the register tree and the gates' tree apart at global route (runs/route-10.rst).
-  The clock network fell from 20.28 to 12.99 mW.
-- **Scrub reads in idle cycles.** The scrub read every grid bank's port B in every free cycle, idle ones
-  included, at 36 pJ a read. It now reads only in the four advance cycles after each step of the shot
-  time, because words age only when the shot time steps (commits b9c6031 and 26b26b2). The macros fell
-  from 30.09 to 27.31 mW, as the what-if in runs/power-1.rst predicted (2.78 mW).
+- **The stall tree.** shot_out_ready advances the whole pipeline. Repair had laid its 93 buffers as a
+  chain from the east pins to the far west and back, and the placer had left its inverter in the
+  north-west corner, so the enables saw 2.1 to 3.1 ns of buffers. The flow now builds the planned tree
+  of the specification's Stall budget (`flow/stall_tree.tcl`): the inverter beside the pin's input
+  buffer and, for each polarity, a trunk of sg13g2_buf_16 along the channel's centre line with a tree of
+  at most 8 loads a buffer at each node. The stall paths went from -0.606 ns to +0.353 ns at the gate enables and +0.562 ns at the macro
+  enables, at 8.00 ns and slow, except the shot time's increment (below).
+- **Read-data registers at the macro pins.** A read takes 6.93 to 6.98 ns of the 8.00 with derates, and
+  the placer had pulled the capture registers up to 648 um towards their logic (three buffers, 0.70 ns).
+  Each register that a macro output drives is now placed at its pin before repair
+  (`flow/read_registers.tcl`). The read paths went from -0.467 ns to more than +0.1 ns.
 
-Before the layout was routed, `flow/power_estimate.tcl` estimated each tree stage's database with
-release-5's workload activity: 68.15 mW for release 1.3's tree (release-4, release 1.4's cells) and
-61.46 mW for release 1.5's (c06281c's tree stage, run by hand on route-11's placement of the same
-netlist), both with release 1.4's macro
-activity and so without the scrub window's gain.
+Three attempts at the logic depth that remains were judged at placement repair and not kept
+(runs/route-12.rst): decode restructured within its cycles (proved equal to release 1.5's decode, but
+synthesis then mapped its deposit multiplier 0.3 ns slower), Booth multipliers and Han-Carlson carries in
+synthesis (both made every multiplier path slower). What limits the layout now is arithmetic: the factor's multiply-add
+(lookup to factor, -0.238 ns), the shot time's increment behind the stall (-0.203 ns) and decode's shared
+multiplier behind its operand selects (-0.097 ns), 16 endpoints in all.
 
-Release 1.4 (release-5) against release 1.5 (release-6), both from sign-off unless the row says
-otherwise; the clock cells and registers are counted on each final database, and the SRAM pins and
-utilization come from the flow's own reports:
+The ECO stage now repairs setup by sizes and pin swaps only, since its buffering strung 52 rebuffer cells
+on one path in route-13 and then stopped (RSZ-0074); antenna repair may put diodes on the stall trunk's
+nets, and the final stage connects the trunk's supplies, which global_connect skipped as dont_touch. The functional SDC takes clk's period from signoff's `[vars] period` (8.00 ns by default),
+so that one layout can be timed at a longer period.
 
-| Figure | Release 1.4 | Release 1.5 |
+Release 1.5 (release-6, at 8.70 ns) against release 1.6's layout (signoff-10, at 8.00 ns), from sign-off
+unless the row says otherwise:
+
+| Figure | Release 1.5 (release-6) | Release 1.6 layout (signoff-10) |
 |---|---|---|
-| Power, total (mW) | 68.67 | 58.54 |
-| Clock network (mW) | 20.28 | 12.99 |
-| Macros (mW) | 30.09 | 27.31 |
-| Registers (sequential, mW) | 9.93 | 9.79 |
-| Logic and buffers (combinational, mW) | 8.38 | 8.45 |
-| Internal / switching (mW) | 56.81 / 11.85 | 47.82 / 10.71 |
-| Workload energy (nJ) | 6,434.9 | 5,485.3 |
-| Setup, func, slow (ns) | 0.166 | 0.094 |
-| Setup, func, typ (ns) | 1.748 | 1.695 |
-| Setup, func, fast (ns) | 2.620 | 2.608 |
-| Hold, func, slow (ns) | 0.134 | 0.097 |
-| Hold, func, typ (ns) | 0.084 | 0.067 |
-| Hold, func, fast (ns) | 0.031 | 0.032 |
-| Setup, shift, slow (ns) | 21.343 | 21.295 |
-| Setup, shift, fast (ns) | 22.807 | 22.776 |
-| Clock skew, clk registers, slow (ns) | 0.347 | 0.577 |
-| Port skew (ns) | 0.164 | 0.182 |
-| Clock latency, clk, slow (ns) | 2.108 | 2.032 |
-| Clock slew, typical (ps) | 62.1 | 69.4 |
-| Synthesized cells | 32,281 | 32,415 |
-| Registers | 5,384 | 5,387 |
-| Placed cells | 44,269 | 44,692 |
-| Standard-cell area (mm2) | 0.834 | 0.791 |
-| Signal wire (um) | 2,993,711 | 2,953,486 |
-| Vias | 336,454 | 334,935 |
-| IR drop (%) | 0.072 | 0.043 |
-| Grid bank macros, each (mW) | 6.55 to 6.60 | 5.85 to 5.90 |
-| Input buffer macros, each (mW) | 1.90, 1.91 | 1.90, 1.91 |
-| Clock tree buffers (clkbuf) | 1,821, all sg13g2_buf_16 | 1,789: 221 buf_16, 660 buf_8, 908 buf_4 |
-| Other clock cells | 174 long-leaf copies, 90 delay, 174 dummy loads, 81 early-leaf | 213, 73, 161, 54 |
-| Registers behind a clock gate | 4,891 | 4,891 |
-| Utilization (floorplan check, final) | 51.8% | 50.5% |
-| SRAM clock pins against the registers' mean, slow (ps) | -106 to +157 | -119 to +144 |
-| Frozen check | base layers, clock tree, ports, pins, pin order, outline against release 1.3: 0 changes | ports, pins, pin order, outline against release 1.4: 0 changes |
-
+| clk period signed off (ns) | 8.70 | 8.00 |
+| Setup, func, slow (ns) | 0.094 | -0.238 |
+| Setup, func, typ (ns) | 1.695 | 1.293 |
+| Setup, func, fast (ns) | 2.608 | 2.137 |
+| Hold, func, slow (ns) | 0.097 | 0.134 |
+| Hold, func, typ (ns) | 0.067 | 0.082 |
+| Hold, func, fast (ns) | 0.032 | 0.038 |
+| Setup, shift, slow (ns) | 21.295 | 21.589 |
+| Setup, shift, fast (ns) | 22.776 | 22.850 |
+| Clock latency, clk, slow (ns) | 2.032 | 2.104 |
+| Clock skew, clk registers, slow (ns) | 0.577 | 0.603 |
+| Port skew (ns) | 0.182 | 0.198 |
+| Clock slew, typical (ps) | 69.4 | 102.9 |
+| Power, total (mW) | 58.54 | 63.16 |
+| Clock network (mW) | 12.99 | 14.74 |
+| Macros (mW) | 27.31 | 28.86 |
+| Registers (sequential, mW) | 9.79 | 10.34 |
+| Logic and buffers (combinational, mW) | 8.45 | 9.22 |
+| Internal / switching (mW) | 47.82 / 10.71 | 51.55 / 11.60 |
+| Workload energy (nJ) | 5,485.3 | 5,593.7 |
+| Workload time (ns) | 93,704.7 | 88,564.7 |
+| Synthesized cells | 32,415 | 32,415 |
+| Registers | 5,387 | 5,387 |
+| Placed cells | 44,692 | 45,305 |
+| Standard-cell area (mm2) | 0.791 | 0.805 |
+| Utilization (sign-off, %) | 50.3 | 50.7 |
+| Signal wire (um) | 2,953,486 | 2,985,953 |
+| Vias | 334,935 | 337,391 |
+| IR drop (%) | 0.043 | 0.057 |
+| Mutants caught (%) | 86.7 | 86.7 |
+| Energy per shot (nJ, 2,036 shots) | 2.694 | 2.747 |
+| Stall paths, slow (ns, flow's report) | +0.299 / +0.558 at 8.70 ns (gate / macro enables) | +0.353 / +0.562 at 8.00 ns |
+| SRAM clock pins against the registers' mean, slow (ps) | -119 to +144 | -137 to +21 |
+| Registers' spread, slow (ns, flow's clock report) | 0.582 | 0.599 |
+| Frozen check | ports, pins, pin order, outline against release 1.4: 0 changes | ports, pins, pin order, outline against release 1.5 (rebuilt from fe48e4a): 0 changes |
 
 ## Targets and results
 
-Figures are from release-6 (runs/release-6.rst; table in `runs/index.rst`) unless a row names another
-run. Earlier releases' figures are in the release history.
+Release 1.6's targets on its layout (route-13's final database). Figures are from signoff-10, the full
+sign-off of that layout at 8.00 ns (runs/release-7.rst), unless a row names another run; release 1.5's
+are in the release history.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Power | 10% below release 1.4's 68.67 mW on the bench's workload at typical (goal 61.8 mW) | 58.54 mW (clock network 12.99, macros 27.31) | release-6 | met |
-| Shot interval | at most 4 cycles | 4 | bench `test=workload`, release-6 | met |
-| Latency | at most 19 cycles | 19 at most (a shot 1 cycle behind another) | bench `test=workload`, release-6 | met |
-| Output bit-exact against the model | every shot | 16 of 16 bench items (the locked bench); 19 directed review cases; every run's shots equal to release 1.3's bench and model | release-6; `tests/review_cases` and `tests/shot_stream` in CI and release-6 | met |
-| No setup or table write during a shot | never answered OKAY | the bench's write check passes | release-6 | met |
-| STATUS.CLIPPED | as release 1.4 | the bench's CLIPPED tests pass; the seven mutants of the flag are each caught | release-6, `tests/clipped_mutants` | met |
-| Scrub window | the grid banks' port B rests outside the clear, the scrub window and due writes | 0 accesses outside on the RTL; 8,264 on release 1.4's RTL and on survivor 11, which the check must fail | `tests/power/run.sh selftest` in CI and release-6 | met |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30 (survivors 11, 20, 26, 32), 20 of 20 | release-6 | met |
-| Coverage | 90% lines and branches | 384 of 384 lines, 214 of 215 branches (the reset bypass's scan-mode arm) | release-6 | met |
-| Cells | about 31,000 placed (62,000 synthesized planned, 1.5 x allowed) | 32,403 synthesized without buffers and ties (32,415 with them); 44,692 placed, of which 676 spare cells, all free | release-6 | within the size check, over the plan |
-| Setup at 8.70 ns, every mode and corner | slack 0 | func +0.094 / +1.695 / +2.608 ns at slow / typ / fast; shift +21.295 ns or more | release-6 | met |
-| Hold, every mode and corner | slack 0 | func +0.097 / +0.067 / +0.032 ns | release-6 | met |
-| Recovery, removal, pulse width | slack 0 | removal +0.538 / +0.296 / +0.168 ns, recovery +3.554 ns or more | release-6 | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 0 pins over in every mode and corner | release-6 | met |
-| The flow's own targets | 1.0 ns slew, Liberty's capacitance, fanout 8, at the end | no pin over (`6_final_targets.rpt`) | release-6 | met |
-| Clocks | propagated, port registers within budget of the mean, clock slew at typical | port skew 0.182 ns at slow; clock slew 69.4 ps of 150 | release-6 | met |
-| SRAM clock pins | within 150 ps of the registers' mean (specification, Clock trees) | -119 to +144 ps at slow, -44 to +62 ps at fast (`make -C flow integration`) | release-6 | met |
-| Port budgets, drivers, loads, derates, exceptions | the specification's | sdc 21/21, constrained 19/19, exceptions 3/3 | release-6 | met |
-| Crossings | listed schemes | 8 of 8 | release-6 | met |
-| Footprint | release 1.4's outline, ports, pins and pin order | 2,376 x 1,485 um; frozen 4 of 4 against release 1.4's `6_final.odb`, 0 changes each | release-6 | met |
-| Utilization | at most 52% of the core less the keep-out | 50.5% by the floorplan check on the final layout | release-6 | met |
-| Spare cells | every kind of release 1.3's groups within about 150 um of every cell, 1 to 2% of the area, all free | 52 groups, 676 cells, 11,888 um2 (1.50%), worst distance 139.7 um, 0 in use; the check fails with a group removed | release-6 | met |
-| Scan | nine chains, eight core chains within 10%, full scan | 661 or 662 flops in chains 0 to 7, 93 in chain 8, 5,387 of 5,387; every chain shifts | release-6 | met |
-| DRC with the kit's deck | clean | 0 markers (862 rules) | release-6 | met |
-| LVS with the kit's deck | clean | 10 of 10 (macros as black boxes) | release-6 | met |
-| Routing and antennas | no marker, open or short | 0 of 44,487 nets open, 0 violations, antenna clean | release-6 | met |
-| Static IR drop | 3% per rail | 0.042% on VDD (0.498 mV), 0.043% on VSS (0.513 mV) | release-6 | met |
-| Equivalence, netlist against RTL | proved | equiv 6 of 6 against the synthesis of release 1.5's RTL; rtl 7 of 7, 5,346 of 5,427 next states proved and 81 on 64 random runs of 20,000 cycles | release-6 | met |
-| Gate-level runs | pass | gatesim 24 of 24 | release-6 | met |
-| Four-state power-up | no control output unknown after reset | the selftest's good run passes and its run without resets fails | release-6 | met |
-| Hand-off views | stand alone, checked against the layout | SDC, LEF and Liberty checks pass, each fails on its bad input | release-6 | met |
-| Repeatable rebuild | equal views from a clean checkout | two flows of the same flow files: 25 stage files, 28 step DEFs and 10 views equal | release-6, repeat-4 | met on this machine |
-
-The SDC sets no slew limit on clock paths, so there is no own clock-slew check; sign-off's clock check
-holds clock pins to 150 ps at typical.
+| clk at 8.00 ns (goal `period_ns` at most 8.00) | setup slack 0 at every corner | func -0.238 / +1.293 / +2.137 ns at slow / typ / fast, 16 endpoints at slow; every timing check passes at 8.25 ns (+0.012 ns) | signoff-10; period runs at 8.20, 8.25, 8.30 | **missed** |
+| Power at 125 MHz | at most 67.2 mW on the bench's workload | 63.16 mW (clock network 14.74, macros 28.86) | signoff-10 | met |
+| Shot interval, latency | 4 cycles, 19 cycles at most, at 8.00 ns | 4 and 19 on the bench at 8.00 ns | signoff-10 | met |
+| Hold, every mode and corner | slack 0 | func +0.134 / +0.082 / +0.038 ns at slow / typ / fast | signoff-10 | met |
+| Stall paths | no exception, enables in the same cycle | +0.353 ns at the gate enables, +0.562 ns at the macro enables (flow's stall report, slow) | route-13 final | met |
+| Footprint | release 1.5's outline, ports, pins and pin order | frozen 4 of 4 against release 1.5's `6_final.odb` as rebuilt from fe48e4a, 0 changes each | signoff-10 | met |
+| Utilization | at most 52% of the core less the keep-out | 50.9% by the floorplan check on the final layout | route-13 final | met |
+| Spare cells | release 1.3's groups, 1 to 2% of the area, all free | 52 groups, 676 cells, 1.48%, worst distance 139.7 um, 0 in use | route-13 final | met |
+| Scan | nine chains, core chains within 10%, full scan | 661 or 662 flops in chains 0 to 7, 93 in chain 8, 5,387 of 5,387; every chain shifts, the crossed netlist fails | route-13 final | met |
+| The flow's own targets | 1.0 ns slew, Liberty's capacitance, fanout 8, at the end | no pin over (`6_final_targets.rpt`) | route-13 final | met |
+| Everything else sign-off checks | as release 1.5 | 29 checks pass, among them DRC (0 markers), LVS 10 of 10, IR drop 0.057%, equiv 6 of 6, rtl 7 of 7, gatesim 24 of 24, mutants 26 of 30, coverage, crossings 8 of 8, electrical, clocks (clock slew 102.9 ps of 150); `record` fails on the moved period, power, slack and maximum delays | signoff-10 | met but `record` |
 
 ## What is closed and what is open
 
-Figures here are from release-6 (release 1.5) unless they name another run.
+Release 1.5 (fe48e4a) stays the released, signed-off block. Closed in release 1.6: the stall tree and the
+read-data registers at the macro pins, which closed the two classes that broke release 1.5's layout at
+8.00 ns; the functional SDC at 8.00 ns with its period as a variable; the project's bench runs at 8.00
+ns; the test that writes 780 stripe starts without shots (design review, row 23); release 1.5 rebuilt
+from fe48e4a by `make start`, every view equal to `runs/release-1.5.sha256` (run release-7); the older
+run records mended in form.
 
-Closed: the specification and model, the RTL of release 1.1 with STATUS.CLIPPED (ae53f4d) and the scrub
-window (b9c6031, 26b26b2), the testbench (locked, as release 1.4 has it), mutants, coverage, gate-level
-runs, the directed review cases, the flag's mutants, the comparison of every run's shot stream with
-release 1.3's, the scrub window's own check, the four-state power-up check, constraints for both modes,
-the flow from synthesis through the ECO stage to a routed, streamed block in release 1.4's footprint, the
-clock buffer sizes, spare cells with their checks, no pin over the flow's own targets at the end,
-sign-off, the hand-off views and their checks, and the rebuild of release 1.4 from 6a679d6 (run rebuild-1).
-The SRAM clock pins are within 150 ps of the registers' mean (-119 to +144 ps at slow), which closes the
-miss of releases 1.3 and 1.4. Releases 1.0 to 1.4 stay signed off at their own commits.
+Open:
 
-Open (none is a sign-off miss; `tb/pending` holds only the locked row):
-
-- release-6 took its start (release 1.4's database for the frozen check) from repeat-3's build of
-  6a679d6; run rebuild-1 built 6a679d6 from a clean clone and matched release 1.4's sums.
-- One script of release-6's clone, `tests/power/run.sh`, was replaced mid-run by fe48e4a's version
-  before make reached it (runs/release-6.rst); the layout and every other script are c06281c's, which
-  differs from fe48e4a in that file only.
-- The registers' clock spread at slow grew from 0.355 to 0.582 ns with the smaller buffers; setup and hold
-  are met, and which registers arrive latest has not been analysed. The clock network still holds 221
-  sg13g2_buf_16 on the trunks and 73 delay buffers (about 7 mW together by the estimate on the tree
-  stage), which the builder balances with; they were left as built.
-- Mutants: on release 1.5's RTL the bench catches 26 of 30. Survivors 20, 26 and 32 are release 1.4's
-  19, 25 and 31 (see the release history). Survivor 11 (stripe_pending stuck at 1 in the scrub window's
-  reload) keeps the scrub running in every cycle: no output changes, and `tests/power/run.sh check` fails
-  on it (8,264 port B accesses outside the window). The proofs of release 1.4's survivors are not in CI.
-- No test writes hundreds of stripe starts without shots, the case that made the scrub window follow
-  every step of the shot time (design review, row 23); it is argued in the specification only.
-- The block holds more cells than the plan's 31,000 placed (specification, section Size).
-- rtl: 81 of 5,427 next states (the lanes' product registers) rest on random runs, not on a proof.
-- STATUS reads in traffic are checked loosely by the bench; the exact edges are tested in directed cases.
-- Checksums were compared on this machine only; releases 1.2, 1.1 and 1.0 were not rebuilt this time.
+- **clk at 8.00 ns is missed** by 0.238 ns at slow on 16 endpoints: the factor's multiply-add (lookup to
+  factor), the shot time's increment behind the stall, and decode's shared multiplier behind its operand
+  selects (runs/route-12.rst). Three further attempts at that logic, each judged at placement repair, made
+  it slower (decode restructured, Booth multipliers, Han-Carlson carries). The layout meets every timing
+  check at 8.25 ns. The miss stands in `tb/pending`.
+- **No uninterrupted `make signoff`** of release 1.6's commit has run. release-7 (a clean clone of
+  5008751, with 4e5547e's ECO stage put in before the flow reached it) rebuilt release 1.5 and was
+  stopped in its ECO stage when signoff-9 found the trunk's supply pins on no net, which 1a2a2ad fixes in
+  the final stage. route-13's layout was finished stage by stage (runs/route-12.rst) and signed off
+  directly (signoff-10), so no second flow of the same commit and no `runs/release-1.6.sha256` exist,
+  and `make check-release` has nothing to check against yet.
+- The stall trunk's buffers reach their supplies only in the final stage; the tree stage inserts them
+  after the grid's last connection and they are dont_touch.
+- The hand-off views and their checks and the power table by unit were not made for release 1.6's
+  layout; the integration notes give its clocks, power, IR drop, scan and spares in a section of their
+  own, while the rest of them stays release 1.5's.
+- The table of the 1.5-against-1.6 figures is from sign-off and the flow's reports only; the register
+  spread grew a little further (0.599 ns at slow) and the clock slew at typical rose to 102.9 ps (limit
+  150), neither analysed.
+- From release 1.5: mutant survivors 11, 20, 26 and 32; 81 to 85 next states of the lanes' product
+  registers rest on random runs; cells over the plan; STATUS reads in traffic checked loosely; checksums
+  compared on this machine only.
 
 ## Changes since the RTL freeze
 
 The RTL was frozen for release 1.0 at 4f8f1c4. Every change since then has a reason from a run's report
-or a failing test:
+or a failing test. Release 1.6 changes none: its restructure of decode (d7f0b0a) made the deposit
+multiplier slower at placement and was reverted (8a4db7d, runs/route-12.rst).
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -178,10 +168,10 @@ or a failing test:
 
 ## Release history
 
-Releases 1.0 to 1.4, with their changes, their results against the release before and the commands that
+Releases 1.0 to 1.5, with their changes, their results against the release before and the commands that
 rebuild each one from its own commit, are kept in
-[Resist-heating dose corrector: release history](doc/release-history.rst). Release 1.4 (commit 6a679d6,
-signed off by run release-5) is the last signed-off release.
+[Resist-heating dose corrector: release history](doc/release-history.rst). Release 1.5 (commit fe48e4a,
+signed off by run release-6) is the last signed-off release.
 
 ## Building and testing
 
@@ -195,10 +185,10 @@ in `$PDK_ROOT`. `build/` holds every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the four-state check, the directed review cases, the flag's mutants, the shot-stream comparison and its selftest, the scrub window's check and its selftest, the flow through placement repair, the floorplan check and its three bad cases, and the early sign-off |
+| `make ci` | the test command: bench, coverage and mutants, the four-state check, the directed review cases, the stripe-start test and its selftest, the flag's mutants, the shot-stream comparison and its selftest, the scrub window's check and its selftest, the RTL equivalence against release 1.5 and its selftest, the flow through placement repair, the floorplan check and its three bad cases, and the early sign-off |
 | `make bench` | the bench on the RTL through signoff |
 | `tb/xcheck.sh selftest` | the four-state power-up check in Icarus, and the same run without resets, which must fail |
-| `make start` | release 1.4 built from 6a679d6 in `build/release-1.4` (or `START=DIR`) and checked against `runs/release-1.4.sha256`; its `6_final.odb` is the reference of release 1.5's frozen check |
+| `make start` | release 1.5 built from fe48e4a with its own flow in `build/release-1.5` (or `START=DIR`) and checked against `runs/release-1.5.sha256`; its `6_final.odb` is the reference of release 1.6's frozen check |
 | `make place` | synthesis of the RTL through placement repair into `build/flow/`, with the flow's own stages |
 | `make -C flow gds` | the flow's own stages on the RTL to GDS: routing, the ECO stage, fill and the GDS; `make -C flow from-STAGE` restarts from a stage |
 | `tests/clipped_mutants/run.sh` | the bench on seven mutants of the CLIPPED logic; each must fail a run |
@@ -208,16 +198,19 @@ in `$PDK_ROOT`. `build/` holds every result and is never committed.
 | `openroad -exit tests/power/split.tcl` | with RESULTS (a sign-off folder): its power by unit, by clock-tree kind and by register pin |
 | `make views` | the hand-off views in `build/flow/views/` |
 | `make checksums` | the views, then the SHA-256 of every stage's files in `build/flow/stages.sha256` and of the views in `build/flow/views.sha256` |
-| `make check-release` | the views, checked against `runs/release-1.5.sha256` (or `SUMS=FILE`) with `sha256sum -c` |
+| `make check-release` | the views, checked against `runs/release-1.6.sha256` (or `SUMS=FILE`) with `sha256sum -c`; release 1.6 has no sums yet, so without `SUMS` it fails |
 | `flow/compare_builds.sh A B [STEPS_A STEPS_B]` | two `build/flow` folders compared file by file, and the DEFs after each step where `STEP_DUMP` wrote them; `selftest BUILD` must see a changed view fail |
 | `make -C flow check-views check-views-bad` | the views' checks, and each check on a bad input, which must fail |
 | `make -C flow integration` | clock latency and skew at each corner and metal density of the final layout |
 | `make check-floorplan` | utilization, keep-out, pins, macros, channel rows, layers, chains and spare cells of the RTL's own placed design |
 | `make -C flow check-spare-bad-case` | the floorplan check on the placed design with one spare group removed, which must fail on the reach |
 | `make -C flow pictures` | layout pictures of the placed and the final design, and of the spare groups |
-| `make signoff` | the start, the flow to GDS and the views, the checksums and the comparison's selftest, the views' and the integration scripts with their bad cases and the pictures, the floorplan check on the placed and the final layout and its three bad cases, the four-state check, the power check, the flag's mutants, the shot-stream comparison and its selftest, the scan shift and TopMetal2 checks, then `signoff run signoff/rhc.toml --record` in full, with its `[frozen]` table on the start |
+| `make signoff` | the start beside the flow to GDS and the views, the checksums and the comparison's selftest, the views' and the integration scripts with their bad cases and the pictures, the floorplan check on the placed and the final layout and its three bad cases, the four-state check, the power check, the RTL equivalence, the review cases, the stripe-start test, the flag's mutants, the shot-stream comparison and its selftest, the scan shift and TopMetal2 checks, then `signoff run signoff/rhc.toml --record` in full, with its `[frozen]` table on the start |
 | `flow/unit_size.sh` | cells of each unit from a hierarchical synthesis (specification, section Size) |
 | `tests/review_cases/run.sh` | the directed cases of the design review and of the bench's surviving mutants, against the model |
+| `tests/stripe_starts/run.sh [selftest]` | 780 stripe starts without shots, then shots over cells written before them, every output against the model; the selftest must fail a scrub window that opens on shots alone |
+| `tests/rtl_equivalence/run.sh [check\|selftest]` | every RTL module that differs from release 1.5 proved equal to its release 1.5 version (yosys equiv); the selftest must fail a decode whose scroll is one column early |
+| `signoff run signoff/rhc.toml -D period=P` | sign-off with clk at P ns in the functional mode (`[vars] period`, 8.00 by default) |
 | `tests/mutant27/run.sh`, `tests/mutant31/run.sh` | equivalence checks of two surviving mutants, each with its bad case |
 | `make -C flow cts-clocks` | clock insertion and skew after the tree stage, on placement estimates |
 | `make -C flow power-sources` | the IR-drop feed points of the final layout, for the `[power]` table of `signoff/rhc.toml` |
