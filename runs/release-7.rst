@@ -82,7 +82,9 @@ The setup miss is -0.238 ns at slow, 16 endpoints (+1.293 ns at typical, +2.137 
 mutants (26 of 30, as release 1.5), coverage, frozen 4 of 4 against release 1.5's database as release-7
 rebuilt it, clocks (clock slew 102.9 ps of 150 at typical). The record failed because runs/signoff.csv
 held release 1.5's figures; ``signoff run ... --only slack,sdc,exceptions,power,record --record`` on the
-same layout then wrote release 1.6's (run record-1, below). tb/pending was the locked row alone, whose
+same layout then wrote release 1.6's (run record-1, 19:12 to 19:15 from the same clone: slack failed
+as before, sdc, exceptions and power passed; it renewed hold, maximum delays, period, power and setup in
+runs/signoff.csv). tb/pending was the locked row alone, whose
 key is no check's, so the two failures made the verdict FAIL rather than OPEN; the setup item and the
 record now have rows of their own.
 

@@ -6,11 +6,11 @@ rhc,core_area_um2,3.37194e+06
 rhc,die_area_um2,3.52836e+06
 rhc,excepted_endpoints,8736
 rhc,exceptions,16
-rhc,hold_slack_ns,0.0322
-rhc,max_delays_ns,86.1
-rhc,period_ns,8.7
-rhc,power_mw,58.5379
-rhc,setup_slack_ns,0.093632
+rhc,hold_slack_ns,0.038404
+rhc,max_delays_ns,84
+rhc,period_ns,8
+rhc,power_mw,63.1596
+rhc,setup_slack_ns,-0.238138
 rhc,synth_cells,32415
 rhc,timed_endpoints,26156
 rhc,wire_length_um,2.95349e+06
