@@ -49,6 +49,7 @@ synth: $(RESULTS)/1_synth.odb
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))')
 export VERILOG_FILES ?= $(addprefix $(ROOT)/,$(RTL_FILES))
 $(RESULTS)/1_synth.odb: config.mk synth.tcl abc.script $(VERILOG_FILES)
+	rm -f $(RESULTS)/1_1_yosys_canonicalize.rtlil $(RESULTS)/1_2_yosys.v
 	$(ORFS) synth
 
 # Each stage reads the previous database and writes its own
