@@ -1,0 +1,115 @@
+route-17 to route-19: the arithmetic that limits route-13, judged at placement repair
+=====================================================================================
+
+route-13's final layout misses 8.00 ns on three classes (runs/route-12.rst): lookup to factor -0.238 ns,
+shot_out_ready to the shot time -0.203 ns, decode_valid to decode's deposit multiplier -0.097 ns, and
+deposit to energy -0.027 ns. These runs read those paths, changed the RTL or the synthesis at each cause,
+and judged each change at placement repair. None was kept: main's design and flow are still release 1.6's
+(6a142a3). The changes are in ``runs/route-19.patch`` (against 6a142a3; route-17 is its ``rhc_decode``
+time register alone, route-18 is described below), and every run was on 8 threads from a clean clone
+of 6a142a3 with the change applied, on 27 December.
+
+Slack is at the slow corner in ns, on the flow's own estimates after placement repair (placement parasitics
+scaled as sign-off scales them, ideal clocks), read from each run's ``3_3_repair.odb`` by one script
+(find_timing_paths, the worst path of each endpoint, grouped by launch and capture register bank).
+"Zero wire" is OpenSTA on the synthesized netlist alone, without wires, from and to the same banks.
+
+The causes read on route-13's final layout
+------------------------------------------
+
+- **Shot time.** ``shot_clock`` and ``base`` were enable flip-flops. Synthesis folded the enable into the
+  increment, so shot_out_ready entered the carry chain at its low end: NOR2, a fan-out buffer, then eight
+  gates of carry to bit 11 (``time_now[9]`` to ``[11]`` fail, the low bits pass).
+- **Factor.** lookup to factor: six XNOR2 stages of the partial-product tree, then a carry chain of about
+  twenty NAND2/NAND3 gates, 3.4 ns, into ``factor_wide[15:17]``; capture clock 0.16 ns earlier than launch.
+- **Deposit.** decode_valid through its fan-out tree (1.3 ns of buffers) to the operand selects, then the
+  16 x 16 multiply-add, whose final adder is again a carry chain of NAND2 gates.
+
+The carry chains come from synthesis. ABC maps the whole flat block at once, with no delay target in
+``flow/abc.script`` (``map`` without ``-D``, so ``ABC_CLOCK_PERIOD_IN_PS`` never reaches it): it maps for the
+block's own longest path and then recovers area on every path shorter than that one, in its own delay model,
+which counts no wire and no fan-out. A carry chain that ABC rates as no slower than the block's longest
+path is as good as a prefix adder to it.
+
+The runs
+--------
+
+=========  ===================================================================  ================  ==========
+Run        Change against 6a142a3                                               Worst (failing)   Outcome
+=========  ===================================================================  ================  ==========
+route-13   (release 1.6's layout, for comparison)                               -0.177 (24)       final -0.238
+route-17   shot time and base in a gated register bank (``u_time``)             -0.769 (116)      stopped
+route-18   route-17 and the factor's multiply split at bit 5 of the fraction    -2.423 (127)      stopped
+route-19   route-17 and the four multiply-adds mapped apart (SYNTH_MAP_APART)   -0.744 (35)       stopped
+=========  ===================================================================  ================  ==========
+
+**route-17: the shot time behind a clock gate.** ``shot_clock`` and ``base`` become one ``rhc_gated_reg`` of
+23 bits enabled by ``time_enable``, so the stall reaches them only at the gates' enables and the increment
+sees registers alone. ``tests/rtl_equivalence/run.sh`` as the patch changes it (test_enable held at 0, each
+gated bank read as an enable register, equiv_simple then equiv_induct) proved this decode equal to release
+1.5's, every one of its 5,175 compared signals. The shot time left the failing list, but the flat mapping of the rest
+moved: the stall paths into the lanes' scrub registers failed by 0.769 ns (62 endpoints), deposit -0.325,
+factor -0.277.
+
+**route-18: the factor's multiply split across two stages.** The lookup stage adds slope times the
+fraction's low five bits to the base and the rounding constant (28 bits, registered instead of the base
+and the low fraction: 65 bits instead of 58), and the factor stage adds slope times the high five bits,
+shifted by five. Each term is exact in 28 bits. A lockstep Verilator bench of the two correction units
+(not kept) compared 200,006 random edges, equal; its run over every slope and fraction was stopped when
+the change was dropped. The lookup stage, a one-of-32 select with 4.5 ns to spare on
+route-13, became the worst path: the select's fan-out and the new multiply-add, again with a carry chain,
+-2.423 ns.
+
+**route-19: the multiply-adds mapped apart.** The factor ramp, the dose product, decode's deposit
+multiplier with its operand selects and the two share products move into modules of their own
+(``rhc_ramp``, ``rhc_dose_product``, ``rhc_deposit_product``, ``rhc_share_product``); synthesis keeps their
+hierarchy for mapping, so that ABC maps each against its own longest path, and flattens the netlist
+before it is written. Cells 32,415 to 33,748; synthesized area +0.6%. The patch's equivalence script
+proved ``rhc_correct`` equal to release 1.5's (1,522 signals); on ``rhc_decode`` it did not finish within
+its 20-minute limit, in SAT on the share products, so route-19's decode is not proved. Zero wire against route-13's netlist:
+
+==================================  ==========  ========
+Banks                               route-13    route-19
+==================================  ==========  ========
+lookup to factor                    +1.937      +2.970
+factor to shot_out                  +1.776      +1.848
+deposit to energy                   +0.937      +1.591
+decode_valid to deposit             -0.063      +0.321
+==================================  ==========  ========
+
+At placement repair the factor gained 0.19 ns and every other class but one ended at -0.025 ns or better,
+but decode's deposit multiplier failed by 0.744 ns: its operand selects, now inside the module, reached the
+multiplier through 2.4 ns of NOR, inverter and fan-out buffers (1.7 ns on route-13), and its final adder is
+still a carry chain of fifteen NAND2 gates. Two probes at synthesis only: with the selects left outside the
+module, zero wire gave -0.540 on decode_valid to deposit; with the deposit multiplier mapped with the rest
+of the block and the other three apart, -0.436.
+
+Classes at placement repair (worst slack, failing endpoints):
+
+========================================================  ============  ============  ============  ============
+Launch to capture                                         route-13      route-17      route-18      route-19
+========================================================  ============  ============  ============  ============
+u_correct.u_lookup to u_correct.u_factor                  -0.177 (3)    -0.277 (4)    +0.048        +0.011
+u_correct.u_sum to u_correct.u_lookup                     met           +0.101        -2.423 (17)   met
+u_decode.decode_valid to u_decode.u_deposit               -0.083 (2)    -0.325 (4)    -0.843 (7)    -0.744 (6)
+u_decode.decode_valid to u_partial and the decode stage   -0.083 (4)    -0.254 (14)   -0.840 (18)   -0.420 (18)
+u_decode.u_deposit to u_share_low and u_energy            -0.048 (5)    -0.247 (20)   -0.805 (21)   -0.007 (2)
+shot_out_ready to the shot time                           +0.046        met           met           met
+shot_out_ready to the lanes' scrub registers              +0.006        -0.769 (62)   -0.200 (9)    +0.030
+gen_lane[*].u_lane.u_term to u_product                    +0.012        -0.015 (3)    -0.918 (18)   -0.019 (1)
+========================================================  ============  ============  ============  ============
+
+"met" is better than +0.3 ns. Placement repair's own report after its third pass: route-13 -0.103 (7),
+route-17 -0.807 (102), route-18 -2.367 (123), route-19 -0.667 (24).
+
+What they show
+--------------
+
+Each change fixed the path that it was aimed at and moved another, since any change to the flat block
+moves ABC's mapping of all of it (route-17 changed 23 registers of decode, and the lanes' scrub logic came
+out 0.8 ns slower). Mapping the multiply-adds apart is the first change that left the rest of the block in
+place, and it shows what remains: the final adders. ABC leaves them as carry chains whether it maps them
+with the block or alone, and on route-19's deposit multiplier the operand selects' fan-out comes on top.
+What would help next, not tried: the final adders of the multiply-adds as parallel-prefix adders built
+from kit cells in the RTL, which ABC does not restructure, with the partial-product trees still mapped
+apart; decode's operand selects as registered one-hot flags, each driving a share of the bits.
