@@ -118,6 +118,8 @@ route-16    26b26b2  (note)   placement repair     -1.278  n/a     n/a     n/a  
 route-17    (note)   6a142a3  placement repair     -0.769  -26.2   n/a     n/a   n/a         stopped
 route-18    (note)   6a142a3  placement repair     -2.423  -64.1   n/a     n/a   n/a         stopped
 route-19    (note)   (note)   placement repair     -0.744  -7.2    n/a     n/a   n/a         stopped
+route-20    (note)   (note)   placement repair     -0.350  -3.1    n/a     n/a   n/a         stopped
+route-21    (note)   (note)   placement repair     -0.228  -3.3    n/a     n/a   n/a         stopped
 ==========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -196,8 +198,9 @@ Records:
   start had rebuilt release 1.5; signoff-9: route-13's final layout signed off at 8.25 ns, stopped on the
   trunk's supply pins; signoff-10: the same layout with the supplies connected, signed off at 8.00 ns
   (one record, runs/release-7.rst).
-- route-17 to route-19: the limiting arithmetic of route-13 read and changed, each judged at placement
+- route-17 to route-21: the limiting arithmetic of route-13 read and changed, each judged at placement
   repair and stopped: route-17 with the shot time behind a clock gate, route-18 with the factor's multiply
   split across two stages as well, route-19 with the shot time and the four multiply-adds mapped apart in
-  synthesis (one record, runs/route-17.rst; RTL and flow of route-19 in runs/route-19.patch against
-  6a142a3).
+  synthesis, route-20 with their final adders as Kogge-Stone adders of kit cells, route-21 with decode's
+  operand selects as registers as well (one record, runs/route-17.rst; changes in runs/route-19.patch and
+  runs/route-21.patch against 6a142a3).

@@ -1,13 +1,14 @@
-route-17 to route-19: the arithmetic that limits route-13, judged at placement repair
+route-17 to route-21: the arithmetic that limits route-13, judged at placement repair
 =====================================================================================
 
 route-13's final layout misses 8.00 ns on three classes (runs/route-12.rst): lookup to factor -0.238 ns,
 shot_out_ready to the shot time -0.203 ns, decode_valid to decode's deposit multiplier -0.097 ns, and
 deposit to energy -0.027 ns. These runs read those paths, changed the RTL or the synthesis at each cause,
 and judged each change at placement repair. None was kept: main's design and flow are still release 1.6's
-(6a142a3). The changes are in ``runs/route-19.patch`` (against 6a142a3; route-17 is its ``rhc_decode``
-time register alone, route-18 is described below), and every run was on 8 threads from a clean clone
-of 6a142a3 with the change applied, on 27 December.
+(6a142a3). The changes are in ``runs/route-19.patch`` (route-17 is its ``rhc_decode`` time register alone)
+and ``runs/route-21.patch`` (route-20 is route-21 without decode's registered operand selects), both
+against 6a142a3; route-18 is described below. Every run was on 8 threads from a clone of 6a142a3 with the
+change applied, on 27 December.
 
 Slack is at the slow corner in ns, on the flow's own estimates after placement repair (placement parasitics
 scaled as sign-off scales them, ideal clocks), read from each run's ``3_3_repair.odb`` by one script
@@ -41,6 +42,8 @@ route-13   (release 1.6's layout, for comparison)                               
 route-17   shot time and base in a gated register bank (``u_time``)             -0.769 (116)      stopped
 route-18   route-17 and the factor's multiply split at bit 5 of the fraction    -2.423 (127)      stopped
 route-19   route-17 and the four multiply-adds mapped apart (SYNTH_MAP_APART)   -0.744 (35)       stopped
+route-20   route-19 with Kogge-Stone final adders of kit cells                  -0.350 (33)       stopped
+route-21   route-20 and decode's operand selects as registers                   -0.228 (71)       stopped
 =========  ===================================================================  ================  ==========
 
 **route-17: the shot time behind a clock gate.** ``shot_clock`` and ``base`` become one ``rhc_gated_reg`` of
@@ -84,32 +87,64 @@ still a carry chain of fifteen NAND2 gates. Two probes at synthesis only: with t
 module, zero wire gave -0.540 on decode_valid to deposit; with the deposit multiplier mapped with the rest
 of the block and the other three apart, -0.436.
 
+**route-20: final adders that synthesis cannot turn into carry chains.** ``rtl/gen_arith.py`` writes the
+four modules of route-19 as a carry-save tree of full adders (written as XOR and majority terms, mapped by
+synthesis apart from the block as in route-19) and a Kogge-Stone final adder of kit cells
+(sg13g2_and2_1, sg13g2_xor2_1, sg13g2_a21o_1), which synthesis keeps as instances and placement repair may
+size. The signed ramp is summed as an unsigned product with the slope's sign bit inverted, less the
+fraction times 2^15. A Verilator bench compared each generated module with route-19's expression on
+4,000,000 random inputs, with all-ones and all-zeros operands among them: no difference. Synthesized area
+as route-19's. The bench (16 runs) passed. At placement repair the factor reached +0.138 ns, the shares
++0.021 ns; decode's deposit multiplier -0.350 ns: its carry-save tree took 3.5 ns and its Kogge-Stone
+adder 1.2 ns, but its operand selects still 2.4 ns, through an O21AI_1 with 0.61 ns of slew.
+
+**route-21: decode's operand selects as registers.** Four one-hot flags (low half, high half, the record's
+operands, the area as second operand) are loaded on each advance edge with the values that decode_valid
+and product_valid will have, and select the operands by AND-OR; synthesis merged the first with
+decode_valid. The bench (16 runs) passed; ``--only coverage,mutants`` passed (26 of 30 and 18 of 20
+caught; among the survivors one inverted carry-save term of the ramp and two low partial-product bits
+of the deposit and share products). Not proved equal to release 1.5: the flags are new state, and no
+equivalence run was made for it. At placement repair the deposit class reached +0.278 ns, the factor
++0.210 ns, the shares +0.081 ns. What failed instead: the clip flag through the dose product
+(factor to u_regs.clipped, -0.228 ns), and, once more moved by the flat mapping, the stall into the
+lanes' scrub address registers (-0.198 ns, 29 endpoints), enable flip-flops whose enable holds the stall
+as the shot time's did.
+
 Classes at placement repair (worst slack, failing endpoints):
 
-========================================================  ============  ============  ============  ============
-Launch to capture                                         route-13      route-17      route-18      route-19
-========================================================  ============  ============  ============  ============
-u_correct.u_lookup to u_correct.u_factor                  -0.177 (3)    -0.277 (4)    +0.048        +0.011
-u_correct.u_sum to u_correct.u_lookup                     met           +0.101        -2.423 (17)   met
-u_decode.decode_valid to u_decode.u_deposit               -0.083 (2)    -0.325 (4)    -0.843 (7)    -0.744 (6)
-u_decode.decode_valid to u_partial and the decode stage   -0.083 (4)    -0.254 (14)   -0.840 (18)   -0.420 (18)
-u_decode.u_deposit to u_share_low and u_energy            -0.048 (5)    -0.247 (20)   -0.805 (21)   -0.007 (2)
-shot_out_ready to the shot time                           +0.046        met           met           met
-shot_out_ready to the lanes' scrub registers              +0.006        -0.769 (62)   -0.200 (9)    +0.030
-gen_lane[*].u_lane.u_term to u_product                    +0.012        -0.015 (3)    -0.918 (18)   -0.019 (1)
-========================================================  ============  ============  ============  ============
+========================================================  ============  ============  ============  ============  ============  ============
+Launch to capture                                         route-13      route-17      route-18      route-19      route-20      route-21
+========================================================  ============  ============  ============  ============  ============  ============
+u_correct.u_lookup to u_correct.u_factor                  -0.177 (3)    -0.277 (4)    +0.048        +0.011        +0.138        +0.210
+u_correct.u_sum to u_correct.u_lookup                     met           +0.101        -2.423 (17)   met           +0.118        +0.068
+u_correct.u_factor to u_regs.clipped                      -0.042 (1)    -0.114 (1)    -0.342 (1)    +0.140        -0.198 (1)    -0.228 (1)
+decode_valid (route-21: operand flags) to u_deposit       -0.083 (2)    -0.325 (4)    -0.843 (7)    -0.744 (6)    -0.350 (6)    -0.068 (2)
+the same to u_partial and the decode stage                -0.083 (4)    -0.254 (14)   -0.840 (18)   -0.420 (18)   -0.299 (18)   -0.016 (2)
+u_decode.u_deposit to u_share_low and u_energy            -0.048 (5)    -0.247 (20)   -0.805 (21)   -0.007 (2)    +0.021        +0.081
+shot_out_ready to the shot time                           +0.046        met           met           met           met           met
+shot_out_ready to the lanes' scrub registers              +0.006        -0.769 (62)   -0.200 (9)    +0.030        +0.030        -0.198 (29)
+gen_lane[*].u_lane.u_term to u_product                    +0.012        -0.015 (3)    -0.918 (18)   -0.019 (1)    -0.006 (1)    -0.007 (2)
+========================================================  ============  ============  ============  ============  ============  ============
 
 "met" is better than +0.3 ns. Placement repair's own report after its third pass: route-13 -0.103 (7),
-route-17 -0.807 (102), route-18 -2.367 (123), route-19 -0.667 (24).
+route-17 -0.807 (102), route-18 -2.367 (123), route-19 -0.667 (24), route-20 -0.314 (23), route-21 -0.189 (37).
+Total negative slack on these estimates: route-13 -0.96, route-17 -26.2, route-18 -64.1, route-19 -7.2,
+route-20 -3.1, route-21 -3.3 ns.
 
 What they show
 --------------
 
 Each change fixed the path that it was aimed at and moved another, since any change to the flat block
 moves ABC's mapping of all of it (route-17 changed 23 registers of decode, and the lanes' scrub logic came
-out 0.8 ns slower). Mapping the multiply-adds apart is the first change that left the rest of the block in
-place, and it shows what remains: the final adders. ABC leaves them as carry chains whether it maps them
-with the block or alone, and on route-19's deposit multiplier the operand selects' fan-out comes on top.
-What would help next, not tried: the final adders of the multiply-adds as parallel-prefix adders built
-from kit cells in the RTL, which ABC does not restructure, with the partial-product trees still mapped
-apart; decode's operand selects as registered one-hot flags, each driving a share of the bits.
+out 0.8 ns slower). Mapping the multiply-adds apart (route-19) was the first change that left the rest of
+the block in place, and it showed what remained: the final adders, which ABC left as carry chains whether
+it mapped them with the block or alone. Kit-cell final adders (route-20) and registered operand selects
+(route-21) took the factor, the deposit and the shares to +0.08 to +0.28 ns at placement repair, the
+classes that limit route-13. At that point the classes that fail are the clip flag behind the dose
+product and, again, stall paths into enable flip-flops of the lanes.
+
+Not tried, and what the runs point to: the lanes' scrub address registers behind clock gates, as the shot
+time is in route-17; the clip flag computed from the factor's range and the dose's top bits, ahead of the
+dose product; then a flow from route-21 beyond placement. Placement repair is not the final layout: from
+route-13's placement to its final layout the worst slack went from -0.177 to -0.238 ns, and the shot
+time's class from +0.046 to -0.203 ns once the clocks were built.

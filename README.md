@@ -52,6 +52,20 @@ synthesis (both made every multiplier path slower). What limits the layout now i
 (lookup to factor, -0.238 ns), the shot time's increment behind the stall (-0.203 ns) and decode's shared
 multiplier behind its operand selects (-0.097 ns), 16 endpoints in all.
 
+Five more attempts went at those paths as route-13's final layout shows them (runs/route-17.rst), each
+judged at placement repair and not kept. The shot time and base behind a clock gate took the stall out
+of the increment (the decode proved equal to release 1.5's) but moved the flat mapping, so that the stall
+paths into the lanes' scrub registers failed by 0.769 ns. The factor's multiply split across the lookup
+and factor stages made the lookup stage fail by 2.423 ns. The four multiply-adds mapped apart from the
+rest of the block in synthesis gained 0.19 ns on the factor, but decode's deposit multiplier failed by
+0.744 ns: in each failing multiply-add that was read, synthesis had left the final adder as a carry
+chain of fifteen to twenty gates (ABC maps with no delay target and recovers area on every path up to
+its own longest one, in a model without wires or fan-out). With Kogge-Stone final adders of kit cells,
+which ABC keeps as instances, and decode's operand selects as registers (route-21), the factor, the
+deposit and the shares reached +0.08 to +0.28 ns at placement repair; the clip flag behind the dose
+product (-0.228 ns) and stall paths into the lanes' scrub address registers (-0.198 ns) failed instead.
+route-21 is not proved equal to release 1.5 and was not taken beyond placement in a recorded run.
+
 The ECO stage now repairs setup by sizes and pin swaps only, since its buffering strung 52 rebuffer cells
 on one path in route-13 and then stopped (RSZ-0074); antenna repair may put diodes on the stall trunk's
 nets, and the final stage connects the trunk's supplies, which global_connect skipped as dont_touch. The functional SDC takes clk's period from signoff's `[vars] period` (8.00 ns by default),
@@ -131,9 +145,15 @@ Open:
 
 - **clk at 8.00 ns is missed** by 0.238 ns at slow on 16 endpoints: the factor's multiply-add (lookup to
   factor), the shot time's increment behind the stall, and decode's shared multiplier behind its operand
-  selects (runs/route-12.rst). Three further attempts at that logic, each judged at placement repair, made
-  it slower (decode restructured, Booth multipliers, Han-Carlson carries). The layout meets every timing
-  check at 8.25 ns. The miss stands in `tb/pending`.
+  selects (runs/route-12.rst). Eight further attempts at that logic, each judged at placement repair, were
+  not kept: decode restructured, Booth multipliers, Han-Carlson carries (runs/route-12.rst), the shot time
+  behind a clock gate, the factor's multiply split across two stages, the multiply-adds mapped apart in
+  synthesis, the same with Kogge-Stone final adders of kit cells, and that with decode's operand selects
+  as registers (runs/route-17.rst; changes in runs/route-19.patch and runs/route-21.patch). The last
+  met the three limiting classes at placement and failed on the clip flag and the lanes' scrub address
+  registers; not tried: those registers behind clock gates and the clip flag ahead of the dose product,
+  and a flow of it beyond placement with an equivalence proof. The layout meets every timing check at
+  8.25 ns. The miss stands in `tb/pending`.
 - **No uninterrupted `make signoff`** of release 1.6's commit has run. release-7 (a clean clone of
   5008751, with 4e5547e's ECO stage put in before the flow reached it) rebuilt release 1.5 and was
   stopped in its ECO stage when signoff-9 found the trunk's supply pins on no net, which 1a2a2ad fixes in
@@ -156,7 +176,8 @@ Open:
 
 The RTL was frozen for release 1.0 at 4f8f1c4. Every change since then has a reason from a run's report
 or a failing test. Release 1.6 changes none: its restructure of decode (d7f0b0a) made the deposit
-multiplier slower at placement and was reverted (8a4db7d, runs/route-12.rst).
+multiplier slower at placement and was reverted (8a4db7d, runs/route-12.rst), and the changes of route-17
+to route-21 were judged at placement and not committed (runs/route-17.rst).
 
 | Commit | Change | Reason |
 |---|---|---|
