@@ -27,7 +27,8 @@ The causes read on route-13's final layout
   16 x 16 multiply-add, whose final adder is again a carry chain of NAND2 gates.
 
 The carry chains come from synthesis. ABC maps the whole flat block at once, with no delay target in
-``flow/abc.script`` (``map`` without ``-D``, so ``ABC_CLOCK_PERIOD_IN_PS`` never reaches it): it maps for the
+``flow/abc.script`` (``map`` without ``-D``; the script that Yosys's ``abc -D 8000`` writes for ABC, seen
+with ``-showtmp``, only sources ours, so ``ABC_CLOCK_PERIOD_IN_PS`` never reaches it): it maps for the
 block's own longest path and then recovers area on every path shorter than that one, in its own delay model,
 which counts no wire and no fan-out. A carry chain that ABC rates as no slower than the block's longest
 path is as good as a prefix adder to it.
