@@ -144,6 +144,24 @@ it mapped them with the block or alone. Kit-cell final adders (route-20) and reg
 classes that limit route-13. At that point the classes that fail are the clip flag behind the dose
 product and, again, stall paths into enable flip-flops of the lanes.
 
+route-21 was taken on through the tree stage (its flow from placement, beside these records). After the
+tree, with propagated clocks, against route-13 at the same stage (worst slack, failing endpoints):
+
+==================================================  ============  ============
+Launch to capture                                   route-13      route-21
+==================================================  ============  ============
+u_correct.u_lookup to u_correct.u_factor            -0.261 (5)    +0.285
+decode_valid to u_deposit                           -0.419 (5)    -0.247 (4)
+decode_valid to u_partial and the decode stage      -0.452 (19)   -0.102 (4)
+u_decode.u_deposit to u_share_low and u_energy      -0.235 (13)   +0.259
+shot_out_ready to the shot time                     -0.298 (4)    met
+shot_out_ready to the lanes' scrub registers        -0.319 (20)   -0.552 (49)
+shot_out_ready to the output buffer's entries       +0.282        -0.351 (8)
+u_correct.u_factor to u_regs.clipped                -0.192 (1)    -0.504 (1)
+==================================================  ============  ============
+
+The tree stage's own report: route-13 -0.452 ns, route-21 -0.600 ns. "met" is better than +0.3 ns.
+
 Not tried, and what the runs point to: the lanes' scrub address registers behind clock gates, as the shot
 time is in route-17; the clip flag computed from the factor's range and the dose's top bits, ahead of the
 dose product; then a flow from route-21 beyond placement. Placement repair is not the final layout: from
