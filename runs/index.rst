@@ -120,6 +120,8 @@ route-18    (note)   6a142a3  placement repair     -2.423  -64.1   n/a     n/a  
 route-19    (note)   (note)   placement repair     -0.744  -7.2    n/a     n/a   n/a         stopped
 route-20    (note)   (note)   placement repair     -0.350  -3.1    n/a     n/a   n/a         stopped
 route-21    (note)   (note)   placement repair     -0.228  -3.3    n/a     n/a   n/a         stopped
+release-8   26b26b2  6a142a3  make signoff, flow   -0.238  -1.7    +0.038  0     0 (router)  route-13's files, equal
+repeat-5    26b26b2  6a142a3  hand-off views       -0.238  -1.7    +0.038  0     n/a         equal to release-8
 ==========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================
 
 Records:
@@ -204,3 +206,6 @@ Records:
   synthesis, route-20 with their final adders as Kogge-Stone adders of kit cells, route-21 with decode's
   operand selects as registers as well (one record, runs/route-17.rst; changes in runs/route-19.patch and
   runs/route-21.patch against 6a142a3).
+- release-8: ``make signoff`` of 6a142a3 from a clean clone, running when its record was written; repeat-5:
+  a second flow of 6a142a3 to the views and checksums. Both rebuilt route-13's layout file for file, and
+  their views are ``runs/release-1.6.sha256`` (one record, runs/release-8.rst).

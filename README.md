@@ -140,8 +140,11 @@ Release 1.5 (fe48e4a) stays the released, signed-off block. Closed in release 1.
 read-data registers at the macro pins, which closed the two classes that broke release 1.5's layout at
 8.00 ns; the functional SDC at 8.00 ns with its period as a variable; the project's bench runs at 8.00
 ns; the test that writes 780 stripe starts without shots (design review, row 23); release 1.5 rebuilt
-from fe48e4a by `make start`, every view equal to `runs/release-1.5.sha256` (run release-7); the older
-run records mended in form.
+from fe48e4a by `make start`, every view equal to `runs/release-1.5.sha256` (runs release-7 and
+release-8); the older run records mended in form. Closed since: release 1.6's commit (6a142a3) rebuilds
+route-13's signed-off layout file for file from one clean clone, and two builds of it (release-8,
+repeat-5) gave equal stage files and views, whose sums are `runs/release-1.6.sha256`; release-8 made
+the hand-off views of release 1.6's layout and passed their checks (runs/release-8.rst).
 
 Open:
 
@@ -157,17 +160,15 @@ Open:
   behind clock gates, the clip flag ahead of the dose product, an equivalence proof of route-21, and its
   flow to the end. The layout meets every timing check at
   8.25 ns. The miss stands in `tb/pending`.
-- **No uninterrupted `make signoff`** of release 1.6's commit has run. release-7 (a clean clone of
-  5008751, with 4e5547e's ECO stage put in before the flow reached it) rebuilt release 1.5 and was
-  stopped in its ECO stage when signoff-9 found the trunk's supply pins on no net, which 1a2a2ad fixes in
-  the final stage. route-13's layout was finished stage by stage (runs/route-12.rst) and signed off
-  directly (signoff-10), so no second flow of the same commit and no `runs/release-1.6.sha256` exist,
-  and `make check-release` has nothing to check against yet.
+- **No completed `make signoff`** of release 1.6's commit yet. release-8 (`make signoff` of 6a142a3 from
+  a clean clone, started 22:02 on 27 December) had passed its start, its flow, the checksums and its
+  project checks up to the stripe-start test when this was written, and was still running
+  (runs/release-8.rst); since it signs off at 8.00 ns it can end in SIGNOFF OPEN at best, on the setup
+  item of `tb/pending`. No `--release` run: it would fail on that open item.
 - The stall trunk's buffers reach their supplies only in the final stage; the tree stage inserts them
   after the grid's last connection and they are dont_touch.
-- The hand-off views and their checks and the power table by unit were not made for release 1.6's
-  layout; the integration notes give its clocks, power, IR drop, scan and spares in a section of their
-  own, while the rest of them stays release 1.5's.
+- The power table by unit was not made for release 1.6's layout; the integration notes give its clocks,
+  power, IR drop, scan and spares in a section of their own, while the rest of them stays release 1.5's.
 - The table of the 1.5-against-1.6 figures is from sign-off and the flow's reports only; the register
   spread grew a little further (0.599 ns at slow) and the clock slew at typical rose to 102.9 ps (limit
   150), neither analysed.
@@ -222,7 +223,7 @@ in `$PDK_ROOT`. `build/` holds every result and is never committed.
 | `openroad -exit tests/power/split.tcl` | with RESULTS (a sign-off folder): its power by unit, by clock-tree kind and by register pin |
 | `make views` | the hand-off views in `build/flow/views/` |
 | `make checksums` | the views, then the SHA-256 of every stage's files in `build/flow/stages.sha256` and of the views in `build/flow/views.sha256` |
-| `make check-release` | the views, checked against `runs/release-1.6.sha256` (or `SUMS=FILE`) with `sha256sum -c`; release 1.6 has no sums yet, so without `SUMS` it fails |
+| `make check-release` | the views, checked against `runs/release-1.6.sha256` (or `SUMS=FILE`) with `sha256sum -c`; those sums are of release 1.6's layout, built twice from 6a142a3 (release-8, repeat-5) |
 | `flow/compare_builds.sh A B [STEPS_A STEPS_B]` | two `build/flow` folders compared file by file, and the DEFs after each step where `STEP_DUMP` wrote them; `selftest BUILD` must see a changed view fail |
 | `make -C flow check-views check-views-bad` | the views' checks, and each check on a bad input, which must fail |
 | `make -C flow integration` | clock latency and skew at each corner and metal density of the final layout |
