@@ -160,7 +160,10 @@ shot_out_ready to the output buffer's entries       +0.282        -0.351 (8)
 u_correct.u_factor to u_regs.clipped                -0.192 (1)    -0.504 (1)
 ==================================================  ============  ============
 
-The tree stage's own report: route-13 -0.452 ns, route-21 -0.600 ns. "met" is better than +0.3 ns.
+The tree stage's own report: route-13 -0.452 ns, route-21 -0.600 ns. "met" is better than +0.3 ns. At global
+route (the stage's own report) route-21 failed by 1.240 ns, TNS -122.9 (route-13: -1.029, -77.5), worst on
+the deposit again, from an operand flag: the carry-save tree 4.5 ns of NAND2/NAND3 gates of size 1, the
+Kogge-Stone adder 1.5 ns, the overflow OR 0.5 ns. route-21's flow was left running beyond global route.
 
 Not tried, and what the runs point to: the lanes' scrub address registers behind clock gates, as the shot
 time is in route-17; the clip flag computed from the factor's range and the dose's top bits, ahead of the

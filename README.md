@@ -66,7 +66,8 @@ deposit and the shares reached +0.08 to +0.28 ns at placement repair; the clip f
 product (-0.228 ns) and stall paths into the lanes' scrub address registers (-0.198 ns) failed instead.
 After the tree stage route-21's arithmetic held (factor +0.285 ns, shares +0.259 ns) and the stall paths
 into the lanes' scrub registers and the output buffer's entries, enable flip-flops as the shot time's
-were, failed by up to 0.552 ns. route-21 is not proved equal to release 1.5.
+were, failed by up to 0.552 ns; at global route the deposit failed again (-1.240 ns), now in its
+carry-save tree. route-21 is not proved equal to release 1.5.
 
 The ECO stage now repairs setup by sizes and pin swaps only, since its buffering strung 52 rebuffer cells
 on one path in route-13 and then stopped (RSZ-0074); antenna repair may put diodes on the stall trunk's
@@ -155,8 +156,9 @@ Open:
   behind a clock gate, the factor's multiply split across two stages, the multiply-adds mapped apart in
   synthesis, the same with Kogge-Stone final adders of kit cells, and that with decode's operand selects
   as registers (runs/route-17.rst; changes in runs/route-19.patch and runs/route-21.patch). The last
-  met the three limiting classes at placement and after the tree stage, and failed on the clip flag and
-  on stall paths into enable flip-flops of the lanes and the output buffer; not tried: those registers
+  met the three limiting classes at placement and after the tree stage, and failed on the clip flag, on
+  stall paths into enable flip-flops of the lanes and the output buffer, and at global route on the
+  deposit's carry-save tree (-1.240 ns); not tried: those registers
   behind clock gates, the clip flag ahead of the dose product, an equivalence proof of route-21, and its
   flow to the end. The layout meets every timing check at
   8.25 ns. The miss stands in `tb/pending`.
