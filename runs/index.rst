@@ -119,7 +119,9 @@ route-17    (note)   6a142a3  placement repair     -0.769  -26.2   n/a     n/a  
 route-18    (note)   6a142a3  placement repair     -2.423  -64.1   n/a     n/a   n/a         stopped
 route-19    (note)   (note)   placement repair     -0.744  -7.2    n/a     n/a   n/a         stopped
 route-20    (note)   (note)   placement repair     -0.350  -3.1    n/a     n/a   n/a         stopped
-route-21    (note)   (note)   placement repair     -0.228  -3.3    n/a     n/a   n/a         stopped
+route-21    (note)   (note)   placement repair     -0.228  -3.3    n/a     n/a   n/a
+route-21    (note)   (note)   clock tree           -0.600  n/a     n/a     n/a   n/a
+route-21    (note)   (note)   global route         -1.240  -122.9  n/a     n/a   n/a         deposit's carry-save tree
 release-8   26b26b2  6a142a3  make signoff, flow   -0.238  -1.7    +0.038  0     0 (router)  route-13's files, equal
 repeat-5    26b26b2  6a142a3  hand-off views       -0.238  -1.7    +0.038  0     n/a         equal to release-8
 ==========  =======  =======  ===================  ======  ======  ======  ====  ==========  ======================

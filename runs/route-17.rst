@@ -44,7 +44,7 @@ route-17   shot time and base in a gated register bank (``u_time``)             
 route-18   route-17 and the factor's multiply split at bit 5 of the fraction    -2.423 (127)      stopped
 route-19   route-17 and the four multiply-adds mapped apart (SYNTH_MAP_APART)   -0.744 (35)       stopped
 route-20   route-19 with Kogge-Stone final adders of kit cells                  -0.350 (33)       stopped
-route-21   route-20 and decode's operand selects as registers                   -0.228 (71)       stopped
+route-21   route-20 and decode's operand selects as registers                   -0.228 (71)       see below
 =========  ===================================================================  ================  ==========
 
 **route-17: the shot time behind a clock gate.** ``shot_clock`` and ``base`` become one ``rhc_gated_reg`` of
