@@ -154,14 +154,13 @@ Open:
   selects (runs/route-12.rst). Eight further attempts at that logic, each judged at placement repair, were
   not kept: decode restructured, Booth multipliers, Han-Carlson carries (runs/route-12.rst), the shot time
   behind a clock gate, the factor's multiply split across two stages, the multiply-adds mapped apart in
-  synthesis, the same with Kogge-Stone final adders of kit cells, and that with decode's operand selects
-  as registers (runs/route-17.rst; changes in runs/route-19.patch and runs/route-21.patch). The last
-  met the three limiting classes at placement and after the tree stage, and failed on the clip flag, on
-  stall paths into enable flip-flops of the lanes and the output buffer, and at global route on the
-  deposit's carry-save tree (-1.240 ns); not tried: those registers
-  behind clock gates, the clip flag ahead of the dose product, an equivalence proof of route-21, and its
-  flow to the end. The layout meets every timing check at
-  8.25 ns. The miss stands in `tb/pending`.
+  synthesis, the same with Kogge-Stone final adders of kit cells, and that with decode's operand selects as
+  registers (runs/route-17.rst; changes in runs/route-19.patch and runs/route-21.patch). The last met the
+  three limiting classes at placement and after the tree stage, and failed on the clip flag, on stall paths
+  into enable flip-flops of the lanes and the output buffer, and at global route on the deposit's carry-save
+  tree (-1.240 ns); not tried: those registers behind clock gates, the clip flag ahead of the dose product,
+  an equivalence proof of route-21, and its flow to the end. The layout meets every timing check at 8.25 ns.
+  The miss stands in `tb/pending`.
 - **No completed `make signoff`** of release 1.6's commit yet. release-8 (`make signoff` of 6a142a3 from
   a clean clone, started 22:02 on 27 December) had passed its start, its flow, the checksums and its
   project checks up to the stripe-start test when this was written, and was still running
