@@ -162,10 +162,10 @@ Open:
   an equivalence proof of route-21, and its flow to the end. The layout meets every timing check at 8.25 ns.
   The miss stands in `tb/pending`.
 - **No completed `make signoff`** of release 1.6's commit yet. release-8 (`make signoff` of 6a142a3 from
-  a clean clone, started 22:02 on 27 December) had passed its start, its flow, the checksums and its
-  project checks up to the stripe-start test when this was written, and was still running
-  (runs/release-8.rst); since it signs off at 8.00 ns it can end in SIGNOFF OPEN at best, on the setup
-  item of `tb/pending`. No `--release` run: it would fail on that open item.
+  a clean clone, started 22:02 on 27 December) had passed its start, its flow, the checksums, every project
+  check, and 27 sign-off checks with slack OPEN on the setup item of `tb/pending`, when this was written at
+  01:46; its DRC was still running (runs/release-8.rst). At 8.00 ns it can end in SIGNOFF OPEN at best. No
+  `--release` run: it would fail on that open item.
 - The stall trunk's buffers reach their supplies only in the final stage; the tree stage inserts them
   after the grid's last connection and they are dont_touch.
 - The power table by unit was not made for release 1.6's layout; the integration notes give its clocks,
