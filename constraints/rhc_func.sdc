@@ -3,7 +3,7 @@
 # Core clock
 # Period of the speed grade, unless a timing run names a longer one
 if {![info exists ::clk_period_ns]} {
-    set ::clk_period_ns 8.00
+    set ::clk_period_ns 8.70
 }
 create_clock -name clk -period $::clk_period_ns [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]

@@ -30,6 +30,6 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # The area script maps for delay and met timing here where the speed script did not. Our copy of it leaves out
 # the wire-load model and the buffering (see synth.tcl).
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8000
+export ABC_CLOCK_PERIOD_IN_PS = 8700
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_SCRIPT = $(ROOT)/flow/synth.tcl

@@ -174,6 +174,7 @@ module rhc #(
 
     // Decode and command stream
     logic                   scrub_enable;
+    logic                   step_allowed;
     logic                   cmd_valid;
     logic [1:0]             cmd_class;
     logic [11:0]            cmd_time;
@@ -195,6 +196,7 @@ module rhc #(
         .time_step      (time_step),
         .dep_scale      (dep_scale),
         .stripe_write   (stripe_write),
+        .step_allowed   (step_allowed),
         .stripe_pending (stripe_pending),
         .clear_active   (clear_active),
         .clear_addr     (clear_addr),
@@ -215,7 +217,8 @@ module rhc #(
         .advance        (advance),
         .record_valid   (record_valid),
         .stripe_pending (stripe_pending),
-        .scrub_enable   (scrub_enable)
+        .scrub_enable   (scrub_enable),
+        .step_allowed   (step_allowed)
     );
 
     // Weight table

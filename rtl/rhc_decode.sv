@@ -17,6 +17,7 @@ module rhc_decode (
     input  logic [2:0]        time_step,
     input  logic [15:0]       dep_scale,
     input  logic              stripe_write,
+    input  logic              step_allowed,
     output logic              stripe_pending,
     output logic              clear_active,
     output logic [8:0]        clear_addr,
@@ -48,15 +49,17 @@ module rhc_decode (
     logic [11:0] shot_clock;
     logic [10:0] base;
     logic [10:0] base_next;
+    logic        stripe_start;
     logic        time_enable;
 
-    assign time_enable = advance & (record_valid | stripe_pending);
+    assign stripe_start = stripe_pending & step_allowed;
+    assign time_enable  = advance & (record_valid | stripe_start);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stripe_pending <= 1'b0;
         end else begin
-            stripe_pending <= stripe_write | (stripe_pending & ~advance);
+            stripe_pending <= stripe_write | (stripe_pending & ~(advance & step_allowed));
         end
     end
 
@@ -66,7 +69,7 @@ module rhc_decode (
             base       <= '0;
         end else if (time_enable) begin
             shot_clock <= shot_clock + {9'd0, time_step};
-            base       <= stripe_pending ? 11'd0 : base_next;
+            base       <= stripe_start ? 11'd0 : base_next;
         end
     end
 
@@ -309,8 +312,8 @@ module rhc_decode (
         assign scroll_mask[i] = run_all | (run_wraps ? start_edge[i] | ~end_edge[i] : start_edge[i] & ~end_edge[i]);
     end
 
-    assign recycle_mask_next   = decode_valid ? scroll_mask : {64{stripe_pending}};
-    assign recycle_time_enable = advance & (decode_valid | stripe_pending);
+    assign recycle_mask_next   = decode_valid ? scroll_mask : {64{stripe_start}};
+    assign recycle_time_enable = advance & (decode_valid | stripe_start);
 
     rhc_gated_reg #(
         .WIDTH       (64),
