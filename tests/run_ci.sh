@@ -36,7 +36,7 @@ step bench signoff_partial build/ci/bench.log signoff/rhc.toml --only lock,desig
 step xcheck tb/xcheck.sh selftest
 step review_cases tests/review_cases/run.sh
 step stripe_starts tests/stripe_starts/run.sh
-step stripe_starts_rejects_shot_only_scrub tests/stripe_starts/run.sh selftest
+step stripe_starts_rejects_scrub_mutants tests/stripe_starts/run.sh selftest
 step clipped_mutants tests/clipped_mutants/run.sh
 step shot_stream tests/shot_stream/run.sh
 step shot_stream_rejects_perturbed_model tests/shot_stream/run.sh selftest
@@ -47,6 +47,7 @@ step floorplan_check make -C flow check NUM_CORES=8
 step floorplan_check_rejects_bad_case make -C flow check-bad-case NUM_CORES=8
 step floorplan_check_rejects_first_stage_tail make -C flow check-tail-bad-case NUM_CORES=8
 step floorplan_check_rejects_missing_spare_group make -C flow check-spare-bad-case NUM_CORES=8
+step floorplan_check_rejects_over_utilization make -C flow check-utilization-bad-case NUM_CORES=8
 step early signoff_partial build/ci/early.log signoff/rhc.toml --early build/flow/results/ihp-sg13g2/rhc/base/3_3_repair.odb --out build/signoff/ci_early
 
 for name in "${failures[@]}"; do

@@ -10,6 +10,7 @@ module rhc_stripe_tb;
   localparam bit [11:0] TimeStep = 12'h00C;
   localparam bit [11:0] DepScale = 12'h010;
   localparam bit [11:0] SumShift = 12'h014;
+  localparam bit [11:0] ShotTime = 12'h01C;
   localparam bit [11:0] Weight = 12'h100;
   localparam bit [11:0] Pwl = 12'h200;
   localparam int Deposits = 40;
@@ -36,11 +37,11 @@ module rhc_stripe_tb;
   logic [8:0] scan_out;
 
   // Clocks
-  // The hclk phase of 3.217 ns never meets a clk edge at periods of whole or half nanoseconds.
+  // The hclk phase of 3.217 ns never meets a clk edge at the 8.7 ns period that the cases use.
   real period_ns;
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.7;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -108,9 +109,11 @@ module rhc_stripe_tb;
   bit in_fire;
   bit out_fire;
   longint cycle = 0;
+  int spacing = 1;
+  longint next_offer = 0;
 
   always @(negedge clk) begin
-    if (offered.size() > 0) begin
+    if (offered.size() > 0 && cycle >= next_offer) begin
       shot_in_valid = 1'b1;
       shot_in_data = offered[0].record;
     end else begin
@@ -156,7 +159,9 @@ module rhc_stripe_tb;
       shot_t shot;
       shot = offered.pop_front();
       count_exposed(shot.record);
+      shot.label = $sformatf("%s at T %0d", shot.label, model.now);
       in_flight.push_back('{model.process(shot.record), shot.label});
+      next_offer = cycle + spacing - 1;
     end
 
     if (out_fire) begin
@@ -295,20 +300,10 @@ module rhc_stripe_tb;
     end
   endtask
 
-  initial begin
+  // Stripe starts with shot_out_ready held high, over 40 deposits on separate cells
+  task automatic ready_high_case();
     longint first_deposit;
     longint first_cycle;
-    fork
-      begin
-        #10_000_000;
-        abandon("watchdog: the run did not finish in 10 ms");
-      end
-    join_none
-
-    repeat (4) @(negedge clk);
-    phase = "setup";
-    $display("stripe_tb: clk period %0.3f ns", period_ns);
-    restart();
     write_reg(TimeStep, 5);
     write_reg(DepScale, 3000);
     write_reg(SumShift, 1);
@@ -344,6 +339,104 @@ module rhc_stripe_tb;
       for (int i = 0; i < Deposits; i++) send(deposit_record[i], $sformatf("pass %0d over deposit %0d", pass, i));
     end
     stop();
+  endtask
+
+  // Raises shot_out_ready for exactly the given number of clk edges
+  task automatic give_edges(int edges);
+    @(negedge clk);
+    shot_out_ready = 1'b1;
+    repeat (edges) @(negedge clk);
+    shot_out_ready = 1'b0;
+  endtask
+
+  // Stripe starts on short bursts of advance edges, as a sequencer gives them when it holds shot_out_ready low
+  // while it has no use for shots. Every word of the first columns holds energy beforehand.
+  task automatic burst_case(int edges, int starts, int columns, int scale, int shift);
+    bit [31:0] status;
+    bit [31:0] shot_time;
+    bit error;
+    longint first_start;
+    int bursts = 0;
+
+    write_reg(TimeStep, 1);
+    write_reg(DepScale, scale);
+    write_reg(SumShift, shift);
+    for (int i = 0; i < 64; i++) write_reg(Weight + 12'(4 * i), 14'h3FFF);
+    for (int i = 0; i < 32; i++) write_reg(Pwl + 12'(4 * i), {16'hFD00, 16'h8000 - 16'(i * 16'h300)});
+
+    // One shot on the shared corner of each 2 x 2 block of cells, one every four cycles
+    phase = "deposits";
+    spacing = 4;
+    write_reg(Ctrl, 1);
+    for (int column = 0; column < columns; column += 2) begin
+      for (int row = 0; row < 32; row += 2) begin
+        send({16'd65535, 8'd64, 8'd64, 16'(64 * row + 32), 16'(64 * column + 32)},
+             $sformatf("deposit on cells (%0d, %0d) to (%0d, %0d)", column, row, column + 1, row + 1));
+      end
+    end
+    stop();
+    spacing = 1;
+    write_reg(TimeStep, 5);
+
+    // A start that is still pending after a burst gets further bursts, and the next STRIPE write waits for
+    // STATUS to show it idle with no start pending
+    phase = "stripe starts";
+    first_start = model.now;
+    @(negedge clk);
+    shot_out_ready = 1'b0;
+    repeat (starts) begin
+      int tries = 0;
+      write_reg(Stripe, 1);
+      do begin
+        give_edges(edges);
+        bursts++;
+        if (++tries > 8) abandon($sformatf("stripe start %0d still pending after %0d bursts", stripe_starts, tries - 1));
+        bus(1'b0, Status, '0, status, error);
+      end while (error || status[2] || !status[0]);
+      stripe_starts++;
+    end
+
+    bus(1'b0, ShotTime, '0, shot_time, error);
+    if (error || shot_time[11:0] != model.shot_time()) begin
+      fail($sformatf("SHOT_TIME reads %0d, model %0d", shot_time[11:0], model.shot_time()));
+    end
+    $display("stripe_tb: %0d stripe starts on %0d bursts of %0d advance edges, T from %0d to %0d, SHOT_TIME %0d",
+             stripe_starts, bursts, edges, first_start, model.now, shot_time[11:0]);
+
+    // Zero-area probes on cells four apart, columns outer, so no probe reads another's update
+    phase = "shots after the stripe starts";
+    @(negedge clk);
+    shot_out_ready = 1'b1;
+    write_reg(Ctrl, 1);
+    for (int column = 1; column < columns; column += 4) begin
+      for (int row = 1; row < 32; row += 4) begin
+        send({16'd60000, 8'd0, 8'd0, 16'(64 * row + 32), 16'(64 * column + 32)},
+             $sformatf("probe on cell (%0d, %0d)", column, row));
+      end
+    end
+    stop();
+  endtask
+
+  initial begin
+    string name;
+    fork
+      begin
+        #10_000_000;
+        abandon("watchdog: the run did not finish in 10 ms");
+      end
+    join_none
+
+    if (!$value$plusargs("case=%s", name)) name = "";
+    repeat (4) @(negedge clk);
+    phase = "setup";
+    $display("stripe_tb: case %s, clk period %0.3f ns", name, period_ns);
+    restart();
+    case (name)
+      "ready_high": ready_high_case();
+      "one_edge": burst_case(1, 734, 48, 6788, 3);
+      "two_edges": burst_case(2, 708, 64, 2773, 5);
+      default: abandon($sformatf("unknown case '%s'", name));
+    endcase
 
     phase = "end";
     if (stripe_starts < 600) fail($sformatf("only %0d stripe starts", stripe_starts));
