@@ -102,9 +102,9 @@ part of the specification, and the last column names the test or run that covers
        lost. Run at once, it would move the time and the recycle stamps in a frozen cycle. Run late, a
        shot read before it would use the old stripe.
      - Moderate
-     - The write sets a pending flag whatever the stall. The start runs at the first edge with
-       shot_out_ready high, and no shot is read from the buffer while the flag is set. A pending start
-       makes the block not idle, so setup writes wait for it.
+     - The write sets a pending flag whatever the stall. The start runs at an edge with shot_out_ready
+       high (specification, section Stripe start), and no shot is read from the buffer while the flag is
+       set. A pending start makes the block not idle, so setup writes wait for it.
      - ``+test=review``
    * - 11
      - hresetn falls in mid-handshake. If the slave's address and data registers were reset, a request
@@ -316,16 +316,38 @@ fixing the second.
    * - 23
      - A scrub tied to the shot commands alone would stop while stripe starts step the shot time with
        no shots in between. About 400 stripe starts could then carry a word past 4,096 units unscrubbed.
+       A window that follows the starts too is not enough if each start runs at the first edge with
+       shot_out_ready high. A sequencer that holds shot_out_ready low between starts can give each start
+       one or two advance edges, so the shot time steps by 5 units a scrub cycle, a word keeps its energy
+       past 4,096 units, and its wrapped age reads as fresh energy.
      - Serious
-     - The window follows every step of the shot time, stripe starts included, so each step of at most
-       5 units opens four scrub cycles, and the sweep's bound in the specification holds unchanged.
-     - Argued in the specification's Scrub section. ``tests/stripe_starts/run.sh`` writes 780 stripe
-       starts without shots and then reads the cells written before them, and its selftest fails on RTL
-       whose scrub window opens on shots alone
+     - The window follows every step of the shot time, stripe starts included, and a pending start waits
+       for the last scrub edge of the previous step (the window's count at most 1). Every step of at most
+       5 units is then followed by four scrub cycles before the next, as the bound in the specification's
+       Scrub section assumes.
+     - ``tests/stripe_starts/run.sh``: 780 stripe starts with shot_out_ready held high, and two cases with
+       shot_out_ready low between starts, one and two advance edges a start, each followed by shots over
+       the cells written before the starts, every corrected shot checked against the reference model.
+       Its selftest fails on RTL whose scrub window opens on shots alone and on RTL whose starts do not
+       wait for the scrub
+
+The 125 MHz grade was laid out with the same flow (integration notes, section 125 MHz grade). Rows 24 to
+27 are the faults that its runs showed. Their fixes stay in the flow at the rated clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 32 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
    * - 24
-     - At 8.00 ns the stall net missed by up to 0.61 ns. Repair had laid shot_out_ready's 93 buffers as a
-       chain from the east pins to the far west and back, and the placer had left its inverter in the
-       north-west corner, so the enables saw 2.1 to 3.1 ns of buffers (run speed-1).
+     - In the 125 MHz grade's runs the stall net missed by up to 0.61 ns. Repair had laid
+       shot_out_ready's 93 buffers as a chain from the east pins to the far west and back, and the placer
+       had left its inverter in the north-west corner, so the enables saw 2.1 to 3.1 ns of buffers (run
+       speed-1).
      - Serious
      - The flow builds the planned tree of the specification's Stall budget: the inverter beside the
        input buffer, a trunk of sg13g2_buf_16 along the channel's centre line for each polarity, and a
@@ -334,7 +356,8 @@ fixing the second.
    * - 25
      - The grid banks' and input buffer's read data reached their capture registers through up to three
        buffers (0.70 ns), since the placer pulled the registers up to 648 um towards the logic they feed.
-       The read takes 6.93 to 6.98 ns with derates, so at 8.00 ns those paths missed by 0.47 ns.
+       The read takes 6.93 to 6.98 ns with derates, so in the 125 MHz grade's runs those paths missed by
+       0.47 ns.
      - Serious
      - Each register that a macro output drives is placed at its pin, outside the halo, before repair.
      - Sign-off's setup check on the read paths; the flow's macro read report at every stage

@@ -12,6 +12,11 @@ Everything below is release 1.5's. The measured figures come from release-6, the
 release 1.5: from the project's scripts that it runs on the final layout (``make -C flow integration``)
 or from its sign-off, unless they name another run.
 
+Release 1.7, whose layout is being built, is release 1.5's function with the stripe-start rule of the
+specification (section Stripe start), at the same clock and in release 1.5's outline, ports, pins and pin
+order. In release 1.5 a pending stripe start runs at the first clk edge with shot_out_ready high after the
+write.
+
 Release 1.5 is a new layout of the RTL in release 1.4's footprint: the outline, the ports, the pins and
 their order are release 1.4's (sign-off's frozen check against release 1.4's database), and the function
 is release 1.4's, with STATUS[3] CLIPPED now an ordinary register of the RTL. CLIPPED is set when a shot
@@ -84,7 +89,8 @@ hresetn    80 ns (4 hclk periods)        The slave returns to idle. The shots ke
                                          release gets ERROR.
 =========  ============================  ==============================================================
 
-Both clocks must run while either reset is low. The grid clear, like the whole pipeline, moves only while
+Both clocks must run while either reset is low. Outside reset either clock may stop. A bus transfer in
+flight then waits until both clocks run. The grid clear, like the whole pipeline, moves only while
 shot_out_ready is high, so the sequencer should keep it high after a core reset.
 
 
@@ -281,33 +287,9 @@ The abstract's check reads the LEF and fails on any Metal1 to Metal3 pin or obst
 keep-out, and on an outline that covers it. The stock abstract of ``write_abstract_lef`` fails it.
 
 
-Release 1.6's layout
-====================
+125 MHz grade
+=============
 
-Release 1.6, the 125 MHz grade, is not released: its layout misses clk at 8.00 ns by 0.238 ns at slow
-and meets every timing check at 8.25 ns (signoff-10 and its period runs). Its footprint, ports, pins and
-their order are release 1.5's (sign-off's frozen check, 4 of 4), so it would drop into the same place.
-Until it closes, everything above stays release 1.5's. The figures below are route-13's final layout,
-from the project's scripts in its clone (``make -C flow integration``, ``make -C flow check-final``) or
-from signoff-10.
-
-=======  =====  ==========  =====  ========  ========  =========  ========
-Corner   Clock  Sinks       Pins   Min (ns)  Max (ns)  Mean (ns)  Skew (ns)
-=======  =====  ==========  =====  ========  ========  =========  ========
-slow     clk    registers   5,294  1.575     2.174     1.784      0.599
-slow     clk    macros      12     1.647     1.805     1.754      0.158
-slow     hclk   registers   93     0.386     0.502     0.455      0.116
-fast     clk    registers   5,294  0.720     0.948     0.805      0.228
-fast     clk    macros      12     0.745     0.815     0.791      0.069
-fast     hclk   registers   93     0.184     0.226     0.206      0.042
-=======  =====  ==========  =====  ========  ========  =========  ========
-
-The SRAM clock pins arrive from 137 ps before to 21 ps after the registers' mean at slow, and from 60 ps
-before to 10 ps after it at fast. The stall net is a planned tree (specification, section Stall budget).
-The scan chains are release 1.5's: 661 or 662 flops in chains 0 to 7 and 93 in chain 8, 5,387 of 5,387
-on the chains. The 52 spare groups (676 cells, 1.48% of the cell area, worst reach 139.7 um) are all
-free. Utilization is 50.9% by the floorplan check.
-
-Sign-off measured 63.2 mW at typical on the bench's workload at 8.00 ns (signoff-10; 28.9 mW in the
-macros and 14.7 mW in the clock network), 5,594 nJ over the workload against release 1.5's 5,485 nJ at
-8.70 ns. The static IR drop with the same feed points is 0.69 mV (0.057%), against the limit of 3%.
+The block is rated and signed off at 115 MHz (clk 8.70 ns). A 125 MHz grade (clk 8.00 ns) is deferred
+and not released. Its layout missed 8.00 ns by 0.238 ns at slow and met every timing check at 8.25 ns
+(signoff-10 and its period runs).

@@ -184,7 +184,8 @@ ahb_hsel, ahb_hready and ahb_htrans[1] (NONSEQ or SEQ) are high.
 * OKAY ends the transfer with ahb_hreadyout high and ahb_hresp low. For a read, ahb_hrdata holds the
   value in that cycle and keeps it until the next read completes.
 * ERROR takes two cycles, the first with ahb_hreadyout low and ahb_hresp high, the second with both
-  high. An access answered with ERROR changes nothing.
+  high. An access answered with ERROR changes nothing. ahb_hrdata carries no data in an ERROR response
+  and may change in its first cycle.
 * HTRANS IDLE or BUSY, and any cycle with ahb_hsel low, gets OKAY without a wait state and has no effect.
 
 After hresetn is released, a transfer whose address phase is sampled at the first hclk edge is answered
@@ -215,7 +216,9 @@ no shot anywhere in the block from the input buffer to the output register, and 
    * - 0x004
      - STRIPE
      - Idle
-     - 1 in bit 0 sets the pending flag. The stripe start runs at the next edge with shot_out_ready high.
+     - 1 in bit 0 sets the pending flag. The stripe start runs at the first advance edge (shot_out_ready
+       high) that is at least four advance edges after the previous step of the shot time (by a shot or
+       a stripe start), and the flag stays set until then (the specification, section Stripe start).
    * - 0x008
      - STATUS
      - Never
@@ -279,8 +282,8 @@ always equal the reference model's.
        delivered. shot_in_ready is low after that next edge, which is before the write's response
        reaches the bus.
    * - SHOT_TIME read against shots (the time counter)
-     - Order free. The read returns the time that the next shot to be decoded will use. The bus cannot
-       write the counter, and TIME_STEP can change only while idle.
+     - Order free. SHOT_TIME returns the counter T. While a stripe start is pending, the next shot will
+       use T + TIME_STEP. The bus cannot write the counter, and TIME_STEP can change only while idle.
    * - TIME_STEP or STRIPE write against a pending stripe start
      - Refused with ERROR, because a pending start makes the block not idle. The start always uses the
        time step that was set before it.
@@ -294,8 +297,8 @@ always equal the reference model's.
        (the block is idle), STATUS shows CLEARING, and a RUN set during the clear raises shot_in_ready
        when the clear ends.
    * - Stripe start against the clear engine
-     - Order free. The start changes only flip-flops and runs at the first edge with shot_out_ready high,
-       whether or not the clear has ended.
+     - Order free. The start changes only flip-flops and runs by the rule of the STRIPE register, whether
+       or not the clear has ended.
    * - Shots against the clear engine
      - Cannot meet. The buffer is empty after a core reset and shot_in_ready stays low until the clear
        ends.
@@ -313,8 +316,8 @@ always equal the reference model's.
      - The reset clears it. A STATUS read answered before the reset returns the value of that time.
    * - Stripe start against shots
      - STRIPE is refused while shots are in the block. Shots accepted after the write (once RUN is set
-       again) are not read until the start has run, which waits for the first edge with shot_out_ready
-       high. Every shot after the write sees the new stripe.
+       again) are not read until the start has run, at the first advance edge at least four advance edges
+       after the previous step of the shot time. Every shot after the write sees the new stripe.
    * - Update write against the next shot's window read of the same word (same cycle)
      - Bypass. The read is not issued and the lane takes the word being written, so the next shot sees
        this shot's update.

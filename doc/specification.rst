@@ -12,8 +12,8 @@ The heat history is an energy grid of 32 x 64 coarse cells of 4 um that scrolls 
 held in four two-port 512 x 32 SRAM macros (RM_IHPSG13_2P_512x32_c2_bm_bist), one per bank, and two
 more macros hold a 512-shot input buffer. Four evaluation lanes, one per bank, read a 4 x 4 window of
 cells around each shot, weight every cell by its age and distance, and sum the result. The sum selects
-a dose factor from a piecewise-linear table. The block runs at 125 MHz in IHP SG13G2, takes one shot
-every four cycles (31.25 Mshots/s) and is configured through a 32-bit AHB-Lite slave on a 50 MHz fabric
+a dose factor from a piecewise-linear table. The block runs at 115 MHz in IHP SG13G2, takes one shot
+every four cycles (28.75 Mshots/s) and is configured through a 32-bit AHB-Lite slave on a 50 MHz fabric
 clock.
 
 The reference model follows this document and is bit-exact with the RTL at the shot ports. The
@@ -354,22 +354,33 @@ A live sweep visits one ring column per advance cycle and clears L[p] once col_a
 reaches 3,072. By then every old word of that column is older than 2,048 and reads as zero by age
 alone, so clearing the flag changes nothing that is read. The sweep uses 3,072 rather than 2,048 because
 the shot whose reads are still being issued trails the shot clock by a step or two. A column is visited
-every 64 advance cycles, in which T moves by at most 80 units, so the flag is cleared long before col_age
-could wrap at 4,096.
+every 64 advance cycles. Steps of T are at least four advance cycles apart (see Scrub), so T moves
+by at most 16 x 5 = 80 units between two visits, and the flag is cleared long before col_age could wrap
+at 4,096.
 
 
 Stripe start
 ============
 
-Writing 1 to STRIPE[0] sets the stripe-start pending flag. The pending start is executed at the next
-advance edge (shot_out_ready high)::
+Writing 1 to STRIPE[0] sets the stripe-start pending flag. The pending start runs at the first advance
+edge (shot_out_ready high) that is at least four advance edges after the previous step of T, and the flag
+stays set until then. At that edge::
 
     base = 0
     for every ring column p:  R[p] = T,  L[p] = 1
     T = T + TIME_STEP
 
+In the hardware the start waits until the count of ``rhc_scrub_window`` is at most 1, so it runs at the
+last of the four scrub edges that follow the previous step, and every step of T keeps its four scrub
+edges (see Scrub). Shots are paced by the input buffer, and a shot read after a start reaches decode four
+advance edges after it, but nothing else paces the starts. Without the wait, a sequencer that raises
+shot_out_ready for one edge at a time between starts could step T at every advance edge. With it, the
+second of two such starts runs no earlier than the fourth advance edge after the first. A start written
+after the last shot has left the block runs at the first advance edge after the write, since the count
+is zero by then.
+
 The write itself ignores the stall, so a stripe start written while shot_out_ready is low stays pending
-until the first advance edge. No shot is read from the input buffer while the flag is set, so every shot
+until an advance edge. No shot is read from the input buffer while the flag is set, so every shot
 after the start sees the new stripe. Because the start advances T, no word written before it can share
 a stamp with a shot after it. A stripe start writes nothing to the macros and needs no clear.
 
@@ -406,12 +417,14 @@ Words age only when T steps, so a block that receives no shots has nothing to sc
 rests. This saves a read in every idle cycle of every bank, about 3 mW on the bench's workload by
 release 1.4's power table (runs/power-1.rst). A scrub write that is already waiting is not held back by this window.
 
-Each step of T is at most 5 units and opens four scrub cycles, of which updates take at most one, since
-shots are at least four cycles apart. In the worst case every word needs a read and a write, so a sweep
-of 512 words takes at most about 1,024 / 3 = 342 steps of T, plus a few repeated reads, and spans at
-most about 1,710 units. A word is therefore zeroed by the time it is 2,111 + 1,710 = 3,821 units old, well
-before its age could wrap at 4,096. The stall freezes the scrub, its window and the shot time together,
-so it does not change this bound.
+Each step of T is at most 5 units and is followed by four scrub cycles before the next step, because
+shots reach decode at least four advance edges apart, a shot read after a stripe start reaches decode at
+least four advance edges after it, and a start waits for the last scrub cycle of the step before it.
+Updates take at most one of the four cycles, since shots are at least four cycles apart. In the worst
+case every word needs a read and a write, so a sweep of 512 words takes at most about 1,024 / 3 = 342
+steps of T, plus a few repeated reads, and spans at most about 1,710 units. A word is therefore zeroed by
+the time it is 2,111 + 1,710 = 3,821 units old, well before its age could wrap at 4,096. The stall
+freezes the scrub, its window and the shot time together, so it does not change this bound.
 
 
 Clear after reset
@@ -462,8 +475,9 @@ The input buffer holds 512 shots, the upper record half in macro IB0 and the low
 accepted at an edge where shot_in_valid and shot_in_ready are both high, and is written through port B at
 that edge. The buffer count is the number of shots written and not yet read (0 to 512). Shots are read
 through port A in order, at advance edges at least four advance edges apart. Without a stall a shot can
-be read at the edge after it was accepted. No shot is read during the clear or while a stripe start is
-pending.
+be read at the edge after it was accepted. In general a shot is read at the earliest at the advance edge
+after the first advance edge, at or after its acceptance, at which no stripe start is pending. No shot is
+read during the clear or while a stripe start is pending.
 
 shot_in_ready is a flip-flop. Let N be the buffer count before edge n and a = 1 if a shot is accepted at
 edge n. After edge n, shot_in_ready is high exactly when RUN is set, CLEARING is clear (both as they
@@ -504,7 +518,7 @@ Latency is counted in edges from the input handshake to the edge that loads the 
 that arrives less than four cycles after a shot that did not wait, against the limit of 19.
 
 A new shot is read every four advance cycles, so with shot_out_ready high the block delivers one shot
-every four cycles (31.25 Mshots/s at 125 MHz), also when shots arrive back to back and the buffer is full.
+every four cycles (28.75 Mshots/s at 115 MHz), also when shots arrive back to back and the buffer is full.
 Shots that wait in a filling buffer take longer than 19 cycles, which is queueing, not latency, so the
 latency figure is measured only on shots offered at least four cycles apart and on shots that arrive one
 to three cycles behind a shot that found the pipeline idle.
@@ -767,8 +781,8 @@ in the core (``clk``) domain and is reached through the clock-domain handshake.
 
 Unused bits read as zero, and written unused bits are ignored (so a TIME_STEP write of 0x9 sets 1).
 Setup and table registers (and STRIPE) may be written only while the block is idle. Every mapped
-register can be read at any time, and reading has no side effect. SHOT_TIME returns the T that the next
-shot to be decoded will use.
+register can be read at any time, and reading has no side effect. SHOT_TIME returns the counter T. While
+a stripe start is pending, the next shot will use T + TIME_STEP.
 
 Error responses
 ---------------
@@ -818,7 +832,8 @@ has not come, the slave answers ERROR and lowers the request.
 Resets
 ======
 
-Both clocks run during either reset. Each domain can be reset alone.
+Both clocks run during either reset. Outside reset either clock may stop. A bus transfer in flight then
+waits until both clocks run. Each domain can be reset alone.
 
 .. list-table::
    :header-rows: 1
@@ -1234,7 +1249,7 @@ Clocking
 ==========  ==============  ===========  ====================================
 Clock       Period (func)   Shift mode   Uncertainty (setup, hold)
 ==========  ==============  ===========  ====================================
-clk         8.00 ns         40 ns        260 ps, 50 ps
+clk         8.70 ns         40 ns        260 ps, 50 ps
 hclk        20.0 ns         40 ns        600 ps, 50 ps
 ==========  ==============  ===========  ====================================
 
@@ -1304,9 +1319,9 @@ Port budgets
 =========================  ===========  =============================================================
 Path                       External     Left inside the block (period - external - uncertainty)
 =========================  ===========  =============================================================
-shot_in to IB port B       3.5 ns in    8.00 - 3.5 - 0.26 = 4.24 ns, less MEN setup 0.97 = 3.27 ns
-shot_in_ready              3.5 ns out   4.24 ns from the clock edge to the pin
-shot_out_valid, data       4.3 ns out   8.00 - 4.3 - 0.26 = 3.44 ns
+shot_in to IB port B       3.5 ns in    8.70 - 3.5 - 0.26 = 4.94 ns, less MEN setup 0.97 = 3.97 ns
+shot_in_ready              3.5 ns out   4.94 ns from the clock edge to the pin
+shot_out_valid, data       4.3 ns out   8.70 - 4.3 - 0.26 = 4.14 ns
 shot_out_ready (advance)   4.0 ns in    See below
 ahb_* and hresetn          9.0 ns       20.0 - 9.0 - 0.6 = 10.4 ns
 scan_in, scan_out (shift)  16 ns        40 - 16 - 0.6 = 23.4 ns or more
@@ -1322,11 +1337,11 @@ shot_out_ready arrives 4.0 ns after the clock edge at the east pins and must rea
 gate and macro enable in the same cycle. At a clock gate, whose clock pin leads its registers by up to
 0.6 ns and whose GATE setup is about 0.37 ns at slow::
 
-    8.00 - 4.0 - 0.26 - 0.37 - 0.6 = 2.77 ns       (3.07 ns for a gate with a 0.3 ns lead)
+    8.70 - 4.0 - 0.26 - 0.37 - 0.6 = 3.47 ns       (3.77 ns for a gate with a 0.3 ns lead)
 
 At a macro, with MEN setup up to 0.97 ns at slow and the clock pin up to 150 ps early::
 
-    8.00 - 4.0 - 0.26 - 0.97 - 0.15 = 2.62 ns
+    8.70 - 4.0 - 0.26 - 0.97 - 0.15 = 3.32 ns
 
 In that time the signal crosses up to 2.1 mm, from the east pins to port A of the input buffer macros,
 and fans out to 279 loads and one inverter with 47 more, among them the 349 clock gates' enable logic and
@@ -1336,17 +1351,15 @@ input buffer, and each polarity has a trunk of sg13g2_buf_16 along the channel's
 one node every 300 um westwards from the pin, with none in the north-east corner. Each node drives the
 next and a tree of its own over the loads nearest to it, at most 8 loads a buffer (sg13g2_buf_4 at the
 leaves, sg13g2_buf_8 above). Repair may resize the branches but leaves the trunk and its nets alone.
-On route-13's final layout (the flow's stall report at 8.00 ns, slow) the gate enables keep at least
-+0.353 ns and the macro enables +0.562 ns. In release 1.5 the net had no such tree: repair had laid a chain of 93 buffers from the pin
-to the far west and back (2.1 to 3.1 ns, run speed-1). No timing exception applies to it, nor to the shot
-time or the table outputs.
+The flow's stall report gives the slack at every enable after each stage. No timing exception applies
+to the net, nor to the shot time or the table outputs.
 
 The shot-interval loop
 ----------------------
 
-The loop of Update and bypass has four stages, each a full cycle of 7.74 ns after uncertainty. The
+The loop of Update and bypass has four stages, each a full cycle of 8.44 ns after uncertainty. The
 macros' clock-to-output is 6.6 to 6.9 ns at slow, 6.93 to 6.98 ns with the late derate, which leaves
-about 0.8 ns at S+1 for the wire and setup, or about 0.25 ns once the clocks' derates are counted too. So
+about 1.5 ns at S+1 for the wire and setup, or about 0.95 ns once the clocks' derates are counted too. So
 nothing sits in front of the read-data register, the flow places that register at its macro pin, and the
 bypass choice waits for the cell stage. The 20 x 14 product has the stage after the registered weight digits to
 itself. The write-back at S+4 adds the share and saturates, and the macros' address and data setup is
@@ -1559,13 +1572,17 @@ scrolling run long enough for the shot time to wrap. In all it runs 19 cases and
 against the model in about 80 s.
 
 ``tests/stripe_starts/run.sh`` covers stripe starts without shots, the case of the design review's row
-23, in the same way. Its testbench deposits 40 shots on separate cells with TIME_STEP 5 and then writes
-780 stripe starts with no shot between them, until the first deposit is 4,095 units old and the last
-3,900. It then sends the same 40 shots twice and compares every output with the model. Only the scrub
-in the cycles after each stripe start has zeroed those words by then. Without it their 12-bit ages
-wrap to 0 to 4, below the age of every column's last recycle, so they would read as fresh energy. ``tests/stripe_starts/run.sh selftest`` also builds a copy of the RTL whose scrub
-window opens on shots alone and passes only if the RTL passes and the copy's shots differ from the
-model (74 of the 80 do).
+23, in the same way. In its first case the testbench deposits 40 shots on separate cells with TIME_STEP 5
+and then writes 780 stripe starts with shot_out_ready held high and no shot between them, until the first
+deposit is 4,095 units old and the last 3,900. It then sends the same 40 shots twice. Only the scrub in
+the cycles after each stripe start has zeroed those words by then. Without it their 12-bit ages wrap to 0
+to 4, below the age of every column's last recycle, so they would read as fresh energy. The other two
+cases fill the first columns with energy and then write stripe starts while shot_out_ready is low,
+raising it for exactly one or exactly two edges at a time, as a sequencer might that has no use for
+shots. Shots over the cells written before the starts follow. Every corrected shot is compared with the
+model. ``tests/stripe_starts/run.sh selftest`` also builds two copies of the RTL, one whose scrub window
+opens on shots alone and one whose starts do not wait for the scrub, and passes only if the RTL passes
+and each copy's shots differ from the model.
 
 Every run also watches the bus at the ports. A write to STRIPE, a setup register or a table that is
 answered OKAY although a shot was held (accepted and not yet delivered) across every clk edge of its
