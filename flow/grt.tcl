@@ -48,7 +48,7 @@ global_route -end_incremental -congestion_report_file $congestion
 dump_step repair_2
 
 # Antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
+repair_antennas_on_all sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
 dump_step antennas
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS)/5_1_antennas.rpt
