@@ -1,5 +1,7 @@
 #!/bin/bash
 # Modules changed since release 1.5 against their release 1.5 versions: tests/rtl_equivalence/run.sh [check|selftest]
+# The stripe start's wait for the scrub is the one change of function since then, so decode and the scrub window
+# are proved with the wait taken out, and the top level is compared as text without the wire that carries it.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -71,13 +73,68 @@ changed() {
     done
 }
 
+# The top level without the lines that carry step_allowed, and without the comma that its last connection needs
+top_without_wait() {
+    local file=$1 reference_file=$2
+    python3 - "$file" "$reference_file" <<'SCRIPT'
+import re, sys
+current, reference = (open(name).read() for name in sys.argv[1:3])
+current = "".join(line for line in current.splitlines(True) if "step_allowed" not in line)
+current = re.sub(r"\.scrub_enable   \(scrub_enable\),\n", ".scrub_enable   (scrub_enable)\n", current)
+sys.exit(0 if current == reference else 1)
+SCRIPT
+}
+
+# A copy of decode or the scrub window with step_allowed a constant 1 instead of a port, as before the wait
+without_wait() {
+    python3 - "$1" "$2" <<'SCRIPT'
+import sys
+text = open(sys.argv[1]).read()
+edits = {
+    "rhc_decode": [("    input  logic              step_allowed,\n", "")],
+    "rhc_scrub_window": [(",\n    output logic step_allowed\n);", "\n);"),
+                         ("assign step_allowed = scrub_credit <= 3'd1;", "assign step_allowed = 1'b1;")],
+}
+module = "rhc_decode" if "module rhc_decode" in text else "rhc_scrub_window"
+for old, new in edits[module]:
+    if text.count(old) != 1:
+        sys.exit(1)
+    text = text.replace(old, new)
+if module == "rhc_decode":
+    text = text.replace("\n);\n", "\n);\n\n    logic step_allowed;\n\n    assign step_allowed = 1'b1;\n", 1)
+else:
+    text = text.replace("\n);\n", "\n);\n\n    logic step_allowed;\n", 1)
+open(sys.argv[2], "w").write(text)
+SCRIPT
+}
+
 check() {
     local failed=0 count=0
     for file in $(changed); do
         local module
         module=$(sed -n 's/^module \([a-z_0-9]*\).*/\1/p' $file | head -1)
         git show $reference:$file > $out/$module.reference.sv
-        prove $module $out/$module.reference.sv $file $module $file || failed=1
+        case $module in
+            rhc)
+                if top_without_wait $file $out/$module.reference.sv; then
+                    echo "rtl_equivalence: rhc equal to release 1.5 as text, less the lines that carry step_allowed"
+                else
+                    echo "rtl_equivalence: rhc differs from release 1.5 in more than the lines that carry step_allowed"
+                    failed=1
+                fi
+                ;;
+            rhc_decode | rhc_scrub_window)
+                if without_wait $file $out/$module.without_wait.sv; then
+                    prove $module $out/$module.reference.sv $out/$module.without_wait.sv $module $file || failed=1
+                else
+                    echo "rtl_equivalence: could not take the wait out of $file"
+                    failed=1
+                fi
+                ;;
+            *)
+                prove $module $out/$module.reference.sv $file $module $file || failed=1
+                ;;
+        esac
         count=$((count + 1))
     done
     if [ $count -eq 0 ]; then
@@ -96,11 +153,18 @@ selftest() {
         echo "rtl_equivalence: selftest FAIL, the mutation did not apply"
         return 1
     fi
-    if prove rhc_decode $out/rhc_decode.reference.sv $out/rhc_decode.mutant.sv mutant $file; then
+    without_wait $out/rhc_decode.mutant.sv $out/rhc_decode.mutant_without_wait.sv || return 1
+    if prove rhc_decode $out/rhc_decode.reference.sv $out/rhc_decode.mutant_without_wait.sv mutant $file; then
         echo "rtl_equivalence: selftest FAIL, the mutant was proved equal"
         return 1
     fi
-    echo "rtl_equivalence: selftest passed, the mutant was told apart"
+    git show $reference:rtl/rhc.sv > $out/rhc.reference.sv
+    sed "0,/\.stripe_pending (stripe_pending),/s//.stripe_pending (1'b0),/" rtl/rhc.sv > $out/rhc.mutant.sv
+    if cmp -s rtl/rhc.sv $out/rhc.mutant.sv || top_without_wait $out/rhc.mutant.sv $out/rhc.reference.sv; then
+        echo "rtl_equivalence: selftest FAIL, the top level with a stripe_pending input tied low passed"
+        return 1
+    fi
+    echo "rtl_equivalence: selftest passed, the decode mutant and the top-level mutant were told apart"
 }
 
 case ${1:-check} in
