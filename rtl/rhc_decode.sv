@@ -63,15 +63,20 @@ module rhc_decode (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            shot_clock <= '0;
-            base       <= '0;
-        end else if (time_enable) begin
-            shot_clock <= shot_clock + {9'd0, time_step};
-            base       <= stripe_start ? 11'd0 : base_next;
-        end
-    end
+    // The shot time and the base sit behind clock gates, so that the stall reaches them only at the gates'
+    // enables. As enable flip-flops, synthesis folded the enable into the increment's carry chain, and the
+    // stall then ran through the whole chain.
+    rhc_gated_reg #(
+        .WIDTH     (23),
+        .HAS_RESET (1'b1)
+    ) u_time (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (time_enable),
+        .test_enable (test_enable),
+        .d           ({shot_clock + {9'd0, time_step}, stripe_start ? 11'd0 : base_next}),
+        .q           ({shot_clock, base})
+    );
 
     assign time_now = shot_clock;
 
