@@ -1,7 +1,10 @@
 #!/bin/bash
 # Modules changed since release 1.5 against their release 1.5 versions: tests/rtl_equivalence/run.sh [check|selftest]
-# The stripe start's wait for the scrub is the one change of function since then, so decode and the scrub window
-# are proved with the wait taken out, and the top level is compared as text without the wire that carries it.
+# Each is proved in the functional mode: test_enable held at 0, and every gated register bank read as an enable
+# register (gated_reg_model.sv), so that a bank behind a clock gate and an enable flip-flop compare. equiv_simple,
+# then equiv_induct, must leave no unproven signal. The stripe start's wait for the scrub is the one change of
+# function since release 1.5, so decode and the scrub window are proved with the wait taken out, and the top level
+# is compared as text without the wire that carries it.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -25,12 +28,20 @@ files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['
 prove() {
     local module=$1 gold=$2 gate=$3 name=$4
     local others
-    others=$(for file in $files; do [ "$file" != "$gate" ] && [ "$file" != "$5" ] && echo $file; done | tr "\n" " ")
+    others=$(for file in $files; do [ "$file" != "$gate" ] && [ "$file" != "$5" ] && [ "$file" != rtl/rhc_gated_reg.sv ] \
+        && echo $file; done | tr "\n" " ")
+    others="$others tests/rtl_equivalence/gated_reg_model.sv"
+    local functional=""
+    if grep -q "input  *logic  *test_enable" $gate; then
+        functional="delete -port $module/test_enable
+setundef -undriven -zero"
+    fi
     cat > $out/$name.ys <<SCRIPT
 read_verilog -lib -DFUNCTIONAL $sram
 read_verilog -lib $out/cells.v
 read_slang $gold $others --top $module
 hierarchy -top $module
+$functional
 proc
 flatten
 opt_clean
@@ -41,6 +52,7 @@ read_verilog -lib -DFUNCTIONAL $sram
 read_verilog -lib $out/cells.v
 read_slang $gate $others --top $module
 hierarchy -top $module
+$functional
 proc
 flatten
 opt_clean
@@ -49,7 +61,9 @@ rename $module gate
 design -copy-from gold -as gold gold
 equiv_make gold gate equiv
 hierarchy -top equiv
+equiv_struct
 equiv_simple -seq 2
+equiv_induct -seq 2
 equiv_status -assert
 SCRIPT
     timeout 1200 yosys -q -l $out/$name.log $out/$name.ys > /dev/null 2>&1
