@@ -83,7 +83,7 @@ signoff:
 	$(FLOW) integration check-integration-bad pictures
 	$(FLOW) check
 	$(FLOW) check-final
-	$(FLOW) check-bad-case check-tail-bad-case check-spare-bad-case
+	$(FLOW) check-bad-case check-tail-bad-case check-spare-bad-case check-utilization-bad-case
 	tb/xcheck.sh selftest
 	tests/power/run.sh selftest
 	tests/rtl_equivalence/run.sh selftest

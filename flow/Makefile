@@ -42,7 +42,7 @@ final_odb := 6_final.odb
 ECO ?= 1
 export FINAL_INPUT := $(if $(filter 1,$(ECO)),$(eco_odb),$(route_odb))
 
-.PHONY: all synth gds views pictures check check-final check-bad-case check-tail-bad-case check-spare-bad-case $(STAGES) $(addprefix from-,synth $(STAGES))
+.PHONY: all synth gds views pictures check check-final check-bad-case check-tail-bad-case check-spare-bad-case check-utilization-bad-case $(STAGES) $(addprefix from-,synth $(STAGES))
 all: gds
 
 synth: $(RESULTS)/1_synth.odb
@@ -314,6 +314,19 @@ check-spare-bad-case: $(PLACED_ODB)
 	else \
 	    grep "^FAIL every functional cell within .* of a whole spare group" $(REPORTS)/check_spare_bad_case.log || exit 1; \
 	    echo "floorplan check rejects a layout without one spare group"; \
+	fi
+
+# The check must reject a placed layout over its utilization limit
+BAD_UTILIZATION := $(BUILD)/objects/over_utilized.odb
+check-utilization-bad-case: $(PLACED_ODB)
+	@mkdir -p $(dir $(BAD_UTILIZATION)) $(REPORTS)
+	ODB=$< OUT=$(BAD_UTILIZATION) $(OPENROAD) $(ROOT)/tests/cases/check_floorplan/over_utilized.tcl \
+	    > $(REPORTS)/check_utilization_bad_case.log 2>&1
+	@if ODB=$(BAD_UTILIZATION) $(OPENROAD) $(CURDIR)/check_floorplan.tcl >> $(REPORTS)/check_utilization_bad_case.log 2>&1; then \
+	    echo "floorplan check passed a placed layout over its utilization limit"; exit 1; \
+	else \
+	    grep "^FAIL utilization" $(REPORTS)/check_utilization_bad_case.log || exit 1; \
+	    echo "floorplan check rejects a placed layout over its utilization limit"; \
 	fi
 
 # Restart from a named stage: drop its database and every later one
