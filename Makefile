@@ -33,7 +33,7 @@ check-floorplan: place
 early: place
 	signoff run $(CONFIG) --early $(PLACED) --out $(OUT)/early
 
-# Release 1.5's routed database, against which the footprint of release 1.6 is checked: commit fe48e4a is cloned
+# Release 1.5's routed database, against which the footprint of release 1.7 is checked: commit fe48e4a is cloned
 # into START and its own flow builds it to the views, which must match release 1.5's sums. Its layout needs nothing
 # from release 1.4. START may name a folder where that was done.
 START_COMMIT := fe48e4a
@@ -54,7 +54,7 @@ views:
 FLOW_RESULTS := build/flow/results/ihp-sg13g2/rhc/base
 STAGE_FILES := 1_2_yosys.v 1_synth.odb 2_1_floorplan.odb 2_2_scan.odb 2_3_pdn.odb 3_1_place.odb 3_2_stitch.odb \
     3_3_repair.odb 4_1_cts.odb 5_1_grt.odb 5_2_route.odb 5_2_route_slow.spef 5_2_route_fast.spef \
-    $(foreach r,1 2 3,6_1_eco_round$(r).odb 6_1_eco_round$(r)_slow.spef 6_1_eco_round$(r)_fast.spef) 6_1_eco.odb \
+    $(foreach r,1 2 3 4,6_1_eco_round$(r).odb 6_1_eco_round$(r)_slow.spef 6_1_eco_round$(r)_fast.spef) 6_1_eco.odb \
     6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final_slow.spef 6_final_fast.spef 6_final.gds
 VIEW_FILES := rhc.gds rhc.lef rhc_slow.lib rhc_fast.lib rhc.v rhc_slow.spef rhc_fast.spef rhc_func.sdc rhc_shift.sdc \
     rhc_pins.csv

@@ -64,10 +64,14 @@ report_corners 6_1_eco_before
 # nets that changed, and extraction. Nothing here removes a buffer. Inside the incremental route a removal merges two
 # routed nets, and the router then stops on a pin that no stored segment reaches (GRT-0703, route-6 after 44 buffers
 # of long runs were removed). Global route removes the long runs of repair buffers before its last repair.
-proc eco_round {round routed setup_margin} {
+proc eco_round {round routed setup_margin {buffer_stages 0}} {
     global drv_margin route_iterations antenna_rounds antenna_margin flow_dir sram_master sram_output_max_cap \
         flow_max_slew
     set block [ord::get_db_block]
+
+    if {$buffer_stages} {
+        buffer_slow_stages $round $setup_margin
+    }
 
     # SRAM outputs
     # Design-rule repair weighs a net's new buffering on placement estimates, so an SRAM output whose routed wire
@@ -267,6 +271,62 @@ proc eco_round {round routed setup_margin} {
     report_corners 6_1_eco_round$round
 }
 
+# Setup misses that sizing leaves
+# Sizing cannot speed a size-2 NAND or NOR gate that drives a long wire, since the kit has no larger one. route-23
+# ended its three rounds at -0.132 ns on two endpoints of the factor stage's register: on each worst path the last
+# gate, an sg13g2_nand2_2 or sg13g2_nor2b_2, drove 79 to 84 fF of routed wire to a flip-flop some 300 um away, in
+# 0.43 to 0.52 ns. On the worst path to each endpoint under the margin, the logic gate that drives the largest routed
+# load, if over the bound, gets a buffer at its pin that drives the old loads.
+set stage_buffer_cell sg13g2_buf_8
+set stage_buffer_min_load 40e-15
+proc buffer_slow_stages {round margin} {
+    global stage_buffer_cell stage_buffer_min_load
+    set drivers [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+        set worst ""
+        set worst_load 0.0
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            set lib_cell [get_lib_cells -of_objects $cell]
+            set master [[sta::sta_to_db_inst $cell] getMaster]
+            if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter] ||
+                [$master isSequential] || [$master isBlock]} continue
+            set net [get_nets -of_objects $pin]
+            set db_net [sta::sta_to_db_net $net]
+            if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch]} continue
+            set load 0.0
+            foreach scene [sta::scenes] {
+                set load [expr {max($load, [sta::Net_capacitance $net $scene max])}]
+            }
+            if {$load > $worst_load} {
+                set worst $pin
+                set worst_load $load
+            }
+        }
+        set endpoint [get_full_name [get_property $path endpoint]]
+        if {$worst eq "" || $worst_load < $stage_buffer_min_load} {
+            puts [format "round %d: %s at %.3f ns: no gate on its worst path drives over %.0f fF" $round $endpoint \
+                [get_property $path slack] [expr {$stage_buffer_min_load * 1e15}]]
+            continue
+        }
+        puts [format "round %d: %s at %.3f ns: %s (%s) drives %.1f fF" $round $endpoint [get_property $path slack] \
+            [get_full_name $worst] [get_property [get_cells -of_objects $worst] ref_name] [expr {$worst_load * 1e15}]]
+        dict set drivers [get_full_name $worst] $worst
+    }
+    set count 0
+    dict for {name driver} $drivers {
+        set net [get_nets -of_objects $driver]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        lassign [lrange [[sta::sta_to_db_pin $driver] getAvgXY] 1 2] x y
+        incr count
+        insert_buffer -buffer_cell $stage_buffer_cell -load_pins $loads -location [list [microns $x] [microns $y]] \
+            -buffer_name eco${round}_stage_$count -net_name eco${round}_stage_net_$count
+    }
+    puts "round $round: gates buffered on setup paths: $count"
+}
+
 # First round, on the routed block's parasitics
 # Setup has a margin, since the nets that repair touches are timed on placement estimates until they are routed again.
 eco_round 1 $routed 0.15
@@ -282,6 +342,15 @@ for {set round 2} {$round <= $eco_rounds} {incr round} {
     set routed [routed_cells]
     global_route -start_incremental
     eco_round $round $routed 0.10
+}
+
+# A last round that buffers the slowest gate on each path still under the margin
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts "after the sizing rounds: setup [format %.3f $worst_setup] ns"
+if {$worst_setup < 0.05} {
+    set routed [routed_cells]
+    global_route -start_incremental
+    eco_round $round $routed 0.05 1
 }
 
 # Fill
