@@ -64,7 +64,7 @@ checksums: views
 	cd build/flow/views && sha256sum $(VIEW_FILES) > $(CURDIR)/build/flow/views.sha256
 	cat build/flow/stages.sha256 build/flow/views.sha256
 
-SUMS ?= runs/release-1.6.sha256
+SUMS ?= runs/release-1.7.sha256
 check-release: views
 	cd build/flow/views && sha256sum -c $(abspath $(SUMS))
 

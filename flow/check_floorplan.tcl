@@ -4,7 +4,8 @@
 # Targets of the plan
 set utilization_target 52.0
 # A placed layout has the clock tree and later repair still to come. With the tree sized to its loads they added
-# 2.3 points in release-6 and rel9 and at most 2.9 in route-13, so a placed layout is held 3.0 points below the target.
+# 2.3 points in release-6 and route-22 and at most 2.9 in route-13, so a placed layout is held 3.0 points below the
+# target.
 set utilization_growth 3.0
 set utilization_limit [expr {[info exists ::env(FINAL)] ? $utilization_target : $utilization_target - $utilization_growth}]
 set spare_reach 150.0
