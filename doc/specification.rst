@@ -1456,7 +1456,8 @@ cts            4_1_cts.odb         trees, fanout split, long-leaf split, SRAM cl
 grt            5_1_grt.odb         global route, repair on its parasitics, antenna diodes
 route          5_2_route.odb       detailed route, antenna rounds
 eco            6_1_eco.odb         up to three rounds on extracted parasitics: SRAM outputs, slew,
-                                   design rules, setup, hold, then incremental routing; fill
+                                   design rules, setup, hold, then incremental routing; a
+                                   last round that buffers slow gates on setup paths; fill
 final          6_final.odb         fill, netlist, extraction at both corners, reports
 gds            6_final.gds         the stream, written without time stamps
 =============  ==================  ============================================================
@@ -1475,6 +1476,14 @@ over 787 um for a bounding box of 253 um and read 0.391 ns on the estimates and 
 the 20% margin on the extracted parasitics and buffers its driver at the pin, as it does for SRAM outputs
 over their load. A further round runs, up to three in all, while setup has less than 0.05 ns or a pin is
 over its limit on the round's own extraction.
+
+Setup repair in these rounds only sizes cells and swaps pins. Buffering there strung 52 buffers on one
+path in route-13 and then stopped on a net that the incremental route could not build. Sizing cannot
+speed a size-2 NAND or NOR gate that drives a long wire, since the kit has no larger one, and route-23
+ended its rounds at -0.132 ns on two such paths into the factor register (runs/route-22.rst). If setup
+still has less than 0.05 ns after the rounds, one more round takes the worst path to each endpoint under
+that margin, buffers at its pin the logic gate that drives the largest routed load, if that is over 40 fF,
+and then repairs, routes and extracts as the other rounds do.
 
 **Metal-only ECOs.** ``flow/metal_eco.tcl`` changes a routed database by an edit script that wires spare
 cells into the logic (``group_spare``, ``free_spares``, ``take_spare``, ``tapped_net``, ``join_chain``,
