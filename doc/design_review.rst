@@ -237,7 +237,7 @@ not change. Rows 17 to 19 are what that found.
      - Serious
      - The outline grows at 1.6:1 to 2,376 x 1,485 um, within the limits' ceiling, and each group keeps
        two flip-flops (specification, sections Floorplan and Spare cells).
-     - Floorplan check on the final layout, which fails at 52.5% or more (release-4); runs/spares-1.rst
+     - Floorplan check on the final layout, which fails above 52.0% (50.5% in release-9); runs/spares-1.rst
    * - 18
      - Groups only where a cell lay within 150 um at global placement: placement repair then put the
        scan ports' buffers in the south-west corner 240 to 252 um from the nearest group, and a repair

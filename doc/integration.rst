@@ -8,22 +8,25 @@ shots from the fracture decoder on its west edge and hands corrected shots to th
 its east edge, at one shot every four clk cycles. The fabric programs it through the AHB-Lite slave on its
 south edge. The ports are listed in the interface description, section Ports.
 
-Everything below is release 1.5's. The measured figures come from release-6, the ``make signoff`` of
-release 1.5: from the project's scripts that it runs on the final layout (``make -C flow integration``)
+Everything below is release 1.7's. The measured figures come from release-9, the ``make signoff`` of
+release 1.7: from the project's scripts that it runs on the final layout (``make -C flow integration``)
 or from its sign-off, unless they name another run.
 
-Release 1.7, whose layout is being built, is release 1.5's function with the stripe-start rule of the
-specification (section Stripe start), at the same clock and in release 1.5's outline, ports, pins and pin
-order. In release 1.5 a pending stripe start runs at the first clk edge with shot_out_ready high after the
-write.
+Release 1.7 is a new layout of release 1.5's function with the stripe-start rule of the specification
+(section Stripe start), at the same clock and in release 1.5's outline, ports, pins and pin order
+(sign-off's frozen check against release 1.5's database). A pending stripe start now runs at the first
+clk edge with shot_out_ready high that is at least four such edges after the previous step of the shot
+time. In release 1.5 it ran at the first clk edge with shot_out_ready high after the write, and a
+sequencer that raised shot_out_ready for one or two edges at a time between stripe starts could corrupt
+later doses.
 
-Release 1.5 is a new layout of the RTL in release 1.4's footprint: the outline, the ports, the pins and
+Release 1.5 was a new layout of the RTL in release 1.4's footprint: the outline, the ports, the pins and
 their order are release 1.4's (sign-off's frozen check against release 1.4's database), and the function
 is release 1.4's, with STATUS[3] CLIPPED now an ordinary register of the RTL. CLIPPED is set when a shot
 whose factor was clamped or whose dose saturated loads the output register, and is cleared by a stripe
 start or a core reset (the specification, section Registers). Software that marks stripes should read
-STATUS after the stripe's last shot has left the block and before the next stripe start. The block draws
-58.5 mW on the bench's workload against release 1.4's 68.7 mW (section Power).
+STATUS after the stripe's last shot has left the block and before the next stripe start. Release 1.5
+drew 58.5 mW on the bench's workload against release 1.4's 68.7 mW.
 
 Release 1.3 grew the outline from release 1.2's 2,360 x 1,475 um for the spare cells. The east edge moved
 16 um east and the north edge 10 um north, so the keep-out moved with the north-east corner and the north
@@ -46,28 +49,27 @@ earliest and the latest pin of a group.
 =======  =====  ==========  =====  ========  ========  =========  ========
 Corner   Clock  Sinks       Pins   Min (ns)  Max (ns)  Mean (ns)  Skew (ns)
 =======  =====  ==========  =====  ========  ========  =========  ========
-slow     clk    registers   5,294  1.547     2.129     1.736      0.582
-slow     clk    SRAMs       12     1.617     1.880     1.720      0.263
-slow     clk    spares      100    1.546     1.788     1.626      0.241
-slow     hclk   registers   93     0.411     0.509     0.461      0.098
-slow     hclk   spares      4      0.440     0.476     0.458      0.036
-fast     clk    registers   5,294  0.707     0.909     0.774      0.201
-fast     clk    SRAMs       12     0.730     0.836     0.778      0.106
-fast     clk    spares      100    0.702     0.848     0.740      0.146
-fast     hclk   registers   93     0.189     0.233     0.214      0.044
-fast     hclk   spares      4      0.200     0.228     0.214      0.028
+slow     clk    registers   5,294  1.675     2.204     1.839      0.529
+slow     clk    SRAMs       12     1.729     1.936     1.775      0.207
+slow     clk    spares      100    1.642     1.886     1.746      0.244
+slow     hclk   registers   93     0.424     0.505     0.464      0.080
+slow     hclk   spares      4      0.424     0.488     0.460      0.064
+fast     clk    registers   5,294  0.758     0.945     0.822      0.188
+fast     clk    SRAMs       12     0.786     0.866     0.805      0.081
+fast     clk    spares      100    0.750     0.856     0.792      0.106
+fast     hclk   registers   93     0.192     0.222     0.208      0.030
+fast     hclk   spares      4      0.196     0.243     0.220      0.047
 =======  =====  ==========  =====  ========  ========  =========  ========
 
-The spare flip-flops are counted apart from the design's registers. Release 1.5's tree is new (run
-release-6): the buffers below the clock gates and the trunks' leaf buffers are sized to their loads, so
-the insertion delay at slow is 1.736 ns on average against release 1.4's 1.796 ns, and the registers'
-spread is 0.582 ns against 0.355 ns. Which registers arrive latest has not been analysed. Setup and
-hold are met at every corner.
+The spare flip-flops are counted apart from the design's registers. The tree is built as in release
+1.5, with the buffers below the clock gates and the trunks' leaf buffers sized to their loads. At slow
+the insertion delay is 1.839 ns on average against release 1.5's 1.736 ns, and the registers' spread is
+0.529 ns against 0.582 ns. Which registers arrive latest has not been analysed. Setup and hold are met
+at every corner.
 
 The chip's tree must allow for these delays at the block's clock ports. The SRAM clock pins are to be
-balanced to the registers' mean within 150 ps: at slow they arrive from 119 ps before it to 144 ps after
-it, and at fast from 44 ps before to 62 ps after (release 1.4: -106 to +157 ps at slow, with the input
-buffer macros 7 ps late). The port budgets count from the registers' mean arrival, and the hand-off SDC
+balanced to the registers' mean within 150 ps: at slow they arrive from 110 ps before it to 97 ps after
+it, and at fast from 36 ps before to 44 ps after (release 1.5: -119 to +144 ps at slow). The port budgets count from the registers' mean arrival, and the hand-off SDC
 names a register clock pin at that mean as its reference.
 
 
@@ -111,11 +113,12 @@ The supply nets are VDD and VSS. The block's supply pins are its vertical TopMet
 is left free for the chip's straps. The chip connects by crossing the TopMetal1 straps with horizontal
 TopMetal2 straps and a TopVia2 array at each crossing.
 
-Sign-off measured 58.5 mW at typical on the bench's workload (release-6; 27.3 mW of it in the macros
-and 13.0 mW in the clock network, against release 1.4's 68.7, 30.1 and 20.3 mW). The static IR drop, fed at the TopMetal1 crossings of TopMetal2 straps
-every 200 um (a strap offset of 100 um from the die's south edge, which on route-5 put the densest cells
-midway between two straps), is 0.50 mV (0.042%) on VDD and 0.51 mV (0.043%) on VSS against a limit of 3%
-per rail (release-6; release-5: 0.65 mV, 0.054% on VDD and 0.87 mV, 0.072% on VSS). On route-5 almost all of the drop lay in the Metal1 rails and via stacks under the
+Sign-off measured 58.7 mW at typical on the bench's workload (release-9; 27.3 mW of it in the macros
+and 13.2 mW in the clock network, against release 1.5's 58.5, 27.3 and 13.0 mW). The static IR drop, fed
+at the TopMetal1 crossings of TopMetal2 straps every 200 um (a strap offset of 100 um from the die's south
+edge, which on route-5 put the densest cells midway between two straps), is 0.44 mV (0.037%) on VDD and
+0.64 mV (0.053%) on VSS against a limit of 3% per rail (release-9; release 1.5: 0.50 mV, 0.042% on VDD and
+0.51 mV, 0.043% on VSS). On route-5 almost all of the drop lay in the Metal1 rails and via stacks under the
 densest cells, and the largest TopMetal1 segment current was 0.52 mA in a 4 um strap. The chip's share of
 the 3% is what the block leaves: its own drop from the pads down to the TopMetal2 straps over the block
 may take up to 2.9% on each rail, provided the straps cross the block at a pitch of 200 um or less.
@@ -127,16 +130,16 @@ Metal density
 The block's DRC ran with the kit's deck without its density rules, and the block holds no metal fill.
 Every layer is below the deck's minimum density over the die (35% on Metal1 to Metal5, 25% on
 TopMetal1), so the chip's fill must bring each layer up, inside the block's outline too. Density counts
-drawn and filler shapes over the whole die (``flow/density.py`` on release-6's GDS).
+drawn and filler shapes over the whole die (``flow/density.py`` on release-9's GDS).
 
 =========  ==========  =======
 Layer      Area (um2)  Density
 =========  ==========  =======
-Metal1     847,445     24.0%
-Metal2     517,694     14.7%
-Metal3     657,817     18.6%
-Metal4     543,253     15.4%
-Metal5     647,245     18.3%
+Metal1     847,744     24.0%
+Metal2     517,054     14.7%
+Metal3     661,686     18.8%
+Metal4     545,178     15.5%
+Metal5     650,562     18.4%
 TopMetal1  395,685     11.2%
 =========  ==========  =======
 
@@ -177,8 +180,7 @@ scan_out[8:0]           Chain outputs, from the last flip-flop of each chain.
 ======================  =====================================================================
 
 The eight clk chains hold 661 or 662 flip-flops each and the hclk chain 93, the whole fabric domain
-(release-6; the chains are stitched by placement). STATUS.CLIPPED's flip-flop is now an ordinary register
-of the RTL, and the 104 spare flip-flops are not in the chains. ``scan/shift_check.sh`` shifts a pattern through every chain of the
+(release-9; the chains are stitched by placement). The 104 spare flip-flops are not in the chains. ``scan/shift_check.sh`` shifts a pattern through every chain of the
 final netlist. The chains shift on the rising edge of their clock, and a pattern is
 applied with scan_mode at 1, scan_en at 1 for the shift and 0 for one capture edge. Shift constraints
 are in the shift mode's SDC (25 MHz on both clocks). The SRAM macros are not in the chains, and their BIST
@@ -237,7 +239,7 @@ netlist, SDC, parasitics and a report of the cells used, the nets tapped and the
 (``metal_eco.rpt``). The cells keep their places, so the base layers do not change. Release 1.4's edit,
 ``eco/clipped/edits.tcl`` at commit 6a679d6, shows the form.
 
-Release 1.5 is a new layout, and all 676 spare cells are free: 104 inverters, 52 each of the buffer,
+Release 1.7 is a new layout, and all 676 spare cells are free: 104 inverters, 52 each of the buffer,
 NAND, NOR, AND-OR, multiplexer and XOR, and 104 flip-flops.
 
 
@@ -262,10 +264,10 @@ SDC                       Constraints of the func and shift modes, rhc_func.sdc 
 Pin placement             Layer and centre of every pin, rhc_pins.csv
 ========================  ==================================================================
 
-The flow writes the views without time stamps, so a rebuild from release 1.3's commit gives the same
-files: ``runs/release-1.4.sha256`` holds their SHA-256, and ``make check-release`` compares a rebuild with
-it (the README's Rebuilding each release). Release 1.3's and 1.2's sums stay in ``runs/release-1.3.sha256``
-and ``runs/release-1.2.sha256``. The SPEF's ``*DATE`` is left empty.
+The flow writes the views without time stamps, so a rebuild from a release's commit gives the same
+files: ``runs/release-1.7.sha256`` holds release 1.7's SHA-256, and ``make check-release`` compares a
+rebuild with it (the release history, section Rebuilding each release). The sums of earlier releases stay
+beside it. The SPEF's ``*DATE`` is left empty.
 
 The SDC of each mode is plain SDC. The port budgets of the project's constraints count from the mean
 arrival of the registers' clock, which only exists on the built tree, so each view names a register clock
@@ -278,7 +280,7 @@ loaded the fast model takes the slow clock-to-output delays and would hide hold 
 models are written without the driving cell and the port delays, so that the top's own drivers and
 budgets are not counted twice. ``write_timing_model`` leaves the SDC's derates out, so the setup and hold
 values are moved by the difference that the block's 5% derates make to each port's worst slack (up to
-0.25 ns for setup and 0.21 ns for hold at slow, 0.11 and 0.09 ns at fast, in release-6). Each model is checked against the
+0.28 ns for setup and 0.20 ns for hold at slow, 0.12 and 0.09 ns at fast, in release-9). Each model is checked against the
 routed block at its corner, port by port and edge by edge: setup and hold at the inputs and the early and
 late clock-to-output at the outputs must agree within 10 ps, at 20 fF of output load and with ideal input
 and clock edges. A model written with both corners loaded fails that check.

@@ -2,10 +2,393 @@
 Resist-heating dose corrector: release history
 ==============================================
 
-This document keeps releases 1.0 to 1.5 of ``rhc``, newest first, with what each release changed, the
-figures that moved against the release before it and the runs that signed it off. Release 1.5 (commit
-fe48e4a, run release-6) is the last signed-off release, and the commands that rebuild each release from
+This document keeps releases 1.0 to 1.7 of ``rhc``, newest first, with what each release changed, the
+figures that moved against the release before it and the runs that signed it off. Release 1.6 was not
+signed off. Release 1.7 is the last signed-off release, and the commands that rebuild each release from
 its own commit close the document.
+
+
+Release 1.7
+===========
+
+.. figure:: ../runs/release-9-layout.png
+
+   Release 1.7: the routed block with its spare groups in red (run release-9)
+
+
+Release 1.7 is commit 9027e26. It is release 1.5's function with one correction, at release 1.5's clock
+of 8.70 ns and in its outline, ports, pins and pin order, in a new layout. Release 1.7 is **signed off**:
+``make signoff`` (run release-9, runs/release-9.rst) passed every project script and ended in SIGNOFF PASS
+with 29 checks passed, setup +0.059 ns at slow and 58.69 mW on the bench's workload against the goal of
+61.8 mW.
+
+**The correction.** A pending stripe start waits until the scrub has had the four advance cycles that
+follow the previous step of the shot time (the specification, section Stripe start). In release 1.5 it
+ran at the next advance edge. Stripe starts are paced by nothing else, so a sequencer that raised
+shot_out_ready for one or two edges at a time between them could step the shot time by up to 5 units on
+each advance edge, while the scrub, frozen by the stall, read one word a bank for each. A word then kept
+its energy for more than 4,096 units, its 12-bit age wrapped, and a later shot read it as fresh energy:
+with 734 starts one edge apart a probe shot left with a dose of 41,358 for 60,000, with 708 starts two
+edges apart 56,193 (tests/stripe_starts, cases one_edge and two_edges, on release 1.5's RTL).
+
+**The layout.** The flow is release 1.6's (the stall tree and the read-data registers at the macro
+pins) with three changes, each from a run (runs/route-22.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The shot time and base are a gated register bank whose clock gate takes the time enable (baf68b2)
+     - route-22 ended at -0.137 ns on four endpoints of the shot time: synthesis had merged the stall,
+       through the time enable, into the increment's carry chain
+   * - Global route's antenna repair lifts dont_touch for its duration (940b0c1)
+     - route-22's first flow stopped on a diode for a net of the stall trunk (``ODB-0373``)
+   * - The ECO stage ends with a round that buffers, on the worst path to each endpoint under 0.05 ns, the
+       logic gate that drives the largest routed load (9027e26)
+     - route-23 ended its sizing rounds at -0.132 ns on two endpoints of the factor register, each behind
+       a size-2 gate driving about 80 fF of wire
+
+The floorplan check holds utilization to 52.0% on the final layout and 49.0% on the placed one (release
+1.5's check allowed 52.5% and 55.0%).
+
+Release 1.5 (release-6) against release 1.7 (release-9), both from sign-off unless the row says
+otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.7
+   * - Setup, func, slow / typ / fast (ns)
+     - +0.094 / +1.695 / +2.608
+     - +0.059 / +1.949 / +2.798
+   * - Hold, func, slow / typ / fast (ns)
+     - +0.097 / +0.067 / +0.032
+     - +0.090 / +0.057 / +0.034
+   * - Power, total / clock network / macros (mW)
+     - 58.54 / 12.99 / 27.31
+     - 58.69 / 13.17 / 27.28
+   * - Clock latency, skew at slow (ns); clock slew at typical (ps)
+     - 2.032, 0.577; 69.4
+     - 2.153, 0.551; 80.9
+   * - Synthesized cells, placed cells
+     - 32,415; 44,692
+     - 32,148; 44,556
+   * - Utilization by sign-off (%)
+     - 50.3
+     - 50.3
+   * - Signal wire (um), vias
+     - 2,953,486; 334,935
+     - 2,995,625; 335,079
+   * - IR drop (%)
+     - 0.043
+     - 0.053
+   * - Mutants caught (%)
+     - 86.7
+     - 90.0
+   * - Frozen check
+     - against release 1.4: 0 changes
+     - against release 1.5 rebuilt from fe48e4a: 0 changes
+
+Release 1.7 rebuilds from commit 9027e26 and is checked against ``runs/release-1.7.sha256`` (Rebuilding
+each release, below).
+
+
+Release 1.6: the 125 MHz grade, not signed off
+==============================================
+
+.. figure:: ../runs/route-13-layout.png
+
+   Release 1.6: the routed block with its spare groups in red (run route-13)
+
+
+Release 1.6 was to be the 125 MHz grade of release 1.5 for the writer's next model, with the same
+function cycle for cycle, release 1.5's outline, ports, pins and pin order, the port budgets in ns, and a
+new layout closed with clk at 8.00 ns at slow. **It was not signed off, and release 1.5 (fe48e4a, 115
+MHz) stayed the released block.** Its layout (route-13) missed 8.00 ns by 0.238 ns at slow on 16
+endpoints and met every timing check at 8.25 ns (runs/release-7.rst). The goal was not lowered. Sign-off
+at 8.00 ns (signoff-10) ended in SIGNOFF FAIL with 29 checks passed, failing the setup item and the
+record of release 1.5's figures, which a ``--record`` run then renewed (``runs/signoff.csv``). The setup
+miss went into ``tb/pending`` with both figures.
+
+Release 1.6's design and flow are commit 6a142a3, with release 1.5's RTL. It rebuilds route-13's layout file
+for file, and two builds from clean clones (release-8, repeat-5) gave equal stage files and views, whose
+sums are ``runs/release-1.6.sha256``. No ``make signoff`` of it was completed. Release-8 passed every
+project check and was last recorded with 27 sign-off checks passed, slack OPEN on the pending item and DRC
+still running (runs/release-8.rst). It could end in SIGNOFF OPEN at best, so no ``--release`` run was made.
+
+At 8.00 ns release 1.5's layout had failed by 0.606 ns on 220 endpoints, mostly on the stall net and the
+macros' read data (runs/speed-1.rst). Two flow changes removed both classes:
+
+- **The stall tree.** Repair had chained shot_out_ready's 93 buffers from the east pins to the far west
+  and back, with the inverter in the north-west corner, so the enables saw 2.1 to 3.1 ns of buffers.
+  ``flow/stall_tree.tcl`` built the planned tree of the specification's Stall budget instead, with an
+  sg13g2_buf_16 trunk along the channel's centre line for each polarity. The stall paths went from -0.606
+  ns to +0.353 ns at the gate enables and +0.562 ns at the macro enables, all but the shot time's
+  increment.
+- **Read-data registers at the macro pins.** A read takes 6.93 to 6.98 ns of the 8.00 with derates, and
+  the placer had pulled the capture registers up to 648 um from their pins (three buffers, 0.70 ns).
+  ``flow/read_registers.tcl`` placed them at the pins before repair, and the read paths went from -0.467
+  ns to more than +0.1 ns.
+
+The ECO stage repaired setup by sizes and pin swaps only, because in route-13 its buffering had strung 52
+rebuffer cells on one path and stopped (RSZ-0074). The functional SDC took clk's period from sign-off's
+``[vars] period``, so that one layout could be timed at a longer period.
+
+What limited the layout then was arithmetic: the factor's multiply-add (lookup to factor, -0.238 ns), the
+shot time's increment behind the stall (-0.203 ns) and decode's shared multiplier behind its operand
+selects (-0.097 ns). Eight attempts at it were judged at placement repair and none was kept, so release
+1.6 changed no RTL (route-14's decode, d7f0b0a, was reverted by 8a4db7d). The records are
+runs/route-12.rst and runs/route-17.rst, and runs/route-19.patch and runs/route-21.patch hold the changes
+of route-17 to route-21 against 6a142a3. Slack is in ns at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result at placement repair unless stated
+   * - route-14
+     - decode restructured within its cycles
+     - proved equal to release 1.5's decode, but its deposit multiplier 0.3 slower
+   * - route-15
+     - route-14 and Booth multipliers
+     - every multiplier path slower
+   * - route-16
+     - Han-Carlson carries
+     - every multiplier path slower
+   * - route-17
+     - shot time and base behind a clock gate
+     - decode proved equal, stall paths into the lanes' scrub registers -0.769
+   * - route-18
+     - route-17 and the factor's multiply split over two stages
+     - lookup stage -2.423
+   * - route-19
+     - route-17 and the four multiply-adds mapped apart in synthesis
+     - factor 0.19 better, deposit multiplier -0.744
+   * - route-20
+     - route-19 with Kogge-Stone final adders of kit cells
+     - deposit multiplier -0.350
+   * - route-21
+     - route-20 and decode's operand selects as registers
+     - factor, deposit and shares +0.08 to +0.28, clip flag -0.228, lanes' scrub address registers -0.198.
+       After the tree stage, stall paths into enable flip-flops of the lanes and the output buffer -0.552.
+       At global route, the deposit's carry-save tree -1.240.
+
+Synthesis had left each failing final adder that was read as a carry chain of fifteen to twenty gates,
+because ABC maps with no delay target and recovers area on every path up to its own longest one, in a model
+without wires or fan-out. No equivalence proof of route-21 against release 1.5 was run, and its flow was not
+taken to the end. Clock gates for those enable flip-flops and the clip flag ahead of the dose product were
+not tried.
+
+Release 1.5 (release-6, at 8.70 ns) against release 1.6's layout (signoff-10, at 8.00 ns), from sign-off
+unless the row says otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (release-6)
+     - Release 1.6 layout (signoff-10)
+   * - clk period at sign-off (ns)
+     - 8.70
+     - 8.00
+   * - Setup, func, slow (ns)
+     - 0.094
+     - -0.238
+   * - Setup, func, typ (ns)
+     - 1.695
+     - 1.293
+   * - Setup, func, fast (ns)
+     - 2.608
+     - 2.137
+   * - Hold, func, slow (ns)
+     - 0.097
+     - 0.134
+   * - Hold, func, typ (ns)
+     - 0.067
+     - 0.082
+   * - Hold, func, fast (ns)
+     - 0.032
+     - 0.038
+   * - Setup, shift, slow (ns)
+     - 21.295
+     - 21.589
+   * - Setup, shift, fast (ns)
+     - 22.776
+     - 22.850
+   * - Clock latency, clk, slow (ns)
+     - 2.032
+     - 2.104
+   * - Clock skew, clk registers, slow (ns)
+     - 0.577
+     - 0.603
+   * - Port skew (ns)
+     - 0.182
+     - 0.198
+   * - Clock slew, typical (ps)
+     - 69.4
+     - 102.9
+   * - Power, total (mW)
+     - 58.54
+     - 63.16
+   * - Clock network (mW)
+     - 12.99
+     - 14.74
+   * - Macros (mW)
+     - 27.31
+     - 28.86
+   * - Registers (sequential, mW)
+     - 9.79
+     - 10.34
+   * - Logic and buffers (combinational, mW)
+     - 8.45
+     - 9.22
+   * - Internal / switching (mW)
+     - 47.82 / 10.71
+     - 51.55 / 11.60
+   * - Workload energy (nJ)
+     - 5,485.3
+     - 5,593.7
+   * - Workload time (ns)
+     - 93,704.7
+     - 88,564.7
+   * - Synthesized cells
+     - 32,415
+     - 32,415
+   * - Registers
+     - 5,387
+     - 5,387
+   * - Placed cells
+     - 44,692
+     - 45,305
+   * - Standard-cell area (mm2)
+     - 0.791
+     - 0.805
+   * - Utilization (sign-off, %)
+     - 50.3
+     - 50.7
+   * - Signal wire (um)
+     - 2,953,486
+     - 2,985,953
+   * - Vias
+     - 334,935
+     - 337,391
+   * - IR drop (%)
+     - 0.043
+     - 0.057
+   * - Mutants caught (%)
+     - 86.7
+     - 86.7
+   * - Energy per shot (nJ, 2,036 shots)
+     - 2.694
+     - 2.747
+   * - Stall paths, slow (ns, flow's report)
+     - +0.299 / +0.558 at 8.70 ns (gate / macro enables)
+     - +0.353 / +0.562 at 8.00 ns
+   * - SRAM clock pins against the registers' mean, slow (ps)
+     - -119 to +144
+     - -137 to +21
+   * - Registers' spread, slow (ns, flow's clock report)
+     - 0.582
+     - 0.599
+   * - Frozen check
+     - ports, pins, pin order, outline against release 1.4: 0 changes
+     - ports, pins, pin order, outline against release 1.5 (rebuilt from fe48e4a): 0 changes
+
+
+Release 1.6: targets and results
+--------------------------------
+
+Figures are from signoff-10 (runs/release-7.rst) unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+     - State
+   * - clk at 8.00 ns (goal ``period_ns`` at most 8.00)
+     - setup slack 0 at every corner
+     - func -0.238 / +1.293 / +2.137 ns at slow / typ / fast, 16 endpoints at slow; every timing check passes
+       at 8.25 ns (+0.012 ns)
+     - signoff-10; period runs at 8.20, 8.25, 8.30
+     - **missed**
+   * - Power at 125 MHz
+     - at most 67.2 mW on the bench's workload
+     - 63.16 mW (clock network 14.74, macros 28.86)
+     - signoff-10
+     - met
+   * - Shot interval, latency
+     - 4 cycles, 19 cycles at most, at 8.00 ns
+     - 4 and 19 on the bench at 8.00 ns
+     - signoff-10
+     - met
+   * - Hold, every mode and corner
+     - slack 0
+     - func +0.134 / +0.082 / +0.038 ns at slow / typ / fast
+     - signoff-10
+     - met
+   * - Stall paths
+     - no exception, enables in the same cycle
+     - +0.353 ns at the gate enables, +0.562 ns at the macro enables (flow's stall report, slow)
+     - route-13 final
+     - met
+   * - Footprint
+     - release 1.5's outline, ports, pins and pin order
+     - frozen 4 of 4 against release 1.5's ``6_final.odb`` as rebuilt from fe48e4a, 0 changes each
+     - signoff-10
+     - met
+   * - Utilization
+     - at most 52% of the core less the keep-out
+     - 50.9% by the floorplan check on the final layout
+     - route-13 final
+     - met
+   * - Spare cells
+     - release 1.3's groups, 1 to 2% of the area, all free
+     - 52 groups, 676 cells, 1.48%, worst distance 139.7 um, 0 in use
+     - route-13 final
+     - met
+   * - Scan
+     - nine chains, core chains within 10%, full scan
+     - 661 or 662 flops in chains 0 to 7, 93 in chain 8, 5,387 of 5,387; every chain shifts, the crossed
+       netlist fails
+     - route-13 final
+     - met
+   * - The flow's own targets
+     - 1.0 ns slew, Liberty's capacitance, fanout 8, at the end
+     - no pin over (``6_final_targets.rpt``)
+     - route-13 final
+     - met
+   * - Everything else sign-off checks
+     - as release 1.5
+     - 29 checks pass, among them DRC (0 markers), LVS 10 of 10, IR drop 0.057%, equiv 6 of 6, rtl 7 of 7,
+       gatesim 24 of 24, mutants 26 of 30, coverage, crossings 8 of 8, electrical, clocks (clock slew 102.9 ps
+       of 150); ``record`` fails on the moved period, power, slack and maximum delays
+     - signoff-10
+     - met but ``record``
+
+
+What was closed and what was open at release 1.6
+------------------------------------------------
+
+Release 1.6 also closed the test that writes 780 stripe starts without shots (design review, row 23), and
+its ``make start`` rebuilt release 1.5 from fe48e4a with every view equal to ``runs/release-1.5.sha256``
+(release-7, release-8). Besides the setup miss and the missing sign-off, these stayed open:
+
+- The tree stage inserted the stall trunk after the grid's last connection, and global_connect skips
+  dont_touch cells, so the trunk reached its supplies only in the final stage. Antenna repair could put
+  diodes on its nets.
+- No power table by unit was made for the layout.
+- The register spread (0.599 ns at slow) and the clock slew at typical (102.9 ps of 150) grew, and neither
+  was analysed.
+- From release 1.5: mutant survivors 11, 20, 26 and 32, random runs only for 81 to 85 next states of the
+  lanes' product registers, cells over the plan, loose checks of STATUS reads in traffic, and checksums
+  compared on this machine only.
 
 
 Release 1.5
@@ -1230,16 +1613,27 @@ the RTL freeze.
 Rebuilding each release
 =======================
 
-Each release rebuilds from its own commit with the installed tools, and the views of releases 1.2 to 1.5
+Each release rebuilds from its own commit with the installed tools, and the views of releases 1.2 to 1.7
 are checked against their own sums. ``make check-release`` builds the views if they are missing and runs
 ``sha256sum -c`` on them; every line must read OK. Run rebuild-1 ran release 1.4's commands below from a clean clone
 (runs/rebuild-1.rst), and every line read OK. The sums of release 1.4 were committed after 6a679d6,
 so they are taken from main like the others.
 
-Release 1.6's ``make start`` runs release 1.5's commands below in ``build/release-1.5``, so every
-``make signoff`` of release 1.6 rebuilds release 1.5 and checks its sums (run release-7).
+Release 1.6's and release 1.7's ``make start`` run release 1.5's commands below in ``build/release-1.5``,
+so every ``make signoff`` of either rebuilds release 1.5 and checks its sums (runs release-7, release-8
+and, through route-22's start, release-9).
 
 ::
+
+    # release 1.7
+    git checkout 9027e26
+    git show main:runs/release-1.7.sha256 > /tmp/release-1.7.sha256
+    make check-release SUMS=/tmp/release-1.7.sha256
+
+    # release 1.6, not signed off: route-13's layout
+    git checkout 6a142a3
+    git show main:runs/release-1.6.sha256 > /tmp/release-1.6.sha256
+    make check-release SUMS=/tmp/release-1.6.sha256
 
     # release 1.5
     git checkout fe48e4a

@@ -211,3 +211,7 @@ Records:
 - release-8: ``make signoff`` of 6a142a3 from a clean clone, running when its record was written; repeat-5:
   a second flow of 6a142a3 to the views and checksums. Both rebuilt route-13's layout file for file, and
   their views are ``runs/release-1.6.sha256`` (one record, runs/release-8.rst).
+- route-22 and route-23: the first layouts of release 1.7 at 8.70 ns, of fa92dc8 and baf68b2, each ending
+  short of setup; their causes and the ECO stage's last round (one record, runs/route-22.rst).
+- release-9: ``make signoff`` of 9027e26 on route-23's stages up to detailed routing, SIGNOFF PASS.
+  Release 1.7 (runs/release-9.rst).
