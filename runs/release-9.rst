@@ -101,5 +101,11 @@ not compared). Figures:
 ``runs/signoff.csv`` is this run's record, and ``runs/release-1.7.sha256`` the SHA-256 of its ten views
 (``build/flow/views.sha256``). ``rhc.lef`` and ``rhc_pins.csv`` are byte for byte release 1.5's.
 
-Not covered by this run: the lock was not compared, and no second flow had been compared with it when
-this record was written.
+The release run
+---------------
+
+``signoff run signoff/rhc.toml --release -j 6 -D layout=<release-9's results> -D start=<the start>`` from a
+clean clone of 0b3b811 (9027e26 with this run's ``runs/signoff.csv`` and sums) with the lock's reference
+copy beside it, 16:44:16 to 17:00:16, ended in **SIGNOFF PASS, 31 passed**, with the release bars: lock 3
+of 3 (0 locked files missing or changed), record 17 of 17 against ``runs/signoff.csv``, frozen 4 of 4, DRC
+on 590 rules with 0 markers, ``report.json`` release true; not applicable: rebuilt, levels and faults.
