@@ -20,7 +20,9 @@ Release 1.7 is commit 9027e26. It is release 1.5's function with one correction,
 of 8.70 ns and in its outline, ports, pins and pin order, in a new layout. Release 1.7 is **signed off**:
 ``make signoff`` (run release-9, runs/release-9.rst) passed every project script and ended in SIGNOFF PASS
 with 29 checks passed, setup +0.059 ns at slow and 58.69 mW on the bench's workload against the goal of
-61.8 mW.
+61.8 mW. ``signoff run signoff/rhc.toml --release`` on its results ended in SIGNOFF PASS with the release
+bars (31 passed, the lock compared, record 17 of 17). A second flow of 9027e26 from a clean clone (run
+repeat-6) gave equal stage files and views, whose sums are ``runs/release-1.7.sha256``.
 
 **The correction.** A pending stripe start waits until the scrub has had the four advance cycles that
 follow the previous step of the shot time (the specification, section Stripe start). In release 1.5 it

@@ -213,5 +213,6 @@ Records:
   their views are ``runs/release-1.6.sha256`` (one record, runs/release-8.rst).
 - route-22 and route-23: the first layouts of release 1.7 at 8.70 ns, of fa92dc8 and baf68b2, each ending
   short of setup; their causes and the ECO stage's last round (one record, runs/route-22.rst).
-- release-9: ``make signoff`` of 9027e26 on route-23's stages up to detailed routing, SIGNOFF PASS.
-  Release 1.7 (runs/release-9.rst).
+- release-9: ``make signoff`` of 9027e26 on route-23's stages up to detailed routing, SIGNOFF PASS, and
+  its ``--release`` run; repeat-6: a second flow of the same design and flow from a clean clone, equal to
+  release-9 file for file. Release 1.7 (one record, runs/release-9.rst).

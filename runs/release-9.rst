@@ -109,3 +109,12 @@ clean clone of 0b3b811 (9027e26 with this run's ``runs/signoff.csv`` and sums) w
 copy beside it, 16:44:16 to 17:00:16, ended in **SIGNOFF PASS, 31 passed**, with the release bars: lock 3
 of 3 (0 locked files missing or changed), record 17 of 17 against ``runs/signoff.csv``, frozen 4 of 4, DRC
 on 590 rules with 0 markers, ``report.json`` release true; not applicable: rebuilt, levels and faults.
+
+repeat-6
+--------
+
+``make checksums NUM_CORES=8`` of 0b3b811 (9027e26's design and flow) from another clean clone in an empty
+environment, 16:45 to 17:59:53, status 0: the whole flow from synthesis. ``flow/compare_builds.sh`` on
+release-9's and repeat-6's ``build/flow``: all 34 stage files, among them the four ECO rounds, and all 10
+views equal (BUILDS EQUAL), and ``sha256sum -c runs/release-1.7.sha256`` on repeat-6's views read 10 of
+10 OK. So 9027e26 rebuilds release-9's layout from a clean clone, without route-23's files.

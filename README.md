@@ -51,7 +51,10 @@ against release 1.5 rebuilt from fe48e4a. `rhc.lef` and `rhc_pins.csv` are byte 
 The views' sums are `runs/release-1.7.sha256`, the figures of sign-off's record `runs/signoff.csv`.
 `signoff run signoff/rhc.toml --release` on release-9's results, from a clean clone of 0b3b811 with the
 lock's reference copy beside it, ended in SIGNOFF PASS with the release bars: 31 passed, the lock 3 of 3,
-record 17 of 17 against `runs/signoff.csv`, DRC on 590 rules (runs/release-9.rst).
+record 17 of 17 against `runs/signoff.csv`, DRC on 590 rules (runs/release-9.rst). release-9 took
+route-23's stage files up to detailed routing, whose inputs 9027e26 leaves unchanged; a second flow of
+9027e26 from a clean clone (repeat-6) gave all 34 stage files and all 10 views equal to release-9's
+(`flow/compare_builds.sh`: BUILDS EQUAL).
 
 Release 1.5 (release-6) against release 1.7 (release-9), both at 8.70 ns and from sign-off unless the
 row says otherwise:
@@ -127,9 +130,6 @@ Open:
 - From release 1.5: mutant survivors 20, 26 and 32 (release-9); 81 to 85 next states of the lanes'
   product registers rest on random runs; cells over the plan; STATUS reads in traffic checked loosely;
   checksums compared on this machine only.
-- release-9 took route-23's stage files up to detailed routing (their inputs are unchanged at 9027e26). A
-  second flow of 9027e26 from a clean clone (repeat-6), to be compared file by file with release-9, had
-  not ended when this was written.
 
 The figures in this README are from release-9 on 9027e26 unless a row names another run.
 
